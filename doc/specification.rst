@@ -1,0 +1,401 @@
+=======================================================
+Video scaling and peaking engine: design specification
+=======================================================
+
+The engine scales and sharpens up to four video windows for one panel of an
+industrial monitor. Four identical channels (``scaler_channel``, instances
+``u_channel0`` to ``u_channel3``) each take one 10-bit 4:2:2 stream, scale it with
+a polyphase luma filter and a 2-tap chroma filter in both directions, add
+adaptive luma peaking, and deliver one pixel per cycle. The top level
+(``scaler_engine``) routes four video inputs to the channels and the channels to
+four video outputs, and holds the configuration registers behind a
+request/acknowledge register port on its own clock.
+
+The process is IHP SG13G2. The core clock ``clk_core`` runs at 100 MHz and the
+register-port clock ``clk_reg`` at 50 MHz, asynchronous to it. Ports and
+registers are specified in the interface specification (``doc/interface.rst``).
+Floorplan, budgets and clocking are derived in ``doc/floorplan.rst``.
+
+Pixels and frames
+=================
+
+A pixel is 20 bits, ``{chroma[9:0], luma[9:0]}``. Chroma is Cb on even columns
+and Cr on odd columns of a line. Each video interface carries ``sof`` (first
+pixel of a frame), ``eol`` (last pixel of a line) and ``stream`` (which of two
+line-interleaved streams the line belongs to) beside the data, on a valid/ready
+handshake: a transfer happens at a rising edge of ``clk_core`` where valid and
+ready are both high.
+
+The channel takes its geometry from its active configuration, not from the
+flags. An input frame is exactly ``in_height`` lines of ``in_width`` pixels,
+starting with the pixel that carries ``sof``. Input ``eol`` is only compared
+with the programmed width, and a mismatch raises the channel's line error.
+An ``sof`` inside a frame is taken as an ordinary pixel.
+
+In single-stream mode ``stream`` is ignored on the input and driven low on the
+output. In two-stream mode each line belongs to the stream given by ``stream``
+on its first pixel, and each stream is an independent sequence of frames with
+its own ``sof``, its own line count and its own copy of the active
+configuration. Lines of the two streams may come in any order.
+
+=================  ============================  ==========================
+Limit              Single-stream mode            Two-stream mode
+=================  ============================  ==========================
+input width        16 to 2,048 pixels            16 to 1,024 pixels
+input height       4 to 4,095 lines              4 to 4,095 lines
+vertical factor    1/4 to 1 (step 1.0 to 4.0)    same, per stream
+horizontal factor  1/4 to 4 (step 0.25 to 4.0)   same, per stream
+output width       1 to 8,192 pixels             1 to 4,096 pixels
+=================  ============================  ==========================
+
+Scale factors are output size over input size. Steps are input size over
+output size, unsigned fixed point with 16 fractional bits (``0x10000`` is 1.0).
+Configuration outside these limits gives undefined pixels but never hangs the
+channel, and an abort always recovers it.
+
+Arithmetic
+==========
+
+Every filter sum is formed exactly at full width and rounded once, as the
+reference method of *The VHDL standard's float package gets sqrt(2) wrong*
+(section "Root iterations and missing sticky bits") requires of a result: the
+exact value is computed first and a single rounding follows, with no
+intermediate truncation. The reference model does the same in exact integer
+arithmetic, and the RTL matches it bit for bit.
+
+Coefficients are 10-bit two's complement with 8 fractional bits (``0x100`` is
+not representable, ``0x0FF`` is 255/256, ``0x200`` is -2.0). Luma sums are
+rounded half up and clamped::
+
+    luma = clamp(floor((sum(c[t] * p[t]) + 128) / 256), 0, 1023)
+
+Chroma uses a 5-bit weight ``w`` (0 to 31) between two samples ``a`` and ``b``,
+and needs no clamp::
+
+    chroma = floor(((32 - w) * a + w * b + 16) / 32)
+
+``floor`` of a negative value rounds toward minus infinity (an arithmetic
+shift).
+
+Coefficient memory
+------------------
+
+Each channel has one 64-word by 64-bit coefficient memory. Words 0 to 31 are
+the horizontal luma phases and words 32 to 63 the vertical luma phases. Tap
+``t`` of a word is bits ``[10t+9:10t]``. A horizontal word uses taps 0 to
+``H_TAPS-1`` and a vertical word taps 0 to 3. The phase of a position is bits
+``[15:11]`` of its 16-bit fraction. Unused bits are ignored.
+
+Vertical filter
+===============
+
+Vertical scaling runs per stream and only down (factor 1/4 to 1), because the
+three stored lines cannot repeat a line. Output line ``j`` of a frame sits at
+input position ``P = j * v_step`` (16 fractional bits). With ``n = P >> 16``
+and ``ph = (P >> 11) & 31``:
+
+* luma taps are input lines ``n-1``, ``n``, ``n+1`` and ``n+2`` with
+  coefficients ``c[0..3]`` of word ``32 + ph``;
+* chroma is interpolated between lines ``n`` and ``n+1`` with ``w = ph``;
+* a line index outside ``0 .. in_height-1`` is clamped into that range (the
+  border line is repeated).
+
+Output line ``j`` is produced while input line ``n+2`` is arriving (the live
+tap), so at most one output line is produced for each input line. The frame's
+output ends with the first ``j`` for which ``j = out_height`` or
+``n > in_height - 1``. Each output line has one vertically filtered pixel for
+each input column.
+
+End of frame
+------------
+
+Output lines whose live tap lies below the last input line are produced by a
+drain. After the frame's last input line the channel runs up to two further
+lines itself, reading the stored lines with the live tap replaced by the
+newest stored line, at one pixel per cycle and under the frame's own
+configuration. The input pauses during the drain (``vin_ready`` stays low for
+the whole channel), so the drain never overlaps the next frame. A source must
+therefore leave at least two line times and 64 cycles of blanking between
+frames, or be stalled for that long.
+
+Horizontal filter
+=================
+
+The horizontal filter takes one vertically filtered line of ``in_width``
+pixels and produces ``out_width`` pixels. ``o = -((H_TAPS - 1) / 2)``
+(integer division) is the offset of the first tap: -1 for 3 and 4 taps, -2 for
+5 and 6 taps. Pixels outside the line are replaced by the edge pixel.
+
+Direct form (step up to 1.0)
+----------------------------
+
+When ``h_step <= 0x10000`` (factor 1 and above) output pixel ``x`` sits at
+``P = x * h_step``. With ``n = P >> 16`` and ``ph = (P >> 11) & 31``, luma is
+the sum over ``t = 0 .. H_TAPS-1`` of ``c[t]`` of word ``ph`` times input pixel
+``n + o + t`` (clamped). All ``out_width`` outputs are produced.
+
+Transposed form (step above 1.0)
+--------------------------------
+
+When ``h_step > 0x10000`` the luma filter runs in transposed form with the
+inverse step ``h_step_inv`` (output over input, at most ``0x10000``). Input
+pixel ``i`` (any integer, outside the line replaced by the edge pixel) sits at
+output position ``Q = i * h_step_inv``, with ``m = Q >> 16`` (arithmetic) and
+phase ``ph = (Q >> 11) & 31`` of its fraction (two's complement for negative
+``i``). It adds ``c[t]`` of word ``ph`` times its value to output
+``k = m - o - t`` for ``t = 0 .. H_TAPS-1``. Output ``k`` is the exact sum of
+all such contributions, rounded once. The line has
+``min(out_width, m_last - o + 1)`` output pixels, where
+``m_last = ((in_width - 1) * h_step_inv) >> 16``.
+
+The replicated border pixels contribute without taking cycles. Their
+coefficients are summed once per frame into registers and added to the
+coefficients of the first and last real pixels (design review finding R11),
+so the input is taken at one pixel per cycle with lines back to back.
+
+Software programs both steps. They are normally reciprocal, but the
+definitions above use each as written, so an inconsistent pair is still
+deterministic.
+
+Chroma
+------
+
+Chroma uses ``h_step`` in both forms. Output pixel ``x`` has chroma type
+``c = x & 1`` and position ``P = x * h_step``, ``n = P >> 16`` and
+``ph = (P >> 11) & 31``. The left sample is column ``k0 = n`` when ``n & 1``
+equals ``c`` and ``n - 1`` otherwise, and the right sample is ``k0 + 2``. The
+weight is ``w = (((n - k0) << 5) + ph) >> 1``. A sample column outside the line
+is clamped to the first or last column of the same parity (column ``c`` at the
+left, ``in_width - 1`` or ``in_width - 2`` at the right).
+
+Peaking
+=======
+
+Peaking works on the output luma of one line, ``Y[x]``, with ``Y[-1] = Y[0]``
+and ``Y[w] = Y[w-1]`` at the line ends. Chroma passes unchanged. For each
+pixel::
+
+    d    = 2*Y[x] - Y[x-1] - Y[x+1]
+    s    = |Y[x+1] - Y[x-1]|
+    m    = max(|d| - core, 0)             coring
+    m    = 0 when s > steep               steepness suppression
+    g    = gain * weight[Y[x] >> 8]       brightness weighting
+    Y'   = clamp(Y[x] + floor((sign(d) * m * g + 64) / 128), 0, 1023)
+
+``gain`` is 0 to 15, ``core`` 0 to 255, ``steep`` 0 to 1023 and each of the
+four brightness weights 0 to 7. A gain of 0 passes luma unchanged.
+
+Line store
+==========
+
+The line store keeps the three newest input lines of each stream for the
+vertical filter. A column word holds one column of all three lines: bits
+``[19:0]`` the newest stored line, ``[39:20]`` the next and ``[59:40]`` the
+oldest, and bits ``[63:60]`` are zero. Each input pixel reads its column word,
+hands the three stored pixels and the live pixel to the vertical filter, and
+writes back ``{4'b0, word[39:0], live}``. On line 0 of a frame the word
+written is ``{4'b0, live, live, live}``, which gives the replicated top border.
+A drain line reads the same way with ``live = word[19:0]``.
+
+The memory is four single-port 512x64 macros (``RM_IHPSG13_1P_512x64_c2_bm_bist``)
+interleaved on the column: bank ``column[1:0]``, row ``column[10:2]`` in
+single-stream mode and ``{stream, column[9:2]}`` in two-stream mode.
+Consecutive columns fall in different banks, so a write-back lands on a bank
+that is not being read. At a line wrap a write-back can meet a read of its own
+bank (design review finding R1), so each bank has a write-back holding
+register: a write that meets a read of its bank waits until the bank is free,
+and a read of a row whose write is still held takes the held word. No macro
+ever sees a read and a write in one cycle.
+
+The read latency from the registered column address to the registered tap
+word is 3 cycles: the macro captures the address at the first edge, its output
+is registered at the second, and the bank-selected word is registered at the
+third.
+
+Original banking and rebank
+---------------------------
+
+The architecture first used two single-port 1024x64 macros per channel,
+banked on column bit 0, with the same 3-cycle read latency. The memory release
+withdrew that shape, and the line store is rebanked here on four 512x64
+macros. The rebank keeps the read latency and so the channel latency below.
+
+===========================  ================  ================  ==============
+Banking                      macros            area (um2)        slow read (ns)
+===========================  ================  ================  ==============
+original, 2 x 1024x64        2                 527,892           7.27
+rebanked, 4 x 512x64         4                 600,408           6.42
+===========================  ================  ================  ==============
+
+The rebank costs 72,516 um2 (13.7%) more macro area per channel, 290,064 um2
+for the engine. The macro areas are the kit's datasheet figures.
+
+Coefficient access
+==================
+
+The horizontal filter reads the coefficient macro for every output (direct
+form) or input (transposed form) whose phase is not 0. Word 0, the phase of
+the first pixel of every line, is held in a register that every register-port
+write to word 0 also updates, so phase-0 positions take no macro cycle and at
+least one slot per line is free. The vertical word for the next output line is
+read into a shadow register in a free slot (design review finding R3). The
+macro's output is registered before it reaches the multipliers. Priority, from
+high to low: horizontal reads, the vertical prefetch, the per-frame border
+sums, the register port. At most one access is made per cycle.
+
+The register port reaches the memory only while the channel is disabled and
+idle. An access to an enabled or busy channel completes without touching the
+memory, returns zero on a read, and sets the channel's coefficient error bit
+(design review finding R4). The memory contents and the held copy of word 0
+are not reset, so they survive a core reset.
+
+Configuration and frame boundaries
+==================================
+
+Each channel has a programmed register set in the top's register file and an
+active copy in the channel (``chan_config``). Setting the commit bit marks the
+programmed set pending. While it is pending, writes to that channel's
+programmed set are rejected and set its write-rejected error bit, and the
+pending state is readable (design review finding R5, second review case 6).
+
+The active copy loads at a frame boundary:
+
+* A disabled or idle channel loads at once.
+* In single-stream mode the boundary is the end of a frame: the last input
+  line taken, the drain finished and the frame's last output pixel accepted at
+  the channel's output. The next frame waits for the boundary.
+* In two-stream mode each stream's copy loads at that stream's own boundary
+  (second review case 5). When the commit changes a channel-wide field
+  (enable, two-stream mode or input select), a stream that reaches its
+  boundary drops its new frames until the other stream has reached its own
+  boundary too, and the whole set then loads.
+
+Pending clears when every copy has loaded. An abort (the abort bit) ends the
+current frame at once: the channel's pipeline is cleared, pixels in flight in
+the channel are discarded, the frame is cut at the output after the last
+pixel already delivered (without a closing ``eol``), and a pending set loads
+at once (second review case 4). Output pixels already past the channel in the
+top's output stages are still delivered.
+
+Input selection
+---------------
+
+Each channel selects one input through its active input select. An input that
+several enabled channels select advances only when every one of them is ready.
+An input that no enabled channel selects holds ``vinK_ready`` low. When the
+active select changes, the channel toggles its switch tag. The top carries the
+tag of the routing channel with every pixel that leaves the input crossbar,
+and the channel drops pixels until one carries the new tag and ``sof``, so
+pixels of the old input queued in the skid stages can never start a frame
+(second review case 1). After a reset or an abort the channel also drops
+pixels until an ``sof``.
+
+Output selection
+----------------
+
+Each output selects one channel and can be disabled. An output that changes
+its selection detaches from the old channel when that channel next presents
+an ``sof`` or is idle, holds ``voutK_valid`` low, and attaches to the new
+channel when it presents an ``sof``, starting with that pixel (second review
+case 3). The old channel's frame therefore always ends whole. A channel that
+no attached output selects has its output discarded, so it keeps running. A
+channel that several outputs select advances when every attached output is
+ready. A two-stream channel's streams are not aligned, so an output switched
+away from one can cut the other stream's frame. Software disables such a
+channel first.
+
+Throughput and latency
+======================
+
+Each channel delivers one pixel per cycle in steady state, across line
+boundaries and with lines back to back, for every horizontal factor at or
+above 1 and with the input taken at one pixel per cycle for factors below 1.
+The four channels give 400 Mpixel/s at 100 MHz. The first two input lines of a
+frame produce no output, and the drain's output continues while the input
+pauses.
+
+The channel latency is counted at the top's ports, at factor 1 in both
+directions with no stall: the input pixel of column ``c`` of line ``L`` is
+accepted at ``vinK`` at edge ``t``, and output pixel ``c`` of output line
+``L - 2`` is accepted at ``voutK`` at edge ``t + 20``. The figure comes from
+the stage list, with the original banking's 3-cycle line-store read:
+
+============================  ======  =========================================
+Stage                         cycles  content
+============================  ======  =========================================
+``stream_router`` input       2       port skid stage, crossbar skid stage
+``chan_input``                2       pin skid stage, column and line counters
+``line_store``                3       macro address, macro output, bank select
+``vert_filter``               2       products, sum with rounding and clamp
+``horiz_filter``              5       input stage, 2-pixel look-ahead,
+                                      products, sum with rounding and clamp
+``peaking``                   3       1-pixel look-ahead, detail, output sum
+``chan_output``               1       pin skid stage
+``stream_router`` output      2       crossbar skid stage, port skid stage
+total                         20
+============================  ======  =========================================
+
+Inside the partition the latency, from ``vin`` to ``vout``, is 16 cycles. Each
+unit's figure is exact: a unit whose stage count differs breaks the recorded
+latency even where the total happens to match.
+
+Resets
+======
+
+``rst_core_n`` and ``rst_reg_n`` are active low, asserted asynchronously and
+released through a synchronizer in their own domain. ``scan_mode`` makes each
+synchronizer transparent.
+
+================  =========================================  ======================
+Reset             clears                                     minimum length
+================  =========================================  ======================
+``rst_core_n``    channels, router, register file, crossing  4 ``clk_core`` cycles
+                  core side; keeps coefficient memories
+``rst_reg_n``     ``reg_port``, crossing ``clk_reg`` side;   4 ``clk_reg`` cycles
+                  keeps every register of the core
+================  =========================================  ======================
+
+During a core reset ``vinK_ready`` and ``voutK_valid`` are low, and a register
+access waits: ``reg_ack`` is withheld until the core is out of reset, and the
+access is then made on the reset register values. A reset of the register
+port alone drops ``reg_ack``, and a transfer in flight completes in full or
+not at all (design review finding R6). The crossing's held address, data,
+write flag and read data have no reset and load only while their side's
+handshake is idle. The first access after either reset ends is served
+normally.
+
+Clocking and test
+=================
+
+``clk_core`` clocks everything but ``reg_port`` and the ``clk_reg`` side of
+``reg_crossing``. The only crossings between the clocks are the request and
+acknowledge synchronizers of ``reg_crossing`` and the reset synchronizers.
+Register banks that load rarely are clock gated through the ``clock_gate``
+wrapper (``sg13g2_slgcp_1``, test enable on ``scan_en``). Scan is full mux-D:
+four chains in each partition and three in the top (two on ``clk_core``, one
+on ``clk_reg``), each on one clock. In shift mode both clocks run at 25 MHz.
+
+Units
+=====
+
+======================  ===============================================================
+Unit                    Job
+======================  ===============================================================
+``chan_input``          pin skid stage, column and line counters per stream, frame state,
+                        switch tag, drop until ``sof``, line error
+``line_store``          four banks with write-back holding registers, read-modify-write
+``vert_filter``         vertical accumulators per stream, 4-tap luma, 2-tap chroma, drain
+``horiz_filter``        phase accumulator and pixel-advance decision, direct and
+                        transposed forms, 2-tap chroma, border sums
+``coef_store``          coefficient macro, held word 0, vertical shadow, arbitration
+``peaking``             coring, steepness suppression, brightness weighting
+``chan_output``         pin skid stage, frame-done events
+``chan_config``         active copies per stream, commit and abort, idle and pending
+``reg_port``            ``clk_reg`` side of the register port
+``reg_crossing``        request and acknowledge synchronizers, held address and data
+``reg_file``            registers, coefficient access sequencing, error bits
+``stream_router``       port stages, input and output crossbars, switch tags
+``reset_sync``          one per reset and domain
+======================  ===============================================================
+
+``H_TAPS`` (3 to 6) is a parameter of ``scaler_channel`` and ``horiz_filter``.
