@@ -1,0 +1,147 @@
+# Build of the video scaling and peaking engine: platform, synthesis, floorplan, placement and global route
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: all setup synth-channel synth-engine place-channel groute-channel cts-channel route-channel clean FORCE
+
+BUILD    := build
+ROOT     := $(CURDIR)
+PLATFORM := $(ROOT)/$(BUILD)/platform
+FLOW_HOME ?= /opt/orfs/flow
+
+MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+
+# Units that only the top holds; the rest of rtl/ belongs to the channel
+ENGINE_UNITS := scaler_engine reg_port reg_crossing reg_file stream_router
+ENGINE_RTL   ?= $(sort $(wildcard rtl/*.sv))
+CHANNEL_RTL  ?= $(filter-out $(patsubst %,rtl/%.sv,$(ENGINE_UNITS)),$(ENGINE_RTL))
+
+CHANNEL_SDC ?= constraints/scaler_channel.func.sdc
+ENGINE_SDC  ?= constraints/scaler_engine.func.sdc
+
+CHANNEL := $(BUILD)/scaler_channel
+ENGINE  := $(BUILD)/scaler_engine
+
+all: groute-channel synth-engine
+
+# Inputs of a stage, by content: the file sums and the settings named, rewritten only when they change.
+# $(call stage_inputs,FILES,SETTINGS)
+define stage_inputs
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) | sed 's|  $(ROOT)/|  |'; printf '%s\n' '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+# Platform
+setup: $(BUILD)/platform.done
+
+$(BUILD)/platform.inputs: FORCE
+	$(call stage_inputs,flow/setup/platform.tcl,$(FLOW_HOME))
+
+$(BUILD)/platform.done: $(BUILD)/platform.inputs
+	tclsh flow/setup/platform.tcl $(FLOW_HOME)/platforms/ihp-sg13g2 $(PLATFORM)
+	cp $< $@
+
+# Synthesis: $(call synthesize,OUT,TOP,RTL,SDC,BLACKBOXES)
+define synthesize
+	@mkdir -p $(1)
+	SYNTH_TOP=$(2) SYNTH_OUT=$(ROOT)/$(1) PLATFORM_DIR=$(PLATFORM) SYNTH_MACROS="$(MACROS)" \
+	SYNTH_RTL="$(3)" SYNTH_SDC=$(4) SYNTH_BLACKBOXES="$(5)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	$(call SYNTH_RUN,$(1)/run.json) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+	tclsh flow/common/cell_count.tcl $(1)/synth.v $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib > $(1)/cell_count.rpt
+	@head -14 $(1)/cell_count.rpt
+endef
+
+synth-channel: $(CHANNEL)/synth/synth.v
+synth-engine: $(ENGINE)/synth/synth.v
+
+$(CHANNEL)/synth.inputs: $(BUILD)/platform.done FORCE
+	$(call stage_inputs,$(CHANNEL_RTL) $(CHANNEL_SDC) $(SYNTH_SCRIPT) tools/tools.mk flow/common/cell_count.tcl $(BUILD)/platform.done,$(SYNTH_DONT_USE) $(MACROS))
+
+$(CHANNEL)/synth/synth.v: $(CHANNEL)/synth.inputs
+	$(call synthesize,$(CHANNEL)/synth,scaler_channel,$(CHANNEL_RTL),$(CHANNEL_SDC))
+
+# The channels are hardened blocks at the top
+$(ENGINE)/synth.inputs: $(BUILD)/platform.done FORCE
+	$(call stage_inputs,$(ENGINE_RTL) $(ENGINE_SDC) $(SYNTH_SCRIPT) tools/tools.mk flow/common/cell_count.tcl $(BUILD)/platform.done,$(SYNTH_DONT_USE) $(MACROS))
+
+$(ENGINE)/synth/synth.v: $(ENGINE)/synth.inputs
+	$(call synthesize,$(ENGINE)/synth,scaler_engine,$(ENGINE_RTL),$(ENGINE_SDC),scaler_channel)
+
+# Layout stages of the channel: $(call layout,SCRIPT,LOG)
+CHANNEL_FLOW := flow/common/views.tcl flow/common/rc.tcl flow/common/tracks.tcl flow/common/layers.tcl \
+  flow/common/checks.tcl flow/common/geometry.tcl flow/common/scan.tcl flow/scaler_channel/settings.tcl
+CHANNEL_ENV = PLATFORM_DIR=$(PLATFORM) FLOW_DIR=$(ROOT)/flow FLOW_SETTINGS=$(ROOT)/flow/scaler_channel/settings.tcl \
+  FLOW_NETLIST=$(ROOT)/$(CHANNEL)/synth/synth.v FLOW_SDC=$(ROOT)/$(CHANNEL_SDC) FLOW_OUT=$(ROOT)/$(CHANNEL)
+
+define layout
+	@mkdir -p $(CHANNEL)/logs
+	$(CHANNEL_ENV) $(call PNR_RUN,$(ROOT)/$(1),$(ROOT)/$(CHANNEL)/logs/$(2).log) > /dev/null 2>&1 \
+	  || { grep -v '^read ' $(CHANNEL)/logs/$(2).log | tail -30; exit 1; }
+endef
+
+# Pictures: $(call pictures,DEF,STEM,CONGESTION)
+define pictures
+	PLATFORM_DIR=$(PLATFORM) PICTURE_DEF=$(ROOT)/$(1) PICTURE_STEM=$(ROOT)/$(2) PICTURE_CONGESTION=$(3) \
+	PICTURE_LAYERS=Metal2-Metal5 PICTURE_ADJUSTMENTS="Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15" \
+	$(call PICTURE_RUN,$(ROOT)/flow/common/picture.tcl,$(2)_picture.log)
+	@for image in $(2)_layout.png $(2)_density.png $(if $(filter 1,$(3)),$(2)_congestion.png); do \
+	  test -s $$image || { echo "picture $$image was not written"; exit 1; }; done
+endef
+
+place-channel: $(CHANNEL)/3_place.odb
+
+$(CHANNEL)/floorplan.inputs: $(CHANNEL)/synth/synth.v FORCE
+	$(call stage_inputs,$(CHANNEL)/synth/synth.v $(CHANNEL_SDC) $(CHANNEL_FLOW) flow/scaler_channel/floorplan.tcl flow/scaler_channel/pdn.tcl tools/tools.mk $(BUILD)/platform.done,$(MACROS))
+
+$(CHANNEL)/1_floorplan.odb: $(CHANNEL)/floorplan.inputs
+	$(call layout,flow/scaler_channel/floorplan.tcl,1_floorplan)
+	@grep '^floorplan:' $(CHANNEL)/logs/1_floorplan.log
+
+$(CHANNEL)/place.inputs: $(CHANNEL)/1_floorplan.odb FORCE
+	$(call stage_inputs,$(CHANNEL)/1_floorplan.def $(CHANNEL_SDC) $(CHANNEL_FLOW) flow/scaler_channel/place.tcl flow/common/picture.tcl tools/tools.mk)
+
+$(CHANNEL)/3_place.odb: $(CHANNEL)/place.inputs
+	$(call layout,flow/scaler_channel/place.tcl,3_place)
+	tclsh flow/common/cell_count.tcl $(CHANNEL)/3_place.v $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib > $(CHANNEL)/3_place_cell_count.rpt
+	$(call pictures,$(CHANNEL)/3_place.def,$(CHANNEL)/3_place,0)
+	@grep -E '^(scan|utilization|macros checked|supplies checked):|^(worst slack|wns|tns)' $(CHANNEL)/logs/3_place.log
+
+groute-channel: $(CHANNEL)/4_groute.odb
+
+$(CHANNEL)/groute.inputs: $(CHANNEL)/3_place.odb FORCE
+	$(call stage_inputs,$(CHANNEL)/3_place.def $(CHANNEL_SDC) $(CHANNEL_FLOW) flow/scaler_channel/groute.tcl flow/common/picture.tcl tools/tools.mk)
+
+# Pictures are drawn from a congested route too, before the stage fails on it
+$(CHANNEL)/4_groute.odb: $(CHANNEL)/groute.inputs
+	@rm -f $(CHANNEL)/4_groute.failed
+	$(call layout,flow/scaler_channel/groute.tcl,4_groute) || touch $(CHANNEL)/4_groute.failed
+	test -s $(CHANNEL)/4_groute.def
+	$(call pictures,$(CHANNEL)/4_groute.def,$(CHANNEL)/4_groute,1)
+	@grep -E '^(worst slack|wns|tns|global route)|Total  |GRT-9011' $(CHANNEL)/logs/4_groute.log
+	@test ! -e $(CHANNEL)/4_groute.failed
+
+cts-channel: $(CHANNEL)/5_cts.odb
+
+$(CHANNEL)/cts.inputs: $(CHANNEL)/3_place.odb FORCE
+	$(call stage_inputs,$(CHANNEL)/3_place.def $(CHANNEL_SDC) $(CHANNEL_FLOW) flow/scaler_channel/cts.tcl tools/tools.mk)
+
+$(CHANNEL)/5_cts.odb: $(CHANNEL)/cts.inputs
+	$(call layout,flow/scaler_channel/cts.tcl,5_cts)
+	@grep -E '^(utilization|macros checked|supplies checked):|^(worst slack|wns|tns)|CTS-0912' $(CHANNEL)/logs/5_cts.log
+
+route-channel: $(CHANNEL)/6_route.odb
+
+$(CHANNEL)/route.inputs: $(CHANNEL)/5_cts.odb FORCE
+	$(call stage_inputs,$(CHANNEL)/5_cts.def $(CHANNEL_SDC) $(CHANNEL_FLOW) flow/scaler_channel/route.tcl tools/tools.mk)
+
+$(CHANNEL)/6_route.odb: $(CHANNEL)/route.inputs
+	$(call layout,flow/scaler_channel/route.tcl,6_route)
+	$(call pictures,$(CHANNEL)/6_route.def,$(CHANNEL)/6_route,0)
+	@grep -E '^(utilization):|^(worst slack|wns|tns)|DRT-0199|ANT-000' $(CHANNEL)/logs/6_route.log
+
+clean:
+	rm -rf $(CHANNEL) $(ENGINE) $(BUILD)/platform $(BUILD)/platform.inputs $(BUILD)/platform.done

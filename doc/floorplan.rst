@@ -1,0 +1,295 @@
+Floorplan and clocking
+======================
+
+The engine is a 2.5:1 die with its four channel partitions standing in a row along the north side and the
+top's own logic in a band along the south side. ``u_channel0`` is at the west end. Video enters on the
+west edge and leaves on the east edge, the register port comes in from the north edge down the channel
+between ``u_channel1`` and ``u_channel2``, and the core clock enters at the southwest corner. Each
+partition faces the band with its south edge, which carries all of its pins, so every boundary signal runs
+from a band register up a short wire to a register next to the partition pin.
+
+Partition
+---------
+
+A partition is a tall rectangle. Its five macros form a column on the west side, and a logic column runs
+along the east side. From south to north:
+
+#. the logic region for input, horizontal filter, peaking and output, which holds all pins;
+#. the coefficient macro in R0, pins facing down into that region;
+#. line-store pair A: a macro in MX (pins up), a logic strip, a macro in R0 (pins down);
+#. line-store pair B, the same, its MX macro back to back with the R0 macro of pair A.
+
+Every macro pin edge faces logic, and macros meet only along edges without pins. The four line-store
+macros sit at the same x, so each bit of the bank select lines up across the column. A 40 um keep-out lies
+along each of the five pin edges and along the east side of the column; the west side and the back-to-back
+edges need none.
+
+The size follows from the cell area at the starting utilization of 52%, where utilization is the
+standard-cell area over the placeable area (the core less macros and keep-outs). The first figures are
+below; the partition's floorplan script derives its core height again from the synthesized cell area (flops
+counted as their scan twins) and prints the result.
+
+.. list-table:: Partition size
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+     - note
+   * - standard cells
+     - 280,000
+     - first estimate, 18,000 instances
+   * - placeable area at 52%
+     - 538,500
+     - 280,000 / 0.52
+   * - macros
+     - 650,897
+     - 4 x 150,102 (512x64) + 50,489 (64x64)
+   * - keep-outs
+     - 198,000
+     - 5 x 784.48 x 40 on the pin edges, 40 x about 1,030 on the east side
+   * - core
+     - 1,387,000
+     - about 1.0 mm x 1.4 mm
+
+With a core 1,000 um wide, the macro column and its east keep-out take 824.5 um, leaving an east logic
+column of 175 um. The column's macros are 829.7 um tall and its five pin-edge keep-outs 200 um, so a
+height of 1,400 um leaves 370 um for the south region and the two logic strips (250 um and 2 x 60 um).
+
+Top level
+---------
+
+The top's die is built around the partition's outline, read from its abstract, so a partition that grows
+after synthesis moves the die with it.
+
+.. list-table:: Top dimensions
+   :header-rows: 1
+
+   * - dimension
+     - value
+     - derivation
+   * - partition
+     - 1,000 x 1,400 um
+     - above
+   * - channel between partitions
+     - 40 um at most
+     - requirement; rounded down to the 0.48 um track grid (39.84 um)
+   * - band
+     - 151.2 um
+     - 150 um rounded up to whole rows of 3.78 um
+   * - ring margin
+     - 40 um each side
+     - TopMetal1 and TopMetal2 ring, 2 x 10 um lines 6 um apart, 6 um off the core
+   * - die width
+     - 4,200 um
+     - 2 x 40 + 4 x 1,000 + 3 x 40
+   * - die height
+     - 1,630 um
+     - 2 x 40 + 150 + 1,400
+
+The band height comes from the top's own logic. About 11,000 instances, of which about 4,000 are flops at
+50 to 64 um2 with scan, come to roughly 300,000 um2. At 52% over the band's 4,120 um length that needs
+140 um, so the band is 150 um. Its west end holds the video-in port registers and the input crossbar, its
+middle the register file and the crossing, and its east end the output crossbar and the video-out port
+registers. The registers that face a partition sit in the band right under that partition's pins.
+
+The channels between partitions carry the register-port wires and the clock branches. The register port
+has 83 pins over a 39.84 um channel, which gives 83 tracks on each of Metal2 and Metal4. Soft placement
+blockages keep the placer's logic out of the channels but let repair buffers in, since the 1.4 mm register
+wires may need one.
+
+.. list-table:: Top pins
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - position
+   * - ``clk_core``
+     - south
+     - southwest corner, 5 um inside the core's west edge
+   * - ``rst_core_n``
+     - south
+     - beside ``clk_core``
+   * - ``vin*``
+     - west
+     - within the band
+   * - ``vout*``
+     - east
+     - within the band
+   * - ``reg_*``
+     - north
+     - over the channel between ``u_channel1`` and ``u_channel2``
+   * - ``clk_reg``, ``rst_reg_n``, ``scan_en``, ``scan_mode``, chain 2
+     - south
+     - middle, below the register file
+   * - chains 0 and 1
+     - south
+     - west and east ends of the band
+   * - chains 3 + 4K to 6 + 4K
+     - south
+     - below ``u_channelK``
+
+Signals route up to TopMetal1, but not over the partitions, whose own grid is on TopMetal1. TopMetal2
+carries power only. Partitions bring VDD and VSS up on TopMetal1 and the top's TopMetal2 straps drop
+onto them. TopMetal2 lines wider than 5 um must keep 5 um apart where they run side by side for over
+50 um (TM2.bR), so the ring lines (10 um) and the strap pairs (8 um) keep 6 um between VDD and VSS, the
+pairs are 108 um apart, and the last pair stops at least 6 um short of the ring.
+
+Clocking
+--------
+
+``clk_core`` enters at the southwest corner. Its trunk runs east along the band as a balanced tree to the
+four partitions' clock pins, each at the middle of its partition's south edge. The farthest pin, on
+``u_channel3``, is about 3.6 mm from the corner, and a repeated trunk costs about 0.45 ns/mm at the slow
+corner. The band registers hang on branches balanced to the partitions' internal latency from the
+partition's timing model, never tapped early off the trunk.
+
+.. list-table:: Clock budget, slow corner
+   :header-rows: 1
+
+   * - part
+     - budget
+   * - top tree, corner pin to partition clock pin
+     - 1.6 ns (3.6 mm x 0.45 ns/mm)
+   * - partition tree, clock pin to registers and macros
+     - under 2.5 ns
+   * - margin for the input driver, detours and derates
+     - 1.0 ns
+   * - insertion delay, the specification's limit
+     - 5.1 ns
+   * - skew over every register of the engine
+     - 0.7 ns
+   * - band registers against the partition pin registers
+     - 0.1 ns, at both corners
+   * - port registers against their mean arrival
+     - 0.3 ns
+
+``clk_reg`` stays in the middle of the band and runs at 50 MHz, asynchronous to the core. In shift both
+clocks run at 25 MHz.
+
+Port budgets
+------------
+
+The top's port budgets are the specification's and count from the mean clock arrival at the registers.
+
+.. list-table:: Top port budgets
+   :header-rows: 1
+
+   * - interface
+     - input delay
+     - output delay
+     - clock
+   * - video in (``vin*``)
+     - 0 to 4.5 ns
+     - 0 to 4.5 ns
+     - ``clk_core``
+   * - video out (``vout*``)
+     - 0 to 4.0 ns
+     - 0 to 4.0 ns
+     - ``clk_core``
+   * - register port (``reg_*``)
+     - 0 to 9.0 ns
+     - 0 to 8.0 ns
+     - ``clk_reg``
+   * - scan chain ends
+     - 0 to 4.0 ns
+     - 0 to 4.0 ns
+     - the chain's clock
+
+A partition's budgets come from the band. Each partition input is captured right after its pin, each
+output is driven straight from a register, and the band register at the other end sits under the pin, at
+most about 200 um of wire away. The band register is clocked within 0.1 ns of the partition's pin register
+and the pin register lies within 0.3 ns of the partition's mean arrival, which is the reference of the
+partition's SDC. Both offsets can go either way, so they widen the window at both ends. The figures for
+the register (``sg13g2_sdfrbpq_1``) were read from the kit's Liberty with a 40 fF load at the slow corner
+(200 um of wire and a pin) and 5 fF at the fast corner, with the 5% derates applied.
+
+.. list-table:: Partition boundary budget
+   :header-rows: 1
+
+   * - term
+     - input max
+     - input min
+     - output max
+     - output min
+   * - band register clock-to-output (slow 0.47 x 1.05, fast 0.11 x 0.95)
+     - 0.49
+     - 0.10
+     -
+     -
+   * - band register setup (0.41 x 1.05) and hold (fast, -0.10)
+     -
+     -
+     - 0.43
+     - -0.10
+   * - 200 um of band wire
+     - 0.01
+     - 0.00
+     - 0.01
+     - 0.00
+   * - band against pin register
+     - 0.10
+     - -0.10
+     - 0.10
+     - 0.10
+   * - pin register against the partition's mean
+     - 0.30
+     - -0.30
+     - 0.30
+     - 0.30
+   * - sum
+     - 0.90
+     - -0.30
+     - 0.84
+     - 0.30
+   * - SDC value (ns)
+     - 1.0
+     - -0.3
+     - 1.0
+     - -0.3
+
+The output minimum is an outside hold requirement of 0.30 ns, which is written as an output delay of
+-0.3 ns. The same figures apply to ``vin_*``, ``vout_*``, ``cfg_*``, ``stat_*`` and ``coef_*``, since all of
+them are registered at both ends. Hold across the boundary is therefore fixed inside the partition, on the
+input side after the pin and on the output side ahead of it, and the band needs no hold buffers at the
+boundary. At the fast corner a pin register may need up to 0.5 ns of added delay, about one or two delay
+cells for each of the 353 boundary bits, or 2 to 3% of the partition's cell area against the 10% limit.
+
+Three partition inputs do not come from band registers:
+
+.. list-table:: Other partition ports
+   :header-rows: 1
+
+   * - port
+     - budget (ns)
+     - derivation
+   * - ``rst_core_n``, functional mode
+     - -0.6 to 3.5
+     - the top's synchronizer (clock-to-output and bypass mux 0.8 ns) and up to 3.6 mm of repeated wire
+       (1.6 ns), plus 0.7 ns of skew between the top's and the partition's registers; the minimum is the
+       fast clock-to-output less that skew
+   * - ``rst_core_n``, shift mode
+     - at most 10 ns, no hold
+     - ``scan_mode`` bypasses the top's synchronizer, so the pin arrives unclocked
+   * - ``scan_in``, ``scan_out``
+     - -0.7 to 5.5
+     - the top's 4.0 ns budget, up to 0.5 ns from the south edge to the partition, and 0.7 ns of skew
+
+Crossings
+---------
+
+The only paths between ``clk_reg`` and ``clk_core`` are the request and acknowledge synchronizers with
+their held words, and the reset synchronizers. Each direction is bounded by a maximum delay of 10 ns
+(one core period) without clock latency, with its hold check removed. The synchronizer leaves the held word
+two core cycles to settle, so one period bounds the skew between the word and its synchronized request.
+The reset pins are bounded the same way.
+
+Checks
+------
+
+``scripts/check_floorplan.tcl`` holds a placed partition or top to this plan: utilization, keep-outs, pin
+edges, macro orientation and arrangement, the scan chains, routing layers and TopMetal2 spacing. It fails
+above 60% utilization, because placement repair adds up to about 15% of the cells to the 52% start, and
+beyond 60% too little room is left for the clock tree and hold repair to route. A chain must run from each
+``scan_in`` bit to the matching ``scan_out`` through scan flops and buffers only, every flop on the chain's
+clock, and must not end on a synchronizer's first stage. ``scripts/check_withdrawn.sh`` fails on any
+netlist or GDS that still holds ``RM_IHPSG13_1P_1024x64_c2_bm_bist``.

@@ -1,0 +1,135 @@
+# Checks that stop a stage
+
+# Constraints, with every object query required to match
+proc read_constraints {files} {
+  set ::constraint_misses {}
+  set wrapped {}
+  foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+    foreach name [list ::$command ::sta::$command] {
+      if {[namespace which -command $name] eq ""} {
+        continue
+      }
+      rename $name ${name}_unchecked
+      lappend wrapped $name
+      proc $name {args} [string map [list @COMMAND@ $command @ORIGINAL@ ${name}_unchecked] {
+        set result [uplevel 1 [list @ORIGINAL@ {*}$args]]
+        if {[llength $result] == 0 && "-quiet" ni $args && [info level] == 1} {
+          lappend ::constraint_misses "@COMMAND@ $args"
+        }
+        return $result
+      }]
+    }
+  }
+  set status [catch {
+    foreach file $files {
+      read_sdc $file
+    }
+  } message]
+  foreach name $wrapped {
+    rename $name ""
+    rename ${name}_unchecked $name
+  }
+  if {$status} {
+    error "constraints could not be read: $message"
+  }
+  if {[llength $::constraint_misses] > 0} {
+    foreach miss $::constraint_misses {
+      puts "constraint matches nothing: $miss"
+    }
+    error "[llength $::constraint_misses] constraint queries match nothing"
+  }
+}
+
+# Every endpoint timed, every register clocked, no loop
+proc check_constraints {} {
+  if {![check_setup -verbose]} {
+    error "check_setup found unconstrained or unclocked logic"
+  }
+}
+
+# Macros placed, fixed, on the grid, inside the core and apart
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set faults {}
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      lappend faults "$name is not fixed ([$inst getPlacementStatus])"
+    }
+    set box [$inst getBBox]
+    set coordinates [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lassign $coordinates x0 y0 x1 y1
+    if {$x0 < [$core xMin] || $y0 < [$core yMin] || $x1 > [$core xMax] || $y1 > [$core yMax]} {
+      lappend faults "$name lies outside the core"
+    }
+    lassign [$inst getOrigin] x y
+    if {$x % $grid != 0 || $y % $grid != 0} {
+      lappend faults "$name is off the manufacturing grid"
+    }
+    foreach {other other_box} $boxes {
+      lassign $other_box u0 v0 u1 v1
+      if {$x0 < $u1 && $u0 < $x1 && $y0 < $v1 && $v0 < $y1} {
+        lappend faults "$name overlaps $other"
+      }
+    }
+    lappend boxes $name $coordinates
+  }
+  foreach fault $faults {
+    puts "macro fault: $fault"
+  }
+  if {[llength $faults] > 0} {
+    error "[llength $faults] macro placement faults"
+  }
+  puts "macros checked: [expr {[llength $boxes] / 2}] placed legally"
+}
+
+# Every supply pin of every instance on a supply net, and each grid whole
+proc check_supplies {nets {grids 1}} {
+  set block [ord::get_db_block]
+  set open {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$net isSpecial] || [$net getSigType] ne $type} {
+        lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  foreach pin [lrange $open 0 19] {
+    puts "supply pin not on a supply net: $pin"
+  }
+  if {[llength $open] > 0} {
+    error "[llength $open] supply pins are not connected"
+  }
+  if {!$grids} {
+    puts "supplies checked: every supply pin connected"
+    return
+  }
+  foreach net $nets {
+    check_power_grid -net $net
+  }
+  puts "supplies checked: every supply pin connected, grids of $nets whole"
+}
+
+# Worst and total slack; setup at the slow corner, hold at the fast one
+proc report_slacks {stage report} {
+  puts "timing at $stage"
+  report_worst_slack -max -digits 3
+  report_wns -max -digits 3
+  report_tns -max -digits 3
+  report_worst_slack -min -digits 3
+  report_checks -path_delay max -corner slow -format end -group_path_count 10
+  report_checks -path_delay min -corner fast -format end -group_path_count 10
+  report_checks -path_delay max -corner slow -group_path_count 20 -fields {capacitance slew fanout} -format full_clock_expanded > $report
+  report_checks -path_delay min -corner fast -group_path_count 20 -format full_clock_expanded >> $report
+}

@@ -1,0 +1,3 @@
+# Wire parasitics of the platform
+
+source $platform/setRC.tcl

@@ -1,0 +1,75 @@
+# Scaling channel partition
+
+set block_name scaler_channel
+set macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
+set block_lefs {}
+set block_libs {}
+
+# Floorplan
+set site CoreSite
+set utilization 0.52
+set macro_halo 40.0
+set east_column_width 175.0
+set die_margin 2.0
+set line_store_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set coefficient_master RM_IHPSG13_1P_64x64_c2_bm_bist
+set line_store_pattern {*u_line_store*u_bank[0-3]*}
+set coefficient_pattern {*u_coef_store*u_memory*}
+set logic_strip_height 60.0
+
+# Pins, all on the south edge, west to east
+set pin_layer Metal2
+set pin_groups {
+  video_in      {vin_*}
+  configuration {cfg_*}
+  status        {stat_*}
+  scan          {scan_*}
+  reset         {rst_core_n}
+  coefficients  {coef_*}
+  video_out     {vout_*}
+}
+set clock_port clk_core
+
+# Power grid
+set supply_nets {VDD VSS}
+set rail_width 0.44
+set topmetal1_width 2.2
+set topmetal1_pitch 75.6
+set sram_metal5_width 2.0
+set sram_metal5_pitch 16.0
+
+# Scan
+set scan_twins {
+  sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+set scan_chains 4
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_band 20000
+set flow_free_ports {scan_en scan_mode}
+set flow_free_port_delay 5.0
+set synchronizer_first_stage {(^|[./])stage1(\$|_reg|$)}
+
+# Placement
+set place_density 0.60
+set min_signal_layer Metal2
+set max_signal_layer Metal5
+set min_clock_layer Metal2
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
+
+# Clock tree and repair
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_cluster_size 8
+set clock_cluster_diameter 60
+set clock_max_skew 0.3
+set setup_margin 0.05
+set hold_margin 0.1
+
+# Routing
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
