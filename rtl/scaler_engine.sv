@@ -5,9 +5,7 @@
 // resets are released through their own synchronizer, which scan_mode
 // bypasses. Scan chains 0 to 2 belong to the top's own logic and are stitched
 // by the layout flow, so their outputs are tied low here.
-module scaler_engine #(
-  parameter int H_TAPS = 4
-) (
+module scaler_engine (
   input  logic        clk_core,
   input  logic        clk_reg,
   input  logic        rst_core_n,
@@ -368,9 +366,7 @@ module scaler_engine #(
   );
 
   // Channels
-  scaler_channel #(
-    .H_TAPS (H_TAPS)
-  ) u_channel0 (
+  scaler_channel u_channel0 (
     .clk_core        (clk_core),
     .rst_core_n      (core_rst_n),
     .vin_valid       (channel_in_valid[0]),
@@ -421,9 +417,7 @@ module scaler_engine #(
     .scan_out        (scan_out[6:3])
   );
 
-  scaler_channel #(
-    .H_TAPS (H_TAPS)
-  ) u_channel1 (
+  scaler_channel u_channel1 (
     .clk_core        (clk_core),
     .rst_core_n      (core_rst_n),
     .vin_valid       (channel_in_valid[1]),
@@ -474,9 +468,7 @@ module scaler_engine #(
     .scan_out        (scan_out[10:7])
   );
 
-  scaler_channel #(
-    .H_TAPS (H_TAPS)
-  ) u_channel2 (
+  scaler_channel u_channel2 (
     .clk_core        (clk_core),
     .rst_core_n      (core_rst_n),
     .vin_valid       (channel_in_valid[2]),
@@ -527,9 +519,7 @@ module scaler_engine #(
     .scan_out        (scan_out[14:11])
   );
 
-  scaler_channel #(
-    .H_TAPS (H_TAPS)
-  ) u_channel3 (
+  scaler_channel u_channel3 (
     .clk_core        (clk_core),
     .rst_core_n      (core_rst_n),
     .vin_valid       (channel_in_valid[3]),
