@@ -3,7 +3,7 @@
 // Every net between the units carries the same name at both ends, so the
 // units are connected by name.
 module scaler_channel #(
-  parameter int H_TAPS = 4
+  parameter int H_TAPS = 3
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,

@@ -1,0 +1,90 @@
+{
+  "top": "scaler_engine",
+  "files": [
+    "rtl/sram_512x64.sv",
+    "rtl/sram_64x64.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sync_bit.sv",
+    "rtl/reset_sync.sv",
+    "rtl/chan_config.sv",
+    "rtl/chan_input.sv",
+    "rtl/line_store.sv",
+    "rtl/vert_filter.sv",
+    "rtl/coef_store.sv",
+    "rtl/horiz_filter.sv",
+    "rtl/peaking.sv",
+    "rtl/chan_output.sv",
+    "rtl/scaler_channel.sv",
+    "rtl/reg_port.sv",
+    "rtl/reg_crossing.sv",
+    "rtl/reg_file.sv",
+    "rtl/stream_router.sv",
+    "rtl/scaler_engine.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 10,
+      "target_ns": 10
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 20,
+      "target_ns": 20
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "scaler_engine_tb",
+    "files": [
+      "model/scaler_model.sv",
+      "tests/cases/scaler_coefficients.sv",
+      "tb/scaler_tb_pkg.sv",
+      "tb/scaler_engine_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +seed=1"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/scaler_model.sv",
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/scaler_engine.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_mpixel_per_s",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "The VHDL standard's float package gets sqrt(2) wrong"
+    ]
+  }
+}

@@ -1,0 +1,27 @@
+include = "signoff/scaler_channel.limits.toml"
+design = "designs/scaler_channel.json"
+
+[files]
+synth = "build/scaler_channel/synth.v"
+def = "build/scaler_channel/final.def"
+gds = "build/scaler_channel/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/scaler_channel.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/scaler_channel.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the layout flow after synthesis"

@@ -1,0 +1,45 @@
+include = "signoff/scaler_engine.limits.toml"
+design = "designs/scaler_engine.json"
+
+[files]
+synth = "build/scaler_engine/synth.v"
+def = "build/scaler_engine/final.def"
+gds = "build/scaler_engine/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/scaler_engine.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/scaler_engine.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the layout flow after synthesis"
+
+# Register-port handshake between the two clocks
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_crossing.request", "u_reg_crossing.acknowledge"]
+reason = "four-phase request and acknowledge levels, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_crossing.held_write", "u_reg_crossing.held_address", "u_reg_crossing.held_wdata", "u_reg_crossing.held_rdata"]
+reason = "held request and read data, stable while the synchronized request or acknowledge that qualifies them is high"
+
+# Resets from the pins
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through a reset synchronizer in each domain"
