@@ -70,14 +70,17 @@ about 12 ``clk_reg`` cycles. While the core is in reset an access waits, and
 ``reg_ack`` rises only after the core is out of reset. During a reset of the
 register port ``reg_ack`` is low. A request that was already seen by the core
 before ``rst_reg_n`` asserted is completed once, and one that was not is never
-made.
+made. A requester that holds ``reg_req`` high through a reset of the register
+port is served again as a new access after it. An access acknowledged before
+``rst_core_n`` asserted took effect before the reset, which then clears it.
 
 Registers
 =========
 
 Every register resets to zero on ``rst_core_n`` unless noted. A write to an
 unmapped address does nothing, a read returns zero, and both set the address
-error bit.
+error bit. Writes to ``ID`` and ``STATUS`` are ignored without an error. In
+``ERROR`` a new event wins over a clear written in the same cycle.
 
 Global registers
 ----------------
@@ -101,7 +104,8 @@ Address    Name          Type  Fields
 A write to ``OUT_SELK`` starts an output switch, which completes as the design
 specification says (detach at the old channel's next ``sof`` or idle state,
 attach at the new channel's ``sof``). ``STATUS[12+K]`` is high until it has
-completed. A write while a switch is pending replaces the target.
+completed. A write while a switch is pending replaces the target, and
+``OUT_SELK`` reads back the last value written, not the current attachment.
 
 Channel registers
 -----------------
@@ -153,7 +157,8 @@ read ``COEF_HI(w)``     returns the read staging register, without a memory acce
 
 Only the memory accesses (write ``COEF_HI``, read ``COEF_LO``) need the channel
 disabled and idle. Otherwise they complete without touching the memory, a read
-returns zero, and ``ERROR[N]`` is set. The staging registers reset to zero.
+returns zero (and loads zero into the read staging register), and ``ERROR[N]``
+is set. The staging registers reset to zero.
 
 Requests on one resource
 ========================
