@@ -21,3 +21,8 @@ PICTURE_RUN   = QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads $(THREADS) -no_sp
 # Simulation and equivalence
 SIM   ?= poppy
 EQUIV ?= eqcheck
+include tools/equiv.mk
+
+# GDS merge in KLayout's Python module
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+GDS_RUN     = $(GDS_PYTHON) $(1)
