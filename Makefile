@@ -1,11 +1,12 @@
-# Build of the video scaling and peaking engine: platform, synthesis, floorplan, placement and global route
+# Build of the video scaling and peaking engine: platform, synthesis, layout and hand-off views
 
 include tools/tools.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all setup synth-channel synth-engine place-channel groute-channel cts-channel route-channel clean FORCE
+.PHONY: all setup synth-channel synth-engine place-channel groute-channel cts-channel route-channel finish-channel \
+  views-channel channel clean FORCE
 
 BUILD    := build
 ROOT     := $(CURDIR)
@@ -25,7 +26,7 @@ ENGINE_SDC  ?= constraints/scaler_engine.func.sdc
 CHANNEL := $(BUILD)/scaler_channel
 ENGINE  := $(BUILD)/scaler_engine
 
-all: groute-channel synth-engine
+all: channel synth-engine
 
 # Inputs of a stage, by content: the file sums and the settings named, rewritten only when they change.
 # $(call stage_inputs,FILES,SETTINGS)
@@ -63,6 +64,10 @@ $(CHANNEL)/synth.inputs: $(BUILD)/platform.done FORCE
 
 $(CHANNEL)/synth/synth.v: $(CHANNEL)/synth.inputs
 	$(call synthesize,$(CHANNEL)/synth,scaler_channel,$(CHANNEL_RTL),$(CHANNEL_SDC))
+
+# Sign-off reads the synthesized netlist beside the final layout
+$(CHANNEL)/synth.v: $(CHANNEL)/synth/synth.v
+	cp $< $@
 
 # The channels are hardened blocks at the top
 $(ENGINE)/synth.inputs: $(BUILD)/platform.done FORCE
@@ -131,7 +136,7 @@ $(CHANNEL)/cts.inputs: $(CHANNEL)/3_place.odb FORCE
 
 $(CHANNEL)/5_cts.odb: $(CHANNEL)/cts.inputs
 	$(call layout,flow/scaler_channel/cts.tcl,5_cts)
-	@grep -E '^(utilization|macros checked|supplies checked):|^(worst slack|wns|tns)|CTS-0912' $(CHANNEL)/logs/5_cts.log
+	@grep -E '^(clock arrival|hold cells|utilization|macros checked|supplies checked):?|^(worst slack|wns|tns)|CTS-0901' $(CHANNEL)/logs/5_cts.log
 
 route-channel: $(CHANNEL)/6_route.odb
 
@@ -141,7 +146,53 @@ $(CHANNEL)/route.inputs: $(CHANNEL)/5_cts.odb FORCE
 $(CHANNEL)/6_route.odb: $(CHANNEL)/route.inputs
 	$(call layout,flow/scaler_channel/route.tcl,6_route)
 	$(call pictures,$(CHANNEL)/6_route.def,$(CHANNEL)/6_route,0)
-	@grep -E '^(utilization):|^(worst slack|wns|tns)|DRT-0199|ANT-000' $(CHANNEL)/logs/6_route.log
+	@grep -E '^(route|hold cells|utilization):|ANT-000' $(CHANNEL)/logs/6_route.log
+
+# Fill, final database, DEF and netlist, extracted timing, then the merged GDS
+finish-channel: $(CHANNEL)/final.gds
+
+$(CHANNEL)/finish.inputs: $(CHANNEL)/6_route.odb FORCE
+	$(call stage_inputs,$(CHANNEL)/6_route.def $(CHANNEL_SDC) $(CHANNEL_FLOW) flow/scaler_channel/finish.tcl tools/tools.mk)
+
+$(CHANNEL)/final.odb: $(CHANNEL)/finish.inputs
+	$(call layout,flow/scaler_channel/finish.tcl,final)
+	@grep -E '^(clock arrival|hold cells|utilization|macros checked|supplies checked):?|^(worst slack|wns|tns)' $(CHANNEL)/logs/final.log
+
+CHANNEL_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(patsubst %,$(PLATFORM)/lef/%.lef,$(MACROS))
+CHANNEL_GDS  := $(PLATFORM)/gds/sg13g2_stdcell.gds $(patsubst %,$(PLATFORM)/gds/%.gds,$(MACROS))
+
+$(CHANNEL)/final.gds: $(CHANNEL)/final.odb $(CHANNEL)/synth.v flow/common/gds.py
+	$(call GDS_RUN,$(ROOT)/flow/common/gds.py) $(CHANNEL)/final.def $@ $(PLATFORM)/sg13g2.map $(CHANNEL_LEFS) -- $(CHANNEL_GDS) \
+	  > $(CHANNEL)/logs/gds.log 2>&1 || { tail -20 $(CHANNEL)/logs/gds.log; exit 1; }
+	@cat $(CHANNEL)/logs/gds.log
+	bash scripts/check_withdrawn.sh $(CHANNEL)/final.v $@
+
+# Abstract and one timing model a corner, each corner in a session of its own
+VIEW_CORNERS := slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C
+VIEWS := $(CHANNEL)/views
+
+views-channel: $(VIEWS)/scaler_channel.lef $(patsubst %,$(VIEWS)/scaler_channel_%.lib,$(VIEW_CORNERS))
+
+$(VIEWS)/views.inputs: $(CHANNEL)/final.odb FORCE
+	$(call stage_inputs,$(CHANNEL)/final.def $(CHANNEL)/final.spef $(CHANNEL_SDC) $(CHANNEL_FLOW) flow/scaler_channel/views.tcl tools/tools.mk)
+
+$(VIEWS)/scaler_channel.views.sdc: $(VIEWS)/views.inputs
+	grep -v '^set_driving_cell' $(CHANNEL_SDC) > $@
+
+$(VIEWS)/scaler_channel_%.lib: $(VIEWS)/scaler_channel.views.sdc
+	@mkdir -p $(CHANNEL)/logs
+	$(CHANNEL_ENV) VIEW_CORNER=$* VIEW_OUT=$(ROOT)/$(VIEWS) VIEW_SDC=$(ROOT)/$< $(if $(filter slow_1p08V_125C,$*),VIEW_ABSTRACT=1) \
+	  $(call PNR_RUN,$(ROOT)/flow/scaler_channel/views.tcl,$(ROOT)/$(CHANNEL)/logs/views_$*.log) > /dev/null 2>&1 \
+	  || { grep -v '^read ' $(CHANNEL)/logs/views_$*.log | tail -30; exit 1; }
+	test -s $@
+
+$(VIEWS)/scaler_channel.lef: $(VIEWS)/scaler_channel_slow_1p08V_125C.lib
+	test -s $@
+
+channel: views-channel
 
 clean:
 	rm -rf $(CHANNEL) $(ENGINE) $(BUILD)/platform $(BUILD)/platform.inputs $(BUILD)/platform.done
+
+# Landing checks
+include scripts/ci.mk

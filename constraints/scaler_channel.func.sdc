@@ -25,6 +25,8 @@ set boundary_outputs [get_ports {vin_ready vout_valid vout_sof vout_eol vout_str
 # Drivers and loads of the top's band
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X $boundary_inputs
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports {rst_core_n scan_in[*]}]
+# Clock pin, fed by one buffer of the top's tree
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports clk_core]
 set_load 0.040 $boundary_outputs
 set_load 0.040 [get_ports {scan_out[*]}]
 

@@ -25,3 +25,12 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the layout flow after synthesis"
+
+# Partition port budgets, derived in the floorplan document from the band
+# registers that face the pins
+[[timing.port]]
+name = "*"
+input_ns = [-0.3, 1.0]
+output_ns = [-0.3, 1.0]
+driver = "sg13g2_buf_2"
+load_ff = 40

@@ -43,3 +43,49 @@ scheme = "reset"
 from = ["rst_core_n", "rst_reg_n"]
 modes = ["func"]
 reason = "asserted asynchronously and released through a reset synchronizer in each domain"
+
+# The hardened channel partition
+[[macro]]
+name = "scaler_channel"
+
+# Port budgets in shift mode: the functional budgets stand, at the slower clock
+[[timing.port]]
+name = "vin*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "vout*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 8.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# Scan ports, timed in both modes
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# Clock and reset pins
+[[timing.port]]
+name = "clk_*"
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = "rst_*"
+driver = "sg13g2_buf_2"

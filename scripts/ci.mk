@@ -1,0 +1,70 @@
+# Continuous integration of the channel and the top
+
+SIGNOFF ?= signoff
+comma := ,
+
+# Mutants join the bench checks once the testbench passes: make ci CI_MUTANTS=1
+CI_MUTANTS ?= 0
+CI_FUNCTION_CHECKS := lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
+
+CI_DIR := $(BUILD)/ci
+CI_STEPS := function-channel function-engine place-channel equiv-channel early-channel floorplan-channel \
+  synth-engine early-engine withdrawn
+
+.PHONY: ci equiv-channel $(addprefix ci-,$(CI_STEPS))
+
+# Each step runs in its own make, so one failure does not stop the rest
+ci:
+	@mkdir -p $(CI_DIR)/logs
+	@passed=0; failed=0; table=""; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory ci-$$step > $(CI_DIR)/logs/$$step.log 2>&1; then \
+	    result=passed; passed=$$((passed + 1)); tail -3 $(CI_DIR)/logs/$$step.log; \
+	  else \
+	    result=FAILED; failed=$$((failed + 1)); tail -40 $(CI_DIR)/logs/$$step.log; \
+	  fi; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  echo "ci: $$step $$result in $$seconds s"; \
+	  table="$$table$$(printf '%-20s %-7s %6d s' $$step $$result $$seconds)\n"; \
+	done; \
+	echo; \
+	printf "$$table" | tee $(CI_DIR)/summary.txt; \
+	echo "$$passed passed, $$failed failed" | tee -a $(CI_DIR)/summary.txt; \
+	test $$failed -eq 0
+
+# Testbench, and mutants when switched on
+ci-function-channel ci-function-engine: ci-function-%:
+	$(SIGNOFF) run signoff/scaler_$*.toml -j $(THREADS) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/scaler_$*.function
+
+ci-place-channel: place-channel
+
+ci-synth-engine: synth-engine
+
+# Placed partition netlist against the RTL, in functional mode with the chains' outputs taken off
+EQUIV_CHANNEL_NETLIST ?= $(CHANNEL)/3_place.v
+EQUIV_CHANNEL_DIR ?= $(CHANNEL)/equiv
+EQUIV_CHANNEL_CLOCKS = $(shell python3 -c 'import json; print(" ".join(c["port"] for c in json.load(open("designs/scaler_channel.json"))["clocks"]))')
+EQUIV_CHANNEL_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/scaler_channel.json"))["files"]))')
+EQUIV_LIBS = $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach macro,$(MACROS),$(PLATFORM)/lib/$(macro)_slow_1p08V_125C.lib)
+
+equiv-channel ci-equiv-channel: $(CHANNEL)/3_place.odb
+	$(call EQUIV_RUN,$(EQUIV_CHANNEL_DIR),scaler_channel,$(EQUIV_CHANNEL_RTL),$(EQUIV_CHANNEL_NETLIST),$(CHANNEL)/synth/stages,$(EQUIV_LIBS),$(EQUIV_CHANNEL_CLOCKS),scan_en=0 scan_mode=0,scan_out)
+
+# Constraints and taps before routing: the partition as placed, the top as synthesized
+ci-early-channel: $(CHANNEL)/3_place.odb
+	$(SIGNOFF) run signoff/scaler_channel.toml -j $(THREADS) --early $(CHANNEL)/3_place.def
+
+ci-early-engine: $(ENGINE)/synth/synth.v
+	$(SIGNOFF) run signoff/scaler_engine.toml -j $(THREADS) --early $(ENGINE)/synth/synth.v
+
+# Placed partition against the floorplan, scan and layer settings
+ci-floorplan-channel: $(CHANNEL)/3_place.odb
+	DEF=$(CHANNEL)/3_place.def BLOCK=scaler_channel SETTINGS=flow/scaler_channel/settings.tcl \
+	LEF="$(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(PLATFORM)/lef/$(macro).lef)" \
+	$(OPENROAD) -threads $(THREADS) -no_splash -no_init -exit scripts/check_floorplan.tcl
+
+# No netlist of this run holds the withdrawn macro
+ci-withdrawn: $(CHANNEL)/synth/synth.v $(CHANNEL)/3_place.odb $(ENGINE)/synth/synth.v
+	scripts/check_withdrawn.sh $(CHANNEL)/synth/synth.v $(CHANNEL)/3_place.v $(ENGINE)/synth/synth.v
