@@ -298,9 +298,13 @@ module stream_router (
         out_stage_ready[k] <= 1'b0;
         out_head[k]        <= '0;
       end else begin
+        // The head keeps its last pixel while empty, so the port's flags
+        // stay known after reset
         if (load) begin
           out_valid[k] <= out_skid_valid[k] | out_push[k];
-          out_head[k]  <= out_skid_valid[k] ? out_skid[k] : out_pixel[k];
+        end
+        if (load && (out_skid_valid[k] || out_push[k])) begin
+          out_head[k] <= out_skid_valid[k] ? out_skid[k] : out_pixel[k];
         end
         out_skid_valid[k]  <= skid_next;
         out_stage_ready[k] <= ~skid_next;
