@@ -196,3 +196,4 @@ clean:
 
 # Landing checks
 include scripts/ci.mk
+include scripts/checks.mk
