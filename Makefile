@@ -189,7 +189,7 @@ $(VIEWS)/scaler_channel_%.lib: $(VIEWS)/scaler_channel.views.sdc
 $(VIEWS)/scaler_channel.lef: $(VIEWS)/scaler_channel_slow_1p08V_125C.lib
 	test -s $@
 
-channel: views-channel
+channel: finish-channel views-channel
 
 clean:
 	rm -rf $(CHANNEL) $(ENGINE) $(BUILD)/platform $(BUILD)/platform.inputs $(BUILD)/platform.done

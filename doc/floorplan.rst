@@ -25,9 +25,9 @@ along each of the five pin edges and along the east side of the column; the west
 edges need none.
 
 The size follows from the cell area at the starting utilization of 52%, where utilization is the
-standard-cell area over the placeable area (the core less macros and keep-outs). The first figures are
-below; the partition's floorplan script derives its core height again from the synthesized cell area (flops
-counted as their scan twins) and prints the result.
+standard-cell area over the placeable area (the core less macros and keep-outs). The partition's floorplan
+script derives the core height again from the synthesized cell area, with flops counted as their scan
+twins, and prints the result. The figures below are those of the synthesis with three horizontal luma taps.
 
 .. list-table:: Partition size
    :header-rows: 1
@@ -36,24 +36,36 @@ counted as their scan twins) and prints the result.
      - area (um2)
      - note
    * - standard cells
-     - 280,000
-     - first estimate, 18,000 instances
+     - 312,052
+     - synthesis, 18,376 instances
+   * - standard cells with scan flops
+     - 361,018
+     - 3,368 flops as ``sg13g2_sdfrbpq``
    * - placeable area at 52%
-     - 538,500
-     - 280,000 / 0.52
+     - 694,300
+     - 361,018 / 0.52; the core built has 696,640 (51.8%)
    * - macros
      - 650,897
      - 4 x 150,102 (512x64) + 50,489 (64x64)
    * - keep-outs
-     - 198,000
-     - 5 x 784.48 x 40 on the pin edges, 40 x about 1,030 on the east side
+     - 198,085
+     - 40 um on the five pin edges and the east side; with the macros 824.5 x 1,029.7 um
    * - core
-     - 1,387,000
-     - about 1.0 mm x 1.4 mm
+     - 1,545,624
+     - 1,024.8 um x 1,508.2 um
 
-With a core 1,000 um wide, the macro column and its east keep-out take 824.5 um, leaving an east logic
-column of 175 um. The column's macros are 829.7 um tall and its five pin-edge keep-outs 200 um, so a
-height of 1,400 um leaves 370 um for the south region and the two logic strips (250 um and 2 x 60 um).
+The core is 1,024.8 um wide. The macro column and its east keep-out take 824.5 um, which leaves an east
+logic column of 200 um. With 175 um the first global route overflowed in that column beside line-store
+pair B, because every wire between the strips and the south region runs through it. The column's macros
+are 829.7 um tall, its five pin-edge keep-outs 200 um and its two logic strips 120 um, so the column takes
+1,149.7 um of the 1,508.2 um height and leaves 358.5 um for the south region. With a 2.4 um margin on the
+sides and 3.78 um at the south and north edges, the partition is 1,029.6 um x 1,515.8 um.
+
+Every wire between the south region and the east column turns at the coefficient macro's southeast corner.
+When the macro's south edge cut a 7.2 um global-routing cell near its top, that cell kept too little vertical
+room and global routing overflowed there. The floorplan script therefore lowers the coefficient macro, by
+widening the logic strip of pair A by up to one cell height, until its south edge lies 1 um above a cell
+boundary (5.28 um for the current netlist).
 
 Top level
 ---------
@@ -68,7 +80,7 @@ after synthesis moves the die with it.
      - value
      - derivation
    * - partition
-     - 1,000 x 1,400 um
+     - 1,029.6 x 1,515.8 um
      - above
    * - channel between partitions
      - 40 um at most
@@ -80,11 +92,11 @@ after synthesis moves the die with it.
      - 40 um each side
      - TopMetal1 and TopMetal2 ring, 2 x 10 um lines 6 um apart, 6 um off the core
    * - die width
-     - 4,200 um
-     - 2 x 40 + 4 x 1,000 + 3 x 40
+     - 4,318 um
+     - 2 x 40 + 4 x 1,029.6 + 3 x 40
    * - die height
-     - 1,630 um
-     - 2 x 40 + 150 + 1,400
+     - 1,746 um
+     - 2 x 40 + 150 + 1,515.8
 
 The band height comes from the top's own logic. About 11,000 instances, of which about 4,000 are flops at
 50 to 64 um2 with scan, come to roughly 300,000 um2. At 52% over the band's 4,120 um length that needs

@@ -133,3 +133,89 @@ proc report_slacks {stage report} {
   report_checks -path_delay max -corner slow -group_path_count 20 -fields {capacitance slew fanout} -format full_clock_expanded > $report
   report_checks -path_delay min -corner fast -group_path_count 20 -format full_clock_expanded >> $report
 }
+
+# Clock arrivals at registers and macros: late at the slow corner, early at the fast one
+proc report_clock_arrivals {} {
+  set groups {registers {} macros {} gates {}}
+  foreach pin [get_pins -hierarchical {*/CLK */A_CLK}] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    set group registers
+    if {[string match RM_* $master]} {
+      set group macros
+    } elseif {[string match *lgcp* $master]} {
+      set group gates
+    }
+    dict lappend groups $group [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+  }
+  dict for {group arrivals} $groups {
+    if {[llength $arrivals] == 0} {
+      continue
+    }
+    foreach index {0 1} corner {slow fast} {
+      set values [lsort -real [lmap arrival $arrivals {lindex $arrival $index}]]
+      set sum 0.0
+      foreach value $values {
+        set sum [expr {$sum + $value}]
+      }
+      puts [format "clock arrival %-9s %-4s %5d pins  min %.3f  mean %.3f  max %.3f  spread %.3f ns" $group $corner \
+        [llength $values] [lindex $values 0] [expr {$sum / [llength $values]}] [lindex $values end] \
+        [expr {[lindex $values end] - [lindex $values 0]}]]
+    }
+  }
+}
+
+# Area of the cells that hold repair added, against all standard cells
+proc report_hold_cells {} {
+  set block [ord::get_db_block]
+  set units [expr {double([$block getDbUnitsPerMicron])}]
+  set total 0.0
+  set hold 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller]} {
+      continue
+    }
+    set area [expr {[$master getWidth] * [$master getHeight] / $units / $units}]
+    set total [expr {$total + $area}]
+    if {[dict exists $::hold_instances [$inst getName]]} {
+      set hold [expr {$hold + $area}]
+      incr count
+    }
+  }
+  puts [format "hold cells: %d cells, %.0f um2 of %.0f um2 standard-cell area (%.2f%%)" $count $hold $total [expr {100.0 * $hold / $total}]]
+  return [expr {$hold / $total}]
+}
+
+# Hold cells are marked in the database by a property, so that later stages can count them
+proc instance_names {} {
+  set names [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set names [$inst getName] 1
+  }
+  return $names
+}
+
+proc mark_hold_cells {before pattern} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $before [$inst getName]] && [string match $pattern [$inst getName]]} {
+      odb::dbIntProperty_create $inst hold_cell 1
+    }
+  }
+  load_hold_cells
+}
+
+proc repair_hold {margin} {
+  set before [instance_names]
+  repair_timing -hold -hold_margin $margin
+  mark_hold_cells $before *
+}
+
+proc load_hold_cells {} {
+  set ::hold_instances [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[odb::dbIntProperty_find $inst hold_cell] ne "NULL"} {
+      dict set ::hold_instances [$inst getName] 1
+    }
+  }
+}

@@ -20,7 +20,9 @@ proc free_scan_ports {} {
 }
 free_scan_ports
 
-# The library's fanout limit of 8 binds the leaves, and skew is bounded so the tree does not spend it on timing
+# Clock tree: the library's fanout limit of 8 binds the leaves, and the skew bound keeps the builder from spending
+# skew on timing. An explicit buffer distance added two levels and 0.3 ns of insertion delay to this tree, so the
+# builder's own buffering of the long root wire is kept.
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
@@ -33,17 +35,24 @@ free_scan_ports
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
+report_clock_arrivals
+repair_design -slew_margin $slew_margin -cap_margin $capacitance_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
+
+# Sizing for slack can leave a weak driver on a long net
+repair_design -slew_margin $slew_margin -cap_margin $capacitance_margin
 detailed_placement
 check_placement -verbose
 check_macros
 check_supplies $supply_nets
 report_utilization
+report_hold_cells
 
 estimate_parasitics -placement
-report_clock_skew
+report_clock_arrivals
 report_clock_latency -include_internal_latency
+report_check_types -max_fanout -max_slew -violators
 report_slacks "clock tree" $::env(FLOW_OUT)/5_cts_timing.rpt
 
 write_verilog $::env(FLOW_OUT)/5_cts.v

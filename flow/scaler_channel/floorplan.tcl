@@ -45,39 +45,45 @@ set macro_width [expr {double([$line_store getWidth]) / $units}]
 set bank_height [expr {double([$line_store getHeight]) / $units}]
 set coefficient_height [expr {double([$coefficient getHeight]) / $units}]
 
-# Column from the north edge down: pair B, pair A, coefficients. Each entry: name, height, orientation, pin edge
-set strip_height [expr {2 * $macro_halo + $logic_strip_height}]
-set column [list \
-  [list [lindex $banks 3] $bank_height R0 south] \
-  [list strip $strip_height] \
-  [list [lindex $banks 2] $bank_height MX north] \
-  [list [lindex $banks 1] $bank_height R0 south] \
-  [list strip $strip_height] \
-  [list [lindex $banks 0] $bank_height MX north] \
-  [list [lindex $coefficients 0] $coefficient_height R0 south]]
+# Column from the north edge down: pair B, pair A, coefficients. Each entry: name, height, orientation, pin edge.
+# The strip of pair A may grow by PAD, which moves the coefficient macro down.
+proc plan_column {pad} {
+  global banks coefficients bank_height coefficient_height macro_halo logic_strip_height macro_width
+  set strip_height [expr {2 * $macro_halo + $logic_strip_height}]
+  set column [list \
+    [list [lindex $banks 3] $bank_height R0 south] \
+    [list strip $strip_height] \
+    [list [lindex $banks 2] $bank_height MX north] \
+    [list [lindex $banks 1] $bank_height R0 south] \
+    [list strip [expr {$strip_height + $pad}]] \
+    [list [lindex $banks 0] $bank_height MX north] \
+    [list [lindex $coefficients 0] $coefficient_height R0 south]]
 
-# Keep-out of each macro, relative to the core's top-left: the macro, its pin-edge halo and its east halo
-set core_width [snap_up [expr {$macro_width + $macro_halo + $east_column_width}] $site_width]
-set depth 0.0
-set placements {}
-set keepouts {}
-foreach entry $column {
-  lassign $entry name height orientation pin_edge
-  set top [expr {-$depth}]
-  set bottom [expr {$top - $height}]
-  set depth [expr {$depth + $height}]
-  if {$name eq "strip"} {
-    continue
+  # Keep-out of each macro, relative to the core's top-left: the macro, its pin-edge halo and its east halo
+  set depth 0.0
+  set placements {}
+  set keepouts {}
+  foreach entry $column {
+    lassign $entry name height orientation pin_edge
+    set top [expr {-$depth}]
+    set bottom [expr {$top - $height}]
+    set depth [expr {$depth + $height}]
+    if {$name eq "strip"} {
+      continue
+    }
+    lappend placements [list $name $bottom $orientation]
+    lappend keepouts [list 0.0 $bottom [expr {$macro_width + $macro_halo}] $top]
+    if {$pin_edge eq "south"} {
+      lappend keepouts [list 0.0 [expr {$bottom - $macro_halo}] [expr {$macro_width + $macro_halo}] $bottom]
+    } else {
+      lappend keepouts [list 0.0 $top [expr {$macro_width + $macro_halo}] [expr {$top + $macro_halo}]]
+    }
   }
-  lappend placements [list $name $bottom $orientation]
-  lappend keepouts [list 0.0 $bottom [expr {$macro_width + $macro_halo}] $top]
-  if {$pin_edge eq "south"} {
-    lappend keepouts [list 0.0 [expr {$bottom - $macro_halo}] [expr {$macro_width + $macro_halo}] $bottom]
-  } else {
-    lappend keepouts [list 0.0 $top [expr {$macro_width + $macro_halo}] [expr {$top + $macro_halo}]]
-  }
+  return [list $placements $keepouts $depth]
 }
-set column_height [expr {$depth + $macro_halo}]
+
+set core_width [snap_up [expr {$macro_width + $macro_halo + $east_column_width}] $site_width]
+lassign [plan_column 0.0] placements keepouts depth
 set blocked [union_area $keepouts]
 set macro_area [expr {4 * $macro_width * $bank_height + $macro_width * $coefficient_height}]
 
@@ -85,15 +91,26 @@ set macro_area [expr {4 * $macro_width * $bank_height + $macro_width * $coeffici
 set cells [cell_area $scan_twins]
 set needed [expr {$cells / $utilization + $blocked}]
 set core_height [snap_up [expr {$needed / $core_width}] $row_height]
+set core_y0 [snap_up $die_margin $row_height]
+
+# The wires between the south region and the east column turn at the coefficient macro's southeast corner. A
+# gcell row cut by the macro's south edge keeps little vertical room there, and global routing overflowed, so
+# that edge is moved to just above a gcell line.
+set coefficient_bottom [expr {$core_y0 + $core_height - $depth}]
+set pad [expr {fmod($coefficient_bottom - $gcell_edge_offset, $gcell_size)}]
+set pad [expr {round($pad / $site_width) * $site_width}]
+lassign [plan_column $pad] placements keepouts depth
+puts [format "floorplan: coefficient macro moved down %.2f um, its south edge %.2f um above a gcell line" $pad \
+  [expr {fmod($coefficient_bottom - $pad, $gcell_size)}]]
+
+set column_height [expr {$depth + $macro_halo}]
 set south_height [expr {$core_height - $column_height}]
 if {$south_height < 4 * $macro_halo} {
-  set core_height [snap_up [expr {$column_height + 4 * $macro_halo}] $row_height]
-  puts "floorplan: the macro column sets the height"
+  error "the macro column leaves a south region of [format %.1f $south_height] um"
 }
 set placeable [expr {$core_width * $core_height - $blocked}]
 
 set core_x0 [snap_up $die_margin $site_width]
-set core_y0 [snap_up $die_margin $row_height]
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
 set die_x1 [expr {$core_x1 + $core_x0}]

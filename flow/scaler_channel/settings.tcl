@@ -9,13 +9,15 @@ set block_libs {}
 set site CoreSite
 set utilization 0.52
 set macro_halo 40.0
-set east_column_width 175.0
+set east_column_width 200.0
 set die_margin 2.0
 set line_store_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set coefficient_master RM_IHPSG13_1P_64x64_c2_bm_bist
 set line_store_pattern {*u_line_store*u_bank[0-3]*}
 set coefficient_pattern {*u_coef_store*u_memory*}
 set logic_strip_height 60.0
+set gcell_size 7.2
+set gcell_edge_offset 1.0
 
 # Pins, all on the south edge, west to east
 set pin_layer Metal2
@@ -66,10 +68,18 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 s
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8
-set clock_cluster_diameter 60
-set clock_max_skew 0.3
+set clock_cluster_diameter 200
+set clock_max_skew 0.2
 set setup_margin 0.05
 set hold_margin 0.1
+set routed_hold_margin 0.05
+set slew_margin 10
+set capacitance_margin 10
 
 # Routing
+set antenna_cell sg13g2_antennanp
+set antenna_margin 30
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Hand-off views
+set view_macro_corners {slow_1p08V_125C slow_1p08V_125C fast_1p32V_m40C fast_1p32V_m55C typ_1p20V_25C typ_1p20V_25C}
