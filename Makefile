@@ -194,6 +194,9 @@ channel: finish-channel views-channel
 clean:
 	rm -rf $(CHANNEL) $(ENGINE) $(BUILD)/platform $(BUILD)/platform.inputs $(BUILD)/platform.done
 
+# Top level
+include flow/scaler_engine/rules.mk
+
 # Landing checks
 include scripts/ci.mk
 include scripts/checks.mk

@@ -52,11 +52,12 @@ EQUIV_LIBS = $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach macro,
 equiv-channel ci-equiv-channel: $(CHANNEL)/3_place.odb
 	$(call EQUIV_RUN,$(EQUIV_CHANNEL_DIR),scaler_channel,$(EQUIV_CHANNEL_RTL),$(EQUIV_CHANNEL_NETLIST),$(CHANNEL)/synth/stages,$(EQUIV_LIBS),$(EQUIV_CHANNEL_CLOCKS),scan_en=0 scan_mode=0,scan_out)
 
-# Constraints and taps before routing: the partition as placed, the top as synthesized
+# Constraints and taps before routing: the partition as placed, the top as synthesized on the
+# partition's views
 ci-early-channel: $(CHANNEL)/3_place.odb
 	$(SIGNOFF) run signoff/scaler_channel.toml -j $(THREADS) --early $(CHANNEL)/3_place.def
 
-ci-early-engine: $(ENGINE)/synth/synth.v
+ci-early-engine: $(ENGINE)/synth/synth.v views-channel
 	$(SIGNOFF) run signoff/scaler_engine.toml -j $(THREADS) --early $(ENGINE)/synth/synth.v
 
 # Placed partition against the floorplan, scan and layer settings

@@ -34,3 +34,9 @@ input_ns = [-0.3, 1.0]
 output_ns = [-0.3, 1.0]
 driver = "sg13g2_buf_2"
 load_ff = 40
+
+# Unread pins
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the partition has no reset synchronizer or test mux of its own; the pin is kept so that every partition copy and its abstract carry the same test interface as the top"

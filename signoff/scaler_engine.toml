@@ -47,6 +47,15 @@ reason = "asserted asynchronously and released through a reset synchronizer in e
 # The hardened channel partition
 [[macro]]
 name = "scaler_channel"
+lef = "build/scaler_channel/views/scaler_channel.lef"
+gds = "build/scaler_channel/final.gds"
+lib = { slow = "build/scaler_channel/views/scaler_channel_slow_1p08V_125C.lib", typical = "build/scaler_channel/views/scaler_channel_typ_1p20V_25C.lib", fast = "build/scaler_channel/views/scaler_channel_fast_1p32V_m40C.lib" }
+
+# Unread pins
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "accesses are 32 bits wide and the byte offset within a word is ignored, as the interface specification states"
 
 # Port budgets in shift mode: the functional budgets stand, at the slower clock
 [[timing.port]]

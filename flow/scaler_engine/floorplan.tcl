@@ -1,15 +1,18 @@
 # Engine top floorplan: four partitions in a row along the north side, the top's logic in a band along the south
 
+source $::env(FLOW_SETTINGS)
+source $::env(FLOW_DIR)/common/views.tcl
+source $::env(FLOW_DIR)/common/rc.tcl
+source $::env(FLOW_DIR)/common/checks.tcl
+source $::env(FLOW_DIR)/common/geometry.tcl
+source $::env(FLOW_DIR)/common/scan.tcl
+
+read_verilog $::env(FLOW_NETLIST)
+link_design $block_name
+read_constraints $::env(FLOW_SDC)
+
 set block [ord::get_db_block]
-set channels {u_channel0 u_channel1 u_channel2 u_channel3}
-
-proc snap_up {value grid} {
-  return [expr {ceil($value / $grid - 1e-9) * $grid}]
-}
-
-proc snap_down {value grid} {
-  return [expr {floor($value / $grid + 1e-9) * $grid}]
-}
+set channels $partitions
 
 # Partition outline from its abstract
 set partition [$block findInst [lindex $channels 0]]
@@ -31,9 +34,6 @@ set x_grid 0.48
 set row_height 3.78
 
 # Core and die
-set ring_margin 40.0
-set channel_width 40.0
-set band_height 150.0
 set core_x [snap_up $ring_margin $x_grid]
 set core_y [snap_up $ring_margin $row_height]
 
@@ -50,17 +50,19 @@ set core_top [expr {$partition_y + $partition_height}]
 set die_right [snap_up [expr {$core_right + $ring_margin}] $x_grid]
 set die_top [snap_up [expr {$core_top + $ring_margin}] $row_height]
 
-initialize_floorplan -site CoreSite \
+initialize_floorplan -site $site \
   -die_area [list 0 0 $die_right $die_top] \
   -core_area [list $core_x $core_y $core_right $core_top]
 
-source [file join [file dirname [info script]] .. common tracks.tcl]
+source $::env(FLOW_DIR)/common/tracks.tcl
 
 # Partitions, pins facing the band
 foreach name $channels x $partition_x {
   place_macro -macro_name $name -location [list $x $partition_y] -orientation R0 -exact
   [$block findInst $name] setPlacementStatus FIRM
 }
+cut_rows
+check_macros
 
 # Channels carry the register-port wires and the trunk's branches. Soft blockages keep the placer's
 # logic in the band and still let repair put buffers there.
@@ -71,3 +73,14 @@ foreach left [lrange $partition_x 0 end-1] right [lrange $partition_x 1 end] {
 puts [format "floorplan: die %.2f x %.2f um, core %.2f %.2f %.2f %.2f, partitions %.2f x %.2f at y %.2f" \
   $die_right $die_top $core_x $core_y $core_right $core_top $partition_width $partition_height $partition_y]
 puts "floorplan: partition x [join [lmap x $partition_x {format %.2f $x}] {, }]"
+
+source $::env(FLOW_DIR)/$block_name/pins.tcl
+
+# Scan flops now, before the grid
+scan_swap $scan_twins $scan_enable_port
+
+source $::env(FLOW_DIR)/$block_name/pdn.tcl
+check_supplies $supply_nets
+
+write_def $::env(FLOW_OUT)/1_floorplan.def
+write_db $::env(FLOW_OUT)/1_floorplan.odb

@@ -10,7 +10,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 set block [ord::get_db_block]
 set top_metal1 [[ord::get_db_tech] findLayer TopMetal1]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "scaler_channel"} {
+  if {[[$inst getMaster] getName] eq $partition_master} {
     set box [$inst getBBox]
     odb::dbObstruction_create $block $top_metal1 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
   }
@@ -21,20 +21,21 @@ define_pdn_grid -name top -voltage_domains CORE -pins {TopMetal1 TopMetal2}
 
 # TopMetal2 lines wider than 5 um must keep 5 um apart where they run side by side for over 50 um (TM2.bR),
 # so the ring and the straps keep 6 um between VDD and VSS, and the strap pitch leaves over 80 um between pairs.
-add_pdn_ring -grid top -layers {TopMetal1 TopMetal2} -widths {10.0 10.0} -spacings {6.0 6.0} \
-  -core_offsets {6.0 6.0}
-add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
-add_pdn_stripe -grid top -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 -extend_to_core_ring
+add_pdn_ring -grid top -layers {TopMetal1 TopMetal2} -widths [list $ring_width $ring_width] \
+  -spacings [list $ring_spacing $ring_spacing] -core_offsets [list $ring_spacing $ring_spacing]
+add_pdn_stripe -grid top -layer Metal1 -width $rail_width -followpins -extend_to_core_ring
+add_pdn_stripe -grid top -layer TopMetal1 -width $topmetal1_width -pitch $topmetal1_pitch -offset 13.6 -extend_to_core_ring
 set core [$block getCoreArea]
 set core_height [ord::dbu_to_microns [expr {[$core yMax] - [$core yMin]}]]
-set strap_pairs [expr {int(($core_height - 10.0 - 22.0 - 6.0) / 108.0) + 1}]
-add_pdn_stripe -grid top -layer TopMetal2 -width 8.0 -spacing 6.0 -pitch 108.0 -offset 10.0 \
+set pair_height [expr {2 * $strap_width + $strap_spacing}]
+set strap_pairs [expr {int(($core_height - 10.0 - $pair_height - $ring_spacing) / $strap_pitch) + 1}]
+add_pdn_stripe -grid top -layer TopMetal2 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset 10.0 \
   -number_of_straps $strap_pairs -extend_to_core_ring
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 
 # Partitions bring VDD and VSS up on TopMetal1; the top's TopMetal2 straps drop onto them
-define_pdn_grid -name partitions -macro -cells scaler_channel -grid_over_boundary
+define_pdn_grid -name partitions -macro -cells $partition_master -grid_over_boundary
 add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
 
 pdngen
