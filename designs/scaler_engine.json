@@ -60,7 +60,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=latency +seed=1",
+      "+test=geometry +seed=1",
+      "+test=stalls +seed=1",
+      "+test=coef +seed=1",
+      "+test=commit +seed=1",
+      "+test=switch +seed=1",
+      "+test=resets +seed=1",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=geometry +seed=2",
+      "+test=switch +seed=2"
     ],
     "timescale": "1ns/1ps"
   },
@@ -68,7 +79,8 @@
   "model": "model/scaler_model.sv",
   "macros": [
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
-    "RM_IHPSG13_1P_64x64_c2_bm_bist"
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "scaler_channel"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
