@@ -1,0 +1,162 @@
+=============
+Design review
+=============
+
+The plan was reviewed before the RTL was written, by reviewers who had only
+the requirements and the plan and worked concrete cases through it. A second
+set of cases came later from reading the plan and the requirements. Each row
+gives the failing case, its severity, the fix now in the specification, and
+what covers it. Test names are the testbench's ``+test=`` groups (see the
+verification plan, ``doc/verification.rst``).
+
+Findings on the plan
+====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - A 1,366-pixel line followed by one idle cycle: the write-back of column
+       1364 and the read of column 0 of the next line meet on bank 0.
+     - high
+     - Write-back holding register per bank, with a bypass for a read of a
+       held row. Lines are at least 16 pixels.
+     - ``geometry``: widths of every residue mod 4 with 0 to 2 idle cycles,
+       both stream modes, and lines of 1,366, 2,048 and two streams of 1,024;
+       assertion in ``line_store`` that no bank sees a read and a write in one
+       cycle.
+   * - R2
+     - At factor 1, 1,080 lines: output lines 1078 and 1079 need lines that
+       never arrive.
+     - high
+     - End-of-frame drain of up to two lines, counted from the programmed
+       height, with the live tap replaced by the newest stored line.
+     - ``geometry``: vertical factors 1, 1/2, 1/4 and 3/4 in both stream modes
+       with the source stopping after one frame.
+   * - R3
+     - At horizontal factor 2 the coefficient macro needs a vertical read at
+       every line start while the horizontal filter reads every cycle.
+     - high
+     - Word 0 is held in a register, so every phase-0 position frees a slot,
+       and the vertical word is prefetched into a shadow register.
+     - ``workload`` (400 Mpixel/s) and ``geometry``: back-to-back lines at
+       factors 2, 1, 1/2 and 1/4; assertion in ``coef_store`` of one access a
+       cycle.
+   * - R4
+     - A register access to a running channel's coefficients takes the macro
+       in a filter cycle.
+     - medium
+     - The register port reaches the memory only while the channel is
+       disabled and idle; otherwise the access is refused with an error bit.
+     - ``coef``: accesses to a running and a stopped channel.
+   * - R5
+     - Geometry written field by field while frames arrive gives a frame with
+       mixed settings.
+     - medium
+     - Programmed and active sets, loaded at the frame boundary after a
+       commit; drop until ``sof`` after an input switch or a reset.
+     - ``commit``: mid-frame geometry writes with the commit after an ``sof``,
+       a commit racing an ``sof``; ``switch``: a switch to a source in
+       mid-frame; ``resets``: a core reset in mid-frame.
+   * - R6
+     - A reset of one domain clears held address and data while the other
+       domain samples them.
+     - medium
+     - Held address, data, write flag and read data have no reset and load
+       only while their side is idle.
+     - ``resets``: each reset in each cycle of a write and of a read, at the
+       minimum length, alone and together, from a random start.
+   * - R7
+     - The first partition size put 280,000 um2 of cells at 81% of the free
+       area.
+     - high
+     - Utilization is counted over the placeable area, and the partition is
+       sized from the first synthesis.
+     - Partition floorplan, global placement and global route with density
+       and congestion maps; the floorplan check script.
+   * - R8
+     - Band registers tapped early off the clock trunk are clocked 1.6 ns
+       before the video-out registers and 3 ns before the partitions.
+     - medium
+     - Band registers hang on branches balanced to the partitions' internal
+       latency.
+     - The top's clock tree run and the flat insertion and skew report.
+   * - R9
+     - Hold across the partition boundary needs about 0.67 ns of delay a bit
+       at the fast corner.
+     - medium
+     - Band registers clocked within 0.1 ns of the pin registers, and
+       partition port budgets with minimum delays.
+     - Flat timing at the fast corner and the hold-buffer area report.
+   * - R10
+     - Ready seen two registers late lets four beats into a two-entry skid
+       buffer.
+     - medium
+     - Every register stage on a valid/ready path is a two-entry skid stage
+       with a registered ready.
+     - ``stalls`` and ``random``: random ``voutK_ready`` and random input
+       gaps, scoreboarded pixel by pixel.
+   * - R11
+     - The transposed form at factor 1/4 spends 12 extra cycles a line on
+       replicated border inputs.
+     - medium
+     - Border coefficients are summed once per frame and added to the first
+       and last real pixels' coefficients.
+     - ``geometry``: factors 1/2 and 1/4 with back-to-back lines, each input
+       taken one a cycle from line 1 of a frame on.
+
+Second set of cases
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - S1
+     - After an input switch, the old input's ``sof`` queued in the skid
+       stages starts the frame.
+     - high
+     - A switch tag travels with every pixel from the crossbar, and the
+       channel waits for an ``sof`` with the new tag.
+     - ``switch``: input switch with back-to-back frames.
+   * - S2
+     - Overlapping the drain with the next frame overwrites lines that the
+       drain still needs.
+     - high
+     - The drain never overlaps the next frame: the input pauses.
+     - ``geometry``: three frames with no blanking at vertical factors 1 to
+       1/4.
+   * - S3
+     - An output moved between two running channels gets a partial frame.
+     - medium
+     - The output detaches at the old channel's next ``sof`` or idle state and
+       attaches at the new channel's ``sof``.
+     - ``switch``: output moves between unaligned channels.
+   * - S4
+     - A source that stops mid-frame locks its channel until a core reset.
+     - medium
+     - A per-channel abort ends the frame and loads a pending set.
+     - ``commit``: abort after the source stops.
+   * - S5
+     - In two-stream mode no moment is between frames of both streams.
+     - medium
+     - An active copy per stream, loaded at that stream's boundary; a
+       channel-wide change waits for both streams.
+     - ``commit``: unaligned streams with commits.
+   * - S6
+     - Writes made while a commit is pending leak into it.
+     - medium
+     - Writes to a pending set are rejected with a sticky error, and pending
+       is readable.
+     - ``commit``: writes while pending.
