@@ -495,7 +495,7 @@
     wait_complete(4'h1, 4'h1, 20000);
     reg_expect(channel_base(0) + CH_COMMIT, 32'h1, 32'h0, "commit loaded at the frame boundary");
 
-    // commit of an idle channel old_value an sof loads at once
+    // commit of an idle channel ahead of an sof loads at once
     a = random_peaking(scaled_config(36, 6, 2, 1, 1, 1, 0, 1'b0));
     write_set(0, a);
     commit(0);
