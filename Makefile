@@ -197,6 +197,18 @@ clean:
 # Top level
 include flow/scaler_engine/rules.mk
 
+# Hand-off views of both levels for chip integration
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff
+handoff: channel engine
+	@mkdir -p $(HANDOFF)/scaler_channel $(HANDOFF)/scaler_engine
+	cp $(CHANNEL)/final.gds $(CHANNEL)/final.v $(CHANNEL)/final.spef $(CHANNEL)/views/scaler_channel.lef \
+	  $(CHANNEL)/views/scaler_channel_*.lib constraints/scaler_channel.*.sdc $(HANDOFF)/scaler_channel/
+	cp $(ENGINE)/final.gds $(ENGINE)/final.v $(ENGINE)/final.spef constraints/scaler_engine.*.sdc $(HANDOFF)/scaler_engine/
+	bash scripts/check_withdrawn.sh $(HANDOFF)/scaler_channel/final.v $(HANDOFF)/scaler_channel/final.gds \
+	  $(HANDOFF)/scaler_engine/final.v $(HANDOFF)/scaler_engine/final.gds
+	@ls -1 $(HANDOFF)/*
+
 # Landing checks
 include scripts/ci.mk
 include scripts/checks.mk

@@ -12,3 +12,7 @@ check_supplies $supply_nets
 write_verilog $::env(FLOW_OUT)/final.v
 write_def $::env(FLOW_OUT)/final.def
 write_db $::env(FLOW_OUT)/final.odb
+
+# Parasitics of the top's own nets, for the hand-off views
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(FLOW_OUT)/final.spef
