@@ -1,0 +1,20 @@
+====
+Runs
+====
+
+Each row is a run that reached the stage shown. Slack is at the slow corner
+for setup and the fast corner for hold, in ns, from the flow's own timing
+unless the row says sign-off. Area is standard-cell area.
+
+====  ===============  ==========  ======  =====  ======  ========  =====  ============  ==============================
+Run   Level            Stage       WNS     TNS    Hold    Overflow  DRC    Area (um2)    Record
+====  ===============  ==========  ======  =====  ======  ========  =====  ============  ==============================
+r01   scaler_channel   groute      +1.272  0      -0.65   0         n/a    413,480       ``r01_channel_trial.rst``
+r02   both             synthesis   n/a     n/a    n/a     n/a       n/a    312,052 (3)   ``r02_tap_count.rst``
+r03   scaler_channel   GDS         +0.733  0      +0.097  0         0      see record    ``r03_channel_route.rst``
+r04   scaler_engine    GDS         +1.03   0      +0.142  0         n/a    see record    ``r04_engine_route.rst``
+====  ===============  ==========  ======  =====  ======  ========  =====  ============  ==============================
+
+r01 is the first channel at four taps, placed before the clock tree. r02
+compares tap counts at synthesis. r03 and r04 give the sign-off command's
+timing of the routed levels; r04 times the partitions by their models.
