@@ -886,8 +886,11 @@ module scaler_engine_tb;
     #1;
     rst_core_n = 1'b0;
     rst_reg_n = 1'b0;
-    monitors_on = 1'b1;
     reset_traffic();
+
+    // A netlist started from a random state may take its reset only at the first
+    // clock edge, where the reset net was already low at time zero, so the
+    // monitors judge from the second edge of each clock on
     fork
       begin
         repeat (4) @(posedge clk_core);
@@ -895,7 +898,10 @@ module scaler_engine_tb;
         rst_core_n = 1'b1;
       end
       begin
-        repeat (4) @(posedge clk_reg);
+        repeat (2) @(posedge clk_reg);
+        #(reg_period_ns * 0.1);
+        monitors_on = 1'b1;
+        repeat (2) @(posedge clk_reg);
         #(reg_period_ns * 0.3);
         rst_reg_n = 1'b1;
       end

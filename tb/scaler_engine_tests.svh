@@ -277,6 +277,18 @@
                    in_height(c[ch]));
       end
 
+    // output heights below what the input gives, so the frame ends on the programmed
+    // height, in both stream modes on every channel
+    for (int mode = 0; mode < 2; mode++) begin
+      for (int ch = 0; ch < 4; ch++) begin
+        c[ch] = random_peaking(channel_config(20 + 4 * ch, 9, 20 + 4 * ch, 3 + (ch & 1), 32'h10000,
+                                              32'h10000, 32'h10000 + 32'h3000 * ch, ch, 1'(mode)));
+        configure(ch, c[ch]);
+        traffic(ch, c[ch], 2, 0);
+      end
+      wait_complete(4'hF, 4'hF, 30000);
+    end
+
     // back-to-back lines at horizontal factors 2, 1, 1/2 and 1/4 (R3, R11)
     horizontal = '{'{2, 1}, '{1, 1}, '{1, 2}, '{1, 4}};
     tables = '{0, 0, 1, 2};
@@ -452,6 +464,46 @@
     traffic(1, c, 1, 0);
     wait_complete(4'h2, 4'h2, 20000);
     reg_expect(REG_ERROR, 32'h0000_000F, 32'h0, "no coefficient error on a stopped channel");
+
+    // Every channel in both stream modes: sums below zero clamp in the direct form,
+    // a vertical word rewritten between frames is used by the next frame, and the
+    // transposed form folds its border sums into each stream's first and last pixels.
+    // Peaking is off and the rewritten word stays inside the output range, so a
+    // stale word cannot hide behind a clamp.
+    for (int ch = 0; ch < 4; ch++)
+      for (int mode = 0; mode < 2; mode++) begin
+        load_table(ch, 4);
+        c = with_peaking(scaled_config(24, 6, 3, 2, 1, 1, ch, 1'(mode)), 0, 0, 1023, 0, 0, 0, 0);
+        configure(ch, c);
+        traffic(ch, c, 1, 0);
+        wait_complete(4'(1 << ch), 4'(1 << ch), 20000);
+        load_table(ch, 0);
+        configure(ch, c);
+        traffic(ch, c, 1, 0);
+        wait_complete(4'(1 << ch), 4'(1 << ch), 20000);
+        stopped = c;
+        stopped.ctrl[0] = 1'b0;
+        configure(ch, stopped);
+        write_coefficient(ch, 32, pack_taps(0, 150, 106, 0, 0, 0));
+        channel_coef[ch][32] = pack_taps(0, 150, 106, 0, 0, 0);
+        configure(ch, c);
+        traffic(ch, c, 1, 0);
+        wait_complete(4'(1 << ch), 4'(1 << ch), 20000);
+
+        // all-positive taps at factor 1/2, so every border sum lies between 0 and 1
+        stopped = programmed[ch];
+        stopped.ctrl[0] = 1'b0;
+        configure(ch, stopped);
+        for (int w = 0; w < 32; w++) begin
+          write_coefficient(ch, w, pack_taps(40 + w, 64, 80 - w, 64, 64, 64));
+          channel_coef[ch][w] = pack_taps(40 + w, 64, 80 - w, 64, 64, 64);
+        end
+        c = with_peaking(scaled_config(32, 6, 1, 2, 1, 1, ch, 1'(mode)), 0, 0, 1023, 0, 0, 0, 0);
+        configure(ch, c);
+        traffic(ch, c, 1, 0);
+        wait_complete(4'(1 << ch), 4'(1 << ch), 20000);
+      end
+    reg_expect(REG_ERROR, 32'h0000_000F, 32'h0, "no coefficient error on stopped channels");
   endtask
 
   // Commit placed old_value, at and after an sof; pending writes; abort; two-stream boundaries
@@ -546,9 +598,14 @@
     write_set(1, b);
     commit(1);
     reg_write_word(channel_base(1) + CH_IN_SIZE, 32'h0004_0010);
-    reg_write_word(channel_base(1) + CH_PEAK, 32'h0);
-    reg_write_word(channel_base(1) + CH_COMMIT, 32'h1);
     reg_expect(REG_ERROR, 32'h0000_00F0, 32'h0000_0020, "write rejected while pending");
+    reg_write_word(REG_ERROR, 32'h0000_0020);
+    reg_write_word(channel_base(1) + CH_PEAK, 32'h0);
+    reg_expect(REG_ERROR, 32'h0000_00F0, 32'h0000_0020, "second write rejected while pending");
+    reg_write_word(REG_ERROR, 32'h0000_0020);
+    reg_expect(REG_ERROR, 32'h0000_00F0, 32'h0, "rejection error cleared while pending");
+    reg_write_word(channel_base(1) + CH_COMMIT, 32'h1);
+    reg_expect(REG_ERROR, 32'h0000_00F0, 32'h0000_0020, "commit rejected while pending");
     reg_expect(channel_base(1) + CH_IN_SIZE, 32'hFFFF_FFFF, b.in_size, "programmed set kept");
     reg_expect(channel_base(1) + CH_PEAK, 32'hFFFF_FFFF, b.peak, "programmed set kept");
     reg_expect(channel_base(1) + CH_COMMIT, 32'h1, 32'h1, "commit still pending");
