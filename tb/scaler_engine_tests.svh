@@ -221,6 +221,10 @@
   // Widths of every residue, line-end gaps, drains, large lines, back-to-back rates
   task automatic test_geometry();
     config_t c [4];
+    config_t old_set;
+    config_t new_set;
+    input_frame first;
+    input_frame second;
     input_frame frame;
     expected_frame unused;
     int vertical [4][2];
@@ -287,6 +291,33 @@
         traffic(ch, c[ch], 2, 0);
       end
       wait_complete(4'hF, 4'hF, 30000);
+    end
+
+    // In two streams, a set committed during frames that end on the programmed height
+    // loads only after each stream's last output line has left the channel. The last
+    // output line comes with the last input line, so it is still in flight when the
+    // input ends.
+    for (int ch = 0; ch < 4; ch++) begin
+      old_set = with_peaking(channel_config(24, 6, 24, 4, 32'h10000, 32'h10000, 32'h10000, ch, 1'b1),
+                             0, 0, 1023, 0, 0, 0, 0);
+      new_set = with_peaking(old_set, 15, 0, 1023, 7, 7, 7, 7);
+      configure(ch, old_set);
+      source_hold[ch] = 1'b1;
+      first = new_frame(ch, 0, 24, 6, 0);
+      second = new_frame(ch, 1, 24, 6, 0);
+      push_pair(first, second, 0, 1'b0);
+      unused = expect_input(ch, old_set, first);
+      unused = expect_input(ch, old_set, second);
+      first = new_frame(ch, 0, 24, 6, 0);
+      second = new_frame(ch, 1, 24, 6, 0);
+      push_pair(first, second, 0, 1'b0);
+      unused = expect_input(ch, new_set, first);
+      unused = expect_input(ch, new_set, second);
+      source_hold[ch] = 1'b0;
+      wait_cycles(60);
+      write_set(ch, new_set);
+      commit(ch);
+      wait_complete(4'(1 << ch), 4'(1 << ch), 20000);
     end
 
     // back-to-back lines at horizontal factors 2, 1, 1/2 and 1/4 (R3, R11)
