@@ -3,8 +3,8 @@
 SIGNOFF ?= signoff
 comma := ,
 
-# Mutants join the bench checks once the testbench passes: make ci CI_MUTANTS=1
-CI_MUTANTS ?= 0
+# Mutants run with the bench checks; make ci CI_MUTANTS=0 leaves them out while debugging
+CI_MUTANTS ?= 1
 CI_FUNCTION_CHECKS := lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
 
 CI_DIR := $(BUILD)/ci
