@@ -71,6 +71,35 @@ twelve runs. One run alone can be built with Verilator from the files in the
 design description, with the kit's SRAM models (``-DFUNCTIONAL``) and a model of
 the clock-gate cell, and started with ``+test=NAME +seed=N``.
 
+Mutants
+=======
+
+The sign-off command's mutant run on the top, with the bench at the commit
+that added the two-stream height test, caught 26 of 30 mutants over all
+modules (86.7%, bar 85%) and 19 of 20 in control logic (95%, bar 70%). Three
+earlier runs caught 24 and then 25 of 30, and the commit, coefficient and
+height tests were strengthened after each. Five drawn mutants survived, and
+each was read:
+
+* ``horiz_filter`` line 1094, a bit of the stream-1 left border sum for tap 2
+  stuck at 1. With three taps the first pixel reaches outputs 1 and 0 only, so
+  that entry of the border sum feeds no output.
+* ``horiz_filter`` line 109, bit 17 of a 21-bit sum stuck at 1 in the test for
+  a negative sum. The sums never reach 2^17 in magnitude, so the sign test
+  gives the same answer.
+* ``chan_input`` line 249, the load of the line number forced on. The vertical
+  filter reads the line number only with the first pixel of a line, whose
+  successor in the skid stage belongs to the same line.
+* ``vert_filter`` word-valid flag of stream 0 set by every coefficient
+  acknowledge. It shows only when a stream-1 fetch is acknowledged between
+  stream 0's frame start and its own fetch after a coefficient rewrite. No
+  test makes that race on purpose.
+* ``horiz_filter`` line 924, the end of the left border-sum count never seen
+  (control draw). The count also ends on the word that makes the sum complete,
+  and no test was found that tells the two apart.
+
+The first three were judged equivalent by reading, not by proof.
+
 What is not covered
 ===================
 
