@@ -7,7 +7,7 @@ the requirements and the plan and worked concrete cases through it. A second
 set of cases came later from reading the plan and the requirements. Each row
 gives the failing case, its severity, the fix now in the specification, and
 what covers it. Test names are the testbench's ``+test=`` groups (see the
-verification plan, ``doc/verification.rst``).
+verification plan).
 
 Findings on the plan
 ====================

@@ -13,8 +13,8 @@ request/acknowledge register port on its own clock.
 
 The process is IHP SG13G2. The core clock ``clk_core`` runs at 100 MHz and the
 register-port clock ``clk_reg`` at 50 MHz, asynchronous to it. Ports and
-registers are specified in the interface specification (``doc/interface.rst``).
-Floorplan, budgets and clocking are derived in ``doc/floorplan.rst``.
+registers are specified in the interface specification, and floorplan,
+budgets and clocking are derived in the floorplan and clocking document.
 
 Pixels and frames
 =================
