@@ -2,9 +2,9 @@
 Design review
 =============
 
-The plan was reviewed before the RTL was written, by reviewers who had only
-the requirements and the plan and worked concrete cases through it. A second
-set of cases came later from reading the plan and the requirements. Each row
+The plan was reviewed before the RTL was written, from the requirements and
+the plan alone, by working concrete cases through it. A second set of cases
+came later from reading the plan and the requirements. Each row
 gives the failing case, its severity, the fix now in the specification, and
 what covers it. Test names are the testbench's ``+test=`` groups (see the
 verification plan).
