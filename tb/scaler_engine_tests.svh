@@ -538,6 +538,114 @@
   endtask
 
   // Commit placed old_value, at and after an sof; pending writes; abort; two-stream boundaries
+  // Two streams, offset by four lines, load a set committed in mid-frame each at
+  // its own boundary (second review case 5)
+  task automatic two_stream_boundaries(int ch, config_t a, config_t b);
+    input_frame first;
+    input_frame second;
+    input_frame third;
+    input_frame fourth;
+    expected_frame unused;
+    configure(ch, a);
+    first = new_frame(ch, 0, 32, 8, 0);
+    second = new_frame(ch, 1, 32, 8, 0);
+    third = new_frame(ch, 0, 32, 8, 0);
+    fourth = new_frame(ch, 1, 32, 8, 0);
+    unused = expect_input(ch, a, first);
+    unused = expect_input(ch, a, second);
+    unused = expect_input(ch, b, third);
+    unused = expect_input(ch, b, fourth);
+    push_part(first, 0, 4, 1'b1);
+    for (int line = 0; line < 2; line++) begin
+      push_part(first, 4 + line, 1, 1'b1);
+      push_part(second, line, 1, 1'b1);
+    end
+    wait_source_idle(ch, 4000);
+    source_hold[ch] = 1'b1;
+    write_set(ch, b);
+    commit(ch);
+    reg_expect(channel_base(ch) + CH_COMMIT, 32'h1, 32'h1, "two-stream commit pending");
+    for (int line = 0; line < 2; line++) begin
+      push_part(first, 6 + line, 1, 1'b1);
+      push_part(second, 2 + line, 1, 1'b1);
+    end
+    for (int line = 0; line < 2; line++) begin
+      push_part(third, line, 1, 1'b1);
+      push_part(second, 4 + line, 1, 1'b1);
+    end
+    source_hold[ch] = 1'b0;
+    wait_source_idle(ch, 8000);
+    wait_cycles(400);
+    reg_expect(channel_base(ch) + CH_COMMIT, 32'h1, 32'h1,
+               "pending while stream 1 is still in its frame");
+    for (int line = 0; line < 2; line++) begin
+      push_part(third, 2 + line, 1, 1'b1);
+      push_part(second, 6 + line, 1, 1'b1);
+    end
+    for (int line = 0; line < 4; line++) begin
+      push_part(third, 4 + line, 1, 1'b1);
+      push_part(fourth, line, 1, 1'b1);
+    end
+    push_part(fourth, 4, 4, 1'b1);
+    wait_complete(4'(1 << ch), 4'(1 << ch), 30000);
+    reg_expect(channel_base(ch) + CH_COMMIT, 32'h1, 32'h0, "both streams loaded");
+  endtask
+
+  // Two streams offset as above, with a commit that moves the channel to another
+  // input: the stream that ends its frame first drops its next frame until the
+  // other has ended, and the new input is then taken from its next sof
+  task automatic two_stream_input_change(int ch, config_t a, config_t b);
+    config_t stopped;
+    input_frame first;
+    input_frame second;
+    input_frame dropped;
+    input_frame third;
+    input_frame fourth;
+    expected_frame unused;
+    int old_port;
+    int new_port;
+    old_port = int'(a.ctrl[5:4]);
+    new_port = int'(b.ctrl[5:4]);
+    for (int other = 0; other < 4; other++)
+      if (other != ch && programmed[other].ctrl[0]) begin
+        stopped = programmed[other];
+        stopped.ctrl[0] = 1'b0;
+        configure(other, stopped);
+      end
+    configure(ch, a);
+    first = new_frame(old_port, 0, in_width(a), in_height(a), 0);
+    second = new_frame(old_port, 1, in_width(a), in_height(a), 0);
+    dropped = new_frame(old_port, 0, in_width(a), in_height(a), 0);
+    third = new_frame(new_port, 0, in_width(b), in_height(b), 0);
+    fourth = new_frame(new_port, 1, in_width(b), in_height(b), 0);
+    unused = expect_input(ch, a, first);
+    unused = expect_input(ch, a, second);
+    unused = expect_input(ch, b, third);
+    unused = expect_input(ch, b, fourth);
+    push_part(first, 0, 4, 1'b1);
+    push_part(second, 0, 1, 1'b1);
+    wait_source_idle(old_port, 4000);
+    source_hold[old_port] = 1'b1;
+    write_set(ch, b);
+    commit(ch);
+    reg_expect(channel_base(ch) + CH_COMMIT, 32'h1, 32'h1, "input change pending");
+    for (int line = 4; line < in_height(a); line++)
+      push_part(first, line, 1, 1'b1);
+    for (int line = 0; line < in_height(a); line++) begin
+      push_part(dropped, line, 1, 1'b1);
+      if (line + 1 < in_height(a))
+        push_part(second, line + 1, 1, 1'b1);
+    end
+    source_hold[old_port] = 1'b0;
+    push_pair(third, fourth, 0, 1'b0);
+    wait_complete(4'(1 << ch), 4'(1 << new_port), 30000);
+    reg_expect(channel_base(ch) + CH_COMMIT, 32'h1, 32'h0, "input change loaded");
+
+    // the old input is no longer selected, so what is left of its frame stays queued
+    source_flush[old_port] = 1'b1;
+    wait_cycles(4);
+  endtask
+
   task automatic test_commit();
     config_t a;
     config_t b;
@@ -686,52 +794,14 @@
     traffic(2, b, 2, 0);
     wait_complete(4'h4, 4'h4, 20000);
 
-    // two streams load their sets at their own boundaries (second review case 5)
-    a = random_peaking(scaled_config(32, 8, 1, 1, 1, 1, 3, 1'b1));
-    b = random_peaking(scaled_config(32, 8, 3, 2, 1, 2, 3, 1'b1));
-    configure(3, a);
-    first = new_frame(3, 0, 32, 8, 0);
-    second = new_frame(3, 1, 32, 8, 0);
-    third = new_frame(3, 0, 32, 8, 0);
-    fourth = new_frame(3, 1, 32, 8, 0);
-    unused = expect_input(3, a, first);
-    unused = expect_input(3, a, second);
-    unused = expect_input(3, b, third);
-    unused = expect_input(3, b, fourth);
-    push_part(first, 0, 4, 1'b1);
-    for (int line = 0; line < 2; line++) begin
-      push_part(first, 4 + line, 1, 1'b1);
-      push_part(second, line, 1, 1'b1);
-    end
-    wait_source_idle(3, 4000);
-    source_hold[3] = 1'b1;
-    write_set(3, b);
-    commit(3);
-    reg_expect(channel_base(3) + CH_COMMIT, 32'h1, 32'h1, "two-stream commit pending");
-    for (int line = 0; line < 2; line++) begin
-      push_part(first, 6 + line, 1, 1'b1);
-      push_part(second, 2 + line, 1, 1'b1);
-    end
-    for (int line = 0; line < 2; line++) begin
-      push_part(third, line, 1, 1'b1);
-      push_part(second, 4 + line, 1, 1'b1);
-    end
-    source_hold[3] = 1'b0;
-    wait_source_idle(3, 8000);
-    wait_cycles(400);
-    reg_expect(channel_base(3) + CH_COMMIT, 32'h1, 32'h1,
-               "pending while stream 1 is still in its frame");
-    for (int line = 0; line < 2; line++) begin
-      push_part(third, 2 + line, 1, 1'b1);
-      push_part(second, 6 + line, 1, 1'b1);
-    end
-    for (int line = 0; line < 4; line++) begin
-      push_part(third, 4 + line, 1, 1'b1);
-      push_part(fourth, line, 1, 1'b1);
-    end
-    push_part(fourth, 4, 4, 1'b1);
-    wait_complete(4'h8, 4'h8, 30000);
-    reg_expect(channel_base(3) + CH_COMMIT, 32'h1, 32'h0, "both streams loaded");
+    // two streams load their sets at their own boundaries (second review case 5), in
+    // direct and in transposed form, and a channel-wide change waits for both streams
+    two_stream_boundaries(3, random_peaking(scaled_config(32, 8, 1, 1, 1, 1, 3, 1'b1)),
+                          random_peaking(scaled_config(32, 8, 3, 2, 1, 2, 3, 1'b1)));
+    two_stream_boundaries(0, random_peaking(scaled_config(32, 8, 1, 2, 1, 1, 0, 1'b1)),
+                          random_peaking(scaled_config(32, 8, 3, 4, 1, 2, 0, 1'b1)));
+    two_stream_input_change(0, random_peaking(scaled_config(24, 8, 1, 1, 1, 1, 0, 1'b1)),
+                            random_peaking(scaled_config(24, 8, 1, 1, 1, 1, 1, 1'b1)));
     reg_expect(REG_ERROR, 32'h0001_0FFF, 32'h0, "no errors");
   endtask
 
