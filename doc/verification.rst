@@ -100,6 +100,18 @@ each was read:
 
 The first three were judged equivalent by reading, not by proof.
 
+At the partition's own level the draw is over the channel's modules, and the
+run with the bench at the commit that added the two-stream input change
+caught 26 of 30 over all modules (86.7%) and 18 of 20 in control logic (90%),
+after an earlier run at 24 of 30 led to the transposed two-stream and input
+change tests. Its survivors were read too: the border-sum count limit
+(reached only outside the specification's limits), the row address bit 10
+inverted in single-stream mode (the same remap for every read and write, so
+the stored lines are unchanged), a stream-1 border-sum entry for tap 2 (unused
+with three taps), bit 11 of the transposed line-end count (output lines of
+the transposed form stay under 2,048 pixels), and two control mutants in the
+transposed line end and the drain decision that no test was found to expose.
+
 What is not covered
 ===================
 
