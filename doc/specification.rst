@@ -64,7 +64,7 @@ intermediate truncation. The reference model does the same in exact integer
 arithmetic, and the RTL matches it bit for bit.
 
 Coefficients are 10-bit two's complement with 8 fractional bits (``0x100`` is
-not representable, ``0x0FF`` is 255/256, ``0x200`` is -2.0). Luma sums are
+1.0, ``0x1FF`` is 511/256 and ``0x200`` is -2.0). Luma sums are
 rounded half up and clamped::
 
     luma = clamp(floor((sum(c[t] * p[t]) + 128) / 256), 0, 1023)

@@ -123,5 +123,7 @@ What is not covered
   for a stopped source and nothing else.
 * The read of a held line-store row (a line shorter than 4 pixels) cannot
   happen at legal widths and is not reached.
+* The input line error (``ERROR[8+N]``) and the address error (``ERROR[16]``)
+  are not provoked by any test.
 * Scan shifting and the four-state reset check are separate scripts
   (``make check-scan``, ``make check-xstate``), not part of this bench.
