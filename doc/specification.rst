@@ -399,3 +399,11 @@ Unit                    Job
 ======================  ===============================================================
 
 ``H_TAPS`` (3 to 6) is a parameter of ``scaler_channel`` and ``horiz_filter``.
+
+RTL freeze
+==========
+
+The RTL is frozen at the change that keeps the output port's flags known
+after reset (commit ``a279545``). Line coverage by the testbench is 98.7% and
+branch coverage 97.9% (partition sign-off run). A later change to the RTL
+names the sign-off report, review finding or failing test that calls for it.
