@@ -39,3 +39,14 @@ The worst setup paths are the ``rst_core_n`` recovery paths and the
 ``scan_out`` outputs; register-to-register paths have over 1.1 ns. The first
 whole run failed the testbench-driven checks, which were then fixed in the
 bench, and the unread ``scan_mode`` pin, which is now listed.
+
+Global route of the final floorplan, congestion (left) and placement density
+(right). Both are drawn by ``flow/common/picture.tcl`` from the routed
+partition's global-route DEF and shrunk to 360 pixels wide for the record.
+Macros show as solid blocks on the west side.
+
+.. image:: images/channel_groute_congestion.png
+   :width: 45%
+
+.. image:: images/channel_groute_density.png
+   :width: 45%
