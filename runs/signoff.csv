@@ -1,0 +1,20 @@
+name,figure,value
+scaler_channel,bench_cycles,24116
+scaler_channel,bench_latency_cycles_one_stream,20
+scaler_channel,bench_latency_cycles_two_streams,20
+scaler_channel,bench_mpixel_per_s,400
+scaler_channel,bench_window_end_ns,194515
+scaler_channel,bench_window_start_ns,179155
+scaler_channel,cell_area_um2,426086
+scaler_channel,core_area_um2,1.54562e+06
+scaler_channel,die_area_um2,1.56065e+06
+scaler_channel,excepted_endpoints,1454
+scaler_channel,exceptions,6
+scaler_channel,hold_slack_ns,0.096451
+scaler_channel,max_delays_ns,10
+scaler_channel,period_ns,10
+scaler_channel,power_mw,18.7715
+scaler_channel,setup_slack_ns,0.733356
+scaler_channel,synth_cells,18376
+scaler_channel,timed_endpoints,16532
+scaler_channel,wire_length_um,1.57897e+06
