@@ -1,4 +1,8 @@
 // Reference model of one scaling channel, in exact integer arithmetic
+//
+// Every filter sum is formed exactly and rounded once, the way "The VHDL
+// standard's float package gets sqrt(2) wrong" (section "Root iterations and
+// missing sticky bits") checks arithmetic against exact references.
 package scaler_model;
 
   typedef logic [19:0] pixel_t;
