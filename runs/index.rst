@@ -14,6 +14,7 @@ r02   both             synthesis   n/a     n/a    n/a     n/a       n/a    312,0
 r03   scaler_channel   GDS         +0.733  0      +0.097  0         0      see record    ``r03_channel_route.rst``
 r04   scaler_engine    GDS         +1.03   0      +0.142  0         n/a    see record    ``r04_engine_route.rst``
 r05   scaler_channel   sign-off    +0.733  0      +0.096  0         0      426,086       ``r05_signoff.rst``
+r05   scaler_engine    sign-off    +1.028  0      +0.142  0         0      219,629       ``r05_signoff.rst``
 ====  ===============  ==========  ======  =====  ======  ========  =====  ============  ==============================
 
 r01 is the first channel at four taps, placed before the clock tree. r02

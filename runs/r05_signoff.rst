@@ -42,3 +42,20 @@ The top's first whole run was stopped during DRC: its LVS could not yet use
 the partition's clean run, which the partition's third run was replacing at
 the time, and the kit's extra DRC rules had run for 40 minutes on one core
 each. The top now runs the main rules only.
+
+The top's second whole run, with the partition's pass in place and the main
+DRC rules, passed:
+
+::
+
+    PASS  lvs          10 of 10 items passed, 549 s
+    PASS  gatesim      24 of 24 items passed, 602 s
+    PASS  mutants      2 of 2 items passed, 856 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        1 of 1 items passed, 0 s
+    SIGNOFF PASS scaler_engine: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Its figures: setup slack +1.028 ns, hold +0.142 ns, clock latency 2.83 ns and
+skew 0.162 ns over the top's own registers, 84.1 mW on the workload for the
+whole engine, static drop 0.051%, 0 DRC markers, 400 Mpixel/s, 98.9% of
+lines and 98.3% of branches covered, mutants 86.7% and 95%.
