@@ -10,24 +10,34 @@ the views in ``build/handoff/``.
 Views
 =====
 
-================================  ======================================================
-File                              Content
-================================  ======================================================
-``scaler_channel/final.gds``      routed partition with fill, kit cells and SRAMs merged
-``scaler_channel/scaler_channel.lef``  abstract: outline, 353 signal pins on the south
-                                  edge, ``VDD`` and ``VSS`` on TopMetal1, obstructions
-                                  over Metal1 to Metal5 and TopMetal1
-``scaler_channel/*.lib``          timing models at ``slow_1p08V_125C``,
-                                  ``typ_1p20V_25C`` and ``fast_1p32V_m40C``, each written
-                                  in a session with that corner alone
-``scaler_channel/final.v``        routed netlist with scan
-``scaler_channel/final.spef``     extracted parasitics (nominal rules)
-``scaler_channel/*.sdc``          partition constraints, functional and shift modes
-``scaler_engine/final.gds``       routed top with the four partitions merged
-``scaler_engine/final.v``         routed top netlist, partitions as instances
-``scaler_engine/final.spef``      parasitics of the top's own nets
-``scaler_engine/*.sdc``           top constraints, functional and shift modes
-================================  ======================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - File
+     - Content
+   * - ``scaler_channel/final.gds``
+     - routed partition with fill, kit cells and SRAMs merged
+   * - ``scaler_channel/scaler_channel.lef``
+     - abstract: outline, 353 signal pins on the south edge, ``VDD`` and
+       ``VSS`` on TopMetal1, obstructions over Metal1 to Metal5 and TopMetal1
+   * - ``scaler_channel/*.lib``
+     - timing models at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+       ``fast_1p32V_m40C``, each written in a session with that corner alone
+   * - ``scaler_channel/final.v``
+     - routed netlist with scan
+   * - ``scaler_channel/final.spef``
+     - extracted parasitics (nominal rules)
+   * - ``scaler_channel/*.sdc``
+     - partition constraints, functional and shift modes
+   * - ``scaler_engine/final.gds``
+     - routed top with the four partitions merged
+   * - ``scaler_engine/final.v``
+     - routed top netlist, partitions as instances
+   * - ``scaler_engine/final.spef``
+     - parasitics of the top's own nets
+   * - ``scaler_engine/*.sdc``
+     - top constraints, functional and shift modes
 
 The timing models are written from a copy of the partition's constraints
 without the ``set_driving_cell`` lines, because the model would otherwise carry

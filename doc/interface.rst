@@ -85,21 +85,44 @@ error bit. Writes to ``ID`` and ``STATUS`` are ignored without an error. In
 Global registers
 ----------------
 
-=========  ============  ====  ===========================================================
-Address    Name          Type  Fields
-=========  ============  ====  ===========================================================
-``0x0000`` ``ID``        RO    ``0x5CA1_0001``
-``0x0004`` ``STATUS``    RO    ``[3:0]`` channel idle, ``[7:4]`` commit pending,
-                                ``[11:8]`` channel enabled (active set),
-                                ``[15:12]`` output switch pending
-``0x0008`` ``ERROR``     W1C   ``[3:0]`` coefficient access refused, ``[7:4]`` write
-                                rejected while pending, ``[11:8]`` input line error,
-                                ``[16]`` address error
-``0x0010`` ``OUT_SEL0``  RW    ``[1:0]`` channel, ``[4]`` output enable
-``0x0014`` ``OUT_SEL1``  RW    as ``OUT_SEL0``
-``0x0018`` ``OUT_SEL2``  RW    as ``OUT_SEL0``
-``0x001C`` ``OUT_SEL3``  RW    as ``OUT_SEL0``
-=========  ============  ====  ===========================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 8 66
+
+   * - Address
+     - Name
+     - Type
+     - Fields
+   * - ``0x0000``
+     - ``ID``
+     - RO
+     - ``0x5CA1_0001``
+   * - ``0x0004``
+     - ``STATUS``
+     - RO
+     - ``[3:0]`` channel idle, ``[7:4]`` commit pending, ``[11:8]`` channel
+       enabled (active set), ``[15:12]`` output switch pending
+   * - ``0x0008``
+     - ``ERROR``
+     - W1C
+     - ``[3:0]`` coefficient access refused, ``[7:4]`` write rejected while
+       pending, ``[11:8]`` input line error, ``[16]`` address error
+   * - ``0x0010``
+     - ``OUT_SEL0``
+     - RW
+     - ``[1:0]`` channel, ``[4]`` output enable
+   * - ``0x0014``
+     - ``OUT_SEL1``
+     - RW
+     - as ``OUT_SEL0``
+   * - ``0x0018``
+     - ``OUT_SEL2``
+     - RW
+     - as ``OUT_SEL0``
+   * - ``0x001C``
+     - ``OUT_SEL3``
+     - RW
+     - as ``OUT_SEL0``
 
 A write to ``OUT_SELK`` starts an output switch, which completes as the design
 specification says (detach at the old channel's next ``sof`` or idle state,
