@@ -1,7 +1,8 @@
 # Specification limits of the scaling channel partition
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 36000
+# Planned cells: the estimate of about 18,000 instances
+cells = 18000
 
 [limits]
 ir_drop_pct = 2.0
@@ -21,3 +22,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.3]
+
+# Outline at RTL freeze: 52% utilization over the placeable area
+[[goal]]
+figure = "die_area_um2"
+max = 1561000.0

@@ -1,7 +1,8 @@
 # Specification limits of the engine's top level
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 22000
+# Planned cells of the top's own logic: the estimate of about 11,000 instances
+cells = 11000
 
 [limits]
 ir_drop_pct = 1.0
@@ -63,3 +64,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_mpixel_per_s"
 min = 400.0
+
+# Outline at RTL freeze: four partitions at 52% utilization, channels of 40 um at most
+[[goal]]
+figure = "die_area_um2"
+max = 7559000.0
