@@ -173,11 +173,16 @@ VIEWS := $(CHANNEL)/views
 
 views-channel: $(VIEWS)/scaler_channel.lef $(patsubst %,$(VIEWS)/scaler_channel_%.lib,$(VIEW_CORNERS))
 
+# The views leave out the band's driving cells, and the scan enable stays free in them, so that the top
+# times it into the partitions in shift mode
+VIEW_SDC_DROPPED := -e '^set_driving_cell' -e '^set_case_analysis .*scan_en'
+
 $(VIEWS)/views.inputs: $(CHANNEL)/final.odb FORCE
-	$(call stage_inputs,$(CHANNEL)/final.def $(CHANNEL)/final.spef $(CHANNEL_SDC) $(CHANNEL_FLOW) flow/scaler_channel/views.tcl tools/tools.mk)
+	$(call stage_inputs,$(CHANNEL)/final.def $(CHANNEL)/final.spef $(CHANNEL_SDC) $(CHANNEL_FLOW) flow/scaler_channel/views.tcl tools/tools.mk,$(VIEW_SDC_DROPPED))
 
 $(VIEWS)/scaler_channel.views.sdc: $(VIEWS)/views.inputs
-	grep -v '^set_driving_cell' $(CHANNEL_SDC) > $@
+	grep -v $(VIEW_SDC_DROPPED) $(CHANNEL_SDC) > $@
+	@if grep -q 'scan_en' $@; then echo "views: scan_en is still constrained in $@"; exit 1; fi
 
 $(VIEWS)/scaler_channel_%.lib: $(VIEWS)/scaler_channel.views.sdc
 	@mkdir -p $(CHANNEL)/logs

@@ -11,8 +11,6 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Shift: every flop takes its scan input and every clock gate is held open
-set_case_analysis 1 [get_ports scan_en]
 # Shift: test bypasses are active, as the tester holds scan_mode high throughout
 set_case_analysis 1 [get_ports scan_mode]
 
@@ -24,7 +22,7 @@ set boundary_outputs [get_ports {vin_ready vout_valid vout_sof vout_eol vout_str
 
 # Drivers and loads of the top's band
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X $boundary_inputs
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports {rst_core_n scan_in[*]}]
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports {rst_core_n scan_en scan_in[*]}]
 # Clock pin, fed by one buffer of the top's tree
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports clk_core]
 set_load 0.040 $boundary_outputs
@@ -55,6 +53,11 @@ set_input_delay {*}$core -min $band_min [get_ports {coef_req coef_write coef_add
 set_output_delay {*}$core -max $band_max [get_ports {coef_ack coef_refused coef_rdata[*]}]
 set_output_delay {*}$core -min $band_min [get_ports {coef_ack coef_refused coef_rdata[*]}]
 
+
+# Scan enable, from the top's pin through the top's tree. It changes between capture and shift cycles, so
+# its tree is timed like the chain ends.
+set_input_delay {*}$core -max 5.5 [get_ports scan_en]
+set_input_delay {*}$core -min -0.7 [get_ports scan_en]
 
 # Scan chain ends, fed straight from the top's pins
 set_input_delay {*}$core -max 5.5 [get_ports {scan_in[*]}]

@@ -16,15 +16,13 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Shift: every flop takes its scan input and every clock gate is held open
-set_case_analysis 1 [get_ports scan_en]
 # Shift: the reset pins bypass their synchronizers, as the tester holds scan_mode high throughout
 set_case_analysis 1 [get_ports scan_mode]
 
 # Drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk_core clk_reg}]
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports {vin*_valid vin*_sof vin*_eol vin*_stream vin*_data[*] vout*_ready reg_req reg_write reg_addr[*] reg_wdata[*]}]
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports {rst_core_n rst_reg_n scan_in[*]}]
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports {rst_core_n rst_reg_n scan_en scan_in[*]}]
 set_load 0.020 [get_ports {vin*_ready vout*_valid vout*_sof vout*_eol vout*_stream vout*_data[*] reg_ack reg_rdata[*]}]
 set_load 0.020 [get_ports {scan_out[*]}]
 
@@ -49,6 +47,12 @@ set_input_delay {*}$reg -max 9.0 [get_ports {reg_req reg_write reg_addr[*] reg_w
 set_input_delay {*}$reg -min 0.0 [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
 set_output_delay {*}$reg -max 8.0 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$reg -min 0.0 [get_ports {reg_ack reg_rdata[*]}]
+
+# Scan enable, shared by the chains of both clocks. It changes between capture and shift cycles, so its tree
+# to every scan flop and clock gate is held to the shift cycle. It counts from clk_core alone, which puts the
+# clk_reg chain's flops under the crossing bound below as well.
+set_input_delay {*}$core -max 4.0 [get_ports scan_en]
+set_input_delay {*}$core -min 0.0 [get_ports scan_en]
 
 # Scan chain ends: chain 2 shifts on clk_reg, the rest on clk_core
 set core_chains [get_ports {scan_in[0] scan_in[1] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]

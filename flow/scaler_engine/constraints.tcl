@@ -3,14 +3,12 @@
 proc read_flow_constraints {} {
   read_constraints $::env(FLOW_SDC)
 
-  # The flow times scan and functional paths together, so hold repair covers the shift paths
+  # The flow times scan and functional paths together, so hold repair covers the shift paths. The enable
+  # counts from the mean clock arrival, as in shift mode, so that repair does not pad it for the whole latency.
   foreach port $::flow_free_ports {
     unset_case_analysis [get_ports $port]
-    set_input_delay -clock $::clock_port -max $::flow_free_port_delay [get_ports $port]
-    set_input_delay -clock $::clock_port -min 0.0 [get_ports $port]
-    # Both modes hold the pin constant, so its own hold check would only pad it with delay cells that
-    # then break its setup; the shift paths through the scan inputs keep theirs
-    set_false_path -hold -from [get_ports $port]
+    set_input_delay {*}[at_mean_arrival $::clock_port] -max $::flow_free_port_delay [get_ports $port]
+    set_input_delay {*}[at_mean_arrival $::clock_port] -min 0.0 [get_ports $port]
   }
 
   # The constraints bound the reset pins by a maximum delay alone, which check_setup counts as a missing

@@ -46,7 +46,9 @@ set scan_core_chains {0 1}
 set scan_register_chain 2
 # scan_mode stays at its functional value: freed, it would time the reset bypass muxes as data paths
 set flow_free_ports {scan_en}
-set flow_free_port_delay 5.0
+# The flow times scan_en on the 10 ns functional clock, while shift gives it a 40 ns cycle. The partitions'
+# own enable trees take about 4.5 ns at slow, so a short input delay keeps repair off a path with time to spare.
+set flow_free_port_delay 1.0
 set flow_reset_ports {rst_core_n clk_core rst_reg_n clk_reg}
 set synchronizer_first_stage {(^|[./])stage1(\$|_reg|$)}
 
