@@ -40,3 +40,8 @@ load_ff = 40
 what = "unread_input"
 names = ["scan_mode"]
 reason = "the partition has no reset synchronizer or test mux of its own; the pin is kept so that every partition copy and its abstract carry the same test interface as the top"
+
+# Power on the top's sustained workload, over its measurement window
+[power]
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"

@@ -1,106 +1,8 @@
-include = "signoff/scaler_engine.limits.toml"
-design = "designs/scaler_engine.json"
+include = "signoff/scaler_engine.base.toml"
 
-[files]
-synth = "build/scaler_engine/synth.v"
-def = "build/scaler_engine/final.def"
-gds = "build/scaler_engine/final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/scaler_engine.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/scaler_engine.shift.sdc"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-
-[[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops and chains are added by the layout flow after synthesis"
-
-# Register-port handshake between the two clocks
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_reg_crossing.request", "u_reg_crossing.acknowledge"]
-reason = "four-phase request and acknowledge levels, each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_reg_crossing.held_write", "u_reg_crossing.held_address", "u_reg_crossing.held_wdata", "u_reg_crossing.held_rdata"]
-reason = "held request and read data, stable while the synchronized request or acknowledge that qualifies them is high"
-
-# Resets from the pins
-[[crossing]]
-scheme = "reset"
-from = ["rst_core_n", "rst_reg_n"]
-modes = ["func"]
-reason = "asserted asynchronously and released through a reset synchronizer in each domain"
-
-# The hardened channel partition
-[[macro]]
-name = "scaler_channel"
-lef = "build/scaler_channel/views/scaler_channel.lef"
-gds = "build/scaler_channel/final.gds"
-lib = { slow = "build/scaler_channel/views/scaler_channel_slow_1p08V_125C.lib", typical = "build/scaler_channel/views/scaler_channel_typ_1p20V_25C.lib", fast = "build/scaler_channel/views/scaler_channel_fast_1p32V_m40C.lib" }
-
-# Unread pins
-[[allow]]
-what = "unread_input"
-names = ["reg_addr[0]", "reg_addr[1]"]
-reason = "accesses are 32 bits wide and the byte offset within a word is ignored, as the interface specification states"
-
-# Port budgets in shift mode: the functional budgets stand, at the slower clock
-[[timing.port]]
-name = "vin*"
-modes = ["shift"]
-input_ns = [0.0, 4.5]
-output_ns = [0.0, 4.5]
-driver = "sg13g2_buf_2"
-load_ff = 20
-
-[[timing.port]]
-name = "vout*"
-modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-driver = "sg13g2_buf_2"
-load_ff = 20
-
-[[timing.port]]
-name = "reg_*"
-modes = ["shift"]
-input_ns = [0.0, 9.0]
-output_ns = [0.0, 8.0]
-driver = "sg13g2_buf_2"
-load_ff = 20
-
-# Scan ports, timed in both modes
-[[timing.port]]
-name = "scan_*"
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-driver = "sg13g2_buf_2"
-load_ff = 20
-
-# Clock and reset pins
-[[timing.port]]
-name = "clk_*"
-driver = "sg13g2_buf_8"
-
-[[timing.port]]
-name = "rst_*"
-driver = "sg13g2_buf_2"
-
-# The kit's extra DRC rules run on one core each and had not finished after
-# 40 minutes on this 7.6 mm2 die; the top is checked with the main rules, as a
-# release run of a block this size is. The partition runs them all.
+# The kit's extra DRC rules run on one core each and had not finished after 40 minutes on this 7.6 mm2 die,
+# so the top is checked with the main rules, as the sign-off command itself does at a release of a block of
+# over 10,000 cells. The partition runs them all. The extra rules run once on the final top GDS through
+# signoff/scaler_engine_extra_rules.toml, and the record of the sign-off run gives that result.
 [decks]
 extra_rules = false

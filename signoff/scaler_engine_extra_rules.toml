@@ -1,0 +1,6 @@
+include = "signoff/scaler_engine.base.toml"
+name = "scaler_engine"
+
+# The top's GDS under the kit's extra DRC rules as well, run alone with --only drc
+[decks]
+extra_rules = true
