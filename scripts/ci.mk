@@ -3,31 +3,49 @@
 SIGNOFF ?= signoff
 comma := ,
 
-# Mutants run with the bench checks; make ci CI_MUTANTS=0 leaves them out while debugging
+# Coverage and mutants run with the bench checks; make ci CI_MUTANTS=0 leaves mutants out while debugging
 CI_MUTANTS ?= 1
-CI_FUNCTION_CHECKS := lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
+CI_FUNCTION_CHECKS := lock,design,bench,coverage$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
 
 CI_DIR := $(BUILD)/ci
-CI_STEPS := function-channel function-engine place-channel equiv-channel early-channel floorplan-channel \
-  synth-engine early-engine withdrawn
+CI_BACKGROUND := function-channel function-engine
+CI_STEPS := place-channel equiv-channel early-channel floorplan-channel synth-engine early-engine withdrawn
 
-.PHONY: ci equiv-channel $(addprefix ci-,$(CI_STEPS))
+.PHONY: ci equiv-channel $(addprefix ci-,$(CI_BACKGROUND) $(CI_STEPS))
 
-# Each step runs in its own make, so one failure does not stop the rest
+# $(call ci_report,STEP,STATUS,SECONDS): prints the step's result and adds it to the table
+define ci_report
+	if [ $(2) -eq 0 ]; then \
+	  result=passed; passed=$$((passed + 1)); tail -3 $(CI_DIR)/logs/$(1).log; \
+	else \
+	  result=FAILED; failed=$$((failed + 1)); tail -40 $(CI_DIR)/logs/$(1).log; \
+	fi; \
+	echo "ci: $(1) $$result in $(3) s"; \
+	table="$$table$$(printf '%-20s %-7s %6d s' $(1) $$result $(3))\n"
+endef
+
+# The function checks of both levels run in the background beside the flow steps. Each step runs in its
+# own make, so one failure does not stop the rest.
 ci:
 	@mkdir -p $(CI_DIR)/logs
 	@passed=0; failed=0; table=""; \
+	for step in $(CI_BACKGROUND); do \
+	  echo "ci: $$step, in the background"; \
+	  ( start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory ci-$$step > $(CI_DIR)/logs/$$step.log 2>&1; then status=0; else status=1; fi; \
+	    echo "$$status $$(( $$(date +%s) - start ))" > $(CI_DIR)/logs/$$step.status ) & \
+	done; \
 	for step in $(CI_STEPS); do \
 	  echo "ci: $$step"; \
 	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory ci-$$step > $(CI_DIR)/logs/$$step.log 2>&1; then \
-	    result=passed; passed=$$((passed + 1)); tail -3 $(CI_DIR)/logs/$$step.log; \
-	  else \
-	    result=FAILED; failed=$$((failed + 1)); tail -40 $(CI_DIR)/logs/$$step.log; \
-	  fi; \
+	  if $(MAKE) --no-print-directory ci-$$step > $(CI_DIR)/logs/$$step.log 2>&1; then status=0; else status=1; fi; \
 	  seconds=$$(( $$(date +%s) - start )); \
-	  echo "ci: $$step $$result in $$seconds s"; \
-	  table="$$table$$(printf '%-20s %-7s %6d s' $$step $$result $$seconds)\n"; \
+	  $(call ci_report,$$step,$$status,$$seconds); \
+	done; \
+	wait; \
+	for step in $(CI_BACKGROUND); do \
+	  read status seconds < $(CI_DIR)/logs/$$step.status || { status=1; seconds=0; }; \
+	  $(call ci_report,$$step,$$status,$$seconds); \
 	done; \
 	echo; \
 	printf "$$table" | tee $(CI_DIR)/summary.txt; \
