@@ -65,14 +65,24 @@ own-checks:
 	echo "own-checks: PASS"
 
 # Both levels from the checkout to GDS, the sign-off command on each level whole, then the own checks.
-# The partition is signed off first, since the top's levels check needs its run.
+# The partition is signed off first, since the top's levels check needs its run. Each run writes its
+# figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?= --record
+# Cores of the sign-off runs; the layout keeps THREADS, at which its runs repeat exactly
+SIGNOFF_THREADS ?= $(THREADS)
+
 signoff:
 	$(MAKE) channel
 	$(MAKE) engine
 	@failed=""; \
 	for level in scaler_channel scaler_engine; do \
-	  signoff run signoff/$$level.toml -j $(THREADS) --out $(SIGNOFF_OUT)/$$level || failed="$$failed $$level"; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$level || failed="$$failed $$level"; \
 	done; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
 	echo "signoff: PASS at both levels and in the own checks"
+
+# The top's GDS under the kit's extra DRC rules, which take over an hour on one core: run apart from make signoff
+.PHONY: drc-extra-engine
+drc-extra-engine:
+	signoff run signoff/scaler_engine_extra_rules.toml -j $(THREADS) --only drc --out $(SIGNOFF_OUT)/scaler_engine.extra_rules
