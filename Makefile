@@ -171,6 +171,19 @@ $(CHANNEL)/final.gds: $(CHANNEL)/final.odb $(CHANNEL)/synth.v flow/common/gds.py
 VIEW_CORNERS := slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C
 VIEWS := $(CHANNEL)/views
 
+# The flow's extraction rules hold one process model. Sign-off times the slow corner on maximum and the fast one
+# on minimum wires by scaling every capacitance of that nominal extraction, and resistance stays as extracted.
+# The views take the same wires, by the SPEF's capacitance unit.
+SIGNOFF_RC_SCALES := slow_1p08V_125C:maximum:1.12 typ_1p20V_25C:nominal:1.00 fast_1p32V_m40C:minimum:0.88
+rc_scale = $(word 3,$(subst :, ,$(filter $(1):%,$(SIGNOFF_RC_SCALES))))
+
+# $(call scaled_spef,NOMINAL,CORNER)
+define scaled_spef
+	awk -v scale=$(call rc_scale,$(2)) '!done && /^\*C_UNIT / { $$2 = $$2 * scale; done = 1 } { print } END { exit !done }' \
+	  $(1) > $@
+	@grep -m1 '^\*C_UNIT' $@
+endef
+
 views-channel: $(VIEWS)/scaler_channel.lef $(patsubst %,$(VIEWS)/scaler_channel_%.lib,$(VIEW_CORNERS))
 
 # The views leave out the band's driving cells, and the scan enable stays free in them, so that the top
@@ -178,15 +191,19 @@ views-channel: $(VIEWS)/scaler_channel.lef $(patsubst %,$(VIEWS)/scaler_channel_
 VIEW_SDC_DROPPED := -e '^set_driving_cell' -e '^set_case_analysis .*scan_en'
 
 $(VIEWS)/views.inputs: $(CHANNEL)/final.odb FORCE
-	$(call stage_inputs,$(CHANNEL)/final.def $(CHANNEL)/final.spef $(CHANNEL_SDC) $(CHANNEL_FLOW) flow/scaler_channel/views.tcl tools/tools.mk,$(VIEW_SDC_DROPPED))
+	$(call stage_inputs,$(CHANNEL)/final.def $(CHANNEL)/final.spef $(CHANNEL_SDC) $(CHANNEL_FLOW) flow/scaler_channel/views.tcl tools/tools.mk,$(VIEW_SDC_DROPPED) $(SIGNOFF_RC_SCALES))
+
+.SECONDARY: $(patsubst %,$(VIEWS)/final_%.spef,$(VIEW_CORNERS))
+$(VIEWS)/final_%.spef: $(VIEWS)/views.inputs
+	$(call scaled_spef,$(CHANNEL)/final.spef,$*)
 
 $(VIEWS)/scaler_channel.views.sdc: $(VIEWS)/views.inputs
 	grep -v $(VIEW_SDC_DROPPED) $(CHANNEL_SDC) > $@
 	@if grep -q 'scan_en' $@; then echo "views: scan_en is still constrained in $@"; exit 1; fi
 
-$(VIEWS)/scaler_channel_%.lib: $(VIEWS)/scaler_channel.views.sdc
+$(VIEWS)/scaler_channel_%.lib: $(VIEWS)/scaler_channel.views.sdc $(VIEWS)/final_%.spef
 	@mkdir -p $(CHANNEL)/logs
-	$(CHANNEL_ENV) VIEW_CORNER=$* VIEW_OUT=$(ROOT)/$(VIEWS) VIEW_SDC=$(ROOT)/$< $(if $(filter slow_1p08V_125C,$*),VIEW_ABSTRACT=1) \
+	$(CHANNEL_ENV) VIEW_CORNER=$* VIEW_OUT=$(ROOT)/$(VIEWS) VIEW_SDC=$(ROOT)/$< VIEW_SPEF=$(ROOT)/$(word 2,$^) $(if $(filter slow_1p08V_125C,$*),VIEW_ABSTRACT=1) \
 	  $(call PNR_RUN,$(ROOT)/flow/scaler_channel/views.tcl,$(ROOT)/$(CHANNEL)/logs/views_$*.log) > /dev/null 2>&1 \
 	  || { grep -v '^read ' $(CHANNEL)/logs/views_$*.log | tail -30; exit 1; }
 	test -s $@
@@ -203,16 +220,7 @@ clean:
 include flow/scaler_engine/rules.mk
 
 # Hand-off views of both levels for chip integration
-HANDOFF := $(BUILD)/handoff
-.PHONY: handoff
-handoff: channel engine
-	@mkdir -p $(HANDOFF)/scaler_channel $(HANDOFF)/scaler_engine
-	cp $(CHANNEL)/final.gds $(CHANNEL)/final.v $(CHANNEL)/final.spef $(CHANNEL)/views/scaler_channel.lef \
-	  $(CHANNEL)/views/scaler_channel_*.lib constraints/scaler_channel.*.sdc $(HANDOFF)/scaler_channel/
-	cp $(ENGINE)/final.gds $(ENGINE)/final.v $(ENGINE)/final.spef constraints/scaler_engine.*.sdc $(HANDOFF)/scaler_engine/
-	bash scripts/check_withdrawn.sh $(HANDOFF)/scaler_channel/final.v $(HANDOFF)/scaler_channel/final.gds \
-	  $(HANDOFF)/scaler_engine/final.v $(HANDOFF)/scaler_engine/final.gds
-	@ls -1 $(HANDOFF)/*
+include flow/handoff.mk
 
 # Landing checks
 include scripts/ci.mk

@@ -28,7 +28,8 @@ if {[info exists ::env(VIEW_ABSTRACT)]} {
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(FLOW_OUT)/final.spef
+# Wires of this corner as sign-off times them
+read_spef $::env(VIEW_SPEF)
 
 write_timing_model -library_name ${block_name}_$corner $out/${block_name}_$corner.lib
 report_checks -path_delay min_max -format end -group_path_count 3

@@ -160,13 +160,13 @@ if {[info exists ::env(VIEW_ABSTRACT)]} {
     }
   }
   regexp {\n  OBS\n(.*?)\n  END\n} $text - obstructions
-  set blocked [regexp -all -inline {LAYER (\S+) ;} $obstructions]
+  set blocked [lmap {- layer} [regexp -all -inline {LAYER (\S+) ;} $obstructions] {set layer}]
   foreach layer [dict keys $used] {
     if {$layer ni $blocked} {
       error "abstract: $layer is used but not blocked"
     }
   }
-  puts "abstract: obstructions on [join [lmap {- layer} $blocked {set layer}] {, }]"
+  puts "abstract: obstructions on [join $blocked {, }]"
 
   set channel [open $lef w]
   puts -nonewline $channel $text

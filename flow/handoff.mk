@@ -1,0 +1,118 @@
+# Hand-off views of both levels for chip integration
+
+.PHONY: handoff views-engine handoff-compare
+
+RC_RULES = $(PLATFORM)/rcx_patterns.rules
+
+# Abstract and one timing model a corner of the routed top, each corner in a session of its own with the
+# partitions by their own model of that corner
+TOP_VIEWS ?= $(ENGINE)/views
+TOP_VIEW_FILES = $(TOP_VIEWS)/scaler_engine.lef $(patsubst %,$(TOP_VIEWS)/scaler_engine_%.lib,$(VIEW_CORNERS))
+PARTITION_VIEW_FILES = $(ENGINE_VIEWS)/scaler_channel.lef $(patsubst %,$(ENGINE_VIEWS)/scaler_channel_%.lib,$(VIEW_CORNERS))
+
+views-engine: $(TOP_VIEW_FILES)
+
+# As in the partition's views, the driving cells are left out, since they would count into every input arc,
+# and the scan enable stays free, so that the chip can time it into the engine in shift mode
+TOP_VIEW_SDC_DROPPED := -e '^set_driving_cell' -e '^set_case_analysis .*scan_en'
+
+$(TOP_VIEWS)/views.inputs: $(ENGINE)/final.gds $(PARTITION_VIEW_FILES) FORCE
+	$(call stage_inputs,$(ENGINE)/final.def $(ENGINE)/final.spef $(ENGINE_SDC) $(PARTITION_VIEW_FILES) $(ENGINE_FLOW) flow/scaler_engine/views.tcl tools/tools.mk,$(subst ',,$(TOP_VIEW_SDC_DROPPED)) $(SIGNOFF_RC_SCALES))
+
+$(TOP_VIEWS)/scaler_engine.views.sdc: $(TOP_VIEWS)/views.inputs
+	grep -v $(TOP_VIEW_SDC_DROPPED) $(ENGINE_SDC) > $@
+	@if grep -q 'scan_en' $@; then echo "views: scan_en is still constrained in $@"; exit 1; fi
+
+# The top's wires at each corner as sign-off times them, by the SPEF's capacitance unit
+.SECONDARY: $(patsubst %,$(TOP_VIEWS)/final_%.spef,$(VIEW_CORNERS))
+$(TOP_VIEWS)/final_%.spef: $(TOP_VIEWS)/views.inputs
+	$(call scaled_spef,$(ENGINE)/final.spef,$*)
+
+$(TOP_VIEWS)/scaler_engine_%.lib: $(TOP_VIEWS)/scaler_engine.views.sdc $(TOP_VIEWS)/final_%.spef
+	$(ENGINE_ENV) VIEW_CORNER=$* VIEW_OUT=$(abspath $(TOP_VIEWS)) VIEW_SDC=$(abspath $<) VIEW_SPEF=$(abspath $(word 2,$^)) \
+	  $(if $(filter slow_1p08V_125C,$*),VIEW_ABSTRACT=1) \
+	  $(call PNR_RUN,$(ROOT)/flow/scaler_engine/views.tcl,$(abspath $(TOP_VIEWS))/views_$*.log) > /dev/null 2>&1 \
+	  || { grep -v '^read ' $(TOP_VIEWS)/views_$*.log | tail -30; exit 1; }
+	@grep '^abstract:' $(TOP_VIEWS)/views_$*.log || true
+	test -s $@
+
+$(TOP_VIEWS)/scaler_engine.lef: $(TOP_VIEWS)/scaler_engine_slow_1p08V_125C.lib
+	test -s $@
+
+# The engine's model timed against the routed top at the slow corner, under the same constraints and wires.
+# The table gives each port's figure in both, and the target fails where they differ by more than the
+# tolerance (%).
+COMPARE_CORNER    := slow_1p08V_125C
+COMPARE_MODEL     ?= $(TOP_VIEWS)/scaler_engine_$(COMPARE_CORNER).lib
+COMPARE_TOLERANCE ?= 2
+COMPARE_OUT       ?= $(TOP_VIEWS)/compare
+COMPARE_ENV = $(ENGINE_ENV) COMPARE_CORNER=$(COMPARE_CORNER) COMPARE_SDC=$(ROOT)/$(ENGINE_SDC) \
+  COMPARE_SPEF=$(abspath $(TOP_VIEWS))/final_$(COMPARE_CORNER).spef COMPARE_ABSTRACT=$(abspath $(TOP_VIEWS))/scaler_engine.lef \
+  COMPARE_MODEL=$(abspath $(COMPARE_MODEL)) COMPARE_FIGURES=$(abspath $(COMPARE_OUT))/routed_$(COMPARE_CORNER).txt \
+  COMPARE_TOLERANCE=$(COMPARE_TOLERANCE)
+
+handoff-compare: $(TOP_VIEW_FILES) $(TOP_VIEWS)/final_$(COMPARE_CORNER).spef
+	@mkdir -p $(COMPARE_OUT)
+	$(COMPARE_ENV) COMPARE_VIEW=routed $(call PNR_RUN,$(ROOT)/scripts/compare_views.tcl,$(abspath $(COMPARE_OUT))/routed.log) \
+	  > /dev/null 2>&1 || { grep -v '^read ' $(COMPARE_OUT)/routed.log | tail -20; exit 1; }
+	@$(COMPARE_ENV) COMPARE_VIEW=model $(call PNR_RUN,$(ROOT)/scripts/compare_views.tcl,$(abspath $(COMPARE_OUT))/model.log) \
+	  > /dev/null 2>&1; status=$$?; \
+	  sed -n '/^compare:/,$$p' $(COMPARE_OUT)/model.log | grep -v '^\['; \
+	  grep -q '^compare: PASS' $(COMPARE_OUT)/model.log && [ $$status -eq 0 ] \
+	  || { grep -q '^compare: FAIL' $(COMPARE_OUT)/model.log || grep -v '^read ' $(COMPARE_OUT)/model.log | tail -20; exit 1; }
+
+# Hand-off folder: GDS, netlist with scan, parasitics, abstract, timing models and constraints of each level
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_SDC = $(1).func.sdc $(1).shift.sdc
+HANDOFF_LIBS = $(patsubst %,$(1)_%.lib,$(VIEW_CORNERS))
+HANDOFF_FILES = final.gds final.v final.spef parasitics.txt $(1).lef $(call HANDOFF_LIBS,$(1)) $(call HANDOFF_SDC,$(1))
+CHANNEL_HANDOFF = $(addprefix $(HANDOFF)/scaler_channel/,$(call HANDOFF_FILES,scaler_channel))
+ENGINE_HANDOFF = $(addprefix $(HANDOFF)/scaler_engine/,$(call HANDOFF_FILES,scaler_engine))
+
+define handoff_copy
+	@mkdir -p $(@D)
+	cp $(1) $@
+endef
+
+# The withdrawn macro is looked for in every GDS and netlist handed over
+$(addprefix $(HANDOFF)/scaler_channel/,final.gds final.v final.spef): $(HANDOFF)/scaler_channel/%: $(CHANNEL)/final.gds
+	$(call handoff_copy,$(CHANNEL)/$*)
+	$(if $(filter %.gds %.v,$*),bash scripts/check_withdrawn.sh $@)
+
+$(addprefix $(HANDOFF)/scaler_engine/,final.gds final.v final.spef): $(HANDOFF)/scaler_engine/%: $(ENGINE)/final.gds
+	$(call handoff_copy,$(ENGINE)/$*)
+	$(if $(filter %.gds %.v,$*),bash scripts/check_withdrawn.sh $@)
+
+$(addprefix $(HANDOFF)/scaler_channel/,scaler_channel.lef $(call HANDOFF_LIBS,scaler_channel)): $(HANDOFF)/scaler_channel/%: $(VIEWS)/%
+	$(call handoff_copy,$<)
+
+$(addprefix $(HANDOFF)/scaler_engine/,scaler_engine.lef $(call HANDOFF_LIBS,scaler_engine)): $(HANDOFF)/scaler_engine/%: $(TOP_VIEWS)/%
+	$(call handoff_copy,$<)
+
+$(addprefix $(HANDOFF)/scaler_channel/,$(call HANDOFF_SDC,scaler_channel)): $(HANDOFF)/scaler_channel/%: constraints/%
+	$(call handoff_copy,$<)
+
+$(addprefix $(HANDOFF)/scaler_engine/,$(call HANDOFF_SDC,scaler_engine)): $(HANDOFF)/scaler_engine/%: constraints/%
+	$(call handoff_copy,$<)
+
+# Each level's SPEF is handed over nominal, with a note that gives sign-off's scales. The note holds only while
+# the rules have one process model.
+$(HANDOFF)/%/parasitics.txt: $(BUILD)/platform.done flow/handoff.mk
+	@mkdir -p $(@D)
+	@models=$$(grep -c '^DensityModel' $(RC_RULES)); [ "$$models" -eq 1 ] \
+	  || { echo "$(RC_RULES) holds $$models process models: write a SPEF at each corner"; exit 1; }
+	@{ echo "final.spef is the nominal extraction of $*, made with the flow's rules for the kit"; \
+	  echo "(rcx_patterns.rules), which hold one process model. Sign-off times each corner on it with every"; \
+	  echo "capacitance, to ground and coupling alike, multiplied by the scale below. Resistance is not scaled."; \
+	  echo; \
+	  printf '%-18s %-12s %s\n' corner wires "capacitance scale"; \
+	  for entry in $(SIGNOFF_RC_SCALES); do IFS=: read corner wires scale <<< "$$entry"; \
+	    printf '%-18s %-12s %s\n' $$corner "$$wires RC" $$scale; done; \
+	  echo; \
+	  echo "A copy with its *C_UNIT line changed applies the scale, for example *C_UNIT 1.12 PF at the slow corner."; \
+	  $(if $(filter scaler_engine,$*),echo "The file holds the top's own nets. The four partition instances (u_channel0 to u_channel3)"; \
+	  echo "take scaler_channel/final.spef by read_spef -path.";) } > $@
+	@cat $@
+
+handoff: $(CHANNEL_HANDOFF) $(ENGINE_HANDOFF) handoff-compare
+	@ls -l $(HANDOFF)/scaler_channel $(HANDOFF)/scaler_engine
