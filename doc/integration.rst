@@ -2,13 +2,24 @@
 Integration notes
 =================
 
-The engine is handed to chip integration as two levels: the channel
-partition ``scaler_channel``, placed four times, and the top ``scaler_engine``
-that holds them. ``make handoff`` builds both from the checkout and collects
-the views in ``build/handoff/``.
+The engine is a hard block of 4,318.56 um by 1,750.14 um. Four copies of the
+channel partition ``scaler_channel`` stand in a row along its north side and
+the top's own logic fills a band along its south side. Chip integration places
+it as one block, feeds it from its power ring, drives two clocks and two resets
+into it, and tests it through 19 scan chains. It is handed over at two levels,
+the partition and the top ``scaler_engine`` that holds it, and ``make handoff``
+builds both from the checkout and collects the views in ``build/handoff/``.
+
+Unless a figure says otherwise, it comes from the layouts that were signed off
+in run r05 (the sign-off command's whole runs of both levels, recorded in the
+runs table), or from the project's own checks on those layouts.
 
 Views
 =====
+
+``make handoff`` collects the views of both levels in ``build/handoff/``, one
+folder a level. It builds what is out of date on the way, checks every GDS and
+netlist it copies for the withdrawn macro, and ends with the model check below.
 
 .. list-table::
    :header-rows: 1
@@ -16,44 +27,708 @@ Views
 
    * - File
      - Content
-   * - ``scaler_channel/final.gds``
-     - routed partition with fill, kit cells and SRAMs merged
-   * - ``scaler_channel/scaler_channel.lef``
-     - abstract: outline, 353 signal pins on the south edge, ``VDD`` and
-       ``VSS`` on TopMetal1, obstructions over Metal1 to Metal5 and TopMetal1
-   * - ``scaler_channel/*.lib``
-     - timing models at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
-       ``fast_1p32V_m40C``, each written in a session with that corner alone
-   * - ``scaler_channel/final.v``
-     - routed netlist with scan
-   * - ``scaler_channel/final.spef``
-     - extracted parasitics (nominal rules)
-   * - ``scaler_channel/*.sdc``
-     - partition constraints, functional and shift modes
-   * - ``scaler_engine/final.gds``
-     - routed top with the four partitions merged
-   * - ``scaler_engine/final.v``
-     - routed top netlist, partitions as instances
-   * - ``scaler_engine/final.spef``
-     - parasitics of the top's own nets
-   * - ``scaler_engine/*.sdc``
-     - top constraints, functional and shift modes
+   * - ``final.gds``
+     - routed layout with fill, kit cells and SRAMs merged; the engine's holds
+       the four partitions
+   * - ``final.v``
+     - routed netlist with scan; the engine's has the partitions as instances
+   * - ``scaler_channel.lef``
+     - outline, 353 signal pins on the south edge, ``VDD`` and ``VSS`` on
+       TopMetal1, obstructions over Metal1 to Metal5 and TopMetal1
+   * - ``scaler_engine.lef``
+     - outline, 327 signal pins on the edges given under Outline and pins,
+       ``VDD`` and ``VSS`` on the ring, the TopMetal2 straps and the band's
+       TopMetal1 stripes, obstructions over Metal1 to TopMetal2
+   * - ``*_slow_1p08V_125C.lib``, ``*_typ_1p20V_25C.lib``,
+       ``*_fast_1p32V_m40C.lib``
+     - timing model of the level at each corner
+   * - ``final.spef``
+     - nominal parasitics; the engine's holds the top's own nets
+   * - ``parasitics.txt``
+     - the capacitance scale at which sign-off times each corner
+   * - ``*.func.sdc``, ``*.shift.sdc``
+     - constraints of the functional and scan shift modes
 
-The timing models are written from a copy of the partition's constraints
-without the ``set_driving_cell`` lines, because the model would otherwise carry
-the driving cell's delay into every arc.
+Timing models
+-------------
+
+Each model is written in a session that loads its corner alone, because with
+several corners loaded the fast view takes the slow delays. Both levels write
+them on the wires of that corner as sign-off times them, and the engine's
+models see each partition through the partition's model of the same corner.
+Both levels write them from the functional constraints without the
+``set_driving_cell`` lines, which would put the driver's delay into every
+input arc, and without the case analysis on ``scan_en``, so that the chip can
+time the scan enable in shift mode. ``scan_mode`` keeps its functional value.
+
+A model's delays count from the clock edge at the block's clock pin, and its
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs give the insertion
+delay. The setup and hold arcs already hold the constraints' 5% on-chip
+variation, while the clock-to-output arcs do not, so the chip's own
+``set_timing_derate -cell_delay`` applies to them as it would to a netlist.
+Note that the block's constraints count their port budgets from the mean clock
+arrival at the registers instead (``at_mean_arrival``, defined in the sign-off
+command's ``sdc.tcl``, which the constraints source). At the pin a budget
+therefore stands later by that arrival, 2.69 ns for ``clk_core`` and 0.53 ns
+for ``clk_reg`` at the slow corner.
+
+``make handoff-compare`` times the engine's slow model against the routed top
+under the functional constraints, with the budgets counted from the clock pin.
+For each interface and direction it takes the port with the least setup slack
+in the top. The figure is the latest arrival at an input that still meets
+setup, or the arrival at an output, both after the clock edge at the pin. The
+target fails where the two figures differ by more than 2%.
+
+.. compare table begin
+
+.. compare table end
+
+Parasitics
+----------
+
+The flow's extraction rules for the kit hold one process model, so each
+``final.spef`` is the nominal extraction. Sign-off times the slow corner with
+every capacitance of it, to ground and coupling alike, multiplied by 1.12 and
+the fast corner by 0.88, and leaves resistance as extracted. A copy with its
+``*C_UNIT`` line changed applies the scale. Flat timing of the engine reads
+the top's SPEF once and the partition's once for each of ``u_channel0`` to
+``u_channel3`` (``read_spef -path``).
 
 Outline and pins
 ================
 
-The partition is 1,029.6 um by 1,515.78 um and the die 4,318.56 um by
-1,750.14 um (these are the current floorplan's figures, derived in the
-floorplan document). All partition pins are on its south edge, and its clock
-pin sits at the middle of that edge. At the top, video in is on the west edge,
-video out on the east edge, the register port on the north edge, and clocks,
-resets and scan on the south edge with ``clk_core`` at the southwest corner.
-The top routes signals up to TopMetal1 and keeps TopMetal2 for its power grid,
-which joins the partitions' TopMetal1 supply pins.
+The engine is placed unrotated. Video in then faces the capture side on the
+west edge, video out the compositor on the east edge, the register port comes
+in on the north edge, and ``clk_core`` sits at the southwest corner beside the
+chip's clock input. No chip wiring may cross the engine. The partitions route
+on Metal1 to Metal5 and build their grid on Metal5 and TopMetal1, the band
+routes on Metal2 to TopMetal1, and TopMetal2 carries the engine's power straps
+over the whole die.
+
+Every signal pin is a 0.2 um by 0.72 um rectangle on the die edge, on Metal3
+on the west and east edges and on Metal2 or Metal4 on the north and south
+edges. The exception is ``clk_core``, a 0.4 um by 2.0 um Metal2 pin 45.12 um
+from the southwest corner, 4.8 um inside the core's west edge. The table
+groups the 327 signal pins by bus and gives the span of their centres along
+the edge, from the southwest corner: y on the west and east edges, x on the
+north and south edges. The pins of one video interface are not in bit order,
+and the exact position of every pin is in the final DEF and the GDS.
+
+.. generated pins begin
+
+.. Generated by scripts/pin_table.py from build/scaler_engine/final.def.
+.. Edit the layout, not this table.
+
+.. list-table:: Top pins, die 4,318.56 um x 1,750.14 um
+   :header-rows: 1
+   :widths: 30 10 18 8 14 20
+
+   * - pins
+     - direction
+     - interface
+     - edge
+     - layers
+     - span (um)
+   * - ``vin0_data[19:0]``
+     - input
+     - video in 0
+     - west
+     - Metal3
+     - 85.68 to 109.20
+   * - ``vin0_eol``, ``vin0_sof``, ``vin0_stream``, ``vin0_valid``
+     - input
+     - video in 0
+     - west
+     - Metal3
+     - 88.20 to 118.86
+   * - ``vin0_ready``
+     - output
+     - video in 0
+     - west
+     - Metal3
+     - 120.12
+   * - ``vin1_data[19:0]``
+     - input
+     - video in 1
+     - west
+     - Metal3
+     - 63.84 to 82.32
+   * - ``vin1_eol``, ``vin1_sof``, ``vin1_stream``, ``vin1_valid``
+     - input
+     - video in 1
+     - west
+     - Metal3
+     - 74.76 to 81.90
+   * - ``vin1_ready``
+     - output
+     - video in 1
+     - west
+     - Metal3
+     - 83.58
+   * - ``vin2_eol``, ``vin2_sof``, ``vin2_stream``, ``vin2_valid``
+     - input
+     - video in 2
+     - west
+     - Metal3
+     - 124.32 to 135.66
+   * - ``vin2_data[19:0]``
+     - input
+     - video in 2
+     - west
+     - Metal3
+     - 128.52 to 164.22
+   * - ``vin2_ready``
+     - output
+     - video in 2
+     - west
+     - Metal3
+     - 155.40
+   * - ``vin3_eol``, ``vin3_sof``, ``vin3_stream``, ``vin3_valid``
+     - input
+     - video in 3
+     - west
+     - Metal3
+     - 105.84 to 114.24
+   * - ``vin3_data[19:0]``
+     - input
+     - video in 3
+     - west
+     - Metal3
+     - 111.30 to 126.00
+   * - ``vin3_ready``
+     - output
+     - video in 3
+     - west
+     - Metal3
+     - 123.90
+   * - ``reg_rdata[31:0]``
+     - output
+     - register port
+     - north
+     - Metal2, Metal4
+     - 2,139.84 to 2,171.04
+   * - ``reg_addr[15:0]``
+     - input
+     - register port
+     - north
+     - Metal2, Metal4
+     - 2,142.24 to 2,173.44
+   * - ``reg_req``, ``reg_write``
+     - input
+     - register port
+     - north
+     - Metal2
+     - 2,143.68 to 2,167.68
+   * - ``reg_ack``
+     - output
+     - register port
+     - north
+     - Metal4
+     - 2,144.16
+   * - ``reg_wdata[31:0]``
+     - input
+     - register port
+     - north
+     - Metal2, Metal4
+     - 2,160.48 to 2,179.20
+   * - ``vout0_eol``, ``vout0_sof``, ``vout0_stream``, ``vout0_valid``
+     - output
+     - video out 0
+     - east
+     - Metal3
+     - 78.96 to 117.60
+   * - ``vout0_data[19:0]``
+     - output
+     - video out 0
+     - east
+     - Metal3
+     - 79.80 to 140.70
+   * - ``vout0_ready``
+     - input
+     - video out 0
+     - east
+     - Metal3
+     - 98.70
+   * - ``vout1_data[19:0]``
+     - output
+     - video out 1
+     - east
+     - Metal3
+     - 95.34 to 170.10
+   * - ``vout1_eol``, ``vout1_sof``, ``vout1_stream``, ``vout1_valid``
+     - output
+     - video out 1
+     - east
+     - Metal3
+     - 108.78 to 129.78
+   * - ``vout1_ready``
+     - input
+     - video out 1
+     - east
+     - Metal3
+     - 124.32
+   * - ``vout2_data[19:0]``
+     - output
+     - video out 2
+     - east
+     - Metal3
+     - 75.60 to 114.24
+   * - ``vout2_eol``, ``vout2_sof``, ``vout2_stream``, ``vout2_valid``
+     - output
+     - video out 2
+     - east
+     - Metal3
+     - 76.44 to 113.82
+   * - ``vout2_ready``
+     - input
+     - video out 2
+     - east
+     - Metal3
+     - 94.92
+   * - ``vout3_data[19:0]``
+     - output
+     - video out 3
+     - east
+     - Metal3
+     - 102.48 to 173.04
+   * - ``vout3_eol``, ``vout3_sof``, ``vout3_stream``, ``vout3_valid``
+     - output
+     - video out 3
+     - east
+     - Metal3
+     - 127.26 to 155.82
+   * - ``vout3_ready``
+     - input
+     - video out 3
+     - east
+     - Metal3
+     - 139.02
+   * - ``clk_core``
+     - input
+     - core clock and reset
+     - south
+     - Metal2
+     - 45.12
+   * - ``rst_core_n``
+     - input
+     - core clock and reset
+     - south
+     - Metal4
+     - 80.16
+   * - ``clk_reg``
+     - input
+     - register clock and reset
+     - south
+     - Metal2
+     - 2,116.80
+   * - ``rst_reg_n``
+     - input
+     - register clock and reset
+     - south
+     - Metal2
+     - 2,168.16
+   * - ``scan_in[0]``
+     - input
+     - scan chains
+     - south
+     - Metal2
+     - 100.32
+   * - ``scan_out[0]``
+     - output
+     - scan chains
+     - south
+     - Metal4
+     - 159.84
+   * - ``scan_out[6:3]``
+     - output
+     - scan chains
+     - south
+     - Metal2
+     - 562.56 to 565.44
+   * - ``scan_in[6:3]``
+     - input
+     - scan chains
+     - south
+     - Metal2
+     - 579.84 to 587.52
+   * - ``scan_out[10:7]``
+     - output
+     - scan chains
+     - south
+     - Metal2
+     - 1,632.00 to 1,634.88
+   * - ``scan_in[10:7]``
+     - input
+     - scan chains
+     - south
+     - Metal2
+     - 1,649.28 to 1,656.96
+   * - ``scan_in[2]``
+     - input
+     - scan chains
+     - south
+     - Metal2
+     - 2,099.52
+   * - ``scan_out[2]``
+     - output
+     - scan chains
+     - south
+     - Metal2
+     - 2,218.08
+   * - ``scan_out[14:11]``
+     - output
+     - scan chains
+     - south
+     - Metal2
+     - 2,701.44 to 2,704.32
+   * - ``scan_in[14:11]``
+     - input
+     - scan chains
+     - south
+     - Metal2
+     - 2,718.72 to 2,726.40
+   * - ``scan_out[18:15]``
+     - output
+     - scan chains
+     - south
+     - Metal2
+     - 3,770.88 to 3,773.76
+   * - ``scan_in[18:15]``
+     - input
+     - scan chains
+     - south
+     - Metal2
+     - 3,788.16 to 3,795.84
+   * - ``scan_in[1]``
+     - input
+     - scan chains
+     - south
+     - Metal2
+     - 4,158.24
+   * - ``scan_out[1]``
+     - output
+     - scan chains
+     - south
+     - Metal2
+     - 4,158.72
+   * - ``scan_en``, ``scan_mode``
+     - input
+     - scan control
+     - south
+     - Metal2, Metal4
+     - 2,099.52 to 2,116.32
+
+.. generated pins end
+
+Power
+=====
+
+The engine has one supply, ``VDD`` and ``VSS`` at 1.2 V (1.08 V at the slow
+corner). Its ring lies 8.32 um inside the die edge, ``VDD`` outside ``VSS``,
+with TopMetal2 on the south and north sides and TopMetal1 on the west and east
+sides. Pairs of TopMetal2 straps run across the whole die, 8 um wide with 6 um
+between ``VDD`` and ``VSS``, and drop onto the partitions' TopMetal1 supply pins
+and the band's TopMetal1 stripes.
+
+.. generated supply begin
+
+.. Generated by scripts/pin_table.py from build/scaler_engine/final.def.
+.. Edit the layout, not this table.
+
+.. list-table:: Supply ring and straps
+   :header-rows: 1
+   :widths: 8 12 26 10 44
+
+   * - net
+     - layer
+     - shapes
+     - width (um)
+     - position (um)
+   * - VDD
+     - TopMetal2
+     - ring, south and north sides
+     - 10.0
+     - y 9.58 to 19.58 and 1,730.56 to 1,740.56, x 8.32 to 4,310.24
+   * - VDD
+     - TopMetal1
+     - ring, west and east sides
+     - 10.0
+     - x 8.32 to 18.32 and 4,300.24 to 4,310.24
+   * - VDD
+     - TopMetal2
+     - 16 straps, every 108.00 um
+     - 8.0
+     - y 61.58 to 1,689.58, x 8.32 to 4,310.24
+   * - VSS
+     - TopMetal2
+     - ring, south and north sides
+     - 10.0
+     - y 25.58 to 35.58 and 1,714.56 to 1,724.56, x 24.32 to 4,294.24
+   * - VSS
+     - TopMetal1
+     - ring, west and east sides
+     - 10.0
+     - x 24.32 to 34.32 and 4,284.24 to 4,294.24
+   * - VSS
+     - TopMetal2
+     - 16 straps, every 108.00 um
+     - 8.0
+     - y 47.58 to 1,675.58, x 8.32 to 4,310.24
+
+.. generated supply end
+
+TopMetal2 is the highest layer, so the chip cannot reach the straps from
+above and must join the engine at its ring. It joins at the west and east
+edges, where every strap ends on the ring. There the chip's own TopMetal2
+lines continue the straps at the same y, 8 um wide and with the same 6 um
+between ``VDD`` and ``VSS`` (TopMetal2 lines wider than 5 um must keep 5 um
+apart where they run side by side for over 50 um). The north and south sides
+give no such join, because ``VSS`` lies inside ``VDD`` on the same layer there.
+
+The sign-off command finds the power on the testbench's sustained workload
+(``workload`` test, seed 1, typical corner, ``clk_core`` at 10 ns and
+``clk_reg`` at 20 ns, activity from a simulation without cell delays) and the
+static drop of each net with ideal sources. These figures will change with the
+next sign-off run:
+
+.. list-table:: Power and static IR drop
+   :header-rows: 1
+   :widths: 18 20 15 15 10 22
+
+   * - level
+     - power on the workload
+     - ``VDD`` drop
+     - ``VSS`` drop
+     - limit
+     - run and feed
+   * - ``scaler_channel``, each copy
+     - 18.77 mW
+     - 0.662 mV, 0.055%
+     - 0.553 mV, 0.046%
+     - 2.0%
+     - r05, partition's third run; fed at its 13 ``VDD`` and 14 ``VSS``
+       TopMetal1 pin shapes
+   * - ``scaler_engine``
+     - 84.12 mW, of which 75.09 mW in the four partitions
+     - 0.542 mV, 0.045%
+     - 0.616 mV, 0.051%
+     - 1.0%
+     - r05, top's second run; fed at the 18 TopMetal2 pin shapes of each net
+       (16 straps and the ring's south and north sides)
+   * - both levels
+     - 84.12 mW
+     - worst of both summed: 0.106%
+     -
+     - 3%
+     - own IR sum on the r05 reports
+
+The top's figure is fed along the whole length of every strap, so it is a
+lower bound for a feed at the west and east ends alone. We estimate the drop
+of that feed by hand: a strap (8 um by 4,302 um of TopMetal2 at 0.0145 ohm per
+square, the sign-off command's figure) is 7.8 ohm end to end, a strap over the
+partitions carries about 4.5 mA (four partitions at 15.6 mA over 14 straps),
+and with that current spread along a strap fed from both ends its middle sits
+I x R / 8 = 4.4 mV, or 0.36%, from the ends. With the partition's 0.055% that
+is about 0.42% on each rail, within the 3%.
+
+Clocks
+======
+
+``clk_core`` (100 MHz) enters at the southwest corner. The top's tree runs east
+along the band to the four partitions' clock pins and to the band's registers,
+and delay buffers in front of each partition's pin balance the band's registers
+to the partitions' own trees at both corners. The own clock-tree check times
+the flat engine from the ``clk_core`` pin with the sign-off command's extracted
+parasitics of both levels:
+
+.. list-table:: Core clock from the ``clk_core`` pin (own clock-tree check, r05 layouts)
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - arrival (ns)
+     - top's registers
+     - partitions' registers
+     - SRAM clock pins
+     - insertion, skew
+   * - slow, 1.08 V, 125 C
+     - 2.898 to 3.069
+     - 2.844 to 3.060
+     - 2.700 to 2.849
+     - 3.069, 0.225
+   * - fast, 1.32 V, -40 C
+     - 1.203 to 1.295
+     - 1.222 to 1.318
+     - 1.172 to 1.210
+     - 1.318, 0.115
+
+The limits are 5.1 ns of insertion and 0.7 ns of skew. The port budgets below
+count from the mean clock arrival at the engine's port registers, which the
+r05 sign-off of the top puts at 2.832 ns (slow), 1.782 ns (typical) and
+1.190 ns (fast) after the pin, with the port registers within 0.072 ns of that
+mean. The chip's tree balances to ``clk_core`` as a sink with that insertion
+delay, so that the chip's registers at the video ports are clocked with the
+engine's port registers.
+
+``clk_reg`` (50 MHz, asynchronous to ``clk_core``) enters in the middle of the
+south edge and clocks only the register port, the register side of the
+crossing and the core reset's second synchronizer. Its mean arrival at the 82
+port registers is 0.509 ns (slow), 0.317 ns (typical) and 0.211 ns (fast)
+after the pin, with 0.011 ns of spread (r05 sign-off of the top). The only
+paths between the two clocks are the crossing's synchronizers with their held
+words and the reset synchronizers, so the chip needs no relation between the
+two clocks.
+
+In scan shift the chip drives the 25 MHz shift clock on both pins in place of
+the functional clocks, and it reaches the flops through the same trees.
+
+Resets
+======
+
+Both resets are active low, asserted asynchronously and released inside the
+engine through a two-flop synchronizer in each clock domain that they clear,
+so the chip can drive them from any clock. The clock of each domain must run
+for the reset to be released, and the minimum length is counted in its
+cycles.
+
+.. list-table:: Resets
+   :header-rows: 1
+   :widths: 16 44 20 20
+
+   * - reset
+     - clears
+     - released on
+     - minimum length
+   * - ``rst_core_n``
+     - channels, router, register file and the core side of the crossing; the
+       coefficient memories keep their contents
+     - ``clk_core``, and on ``clk_reg`` to hold ``reg_ack`` back
+     - 4 ``clk_core`` cycles
+   * - ``rst_reg_n``
+     - register port and the register side of the crossing; every register
+       of the core keeps its value
+     - ``clk_reg``
+     - 4 ``clk_reg`` cycles
+
+During a core reset ``vinK_ready`` and ``voutK_valid`` are low and a register
+access waits for the end of the reset. The reset pins reach the synchronizers
+within one core period (a 10 ns maximum delay in the constraints).
+
+Scan
+====
+
+Scan is full mux-D, and every chain runs on one clock, so no chain needs a
+lock-up latch. The partition's four chains are stitched in every copy, and the
+top stitches its own flops into three chains by location. Every clock gate has
+its test enable on ``scan_en``, so all flops shift.
+
+.. list-table:: Scan chains (stitch logs of the r05 layouts)
+   :header-rows: 1
+   :widths: 20 38 14 14 14
+
+   * - chains
+     - flops
+     - clock
+     - length
+     - pins
+   * - 0 and 1
+     - top's core-clock flops, west and east halves of the band
+     - ``clk_core``
+     - 930 each
+     - southwest and southeast ends
+   * - 2
+     - top's register-clock flops
+     - ``clk_reg``
+     - 137
+     - middle of the south edge
+   * - 3 + 4K to 6 + 4K
+     - the four chains of ``u_channelK``
+     - ``clk_core``
+     - 842 each
+     - south edge below ``u_channelK``
+
+The 19 chains hold 15,469 flops, and a load takes 930 shift cycles, 37.2 us at
+25 MHz. The own scan-shift simulation of the r05 netlists shifts a random
+pattern through every chain without a wrong bit. The shift constraints put the
+scan ports' input and output delays at 0 to 4.0 ns on their chain's clock.
+
+The test sequence is:
+
+#. With both reset pins high, raise ``scan_mode`` and hold it for the whole
+   test. It makes each reset synchronizer transparent, so the reset pins reach
+   the flops directly and the tester controls them.
+#. Raise ``scan_en`` to shift and lower it for each capture. The shift-mode
+   constraints, which hold ``scan_mode`` high, are the only ones that time
+   shifting, so ``scan_en`` never rises while ``scan_mode`` is low.
+#. Keep both reset pins high while shifting, because in scan mode a low reset
+   pin clears the flops at once.
+#. To leave the test, lower ``scan_en``, then ``scan_mode``, and then reset
+   both domains for their minimum lengths, since the flops still hold the last
+   pattern.
+
+In functional operation ``scan_mode`` and ``scan_en`` are held low.
+
+Port budgets
+============
+
+These are the specification's budgets, as the limits and the sign-off
+configuration of the top hold them. Each delay counts from the mean clock
+arrival at the engine's port registers (see Clocks). An input delay of 0 to
+4.5 ns means that the chip changes the pin between 0 and 4.5 ns after that
+edge, and an output delay of 0 to 4.0 ns leaves the chip's capture 4.0 ns of
+the cycle and asks it for no hold time. The sign-off command drives each input
+with the cell and loads each output with the capacitance given.
+
+.. list-table:: Top port budgets
+   :header-rows: 1
+   :widths: 22 14 16 16 18 14
+
+   * - ports
+     - clock
+     - input delay (ns)
+     - output delay (ns)
+     - driver
+     - load
+   * - ``vin*``
+     - ``clk_core``
+     - 0 to 4.5
+     - 0 to 4.5
+     - ``sg13g2_buf_2``
+     - 20 fF
+   * - ``vout*``
+     - ``clk_core``
+     - 0 to 4.0
+     - 0 to 4.0
+     - ``sg13g2_buf_2``
+     - 20 fF
+   * - ``reg_*``
+     - ``clk_reg``
+     - 0 to 9.0
+     - 0 to 8.0
+     - ``sg13g2_buf_2``
+     - 20 fF
+   * - ``scan_in``, ``scan_out``
+     - the chain's clock
+     - 0 to 4.0
+     - 0 to 4.0
+     - ``sg13g2_buf_2``
+     - 20 fF
+   * - ``clk_core``, ``clk_reg``
+     -
+     -
+     -
+     - ``sg13g2_buf_8``
+     -
+   * - ``rst_core_n``, ``rst_reg_n``
+     - unclocked
+     - 10 ns maximum delay to the synchronizers
+     -
+     - ``sg13g2_buf_2``
+     -
+
+The video and register budgets hold in shift mode too, at the 40 ns shift
+clock. The partitions' own ports (-0.3 to 1.0 ns, ``sg13g2_buf_2`` and 40 fF)
+are internal to the engine and derived in the floorplan and clocking document
+(section Port budgets).
 
 Memory rebank
 =============
@@ -61,29 +736,65 @@ Memory rebank
 The memory release withdrew ``RM_IHPSG13_1P_1024x64_c2_bm_bist``. The line store
 was planned on two of them per channel and is built on four
 ``RM_IHPSG13_1P_512x64_c2_bm_bist``, interleaved on the two low column bits,
-with the same 3-cycle read and the same channel latency.
-
-=====================================  ===================  ===================
-Per channel                            original banking     rebanked
-=====================================  ===================  ===================
-line-store macros                      2 x 1024x64          4 x 512x64
-line-store macro area (um2)            527,892              600,408
-macro column height, line store (um)   672.92               765.36
-=====================================  ===================  ===================
+with the same 3-cycle read and the same channel latency. Both macros are
+784.48 um wide, and the 1024x64 is 336.46 um tall against 191.34 um.
 
 The rebank adds 72,516 um2 of macro area a channel (13.7%) and 290,064 um2 for
-the engine, and makes the line-store part of the macro column 92.44 um
-taller, with the same 784.48 um width. Macro areas and sizes are the kit's
-datasheet and LEF figures. The setup of the flow removes the withdrawn macro
-from the copied platform, and ``scripts/check_withdrawn.sh`` checks every
-netlist and GDS of the hand-off for it.
+the engine. Macro areas and sizes are the kit's datasheet and LEF figures. The
+setup of the flow removes the withdrawn macro from the copied platform, and
+``scripts/check_withdrawn.sh`` checks every netlist and GDS of the hand-off for
+it.
 
-Clocking and resets
-===================
+The original banking was never laid out, so its outline below is an estimate.
+It follows the partition's floorplan rules as the floorplan and clocking
+document derives them for the rebanked partition (section Partition): the
+macros in a column on the west side, 40 um keep-outs on every pin edge and
+along the column's east side, a 60 um logic strip between the two macros of
+each line-store pair, 52% utilization over the placeable area, the core height
+rounded up to whole rows of 3.78 um, and 3.78 um margins at the south and
+north edges. The standard-cell area is
+taken as the rebanked partition's (361,018 um2 with scan flops, so 694,300 um2
+of placeable area). With two macros instead of four the column loses one
+line-store pair's two pin edges and one logic strip, and the partition keeps
+its width.
 
-``clk_core`` enters at the southwest corner. The top's tree runs east along
-the band to the four partition clock pins and balances the band's registers
-to the partition's internal insertion delay, as the partition's timing model
-gives it. ``rst_core_n`` and ``rst_reg_n`` are synchronized in the top, and each
-partition receives the synchronized core reset. In scan mode ``scan_mode``
-holds the reset synchronizers transparent.
+.. list-table:: Rebank against the original banking, per partition and for the engine
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - original banking (estimate)
+     - rebanked (built)
+   * - line-store macros
+     - 2 x 1024x64, 527,892 um2
+     - 4 x 512x64, 600,408 um2
+   * - macro column: macros and pin-edge keep-outs (um)
+     - 737.28 + 3 x 40 = 857.28
+     - 829.72 + 5 x 40 = 1,029.72
+   * - logic strips in the column (um)
+     - 1 x 60
+     - 2 x 60
+   * - column and south logic region (um)
+     - 917.28 and 451.08
+     - 1,149.72 and 358.50
+   * - macros and keep-outs (um2)
+     - 824.48 x 857.28 = 706,810
+     - 824.48 x 1,029.72 = 848,982
+   * - core (um)
+     - (694,300 + 706,810) / 1,024.8 = 1,367.2, so 362 rows: 1,024.8 x 1,368.36
+     - 399 rows: 1,024.8 x 1,508.22
+   * - partition (um)
+     - 1,029.6 x 1,375.92
+     - 1,029.6 x 1,515.78
+   * - die (um), band 151.2 um and ring margins 40 um
+     - 4,318.56 x 1,610.28
+     - 4,318.56 x 1,750.14
+   * - die area (mm2) and aspect
+     - 6.954, 2.68:1
+     - 7.558, 2.47:1
+
+The rebank makes each partition 139.86 um taller (+10.2% of its area) and the
+die 139.86 um taller (+8.7%), with the width unchanged. The original banking
+would also need two fewer banks' write-back holding and output registers (162
+flops, about 10,300 um2 with scan), which would take another 5 rows off its
+estimated height.

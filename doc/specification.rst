@@ -400,6 +400,98 @@ Unit                    Job
 
 ``H_TAPS`` (3 to 6) is a parameter of ``scaler_channel`` and ``horiz_filter``.
 
+Planned size
+============
+
+The requirements put the top's own logic at about 11,000 instances. Synthesis
+maps it to 7,585 cells, and that is what its content needs, so the top's
+planned size is about 7,600 cells. The top holds one programmed copy of each
+channel's register set (the active copies are in each channel's
+``chan_config``), the skid stages of the eight video interfaces, the
+register-port crossing and the port registers. Every flop keeps its unit's
+name in the synthesized netlist, which gives this count:
+
+.. list-table:: Flops of the top
+   :header-rows: 1
+   :widths: 16 50 22 12
+
+   * - Unit
+     - Content
+     - Arithmetic
+     - Flops
+   * - ``reg_file``
+     - programmed register set of each channel
+     - 4 x 143
+     - 572
+   * - ``reg_file``
+     - coefficient write and read staging
+     - 4 x (32 + 32)
+     - 256
+   * - ``reg_file``
+     - coefficient access: data, address, requests, write, wait
+     - 64 + 6 + 4 + 1 + 1
+     - 76
+   * - ``reg_file``
+     - address decode, commit and abort pulses, error bits, output selects
+     - 24 + 8 + 13 + 16
+     - 61
+   * - ``stream_router``
+     - input port skid stages
+     - 4 x (2 x 23 + 3)
+     - 196
+   * - ``stream_router``
+     - input crossbar skid stages, words with the switch tag
+     - 4 x (2 x 24 + 3)
+     - 204
+   * - ``stream_router``
+     - output crossbar skid stages
+     - 4 x (2 x 23 + 3)
+     - 196
+   * - ``stream_router``
+     - output port skid stages
+     - 4 x (2 x 23 + 3)
+     - 196
+   * - ``stream_router``
+     - output attachment and switch state
+     - 4 x (1 + 2 + 1)
+     - 16
+   * - ``reg_crossing``
+     - held words in both directions, core-side access copy, two
+       synchronizers, handshake state
+     - 79 + 47 + 4 + 6
+     - 136
+   * - ``reg_port``
+     - port registers on ``clk_reg``: request word, read data, acknowledge
+       and state
+     - 47 + 32 + 3
+     - 82
+   * - ``reset_sync``
+     - three synchronizers
+     - 3 x 2
+     - 6
+   * - total
+     -
+     -
+     - 1,997
+
+A channel's set is 143 bits: control 4, input size 24, output size 26,
+horizontal step 19, inverse step 17, vertical step 19, peaking 22 and
+brightness weights 12. A skid stage holds two pixel words and three flags
+(head valid, skid valid, registered ready), and a pixel word is 23 bits (data,
+``sof``, ``eol`` and ``stream``).
+
+Beside the 1,997 flops, synthesis gives 49 clock gates, 5 tie cells and 5,534
+logic cells and buffers, about 2.8 for each flop. Most of that logic selects
+words: the skid stages' loads, the two crossbars and the register read-back.
+A synthesis of the same RTL with the units kept as modules puts 4,129 cells
+in ``stream_router``, 2,895 in ``reg_file``, 443 in ``reg_crossing``, 166 in
+``reg_port`` and 45 in the synchronizers and the top's own ties and buffers
+(7,678 in all, 1.2% above the flat netlist).
+
+The partition's 18,376 cells at three horizontal taps are 2% above its
+estimate of about 18,000, so its planned size stands. The engine comes to
+81,089 cells (4 x 18,376 + 7,585) against the requirements' 83,000.
+
 RTL freeze
 ==========
 
