@@ -222,6 +222,21 @@ include flow/scaler_engine/rules.mk
 # Hand-off views of both levels for chip integration
 include flow/handoff.mk
 
+# Pictures of the routed levels for the README and the floorplan document, drawn from their DEF
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+PICTURE_LEFS = $(PLATFORM)/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(PLATFORM)/lef/$(macro).lef)
+.PHONY: pictures
+pictures: doc/images/scaler_engine.png doc/images/scaler_channel.png
+
+doc/images/scaler_engine.png: $(ENGINE)/final.gds $(CHANNEL)/final.gds scripts/layout_picture.py
+	$(PICTURE_PYTHON) scripts/layout_picture.py engine $(ENGINE)/final.def --partition-def $(CHANNEL)/final.def \
+	  --lef $(PICTURE_LEFS) $(VIEWS)/scaler_channel.lef \
+	  --pin-group vin "video in" --pin-group vout "video out" --pin-group reg_ "register port" \
+	  --pin-group clk_core clk_core --png $@
+
+doc/images/scaler_channel.png: $(CHANNEL)/final.gds scripts/layout_picture.py
+	$(PICTURE_PYTHON) scripts/layout_picture.py partition $(CHANNEL)/final.def --lef $(PICTURE_LEFS) --width 700 --png $@
+
 # Landing checks
 include scripts/ci.mk
 include scripts/checks.mk

@@ -24,6 +24,14 @@ macros sit at the same x, so each bit of the bank select lines up across the col
 along each of the five pin edges and along the east side of the column; the west side and the back-to-back
 edges need none.
 
+.. figure:: images/scaler_channel.png
+   :alt: Routed partition: the macro column on the west side with its two logic strips, the logic column on
+         the east side and the south region with the pins
+
+   The routed partition, drawn from its final DEF by ``scripts/layout_picture.py`` (``make pictures``):
+   macros in blue, standard cells in green, keep-outs hatched, the clock's buffer levels in red and its leaf
+   nets in orange, pins on the south edge.
+
 The size follows from the cell area at the starting utilization of 52%, where utilization is the
 standard-cell area over the placeable area (the core less macros and keep-outs). The partition's floorplan
 script derives the core height again from the synthesized cell area, with flops counted as their scan
