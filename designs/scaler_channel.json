@@ -49,6 +49,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
+      "+test=unity_rate +seed=1",
       "+test=latency +seed=1",
       "+test=geometry +seed=1",
       "+test=stalls +seed=1",
@@ -56,10 +57,9 @@
       "+test=commit +seed=1",
       "+test=switch +seed=1",
       "+test=resets +seed=1",
+      "+test=errors +seed=1",
       "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=geometry +seed=2",
-      "+test=switch +seed=2"
+      "+test=geometry,switch,random +seed=2"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_channel0"

@@ -219,8 +219,26 @@ module scaler_engine_tb;
   bit output_waiting [4];
   logic [22:0] output_waiting_value [4];
 
+  // Measurement window of the sustained workload
+  bit window_open = 1'b0;
+  longint window_pixels [4];
+  longint window_idle [4];
+  longint window_first_idle [4];
+  int window_first_idle_position [4];
+
   for (genvar k = 0; k < 4; k++) begin : sink
     always @(posedge clk_core) begin
+      if (window_open) begin
+        if (vout_valid[k] && vout_ready[k]) begin
+          window_pixels[k]++;
+        end else begin
+          if (window_idle[k] == 0) begin
+            window_first_idle[k] = cycle;
+            window_first_idle_position[k] = frame_position(k);
+          end
+          window_idle[k]++;
+        end
+      end
       if (monitors_on && rst_core_n) begin
         if (output_waiting[k] && (!vout_valid[k]
                                   || {vout_stream[k], vout_eol[k], vout_sof[k], vout_data[k]}
@@ -483,6 +501,10 @@ module scaler_engine_tb;
       end
   endfunction
 
+  function automatic int frame_position(int k);
+    return port_position[k][0];
+  endfunction
+
   function automatic bit port_complete(int k);
     if (!port_checked[k])
       return 1'b1;
@@ -603,17 +625,20 @@ module scaler_engine_tb;
     end
   endtask
 
-  // 0 cubic direct, 1 cubic for 1/2, 2 cubic for 1/4, 3 random, 4 random with extremes
+  // 0 cubic direct, 1 cubic for 1/2, 2 cubic for 1/4, 3 random, 4 random with extremes,
+  // 5 cubic direct with the vertical low-pass
   function automatic void build_table(int kind, output coef_word_t words [64]);
     for (int p = 0; p < 32; p++) begin
       case (kind)
-        0: words[p] = CUBIC_DIRECT[p];
+        0, 5: words[p] = CUBIC_DIRECT[p];
         1: words[p] = CUBIC_HALF[p];
         2: words[p] = CUBIC_QUARTER[p];
         default: words[p] = add_noise(random_word(H_TAPS, kind == 4 && random_percent(20)), H_TAPS);
       endcase
       if (kind <= 2)
         words[32 + p] = CUBIC_VERTICAL[p];
+      else if (kind == 5)
+        words[32 + p] = GAUSS_VERTICAL[p];
       else
         words[32 + p] = add_noise(random_word(4, kind == 4 && random_percent(20)), 4);
     end

@@ -106,8 +106,99 @@
     end
   endtask
 
-  // Sustained workload: four channels at factor 1, nothing stalls
+  // Sustained workload: four channels up-scaling 1,280 to 1,920 pixels with peaking on
   task automatic test_workload();
+    config_t c [4];
+    input_frame frame;
+    expected_frame unused;
+    int input_width;
+    int output_width;
+    int height;
+    int window_cycles;
+    longint start_cycle;
+    longint end_cycle;
+    int start_position;
+    int end_position;
+    longint pixels;
+    real start_ns;
+    real end_ns;
+    real rate;
+
+    // Vertical factors above 1 are outside the specification, so the vertical step
+    // stays at 1.0 and every output line uses vertical phase 0. Table 5 has all four
+    // taps of that word non-zero, which keeps every vertical multiplier working.
+    input_width = 1280;
+    height = 6;
+    for (int ch = 0; ch < 4; ch++) begin
+      load_table(ch, 5);
+      c[ch] = with_peaking(scaled_config(input_width, height, 3, 2, 1, 1, ch, 1'b0), 6, 6, 600,
+                           2, 4, 5, 3);
+      configure(ch, c[ch]);
+    end
+    output_width = out_width(c[0]);
+    all_outputs_straight();
+
+    for (int k = 0; k < 4; k++)
+      source_hold[k] = 1'b1;
+    for (int f = 0; f < 2; f++)
+      for (int ch = 0; ch < 4; ch++) begin
+        frame = new_frame(ch, 0, input_width, height, 1);
+        push_frame(frame, 1'b0);
+        unused = expect_input(ch, c[ch], frame);
+      end
+    @(posedge clk_core);
+    for (int k = 0; k < 4; k++)
+      source_hold[k] = 1'b0;
+
+    // Window over output lines 1 to 3 of the second frame, so it spans two line ends
+    // inside the frame. The channels start together and run the same geometry, so
+    // every output must deliver a pixel in every cycle of the window.
+    wait (port_pixels[0] >= longint'((height + 1) * output_width));
+    window_cycles = 3 * output_width;
+    @(negedge clk_core);
+    for (int k = 0; k < 4; k++) begin
+      window_pixels[k] = 0;
+      window_idle[k] = 0;
+    end
+    start_cycle = cycle;
+    start_ns = $realtime;
+    start_position = frame_position(0);
+    window_open = 1'b1;
+    repeat (window_cycles) @(posedge clk_core);
+    @(negedge clk_core);
+    window_open = 1'b0;
+    end_cycle = cycle;
+    end_ns = $realtime;
+    end_position = frame_position(0);
+
+    pixels = window_pixels[0] + window_pixels[1] + window_pixels[2] + window_pixels[3];
+    rate = real'(pixels) * 1000.0 / (end_ns - start_ns);
+    $display("workload: %0d to %0d pixels a line, %0d pixels in %0d cycles over four channels",
+             input_width, output_width, pixels, end_cycle - start_cycle);
+    $display("workload: window on output 0 from line %0d column %0d to line %0d column %0d of frame %0d",
+             start_position / output_width, start_position % output_width,
+             (end_position - 1) / output_width, (end_position - 1) % output_width, port_frames[0]);
+    $display("FIGURE mpixel_per_s %0.1f", rate);
+    $display("FIGURE window_start_ns %0.0f", start_ns);
+    $display("FIGURE window_end_ns %0.0f", end_ns);
+    if (end_cycle - start_cycle != window_cycles)
+      fail($sformatf("workload: the window is %0d cycles, not %0d", end_cycle - start_cycle,
+                     window_cycles));
+    for (int k = 0; k < 4; k++)
+      if (window_idle[k] != 0)
+        fail($sformatf("workload: output %0d idle in %0d cycles of the window, first at cycle %0d, line %0d column %0d of the frame",
+                       k, window_idle[k], window_first_idle[k],
+                       window_first_idle_position[k] / output_width,
+                       window_first_idle_position[k] % output_width));
+    if (pixels != 4 * longint'(window_cycles))
+      fail($sformatf("workload: %0d pixels in %0d cycles, not four a cycle", pixels, window_cycles));
+
+    wait_complete(4'hF, 4'hF, 80000);
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  // Four channels at factor 1 on short lines, nothing stalls
+  task automatic test_unity_rate();
     config_t c [4];
     longint start_cycle;
     longint end_cycle;
@@ -150,18 +241,16 @@
     end_ns = $realtime;
     end_pixels = port_pixels[0] + port_pixels[1] + port_pixels[2] + port_pixels[3];
     rate = real'(end_pixels - start_pixels) * 1000.0 / (end_ns - start_ns);
-    $display("workload: %0d pixels in %0d cycles over four channels", end_pixels - start_pixels,
-             end_cycle - start_cycle);
-    $display("FIGURE mpixel_per_s %0.1f", rate);
-    $display("FIGURE window_start_ns %0.0f", start_ns);
-    $display("FIGURE window_end_ns %0.0f", end_ns);
+    $display("unity rate: %0d pixels in %0d cycles over four channels, %0.0f to %0.0f ns",
+             end_pixels - start_pixels, end_cycle - start_cycle, start_ns, end_ns);
+    $display("FIGURE unity_mpixel_per_s %0.1f", rate);
     if (end_cycle - start_cycle != 6 * 256)
-      fail($sformatf("workload: the window is %0d cycles, not %0d", end_cycle - start_cycle, 6 * 256));
+      fail($sformatf("unity rate: the window is %0d cycles, not %0d", end_cycle - start_cycle,
+                     6 * 256));
     if (end_pixels - start_pixels != 4 * (end_cycle - start_cycle))
-      fail($sformatf("workload: %0d pixels in %0d cycles, not four a cycle",
+      fail($sformatf("unity rate: %0d pixels in %0d cycles, not four a cycle",
                      end_pixels - start_pixels, end_cycle - start_cycle));
     wait_complete(4'hF, 4'hF, 40000);
-    $display("FIGURE cycles %0d", cycle);
   endtask
 
   // Port-to-port latency at factor 1 on every channel, in both stream arrangements
@@ -1228,19 +1317,241 @@
     set_rates(0, 100);
   endtask
 
-  task automatic run_test(string name);
-    case (name)
-      "workload": test_workload();
-      "latency": test_latency();
-      "geometry": test_geometry();
-      "stalls": test_stalls();
-      "coef": test_coef();
-      "commit": test_commit();
-      "switch": test_switch();
-      "resets": test_resets();
-      "random": test_random();
-      default: fail($sformatf("unknown test %s", name));
-    endcase
-    for (int k = 0; k < 4; k++)
-      report_port(k);
+  // A frame whose source line ragged_line is delta pixels longer than the width. The
+  // pixels keep their raster order, so only the eol flags are out of place for the
+  // channel, which cuts lines by its configuration. A longer line leaves one extra pixel
+  // after the frame, and a shorter one takes the next pixel into the frame.
+  task automatic push_ragged(input_frame frame, int ragged_line, int delta);
+    beat_t beat;
+    int index;
+    int length;
+    int total;
+    total = frame.width * frame.height + delta;
+    index = 0;
+    for (int line = 0; index < total; line++) begin
+      length = (line == ragged_line) ? frame.width + delta : frame.width;
+      for (int column = 0; column < length && index < total; column++) begin
+        beat = '0;
+        beat.sof = index == 0;
+        beat.eol = column == length - 1 || index == total - 1;
+        beat.data = (index < frame.pixels.size()) ? frame.pixels[index] : 20'(next_random());
+        beat.tag = 16'(frame.tag);
+        beat.line = 12'(line);
+        beat.column = 12'(column);
+        source_queue[frame.port].push_back(beat);
+        index++;
+      end
+    end
+  endtask
+
+  task automatic clean_frames(config_t c [4], int channel_mask);
+    input_frame frame;
+    expected_frame unused;
+    for (int ch = 0; ch < 4; ch++)
+      if (channel_mask[ch]) begin
+        frame = new_frame(ch, 0, in_width(c[ch]), in_height(c[ch]), 1);
+        push_frame(frame, 1'b0);
+        unused = expect_input(ch, c[ch], frame);
+      end
+  endtask
+
+  task automatic read_registers(output logic [31:0] values [$]);
+    logic [15:0] global [7];
+    logic [31:0] data;
+    global = '{REG_ID, REG_STATUS, REG_ERROR, REG_OUT_SEL, REG_OUT_SEL + 16'h4, REG_OUT_SEL + 16'h8,
+               REG_OUT_SEL + 16'hC};
+    values.delete();
+    foreach (global[i]) begin
+      reg_read_word(global[i], data);
+      values.push_back(data);
+    end
+    for (int ch = 0; ch < 4; ch++)
+      for (int r = 0; r <= 8; r++) begin
+        reg_read_word(channel_base(ch) + 16'(4 * r), data);
+        values.push_back(data);
+      end
+  endtask
+
+  // Input line errors on every channel, then unmapped register addresses
+  task automatic test_errors();
+    config_t c [4];
+    config_t changed;
+    input_frame frame;
+    input_frame spare;
+    expected_frame unused;
+    logic [31:0] line_bit;
+    logic [31:0] data;
+    logic [31:0] first_values [$];
+    logic [31:0] second_values [$];
+    logic [63:0] word;
+    logic [15:0] unmapped [$];
+    int ragged_line;
+    int horizontal [4][2];
+    string length_word;
+    string what;
+
+    horizontal = '{'{1, 1}, '{3, 2}, '{1, 2}, '{2, 1}};
+    for (int ch = 0; ch < 4; ch++) begin
+      load_table(ch, 3);
+      c[ch] = random_peaking(scaled_config(36 + ch, 6, horizontal[ch][0], horizontal[ch][1], 1, 1,
+                                           ch, 1'b0));
+      configure(ch, c[ch]);
+    end
+    all_outputs_straight();
+
+    clean_frames(c, 4'hF);
+    wait_complete(4'hF, 4'hF, 20000);
+    reg_expect(REG_ERROR, 32'h0001_0FFF, 32'h0, "no error after clean frames");
+
+    // One line longer and one shorter on each channel, in a middle line or the last one,
+    // while the other channels take clean frames. For a shorter line the next frame's
+    // sof pixel completes the frame, so it carries the frame's last pixel; the rest of
+    // that frame has no sof and is dropped.
+    for (int ch = 0; ch < 4; ch++)
+      for (int delta = -1; delta <= 1; delta += 2) begin
+        length_word = (delta > 0) ? "longer" : "shorter";
+        what = $sformatf("channel %0d, a line %s than the width", ch, length_word);
+        line_bit = 32'h100 << ch;
+        ragged_line = ((delta > 0) == (ch % 2 == 0)) ? 2 : in_height(c[ch]) - 1;
+        clean_frames(c, 4'hF & ~(1 << ch));
+        frame = new_frame(ch, 0, in_width(c[ch]), in_height(c[ch]), 1);
+        push_ragged(frame, ragged_line, delta);
+        unused = expect_input(ch, c[ch], frame);
+        if (delta < 0) begin
+          // The bit is set while the frame waits for its last pixel. With the short line
+          // last, the early eol is the only mismatch seen by then.
+          wait_source_idle(ch, 20000);
+          wait_cycles(40);
+          reg_expect(REG_ERROR, 32'h0001_0FFF, line_bit, {what, ", before the frame completes"});
+          spare = new_frame(ch, 0, in_width(c[ch]), in_height(c[ch]), 0);
+          spare.pixels[0] = frame.pixels[frame.pixels.size() - 1];
+          push_frame(spare, 1'b0);
+        end
+        clean_frames(c, 4'hF);
+        wait_complete(4'hF, 4'hF, 20000);
+        $display("errors: %s in line %0d", what, ragged_line);
+        reg_expect(REG_ERROR, 32'h0001_0FFF, line_bit, what);
+
+        // write one to clear: ones on the other bits and a zero leave it set
+        reg_write_word(REG_ERROR, 32'hFFFF_FFFF ^ line_bit);
+        reg_expect(REG_ERROR, 32'h0001_0FFF, line_bit, {what, ", after ones on the other bits"});
+        reg_write_word(REG_ERROR, 32'h0);
+        reg_expect(REG_ERROR, 32'h0001_0FFF, line_bit, {what, ", after a zero"});
+        reg_write_word(REG_ERROR, line_bit);
+        reg_expect(REG_ERROR, 32'h0001_0FFF, 32'h0, {what, ", after a one on its bit"});
+
+        clean_frames(c, 4'hF);
+        wait_complete(4'hF, 4'hF, 20000);
+        reg_expect(REG_ERROR, 32'h0001_0FFF, 32'h0, {what, ", clean frames after"});
+      end
+
+    // Unmapped addresses: holes in the global page and in a channel's page, the word
+    // past the last coefficient, and pages above the channels. The writes carry all
+    // ones, which would commit and abort if they reached a COMMIT register.
+    unmapped = '{16'h000C, 16'h0020, 16'h0FFC, 16'h1024, 16'h27FC, 16'h3A00, 16'h4FFC,
+                 16'h5000, 16'h5020, 16'h8008, 16'hF004};
+    read_registers(first_values);
+    for (int f = 0; f < 4; f++)
+      clean_frames(c, 4'hF);
+    foreach (unmapped[i]) begin
+      what = $sformatf("unmapped address 0x%04h", unmapped[i]);
+      reg_read_word(unmapped[i], data);
+      if (data != 32'h0)
+        fail($sformatf("read of %s returns 0x%08h", what, data));
+      reg_expect(REG_ERROR, 32'h0001_0FFF, 32'h0001_0000, {"read of ", what});
+      reg_write_word(REG_ERROR, 32'h0001_0000);
+      reg_expect(REG_ERROR, 32'h0001_0FFF, 32'h0, {"address error cleared after a read of ", what});
+      reg_write_word(unmapped[i], 32'hFFFF_FFFF);
+      reg_expect(REG_ERROR, 32'h0001_0FFF, 32'h0001_0000, {"write of ", what});
+      reg_write_word(REG_ERROR, 32'hFFFE_FFFF);
+      reg_expect(REG_ERROR, 32'h0001_0FFF, 32'h0001_0000, {"address error after ones on the other bits, ", what});
+      reg_write_word(REG_ERROR, 32'h0001_0000);
+    end
+    wait_complete(4'hF, 4'hF, 40000);
+    $display("errors: %0d unmapped addresses read and written during traffic", unmapped.size());
+    read_registers(second_values);
+    foreach (first_values[i])
+      if (second_values[i] != first_values[i])
+        fail($sformatf("register %0d of the map changed from 0x%08h to 0x%08h after unmapped accesses",
+                       i, first_values[i], second_values[i]));
+
+    // ID and STATUS ignore writes without an error
+    reg_write_word(REG_ID, 32'hFFFF_FFFF);
+    reg_write_word(REG_STATUS, 32'hFFFF_FFFF);
+    reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a write");
+    reg_expect(REG_ERROR, 32'h0001_0FFF, 32'h0, "no error after writes to ID and STATUS");
+
+    // register and video traffic afterwards
+    for (int ch = 0; ch < 4; ch++) begin
+      changed = with_peaking(c[ch], 9, 3, 500, 7, 1, 6, 2);
+      configure(ch, changed);
+      c[ch] = changed;
+      reg_expect(channel_base(ch) + CH_PEAK, 32'hFFFF_FFFF, changed.peak, "PEAK read back");
+      reg_expect(channel_base(ch) + CH_PEAK_WEIGHT, 32'hFFFF_FFFF, changed.peak_weight,
+                 "PEAK_WEIGHT read back");
+    end
+    clean_frames(c, 4'hF);
+    wait_complete(4'hF, 4'hF, 20000);
+    reg_expect(REG_ERROR, 32'h0001_0FFF, 32'h0, "no error at the end");
+
+    // coefficient words unchanged
+    for (int ch = 0; ch < 4; ch++) begin
+      c[ch].ctrl[0] = 1'b0;
+      configure(ch, c[ch]);
+      for (int w = 0; w < 64; w++) begin
+        read_coefficient(ch, w, word);
+        if (word != channel_coef[ch][w])
+          fail($sformatf("channel %0d coefficient word %0d reads 0x%016h, wrote 0x%016h", ch, w,
+                         word, channel_coef[ch][w]));
+      end
+    end
+    reg_expect(REG_ERROR, 32'h0001_0FFF, 32'h0, "no error after the coefficient reads");
+  endtask
+
+  // The next test of a run starts from both resets, as after power-up
+  task automatic restart();
+    for (int k = 0; k < 4; k++) begin
+      programmed[k] = '0;
+      source_hold[k] = 1'b0;
+      port_pixels[k] = 0;
+      port_frames[k] = 0;
+    end
+    latency_check = 1'b0;
+    record_accepts = 1'b0;
+    power_up();
+  endtask
+
+  // A run takes one test, or several separated by commas, which run one after another
+  task automatic run_test(string names);
+    string tests [$];
+    int first;
+    first = 0;
+    for (int i = 0; i <= names.len(); i++)
+      if (i == names.len() || names[i] == ",") begin
+        tests.push_back(names.substr(first, i - 1));
+        first = i + 1;
+      end
+    foreach (tests[i]) begin
+      test_name = tests[i];
+      if (i > 0) begin
+        $display("test %s", test_name);
+        restart();
+      end
+      case (test_name)
+        "workload": test_workload();
+        "unity_rate": test_unity_rate();
+        "latency": test_latency();
+        "geometry": test_geometry();
+        "stalls": test_stalls();
+        "coef": test_coef();
+        "commit": test_commit();
+        "switch": test_switch();
+        "resets": test_resets();
+        "random": test_random();
+        "errors": test_errors();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+      for (int k = 0; k < 4; k++)
+        report_port(k);
+    end
   endtask

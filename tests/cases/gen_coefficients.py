@@ -44,6 +44,20 @@ def direct_set(taps):
     return words
 
 
+def gaussian_set(sigma):
+    # Vertical low-pass: taps read lines n-1 to n+2 for a position n + f, and
+    # every tap stays non-zero at every phase
+    words = []
+    for phase in range(32):
+        f = phase / 32.0
+        weights = [math.exp(-((t - 1 - f) ** 2) / (2.0 * sigma * sigma)) for t in range(4)]
+        norm = sum(weights)
+        taps = quantize([w / norm for w in weights], 256)
+        assert all(taps), taps
+        words.append(pack(taps))
+    return words
+
+
 def transposed_set(taps, factor):
     # Transposed form: tap t sends an input at output position m + f to
     # output m - o - t, a distance of f + o + t; the kernel is centred one
@@ -69,7 +83,7 @@ def emit(name, words):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--h-taps", type=int, default=4)
+    parser.add_argument("--h-taps", type=int, default=3)
     parser.add_argument("--output", default="scaler_coefficients.sv")
     args = parser.parse_args()
 
@@ -81,6 +95,9 @@ def main():
         "",
         "  // vertical, 4 taps at unit gain",
         emit("CUBIC_VERTICAL", direct_set(4)),
+        "",
+        "  // vertical low-pass, Gaussian of one line, all four taps at every phase",
+        emit("GAUSS_VERTICAL", gaussian_set(1.0)),
         "",
         "  // horizontal direct form at unit gain",
         emit("CUBIC_DIRECT", direct_set(args.h_taps)),
