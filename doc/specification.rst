@@ -30,7 +30,10 @@ The channel takes its geometry from its active configuration, not from the
 flags. An input frame is exactly ``in_height`` lines of ``in_width`` pixels,
 starting with the pixel that carries ``sof``. Input ``eol`` is only compared
 with the programmed width, and a mismatch raises the channel's line error.
-An ``sof`` inside a frame is taken as an ordinary pixel.
+An ``sof`` inside a frame is taken as an ordinary pixel, and a pixel outside a
+frame without ``sof`` is accepted and dropped. A line one pixel short
+therefore takes the first pixel of the next line into the frame, and the frame
+ends one pixel early, so the pixel left over at its end is dropped.
 
 In single-stream mode ``stream`` is ignored on the input and driven low on the
 output. In two-stream mode each line belongs to the stream given by ``stream``

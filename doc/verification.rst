@@ -23,39 +23,58 @@ Runs
 ====
 
 Sign-off runs the bench once for each of the twelve entries in the design
-description (``designs/scaler_engine.json``), in Verilator, with the core clock
-period added by the sign-off command. All twelve take about 25 s of
-simulation.
+description (``designs/scaler_engine.json``), twelve being the most it takes,
+in Verilator, with the core clock period added by the sign-off command. A run
+may name several tests (``+test=geometry,switch,random``), which then run one
+after the other with both clocks and the bench reset between them. All twelve
+take about 8 s of simulation.
 
-============  =====  ====================================================================
-Test          Seeds  What it checks
-============  =====  ====================================================================
-``workload``  1      four channels at factor 1 with sources and sinks that never stall;
-                     prints ``FIGURE mpixel_per_s`` over output lines 2 to 8 of the
-                     second frame and fails unless every output delivers a pixel in
-                     every cycle of that window
-``latency``   1      input port to output port at factor 1 on every channel, in one and
-                     in two streams, equal to 20 cycles for every pixel that no drain
-                     stalled (prints ``FIGURE latency_cycles_*``)
-``geometry``  1, 2   widths of every residue mod 4 with 0 to 2 idle cycles at line
-                     ends, lines of 1,366 and 2,048 and two streams of 1,024, vertical
-                     factors 1 to 1/4 with the source stopping after a frame, frames
-                     back to back, horizontal factors 2 to 1/4 with lines back to back
-``stalls``    1      random output backpressure and random input gaps
-``coef``      1      coefficient round trip on stopped channels, the staging registers,
-                     refusal with the error bit on a running channel
-``commit``    1      mid-frame writes, commits racing an ``sof``, rejection while
-                     pending, abort of a channel whose source stopped, two-stream
-                     commits at each stream's own boundary
-``switch``    1, 2   input switches with queued frames, a switch to a source in
-                     mid-frame, outputs moved between running channels, an output with
-                     no channel
-``resets``    1      each reset alone in mid-traffic, an access in the first cycle after
-                     each, both together at their minimum length, a reset in each cycle
-                     of a register write and read, an access held over a long core reset
-``random``    1, 2   five rounds of random geometry, stream mode, routing, gaps and
-                     backpressure on all four channels
-============  =====  ====================================================================
+==============  =====  ==================================================================
+Test            Seeds  What it checks
+==============  =====  ==================================================================
+``workload``    1      four channels up-scaling 1,280 to 1,920 pixels a line (the
+                       horizontal phase steps on every output pixel), a vertical
+                       low-pass at factor 1 with every tap non-zero, peaking on, sources
+                       and sinks that never stall; prints ``FIGURE mpixel_per_s`` over
+                       output lines 1 to 3 of the second frame (two line ends, 5,760
+                       cycles) and fails unless every output delivers a pixel in every
+                       cycle of that window; the window also sets the power figure
+``unity_rate``  1      the same measurement at factor 1 on 256-pixel lines over six
+                       lines (``FIGURE unity_mpixel_per_s``)
+``latency``     1      input port to output port at factor 1 on every channel, in one and
+                       in two streams, equal to 20 cycles for every pixel that no drain
+                       stalled (prints ``FIGURE latency_cycles_*``)
+``geometry``    1, 2   widths of every residue mod 4 with 0 to 2 idle cycles at line
+                       ends, lines of 1,366 and 2,048 and two streams of 1,024, vertical
+                       factors 1 to 1/4 with the source stopping after a frame, frames
+                       back to back, horizontal factors 2 to 1/4 with lines back to back
+``stalls``      1      random output backpressure and random input gaps
+``coef``        1      coefficient round trip on stopped channels, the staging registers,
+                       refusal with the error bit on a running channel
+``commit``      1      mid-frame writes, commits racing an ``sof``, rejection while
+                       pending, abort of a channel whose source stopped, two-stream
+                       commits at each stream's own boundary
+``switch``      1, 2   input switches with queued frames, a switch to a source in
+                       mid-frame, outputs moved between running channels, an output with
+                       no channel
+``resets``      1      each reset alone in mid-traffic, an access in the first cycle after
+                       each, both together at their minimum length, a reset in each cycle
+                       of a register write and read, an access held over a long core reset
+``errors``      1      on each channel a line one pixel longer and one shorter than the
+                       programmed width: only that channel's ``ERROR[8+N]`` is set, it
+                       survives writes of zero and of other bits and clears on a one, and
+                       the output still follows the model; then 11 unmapped addresses
+                       read (zero, acknowledged) and written during traffic, each setting
+                       ``ERROR[16]`` and changing no register or coefficient word
+``random``      1, 2   five rounds of random geometry, stream mode, routing, gaps and
+                       backpressure on all four channels
+==============  =====  ==================================================================
+
+The seed-2 runs of ``geometry``, ``switch`` and ``random`` share one run. Each
+new test was seen to fail on a scratch copy of the bench with a planted fault:
+one sink ready 99% of the time (workload, 399.0 Mpixel/s), a line error that
+sees only early or only late ``eol``, unmapped pages not flagged, and a write
+to ``ERROR`` that clears the line bits.
 
 The sign-off command also runs every test on the synthesized and the routed
 netlists from random and all-ones start states, measures line and branch
@@ -75,7 +94,8 @@ Mutants
 =======
 
 The sign-off command's mutant run on the top, with the bench at the commit
-that added the two-stream height test, caught 26 of 30 mutants over all
+that added the two-stream height test (the same draw and the same survivors
+with the bench of the up-scaling workload and the error cases), caught 26 of 30 mutants over all
 modules (86.7%, bar 85%) and 19 of 20 in control logic (95%, bar 70%). Three
 earlier runs caught 24 and then 25 of 30, and the commit, coefficient and
 height tests were strengthened after each. Five drawn mutants survived, and
@@ -123,7 +143,11 @@ What is not covered
   for a stopped source and nothing else.
 * The read of a held line-store row (a line shorter than 4 pixels) cannot
   happen at legal widths and is not reached.
-* The input line error (``ERROR[8+N]``) and the address error (``ERROR[16]``)
-  are not provoked by any test.
+* In ``ERROR`` a new event wins over a clear written in the same cycle. The
+  register port cannot place a write in a given core cycle, so this is not
+  tested.
+* The workload runs the vertical filter at factor 1, since vertical scaling is
+  only down. Its vertical chroma weight is then always 0, so the vertical
+  chroma interpolator passes line ``n`` unchanged there.
 * Scan shifting and the four-state reset check are separate scripts
   (``make check-scan``, ``make check-xstate``), not part of this bench.
