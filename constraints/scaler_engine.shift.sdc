@@ -49,10 +49,11 @@ set_output_delay {*}$reg -max 8.0 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$reg -min 0.0 [get_ports {reg_ack reg_rdata[*]}]
 
 # Scan enable, shared by the chains of both clocks. It changes between capture and shift cycles, so its tree
-# to every scan flop and clock gate is held to the shift cycle. It counts from clk_core alone, which puts the
-# clk_reg chain's flops under the crossing bound below as well.
+# to every scan flop and clock gate is held to the shift cycle of each clock.
 set_input_delay {*}$core -max 4.0 [get_ports scan_en]
 set_input_delay {*}$core -min 0.0 [get_ports scan_en]
+set_input_delay {*}$reg -max 4.0 -add_delay [get_ports scan_en]
+set_input_delay {*}$reg -min 0.0 -add_delay [get_ports scan_en]
 
 # Scan chain ends: chain 2 shifts on clk_reg, the rest on clk_core
 set core_chains [get_ports {scan_in[0] scan_in[1] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
@@ -72,14 +73,17 @@ set_output_delay {*}$reg -min 0.0 [get_ports {scan_out[2]}]
 
 # Register-port crossing into the core: request synchronizer and the held address, data and write flag.
 # The synchronizer gives the held word two core cycles to settle, so one core period bounds its skew.
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
-# Hold has no meaning across unrelated clocks; the maximum delay above keeps the bound
+# Registers alone start it, so that the scan enable keeps the shift cycle.
+set_max_delay 10.0 -ignore_clock_latency -from [all_registers -clock_pins -clock clk_reg] -to [get_clocks clk_core]
+# Hold has no meaning across unrelated clocks; the maximum delay above keeps the bound, and the scan enable
+# keeps its hold check against each clock's own registers
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
 
 # Crossing back: acknowledge synchronizer and the held read data.
 # The same one-core-period bound keeps the read word ahead of its synchronized acknowledge.
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
-# Hold has no meaning across unrelated clocks; the maximum delay above keeps the bound
+set_max_delay 10.0 -ignore_clock_latency -from [all_registers -clock_pins -clock clk_core] -to [get_clocks clk_reg]
+# Hold has no meaning across unrelated clocks; the maximum delay above keeps the bound, and the scan enable
+# keeps its hold check against each clock's own registers
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 
 # Resets are unclocked pins. In shift they bypass the synchronizers and reach every register directly,

@@ -26,6 +26,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the layout flow after synthesis"
 
+# The reset in shift: the top's synchronizer is bypassed by scan_mode, so the pin comes straight from the top's
+# reset pin
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+modes = ["shift"]
+reason = "in shift the tester holds scan_mode high, so the top's reset pin reaches the partition's registers directly and is held inactive while the chains shift"
+
 # Partition port budgets, derived in the floorplan document from the band
 # registers that face the pins
 [[timing.port]]

@@ -37,6 +37,13 @@ scheme = "qualified"
 from = ["u_reg_crossing.held_write", "u_reg_crossing.held_address", "u_reg_crossing.held_wdata", "u_reg_crossing.held_rdata"]
 reason = "held request and read data, stable while the synchronized request or acknowledge that qualifies them is high"
 
+# Resets in shift: scan_mode takes the synchronizers out of the path
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["shift"]
+reason = "in shift the tester holds scan_mode high, so each reset pin reaches its registers directly and is held inactive while the chains shift"
+
 # Resets from the pins
 [[crossing]]
 scheme = "reset"

@@ -7,8 +7,26 @@ read_lef $platform/lef/sg13g2_stdcell.lef
 foreach macro $macros {
   read_lef $platform/lef/$macro.lef
 }
+# A partition's abstract ties each pin's gate area to the layer that reaches the gate inside. The router's own
+# antenna check then leaves out the lower layers, which the sign-off check counts, so a run-time copy states
+# the gate area for every layer and the repair protects those wires too.
+proc block_lef {lef} {
+  set channel [open $lef r]
+  set text [read $channel]
+  close $channel
+  set text [regsub -all -line {(ANTENNAGATEAREA\s+[0-9.]+)\s+LAYER\s+\S+\s*;} $text {\1 ;}]
+  set folder $::env(FLOW_OUT)/lef
+  file mkdir $folder
+  set copy $folder/[file tail $lef]
+  set channel [open $copy.new w]
+  puts -nonewline $channel $text
+  close $channel
+  file rename -force $copy.new $copy
+  return $copy
+}
+
 foreach lef $block_lefs {
-  read_lef $lef
+  read_lef [block_lef $lef]
 }
 
 # The SRAM views give their output load limit in farads (6.4e-14) under a unit of pF, which reads as no load at
