@@ -113,23 +113,23 @@ the input crossbar, its middle the register file and the crossing, and its east 
 the video-out port registers. Each channel's programmed register set lies under that channel.
 
 The top came out at 7,585 cells with 1,997 flops (see the planned size in the design specification), so
-its cells no longer set the band's height. In the routed top of run r05 they fill 33.7% of the band's rows,
+its cells no longer set the band's height. In the routed top of run r06 they fill 33.7% of the band's rows,
 and at 52% they would need 26 rows (98.3 um). What holds the band at 151.2 um now is its horizontal
 wiring. The configuration, coefficient and status buses run along the band between the register file in
 the middle and the partition that each one serves. The placer put the input crossbar stages of all four
 channels within 1.3 mm of the band's west end and the output crossbar stages within 1.3 mm of its east end,
 so the channels' video buses run along it too, up to about 3 mm. At the channel between ``u_channel1`` and
-``u_channel2``, 527 routed wires cross the band on Metal3 and Metal5, which have 360 tracks each over
+``u_channel2``, 523 routed wires cross the band on Metal3 and Metal5, which have 360 tracks each over
 151.2 um. A band of 26 rows would have 234 tracks on each, 468 in all, fewer than those wires, and even
-with every track filled the middle needs 110.7 um (527 x 0.42 um / 2 layers). Metal3 and Metal5 are the
+with every track filled the middle needs 109.8 um (523 x 0.42 um / 2 layers). Metal3 and Metal5 are the
 top's only horizontal signal layers, since Metal1 carries the rails and TopMetal2 the power, and the
 vertical layers carry little more than the short drops to cells and pins (15% of their track length).
 
 Pin access needs less. Each partition's 353 pins are spread over 907.2 um of its south edge. One pin
 register for each (353 x 63.5 um2 as ``sg13g2_sdfrbpq_1``) at 52% takes 48 um of band under that span,
-and the routed band holds 408 to 460 registers under each span.
+and the routed band holds 417 to 456 registers under each span.
 
-.. list-table:: Band of the routed top, run r05
+.. list-table:: Band of the routed top, run r06
    :header-rows: 1
    :widths: 40 36 24
 
@@ -140,32 +140,29 @@ and the routed band holds 408 to 460 registers under each span.
      - 4,237.92 x 151.2 um, rows of 625,152 um2
      - final DEF
    * - cells in the band
-     - 8,769 logic cells 83,706 um2, 1,997 registers 126,939 um2, 1,483 antenna cells 8,072 um2
+     - 8,899 logic cells 83,974 um2, 1,997 registers 126,963 um2, 1,483 antenna cells 8,072 um2
      - final DEF
    * - utilization, logic and registers
-     - 33.7% (35.0% with antenna cells); 31.1% after placement
+     - 33.7% (35.0% with antenna cells); 31.2% after placement
      - final and placed DEF
    * - utilization by 10-row slice, south to north
-     - 29.6%, 36.2%, 36.7%, 28.9%
+     - 35.2%, 36.4%, 33.8%, 26.3%
      - final DEF
    * - routed wire, share of track length in the band
-     - Metal2 15.2%, Metal3 48.3%, Metal4 15.3%, Metal5 57.1%, TopMetal1 0.5%
+     - Metal2 15.0%, Metal3 50.1%, Metal4 14.3%, Metal5 59.8%, TopMetal1 0.4%
      - final DEF
    * - wires across the band at the three channels, west to east
-     - 391, 527, 387 of 720 horizontal tracks
+     - 402, 523, 388 of 720 horizontal tracks
      - final DEF
    * - global route, usage of the die's tracks
      - Metal2 15.7%, Metal3 27.4%, Metal4 11.7%, Metal5 27.2%, TopMetal1 0.06%; 0 overflow after
        rip-up
      - global-route log
-   * - global route, tightest area
-     - 2,419.2 to 2,448.0 um by 144.0 to 172.8 um, at 119% of what detailed routing can fill
-     - global-route log
    * - congestion after detailed routing
-     - two gcell edges at the top of the band, x 2,657 to 2,700 um, each one track over
+     - one gcell listed, at x 1,620 um and y 180 um, with 30 of its 33 tracks in use
      - route congestion report
    * - partition pins and registers beneath them
-     - 353 pins over 907.2 um each; 408, 452, 460 and 429 band registers under ``u_channel0`` to
+     - 353 pins over 907.2 um each; 433, 428, 417 and 456 band registers under ``u_channel0`` to
        ``u_channel3``
      - final DEF
 

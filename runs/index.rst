@@ -15,8 +15,14 @@ r03   scaler_channel   GDS         +0.733  0      +0.097  0         0      see r
 r04   scaler_engine    GDS         +1.03   0      +0.142  0         n/a    see record    ``r04_engine_route.rst``
 r05   scaler_channel   sign-off    +0.733  0      +0.096  0         0      426,086       ``r05_signoff.rst``
 r05   scaler_engine    sign-off    +1.028  0      +0.142  0         0      219,629       ``r05_signoff.rst``
+r06   scaler_engine    sign-off    -0.079  -0.31  +0.129  0         0      219,903       ``r06_clean_signoff.rst``
+r06   scaler_channel   sign-off    +0.733  0      +0.096  0         0      426,086       ``r06_clean_signoff.rst``
+r06   scaler_engine    sign-off    +0.591  0      +0.129  0         0      219,903       ``r06_clean_signoff.rst``
 ====  ===============  ==========  ======  =====  ======  ========  =====  ============  ==============================
 
 r01 is the first channel at four taps, placed before the clock tree. r02
 compares tap counts at synthesis. r03 and r04 give the sign-off command's
 timing of the routed levels; r04 times the partitions by their models.
+The first r06 row is the top in the first clean ``make signoff``, which failed
+crossings at both levels and the top's antenna and shift-mode setup checks.
+The other two are the second, which passed.
