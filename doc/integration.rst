@@ -11,8 +11,9 @@ the partition and the top ``scaler_engine`` that holds it, and ``make handoff``
 builds both from the checkout and collects the views in ``build/handoff/``.
 
 Unless a figure says otherwise, it comes from the layouts that were signed off
-in run r05 (the sign-off command's whole runs of both levels, recorded in the
-runs table), or from the project's own checks on those layouts.
+in run r06 (the sign-off command's whole runs of both levels from a clean
+checkout, recorded in the runs table), or from the project's own checks on
+those layouts.
 
 Views
 =====
@@ -69,7 +70,7 @@ variation, while the clock-to-output arcs do not, so the chip's own
 Note that the block's constraints count their port budgets from the mean clock
 arrival at the registers instead (``at_mean_arrival``, defined in the sign-off
 command's ``sdc.tcl``, which the constraints source). At the pin a budget
-therefore stands later by that arrival, 2.69 ns for ``clk_core`` and 0.53 ns
+therefore stands later by that arrival, 2.65 ns for ``clk_core`` and 0.53 ns
 for ``clk_reg`` at the slow corner.
 
 ``make handoff-compare`` times the engine's slow model against the routed top
@@ -80,6 +81,63 @@ setup, or the arrival at an output, both after the clock edge at the pin. The
 target fails where the two figures differ by more than 2%.
 
 .. compare table begin
+
+.. list-table:: Engine's slow model against the routed top (r06 layouts)
+   :header-rows: 1
+   :widths: 18 10 18 14 14 12 14
+
+   * - interface
+     - direction
+     - port
+     - routed top (ns)
+     - model (ns)
+     - difference (ns)
+     - difference
+   * - video in
+     - input
+     - ``vin0_valid``
+     - 9.899
+     - 9.907
+     - +0.008
+     - 0.08%
+   * - video in
+     - output
+     - ``vin1_ready``
+     - 4.008
+     - 4.019
+     - +0.012
+     - 0.29%
+   * - video out
+     - input
+     - ``vout0_ready``
+     - 10.029
+     - 10.038
+     - +0.009
+     - 0.09%
+   * - video out
+     - output
+     - ``vout0_data[17]``
+     - 4.099
+     - 4.110
+     - +0.012
+     - 0.28%
+   * - register port
+     - input
+     - ``reg_wdata[8]``
+     - 18.180
+     - 18.203
+     - +0.022
+     - 0.12%
+   * - register port
+     - output
+     - ``reg_rdata[12]``
+     - 3.314
+     - 3.326
+     - +0.012
+     - 0.36%
+
+The model stays within 0.36% of the routed top on every figure, so the
+target passes.
 
 .. compare table end
 
@@ -485,13 +543,18 @@ between ``VDD`` and ``VSS`` (TopMetal2 lines wider than 5 um must keep 5 um
 apart where they run side by side for over 50 um). The north and south sides
 give no such join, because ``VSS`` lies inside ``VDD`` on the same layer there.
 
-The sign-off command finds the power on the testbench's sustained workload
+The sign-off command finds the power on the testbench's sustained workload, in
+which all four channels scale lines of 1,280 pixels up to 1,920 with peaking on
 (``workload`` test, seed 1, typical corner, ``clk_core`` at 10 ns and
-``clk_reg`` at 20 ns, activity from a simulation without cell delays) and the
-static drop of each net with ideal sources. These figures will change with the
-next sign-off run:
+``clk_reg`` at 20 ns). Activity is counted over the test's window of three
+output lines, from 318,670 to 376,270 ns of the run, and comes from a
+simulation without cell delays, so glitch power is left out. The top's power
+counts each partition at the figure of the partition's own run. The static drop
+of each net is found with ideal sources: the partition is fed at its TopMetal1
+pins, and the top where the chip joins it, at the 32 points of each net where
+the TopMetal2 straps end over the ring's west and east sides.
 
-.. list-table:: Power and static IR drop
+.. list-table:: Power and static IR drop (r06)
    :header-rows: 1
    :widths: 18 20 15 15 10 22
 
@@ -500,48 +563,42 @@ next sign-off run:
      - ``VDD`` drop
      - ``VSS`` drop
      - limit
-     - run and feed
+     - feed
    * - ``scaler_channel``, each copy
-     - 18.77 mW
-     - 0.662 mV, 0.055%
-     - 0.553 mV, 0.046%
+     - 32.68 mW
+     - 0.863 mV, 0.072%
+     - 0.804 mV, 0.067%
      - 2.0%
-     - r05, partition's third run; fed at its 13 ``VDD`` and 14 ``VSS``
-       TopMetal1 pin shapes
+     - its 13 ``VDD`` and 14 ``VSS`` TopMetal1 pin shapes
    * - ``scaler_engine``
-     - 84.12 mW, of which 75.09 mW in the four partitions
-     - 0.542 mV, 0.045%
-     - 0.616 mV, 0.051%
+     - 142.50 mW, of which 130.73 mW in the four partitions
+     - 7.65 mV, 0.637%
+     - 6.95 mV, 0.579%
      - 1.0%
-     - r05, top's second run; fed at the 18 TopMetal2 pin shapes of each net
-       (16 straps and the ring's south and north sides)
+     - the 32 strap ends of each net on the ring's west and east sides
    * - both levels
-     - 84.12 mW
-     - worst of both summed: 0.106%
+     - 142.50 mW
+     - worst of both summed: 0.709%
      -
      - 3%
-     - own IR sum on the r05 reports
+     - own IR sum
 
-The top's figure is fed along the whole length of every strap, so it is a
-lower bound for a feed at the west and east ends alone. We estimate the drop
-of that feed by hand: a strap (8 um by 4,302 um of TopMetal2 at 0.0145 ohm per
-square, the sign-off command's figure) is 7.8 ohm end to end, a strap over the
-partitions carries about 4.5 mA (four partitions at 15.6 mA over 14 straps),
-and with that current spread along a strap fed from both ends its middle sits
-I x R / 8 = 4.4 mV, or 0.36%, from the ends. With the partition's 0.055% that
-is about 0.42% on each rail, within the 3%.
+The top's worst drop lies over the partitions near the middle of the die
+(``VDD`` in ``u_channel2``, ``VSS`` in ``u_channel1``), where the straps are
+farthest from their ends. The chip's own drop up to the ring comes on top of
+these figures.
 
 Clocks
 ======
 
 ``clk_core`` (100 MHz) enters at the southwest corner. The top's tree runs east
 along the band to the four partitions' clock pins and to the band's registers,
-and delay buffers in front of each partition's pin balance the band's registers
+and delay buffers in front of the partitions' pins balance the band's registers
 to the partitions' own trees at both corners. The own clock-tree check times
 the flat engine from the ``clk_core`` pin with the sign-off command's extracted
 parasitics of both levels:
 
-.. list-table:: Core clock from the ``clk_core`` pin (own clock-tree check, r05 layouts)
+.. list-table:: Core clock from the ``clk_core`` pin (own clock-tree check, r06 layouts)
    :header-rows: 1
    :widths: 24 19 19 19 19
 
@@ -551,32 +608,32 @@ parasitics of both levels:
      - SRAM clock pins
      - insertion, skew
    * - slow, 1.08 V, 125 C
-     - 2.898 to 3.069
-     - 2.844 to 3.060
-     - 2.700 to 2.849
-     - 3.069, 0.225
+     - 2.619 to 2.880
+     - 2.609 to 2.843
+     - 2.465 to 2.631
+     - 2.880, 0.271
    * - fast, 1.32 V, -40 C
-     - 1.203 to 1.295
-     - 1.222 to 1.318
-     - 1.172 to 1.210
-     - 1.318, 0.115
+     - 1.106 to 1.222
+     - 1.140 to 1.250
+     - 1.089 to 1.142
+     - 1.250, 0.145
 
 The limits are 5.1 ns of insertion and 0.7 ns of skew. The port budgets below
 count from the mean clock arrival at the engine's port registers, which the
-r05 sign-off of the top puts at 2.832 ns (slow), 1.782 ns (typical) and
-1.190 ns (fast) after the pin, with the port registers within 0.072 ns of that
-mean. The chip's tree balances to ``clk_core`` as a sink with that insertion
-delay, so that the chip's registers at the video ports are clocked with the
-engine's port registers.
+r06 sign-off of the top puts at 2.651 ns (slow), 1.673 ns (typical) and
+1.120 ns (fast) after the pin, with every port register within 0.157 ns of
+that mean at the slow corner. The chip's tree balances to ``clk_core`` as a
+sink with that insertion delay, so that the chip's registers at the video
+ports are clocked with the engine's port registers.
 
 ``clk_reg`` (50 MHz, asynchronous to ``clk_core``) enters in the middle of the
 south edge and clocks only the register port, the register side of the
-crossing and the core reset's second synchronizer. Its mean arrival at the 82
-port registers is 0.509 ns (slow), 0.317 ns (typical) and 0.211 ns (fast)
-after the pin, with 0.011 ns of spread (r05 sign-off of the top). The only
-paths between the two clocks are the crossing's synchronizers with their held
-words and the reset synchronizers, so the chip needs no relation between the
-two clocks.
+crossing and the core reset's second synchronizer. Its mean arrival at the 83
+port registers is 0.532 ns (slow), 0.332 ns (typical) and 0.220 ns (fast)
+after the pin, with every one within 0.012 ns of it (r06 sign-off of the top).
+The only paths between the two clocks are the crossing's synchronizers with
+their held words and the reset synchronizers, so the chip needs no relation
+between the two clocks.
 
 In scan shift the chip drives the 25 MHz shift clock on both pins in place of
 the functional clocks, and it reaches the flops through the same trees.
@@ -621,7 +678,7 @@ lock-up latch. The partition's four chains are stitched in every copy, and the
 top stitches its own flops into three chains by location. Every clock gate has
 its test enable on ``scan_en``, so all flops shift.
 
-.. list-table:: Scan chains (stitch logs of the r05 layouts)
+.. list-table:: Scan chains (stitch logs of the r06 layouts)
    :header-rows: 1
    :widths: 20 38 14 14 14
 
@@ -647,9 +704,17 @@ its test enable on ``scan_en``, so all flops shift.
      - south edge below ``u_channelK``
 
 The 19 chains hold 15,469 flops, and a load takes 930 shift cycles, 37.2 us at
-25 MHz. The own scan-shift simulation of the r05 netlists shifts a random
+25 MHz. The own scan-shift simulation of the r06 netlists shifts a random
 pattern through every chain without a wrong bit. The shift constraints put the
 scan ports' input and output delays at 0 to 4.0 ns on their chain's clock.
+
+``scan_en`` is timed in shift mode at both levels, because it changes between
+the capture and shift cycles and must settle at every scan flop and clock gate
+within one shift cycle. At the top its input delay is 0 to 4.0 ns from the mean
+arrival of each clock, ``clk_core`` and ``clk_reg`` alike, since it serves the
+chains of both. Each partition times its own ``scan_en`` pin, which the top
+drives through its tree, at -0.7 to 5.5 ns from its mean ``clk_core``
+arrival, as it does its chain ends.
 
 The test sequence is:
 
