@@ -26,7 +26,7 @@ ENGINE_SDC  ?= constraints/scaler_engine.func.sdc
 CHANNEL := $(BUILD)/scaler_channel
 ENGINE  := $(BUILD)/scaler_engine
 
-all: channel synth-engine
+all: channel engine
 
 # Inputs of a stage, by content: the file sums and the settings named, rewritten only when they change.
 # $(call stage_inputs,FILES,SETTINGS)

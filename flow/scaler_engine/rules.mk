@@ -25,7 +25,7 @@ engine: finish-engine
 
 floorplan-engine: $(ENGINE)/1_floorplan.odb
 
-$(ENGINE)/floorplan.inputs: $(ENGINE)/synth/synth.v FORCE
+$(ENGINE)/floorplan.inputs: $(ENGINE)/synth/synth.v $(ENGINE_VIEW_FILES) FORCE
 	$(call stage_inputs,$(ENGINE)/synth/synth.v $(ENGINE_SDC) $(ENGINE_VIEW_FILES) $(ENGINE_FLOW) flow/scaler_engine/floorplan.tcl flow/scaler_engine/pins.tcl flow/scaler_engine/pdn.tcl tools/tools.mk $(BUILD)/platform.done)
 
 $(ENGINE)/1_floorplan.odb: $(ENGINE)/floorplan.inputs
@@ -76,7 +76,7 @@ finish-engine: $(ENGINE)/final.gds $(ENGINE)/synth.v
 $(ENGINE)/synth.v: $(ENGINE)/synth/synth.v
 	cp $< $@
 
-$(ENGINE)/finish.inputs: $(ENGINE)/6_route.odb FORCE
+$(ENGINE)/finish.inputs: $(ENGINE)/6_route.odb $(ENGINE_PARTITION_GDS) FORCE
 	$(call stage_inputs,$(ENGINE)/6_route.def $(ENGINE_VIEW_FILES) $(ENGINE_PARTITION_GDS) flow/scaler_engine/finish.tcl flow/common/gds.py tools/tools.mk)
 
 ENGINE_LEFS = $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(abspath $(ENGINE_VIEWS))/scaler_channel.lef
