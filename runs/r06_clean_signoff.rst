@@ -64,6 +64,12 @@ slow model within 0.36% of the routed top on all six port paths.
 ``runs/signoff.csv`` holds run 2's figures. The partition's layout is the
 same as in r05 (the same DEF), so its timing, clock and drop figures are too.
 
+A stricter variant of the kit's antenna deck, made from the kit's deck at run
+time and not kept in the project, gave 0 markers on run 2's top GDS in 8
+minutes, and also 0 on run 1's top GDS, rebuilt from its commit, which held the
+violation above. It does not see that kind of violation here and stands in
+for nothing.
+
 The kit's extra DRC rules ran on the top's GDS from the same DEF as run 2
 through ``signoff/scaler_engine_extra_rules.toml`` (``make drc-extra-engine``),
 apart from ``make signoff``, on one core for the extra rules.
