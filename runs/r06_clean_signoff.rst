@@ -72,7 +72,11 @@ for nothing.
 
 The kit's extra DRC rules ran on the top's GDS from the same DEF as run 2
 through ``signoff/scaler_engine_extra_rules.toml`` (``make drc-extra-engine``),
-apart from ``make signoff``, on one core for the extra rules.
+apart from ``make signoff``, on one core for the extra rules. Its main rules
+finished in 65 minutes, and the run gives no verdict before the extra rules
+end. The extra rules (``sg13g2_maximal.drc``) had not finished after 3 hours 7 minutes, at 27 GB,
+when the run was left, so the top has no extra-rule result. The partition
+passes all rules in its own sign-off run.
 
 ==================================  ==============================  ==============================
 Item                                Before (r05)                    After (r06, run 2)
@@ -96,6 +100,6 @@ top setup, functional, slow         +1.028 ns                       +0.591 ns (p
                                                                     sign-off's corner wires)
 coverage in CI                      no                              yes, both levels
 ERROR[11:8] and ERROR[16]           never provoked                  ``errors`` run
-extra DRC rules on the top          not run on the final GDS        see below
+extra DRC rules on the top          not run on the final GDS        not finished after 3 h 7 min
 make signoff                        pieces run apart                one invocation, 2,570 s
 ==================================  ==============================  ==============================
