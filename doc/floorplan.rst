@@ -212,6 +212,99 @@ onto them. TopMetal2 lines wider than 5 um must keep 5 um apart where they run s
 50 um (TM2.bR), so the ring lines (10 um) and the strap pairs (8 um) keep 6 um between VDD and VSS, the
 pairs are 108 um apart, and the last pair stops at least 6 um short of the ring.
 
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells, so that a late change can be made in metal and vias alone.
+Each cluster holds the gate kinds that the synthesized logic uses most, a delay cell for a hold repair and
+two scan flops:
+
+.. list-table:: Spare cluster
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - cells
+     - count
+     - use
+   * - ``sg13g2_inv_1``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - inversion and any small function in two levels
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_a22oi_1``
+     - 1 each
+     - AND-OR and OR-AND; ``a22oi`` with an inverter is a two-input select
+   * - ``sg13g2_mux2_1`` (top only)
+     - 1
+     - a register bypass or a select in the band, where the top's logic uses it
+   * - ``sg13g2_xor2_1``
+     - 1
+     - a parity or a comparison bit
+   * - ``sg13g2_buf_2``, ``sg13g2_dlygate4sd3_1``
+     - 1 each
+     - a repeater and a hold delay
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - a new register or a retimed bit
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 4 and 1
+     - the inputs' tie nets, at most eight loads each
+
+The partition's logic has no ``mux2`` cell at all (synthesis builds its selects from ``a22oi``), so its
+clusters leave it out. Every gate input and each flop's data pin is on a tie-low net of its cluster, and
+each flop's reset pin on the tie-high net. Gate outputs are left unconnected. A change then only moves pins
+from the tie nets to its own nets.
+
+The spare flops are ordinary scan flops. They are clocked by ``clk_core`` from the clock tree, their scan
+enable is the chain's, and they are stitched into the chains by location like every other flop, with the
+tied data input. In shift they pass the chain through, and in functional mode they hold 0. A change that
+takes one connects its data pin and, for a register that needs the reset, moves its reset pin from the tie
+net to the domain's reset net. Its clock is already built and balanced, so no clock wire changes.
+
+The clusters are laid out by ``flow/common/spares.tcl`` at the end of each level's floorplan stage, before
+anything is placed. A grid of the pitch given in the settings is spread evenly over each region, and each
+grid point is moved to the nearest rows that hold a whole cluster outside the hard placement blockages.
+A point that lands within half a pitch of a cluster already laid out is dropped, so the points over the
+partition's macros fall onto the logic strips and the east column, and those over the top's partitions
+onto the band. The cells are placed fixed and marked dont-touch, and the tie nets too, so placement,
+repair, buffer removal, the clock tree builder and filler placement leave them alone. The flops are fixed
+but not dont-touch, because the clock tree builder must connect their clock pins.
+
+.. list-table:: Spare clusters
+   :header-rows: 1
+
+   * - figure
+     - partition
+     - top
+   * - regions
+     - the core: south region, east column and the two logic strips
+     - the band, and the register port's channel between ``u_channel1`` and ``u_channel2``
+   * - pitch, cluster shape
+     - 190 um, one row 72.0 um wide
+     - 250 um, three rows 33.6 um wide to fit the 35 um rows of the channel
+   * - clusters
+     - 32
+     - 23 (17 along the band, 6 down the channel)
+   * - cells, area
+     - 608, 8,709 um2
+     - 460, 6,677 um2
+   * - share of the routed standard-cell area
+     - 2.04%
+     - 3.15%
+   * - largest distance from a logic cell to a spare of each kind
+     - 189.5 um
+     - 196.6 um
+
+The pitch is set by the distance. On a square grid of pitch p the farthest point of a region is p/2 + p/2
+away along the routing directions, so a pitch of 190 um holds every partition cell within 200 um, and the
+clusters then come to about 2% of the cell area. The top's band is 151 um tall, so its single line of
+clusters at mid-height reaches 75 um up and down and leaves 125 um along the band, which gives the 250 um
+pitch. Its 128 repeaters on the register port's wires in the channel need clusters of their own, and
+these bring the top to 3.15% of its cell area, above the 2% that the band alone would need (2.3%).
+
+``scripts/spare_report.py`` (``make check-spares``) reads each level's final DEF and measures the count,
+the area and the largest Manhattan distance, cell centre to cell centre, from every logic cell (fill and
+antenna cells aside) to the nearest spare of each kind. It fails above 200 um, when a cluster lacks a
+kind, when a spare is not fixed, or when the DEF holds no spares, as the release 1.0 DEF showed.
+
 Clocking
 --------
 

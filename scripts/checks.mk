@@ -6,7 +6,7 @@ CHANNEL_OUT   ?= build/scaler_channel
 ENGINE_OUT    ?= build/scaler_engine
 SIGNOFF_OUT   ?= build/signoff
 PYTHON_EXE    ?= python3
-OWN_CHECKS    := check-flat-timing check-clock-tree check-hold-area check-ir check-tm2 check-xstate check-scan
+OWN_CHECKS    := check-flat-timing check-clock-tree check-hold-area check-ir check-tm2 check-xstate check-scan check-spares
 
 .PHONY: own-checks signoff $(OWN_CHECKS)
 
@@ -54,6 +54,14 @@ check-scan:
 	  scripts/scan_shift scaler_channel $(CHECKS_OUT)/scan_channel $(CHANNEL_OUT)/final.v)
 	$(call own_check,scan_shift_engine,THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM) \
 	  scripts/scan_shift scaler_engine $(CHECKS_OUT)/scan_engine $(ENGINE_OUT)/final.v $(CHANNEL_OUT)/final.v)
+
+# Spare clusters: count, area and the largest distance from a logic cell to a spare of each kind
+SPARE_REACH ?= 200
+check-spares:
+	$(call own_check,spares_channel,python3 scripts/spare_report.py --limit $(SPARE_REACH) \
+	  --csv $(CHECKS_OUT)/spares_channel.csv $(CHANNEL_OUT)/final.def $(PLATFORM)/lef/sg13g2_stdcell.lef)
+	$(call own_check,spares_engine,python3 scripts/spare_report.py --limit $(SPARE_REACH) \
+	  --csv $(CHECKS_OUT)/spares_engine.csv $(ENGINE_OUT)/final.def $(PLATFORM)/lef/sg13g2_stdcell.lef)
 
 # Every check runs, and the target fails at the end if one failed
 own-checks:

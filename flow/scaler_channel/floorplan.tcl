@@ -6,6 +6,7 @@ source $::env(FLOW_DIR)/common/rc.tcl
 source $::env(FLOW_DIR)/common/checks.tcl
 source $::env(FLOW_DIR)/common/geometry.tcl
 source $::env(FLOW_DIR)/common/scan.tcl
+source $::env(FLOW_DIR)/common/spares.tcl
 
 read_verilog $::env(FLOW_NETLIST)
 link_design $block_name
@@ -183,6 +184,9 @@ foreach term [$block getBTerms] {
 
 # Scan flops now, before the grid
 scan_swap $scan_twins $scan_enable_port
+
+# Spare clusters stand fixed on their grid before anything is placed, and their flops join the chains
+insert_spares [list [spare_core_region]]
 
 source $::env(FLOW_DIR)/$block_name/pdn.tcl
 

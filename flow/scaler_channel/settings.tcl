@@ -64,6 +64,20 @@ set min_clock_layer Metal2
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
 
+# Spare clusters: the logic's own gate kinds, a delay cell for hold and two scan flops, one row each on a 190 um grid
+set spare_prefix spare
+set spare_gates {
+  sg13g2_inv_1 2  sg13g2_nand2_1 2  sg13g2_nor2_1 2  sg13g2_a21oi_1 1  sg13g2_o21ai_1 1
+  sg13g2_a22oi_1 1  sg13g2_xor2_1 1  sg13g2_buf_2 1  sg13g2_dlygate4sd3_1 1
+}
+set spare_flop sg13g2_sdfrbpq_1
+set spare_flop_count 2
+set spare_tie_low sg13g2_tielo
+set spare_tie_high sg13g2_tiehi
+set spare_tie_fanout 8
+set spare_pitch 190.0
+set spare_row_width 75.0
+
 # Clock tree and repair
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16

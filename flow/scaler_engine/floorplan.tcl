@@ -6,6 +6,7 @@ source $::env(FLOW_DIR)/common/rc.tcl
 source $::env(FLOW_DIR)/common/checks.tcl
 source $::env(FLOW_DIR)/common/geometry.tcl
 source $::env(FLOW_DIR)/common/scan.tcl
+source $::env(FLOW_DIR)/common/spares.tcl
 
 read_verilog $::env(FLOW_NETLIST)
 link_design $block_name
@@ -78,6 +79,13 @@ source $::env(FLOW_DIR)/$block_name/pins.tcl
 
 # Scan flops now, before the grid
 scan_swap $scan_twins $scan_enable_port
+
+# Spare clusters stand fixed on their grid before anything is placed, and their flops join the chains. The
+# band holds the logic, and the register port's channel its repeaters.
+set register_channel_left [expr {[lindex $partition_x 1] + $partition_width}]
+set spare_regions [list [list $core_x $core_y $core_right $partition_y] \
+  [list $register_channel_left $partition_y [lindex $partition_x 2] $core_top]]
+insert_spares $spare_regions
 
 source $::env(FLOW_DIR)/$block_name/pdn.tcl
 check_supplies $supply_nets

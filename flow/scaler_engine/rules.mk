@@ -9,7 +9,7 @@ ENGINE_VIEW_FILES = $(ENGINE_VIEWS)/scaler_channel.lef $(ENGINE_VIEWS)/scaler_ch
 ENGINE_PARTITION_GDS ?= $(CHANNEL)/final.gds
 
 ENGINE_FLOW := flow/common/views.tcl flow/common/rc.tcl flow/common/tracks.tcl flow/common/layers.tcl \
-  flow/common/checks.tcl flow/common/geometry.tcl flow/common/scan.tcl flow/scaler_engine/settings.tcl
+  flow/common/checks.tcl flow/common/geometry.tcl flow/common/scan.tcl flow/common/spares.tcl flow/scaler_engine/settings.tcl
 ENGINE_ENV = PLATFORM_DIR=$(PLATFORM) FLOW_DIR=$(ROOT)/flow FLOW_SETTINGS=$(ROOT)/flow/scaler_engine/settings.tcl \
   FLOW_NETLIST=$(ROOT)/$(ENGINE)/synth/synth.v FLOW_SDC=$(ROOT)/$(ENGINE_SDC) FLOW_OUT=$(ROOT)/$(ENGINE) \
   FLOW_BLOCK_VIEWS=$(abspath $(ENGINE_VIEWS))

@@ -66,6 +66,21 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 s
 # Wire parasitics against nominal, for maximum and minimum wires
 set rc_scales {slow 1.11 fast 0.89}
 
+# Spare clusters of three rows, narrow enough for a channel, every 250 um along the band and down the
+# register port's channel
+set spare_prefix spare
+set spare_gates {
+  sg13g2_inv_1 2  sg13g2_nand2_1 2  sg13g2_nor2_1 2  sg13g2_a21oi_1 1  sg13g2_o21ai_1 1
+  sg13g2_a22oi_1 1  sg13g2_mux2_1 1  sg13g2_xor2_1 1  sg13g2_buf_2 1  sg13g2_dlygate4sd3_1 1
+}
+set spare_flop sg13g2_sdfrbpq_1
+set spare_flop_count 2
+set spare_tie_low sg13g2_tielo
+set spare_tie_high sg13g2_tiehi
+set spare_tie_fanout 8
+set spare_pitch 250.0
+set spare_row_width 34.0
+
 # Clock tree and repair
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
