@@ -20,7 +20,8 @@ Views
 
 ``make handoff`` collects the views of both levels in ``build/handoff/``, one
 folder a level. It builds what is out of date on the way, checks every GDS and
-netlist it copies for the withdrawn macro, and ends with the model check below.
+netlist it copies for the withdrawn macro, and ends with the model check and
+the constraints check below.
 
 .. list-table::
    :header-rows: 1
@@ -47,8 +48,9 @@ netlist it copies for the withdrawn macro, and ends with the model check below.
      - nominal parasitics; the engine's holds the top's own nets
    * - ``parasitics.txt``
      - the capacitance scale at which sign-off times each corner
-   * - ``*.func.sdc``, ``*.shift.sdc``
-     - constraints of the functional and scan shift modes
+   * - ``*.func.CORNER.sdc``, ``*.shift.CORNER.sdc``
+     - stand-alone constraints of the functional and scan shift modes, one
+       file for each corner above
 
 Timing models
 -------------
@@ -151,6 +153,122 @@ the fast corner by 0.88, and leaves resistance as extracted. A copy with its
 ``*C_UNIT`` line changed applies the scale. Flat timing of the engine reads
 the top's SPEF once and the partition's once for each of ``u_channel0`` to
 ``u_channel3`` (``read_spef -path``).
+
+Constraints
+-----------
+
+The project's constraints count every port budget from the mean clock arrival
+at the registers. They get it from ``at_mean_arrival`` in the sign-off
+command's ``sdc.tcl``, which they source and which a chip's timer does not
+have. The hand-off therefore carries stand-alone constraints, written by
+``make handoff-sdc`` into each level's ``handoff_sdc/`` folder. Each such
+call is replaced by the words that it returns on the routed layout, for
+example ``-clock clk_core -reference_pin [get_pins {...}]``, the clocks are
+set propagated where at_mean_arrival propagates them, and every other line is kept
+as it is. The generator stops with an error on an at_mean_arrival call or a ``source``
+line that it cannot replace, and on a pin that it cannot find again.
+
+We keep the register rather than its arrival as a number, because the chip's
+timer then takes that register's early and late arrival with its own derates,
+as sign-off does. at_mean_arrival picks the register whose arrival is nearest the
+mean at the corner, and that is a different register at every corner, so each
+mode gets one file a corner. The generator runs at_mean_arrival in the open timer
+on the level's DEF with the corner's libraries and scaled SPEF, which is how
+sign-off runs it. Both modes pick the same registers. The table names each
+register as the RTL does, and the files give its clock pin in the routed
+netlist.
+
+.. list-table:: Reference registers on the release 1.0 layouts
+   :header-rows: 1
+   :widths: 16 10 25 25 24
+
+   * - level
+     - clock
+     - slow
+     - fast
+     - typical
+   * - partition
+     - ``clk_core``
+     - ``u_vert_filter.word[0][9]``
+     - ``u_horiz_filter.d0[29]``
+     - ``u_horiz_filter.d2[42]``
+   * - top
+     - ``clk_core``
+     - ``u_stream_router.out_head[5]``
+     - ``u_stream_router.out_head[76]``
+     - ``u_reg_file.g_channel[3].v_step[10]``
+   * - top
+     - ``clk_reg``
+     - ``u_reg_port.cross_wdata[12]``
+     - ``u_reg_crossing.held_write``
+     - ``u_reg_port.cross_wdata[29]``
+
+``make handoff-sdc-compare`` times each file against the project's
+constraints at its corner. The reference session is the open timer on the DEF
+with the project's constraints and at_mean_arrival. The other is a plain ``sta`` on
+the routed netlist with the hand-off file alone, started with an empty
+environment in a folder of its own and with an empty folder mounted over
+``/opt/signoff``. It fails if it can still read at_mean_arrival, or if the file
+names ``signoff`` or ``source``. Both sessions read the corner's scaled SPEF
+and check recovery, removal and clock gating too. For every input and output
+port, and every clock at the far end of its paths, the worst setup slack and
+the worst hold slack must agree within 1 ps, and a path that only one session
+finds fails the target. ``make handoff`` hands a file over only after it has
+passed.
+
+.. list-table:: Stand-alone constraints against the project's, release 1.0 layouts (top ``final.def`` sha256 f5a6b49f..., partition 363b89a8...)
+   :header-rows: 1
+   :widths: 12 8 12 10 38 20
+
+   * - level
+     - mode
+     - ports compared
+     - slacks
+     - ports without a timed path
+     - largest difference at slow, fast and typical
+   * - partition
+     - func
+     - 350
+     - 700
+     - ``clk_core``, ``scan_en``, ``scan_mode``
+     - 0.000 ps
+   * - partition
+     - shift
+     - 351
+     - 701
+     - ``clk_core``, ``scan_mode``
+     - 0.000 ps
+   * - top
+     - func
+     - 321
+     - 640
+     - ``clk_core``, ``clk_reg``, ``scan_en``, ``scan_mode``,
+       ``reg_addr[1:0]``
+     - 0.000 ps
+   * - top
+     - shift
+     - 322
+     - 644
+     - ``clk_core``, ``clk_reg``, ``scan_mode``, ``reg_addr[1:0]``
+     - 0.000 ps
+
+The counts are the same at each corner. Slacks are not always twice the
+ports, because the reset inputs have no hold check and ``scan_en`` of the top
+is timed against both clocks in shift. The check was seen to fail on
+hand-edited files: with another ``clk_core`` register of the top at slow
+(3.841 ps on 236 port paths), with the partition's band budget at 1.002 ns
+instead of 1.0 ns at fast (2.001 ps), with one ``set_output_delay -min``
+line left out (33 hold paths missing), and with the ``source`` line put back.
+
+Note that the reference is the open timer and not ``sta`` with at_mean_arrival.
+In ``sta`` at_mean_arrival cannot tell the partitions from registers, so at the top
+it counts their four clock pins into the mean. The mean then moves 3.4 ps
+earlier at slow and the port slacks by up to 3.8 ps. The router's own timer
+serves neither session, because on the same layout and constraints its port
+slacks came out up to 216 ps below the open timer's. Sign-off itself extracts
+the layout afresh and picks its registers on those parasitics. On the
+handed-over SPEF, the register that sign-off picked for the partition at slow
+arrives 1.9 ps later than the one in the file.
 
 Outline and pins
 ================

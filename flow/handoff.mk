@@ -1,6 +1,6 @@
 # Hand-off views of both levels for chip integration
 
-.PHONY: handoff views-engine handoff-compare
+.PHONY: handoff views-engine handoff-compare handoff-sdc handoff-sdc-compare
 
 RC_RULES = $(PLATFORM)/rcx_patterns.rules
 
@@ -61,11 +61,65 @@ handoff-compare: $(TOP_VIEW_FILES) $(TOP_VIEWS)/final_$(COMPARE_CORNER).spef
 	  grep -q '^compare: PASS' $(COMPARE_OUT)/model.log && [ $$status -eq 0 ] \
 	  || { grep -q '^compare: FAIL' $(COMPARE_OUT)/model.log || grep -v '^read ' $(COMPARE_OUT)/model.log | tail -20; exit 1; }
 
+# Stand-alone constraints of each level, mode and corner, with at_mean_arrival's reference pins written out, and
+# their port slacks in a plain sta against the project's constraints in sign-off's kind of session
+HANDOFF_SDC_MODES   := func shift
+HANDOFF_SDC_CORNERS := $(VIEW_CORNERS)
+HANDOFF_SDC_TOLERANCE_PS ?= 1
+HANDOFF_SDC_NAMES = $(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(1).$(mode).$(corner).sdc))
+STA ?= sta
+HANDOFF_OPENROAD_RUN = $(OPENROAD) -threads $(THREADS) -no_splash -no_init -exit
+
+# The stand-alone session runs with an empty environment, in a folder of its own, and in a mount namespace in
+# which an empty folder covers at_mean_arrival's
+SIGNOFF_SDC_DIR := /opt/signoff
+# $(call handoff_alone_run,FOLDER,SETTINGS)
+handoff_alone_run = (rm -rf $(1) && mkdir -p $(1)/empty && cd $(1) && env -i PATH="$(PATH)" HOME=$(abspath $(1)) $(2) \
+  unshare --mount --map-root-user sh -c 'if [ -e $(SIGNOFF_SDC_DIR) ]; then mount --bind $(abspath $(1))/empty $(SIGNOFF_SDC_DIR) || exit 1; fi; \
+  exec $(STA) -no_init -no_splash -exit $(ROOT)/scripts/handoff_sdc_compare.tcl')
+
+# $(call handoff_sdc_rules,LEVEL,MODE,CORNER,SETTINGS,LAYOUT,SPEF,OTHER INPUTS)
+define handoff_sdc_rules
+$(BUILD)/$(1)/handoff_sdc/$(1).$(2).$(3).sdc: constraints/$(1).$(2).sdc scripts/handoff_sdc.tcl $(5) $(6) $(7)
+	@mkdir -p $$(@D)
+	$$($(4)) HANDOFF_CORNER=$(3) HANDOFF_PROJECT_SDC=$$(ROOT)/$$< HANDOFF_SPEF=$$(abspath $(6)) HANDOFF_SDC=$$(abspath $$@) \
+	  $$(HANDOFF_OPENROAD_RUN) $$(ROOT)/scripts/handoff_sdc.tcl > $$@.log 2>&1 || { grep -v '^\[INFO' $$@.log | tail -20; exit 1; }
+	@grep '^handoff_sdc:' $$@.log
+
+$(BUILD)/$(1)/handoff_sdc/compare/$(1).$(2).$(3).reference: constraints/$(1).$(2).sdc scripts/handoff_sdc_compare.tcl $(5) $(6) $(7)
+	@mkdir -p $$(@D)
+	$$($(4)) HANDOFF_ROLE=reference HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_SDC=$$(ROOT)/$$< HANDOFF_SPEF=$$(abspath $(6)) \
+	  HANDOFF_FIGURES=$$(abspath $$@) $$(HANDOFF_OPENROAD_RUN) $$(ROOT)/scripts/handoff_sdc_compare.tcl > $$@.log 2>&1 \
+	  || { grep -v '^\[INFO' $$@.log | tail -20; exit 1; }
+
+$(BUILD)/$(1)/handoff_sdc/compare/$(1).$(2).$(3).sdc.pass: $(BUILD)/$(1)/handoff_sdc/$(1).$(2).$(3).sdc \
+  $(BUILD)/$(1)/handoff_sdc/compare/$(1).$(2).$(3).reference scripts/handoff_sdc_compare.tcl
+	@rm -f $$@
+	@$$(call handoff_alone_run,$$(@:.sdc.pass=.run),$$($(4)) HANDOFF_ROLE=alone HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) \
+	  HANDOFF_SDC=$$(abspath $$<) HANDOFF_SPEF=$$(abspath $(6)) HANDOFF_FIGURES=$$(abspath $$(@:.sdc.pass=.alone)) \
+	  HANDOFF_REFERENCE=$$(abspath $$(word 2,$$^)) HANDOFF_TABLE=$$(abspath $$(@:.sdc.pass=.table)) \
+	  HANDOFF_TOLERANCE_PS=$$(HANDOFF_SDC_TOLERANCE_PS)) > $$(@:.sdc.pass=.log) 2>&1; status=$$$$?; \
+	  grep '^handoff_sdc_compare:' $$(@:.sdc.pass=.log) || tail -20 $$(@:.sdc.pass=.log); \
+	  [ $$$$status -eq 0 ] && grep '^handoff_sdc_compare: .*: PASS' $$(@:.sdc.pass=.log) > $$@
+endef
+
+$(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),\
+  $(eval $(call handoff_sdc_rules,scaler_channel,$(mode),$(corner),CHANNEL_ENV,$(CHANNEL)/final.gds,$(VIEWS)/final_$(corner).spef))\
+  $(eval $(call handoff_sdc_rules,scaler_engine,$(mode),$(corner),ENGINE_ENV,$(ENGINE)/final.gds,$(TOP_VIEWS)/final_$(corner).spef,\
+    $(ENGINE_VIEWS)/scaler_channel.lef $(ENGINE_VIEWS)/scaler_channel_$(corner).lib))))
+
+HANDOFF_SDC_FILES = $(foreach level,scaler_channel scaler_engine,$(addprefix $(BUILD)/$(level)/handoff_sdc/,$(call HANDOFF_SDC_NAMES,$(level))))
+HANDOFF_SDC_PASSES = $(foreach file,$(HANDOFF_SDC_FILES),$(dir $(file))compare/$(notdir $(file)).pass)
+
+handoff-sdc: $(HANDOFF_SDC_FILES)
+
+handoff-sdc-compare: $(HANDOFF_SDC_PASSES)
+	@cat $^
+
 # Hand-off folder: GDS, netlist with scan, parasitics, abstract, timing models and constraints of each level
 HANDOFF ?= $(BUILD)/handoff
-HANDOFF_SDC = $(1).func.sdc $(1).shift.sdc
 HANDOFF_LIBS = $(patsubst %,$(1)_%.lib,$(VIEW_CORNERS))
-HANDOFF_FILES = final.gds final.v final.spef parasitics.txt $(1).lef $(call HANDOFF_LIBS,$(1)) $(call HANDOFF_SDC,$(1))
+HANDOFF_FILES = final.gds final.v final.spef parasitics.txt $(1).lef $(call HANDOFF_LIBS,$(1)) $(call HANDOFF_SDC_NAMES,$(1))
 CHANNEL_HANDOFF = $(addprefix $(HANDOFF)/scaler_channel/,$(call HANDOFF_FILES,scaler_channel))
 ENGINE_HANDOFF = $(addprefix $(HANDOFF)/scaler_engine/,$(call HANDOFF_FILES,scaler_engine))
 
@@ -89,10 +143,13 @@ $(addprefix $(HANDOFF)/scaler_channel/,scaler_channel.lef $(call HANDOFF_LIBS,sc
 $(addprefix $(HANDOFF)/scaler_engine/,scaler_engine.lef $(call HANDOFF_LIBS,scaler_engine)): $(HANDOFF)/scaler_engine/%: $(TOP_VIEWS)/%
 	$(call handoff_copy,$<)
 
-$(addprefix $(HANDOFF)/scaler_channel/,$(call HANDOFF_SDC,scaler_channel)): $(HANDOFF)/scaler_channel/%: constraints/%
+# Only constraints that passed the comparison are handed over
+$(addprefix $(HANDOFF)/scaler_channel/,$(call HANDOFF_SDC_NAMES,scaler_channel)): $(HANDOFF)/scaler_channel/%: \
+  $(CHANNEL)/handoff_sdc/% $(CHANNEL)/handoff_sdc/compare/%.pass
 	$(call handoff_copy,$<)
 
-$(addprefix $(HANDOFF)/scaler_engine/,$(call HANDOFF_SDC,scaler_engine)): $(HANDOFF)/scaler_engine/%: constraints/%
+$(addprefix $(HANDOFF)/scaler_engine/,$(call HANDOFF_SDC_NAMES,scaler_engine)): $(HANDOFF)/scaler_engine/%: \
+  $(ENGINE)/handoff_sdc/% $(ENGINE)/handoff_sdc/compare/%.pass
 	$(call handoff_copy,$<)
 
 # Each level's SPEF is handed over nominal, with a note that gives sign-off's scales. The note holds only while
@@ -114,5 +171,7 @@ $(HANDOFF)/%/parasitics.txt: $(BUILD)/platform.done flow/handoff.mk
 	  echo "take scaler_channel/final.spef by read_spef -path.";) } > $@
 	@cat $@
 
-handoff: $(CHANNEL_HANDOFF) $(ENGINE_HANDOFF) handoff-compare
+# Copies of the project's constraints from earlier hand-offs need the sign-off procedures, so they are removed
+handoff: $(CHANNEL_HANDOFF) $(ENGINE_HANDOFF) handoff-compare handoff-sdc-compare
+	rm -f $(foreach level,scaler_channel scaler_engine,$(HANDOFF)/$(level)/$(level).func.sdc $(HANDOFF)/$(level)/$(level).shift.sdc)
 	@ls -l $(HANDOFF)/scaler_channel $(HANDOFF)/scaler_engine
