@@ -52,7 +52,13 @@ check_supplies $supply_nets 0
 write_db $::env(FLOW_OUT)/2_gplace.odb
 
 estimate_parasitics -placement
+foreach port $repair_free_ports {
+  unset_case_analysis [get_ports $port]
+}
 repair_design -cap_margin $design_margin -slew_margin $design_margin
+foreach port $repair_free_ports {
+  set_case_analysis 0 [get_ports $port]
+}
 detailed_placement
 check_placement -verbose
 check_macros

@@ -49,6 +49,9 @@ set flow_free_ports {scan_en}
 # The flow times scan_en on the 10 ns functional clock, while shift gives it a 40 ns cycle. The partitions'
 # own enable trees take about 4.5 ns at slow, so a short input delay keeps repair off a path with time to spare.
 set flow_free_port_delay 1.0
+# The timer gives a net under case analysis no slew, so electrical repair frees the test mode's net, which
+# spans the die to all four partitions
+set repair_free_ports {scan_mode}
 set flow_reset_ports {rst_core_n clk_core rst_reg_n clk_reg}
 set synchronizer_first_stage {(^|[./])stage1(\$|_reg|$)}
 
