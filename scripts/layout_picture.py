@@ -114,6 +114,24 @@ def is_logic_cell(master):
     return master is not None and master.kind == "CORE"
 
 
+def spare_clusters(design, masters):
+    """Bounding box of each spare cluster, by the cluster number in the cells' names"""
+    clusters = {}
+    for component in design.components.values():
+        match = re.match(r"spare(\d+)_", component.name)
+        if match:
+            clusters.setdefault(match.group(1), db.DBox())
+            clusters[match.group(1)] += component_box(component, masters)
+    return clusters
+
+
+def spare_mark(box, pixel):
+    """A cluster's box, grown to at least five pixels a side so that it shows"""
+    grow_x = max(0.0, (5 * pixel - box.width()) / 2)
+    grow_y = max(0.0, (5 * pixel - box.height()) / 2)
+    return box.enlarged(grow_x, grow_y)
+
+
 def is_repeater(master):
     return is_logic_cell(master) and len(master.inputs) == 1 and len(master.outputs) == 1
 
@@ -365,6 +383,7 @@ def engine_picture(arguments):
     picture.text_layer = picture.layer("text", "#202020")
     pins = picture.layer("pins", "#000000")
     clock_pin = picture.layer("clock pin", "#d7191c")
+    spare_layer = picture.layer("spare clusters", "#c2185b")
     trunk_layer = picture.layer("clock trunk", "#d7191c")
     branch_layer = picture.layer("clock branches", "#f08c00")
     partition_frame = picture.layer("partition", "#1f3d99")
@@ -381,6 +400,7 @@ def engine_picture(arguments):
         raise SystemExit(f"no instance of {partition.name} in {top.name}")
     partition_macros = [component for component in partition.components.values()
                         if is_block(masters.get(component.master))]
+    partition_spares = spare_clusters(partition, masters)
     for block in sorted(blocks, key=lambda component: (component.x, component.y)):
         master = masters[block.master]
         transform = placement(block, master, partition.die.p1)
@@ -390,6 +410,8 @@ def engine_picture(arguments):
         macro_boxes = [transform * component_box(macro, masters) for macro in partition_macros]
         for box in macro_boxes:
             picture.box(sram_layer, box)
+        for box in partition_spares.values():
+            picture.box(spare_layer, spare_mark(transform * box, pixel))
 
         # Name in the tallest span free of macros
         spans = []
@@ -410,6 +432,9 @@ def engine_picture(arguments):
         if is_logic_cell(master):
             picture.box(cell_layer, component_box(component, masters))
             band_cells += 1
+    top_spares = spare_clusters(top, masters)
+    for box in top_spares.values():
+        picture.box(spare_layer, spare_mark(box, pixel))
 
     # Core clock tree
     children = clock_tree(top, masters, arguments.clock)
@@ -448,7 +473,8 @@ def engine_picture(arguments):
 
     # Legend
     entries = [(partition_frame, "partition"), (sram_layer, "SRAM"), (cell_layer, "top cells"),
-               (trunk_layer, "clock trunk to partitions"), (branch_layer, "clock to top registers"), (pins, "pins")]
+               (spare_layer, "spare clusters"), (trunk_layer, "clock trunk to partitions"),
+               (branch_layer, "clock to top registers"), (pins, "pins")]
     legend_bottom = legend(picture, entries, die.left, die.right, die.bottom - 3 * gap - text_height, 11 * pixel)
 
     view_box = db.DBox(die.left - side * pixel, legend_bottom - 4 * pixel,
@@ -458,6 +484,7 @@ def engine_picture(arguments):
                      if instance in top.components and top.components[instance].master == partition.name)
     print(f"partitions: {len(blocks)} with {len(partition_macros)} macros each")
     print(f"top cells: {band_cells}")
+    print(f"spare clusters: {len(top_spares)} in the top, {len(partition_spares)} in each partition")
     print(f"clock nets from {arguments.clock}: {len(nets)}, {len(trunk)} on the trunk to {trunk_pins} partition pins")
     return size
 
@@ -480,6 +507,7 @@ def partition_picture(arguments):
     clock_pin = picture.layer("clock pin", "#d7191c")
     clock_layer = picture.layer("clock tree", "#d7191c")
     leaf_layer = picture.layer("clock leaves", "#f08c00")
+    spare_layer = picture.layer("spare clusters", "#c2185b")
     macro_layer = picture.layer("macro", "#7f9fd8", "#3a5aa8")
     cell_layer = picture.layer("cells", "#4f9a3c")
     keepout_layer = picture.layer("keep-out", "#b8b8b8", "#b8b8b8", 5)
@@ -509,6 +537,9 @@ def partition_picture(arguments):
         if is_logic_cell(master):
             picture.box(cell_layer, component_box(component, masters))
             cells += 1
+    spares = spare_clusters(design, masters)
+    for box in spares.values():
+        picture.box(spare_layer, spare_mark(box, pixel))
 
     # Clock tree, buffer levels over leaf nets
     children = clock_tree(design, masters, arguments.clock)
@@ -540,7 +571,7 @@ def partition_picture(arguments):
                              (strip.center().x, strip.center().y - region_height / 2), "center", ground=ground)
 
     # Legend
-    entries = [(macro_layer, "SRAM"), (cell_layer, "cells"), (keepout_layer, "keep-out"),
+    entries = [(macro_layer, "SRAM"), (cell_layer, "cells"), (spare_layer, "spare clusters"), (keepout_layer, "keep-out"),
                (clock_layer, "clock buffer levels"), (leaf_layer, "clock leaf nets"), (pins, "pins")]
     legend_bottom = legend(picture, entries, die.left, die.right, die.bottom - 12 * pixel, 11 * pixel)
 
@@ -549,6 +580,7 @@ def partition_picture(arguments):
     size = picture.save(arguments.png, view_box, arguments.width)
     print(f"macros: {len(macros)}")
     print(f"cells: {cells}")
+    print(f"spare clusters: {len(spares)}")
     print(f"clock nets from {arguments.clock}: {len(nets)}")
     return size
 
