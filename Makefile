@@ -222,6 +222,9 @@ include flow/scaler_engine/rules.mk
 # Hand-off views of both levels for chip integration
 include flow/handoff.mk
 
+# Metal-only changes on the spare cells
+include flow/eco.mk
+
 # Pictures of the routed levels for the README and the floorplan document, drawn from their DEF
 PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 PICTURE_LEFS = $(PLATFORM)/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(PLATFORM)/lef/$(macro).lef)

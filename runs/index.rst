@@ -18,6 +18,8 @@ r05   scaler_engine    sign-off    +1.028  0      +0.142  0         0      219,6
 r06   scaler_engine    sign-off    -0.079  -0.31  +0.129  0         0      219,903       ``r06_clean_signoff.rst``
 r06   scaler_channel   sign-off    +0.733  0      +0.096  0         0      426,086       ``r06_clean_signoff.rst``
 r06   scaler_engine    sign-off    +0.591  0      +0.129  0         0      219,903       ``r06_clean_signoff.rst``
+r07   scaler_channel   ECO trial   +0.601  0      +0.087  n/a       0      435,904       ``r07_eco_trial.rst``
+r07   scaler_engine    ECO trial   +1.015  0      +0.129  n/a       0      226,388       ``r07_eco_trial.rst``
 ====  ===============  ==========  ======  =====  ======  ========  =====  ============  ==============================
 
 r01 is the first channel at four taps, placed before the clock tree. r02
@@ -26,3 +28,5 @@ timing of the routed levels; r04 times the partitions by their models.
 The first r06 row is the top in the first clean ``make signoff``, which failed
 crossings at both levels and the top's antenna and shift-mode setup checks.
 The other two are the second, which passed.
+r07 is a trial change on spare cells at each level, which is not released;
+its slack is the same before and after.

@@ -1,0 +1,48 @@
+# Metal-only change of the routed top on its spare cells
+
+source $::env(FLOW_SETTINGS)
+source $::env(FLOW_DIR)/common/views.tcl
+source $::env(FLOW_DIR)/common/checks.tcl
+source $::env(FLOW_DIR)/common/eco.tcl
+source $::env(FLOW_DIR)/$block_name/constraints.tcl
+
+read_db $::env(ECO_BASE)/final.odb
+set ::clock_tree_built 1
+read_flow_constraints
+source $::env(FLOW_DIR)/common/rc.tcl
+source $::env(FLOW_DIR)/common/layers.tcl
+set_propagated_clock [all_clocks]
+load_hold_cells
+
+# Base timing on the finish stage's extraction, with the partitions by their models
+read_spef $::env(ECO_BASE)/final.spef
+report_eco_slacks base
+set edits [read_change $::env(ECO_CHANGE)]
+report_change_pins base $edits
+
+# Edits inside an incremental global route, then the detailed route of the changed nets. The router's
+# antenna cure is held to metal bridges, since a diode or repeater would add a cell.
+set placement [placement_record]
+global_route -start_incremental
+apply_change $edits
+global_route -end_incremental
+set faults [route_change $::env(FLOW_OUT)/eco_drc.rpt]
+restore_dont_touch
+check_placement_kept $placement
+check_placement -verbose
+check_supplies $supply_nets 0
+
+write_verilog $::env(FLOW_OUT)/final.v
+write_def $::env(FLOW_OUT)/final.def
+write_db $::env(FLOW_OUT)/final.odb
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(FLOW_OUT)/final.spef
+read_spef $::env(FLOW_OUT)/final.spef
+report_eco_slacks change
+report_change_pins change $edits
+report_slacks "change, extracted" $::env(FLOW_OUT)/final_timing.rpt
+
+if {$faults > 0} {
+  error "eco: the route leaves $faults router markers and antenna violations"
+}
