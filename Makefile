@@ -225,6 +225,11 @@ include flow/handoff.mk
 # Metal-only changes on the spare cells
 include flow/eco.mk
 
+# Proofs that the surviving mutants read as equivalent are equivalent
+.PHONY: prove-mutants
+prove-mutants:
+	$(MAKE) --no-print-directory -f tools/mutants.mk prove-mutants THREADS=$(THREADS)
+
 # Pictures of the routed levels for the README and the floorplan document, drawn from their DEF
 PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 PICTURE_LEFS = $(PLATFORM)/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(PLATFORM)/lef/$(macro).lef)

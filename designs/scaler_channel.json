@@ -57,7 +57,7 @@
       "+test=commit +seed=1",
       "+test=switch +seed=1",
       "+test=resets +seed=1",
-      "+test=errors +seed=1",
+      "+test=errors,border_limit,line_end,drain_pause +seed=1",
       "+test=random +seed=1",
       "+test=geometry,switch,random +seed=2"
     ],

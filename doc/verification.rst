@@ -27,48 +27,65 @@ description (``designs/scaler_engine.json``), twelve being the most it takes,
 in Verilator, with the core clock period added by the sign-off command. A run
 may name several tests (``+test=geometry,switch,random``), which then run one
 after the other with both clocks and the bench reset between them. All twelve
-take about 8 s of simulation.
+take about 8 s of simulation. The directed tests ``border_limit``,
+``line_end`` and ``drain_pause`` run after ``errors`` in the same run
+(``+test=errors,border_limit,line_end,drain_pause +seed=1``), so they count
+at a release as well.
 
-==============  =====  ==================================================================
-Test            Seeds  What it checks
-==============  =====  ==================================================================
-``workload``    1      four channels up-scaling 1,280 to 1,920 pixels a line (the
-                       horizontal phase steps on every output pixel), a vertical
-                       low-pass at factor 1 with every tap non-zero, peaking on, sources
-                       and sinks that never stall; prints ``FIGURE mpixel_per_s`` over
-                       output lines 1 to 3 of the second frame (two line ends, 5,760
-                       cycles) and fails unless every output delivers a pixel in every
-                       cycle of that window; the window also sets the power figure
-``unity_rate``  1      the same measurement at factor 1 on 256-pixel lines over six
-                       lines (``FIGURE unity_mpixel_per_s``)
-``latency``     1      input port to output port at factor 1 on every channel, in one and
-                       in two streams, equal to 20 cycles for every pixel that no drain
-                       stalled (prints ``FIGURE latency_cycles_*``)
-``geometry``    1, 2   widths of every residue mod 4 with 0 to 2 idle cycles at line
-                       ends, lines of 1,366 and 2,048 and two streams of 1,024, vertical
-                       factors 1 to 1/4 with the source stopping after a frame, frames
-                       back to back, horizontal factors 2 to 1/4 with lines back to back
-``stalls``      1      random output backpressure and random input gaps
-``coef``        1      coefficient round trip on stopped channels, the staging registers,
-                       refusal with the error bit on a running channel
-``commit``      1      mid-frame writes, commits racing an ``sof``, rejection while
-                       pending, abort of a channel whose source stopped, two-stream
-                       commits at each stream's own boundary
-``switch``      1, 2   input switches with queued frames, a switch to a source in
-                       mid-frame, outputs moved between running channels, an output with
-                       no channel
-``resets``      1      each reset alone in mid-traffic, an access in the first cycle after
-                       each, both together at their minimum length, a reset in each cycle
-                       of a register write and read, an access held over a long core reset
-``errors``      1      on each channel a line one pixel longer and one shorter than the
-                       programmed width: only that channel's ``ERROR[8+N]`` is set, it
-                       survives writes of zero and of other bits and clears on a one, and
-                       the output still follows the model; then 11 unmapped addresses
-                       read (zero, acknowledged) and written during traffic, each setting
-                       ``ERROR[16]`` and changing no register or coefficient word
-``random``      1, 2   five rounds of random geometry, stream mode, routing, gaps and
-                       backpressure on all four channels
-==============  =====  ==================================================================
+================  =====  ==================================================================
+Test              Seeds  What it checks
+================  =====  ==================================================================
+``workload``      1      four channels up-scaling 1,280 to 1,920 pixels a line (the
+                         horizontal phase steps on every output pixel), a vertical
+                         low-pass at factor 1 with every tap non-zero, peaking on, sources
+                         and sinks that never stall; prints ``FIGURE mpixel_per_s`` over
+                         output lines 1 to 3 of the second frame (two line ends, 5,760
+                         cycles) and fails unless every output delivers a pixel in every
+                         cycle of that window; the window also sets the power figure
+``unity_rate``    1      the same measurement at factor 1 on 256-pixel lines over six
+                         lines (``FIGURE unity_mpixel_per_s``)
+``latency``       1      input port to output port at factor 1 on every channel, in one and
+                         in two streams, equal to 20 cycles for every pixel that no drain
+                         stalled (prints ``FIGURE latency_cycles_*``)
+``geometry``      1, 2   widths of every residue mod 4 with 0 to 2 idle cycles at line
+                         ends, lines of 1,366 and 2,048 and two streams of 1,024, vertical
+                         factors 1 to 1/4 with the source stopping after a frame, frames
+                         back to back, horizontal factors 2 to 1/4 with lines back to back
+``stalls``        1      random output backpressure and random input gaps
+``coef``          1      coefficient round trip on stopped channels, the staging registers,
+                         refusal with the error bit on a running channel
+``commit``        1      mid-frame writes, commits racing an ``sof``, rejection while
+                         pending, abort of a channel whose source stopped, two-stream
+                         commits at each stream's own boundary
+``switch``        1, 2   input switches with queued frames, a switch to a source in
+                         mid-frame, outputs moved between running channels, an output with
+                         no channel
+``resets``        1      each reset alone in mid-traffic, an access in the first cycle after
+                         each, both together at their minimum length, a reset in each cycle
+                         of a register write and read, an access held over a long core reset
+``errors``        1      on each channel a line one pixel longer and one shorter than the
+                         programmed width: only that channel's ``ERROR[8+N]`` is set, it
+                         survives writes of zero and of other bits and clears on a one, and
+                         the output still follows the model; then 11 unmapped addresses
+                         read (zero, acknowledged) and written during traffic, each setting
+                         ``ERROR[16]`` and changing no register or coefficient word
+``random``        1, 2   five rounds of random geometry, stream mode, routing, gaps and
+                         backpressure on all four channels
+``border_limit``  1      on every channel (two streams on 1 and 3), a direct-form frame
+                         with ``H_STEP_INV`` left at its reset value of zero, then a
+                         transposed frame. With a zero
+                         inverse step only the limit of 63 entries ends the left border
+                         pass, and the transposed frame waits for its border sums
+``line_end``      1      transposed lines at factors 1/2, 3/4, 1/4 and 2/3 whose
+                         ``out_width`` reaches past the ``m_last + 2`` outputs that the
+                         input gives, so that every line ends on the last entry of the
+                         line-end flush, in both stream modes
+``drain_pause``   1      frames back to back on 96-pixel lines, 8 lines high, at vertical
+                         factors 1/2, 1/4 and 1 (one, no and two drain lines). From a
+                         frame's last pixel to line 1 of the next, less line 0, the input
+                         pauses at least the drain lines' pixels and at most 64 cycles
+                         more (measured: 114, 4 and 210 cycles)
+================  =====  ==================================================================
 
 The seed-2 runs of ``geometry``, ``switch`` and ``random`` share one run. Each
 new test was seen to fail on a scratch copy of the bench with a planted fault:
@@ -93,44 +110,138 @@ the clock-gate cell, and started with ``+test=NAME +seed=N``.
 Mutants
 =======
 
-The sign-off command's mutant run on the top, with the bench at the commit
-that added the two-stream height test (the same draw and the same survivors
-with the bench of the up-scaling workload and the error cases), caught 26 of 30 mutants over all
-modules (86.7%, bar 85%) and 19 of 20 in control logic (95%, bar 70%). Three
-earlier runs caught 24 and then 25 of 30, and the commit, coefficient and
-height tests were strengthened after each. Five drawn mutants survived, and
-each was read:
+The sign-off command draws 30 mutants over all modules and 20 more in control
+logic, at each level, and a run catches a mutant when it fails or hangs. The
+partition's draw lies in its own modules, simulated as ``dut.u_channel0`` of
+this bench. The figures before are from the mutant check with the twelve runs
+of the design description as they stood, the figures after from the same check
+with ``border_limit``, ``line_end`` and ``drain_pause`` run as an extra bench of
+the same testbench. Those three tests have since joined the ``errors`` run of
+the design description, and the release run's mutant check is given in record
+r09. The draw was the same both times.
 
-* ``horiz_filter`` line 1094, a bit of the stream-1 left border sum for tap 2
-  stuck at 1. With three taps the first pixel reaches outputs 1 and 0 only, so
-  that entry of the border sum feeds no output.
-* ``horiz_filter`` line 109, bit 17 of a 21-bit sum stuck at 1 in the test for
-  a negative sum. The sums never reach 2^17 in magnitude, so the sign test
-  gives the same answer.
-* ``chan_input`` line 249, the load of the line number forced on. The vertical
-  filter reads the line number only with the first pixel of a line, whose
-  successor in the skid stage belongs to the same line.
-* ``vert_filter`` word-valid flag of stream 0 set by every coefficient
-  acknowledge. It shows only when a stream-1 fetch is acknowledged between
-  stream 0's frame start and its own fetch after a coefficient rewrite. No
-  test makes that race on purpose.
-* ``horiz_filter`` line 924, the end of the left border-sum count never seen
-  (control draw). The count also ends on the word that makes the sum complete,
-  and no test was found that tells the two apart.
+=========  ==============  ==================  ==================
+Level      Draw (bar)      Before              After
+=========  ==============  ==================  ==================
+top        all (85%)       26 of 30 (86.7%)    26 of 30 (86.7%)
+top        control (70%)   19 of 20 (95%)      20 of 20 (100%)
+partition  all (85%)       26 of 30 (86.7%)    27 of 30 (90%)
+partition  control (70%)   18 of 20 (90%)      19 of 20 (95%)
+=========  ==============  ==================  ==================
 
-The first three were judged equivalent by reading, not by proof.
+Without the extra run, which is what counts at a release, both levels stay at
+their figures before. The new tests were each run on a copy of the RTL with
+their mutant applied, in the simulator, and failed there, while they pass on
+the RTL: ``border_limit`` hangs the transposed frame on both border-count
+mutants, ``line_end`` loses the ``eol`` of every line on the line-end mutant
+when its register starts at zero or at random, and ``drain_pause`` measures a
+pause of 196 cycles, against at most 160, on the drain mutant.
 
-At the partition's own level the draw is over the channel's modules, and the
-run with the bench at the commit that added the two-stream input change
-caught 26 of 30 over all modules (86.7%) and 18 of 20 in control logic (90%),
-after an earlier run at 24 of 30 led to the transposed two-stream and input
-change tests. Its survivors were read too: the border-sum count limit
-(reached only outside the specification's limits), the row address bit 10
-inverted in single-stream mode (the same remap for every read and write, so
-the stored lines are unchanged), a stream-1 border-sum entry for tap 2 (unused
-with three taps), bit 11 of the transposed line-end count (output lines of
-the transposed form stay under 2,048 pixels), and two control mutants in the
-transposed line end and the drain decision that no test was found to expose.
+Every survivor of the run before, and its outcome:
+
+===================  =================================================  ==============================
+Level, number        Mutant                                             Outcome
+===================  =================================================  ==============================
+top 93               ``horiz_filter`` line 924, the entry limit left    caught by ``border_limit``
+                     out of the end of the left border pass
+partition 13         ``horiz_filter`` line 1026, the entry count        caught by ``border_limit``
+                     cleared on every step of the left pass
+partition 105        ``chan_input`` line 181, a second drain line run   caught by ``drain_pause``
+                     whether or not an output line needs it
+top 33               ``horiz_filter`` line 109, bit 17 of the scaled    proved, ``horiz_sign``
+                     direct sum stuck at 1 in its sign test
+partition 15         ``chan_input`` line 253, row bit 8 (column bit     proved, ``row_remap`` and
+                     10) inverted in single-stream mode                 ``row_remap_two``
+partition 100        ``horiz_filter`` line 830, the last flush entry's  survives, equivalent from the
+                     line-end flag never loaded                         all-ones start of the check
+top 5, partition 17  ``horiz_filter`` line 1094, a bit of tap 2 of the  survives, proof without answer
+                     stream-1 first-pixel border sum stuck at 1 or
+                     inverted
+partition 29         ``horiz_filter`` line 892, bit 11 of the           survives, proof without answer
+                     transposed line-end count stuck at 0
+top 29               ``chan_input`` line 249, the line number loaded    survives, not proved
+                     in every cycle
+top 18               ``vert_filter`` word-valid flag of stream 0 set    survives, not reachable
+                     by every coefficient acknowledge
+===================  =================================================  ==============================
+
+The two border-count mutants had been read as reachable only outside the
+specification. That reading was wrong: the border sums run for every frame,
+also in direct form, where the definitions do not use ``H_STEP_INV``, and
+software that programs only ``H_STEP`` leaves it at zero. The left pass then
+never moves, and only its limit of 63 entries ends it before a later
+transposed frame needs the sums.
+
+The line-end mutant keeps the flag of the last flush entry at its power-up
+value. Whenever that entry is output it is the line's last pixel, so its flag
+is always loaded as 1. From a start of zeros or a random start, as in the
+simulator's four-state run, ``line_end`` catches it. The mutant check starts
+its runs from all ones, and from there no test can tell it from the RTL.
+
+The vertical word race cannot be made at the ports. A stream fetches its next
+vertical word when a line that produces output enters the line store, and the
+fetch takes the first free slot of the coefficient memory. The horizontal
+filter leaves a slot free at the start of every output line, and it starts the
+output of that same input line at most nine pixels after the line entered
+(three pixels of prefill and six stages of the vertical filter). A stream-0
+frame can start only after that line has ended, at least 16 pixels later, so
+the acknowledge always comes first. A fetch at a stream-1 frame start finds the
+horizontal filter idle unless stream 0 is inside a frame, and stream 0 cannot
+then start one.
+
+Proofs
+------
+
+``make -f tools/mutants.mk prove-mutants`` runs each proof job in
+``tools/mutant_proofs``: the mutant is a patch on a copy of the RTL in the
+build folder, which synthesis turns into a netlist, and the equivalence
+checker compares that netlist with the unchanged RTL, in every cycle from a
+reset of two cycles, at every output and macro pin. The target fails unless
+every job ends proved (exit 0). The condition that a proof relies on is given
+as inputs held at a constant in its job. A wrong patch was seen to fail the
+target with exit 1, and so does a patch that does not apply.
+
+==================  ================================  ==================  ============
+Job                 Top and condition                 Result              Mutant
+==================  ================================  ==================  ============
+``horiz_sign``      horizontal filter at three taps,  proved, exit 0      top 33
+                    functional mode
+``row_remap``       channel input and line store,     proved, exit 0      partition 15
+                    single-stream mode held, and
+                    row bit 8 inverted again at
+                    each bank's address pins
+``row_remap_two``   the same in two-stream mode,      proved, exit 0      partition 15
+                    without the inversion
+``border_tap``      horizontal filter at three taps   no answer, exit 2   partition 17
+``border_tap_top``  horizontal filter at three taps   no answer, exit 2   top 5
+``tail_count``      horizontal filter at three taps   no answer, exit 2   partition 29
+``line_number``     channel input and vertical        not equivalent,     top 29
+                    filter, inputs free               exit 1
+==================  ================================  ==================  ============
+
+The sign test reads only the sign bit, so ``horiz_sign`` needs no condition,
+and the reading that the sums never reach 2\ :sup:`17` is not used. With row
+bit 8 inverted again at the bank pins, ``row_remap`` finds the mutant and the
+RTL alike at every output and macro pin, so the mutant changes nothing but that
+bit of the row, the same way for every read and write-back, which leaves what
+each read returns unchanged. Without that inversion the job fails (exit 1) at
+bit 8 of a bank address. Neither job covers a change of stream mode, which is
+made only between frames. The first line of every frame then rewrites each
+column word that the frame reads, and tap words read on the first two lines
+reach no output.
+
+The last four jobs stay outside the target and can be run one at a time
+(``prove-NAME``). The checker pairs registers one to one, or one with the
+inverse of another, and these mutants need a relation that holds only in
+some states. The stream-1 border entry of tap 2 reaches the bank entry that
+the first pixel adds to output -1, which differs only while the transposed
+tail count stands at its start. Bit 11 of the line-end count needs the count
+bounded by the line length, at most 2,048 pixels. The line number needs lines
+of two pixels or more and a configuration that holds within a frame, which
+no constant input expresses. With the inputs free, and again with enable,
+stream mode, tag and abort held, the checker found a difference at the
+vertical filter's ready (exit 1). These remain survivors of the reading
+alone.
 
 What is not covered
 ===================
@@ -151,3 +262,11 @@ What is not covered
   chroma interpolator passes line ``n`` unchanged there.
 * Scan shifting and the four-state reset check are separate scripts
   (``make check-scan``, ``make check-xstate``), not part of this bench.
+* No test reaches the vertical word race after a coefficient rewrite (the
+  word-valid mutant), which lines of 16 pixels or more cannot make.
+* A lost line-end flag of the last flush entry shows only from a start other
+  than all ones, so the mutant check, which starts from all ones, cannot see it.
+* Four survivors rest on reading alone: the stream-1 border entry of tap 2, bit
+  11 of the line-end count, the line number loaded in every cycle, and the
+  word-valid race. The row-address proofs do not cover a change of stream
+  mode.

@@ -156,6 +156,9 @@ module scaler_engine_tb;
   int line_gap_min [4];
   int line_gap_max [4];
   bit stream_noise [4];
+  bit record_pauses = 1'b0;
+  longint frame_pauses [4][$];
+  longint source_frame_end_cycle [4];
 
   function automatic longint accept_key(int tag, int stream, int line, int column);
     return (longint'(tag) << 32) | (longint'(stream) << 28) | (longint'(line) << 14) | longint'(column);
@@ -179,6 +182,12 @@ module scaler_engine_tb;
             fail($sformatf("input %0d: line %0d column %0d taken %0d cycles after the previous pixel",
                            k, source_beat[k].line, source_beat[k].column,
                            cycle - source_last_cycle[k]));
+          // The skid stages take the first pixels of a frame during the drain, so the pause is
+          // judged from the previous frame's last pixel to the start of line 1
+          if (source_beat[k].sof)
+            source_frame_end_cycle[k] = source_last_cycle[k];
+          if (record_pauses && source_beat[k].line == 1 && source_beat[k].column == 0)
+            frame_pauses[k].push_back(cycle - source_frame_end_cycle[k]);
           source_last_cycle[k] = cycle;
           source_last_tag[k] = int'(source_beat[k].tag);
           if (record_accepts)

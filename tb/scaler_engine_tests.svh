@@ -1508,6 +1508,123 @@
     reg_expect(REG_ERROR, 32'h0001_0FFF, 32'h0, "no error after the coefficient reads");
   endtask
 
+  // A direct-form set that leaves H_STEP_INV at its reset value of zero, then a transposed set.
+  // The border sums run for every frame, and with a zero inverse step the left pass never moves,
+  // so only its entry limit lets it end before the transposed frame needs the sums.
+  task automatic test_border_limit();
+    config_t direct;
+    config_t down;
+
+    for (int ch = 0; ch < 4; ch++)
+      load_table(ch, 3);
+    all_outputs_straight();
+    for (int ch = 0; ch < 4; ch++) begin
+      direct = random_peaking(scaled_config(32 + 4 * ch, 6, 3, 2, 1, 1, ch, 1'(ch & 1)));
+      direct.h_step_inv = 32'h0;
+      configure(ch, direct);
+      traffic(ch, direct, 1, 0);
+    end
+    wait_complete(4'hF, 4'hF, 20000);
+    for (int ch = 0; ch < 4; ch++) begin
+      down = random_peaking(scaled_config(32 + 4 * ch, 6, 1, 2, 1, 1, ch, 1'(ch & 1)));
+      configure(ch, down);
+      traffic(ch, down, 1, 0);
+    end
+    wait_complete(4'hF, 4'hF, 20000);
+  endtask
+
+  // Transposed lines whose programmed output width reaches past the outputs that the input gives,
+  // so that every line ends on the last entry of the line-end flush, in both stream modes
+  task automatic test_line_end();
+    config_t c;
+    int widths [4];
+    int factors [4][2];
+    int step;
+    int step_inverse;
+    int last_position;
+    int output_width;
+
+    widths = '{32, 33, 40, 29};
+    factors = '{'{1, 2}, '{3, 4}, '{1, 4}, '{2, 3}};
+    for (int ch = 0; ch < 4; ch++)
+      load_table(ch, 3);
+    all_outputs_straight();
+    for (int mode = 0; mode < 2; mode++) begin
+      for (int ch = 0; ch < 4; ch++) begin
+        step = (factors[ch][1] << 16) / factors[ch][0];
+        step_inverse = (factors[ch][0] << 16) / factors[ch][1];
+        last_position = ((widths[ch] - 1) * step_inverse) >>> 16;
+        output_width = last_position + 2 + mode * ch;
+        c = random_peaking(channel_config(widths[ch], 6, output_width, 6, step, step_inverse, 32'h10000,
+                                          ch, 1'(mode)));
+        configure(ch, c);
+        if (out_width(c) != output_pixels(c, H_TAPS) + mode * ch)
+          fail($sformatf("line end: channel %0d programs %0d outputs against %0d given", ch,
+                         out_width(c), output_pixels(c, H_TAPS)));
+        traffic(ch, c, 1, 0);
+      end
+      wait_complete(4'hF, 4'hF, 20000);
+    end
+  endtask
+
+  // Input pauses between back-to-back frames. The drain runs one line for each output line whose
+  // live tap lies below the last input line, and the next frame waits for the frame boundary, so
+  // the input pauses for that many line times and at most 64 cycles more. A pause is counted from
+  // a frame's last pixel to line 1 of the next, less the pixels of line 0.
+  task automatic test_drain_pause();
+    config_t c [4];
+    input_frame frame;
+    expected_frame unused;
+    int width;
+    int height;
+    int vertical [3];
+    int last_tap;
+    int drain_lines;
+    longint pause;
+
+    width = 96;
+    height = 8;
+    vertical = '{2, 4, 1};
+    for (int ch = 0; ch < 4; ch++)
+      load_table(ch, 3);
+    all_outputs_straight();
+    foreach (vertical[round]) begin
+      for (int ch = 0; ch < 4; ch++) begin
+        c[ch] = random_peaking(scaled_config(width, height, 1, 1, 1, vertical[round], ch, 1'b0));
+        configure(ch, c[ch]);
+        source_hold[ch] = 1'b1;
+        frame_pauses[ch].delete();
+        for (int f = 0; f < 3; f++) begin
+          frame = new_frame(ch, 0, width, height, 0);
+          push_frame(frame, 1'b0);
+          unused = expect_input(ch, c[ch], frame);
+        end
+      end
+      last_tap = int'(((output_lines(c[0]) - 1) * v_step(c[0])) >>> 16) + 2;
+      drain_lines = (last_tap > height - 1) ? last_tap - (height - 1) : 0;
+      record_pauses = 1'b1;
+      for (int ch = 0; ch < 4; ch++)
+        source_hold[ch] = 1'b0;
+      wait_complete(4'hF, 4'hF, 20000);
+      record_pauses = 1'b0;
+      for (int ch = 0; ch < 4; ch++) begin
+        if (frame_pauses[ch].size() != 3) begin
+          fail($sformatf("drain pause: input %0d reached line 1 of %0d frames, not 3", ch,
+                         frame_pauses[ch].size()));
+          continue;
+        end
+        for (int f = 1; f < 3; f++) begin
+          pause = frame_pauses[ch][f] - longint'(width);
+          $display("drain pause: vertical 1/%0d, %0d drain lines, input %0d paused %0d cycles before frame %0d",
+                   vertical[round], drain_lines, ch, pause, f);
+          if (pause < longint'(drain_lines * width) || pause > longint'(drain_lines * width + 64))
+            fail($sformatf("drain pause: input %0d paused %0d cycles with %0d drain lines of %0d pixels",
+                           ch, pause, drain_lines, width));
+        end
+      end
+    end
+  endtask
+
   // The next test of a run starts from both resets, as after power-up
   task automatic restart();
     for (int k = 0; k < 4; k++) begin
@@ -1549,6 +1666,9 @@
         "resets": test_resets();
         "random": test_random();
         "errors": test_errors();
+        "border_limit": test_border_limit();
+        "line_end": test_line_end();
+        "drain_pause": test_drain_pause();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       for (int k = 0; k < 4; k++)
