@@ -90,7 +90,8 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
 	echo "signoff: PASS at both levels and in the own checks"
 
-# The top's GDS under the kit's extra DRC rules, which take over an hour on one core: run apart from make signoff
+# The top's GDS under the kit's extra DRC rules, which take about 35 minutes on one core: run apart from make signoff.
+# The partitions count as black boxes when their own whole run in $(SIGNOFF_OUT) passed DRC on the same GDS.
 .PHONY: drc-extra-engine
 drc-extra-engine:
 	signoff run signoff/scaler_engine_extra_rules.toml -j $(THREADS) --only drc --out $(SIGNOFF_OUT)/scaler_engine.extra_rules

@@ -69,7 +69,7 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 s
 # Wire parasitics against nominal, for maximum and minimum wires
 set rc_scales {slow 1.11 fast 0.89}
 
-# Spare clusters of three rows, narrow enough for a channel, every 250 um along the band and down the
+# Spare clusters of three rows, narrow enough for a channel, every 240 um along the band and down the
 # register port's channel
 set spare_prefix spare
 set spare_gates {
@@ -81,7 +81,7 @@ set spare_flop_count 2
 set spare_tie_low sg13g2_tielo
 set spare_tie_high sg13g2_tiehi
 set spare_tie_fanout 8
-set spare_pitch 250.0
+set spare_pitch 240.0
 set spare_row_width 34.0
 
 # Clock tree and repair
