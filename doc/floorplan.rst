@@ -112,24 +112,24 @@ which about 4,000 are flops at 50 to 64 um2 with scan, come to roughly 300,000 u
 the input crossbar, its middle the register file and the crossing, and its east end the output crossbar and
 the video-out port registers. Each channel's programmed register set lies under that channel.
 
-The top came out at 7,585 cells with 1,997 flops (see the planned size in the design specification), so
-its cells no longer set the band's height. In the routed top of run r06 they fill 33.7% of the band's rows,
-and at 52% they would need 26 rows (98.3 um). What holds the band at 151.2 um now is its horizontal
-wiring. The configuration, coefficient and status buses run along the band between the register file in
-the middle and the partition that each one serves. The placer put the input crossbar stages of all four
-channels within 1.3 mm of the band's west end and the output crossbar stages within 1.3 mm of its east end,
-so the channels' video buses run along it too, up to about 3 mm. At the channel between ``u_channel1`` and
-``u_channel2``, 523 routed wires cross the band on Metal3 and Metal5, which have 360 tracks each over
-151.2 um. A band of 26 rows would have 234 tracks on each, 468 in all, fewer than those wires, and even
-with every track filled the middle needs 109.8 um (523 x 0.42 um / 2 layers). Metal3 and Metal5 are the
-top's only horizontal signal layers, since Metal1 carries the rails and TopMetal2 the power, and the
-vertical layers carry little more than the short drops to cells and pins (15% of their track length).
+The top came out at 7,585 cells with 1,997 flops (see the planned size in the design specification), so its
+cells no longer set the band's height. In the routed top of run r09 they fill 34.7% of the band's rows,
+spare cells included, and at 52% they would need 27 rows (102.1 um). What holds the band at 151.2 um now
+is its horizontal wiring. The configuration, coefficient and status buses run along the band between the
+register file in the middle and the partition that each one serves. The placer put the input crossbar stages
+of all four channels within 1.3 mm of the band's west end and the output crossbar stages within 1.3 mm of its
+east end, so the channels' video buses run along it too, up to about 3 mm. At the channel between
+``u_channel1`` and ``u_channel2``, 508 routed wires cross the band on Metal3 and Metal5, which have 360 tracks
+each over 151.2 um. A band of 27 rows would have 243 tracks on each, 486 in all, fewer than those wires, and
+even with every track filled the middle needs 106.7 um (508 x 0.42 um / 2 layers). Metal3 and Metal5 are the
+top's only horizontal signal layers, since Metal1 carries the rails and TopMetal2 the power, and the vertical
+layers carry little more than the short drops to cells and pins (15 to 16% of their track length).
 
 Pin access needs less. Each partition's 353 pins are spread over 907.2 um of its south edge. One pin
 register for each (353 x 63.5 um2 as ``sg13g2_sdfrbpq_1``) at 52% takes 48 um of band under that span,
-and the routed band holds 417 to 456 registers under each span.
+and the routed band holds 426 to 465 registers under each span.
 
-.. list-table:: Band of the routed top, run r06
+.. list-table:: Band of the routed top, run r09
    :header-rows: 1
    :widths: 40 36 24
 
@@ -139,30 +139,31 @@ and the routed band holds 417 to 456 registers under each span.
    * - band
      - 4,237.92 x 151.2 um, rows of 625,152 um2
      - final DEF
-   * - cells in the band
-     - 8,899 logic cells 83,974 um2, 1,997 registers 126,963 um2, 1,483 antenna cells 8,072 um2
+   * - cells in the band, spare cells included
+     - 9,382 logic cells 87,739 um2, 2,033 registers 129,202 um2, 1,478 antenna cells 8,045 um2
      - final DEF
    * - utilization, logic and registers
-     - 33.7% (35.0% with antenna cells); 31.2% after placement
+     - 34.7% (36.0% with antenna cells); 31.9% after placement
      - final and placed DEF
    * - utilization by 10-row slice, south to north
-     - 35.2%, 36.4%, 33.8%, 26.3%
+     - 31.3%, 37.8%, 37.1%, 29.3%
      - final DEF
    * - routed wire, share of track length in the band
-     - Metal2 15.0%, Metal3 50.1%, Metal4 14.3%, Metal5 59.8%, TopMetal1 0.4%
+     - Metal2 15.4%, Metal3 47.7%, Metal4 16.4%, Metal5 57.3%, TopMetal1 0.6%
      - final DEF
    * - wires across the band at the three channels, west to east
-     - 402, 523, 388 of 720 horizontal tracks
+     - 404, 508, 381 of 720 horizontal tracks
      - final DEF
-   * - global route, usage of the die's tracks
+   * - global route, usage of the die's tracks (run r06)
      - Metal2 15.7%, Metal3 27.4%, Metal4 11.7%, Metal5 27.2%, TopMetal1 0.06%; 0 overflow after
        rip-up
-     - global-route log
+     - global-route log of run r06, since the r09 flow logs no such table for the top
    * - congestion after detailed routing
-     - one gcell listed, at x 1,620 um and y 180 um, with 30 of its 33 tracks in use
+     - ten gcells listed in the band, at x 648 to 3,722.4 um and y 129.6 to 180 um, each with 2 or 3
+       horizontal wires, all left by the stage's earlier global route
      - route congestion report
    * - partition pins and registers beneath them
-     - 353 pins over 907.2 um each; 433, 428, 417 and 456 band registers under ``u_channel0`` to
+     - 353 pins over 907.2 um each; 426, 448, 465 and 450 band registers under ``u_channel0`` to
        ``u_channel3``
      - final DEF
 
@@ -268,7 +269,7 @@ onto the band. The cells are placed fixed and marked dont-touch, and the tie net
 repair, buffer removal, the clock tree builder and filler placement leave them alone. The flops are fixed
 but not dont-touch, because the clock tree builder must connect their clock pins.
 
-.. list-table:: Spare clusters
+.. list-table:: Spare clusters, routed layouts of run r09
    :header-rows: 1
 
    * - figure
@@ -279,31 +280,37 @@ but not dont-touch, because the clock tree builder must connect their clock pins
      - the band, and the register port's channel between ``u_channel1`` and ``u_channel2``
    * - pitch, cluster shape
      - 190 um, one row 72.0 um wide
-     - 250 um, three rows 33.6 um wide to fit the 35 um rows of the channel
+     - 240 um, three rows 33.6 um wide to fit the 35 um rows of the channel
    * - clusters
      - 32
-     - 23 (17 along the band, 6 down the channel)
+     - 25 (18 along the band, 7 down the channel)
    * - cells, area
      - 608, 8,709 um2
-     - 460, 6,677 um2
+     - 500, 7,258 um2
    * - share of the routed standard-cell area
      - 2.04%
-     - 3.15%
+     - 3.40%
    * - largest distance from a logic cell to a spare of each kind
      - 189.5 um
-     - 196.6 um
+     - 191.6 um
 
 The pitch is set by the distance. On a square grid of pitch p the farthest point of a region is p/2 + p/2
 away along the routing directions, so a pitch of 190 um holds every partition cell within 200 um, and the
 clusters then come to about 2% of the cell area. The top's band is 151 um tall, so its single line of
-clusters at mid-height reaches 75 um up and down and leaves 125 um along the band, which gives the 250 um
-pitch. Its 128 repeaters on the register port's wires in the channel need clusters of their own, and
-these bring the top to 3.15% of its cell area, above the 2% that the band alone would need (2.3%).
+clusters at mid-height reaches 75 um up and down and leaves 125 um along the band, which would allow
+250 um between two clusters. The band's ends need more. The grid is centred on the band, so a line of
+clusters at pitch p leaves up to p/2 plus half a cluster (17 um) between the end of the band and the
+nearest spare of a kind. At 250 um the band took 17 clusters with 119 um beyond the outer ones, and a
+hold buffer at the band's east end lay 200.8 um from the nearest spare inverter. At 240 um it takes 18
+clusters with 79 um beyond the outer ones, and every logic cell of the top lies within 191.6 um of a
+spare of each kind. Its 133 repeaters on the register port's wires in the channel need clusters of
+their own, and these bring the top to 3.40% of its cell area, against 2.5% for the band's 18 clusters
+alone.
 
-``scripts/spare_report.py`` (``make check-spares``) reads each level's final DEF and measures the count,
-the area and the largest Manhattan distance, cell centre to cell centre, from every logic cell (fill and
-antenna cells aside) to the nearest spare of each kind. It fails above 200 um, when a cluster lacks a
-kind, when a spare is not fixed, or when the DEF holds no spares, as the release 1.0 DEF showed.
+``scripts/spare_report.py`` (``make check-spares``) reads each level's final DEF and measures the count, the
+area and the largest Manhattan distance, cell centre to cell centre, from every logic cell (fill and antenna
+cells aside) to the nearest spare of each kind. It fails above 200 um, when a cluster lacks a kind, when a
+spare is not fixed, or when the DEF holds no spares, as the release 1.0 DEF showed.
 
 Clocking
 --------

@@ -10,9 +10,9 @@ into it, and tests it through 19 scan chains. It is handed over at two levels,
 the partition and the top ``scaler_engine`` that holds it, and ``make handoff``
 builds both from the checkout and collects the views in ``build/handoff/``.
 
-Unless a figure says otherwise, it comes from the layouts that were signed off
-in run r06 (the sign-off command's whole runs of both levels from a clean
-checkout, recorded in the runs table), or from the project's own checks on
+Unless a figure says otherwise, it comes from the layouts of release 1.1 in
+run r09, in which the sign-off command's whole runs of both levels from a clean
+checkout signed off (see the runs table), or from the project's own checks on
 those layouts.
 
 Views
@@ -33,7 +33,8 @@ the constraints check below.
      - routed layout with fill, kit cells and SRAMs merged; the engine's holds
        the four partitions
    * - ``final.v``
-     - routed netlist with scan; the engine's has the partitions as instances
+     - routed netlist with scan and the spare cells; the engine's has the
+       partitions as instances
    * - ``scaler_channel.lef``
      - outline, 353 signal pins on the south edge, ``VDD`` and ``VSS`` on
        TopMetal1, obstructions over Metal1 to Metal5 and TopMetal1
@@ -72,7 +73,7 @@ variation, while the clock-to-output arcs do not, so the chip's own
 Note that the block's constraints count their port budgets from the mean clock
 arrival at the registers instead (``at_mean_arrival``, defined in the sign-off
 command's ``sdc.tcl``, which the constraints source). At the pin a budget
-therefore stands later by that arrival, 2.65 ns for ``clk_core`` and 0.53 ns
+therefore stands later by that arrival, 2.67 ns for ``clk_core`` and 0.49 ns
 for ``clk_reg`` at the slow corner.
 
 ``make handoff-compare`` times the engine's slow model against the routed top
@@ -84,7 +85,7 @@ target fails where the two figures differ by more than 2%.
 
 .. compare table begin
 
-.. list-table:: Engine's slow model against the routed top (r06 layouts)
+.. list-table:: Engine's slow model against the routed top (run r09)
    :header-rows: 1
    :widths: 18 10 18 14 14 12 14
 
@@ -98,48 +99,49 @@ target fails where the two figures differ by more than 2%.
    * - video in
      - input
      - ``vin0_valid``
-     - 9.899
-     - 9.907
-     - +0.008
-     - 0.08%
+     - 9.637
+     - 9.650
+     - +0.014
+     - 0.14%
    * - video in
      - output
      - ``vin1_ready``
-     - 4.008
-     - 4.019
-     - +0.012
-     - 0.29%
+     - 3.958
+     - 3.978
+     - +0.021
+     - 0.52%
    * - video out
      - input
-     - ``vout0_ready``
-     - 10.029
-     - 10.038
+     - ``vout2_ready``
+     - 9.759
+     - 9.775
+     - +0.016
+     - 0.16%
+   * - video out
+     - output
+     - ``vout0_data[12]``
+     - 4.056
+     - 4.077
+     - +0.021
+     - 0.51%
+   * - register port
+     - input
+     - ``reg_wdata[22]``
+     - 17.897
+     - 17.906
      - +0.009
-     - 0.09%
-   * - video out
-     - output
-     - ``vout0_data[17]``
-     - 4.099
-     - 4.110
-     - +0.012
-     - 0.28%
-   * - register port
-     - input
-     - ``reg_wdata[8]``
-     - 18.180
-     - 18.203
-     - +0.022
-     - 0.12%
+     - 0.05%
    * - register port
      - output
-     - ``reg_rdata[12]``
-     - 3.314
-     - 3.326
-     - +0.012
-     - 0.36%
+     - ``reg_rdata[2]``
+     - 3.358
+     - 3.366
+     - +0.009
+     - 0.26%
 
-The model stays within 0.36% of the routed top on every figure, so the
-target passes.
+In run r09 the model stays within 0.52% of the routed top on every figure, so
+the target passes (``make handoff``; 0.36% on the release 1.0 layouts of run
+r06).
 
 .. compare table end
 
@@ -178,7 +180,7 @@ sign-off runs it. Both modes pick the same registers. The table names each
 register as the RTL does, and the files give its clock pin in the routed
 netlist.
 
-.. list-table:: Reference registers on the release 1.0 layouts
+.. list-table:: Reference registers, run r09
    :header-rows: 1
    :widths: 16 10 25 25 24
 
@@ -189,19 +191,19 @@ netlist.
      - typical
    * - partition
      - ``clk_core``
-     - ``u_vert_filter.word[0][9]``
-     - ``u_horiz_filter.d0[29]``
-     - ``u_horiz_filter.d2[42]``
+     - ``u_coef_store.coef_rdata[1]``
+     - ``u_line_store.held_live[3][11]``
+     - ``u_horiz_filter.gen_frac[7]``
    * - top
      - ``clk_core``
-     - ``u_stream_router.out_head[5]``
-     - ``u_stream_router.out_head[76]``
-     - ``u_reg_file.g_channel[3].v_step[10]``
+     - ``u_stream_router.feed_head[76]``
+     - ``u_reg_file.coef_addr[3]``
+     - ``u_reg_file.coef_wdata[2]``
    * - top
      - ``clk_reg``
-     - ``u_reg_port.cross_wdata[12]``
-     - ``u_reg_crossing.held_write``
-     - ``u_reg_port.cross_wdata[29]``
+     - ``u_reg_crossing.held_wdata[8]``
+     - ``u_reg_crossing.held_wdata[1]``
+     - ``u_reg_crossing.held_wdata[16]``
 
 ``make handoff-sdc-compare`` times each file against the project's
 constraints at its corner. The reference session is the open timer on the DEF
@@ -216,7 +218,7 @@ the worst hold slack must agree within 1 ps, and a path that only one session
 finds fails the target. ``make handoff`` hands a file over only after it has
 passed.
 
-.. list-table:: Stand-alone constraints against the project's, release 1.0 layouts (top ``final.def`` sha256 f5a6b49f..., partition 363b89a8...)
+.. list-table:: Stand-alone constraints against the project's, run r09 (``final.def`` sha256 34f505be... and 5d34127a...)
    :header-rows: 1
    :widths: 12 8 12 10 38 20
 
@@ -252,23 +254,26 @@ passed.
      - ``clk_core``, ``clk_reg``, ``scan_mode``, ``reg_addr[1:0]``
      - 0.000 ps
 
-The counts are the same at each corner. Slacks are not always twice the
-ports, because the reset inputs have no hold check and ``scan_en`` of the top
-is timed against both clocks in shift. The check was seen to fail on
-hand-edited files: with another ``clk_core`` register of the top at slow
-(3.841 ps on 236 port paths), with the partition's band budget at 1.002 ns
-instead of 1.0 ns at fast (2.001 ps), with one ``set_output_delay -min``
-line left out (33 hold paths missing), and with the ``source`` line put back.
+The figures come from the hand-off of run r09, and the counts are the same at
+each corner. Slacks are not always twice the ports, because
+the reset inputs have no hold check and ``scan_en`` of the top is timed
+against both clocks in shift. The check was seen to fail on hand-edited files
+of run r06: with another ``clk_core`` register of the top at slow (3.841 ps on
+236 port paths), with the partition's band budget at 1.002 ns instead of 1.0
+ns at fast (2.001 ps), with one ``set_output_delay -min`` line left out (33
+hold paths missing), and with the ``source`` line put back.
 
 Note that the reference is the open timer and not ``sta`` with at_mean_arrival.
 In ``sta`` at_mean_arrival cannot tell the partitions from registers, so at the top
-it counts their four clock pins into the mean. The mean then moves 3.4 ps
-earlier at slow and the port slacks by up to 3.8 ps. The router's own timer
-serves neither session, because on the same layout and constraints its port
-slacks came out up to 216 ps below the open timer's. Sign-off itself extracts
-the layout afresh and picks its registers on those parasitics. On the
-handed-over SPEF, the register that sign-off picked for the partition at slow
-arrives 1.9 ps later than the one in the file.
+it counts their four clock pins into the mean. On the r06 top the mean then
+moved 3.4 ps earlier at slow and the port slacks by up to 3.8 ps. The router's
+own timer serves neither session, because on the same r06 layout and
+constraints its port slacks came out up to 216 ps below the open timer's.
+Sign-off itself extracts the layout afresh and picks its registers on those
+parasitics. On the handed-over SPEF of r06, the register that sign-off picked
+for the partition at slow arrived 1.9 ps later than the one in the file. In
+r09 sign-off picked a spare flop (``spare19_sdfrbpq_0``) for the partition at
+slow, since the spare flops are clock sinks like any other.
 
 Outline and pins
 ================
@@ -672,7 +677,7 @@ of each net is found with ideal sources: the partition is fed at its TopMetal1
 pins, and the top where the chip joins it, at the 32 points of each net where
 the TopMetal2 straps end over the ring's west and east sides.
 
-.. list-table:: Power and static IR drop (r06)
+.. list-table:: Power and static IR drop (r09)
    :header-rows: 1
    :widths: 18 20 15 15 10 22
 
@@ -683,20 +688,20 @@ the TopMetal2 straps end over the ring's west and east sides.
      - limit
      - feed
    * - ``scaler_channel``, each copy
-     - 32.68 mW
-     - 0.863 mV, 0.072%
-     - 0.804 mV, 0.067%
+     - 33.59 mW
+     - 0.882 mV, 0.074%
+     - 0.865 mV, 0.072%
      - 2.0%
      - its 13 ``VDD`` and 14 ``VSS`` TopMetal1 pin shapes
    * - ``scaler_engine``
-     - 142.50 mW, of which 130.73 mW in the four partitions
-     - 7.65 mV, 0.637%
-     - 6.95 mV, 0.579%
+     - 146.59 mW, of which 134.35 mW in the four partitions
+     - 7.87 mV, 0.656%
+     - 7.16 mV, 0.597%
      - 1.0%
      - the 32 strap ends of each net on the ring's west and east sides
    * - both levels
-     - 142.50 mW
-     - worst of both summed: 0.709%
+     - 146.59 mW
+     - worst of both summed: 0.730%
      -
      - 3%
      - own IR sum
@@ -716,7 +721,7 @@ to the partitions' own trees at both corners. The own clock-tree check times
 the flat engine from the ``clk_core`` pin with the sign-off command's extracted
 parasitics of both levels:
 
-.. list-table:: Core clock from the ``clk_core`` pin (own clock-tree check, r06 layouts)
+.. list-table:: Core clock from the ``clk_core`` pin (own clock-tree check, r09 layouts)
    :header-rows: 1
    :widths: 24 19 19 19 19
 
@@ -726,20 +731,20 @@ parasitics of both levels:
      - SRAM clock pins
      - insertion, skew
    * - slow, 1.08 V, 125 C
-     - 2.619 to 2.880
-     - 2.609 to 2.843
-     - 2.465 to 2.631
-     - 2.880, 0.271
+     - 2.660 to 2.917
+     - 2.488 to 2.791
+     - 2.397 to 2.564
+     - 2.917, 0.429
    * - fast, 1.32 V, -40 C
-     - 1.106 to 1.222
-     - 1.140 to 1.250
-     - 1.089 to 1.142
-     - 1.250, 0.145
+     - 1.190 to 1.306
+     - 1.126 to 1.260
+     - 1.074 to 1.140
+     - 1.306, 0.180
 
 The limits are 5.1 ns of insertion and 0.7 ns of skew. The port budgets below
 count from the mean clock arrival at the engine's port registers, which the
-r06 sign-off of the top puts at 2.651 ns (slow), 1.673 ns (typical) and
-1.120 ns (fast) after the pin, with every port register within 0.157 ns of
+r09 sign-off of the top puts at 2.669 ns (slow), 1.732 ns (typical) and
+1.191 ns (fast) after the pin, with every port register within 0.103 ns of
 that mean at the slow corner. The chip's tree balances to ``clk_core`` as a
 sink with that insertion delay, so that the chip's registers at the video
 ports are clocked with the engine's port registers.
@@ -747,8 +752,8 @@ ports are clocked with the engine's port registers.
 ``clk_reg`` (50 MHz, asynchronous to ``clk_core``) enters in the middle of the
 south edge and clocks only the register port, the register side of the
 crossing and the core reset's second synchronizer. Its mean arrival at the 83
-port registers is 0.532 ns (slow), 0.332 ns (typical) and 0.220 ns (fast)
-after the pin, with every one within 0.012 ns of it (r06 sign-off of the top).
+port registers is 0.490 ns (slow), 0.306 ns (typical) and 0.205 ns (fast)
+after the pin, with every one within 0.014 ns of it (r09 sign-off of the top).
 The only paths between the two clocks are the crossing's synchronizers with
 their held words and the reset synchronizers, so the chip needs no relation
 between the two clocks.
@@ -794,9 +799,13 @@ Scan
 Scan is full mux-D, and every chain runs on one clock, so no chain needs a
 lock-up latch. The partition's four chains are stitched in every copy, and the
 top stitches its own flops into three chains by location. Every clock gate has
-its test enable on ``scan_en``, so all flops shift.
+its test enable on ``scan_en``, so all flops shift. The spare flops (see Spare
+cells and metal-only changes), 64 in each partition and 50 in the top, are
+stitched by location like every other flop and count in the chain lengths
+below. With their data input tied low they pass the chain through in shift and
+hold 0 in functional operation.
 
-.. list-table:: Scan chains (stitch logs of the r06 layouts)
+.. list-table:: Scan chains (stitch logs of the r09 layouts)
    :header-rows: 1
    :widths: 20 38 14 14 14
 
@@ -808,7 +817,7 @@ its test enable on ``scan_en``, so all flops shift.
    * - 0 and 1
      - top's core-clock flops, west and east halves of the band
      - ``clk_core``
-     - 930 each
+     - 955 each
      - southwest and southeast ends
    * - 2
      - top's register-clock flops
@@ -818,13 +827,14 @@ its test enable on ``scan_en``, so all flops shift.
    * - 3 + 4K to 6 + 4K
      - the four chains of ``u_channelK``
      - ``clk_core``
-     - 842 each
+     - 858 each
      - south edge below ``u_channelK``
 
-The 19 chains hold 15,469 flops, and a load takes 930 shift cycles, 37.2 us at
-25 MHz. The own scan-shift simulation of the r06 netlists shifts a random
-pattern through every chain without a wrong bit. The shift constraints put the
-scan ports' input and output delays at 0 to 4.0 ns on their chain's clock.
+The 19 chains hold 15,775 flops, of which 306 are spares, and a load takes 955
+shift cycles, 38.20 us at 25 MHz. The own scan-shift simulation of the r09
+netlists shifts a random pattern through every chain without a wrong bit. The
+shift constraints put the scan ports' input and output delays at 0 to 4.0 ns on
+their chain's clock.
 
 ``scan_en`` is timed in shift mode at both levels, because it changes between
 the capture and shift cycles and must settle at every scan flop and clock gate
@@ -912,6 +922,35 @@ The video and register budgets hold in shift mode too, at the 40 ns shift
 clock. The partitions' own ports (-0.3 to 1.0 ns, ``sg13g2_buf_2`` and 40 fF)
 are internal to the engine and derived in the floorplan and clocking document
 (section Port budgets).
+
+Spare cells and metal-only changes
+==================================
+
+Both levels carry clusters of spare cells, so that a late fix can be made in
+metal and vias alone. Each partition holds 32 clusters over its south region,
+its east logic column and its two logic strips, and the top holds 25, of which
+18 lie along the band and 7 down the register port's channel between
+``u_channel1`` and ``u_channel2``. Their content and placement are given in the
+floorplan and clocking document (section Spare cells). The spares are part of
+the handed-over layout and netlist. Their inputs are held by tie cells of their
+own cluster and their outputs are open, and the spare flops are clocked by
+``clk_core`` and sit in the scan chains (see Scan).
+
+A metal-only change is made by the ECO stage on the level's routed database,
+with ``make eco-channel ECO_CHANGE=FILE`` or ``make eco-engine
+ECO_CHANGE=FILE``. The change file lists the new gates by kind and their
+connections, in the format given at the top of ``flow/common/eco.tcl``. The
+stage takes a free spare of each kind near the gate's nets, routes the changed
+nets again and writes the database, DEF, netlist, SPEF and GDS into
+``build/<level>/eco/<change>/``. It stops if any cell was added, removed,
+resized or moved. The stage was qualified on a trial change at each level that
+keeps the function (run r07 in the runs table).
+
+A change at the top alone gives a new top GDS and netlist, and the partition's
+views stay as they are. A change in the partition also needs the partition's
+views (abstract, timing models, SPEF and stand-alone constraints) made again
+from the changed layout, and the top's GDS rebuilt with the new partition GDS.
+That path has not been tried.
 
 Memory rebank
 =============

@@ -20,6 +20,11 @@ r06   scaler_channel   sign-off    +0.733  0      +0.096  0         0      426,0
 r06   scaler_engine    sign-off    +0.591  0      +0.129  0         0      219,903       ``r06_clean_signoff.rst``
 r07   scaler_channel   ECO trial   +0.601  0      +0.087  n/a       0      435,904       ``r07_eco_trial.rst``
 r07   scaler_engine    ECO trial   +1.015  0      +0.129  n/a       0      226,388       ``r07_eco_trial.rst``
+r08   scaler_engine    DRC, extra  n/a     n/a    n/a     n/a       0      n/a           ``r08_extra_rules.rst``
+r09   scaler_channel   sign-off    +0.689  0      +0.070  0         0      435,904       ``r09_release_1_1.rst``
+r09   scaler_engine    sign-off    +0.287  0      +0.108  0         0      229,857       ``r09_release_1_1.rst``
+r09   scaler_channel   sign-off    +0.689  0      +0.070  0         0      435,904       ``r09_release_1_1.rst``
+r09   scaler_engine    sign-off    +0.627  0      +0.111  0         0      228,478       ``r09_release_1_1.rst``
 ====  ===============  ==========  ======  =====  ======  ========  =====  ============  ==============================
 
 r01 is the first channel at four taps, placed before the clock tree. r02
@@ -30,3 +35,7 @@ crossings at both levels and the top's antenna and shift-mode setup checks.
 The other two are the second, which passed.
 r07 is a trial change on spare cells at each level, which is not released;
 its slack is the same before and after.
+r08 runs the kit's extra DRC rules on the top of release 1.0 and of release
+1.1. The first two r09 rows are run 1 of release 1.1, which passed the
+sign-off command at both levels and failed the own spare check on the top;
+the last two are run 2, which passed.

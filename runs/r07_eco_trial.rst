@@ -11,7 +11,7 @@ route and a detailed route whose antenna cure is held to metal bridges. It
 writes the database, DEF, netlist, SPEF and GDS into
 ``build/<level>/eco/<change>/`` and stops if any cell was added, removed,
 resized or moved. The change file's format is given at the top of the stage's
-shared script.
+common script (``flow/common/eco.tcl``).
 
 We qualified the stage on one change at each level that is not released: two
 spare inverters in series on the data input of one register

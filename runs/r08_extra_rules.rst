@@ -4,10 +4,10 @@ r08: the kit's extra DRC rules on the top
 The top's release configuration runs the kit's main DRC rules only
 (``[decks] extra_rules = false``). The extra rules run on one core, and in
 record r06 a run of them on the top had not finished after 3 hours 7 minutes
-and 27 GB. Here they ran to an end, each run alone in the background with
-``make drc-extra-engine`` (``signoff/scaler_engine_extra_rules.toml``,
-``--only drc``, one thread), under GNU ``time -v`` for the wall time and the
-peak memory. The configuration now has ``patience = 10``, which multiplies
+and 27 GB. Here they ran to an end, each run in the background with the
+command that ``make drc-extra-engine`` runs
+(``signoff/scaler_engine_extra_rules.toml``, ``--only drc``), at one thread
+and under GNU ``time -v`` for the wall time and the peak memory. The configuration now has ``patience = 10``, which multiplies
 every tool's time-out, so that the time-out cannot end the run first.
 
 Release 1.0
@@ -58,3 +58,45 @@ which the command does not count:
 
 No layout change followed, since none of the three is a fault of the
 engine's own shapes.
+
+Release 1.1
+-----------
+
+The second run was on the release 1.1 top of record r09, run 2 (commit
+``975d733``, top ``final.def`` sha256 ``5d34127a...``), started in that run's
+checkout as soon as the partition's whole run had passed and before the top's
+sign-off run went on.
+
+::
+
+    PASS  drc          3 of 3 items passed, 2090 s
+            note: black boxes, not checked inside: scaler_channel (passed in build/signoff/scaler_channel/report.json)
+    Elapsed (wall clock) time (h:mm:ss or m:ss): 34:51.30
+    Maximum resident set size (kbytes): 2419100
+
+It took 34 minutes 51 seconds and 2.4 GB, the extra rules 1,620 s of it, and
+the command counted no violation. The decks' reports hold the same kinds of
+marker as on 1.0, all inside partition outlines: the two ``M2.b`` markers in
+the SRAMs of ``u_channel2``, and one ``M4.d`` at 2,589.0 x 195.4 um in
+``u_channel2``, on a Metal4 landing pad 2.6 um inside its south edge that is
+0.21 x 0.71 um (0.1449 um2) in the partition's and the top's GDS and 0.20 um
+wide in the command's checked copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top
+     - wall time
+     - peak memory
+     - violations counted
+     - deck markers inside partitions
+   * - release 1.0
+     - 34 min 42 s
+     - 2.4 GB
+     - 0
+     - 2 ``M2.b``, 1 ``M4.d``
+   * - release 1.1
+     - 34 min 51 s
+     - 2.4 GB
+     - 0
+     - 2 ``M2.b``, 1 ``M4.d``

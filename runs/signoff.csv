@@ -6,19 +6,19 @@ scaler_channel,bench_mpixel_per_s,400
 scaler_channel,bench_unity_mpixel_per_s,400
 scaler_channel,bench_window_end_ns,376270
 scaler_channel,bench_window_start_ns,318670
-scaler_channel,cell_area_um2,426086
+scaler_channel,cell_area_um2,435904
 scaler_channel,core_area_um2,1.54562e+06
 scaler_channel,die_area_um2,1.56065e+06
 scaler_channel,excepted_endpoints,1454
 scaler_channel,exceptions,5
-scaler_channel,hold_slack_ns,0.096451
+scaler_channel,hold_slack_ns,0.07005
 scaler_channel,max_delays_ns,10
 scaler_channel,period_ns,10
-scaler_channel,power_mw,32.6827
-scaler_channel,setup_slack_ns,0.733356
+scaler_channel,power_mw,33.5878
+scaler_channel,setup_slack_ns,0.688634
 scaler_channel,synth_cells,18376
-scaler_channel,timed_endpoints,20242
-scaler_channel,wire_length_um,1.57897e+06
+scaler_channel,timed_endpoints,20434
+scaler_channel,wire_length_um,1.6237e+06
 scaler_engine,bench_cycles,41507
 scaler_engine,bench_latency_cycles_one_stream,20
 scaler_engine,bench_latency_cycles_two_streams,20
@@ -26,16 +26,16 @@ scaler_engine,bench_mpixel_per_s,400
 scaler_engine,bench_unity_mpixel_per_s,400
 scaler_engine,bench_window_end_ns,376270
 scaler_engine,bench_window_start_ns,318670
-scaler_engine,cell_area_um2,219903
+scaler_engine,cell_area_um2,228478
 scaler_engine,core_area_um2,7.06453e+06
 scaler_engine,die_area_um2,7.55808e+06
-scaler_engine,excepted_endpoints,4624
+scaler_engine,excepted_endpoints,4674
 scaler_engine,exceptions,15
-scaler_engine,hold_slack_ns,0.128935
+scaler_engine,hold_slack_ns,0.110882
 scaler_engine,max_delays_ns,10
 scaler_engine,period_ns,10
-scaler_engine,power_mw,142.498
-scaler_engine,setup_slack_ns,0.590753
+scaler_engine,power_mw,146.587
+scaler_engine,setup_slack_ns,0.627339
 scaler_engine,synth_cells,7585
-scaler_engine,timed_endpoints,14641
-scaler_engine,wire_length_um,2.20484e+06
+scaler_engine,timed_endpoints,14791
+scaler_engine,wire_length_um,2.16854e+06
