@@ -19,7 +19,7 @@ r06   scaler_engine    sign-off    -0.079  -0.31  +0.129  0         0      219,9
 r06   scaler_channel   sign-off    +0.733  0      +0.096  0         0      426,086       ``r06_clean_signoff.rst``
 r06   scaler_engine    sign-off    +0.591  0      +0.129  0         0      219,903       ``r06_clean_signoff.rst``
 r07   scaler_channel   ECO trial   +0.601  0      +0.087  n/a       0      435,904       ``r07_eco_trial.rst``
-r07   scaler_engine    ECO trial   +1.015  0      +0.129  n/a       0      226,388       ``r07_eco_trial.rst``
+r07   scaler_engine    ECO trial   +1.164  0      +0.114  n/a       0      228,478       ``r07_eco_trial.rst``
 r08   scaler_engine    DRC, extra  n/a     n/a    n/a     n/a       0      n/a           ``r08_extra_rules.rst``
 r09   scaler_channel   sign-off    +0.689  0      +0.070  0         0      435,904       ``r09_release_1_1.rst``
 r09   scaler_engine    sign-off    +0.287  0      +0.108  0         0      229,857       ``r09_release_1_1.rst``

@@ -25,9 +25,12 @@ the base's final netlist (functional mode, ``scan_en`` and ``scan_mode`` at 0,
 ``scan_out`` taken off both netlists, registers paired one to one) and the
 timing comparison, and fail if any of them fails.
 
-The trials ran with the targets' default variables in a checkout whose
-``build/`` held copies of the current routed layouts of both levels. Make
-found every base stage up to date and rebuilt nothing.
+The trials ran with the targets' default variables in the checkout of release
+1.1 (record r09, run 2, commit ``975d733``), after its ``make signoff`` and
+``make handoff``, on the signed-off layouts of both levels. Make found every
+base stage up to date and rebuilt nothing. The two targets took 2 min 47 s
+together. The figures of an earlier trial on a development layout of the top
+were the same in kind (two spares, 0 markers, exit 0, no slack moved).
 
 ::
 
@@ -60,32 +63,32 @@ Results
 =====================================  =================================  =================================
 Figure                                 scaler_channel                     scaler_engine
 =====================================  =================================  =================================
-spares taken                           spare01_inv_1, spare01_inv_0       spare10_inv_0, spare10_inv_1
-distance to the nets' nearest pins     19.92 and 14.76 um                 10.98 and 14.28 um
+spares taken                           spare01_inv_1, spare01_inv_0       spare09_inv_0, spare09_inv_1
+distance to the nets' nearest pins     19.92 and 14.76 um                 17.70 and 21.96 um
 cells added, removed, resized, moved   0, 0, 0, 0                         0, 0, 0, 0
 nets rerouted                          4 (2 rewired, 2 new)               4 (2 rewired, 2 new)
 router markers, antenna violations     0, 0                               0, 0
 metal-only check                       PASS                               PASS
-equivalence checker                    exit 0, 3,772 registers paired     exit 0, 2,092 registers paired
-setup WNS slow, before / after         +0.601 / +0.601 ns                 +1.015 / +1.015 ns
-setup WNS fast, before / after         +2.689 / +2.689 ns                 +4.049 / +4.049 ns
-hold WNS slow, before / after          +0.234 / +0.234 ns                 +0.316 / +0.316 ns
-hold WNS fast, before / after          +0.087 / +0.087 ns                 +0.129 / +0.129 ns
-register data pin, setup / hold        +8.870 / +0.157 to                 +3.932 / +0.349 to
-                                       +8.774 / +0.193 ns                 +3.829 / +0.387 ns
-stage (route, outputs, GDS)            5 to 6 s                           6 to 7 s
-whole trial target                     39 s                               2 min 6 s to 2 min 7 s
+equivalence checker                    exit 0, registers paired           exit 0, registers paired
+setup WNS slow, before / after         +0.601 / +0.601 ns                 +1.164 / +1.164 ns
+setup WNS fast, before / after         +2.689 / +2.689 ns                 +4.019 / +4.019 ns
+hold WNS slow, before / after          +0.234 / +0.234 ns                 +0.353 / +0.353 ns
+hold WNS fast, before / after          +0.087 / +0.087 ns                 +0.114 / +0.114 ns
+register data pin, setup / hold        +8.870 / +0.157 to                 +3.825 / +0.286 to
+                                       +8.774 / +0.193 ns                 +3.678 / +0.336 ns
+stage (route, outputs, GDS)            5 s                                7 s
 =====================================  =================================  =================================
 
 Slacks are the flow's, on the finish stage's extraction of the base and the
 stage's own extraction of the change. The worst paths lie elsewhere, so the
-worst slacks do not move; the inverter pair adds 0.10 ns at the register's
-data pin at the slow corner and 0.04 ns of hold at the fast one. The
-metal-only check takes most of the top's trial (122 s and 3.1 GB, against 34 s
-and 0.9 GB at the channel). About 54 s of that goes to reading the 6.6
+worst slacks do not move; the inverter pair adds 0.10 to 0.15 ns at the
+register's data pin at the slow corner and 0.04 to 0.05 ns of hold. The
+metal-only check takes most of the top's trial (122 s and 3.1 GB in the earlier
+trial, against 34 s and 0.9 GB at the channel). About 54 s of that goes to reading the 6.6
 million texts of each GDS flat.
 
-The sign-off command's own ``frozen`` check agreed on both trials. It ran with
+The sign-off command's own ``frozen`` check agreed on the earlier trials (the
+same channel layout, the top's development layout). It ran with
 a configuration made for the run and not kept (``--only frozen`` with its own
 ``--out``, keeping ports, logic, clock_tree, placement, base_layers, pins,
 pin_order and outline against the base DEF): 8 of 8 items passed at each
