@@ -2,8 +2,9 @@
 #
 # A change file holds one edit a line, applied in order; '#' starts a comment.
 #
-#   gate NAME KIND          NAME stands for the nearest free spare of KIND (inv, nand2, nor2, a21oi, o21ai,
-#                           a22oi, xor2, buf, dlygate4sd3, sdfrbpq, and mux2 at the top); the spare keeps its name
+#   gate NAME KIND [SPARE]  NAME stands for a free spare of KIND (inv, nand2, nor2, a21oi, o21ai, a22oi, xor2,
+#                           buf, dlygate4sd3, sdfrbpq, and mux2 at the top): the one named, or else the nearest;
+#                           the spare keeps its name
 #   net NAME                adds a net
 #   connect INST/PIN NET    moves the pin onto NET; INST may be a gate's NAME
 #   disconnect INST/PIN     leaves the pin open, which only an output may stay at the end
@@ -32,12 +33,12 @@ proc read_change {path} {
       continue
     }
     set command [lindex $words 0]
-    set arity [dict create gate 3 net 2 connect 3 disconnect 2]
+    set arity [dict create gate {3 4} net 2 connect 3 disconnect 2]
     if {![dict exists $arity $command]} {
       change_error $number "unknown edit '$command'"
     }
-    if {[llength $words] != [dict get $arity $command]} {
-      change_error $number "'$command' takes [expr {[dict get $arity $command] - 1}] words"
+    if {[llength $words] ni [dict get $arity $command]} {
+      change_error $number "'$command' takes [join [lmap count [dict get $arity $command] {expr {$count - 1}}] { or }] words"
     }
     switch $command {
       gate {
@@ -219,12 +220,33 @@ proc net_places {net gate moved mapping} {
   return $places
 }
 
+# Sum over the nets that a gate joins of the distance from the spare to the net's nearest pin
+proc spare_distance {inst groups} {
+  lassign [instance_centre $inst] x y
+  set distance 0
+  foreach places $groups {
+    set nearest {}
+    foreach place $places {
+      set length [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
+      if {$nearest eq {} || $length < $nearest} {
+        set nearest $length
+      }
+    }
+    incr distance $nearest
+  }
+  return $distance
+}
+
 # Gate name to spare instance; gates whose nets lead only to unmapped gates wait for a later round
 proc map_gates {edits} {
   set gates {}
+  set chosen [dict create]
   foreach edit $edits {
     if {[lindex $edit 1] eq "gate"} {
       lappend gates [lindex $edit 0] [lindex $edit 2] [lindex $edit 3]
+      if {[llength $edit] == 5} {
+        dict set chosen [lindex $edit 2] [lindex $edit 4]
+      }
     }
   }
   set kinds [spare_kinds]
@@ -258,30 +280,34 @@ proc map_gates {edits} {
       }
       set best NULL
       set best_distance 0
+      set named NULL
+      set named_distance 0
       foreach inst [[ord::get_db_block] getInsts] {
         if {![regexp "^${::spare_prefix}\\d+_${kind}_\\d+\$" [$inst getName]] || [dict exists $claimed [$inst getName]]
             || ![spare_is_free $inst]} {
           continue
         }
-        lassign [instance_centre $inst] x y
-        set distance 0
-        foreach places $groups {
-          set nearest {}
-          foreach place $places {
-            set length [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
-            if {$nearest eq {} || $length < $nearest} {
-              set nearest $length
-            }
-          }
-          incr distance $nearest
-        }
+        set distance [spare_distance $inst $groups]
         if {$best eq "NULL" || $distance < $best_distance} {
           set best $inst
           set best_distance $distance
         }
+        if {[dict exists $chosen $gate] && [$inst getName] eq [dict get $chosen $gate]} {
+          set named $inst
+          set named_distance $distance
+        }
       }
       if {$best eq "NULL"} {
         change_error $line "no free spare of kind $kind is left"
+      }
+      if {[dict exists $chosen $gate]} {
+        if {$named eq "NULL"} {
+          change_error $line "[dict get $chosen $gate] is no free spare of kind $kind"
+        }
+        puts [format "eco gate: %s takes %s as named; the nearest free %s is %s, %.2f um from its nets against %.2f" \
+          $gate [$named getName] $kind [$best getName] [expr {$best_distance / $units}] [expr {$named_distance / $units}]]
+        set best $named
+        set best_distance $named_distance
       }
       dict set mapping $gate $best
       dict set claimed [$best getName] 1
@@ -467,18 +493,6 @@ proc check_placement_kept {before} {
   puts "eco placement: [dict size $after] cells, none added, removed, resized or moved"
 }
 
-# Worst setup and hold slack at each corner, in ns, as one line that the trial compares
-proc report_eco_slacks {label} {
-  set words {}
-  foreach {check side} {setup max hold min} {
-    foreach corner {slow fast} {
-      set slack [expr {[sta::worst_slack_scene [sta::find_corner $corner] $side] * 1e9}]
-      lappend words [format "%s_%s %+.3f" $check $corner $slack]
-    }
-  }
-  puts "eco timing $label: [join $words {, }] ns"
-}
-
 proc route_change {drc_report} {
   detailed_route -output_drc $drc_report -bridge_antennas \
     -bottom_routing_layer $::min_signal_layer -top_routing_layer $::max_signal_layer
@@ -488,25 +502,4 @@ proc route_change {drc_report} {
   set antennas [check_antennas]
   puts "eco route: $markers router markers, $antennas antenna violations"
   return [expr {$markers + $antennas}]
-}
-
-# Setup and hold slack at the inputs of the cells that the change rewires, other than spares
-proc report_change_pins {label edits} {
-  set gates {}
-  foreach edit $edits {
-    lassign $edit line command first
-    if {$command eq "gate"} {
-      lappend gates $first
-    }
-    if {$command ni {connect disconnect} || [lindex [split_pin $line $first] 0] in $gates} {
-      continue
-    }
-    set iterm [base_iterm $line $first]
-    if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
-      continue
-    }
-    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    puts [format "eco pin %s: %s setup %+.3f hold %+.3f ns" $label [get_full_name $pin] \
-      [get_property $pin slack_max] [get_property $pin slack_min]]
-  }
 }

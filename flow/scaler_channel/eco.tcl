@@ -16,13 +16,7 @@ foreach port $flow_free_ports {
   set_input_delay -clock $clock_port -min 0.0 [get_ports $port]
 }
 set_propagated_clock [all_clocks]
-load_hold_cells
-
-# Base timing on the finish stage's extraction
-read_spef $::env(ECO_BASE)/final.spef
-report_eco_slacks base
 set edits [read_change $::env(ECO_CHANGE)]
-report_change_pins base $edits
 
 # Edits inside an incremental global route, then the detailed route of the changed nets. The router's
 # antenna cure is held to metal bridges, since a diode or repeater would add a cell.
@@ -41,12 +35,9 @@ write_verilog -remove_cells $filler_cells $::env(FLOW_OUT)/final.v
 write_db $::env(FLOW_OUT)/final.odb
 write_def $::env(FLOW_OUT)/final.def
 
+# Timing of the change is read afterwards, a corner a session, on this extraction scaled as sign-off scales it
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(FLOW_OUT)/final.spef
-read_spef $::env(FLOW_OUT)/final.spef
-report_eco_slacks change
-report_change_pins change $edits
-report_slacks "change, extracted" $::env(FLOW_OUT)/final_timing.rpt
 
 if {$faults > 0} {
   error "eco: the route leaves $faults router markers and antenna violations"

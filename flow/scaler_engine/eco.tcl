@@ -12,13 +12,7 @@ read_flow_constraints
 source $::env(FLOW_DIR)/common/rc.tcl
 source $::env(FLOW_DIR)/common/layers.tcl
 set_propagated_clock [all_clocks]
-load_hold_cells
-
-# Base timing on the finish stage's extraction, with the partitions by their models
-read_spef $::env(ECO_BASE)/final.spef
-report_eco_slacks base
 set edits [read_change $::env(ECO_CHANGE)]
-report_change_pins base $edits
 
 # Edits inside an incremental global route, then the detailed route of the changed nets. The router's
 # antenna cure is held to metal bridges, since a diode or repeater would add a cell.
@@ -36,12 +30,9 @@ write_verilog $::env(FLOW_OUT)/final.v
 write_def $::env(FLOW_OUT)/final.def
 write_db $::env(FLOW_OUT)/final.odb
 
+# Timing of the change is read afterwards, a corner a session, on this extraction scaled as sign-off scales it
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(FLOW_OUT)/final.spef
-read_spef $::env(FLOW_OUT)/final.spef
-report_eco_slacks change
-report_change_pins change $edits
-report_slacks "change, extracted" $::env(FLOW_OUT)/final_timing.rpt
 
 if {$faults > 0} {
   error "eco: the route leaves $faults router markers and antenna violations"
