@@ -6,7 +6,7 @@ include tools/eco_equiv.mk
 .PHONY: eco-channel eco-engine eco-trial-channel eco-trial-engine eco-metal-only-fails
 
 ECO_CHANGE ?=
-ECO_NAME = $(basename $(notdir $(ECO_CHANGE)))
+ECO_NAME ?= $(basename $(notdir $(ECO_CHANGE)))
 PYTHON_EXE ?= python3
 
 # Bases: the levels' finished layouts, and for the top the partition's views and GDS
@@ -51,31 +51,35 @@ eco-channel: $(ECO_CHANNEL_BASE)/final.gds
 eco-engine: $(ECO_ENGINE_BASE)/final.gds $(ECO_ENGINE_VIEWS)/scaler_channel.lef $(ECO_ENGINE_PARTITION_GDS)
 	$(call eco_stage,scaler_engine,$(ECO_ENGINE_BASE),$(ECO_ENGINE_BASE)/eco/$(ECO_NAME),$(ECO_ENGINE_ENV),$(ECO_ENGINE_LEFS),$(ECO_ENGINE_GDS))
 
-# Metal-only check: $(call eco_metal_only,BASE,OUT)
+# Metal-only check, with the layers that the change may touch: $(call eco_metal_only,BASE,OUT,LAYERS)
+ECO_CHANNEL_LAYERS := Metal1-Metal5,Via1-Via4
+ECO_ENGINE_LAYERS := Metal1-Metal5,Via1-Via4,TopVia1,TopMetal1
 define eco_metal_only
 	$(PYTHON_EXE) scripts/metal_only.py check $(1)/final.gds $(1)/final.def $(2)/final.gds $(2)/final.def \
-	  --map $(PLATFORM)/sg13g2.map --layers $(PLATFORM)/sg13g2.lyp > $(2)/logs/metal_only.log 2>&1 \
-	  || { cat $(2)/logs/metal_only.log; exit 1; }
-	@grep -E '^(layer|components|nets|metal_only)' $(2)/logs/metal_only.log
+	  --map $(PLATFORM)/sg13g2.map --layers $(PLATFORM)/sg13g2.lyp --changed-layers-only $(3) \
+	  > $(2)/logs/metal_only.log 2>&1 || { cat $(2)/logs/metal_only.log; exit 1; }
+	@grep -E '^(layer|changed layers|components|nets|metal_only)' $(2)/logs/metal_only.log
 endef
 
-# Worst slacks of the change against the base's, both from the stage's log: $(call eco_timing,LOG)
-define eco_timing
-	@awk '/^eco timing (base|change):/ { \
-	    label = $$3; sub(":", "", label); line = $$0; sub(/^[^:]*: /, "", line); sub(/ ns$$/, "", line); \
-	    count = split(line, items, ", "); \
-	    for (i = 1; i <= count; i++) { split(items[i], pair, " "); value[label, pair[1]] = pair[2]; names[i] = pair[1] } \
-	    seen[label] = 1 } \
-	  END { \
-	    if (!seen["base"] || !seen["change"] || count != 4) { print "eco_timing: FAIL, the stage log holds no timing"; exit 1 } \
-	    failed = 0; \
-	    for (i = 1; i <= count; i++) { \
-	      name = names[i]; \
-	      printf "eco timing %-11s base %+.3f  change %+.3f  difference %+.3f ns\n", name, value["base", name], \
-	        value["change", name], value["change", name] - value["base", name]; \
-	      if (value["change", name] < 0) failed = 1 } \
-	    print (failed ? "eco_timing: FAIL, a worst slack is negative after the change" : "eco_timing: PASS, every worst slack met"); \
-	    exit failed }' $(1)
+# Worst slacks at each corner, in a session of its own, on the nominal extraction scaled as sign-off scales it and
+# the functional mode's constraints: $(call corner_timing,LEVEL,DEF,SPEF,LABEL,CORNER,ENVIRONMENT,PINS,OUT).
+# The open timer reads the DEF here, as sign-off does: the router's own timer took the port budgets' reference
+# arrivals as early ones and read the partition's setup 114 ps under sign-off's (run record r11).
+ECO_TIMING_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+define corner_timing
+	@mkdir -p $(8)
+	awk -v scale=$(call rc_scale,$(5)) '!done && /^\*C_UNIT / { $$2 = $$2 * scale; done = 1 } { print } END { exit !done }' \
+	  $(3) > $(8)/$(1)_$(4)_$(5).spef
+	$(6) TIMING_CORNER=$(5) TIMING_LABEL=$(4) TIMING_DB=$(abspath $(2)) TIMING_SPEF=$(abspath $(8))/$(1)_$(4)_$(5).spef \
+	  TIMING_SDC=$(ROOT)/constraints/$(1).func.sdc $(if $(7),TIMING_PINS='$(7)') \
+	  $(HANDOFF_OPENROAD_RUN) $(ROOT)/flow/common/eco_timing.tcl > $(8)/$(1)_$(4)_$(5).log 2>&1 \
+	  || { grep -v '^\[INFO' $(8)/$(1)_$(4)_$(5).log | tail -20; exit 1; }
+	@rm -f $(8)/$(1)_$(4)_$(5).spef
+endef
+
+define newline
+
+
 endef
 
 # Trials: stage, metal-only check, equivalence with the base netlist in functional mode, and timing
@@ -93,17 +97,21 @@ eco-trial-channel:
 	$(MAKE) --no-print-directory eco-channel ECO_CHANGE=$(ECO_TRIAL_CHANNEL)
 	@grep -q '^eco route: 0 router markers, 0 antenna violations' $(ECO_TRIAL_CHANNEL_OUT)/logs/eco.log \
 	  || { echo "eco_route: FAIL, the trial left router markers or antenna violations"; exit 1; }
-	$(call eco_metal_only,$(ECO_CHANNEL_BASE),$(ECO_TRIAL_CHANNEL_OUT))
+	$(call eco_metal_only,$(ECO_CHANNEL_BASE),$(ECO_TRIAL_CHANNEL_OUT),$(ECO_CHANNEL_LAYERS))
 	$(call ECO_EQUIV_RUN,$(ECO_TRIAL_CHANNEL_OUT)/equiv,scaler_channel,$(ECO_CHANNEL_BASE)/final.v,$(ECO_TRIAL_CHANNEL_OUT)/final.v,$(ECO_CHANNEL_LIBS),clk_core,$(ECO_EQUIV_CONSTANTS),$(ECO_EQUIV_REMOVED))
-	$(call eco_timing,$(ECO_TRIAL_CHANNEL_OUT)/logs/eco.log)
+	$(foreach corner,$(ECO_TIMING_CORNERS),$(foreach side,base:$(ECO_CHANNEL_BASE) change:$(ECO_TRIAL_CHANNEL_OUT),\
+	  $(call corner_timing,scaler_channel,$(word 2,$(subst :, ,$(side)))/final.def,$(word 2,$(subst :, ,$(side)))/final.spef,$(word 1,$(subst :, ,$(side))),$(corner),$(ECO_CHANNEL_ENV),,$(ECO_TRIAL_CHANNEL_OUT)/timing)$(newline)))
+	$(PYTHON_EXE) scripts/eco_timing.py $(ECO_TRIAL_CHANNEL_OUT)/timing/*.log
 
 eco-trial-engine:
 	$(MAKE) --no-print-directory eco-engine ECO_CHANGE=$(ECO_TRIAL_ENGINE)
 	@grep -q '^eco route: 0 router markers, 0 antenna violations' $(ECO_TRIAL_ENGINE_OUT)/logs/eco.log \
 	  || { echo "eco_route: FAIL, the trial left router markers or antenna violations"; exit 1; }
-	$(call eco_metal_only,$(ECO_ENGINE_BASE),$(ECO_TRIAL_ENGINE_OUT))
+	$(call eco_metal_only,$(ECO_ENGINE_BASE),$(ECO_TRIAL_ENGINE_OUT),$(ECO_ENGINE_LAYERS))
 	$(call ECO_EQUIV_RUN,$(ECO_TRIAL_ENGINE_OUT)/equiv,scaler_engine,$(ECO_ENGINE_BASE)/final.v,$(ECO_TRIAL_ENGINE_OUT)/final.v,$(ECO_ENGINE_LIBS),clk_core clk_reg,$(ECO_EQUIV_CONSTANTS),$(ECO_EQUIV_REMOVED))
-	$(call eco_timing,$(ECO_TRIAL_ENGINE_OUT)/logs/eco.log)
+	$(foreach corner,$(ECO_TIMING_CORNERS),$(foreach side,base:$(ECO_ENGINE_BASE) change:$(ECO_TRIAL_ENGINE_OUT),\
+	  $(call corner_timing,scaler_engine,$(word 2,$(subst :, ,$(side)))/final.def,$(word 2,$(subst :, ,$(side)))/final.spef,$(word 1,$(subst :, ,$(side))),$(corner),$(ECO_ENGINE_ENV),,$(ECO_TRIAL_ENGINE_OUT)/timing)$(newline)))
+	$(PYTHON_EXE) scripts/eco_timing.py $(ECO_TRIAL_ENGINE_OUT)/timing/*.log
 
 # The metal-only check must fail on the channel trial with one of its spare inverters moved by one site, in
 # the GDS, in the DEF, and in both
@@ -121,10 +129,189 @@ eco-metal-only-fails:
 	  IFS=: read name gds def <<< "$$pair"; \
 	  status=0; \
 	  $(PYTHON_EXE) scripts/metal_only.py check $(ECO_CHANNEL_BASE)/final.gds $(ECO_CHANNEL_BASE)/final.def $$gds $$def \
-	    --map $(PLATFORM)/sg13g2.map --layers $(PLATFORM)/sg13g2.lyp > $(ECO_MOVED)/check_$$name.log 2>&1 || status=$$?; \
+	    --map $(PLATFORM)/sg13g2.map --layers $(PLATFORM)/sg13g2.lyp --changed-layers-only $(ECO_CHANNEL_LAYERS) \
+	    > $(ECO_MOVED)/check_$$name.log 2>&1 || status=$$?; \
 	  verdict=$$(tail -1 $(ECO_MOVED)/check_$$name.log); \
 	  echo "moved in $$name: exit $$status, $$verdict"; \
 	  if [ $$status -ne 1 ] || ! grep -q '^metal_only: FAIL' <<< "$$verdict"; then failed=1; fi; \
 	done; \
 	if [ $$failed -eq 0 ]; then echo "eco_metal_only_fails: PASS, the check failed on every moved copy"; \
 	else echo "eco_metal_only_fails: FAIL, the check passed or broke on a moved copy"; exit 1; fi
+
+# Release change: the frozen design's RTL, model and testbench patched in a copy, its synthesis, the change
+# file on the routed partition, the partition's views from the changed layout, and the top's GDS merged again
+# with the changed partition. The top's own database stays as it is.
+RELEASE_CHANGE := sof_line_error
+RELEASE_SOURCE := eco/$(RELEASE_CHANGE)
+RELEASE_BUILD := $(BUILD)/eco/$(RELEASE_CHANGE)
+RELEASE_COPY := $(RELEASE_BUILD)/src
+RELEASE_CHANNEL := $(CHANNEL)/eco/$(RELEASE_CHANGE)
+RELEASE_ENGINE := $(ENGINE)/eco/$(RELEASE_CHANGE)
+RELEASE_VIEWS := $(RELEASE_CHANNEL)/views
+RELEASE_COPIED := rtl model tb tests/cases designs
+
+.PHONY: release-source release-synth release-channel release-views release-engine release-timing release-checks
+
+# Patched copy, with design descriptions that name its files
+release-source: $(RELEASE_COPY)/done
+
+$(RELEASE_BUILD)/source.inputs: FORCE
+	$(call stage_inputs,$(shell find $(RELEASE_COPIED) -type f | sort) $(RELEASE_SOURCE)/source.patch scripts/eco_designs.py)
+
+$(RELEASE_COPY)/done: $(RELEASE_BUILD)/source.inputs
+	rm -rf $(RELEASE_COPY)
+	@mkdir -p $(RELEASE_COPY)
+	cp -r --parents $(RELEASE_COPIED) $(RELEASE_COPY)
+	patch -p1 --no-backup-if-mismatch -d $(RELEASE_COPY) < $(RELEASE_SOURCE)/source.patch
+	@for level in scaler_channel scaler_engine; do \
+	  python3 scripts/eco_designs.py $(RELEASE_COPY)/designs/$$level.json $(RELEASE_COPY) $(RELEASE_BUILD)/$$level.json || exit 1; \
+	done
+	cp $< $@
+
+RELEASE_ENGINE_RTL = $(sort $(wildcard $(RELEASE_COPY)/rtl/*.sv))
+RELEASE_CHANNEL_RTL = $(filter-out $(patsubst %,$(RELEASE_COPY)/rtl/%.sv,$(ENGINE_UNITS)),$(RELEASE_ENGINE_RTL))
+
+# Synthesis of the patched RTL at both levels, which the equivalence checks read
+release-synth: $(RELEASE_BUILD)/scaler_channel/synth.v $(RELEASE_BUILD)/scaler_engine/synth.v
+
+ifeq ($(filter $(RELEASE_BUILD)/%,$(CHANNEL) $(ENGINE)),)
+$(RELEASE_BUILD)/scaler_channel/synth.v: $(RELEASE_COPY)/done
+	$(MAKE) --no-print-directory CHANNEL=$(RELEASE_BUILD)/scaler_channel CHANNEL_RTL="$(RELEASE_CHANNEL_RTL)" \
+	  $(RELEASE_BUILD)/scaler_channel/synth/synth.v
+	cp $(RELEASE_BUILD)/scaler_channel/synth/synth.v $@
+
+$(RELEASE_BUILD)/scaler_engine/synth.v: $(RELEASE_COPY)/done
+	$(MAKE) --no-print-directory ENGINE=$(RELEASE_BUILD)/scaler_engine ENGINE_RTL="$(RELEASE_ENGINE_RTL)" \
+	  $(RELEASE_BUILD)/scaler_engine/synth/synth.v
+	cp $(RELEASE_BUILD)/scaler_engine/synth/synth.v $@
+endif
+
+# The change on the routed partition, done again when the change file, the base or the stage's scripts change
+release-channel: $(RELEASE_CHANNEL)/final.gds
+
+$(CHANNEL)/eco/$(RELEASE_CHANGE).inputs: $(CHANNEL)/final.gds FORCE
+	$(call stage_inputs,$(RELEASE_SOURCE)/change.txt $(CHANNEL)/final.def $(CHANNEL)/final.spef $(CHANNEL_SDC) $(CHANNEL_FLOW) \
+	  flow/common/eco.tcl flow/scaler_channel/eco.tcl flow/common/gds.py tools/tools.mk)
+
+$(RELEASE_CHANNEL)/final.gds: $(CHANNEL)/eco/$(RELEASE_CHANGE).inputs
+	$(MAKE) --no-print-directory eco-channel ECO_CHANGE=$(RELEASE_SOURCE)/change.txt ECO_NAME=$(RELEASE_CHANGE)
+	@grep -q '^eco route: 0 router markers, 0 antenna violations' $(RELEASE_CHANNEL)/logs/eco.log \
+	  || { echo "eco_route: FAIL, the change left router markers or antenna violations"; exit 1; }
+
+# Partition views of the changed layout, each corner in a session of its own as for the base; the abstract must
+# equal the base's, pins and obstructions alike
+release-views: $(RELEASE_VIEWS)/scaler_channel.lef $(patsubst %,$(RELEASE_VIEWS)/scaler_channel_%.lib,$(VIEW_CORNERS))
+	cmp $(VIEWS)/scaler_channel.lef $(RELEASE_VIEWS)/scaler_channel.lef \
+	  && echo "abstract: PASS, the changed partition's abstract equals the base's byte for byte" \
+	  || { echo "abstract: FAIL, the changed partition's abstract differs from the base's"; exit 1; }
+
+.SECONDARY: $(patsubst %,$(RELEASE_VIEWS)/final_%.spef,$(VIEW_CORNERS))
+$(RELEASE_VIEWS)/final_%.spef: $(RELEASE_CHANNEL)/final.gds
+	@mkdir -p $(@D)
+	$(call scaled_spef,$(RELEASE_CHANNEL)/final.spef,$*)
+
+$(RELEASE_VIEWS)/scaler_channel_%.lib: $(VIEWS)/scaler_channel.views.sdc $(RELEASE_VIEWS)/final_%.spef
+	$(CHANNEL_ENV) FLOW_OUT=$(abspath $(RELEASE_CHANNEL)) VIEW_CORNER=$* VIEW_OUT=$(abspath $(RELEASE_VIEWS)) \
+	  VIEW_SDC=$(abspath $<) VIEW_SPEF=$(abspath $(word 2,$^)) $(if $(filter slow_1p08V_125C,$*),VIEW_ABSTRACT=1) \
+	  $(call PNR_RUN,$(ROOT)/flow/scaler_channel/views.tcl,$(abspath $(RELEASE_VIEWS))/views_$*.log) > /dev/null 2>&1 \
+	  || { grep -v '^read ' $(RELEASE_VIEWS)/views_$*.log | tail -30; exit 1; }
+	test -s $@
+
+$(RELEASE_VIEWS)/scaler_channel.lef: $(RELEASE_VIEWS)/scaler_channel_slow_1p08V_125C.lib
+	test -s $@
+
+# The top's GDS merged again with the changed partition. The top's DEF is release 1.1's, whose digest the
+# change names.
+release-engine: $(RELEASE_ENGINE)/final.gds
+
+$(RELEASE_ENGINE)/final.gds: $(ENGINE)/final.gds $(RELEASE_CHANNEL)/final.gds $(RELEASE_VIEWS)/scaler_channel.lef $(RELEASE_SOURCE)/base.sha256
+	@mkdir -p $(RELEASE_ENGINE)/logs
+	cd $(BUILD) && sha256sum --check --strict $(ROOT)/$(RELEASE_SOURCE)/base.sha256 \
+	  || { echo "eco: a base layout differs from the one that the change was made on"; exit 1; }
+	$(call GDS_RUN,$(ROOT)/flow/common/gds.py) $(ENGINE)/final.def $@ $(PLATFORM)/sg13g2.map \
+	  $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(abspath $(RELEASE_VIEWS))/scaler_channel.lef -- \
+	  $(PLATFORM)/gds/sg13g2_stdcell.gds $(patsubst %,$(PLATFORM)/gds/%.gds,$(MACROS)) $(abspath $(RELEASE_CHANNEL))/final.gds \
+	  > $(RELEASE_ENGINE)/logs/gds.log 2>&1 || { tail -20 $(RELEASE_ENGINE)/logs/gds.log; exit 1; }
+	@cat $(RELEASE_ENGINE)/logs/gds.log
+	bash scripts/check_withdrawn.sh $(ENGINE)/final.v $@
+
+# Masks: the partition's change lies on its routing layers, and the merged top differs from release 1.1's only
+# inside the partition outlines, on the same layers. The merged check must fail on a merge of the base partition.
+.PHONY: release-masks release-masks-fail
+MERGED_CHECK = $(PYTHON_EXE) scripts/metal_only.py merged $(ENGINE)/final.gds $(1) --def $(ENGINE)/final.def \
+  --master scaler_channel --expect-layers $(RELEASE_CHANNEL)/logs/metal_only.log \
+  --map $(PLATFORM)/sg13g2.map --layers $(PLATFORM)/sg13g2.lyp
+
+release-masks: $(RELEASE_ENGINE)/final.gds
+	$(call eco_metal_only,$(CHANNEL),$(RELEASE_CHANNEL),$(ECO_CHANNEL_LAYERS))
+	$(call MERGED_CHECK,$(RELEASE_ENGINE)/final.gds) > $(RELEASE_ENGINE)/logs/metal_only_merged.log 2>&1 \
+	  || { cat $(RELEASE_ENGINE)/logs/metal_only_merged.log; exit 1; }
+	@grep -E '^(outlines|expected layers|layer|changed layers|metal_only)' $(RELEASE_ENGINE)/logs/metal_only_merged.log
+
+release-masks-fail: $(RELEASE_ENGINE)/final.gds
+	@test -s $(RELEASE_CHANNEL)/logs/metal_only.log || { echo "eco: run make release-masks first"; exit 1; }
+	@status=0; $(call MERGED_CHECK,$(ENGINE)/final.gds) > $(RELEASE_ENGINE)/logs/metal_only_merged_base.log 2>&1 || status=$$?; \
+	  verdict=$$(tail -1 $(RELEASE_ENGINE)/logs/metal_only_merged_base.log); \
+	  echo "merge of the base partition: exit $$status, $$verdict"; \
+	  if [ $$status -eq 1 ] && grep -q '^metal_only: FAIL' <<< "$$verdict"; then \
+	    echo "release_masks_fail: PASS, the merged check failed on the top merged with the base partition"; \
+	  else echo "release_masks_fail: FAIL, the merged check passed or broke on the base partition's merge"; exit 1; fi
+
+# Timing of the base and the change at both levels and both corners, and the change's slack at the line-error
+# register. The top takes the partitions by their views.
+RELEASE_TIMING := $(RELEASE_BUILD)/timing
+RELEASE_TIMING_PIN := u_chan_input.line_error$$_DFF_PN0_/D
+
+release-timing: $(RELEASE_VIEWS)/scaler_channel.lef
+	rm -rf $(RELEASE_TIMING)
+	$(foreach corner,$(ECO_TIMING_CORNERS),\
+	  $(call corner_timing,scaler_channel,$(CHANNEL)/final.def,$(CHANNEL)/final.spef,base,$(corner),$(CHANNEL_ENV),$(RELEASE_TIMING_PIN),$(RELEASE_TIMING)/scaler_channel)$(newline)\
+	  $(call corner_timing,scaler_channel,$(RELEASE_CHANNEL)/final.def,$(RELEASE_CHANNEL)/final.spef,change,$(corner),$(CHANNEL_ENV),$(RELEASE_TIMING_PIN),$(RELEASE_TIMING)/scaler_channel)$(newline)\
+	  $(call corner_timing,scaler_engine,$(ENGINE)/final.def,$(ENGINE)/final.spef,base,$(corner),$(ENGINE_ENV) FLOW_BLOCK_VIEWS=$(abspath $(VIEWS)),,$(RELEASE_TIMING)/scaler_engine)$(newline)\
+	  $(call corner_timing,scaler_engine,$(ENGINE)/final.def,$(ENGINE)/final.spef,change,$(corner),$(ENGINE_ENV) FLOW_BLOCK_VIEWS=$(abspath $(RELEASE_VIEWS)),,$(RELEASE_TIMING)/scaler_engine)$(newline))
+	$(PYTHON_EXE) scripts/eco_timing.py $(RELEASE_TIMING)/scaler_channel/*.log
+	$(PYTHON_EXE) scripts/eco_timing.py $(RELEASE_TIMING)/scaler_engine/*.log
+
+# Equivalence of the changed partition: with the patched RTL it must hold, with the unpatched RTL it must not,
+# and against release 1.1's netlist the line-error register's data input must be the only point that differs
+.PHONY: release-equiv release-equiv-patched release-equiv-unpatched release-equiv-paired
+RELEASE_EQUIV := $(RELEASE_CHANNEL)/equiv
+RELEASE_DIFFERING := u_chan_input.line_error$$_DFF_PN0_
+
+release-equiv: release-equiv-patched release-equiv-unpatched release-equiv-paired
+
+release-equiv-patched: $(RELEASE_CHANNEL)/final.gds $(RELEASE_BUILD)/scaler_channel/synth.v
+	$(call EQUIV_RUN,$(RELEASE_EQUIV)/patched,scaler_channel,$(RELEASE_CHANNEL_RTL),$(RELEASE_CHANNEL)/final.v,$(RELEASE_BUILD)/scaler_channel/synth/stages,$(EQUIV_LIBS),clk_core,scan_en=0 scan_mode=0,scan_out)
+
+release-equiv-unpatched: $(RELEASE_CHANNEL)/final.gds $(CHANNEL)/synth/synth.v
+	@status=0; $(MAKE) --no-print-directory release-equiv-unpatched-run > $(RELEASE_EQUIV)-unpatched.log 2>&1 || status=$$?; \
+	  grep -E 'equivalence:|NOT|Verdict' $(RELEASE_EQUIV)-unpatched.log | tail -3; \
+	  if [ $$status -ne 0 ] && grep -q '"verdict": *"NOT-EQUIVALENT"' $(RELEASE_EQUIV)/unpatched/report.json; then \
+	    echo "release_equiv_unpatched: PASS, the changed netlist is not equivalent to the unpatched RTL"; \
+	  else echo "release_equiv_unpatched: FAIL, the job did not find the change (exit $$status)"; exit 1; fi
+
+.PHONY: release-equiv-unpatched-run
+release-equiv-unpatched-run:
+	$(call EQUIV_RUN,$(RELEASE_EQUIV)/unpatched,scaler_channel,$(CHANNEL_RTL),$(RELEASE_CHANNEL)/final.v,$(CHANNEL)/synth/stages,$(EQUIV_LIBS),clk_core,scan_en=0 scan_mode=0,scan_out)
+
+release-equiv-paired: $(RELEASE_CHANNEL)/final.gds
+	@status=0; $(MAKE) --no-print-directory release-equiv-paired-run > $(RELEASE_EQUIV)-paired.log 2>&1 || status=$$?; \
+	  grep -E 'eco_equivalence:' $(RELEASE_EQUIV)-paired.log; \
+	  job=$$(sed -n 's/^eco_equivalence: .* exit \([0-9]*\).*/\1/p' $(RELEASE_EQUIV)-paired.log); \
+	  python3 scripts/equiv_points.py $(RELEASE_EQUIV)/paired/report.json --only '$(RELEASE_DIFFERING)' --status $${job:-$$status}
+
+.PHONY: release-equiv-paired-run
+release-equiv-paired-run:
+	$(call ECO_EQUIV_RUN,$(RELEASE_EQUIV)/paired,scaler_channel,$(CHANNEL)/final.v,$(RELEASE_CHANNEL)/final.v,$(ECO_CHANNEL_LIBS),clk_core,$(ECO_EQUIV_CONSTANTS),$(ECO_EQUIV_REMOVED))
+
+# The whole change, from the patched copy to the checks of its layouts
+.PHONY: release
+release:
+	$(MAKE) --no-print-directory release-source release-synth
+	$(MAKE) --no-print-directory release-channel
+	$(MAKE) --no-print-directory release-views
+	$(MAKE) --no-print-directory release-engine
+	$(MAKE) --no-print-directory release-masks
+	$(MAKE) --no-print-directory release-masks-fail
+	$(MAKE) --no-print-directory release-timing
+	$(MAKE) --no-print-directory release-equiv

@@ -4,6 +4,8 @@
 CHECKS_OUT    ?= build/checks
 CHANNEL_OUT   ?= build/scaler_channel
 ENGINE_OUT    ?= build/scaler_engine
+ENGINE_GDS_OUT ?= $(ENGINE_OUT)/final.gds
+XSTATE_RTL    ?=
 SIGNOFF_OUT   ?= build/signoff
 PYTHON_EXE    ?= python3
 OWN_CHECKS    := check-flat-timing check-clock-tree check-hold-area check-ir check-tm2 check-xstate check-scan check-spares
@@ -44,10 +46,10 @@ check-ir:
 
 # The top's GDS holds the partitions, and only the top draws TopMetal2
 check-tm2:
-	$(call own_check,tm2_spacing,$(PYTHON_EXE) scripts/tm2_spacing.py $(ENGINE_OUT)/final.gds scaler_engine)
+	$(call own_check,tm2_spacing,$(PYTHON_EXE) scripts/tm2_spacing.py $(ENGINE_GDS_OUT) scaler_engine)
 
 check-xstate:
-	$(call own_check,xstate_sim,THREADS=$(THREADS) scripts/xstate_sim $(CHECKS_OUT)/xstate)
+	$(call own_check,xstate_sim,THREADS=$(THREADS) $(if $(XSTATE_RTL),RTL="$(XSTATE_RTL)") scripts/xstate_sim $(CHECKS_OUT)/xstate)
 
 check-scan:
 	$(call own_check,scan_shift_channel,THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM) \
@@ -72,23 +74,36 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; \
 	echo "own-checks: PASS"
 
-# Both levels from the checkout to GDS, the sign-off command on each level whole, then the own checks.
-# The partition is signed off first, since the top's levels check needs its run. Each run writes its
-# figures to runs/signoff.csv.
+# Both levels of release 1.1 from the checkout to GDS, the release change on them, the sign-off command on each
+# level of the released design whole, then the own checks on the changed layouts. The partition is signed off
+# first, since the top's levels check needs its run. Each run writes its figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?= --record
 # Cores of the sign-off runs; the layout keeps THREADS, at which its runs repeat exactly
 SIGNOFF_THREADS ?= $(THREADS)
+RELEASE_CHECKS = CHANNEL_OUT=$(RELEASE_CHANNEL) ENGINE_GDS_OUT=$(RELEASE_ENGINE)/final.gds \
+  XSTATE_RTL="$(RELEASE_ENGINE_RTL)"
 
 signoff:
 	$(MAKE) channel
 	$(MAKE) engine
+	$(MAKE) release
 	@failed=""; \
 	for level in scaler_channel scaler_engine; do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$level || failed="$$failed $$level"; \
+	  signoff run signoff/$${level}_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$level || failed="$$failed $$level"; \
 	done; \
-	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory own-checks $(RELEASE_CHECKS) || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory check-eco-timing || failed="$$failed check-eco-timing"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
 	echo "signoff: PASS at both levels and in the own checks"
+
+# The change's timing, a corner a session, against sign-off's on the same layouts
+ECO_TIMING_TOLERANCE ?= 0.05
+.PHONY: check-eco-timing
+check-eco-timing:
+	$(call own_check,eco_timing_channel,$(PYTHON_EXE) scripts/eco_timing.py $(RELEASE_TIMING)/scaler_channel/*.log \
+	  --signoff $(SIGNOFF_OUT)/scaler_channel/report.json --tolerance $(ECO_TIMING_TOLERANCE))
+	$(call own_check,eco_timing_engine,$(PYTHON_EXE) scripts/eco_timing.py $(RELEASE_TIMING)/scaler_engine/*.log \
+	  --signoff $(SIGNOFF_OUT)/scaler_engine/report.json --tolerance $(ECO_TIMING_TOLERANCE))
 
 # The top's GDS under the kit's extra DRC rules, which take about 35 minutes on one core: run apart from make signoff.
 # The partitions count as black boxes when their own whole run in $(SIGNOFF_OUT) passed DRC on the same GDS.

@@ -52,9 +52,11 @@ ci:
 	echo "$$passed passed, $$failed failed" | tee -a $(CI_DIR)/summary.txt; \
 	test $$failed -eq 0
 
-# Testbench, and mutants when switched on
+# Testbench, coverage and mutants of the released design: the release change's configurations, on the patched
+# copy of the RTL, model and testbench
 ci-function-channel ci-function-engine: ci-function-%:
-	$(SIGNOFF) run signoff/scaler_$*.toml -j $(THREADS) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/scaler_$*.function
+	$(MAKE) --no-print-directory release-source
+	$(SIGNOFF) run signoff/scaler_$*_eco.toml -j $(THREADS) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/scaler_$*.function
 
 ci-place-channel: place-channel
 

@@ -1,10 +1,5 @@
+# Checks of the engine top that every layout of it shares
 include = "signoff/scaler_engine.limits.toml"
-design = "designs/scaler_engine.json"
-
-[files]
-synth = "build/scaler_engine/synth.v"
-def = "build/scaler_engine/final.def"
-gds = "build/scaler_engine/final.gds"
 
 [[mode]]
 name = "func"
@@ -50,13 +45,6 @@ scheme = "reset"
 from = ["rst_core_n", "rst_reg_n"]
 modes = ["func"]
 reason = "asserted asynchronously and released through a reset synchronizer in each domain"
-
-# The hardened channel partition
-[[macro]]
-name = "scaler_channel"
-lef = "build/scaler_channel/views/scaler_channel.lef"
-gds = "build/scaler_channel/final.gds"
-lib = { slow = "build/scaler_channel/views/scaler_channel_slow_1p08V_125C.lib", typical = "build/scaler_channel/views/scaler_channel_typ_1p20V_25C.lib", fast = "build/scaler_channel/views/scaler_channel_fast_1p32V_m40C.lib" }
 
 # Unread pins
 [[allow]]

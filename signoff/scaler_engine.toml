@@ -1,4 +1,4 @@
-include = "signoff/scaler_engine.base.toml"
+include = ["signoff/scaler_engine.base.toml", "signoff/scaler_engine.layout.toml"]
 
 # The kit's extra DRC rules run on one core for about 35 minutes on this die, longer than the rest of the
 # top's run, so the release run checks the top with the main rules, as the sign-off command itself does at a

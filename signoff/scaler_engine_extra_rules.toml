@@ -1,4 +1,4 @@
-include = "signoff/scaler_engine.base.toml"
+include = ["signoff/scaler_engine.base.toml", "signoff/scaler_engine.layout.toml"]
 name = "scaler_engine"
 # The extra rules run on one core for hours on this die. Patience multiplies every tool's time-out, so that
 # the run ends on its own and not on the time-out.
