@@ -4,11 +4,19 @@
 
 RC_RULES = $(PLATFORM)/rcx_patterns.rules
 
+# The released layouts: release 1.2's changed partition and its views, and the top's database with the GDS merged
+# again with that partition
+HANDOFF_CHANNEL ?= $(RELEASE_CHANNEL)
+HANDOFF_CHANNEL_VIEWS ?= $(RELEASE_VIEWS)
+HANDOFF_ENGINE_GDS ?= $(RELEASE_ENGINE)/final.gds
+HANDOFF_CHANNEL_ENV = $(CHANNEL_ENV) FLOW_OUT=$(abspath $(HANDOFF_CHANNEL))
+HANDOFF_ENGINE_ENV = $(ENGINE_ENV) FLOW_BLOCK_VIEWS=$(abspath $(HANDOFF_CHANNEL_VIEWS))
+
 # Abstract and one timing model a corner of the routed top, each corner in a session of its own with the
 # partitions by their own model of that corner
-TOP_VIEWS ?= $(ENGINE)/views
+TOP_VIEWS ?= $(RELEASE_ENGINE)/views
 TOP_VIEW_FILES = $(TOP_VIEWS)/scaler_engine.lef $(patsubst %,$(TOP_VIEWS)/scaler_engine_%.lib,$(VIEW_CORNERS))
-PARTITION_VIEW_FILES = $(ENGINE_VIEWS)/scaler_channel.lef $(patsubst %,$(ENGINE_VIEWS)/scaler_channel_%.lib,$(VIEW_CORNERS))
+PARTITION_VIEW_FILES = $(HANDOFF_CHANNEL_VIEWS)/scaler_channel.lef $(patsubst %,$(HANDOFF_CHANNEL_VIEWS)/scaler_channel_%.lib,$(VIEW_CORNERS))
 
 views-engine: $(TOP_VIEW_FILES)
 
@@ -16,7 +24,7 @@ views-engine: $(TOP_VIEW_FILES)
 # and the scan enable stays free, so that the chip can time it into the engine in shift mode
 TOP_VIEW_SDC_DROPPED := -e '^set_driving_cell' -e '^set_case_analysis .*scan_en'
 
-$(TOP_VIEWS)/views.inputs: $(ENGINE)/final.gds $(PARTITION_VIEW_FILES) FORCE
+$(TOP_VIEWS)/views.inputs: $(HANDOFF_ENGINE_GDS) $(PARTITION_VIEW_FILES) FORCE
 	$(call stage_inputs,$(ENGINE)/final.def $(ENGINE)/final.spef $(ENGINE_SDC) $(PARTITION_VIEW_FILES) $(ENGINE_FLOW) flow/scaler_engine/views.tcl tools/tools.mk,$(subst ',,$(TOP_VIEW_SDC_DROPPED)) $(SIGNOFF_RC_SCALES))
 
 $(TOP_VIEWS)/scaler_engine.views.sdc: $(TOP_VIEWS)/views.inputs
@@ -29,7 +37,8 @@ $(TOP_VIEWS)/final_%.spef: $(TOP_VIEWS)/views.inputs
 	$(call scaled_spef,$(ENGINE)/final.spef,$*)
 
 $(TOP_VIEWS)/scaler_engine_%.lib: $(TOP_VIEWS)/scaler_engine.views.sdc $(TOP_VIEWS)/final_%.spef
-	$(ENGINE_ENV) VIEW_CORNER=$* VIEW_OUT=$(abspath $(TOP_VIEWS)) VIEW_SDC=$(abspath $<) VIEW_SPEF=$(abspath $(word 2,$^)) \
+	@mkdir -p $(TOP_VIEWS)
+	$(HANDOFF_ENGINE_ENV) VIEW_CORNER=$* VIEW_OUT=$(abspath $(TOP_VIEWS)) VIEW_SDC=$(abspath $<) VIEW_SPEF=$(abspath $(word 2,$^)) \
 	  $(if $(filter slow_1p08V_125C,$*),VIEW_ABSTRACT=1) \
 	  $(call PNR_RUN,$(ROOT)/flow/scaler_engine/views.tcl,$(abspath $(TOP_VIEWS))/views_$*.log) > /dev/null 2>&1 \
 	  || { grep -v '^read ' $(TOP_VIEWS)/views_$*.log | tail -30; exit 1; }
@@ -46,7 +55,7 @@ COMPARE_CORNER    := slow_1p08V_125C
 COMPARE_MODEL     ?= $(TOP_VIEWS)/scaler_engine_$(COMPARE_CORNER).lib
 COMPARE_TOLERANCE ?= 2
 COMPARE_OUT       ?= $(TOP_VIEWS)/compare
-COMPARE_ENV = $(ENGINE_ENV) COMPARE_CORNER=$(COMPARE_CORNER) COMPARE_SDC=$(ROOT)/$(ENGINE_SDC) \
+COMPARE_ENV = $(HANDOFF_ENGINE_ENV) COMPARE_CORNER=$(COMPARE_CORNER) COMPARE_SDC=$(ROOT)/$(ENGINE_SDC) \
   COMPARE_SPEF=$(abspath $(TOP_VIEWS))/final_$(COMPARE_CORNER).spef COMPARE_ABSTRACT=$(abspath $(TOP_VIEWS))/scaler_engine.lef \
   COMPARE_MODEL=$(abspath $(COMPARE_MODEL)) COMPARE_FIGURES=$(abspath $(COMPARE_OUT))/routed_$(COMPARE_CORNER).txt \
   COMPARE_TOLERANCE=$(COMPARE_TOLERANCE)
@@ -104,9 +113,9 @@ $(BUILD)/$(1)/handoff_sdc/compare/$(1).$(2).$(3).sdc.pass: $(BUILD)/$(1)/handoff
 endef
 
 $(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),\
-  $(eval $(call handoff_sdc_rules,scaler_channel,$(mode),$(corner),CHANNEL_ENV,$(CHANNEL)/final.gds,$(VIEWS)/final_$(corner).spef))\
-  $(eval $(call handoff_sdc_rules,scaler_engine,$(mode),$(corner),ENGINE_ENV,$(ENGINE)/final.gds,$(TOP_VIEWS)/final_$(corner).spef,\
-    $(ENGINE_VIEWS)/scaler_channel.lef $(ENGINE_VIEWS)/scaler_channel_$(corner).lib))))
+  $(eval $(call handoff_sdc_rules,scaler_channel,$(mode),$(corner),HANDOFF_CHANNEL_ENV,$(HANDOFF_CHANNEL)/final.gds,$(HANDOFF_CHANNEL_VIEWS)/final_$(corner).spef))\
+  $(eval $(call handoff_sdc_rules,scaler_engine,$(mode),$(corner),HANDOFF_ENGINE_ENV,$(HANDOFF_ENGINE_GDS),$(TOP_VIEWS)/final_$(corner).spef,\
+    $(HANDOFF_CHANNEL_VIEWS)/scaler_channel.lef $(HANDOFF_CHANNEL_VIEWS)/scaler_channel_$(corner).lib))))
 
 HANDOFF_SDC_FILES = $(foreach level,scaler_channel scaler_engine,$(addprefix $(BUILD)/$(level)/handoff_sdc/,$(call HANDOFF_SDC_NAMES,$(level))))
 HANDOFF_SDC_PASSES = $(foreach file,$(HANDOFF_SDC_FILES),$(dir $(file))compare/$(notdir $(file)).pass)
@@ -129,15 +138,20 @@ define handoff_copy
 endef
 
 # The withdrawn macro is looked for in every GDS and netlist handed over
-$(addprefix $(HANDOFF)/scaler_channel/,final.gds final.v final.spef): $(HANDOFF)/scaler_channel/%: $(CHANNEL)/final.gds
-	$(call handoff_copy,$(CHANNEL)/$*)
+$(addprefix $(HANDOFF)/scaler_channel/,final.gds final.v final.spef): $(HANDOFF)/scaler_channel/%: $(HANDOFF_CHANNEL)/final.gds
+	$(call handoff_copy,$(HANDOFF_CHANNEL)/$*)
 	$(if $(filter %.gds %.v,$*),bash scripts/check_withdrawn.sh $@)
 
-$(addprefix $(HANDOFF)/scaler_engine/,final.gds final.v final.spef): $(HANDOFF)/scaler_engine/%: $(ENGINE)/final.gds
+$(HANDOFF)/scaler_engine/final.gds: $(HANDOFF_ENGINE_GDS)
+	$(call handoff_copy,$<)
+	bash scripts/check_withdrawn.sh $@
+
+$(addprefix $(HANDOFF)/scaler_engine/,final.v final.spef): $(HANDOFF)/scaler_engine/%: $(HANDOFF_ENGINE_GDS)
 	$(call handoff_copy,$(ENGINE)/$*)
+	$(if $(filter %.v,$*),bash scripts/check_withdrawn.sh $@)
 	$(if $(filter %.gds %.v,$*),bash scripts/check_withdrawn.sh $@)
 
-$(addprefix $(HANDOFF)/scaler_channel/,scaler_channel.lef $(call HANDOFF_LIBS,scaler_channel)): $(HANDOFF)/scaler_channel/%: $(VIEWS)/%
+$(addprefix $(HANDOFF)/scaler_channel/,scaler_channel.lef $(call HANDOFF_LIBS,scaler_channel)): $(HANDOFF)/scaler_channel/%: $(HANDOFF_CHANNEL_VIEWS)/%
 	$(call handoff_copy,$<)
 
 $(addprefix $(HANDOFF)/scaler_engine/,scaler_engine.lef $(call HANDOFF_LIBS,scaler_engine)): $(HANDOFF)/scaler_engine/%: $(TOP_VIEWS)/%

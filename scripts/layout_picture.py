@@ -14,6 +14,7 @@ ORIENTATIONS = {
 ORIENTATION_NAMES = {
     "N": "R0", "W": "R90", "S": "R180", "E": "R270", "FS": "MX", "FW": "MXR90", "FN": "MY", "FE": "MYR90",
 }
+TAKEN_COLOUR = "#00a8d0"
 
 
 @dataclass
@@ -130,6 +131,17 @@ def spare_mark(box, pixel):
     grow_x = max(0.0, (5 * pixel - box.width()) / 2)
     grow_y = max(0.0, (5 * pixel - box.height()) / 2)
     return box.enlarged(grow_x, grow_y)
+
+
+def taken_cells(design, names):
+    missing = [name for name in names if name not in design.components]
+    if missing:
+        raise SystemExit(f"--taken: no instance {' '.join(missing)} in {design.name}")
+    return [design.components[name] for name in dict.fromkeys(names)]
+
+
+def taken_places(cells):
+    return ", ".join(f"{cell.name} ({cell.x:.2f}, {cell.y:.2f})" for cell in cells)
 
 
 def is_repeater(master):
@@ -296,6 +308,22 @@ class Picture:
         inner = db.Region(db.Box.from_dbox(box.enlarged(-width / 2, -width / 2) * (1 / self.layout.dbu)))
         self.cell.shapes(layer).insert(outer - inner)
 
+    def ring(self, layer, boxes, gap, width, ground=None, margin=0.0):
+        """An outline gap clear of the merged boxes, over an optional ground a margin wider"""
+        scale = 1 / self.layout.dbu
+        inside = db.Region()
+        for box in boxes:
+            inside.insert(db.Box.from_dbox(box * scale))
+        inside.merge()
+
+        def band(low, high):
+            inner = inside.sized(int(round(low * scale)))
+            return inside.sized(int(round(high * scale))) - inner
+
+        self.cell.shapes(layer).insert(band(gap, gap + width))
+        if ground is not None:
+            self.cell.shapes(ground).insert(band(gap - margin, gap + width + margin))
+
     def segment(self, layer, start, end, width):
         half = width / 2
         box = db.DBox(min(start[0], end[0]) - half, min(start[1], end[1]) - half,
@@ -345,7 +373,7 @@ class Picture:
         return width, height
 
 
-def legend(picture, entries, left, right, top, height):
+def legend(picture, entries, left, right, top, height, rings=()):
     """Swatches with their names in rows under the die; returns the bottom of the last row."""
     x = left
     y = top - height
@@ -354,10 +382,25 @@ def legend(picture, entries, left, right, top, height):
         if x > left and x + width > right:
             x = left
             y -= 1.8 * height
-        picture.box(layer, db.DBox(x, y, x + 1.6 * height, y + height))
+        swatch = db.DBox(x, y, x + 1.6 * height, y + height)
+        if layer in rings:
+            picture.outline(layer, swatch.enlarged(-0.1 * height, -0.1 * height), 0.2 * height)
+            picture.box(layer, swatch.enlarged(-0.45 * height, -0.35 * height))
+        else:
+            picture.box(layer, swatch)
         picture.text(picture.text_layer, label, height, (x + 2.0 * height, y))
         x += width + 1.6 * height
     return y
+
+
+def taken_marks(picture, layer, ground, boxes, pixel):
+    """Taken cells filled over their cluster's mark and ringed clear of it"""
+    marks = [spare_mark(box, pixel) for box in boxes]
+    for mark in marks:
+        picture.box(layer, mark)
+
+    # A white edge keeps the ring apart from the wires and cells around it
+    picture.ring(layer, marks, 4 * pixel, 3 * pixel, ground, pixel)
 
 
 def pin_markers(picture, design, clock, layer, clock_layer, pixel):
@@ -375,12 +418,15 @@ def engine_picture(arguments):
     masters = read_lef(arguments.lef)
     top = read_def(arguments.def_path)
     partition = read_def(arguments.partition_def)
+    taken = taken_cells(partition, arguments.taken)
     die = top.die
 
     side = 26
     pixel = die.width() / (arguments.width - 2 * side)
     picture = Picture()
     picture.text_layer = picture.layer("text", "#202020")
+    taken_layer = picture.layer("spares taken", TAKEN_COLOUR)
+    taken_ground = picture.layer("spares taken ground", "#ffffff")
     pins = picture.layer("pins", "#000000")
     clock_pin = picture.layer("clock pin", "#d7191c")
     spare_layer = picture.layer("spare clusters", "#c2185b")
@@ -412,6 +458,9 @@ def engine_picture(arguments):
             picture.box(sram_layer, box)
         for box in partition_spares.values():
             picture.box(spare_layer, spare_mark(transform * box, pixel))
+        if taken:
+            boxes = [transform * component_box(cell, masters) for cell in taken]
+            taken_marks(picture, taken_layer, taken_ground, boxes, pixel)
 
         # Name in the tallest span free of macros
         spans = []
@@ -473,9 +522,12 @@ def engine_picture(arguments):
 
     # Legend
     entries = [(partition_frame, "partition"), (sram_layer, "SRAM"), (cell_layer, "top cells"),
-               (spare_layer, "spare clusters"), (trunk_layer, "clock trunk to partitions"),
-               (branch_layer, "clock to top registers"), (pins, "pins")]
-    legend_bottom = legend(picture, entries, die.left, die.right, die.bottom - 3 * gap - text_height, 11 * pixel)
+               (spare_layer, "spare clusters")]
+    if taken:
+        entries.append((taken_layer, arguments.taken_label))
+    entries += [(trunk_layer, "clock trunk to partitions"), (branch_layer, "clock to top registers"), (pins, "pins")]
+    legend_bottom = legend(picture, entries, die.left, die.right, die.bottom - 3 * gap - text_height, 11 * pixel,
+                           rings=(taken_layer,))
 
     view_box = db.DBox(die.left - side * pixel, legend_bottom - 4 * pixel,
                        die.right + side * pixel, die.top + 2 * gap + text_height)
@@ -486,6 +538,9 @@ def engine_picture(arguments):
     print(f"top cells: {band_cells}")
     print(f"spare clusters: {len(top_spares)} in the top, {len(partition_spares)} in each partition")
     print(f"clock nets from {arguments.clock}: {len(nets)}, {len(trunk)} on the trunk to {trunk_pins} partition pins")
+    if taken:
+        names = " ".join(block.name for block in sorted(blocks, key=lambda component: component.name))
+        print(f"{arguments.taken_label}: {taken_places(taken)} in {partition.name}, marked in {names}")
     return size
 
 
@@ -494,12 +549,15 @@ def engine_picture(arguments):
 def partition_picture(arguments):
     masters = read_lef(arguments.lef)
     design = read_def(arguments.def_path)
+    taken = taken_cells(design, arguments.taken)
     die = design.die
 
     side = 8
     pixel = die.width() / (arguments.width - 2 * side)
     picture = Picture()
     picture.text_layer = picture.layer("text", "#202020")
+    taken_layer = picture.layer("spares taken", TAKEN_COLOUR)
+    taken_ground = picture.layer("spares taken ground", "#ffffff")
     region_label = picture.layer("region label", "#5a2d82")
     macro_label = picture.layer("macro label", "#10204a")
     ground = picture.layer("label ground", "#ffffff")
@@ -540,6 +598,8 @@ def partition_picture(arguments):
     spares = spare_clusters(design, masters)
     for box in spares.values():
         picture.box(spare_layer, spare_mark(box, pixel))
+    if taken:
+        taken_marks(picture, taken_layer, taken_ground, [component_box(cell, masters) for cell in taken], pixel)
 
     # Clock tree, buffer levels over leaf nets
     children = clock_tree(design, masters, arguments.clock)
@@ -571,9 +631,13 @@ def partition_picture(arguments):
                              (strip.center().x, strip.center().y - region_height / 2), "center", ground=ground)
 
     # Legend
-    entries = [(macro_layer, "SRAM"), (cell_layer, "cells"), (spare_layer, "spare clusters"), (keepout_layer, "keep-out"),
-               (clock_layer, "clock buffer levels"), (leaf_layer, "clock leaf nets"), (pins, "pins")]
-    legend_bottom = legend(picture, entries, die.left, die.right, die.bottom - 12 * pixel, 11 * pixel)
+    entries = [(macro_layer, "SRAM"), (cell_layer, "cells"), (spare_layer, "spare clusters")]
+    if taken:
+        entries.append((taken_layer, arguments.taken_label))
+    entries += [(keepout_layer, "keep-out"), (clock_layer, "clock buffer levels"), (leaf_layer, "clock leaf nets"),
+                (pins, "pins")]
+    legend_bottom = legend(picture, entries, die.left, die.right, die.bottom - 12 * pixel, 11 * pixel,
+                           rings=(taken_layer,))
 
     view_box = db.DBox(die.left - side * pixel, legend_bottom - 6 * pixel,
                        die.right + side * pixel, die.top + side * pixel)
@@ -582,6 +646,8 @@ def partition_picture(arguments):
     print(f"cells: {cells}")
     print(f"spare clusters: {len(spares)}")
     print(f"clock nets from {arguments.clock}: {len(nets)}")
+    if taken:
+        print(f"{arguments.taken_label}: {taken_places(taken)}")
     return size
 
 
@@ -596,6 +662,9 @@ def main():
     parser.add_argument("--clock", default="clk_core")
     parser.add_argument("--pin-group", dest="pin_groups", nargs=2, action="append", metavar=("PREFIX", "LABEL"),
                         default=[])
+    parser.add_argument("--taken", nargs="+", metavar="NAME", default=[],
+                        help="spare cells of the partition taken by a change, marked in every copy")
+    parser.add_argument("--taken-label", metavar="TEXT", default="spares taken")
     arguments = parser.parse_args()
 
     started = time.time()
