@@ -106,7 +106,9 @@ Global registers
      - ``ERROR``
      - W1C
      - ``[3:0]`` coefficient access refused, ``[7:4]`` write rejected while
-       pending, ``[11:8]`` input line error, ``[16]`` address error
+       pending, ``[11:8]`` input line error (an ``eol`` that does not match
+       the width, or, since release 1.2, an ``sof`` taken as an ordinary
+       pixel), ``[16]`` address error
    * - ``0x0010``
      - ``OUT_SEL0``
      - RW

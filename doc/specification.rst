@@ -35,11 +35,29 @@ frame without ``sof`` is accepted and dropped. A line one pixel short
 therefore takes the first pixel of the next line into the frame, and the frame
 ends one pixel early, so the pixel left over at its end is dropped.
 
+An ``sof`` that is taken as an ordinary pixel also raises the line error
+(since release 1.2). Without it, a source frame with fewer lines than
+``in_height`` would go unreported: the next frame's ``sof`` arrives while the
+channel's frame is still open, the two frames merge into one, and every
+``eol`` still matches the width. The rule follows the line's stream. The error
+rises for an ``sof`` taken inside a line, where its ``stream`` flag does not
+count, and for one taken on a line's first pixel while that line's stream is
+already inside a frame. The pixel itself is still taken as an ordinary pixel
+and the output does not change. An ``sof`` that waits until its frame may
+start, or that is dropped (wrong switch tag, or outside a frame), raises
+nothing, and neither does any pixel while the channel flushes. For example, a
+single-stream source frame of 1,079 lines with ``in_height`` at 1,080 takes
+the next source frame's first line as its own last line, and the error rises
+on that line's ``sof`` pixel. The rest of that next frame carries no ``sof``
+and is dropped, and the channel starts again at the following ``sof``.
+
 In single-stream mode ``stream`` is ignored on the input and driven low on the
 output. In two-stream mode each line belongs to the stream given by ``stream``
 on its first pixel, and each stream is an independent sequence of frames with
 its own ``sof``, its own line count and its own copy of the active
-configuration. Lines of the two streams may come in any order.
+configuration. Lines of the two streams may come in any order. An ``sof`` on a
+line's first pixel, of a stream that is not inside a frame, starts that
+stream's frame whatever the other stream is doing, and raises nothing.
 
 =================  ============================  ==========================
 Limit              Single-stream mode            Two-stream mode
