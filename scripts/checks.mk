@@ -91,12 +91,19 @@ signoff:
 	for level in scaler_channel scaler_engine; do \
 	  signoff run signoff/$${level}_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$level || failed="$$failed $$level"; \
 	done; \
-	$(MAKE) --no-print-directory own-checks $(RELEASE_CHECKS) || failed="$$failed own-checks"; \
-	$(MAKE) --no-print-directory check-eco-timing || failed="$$failed check-eco-timing"; \
+	$(MAKE) --no-print-directory release-own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
 	echo "signoff: PASS at both levels and in the own checks"
 
-# The change's timing, a corner a session, against sign-off's on the same layouts
+# The own checks on the released layouts, and the change's timing, a corner a session, against sign-off's
+.PHONY: release-own-checks
+release-own-checks:
+	@failed=""; \
+	$(MAKE) --no-print-directory own-checks $(RELEASE_CHECKS) || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory check-eco-timing || failed="$$failed check-eco-timing"; \
+	if [ -n "$$failed" ]; then echo "release-own-checks: FAIL:$$failed"; exit 1; fi; \
+	echo "release-own-checks: PASS"
+
 ECO_TIMING_TOLERANCE ?= 0.05
 .PHONY: check-eco-timing
 check-eco-timing:
