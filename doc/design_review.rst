@@ -160,3 +160,66 @@ Second set of cases
      - Writes to a pending set are rejected with a sticky error, and pending
        is readable.
      - ``commit``: writes while pending.
+
+Findings on the release 1.2 plan
+================================
+
+Release 1.2 raises the line error for an ``sof`` taken as an ordinary pixel,
+made in metal alone on the routed partition of release 1.1. Its plan was
+reviewed in the same way before the change was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - E1
+     - A change configuration that runs under its own name
+       (``scaler_channel_eco``) writes its run where neither the top's levels
+       check nor the own checks look for the partition's run.
+     - high
+     - Each change configuration carries its level's name and includes that
+       level's limits, and runs with ``--out build/signoff/<level>``.
+     - Release run r12: the top's ``levels`` check passes on the changed
+       partition's run.
+   * - E2
+     - The paired equivalence job matches registers one to one, so a layout
+       netlist with 64 spare flops and scan chains fails against a netlist
+       synthesized from the patched RTL, whatever the change.
+     - high
+     - The RTL job proves the changed netlist against the patched RTL and
+       must fail against the unpatched RTL. The paired job runs against
+       release 1.1's netlist and must name the line-error register's data
+       input as the only differing point.
+     - ``make release-equiv`` in r12 (all three jobs).
+   * - E3
+     - The metal-only check compares only the layers below Metal1, so it
+       cannot list the changed masks, and on the merged top it passes whether
+       or not the merge took the changed partition.
+     - high
+     - Every metal and via layer is compared and listed. The partition's
+       differences must be on its routing layers, and the merged top's must
+       lie inside the partition outlines on the same layers.
+     - ``make release-masks`` in r12, and ``make release-masks-fail``, where
+       the merged check fails on a top merged with the 1.1 partition.
+   * - E4
+     - A sticky error bit cannot show whether one ``sof`` with a wrong ``eol``
+       raised one event or two, and the register port cannot place an
+       ``sof`` inside the one-cycle flush of an abort.
+     - medium
+     - Both cases dropped. A source stalled in mid-frame, then aborted, whose
+       next pixel is an ``sof``, must start a frame and raise nothing.
+     - ``sof_abort`` (in the ``errors`` run).
+   * - E5
+     - The first wording let the ``stream`` flag of a pixel inside a line
+       decide, which the RTL ignores there: an ``sof`` inside a stream-1 line
+       carrying stream 0's flag joins the stream-1 line.
+     - medium
+     - The rule is stated on the line's stream: an ``sof`` inside a line, or
+       on a line's first pixel while that line's stream is inside a frame,
+       raises the error.
+     - ``sof_stream_flag`` and ``sof_stream_start`` (in the ``errors`` run).
