@@ -27,10 +27,17 @@ description (``designs/scaler_engine.json``), twelve being the most it takes,
 in Verilator, with the core clock period added by the sign-off command. A run
 may name several tests (``+test=geometry,switch,random``), which then run one
 after the other with both clocks and the bench reset between them. All twelve
-take about 8 s of simulation. The directed tests ``border_limit``,
-``line_end`` and ``drain_pause`` run after ``errors`` in the same run
-(``+test=errors,border_limit,line_end,drain_pause +seed=1``), so they count
-at a release as well.
+take about 10 s of simulation. The directed tests of release 1.2's ``sof``
+rule and ``border_limit``, ``line_end`` and ``drain_pause`` run after
+``errors`` in the same run
+(``+test=errors,sof_short_frame,sof_mid_line,sof_short_stream,sof_stream_start,sof_stream_flag,sof_abort,border_limit,line_end,drain_pause +seed=1``),
+so they count at a release as well.
+
+Release 1.2 is verified on a patched copy of the frozen sources
+(``eco/sof_line_error/source.patch``, applied by ``make release-source`` into
+``build/eco/sof_line_error/src``), which holds the RTL change, the model's
+frame placement and the six ``sof_*`` tests. The change's sign-off
+configurations and CI run the bench, coverage and mutants on that copy.
 
 ================  =====  ==================================================================
 Test              Seeds  What it checks
@@ -71,6 +78,20 @@ Test              Seeds  What it checks
                          ``ERROR[16]`` and changing no register or coefficient word
 ``random``        1, 2   five rounds of random geometry, stream mode, routing, gaps and
                          backpressure on all four channels
+``sof_*``         1      release 1.2's rule, each case on its own channel beside clean
+                         frames on the others, with ``ERROR`` cleared and read clear first,
+                         compared under mask ``0x0001_0FFF`` against the model's frame
+                         placement (``place_input``), and clean frames after the bit is
+                         cleared raising nothing: ``sof_short_frame`` a single-stream frame
+                         one line short, whose merged frame's pixels follow the model;
+                         ``sof_mid_line`` an ``sof`` inside a line; ``sof_short_stream`` a
+                         stream-1 frame one line short while stream 0 runs clean frames;
+                         ``sof_stream_start`` a stream-0 ``sof`` on a line's first pixel
+                         while stream 1 is inside a frame (a frame starts, nothing rises),
+                         in both stream orders; ``sof_stream_flag`` an ``sof`` inside a
+                         stream-1 line carrying stream 0's flag (the bit rises);
+                         ``sof_abort`` a source stopped in mid-line, the channel aborted,
+                         and the next pixel an ``sof`` (a frame starts, nothing rises)
 ``border_limit``  1      on every channel (two streams on 1 and 3), a direct-form frame
                          with ``H_STEP_INV`` left at its reset value of zero, then a
                          transposed frame. With a zero
@@ -93,6 +114,18 @@ one sink ready 99% of the time (workload, 399.0 Mpixel/s), a line error that
 sees only early or only late ``eol``, unmapped pages not flagged, and a write
 to ``ERROR`` that clears the line bits.
 
+The ``sof_*`` tests were run on the release 1.1 RTL as well: ``sof_short_frame``,
+``sof_mid_line``, ``sof_short_stream`` and ``sof_stream_flag`` fail there
+(``ERROR`` reads 0), and ``sof_stream_start`` and ``sof_abort`` pass on both.
+Each of these planted faults, on a scratch copy, fails at least one of them: a model in which an
+``sof`` always starts a frame, a model without the new rule, an RTL that raises
+the bit for an ``sof`` while either stream is inside a frame, an RTL that reads
+the pixel's own ``stream`` flag inside a line, and an RTL whose abort leaves the
+frame state. Not tested: that no pixel raises the bit during the one-cycle
+flush of an abort (the register port cannot place it), and an ``sof`` dropped
+for a wrong switch tag against ``ERROR``. An ``sof`` that waits for its frame
+boundary occurs only inside ``sof_short_frame``.
+
 The sign-off command also runs every test on the synthesized and the routed
 netlists from random and all-ones start states, measures line and branch
 coverage, and draws mutants from the RTL.
@@ -102,9 +135,11 @@ Design review cases are mapped to these tests in the design review table.
 Running it
 ==========
 
-``signoff run signoff/scaler_engine.toml --only bench`` builds and runs all
-twelve runs. One run alone can be built with Verilator from the files in the
-design description, with the kit's SRAM models (``-DFUNCTIONAL``) and a model of
+``make release-source`` followed by ``signoff run
+signoff/scaler_engine_eco.toml --only bench`` builds and runs all twelve runs
+of the released design (``signoff/scaler_engine.toml`` runs release 1.1's).
+One run alone can be built with Verilator from the files in the design
+description, with the kit's SRAM models (``-DFUNCTIONAL``) and a model of
 the clock-gate cell, and started with ``+test=NAME +seed=N``.
 
 Mutants
@@ -136,6 +171,12 @@ the RTL: ``border_limit`` hangs the transposed frame on both border-count
 mutants, ``line_end`` loses the ``eol`` of every line on the line-end mutant
 when its register starts at zero or at random, and ``drain_pause`` measures a
 pause of 196 cycles, against at most 160, on the drain mutant.
+
+On the patched copy of release 1.2 (the ``sof_*`` tests in the ``errors``
+run), the mutant check drew the same mutants and gave the same figures and
+survivors as release 1.1: partition 27 of 30 and 19 of 20, top 26 of 30 and 20
+of 20. No mutant of either draw lies in the changed logic (``line_error``,
+``head_sof``, ``frame_begin``), so the planted faults above stand in for it.
 
 Every survivor of the run before, and its outcome:
 
