@@ -26,8 +26,11 @@ endef
 
 # The function checks of both levels run in the background beside the flow steps. Each step runs in its
 # own make, so one failure does not stop the rest.
+# The patched copy of the sources is made once, before the function checks that read it start side by side
 ci:
 	@mkdir -p $(CI_DIR)/logs
+	@$(MAKE) --no-print-directory release-source > $(CI_DIR)/logs/release-source.log 2>&1 \
+	  || { cat $(CI_DIR)/logs/release-source.log; echo "ci: release-source FAILED"; exit 1; }
 	@passed=0; failed=0; table=""; \
 	for step in $(CI_BACKGROUND); do \
 	  echo "ci: $$step, in the background"; \
@@ -55,7 +58,7 @@ ci:
 # Testbench, coverage and mutants of the released design: the release change's configurations, on the patched
 # copy of the RTL, model and testbench
 ci-function-channel ci-function-engine: ci-function-%:
-	$(MAKE) --no-print-directory release-source
+	@test -e $(RELEASE_COPY)/done || { echo "ci: the patched copy is missing, run make release-source"; exit 1; }
 	$(SIGNOFF) run signoff/scaler_$*_eco.toml -j $(THREADS) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/scaler_$*.function
 
 ci-place-channel: place-channel
