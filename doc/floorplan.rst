@@ -312,6 +312,11 @@ area and the largest Manhattan distance, cell centre to cell centre, from every 
 cells aside) to the nearest spare of each kind. It fails above 200 um, when a cluster lacks a kind, when a
 spare is not fixed, or when the DEF holds no spares, as the release 1.0 DEF showed.
 
+Release 1.2 took four spares of the partition's cluster ``spare07`` in the south region: a nor2, a nand2,
+an inverter and its only o21ai (record r12). The check measures the reach to every spare by its name, taken
+or free, so on the changed layout its figure for the o21ai kind around that cluster is shorter than the
+reach to a free one.
+
 Clocking
 --------
 

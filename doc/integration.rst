@@ -15,6 +15,21 @@ run r09, in which the sign-off command's whole runs of both levels from a clean
 checkout signed off (see the runs table), or from the project's own checks on
 those layouts.
 
+Release 1.2 changed the partition in metal alone (Via1 to Metal4), on four
+spare cells, so that a source frame with too few lines raises the line error.
+For integration this means:
+
+* The partition's GDS, netlist and SPEF are new, and its Liberty views were
+  built again from the changed layout. Its abstract is byte-identical to
+  release 1.1's, so its pins, obstructions and outline stand.
+* The top's own database is release 1.1's (the same ``final.def``, netlist and
+  SPEF). Its GDS was merged again with the changed partition, and differs from
+  release 1.1's only inside the four partition outlines, on those six layers.
+* The top's abstract is byte-identical to release 1.1's, and its timing views
+  were built again on the new partition views. The whole runs of release 1.2
+  (run r12) read the same port slacks and worst paths as r09, so the figures
+  below stand for release 1.2 as well.
+
 Views
 =====
 

@@ -25,6 +25,11 @@ r09   scaler_channel   sign-off    +0.689  0      +0.070  0         0      435,9
 r09   scaler_engine    sign-off    +0.287  0      +0.108  0         0      229,857       ``r09_release_1_1.rst``
 r09   scaler_channel   sign-off    +0.689  0      +0.070  0         0      435,904       ``r09_release_1_1.rst``
 r09   scaler_engine    sign-off    +0.627  0      +0.111  0         0      228,478       ``r09_release_1_1.rst``
+r10   both             analysis    n/a     n/a    n/a     n/a       n/a    n/a           ``r10_clock_skew_power.rst``
+r11   scaler_channel   ECO timing  +0.663  0      +0.068  n/a       n/a    435,904       ``r11_eco_timing.rst``
+r11   scaler_engine    ECO timing  +0.635  0      +0.111  n/a       n/a    228,478       ``r11_eco_timing.rst``
+r12   scaler_channel   sign-off    +0.689  0      +0.070  0         0      435,904       ``r12_release_1_2.rst``
+r12   scaler_engine    sign-off    +0.627  0      +0.111  0         0      228,478       ``r12_release_1_2.rst``
 ====  ===============  ==========  ======  =====  ======  ========  =====  ============  ==============================
 
 r01 is the first channel at four taps, placed before the clock tree. r02
@@ -39,3 +44,8 @@ r08 runs the kit's extra DRC rules on the top of release 1.0 and of release
 1.1. The first two r09 rows are run 1 of release 1.1, which passed the
 sign-off command at both levels and failed the own spare check on the top;
 the last two are run 2, which passed.
+r10 reads release 1.1's clock sinks and power tables; nothing was built.
+r11 times the release 1.1 layouts a corner a session, as the ECO stage now
+does, against sign-off's figures. r12 is release 1.2: release 1.1 rebuilt, the
+metal-only change on its partition, and the sign-off command's whole runs of
+the changed layouts.

@@ -11,14 +11,14 @@ scaler_channel,core_area_um2,1.54562e+06
 scaler_channel,die_area_um2,1.56065e+06
 scaler_channel,excepted_endpoints,1454
 scaler_channel,exceptions,5
-scaler_channel,hold_slack_ns,0.07005
+scaler_channel,hold_slack_ns,0.070049
 scaler_channel,max_delays_ns,10
 scaler_channel,period_ns,10
-scaler_channel,power_mw,33.5878
-scaler_channel,setup_slack_ns,0.688634
-scaler_channel,synth_cells,18376
+scaler_channel,power_mw,33.5889
+scaler_channel,setup_slack_ns,0.688649
+scaler_channel,synth_cells,18067
 scaler_channel,timed_endpoints,20434
-scaler_channel,wire_length_um,1.6237e+06
+scaler_channel,wire_length_um,1.62414e+06
 scaler_engine,bench_cycles,41507
 scaler_engine,bench_latency_cycles_one_stream,20
 scaler_engine,bench_latency_cycles_two_streams,20
@@ -34,7 +34,7 @@ scaler_engine,exceptions,15
 scaler_engine,hold_slack_ns,0.110882
 scaler_engine,max_delays_ns,10
 scaler_engine,period_ns,10
-scaler_engine,power_mw,146.587
+scaler_engine,power_mw,146.591
 scaler_engine,setup_slack_ns,0.627339
 scaler_engine,synth_cells,7585
 scaler_engine,timed_endpoints,14791
