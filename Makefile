@@ -23,6 +23,17 @@ CHANNEL_RTL  ?= $(filter-out $(patsubst %,rtl/%.sv,$(ENGINE_UNITS)),$(ENGINE_RTL
 CHANNEL_SDC ?= constraints/scaler_channel.func.sdc
 ENGINE_SDC  ?= constraints/scaler_engine.func.sdc
 
+# Settings and stage scripts of each level. A speed grade names its own folder, which holds its settings and any
+# stage script of its own; a stage without one runs the level's.
+CHANNEL_STAGES ?= flow/scaler_channel
+ENGINE_STAGES  ?= flow/scaler_engine
+CHANNEL_SETTINGS ?= $(CHANNEL_STAGES)/settings.tcl
+ENGINE_SETTINGS  ?= $(ENGINE_STAGES)/settings.tcl
+CHANNEL_SETTINGS_FILES ?= $(CHANNEL_SETTINGS)
+ENGINE_SETTINGS_FILES  ?= $(ENGINE_SETTINGS)
+channel_stage = $(firstword $(wildcard $(CHANNEL_STAGES)/$(1).tcl) flow/scaler_channel/$(1).tcl)
+engine_stage = $(firstword $(wildcard $(ENGINE_STAGES)/$(1).tcl) flow/scaler_engine/$(1).tcl)
+
 CHANNEL := $(BUILD)/scaler_channel
 ENGINE  := $(BUILD)/scaler_engine
 
@@ -78,8 +89,8 @@ $(ENGINE)/synth/synth.v: $(ENGINE)/synth.inputs
 
 # Layout stages of the channel: $(call layout,SCRIPT,LOG)
 CHANNEL_FLOW := flow/common/views.tcl flow/common/rc.tcl flow/common/tracks.tcl flow/common/layers.tcl \
-  flow/common/checks.tcl flow/common/geometry.tcl flow/common/scan.tcl flow/common/spares.tcl flow/scaler_channel/settings.tcl
-CHANNEL_ENV = PLATFORM_DIR=$(PLATFORM) FLOW_DIR=$(ROOT)/flow FLOW_SETTINGS=$(ROOT)/flow/scaler_channel/settings.tcl \
+  flow/common/checks.tcl flow/common/geometry.tcl flow/common/scan.tcl flow/common/spares.tcl $(CHANNEL_SETTINGS_FILES)
+CHANNEL_ENV = PLATFORM_DIR=$(PLATFORM) FLOW_DIR=$(ROOT)/flow FLOW_SETTINGS=$(ROOT)/$(CHANNEL_SETTINGS) \
   FLOW_NETLIST=$(ROOT)/$(CHANNEL)/synth/synth.v FLOW_SDC=$(ROOT)/$(CHANNEL_SDC) FLOW_OUT=$(ROOT)/$(CHANNEL)
 
 define layout
@@ -100,17 +111,17 @@ endef
 place-channel: $(CHANNEL)/3_place.odb
 
 $(CHANNEL)/floorplan.inputs: $(CHANNEL)/synth/synth.v FORCE
-	$(call stage_inputs,$(CHANNEL)/synth/synth.v $(CHANNEL_SDC) $(CHANNEL_FLOW) flow/scaler_channel/floorplan.tcl flow/scaler_channel/pdn.tcl tools/tools.mk $(BUILD)/platform.done,$(MACROS))
+	$(call stage_inputs,$(CHANNEL)/synth/synth.v $(CHANNEL_SDC) $(CHANNEL_FLOW) $(call channel_stage,floorplan) $(call channel_stage,pdn) tools/tools.mk $(BUILD)/platform.done,$(MACROS))
 
 $(CHANNEL)/1_floorplan.odb: $(CHANNEL)/floorplan.inputs
-	$(call layout,flow/scaler_channel/floorplan.tcl,1_floorplan)
+	$(call layout,$(call channel_stage,floorplan),1_floorplan)
 	@grep '^floorplan:' $(CHANNEL)/logs/1_floorplan.log
 
 $(CHANNEL)/place.inputs: $(CHANNEL)/1_floorplan.odb FORCE
-	$(call stage_inputs,$(CHANNEL)/1_floorplan.def $(CHANNEL_SDC) $(CHANNEL_FLOW) flow/scaler_channel/place.tcl flow/common/picture.tcl tools/tools.mk)
+	$(call stage_inputs,$(CHANNEL)/1_floorplan.def $(CHANNEL_SDC) $(CHANNEL_FLOW) $(call channel_stage,place) flow/common/picture.tcl tools/tools.mk)
 
 $(CHANNEL)/3_place.odb: $(CHANNEL)/place.inputs
-	$(call layout,flow/scaler_channel/place.tcl,3_place)
+	$(call layout,$(call channel_stage,place),3_place)
 	tclsh flow/common/cell_count.tcl $(CHANNEL)/3_place.v $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib > $(CHANNEL)/3_place_cell_count.rpt
 	$(call pictures,$(CHANNEL)/3_place.def,$(CHANNEL)/3_place,0)
 	@grep -E '^(scan|utilization|macros checked|supplies checked):|^(worst slack|wns|tns)' $(CHANNEL)/logs/3_place.log
@@ -118,12 +129,12 @@ $(CHANNEL)/3_place.odb: $(CHANNEL)/place.inputs
 groute-channel: $(CHANNEL)/4_groute.odb
 
 $(CHANNEL)/groute.inputs: $(CHANNEL)/3_place.odb FORCE
-	$(call stage_inputs,$(CHANNEL)/3_place.def $(CHANNEL_SDC) $(CHANNEL_FLOW) flow/scaler_channel/groute.tcl flow/common/picture.tcl tools/tools.mk)
+	$(call stage_inputs,$(CHANNEL)/3_place.def $(CHANNEL_SDC) $(CHANNEL_FLOW) $(call channel_stage,groute) flow/common/picture.tcl tools/tools.mk)
 
 # Pictures are drawn from a congested route too, before the stage fails on it
 $(CHANNEL)/4_groute.odb: $(CHANNEL)/groute.inputs
 	@rm -f $(CHANNEL)/4_groute.failed
-	$(call layout,flow/scaler_channel/groute.tcl,4_groute) || touch $(CHANNEL)/4_groute.failed
+	$(call layout,$(call channel_stage,groute),4_groute) || touch $(CHANNEL)/4_groute.failed
 	test -s $(CHANNEL)/4_groute.def
 	$(call pictures,$(CHANNEL)/4_groute.def,$(CHANNEL)/4_groute,1)
 	@grep -E '^(worst slack|wns|tns|global route)|Total  |GRT-9011' $(CHANNEL)/logs/4_groute.log
@@ -132,19 +143,19 @@ $(CHANNEL)/4_groute.odb: $(CHANNEL)/groute.inputs
 cts-channel: $(CHANNEL)/5_cts.odb
 
 $(CHANNEL)/cts.inputs: $(CHANNEL)/3_place.odb FORCE
-	$(call stage_inputs,$(CHANNEL)/3_place.def $(CHANNEL_SDC) $(CHANNEL_FLOW) flow/scaler_channel/cts.tcl tools/tools.mk)
+	$(call stage_inputs,$(CHANNEL)/3_place.def $(CHANNEL_SDC) $(CHANNEL_FLOW) $(call channel_stage,cts) tools/tools.mk)
 
 $(CHANNEL)/5_cts.odb: $(CHANNEL)/cts.inputs
-	$(call layout,flow/scaler_channel/cts.tcl,5_cts)
+	$(call layout,$(call channel_stage,cts),5_cts)
 	@grep -E '^(clock arrival|hold cells|utilization|macros checked|supplies checked):?|^(worst slack|wns|tns)|CTS-0901' $(CHANNEL)/logs/5_cts.log
 
 route-channel: $(CHANNEL)/6_route.odb
 
 $(CHANNEL)/route.inputs: $(CHANNEL)/5_cts.odb FORCE
-	$(call stage_inputs,$(CHANNEL)/5_cts.def $(CHANNEL_SDC) $(CHANNEL_FLOW) flow/scaler_channel/route.tcl tools/tools.mk)
+	$(call stage_inputs,$(CHANNEL)/5_cts.def $(CHANNEL_SDC) $(CHANNEL_FLOW) $(call channel_stage,route) tools/tools.mk)
 
 $(CHANNEL)/6_route.odb: $(CHANNEL)/route.inputs
-	$(call layout,flow/scaler_channel/route.tcl,6_route)
+	$(call layout,$(call channel_stage,route),6_route)
 	$(call pictures,$(CHANNEL)/6_route.def,$(CHANNEL)/6_route,0)
 	@grep -E '^(route|hold cells|utilization):|ANT-000' $(CHANNEL)/logs/6_route.log
 
@@ -152,16 +163,19 @@ $(CHANNEL)/6_route.odb: $(CHANNEL)/route.inputs
 finish-channel: $(CHANNEL)/final.gds
 
 $(CHANNEL)/finish.inputs: $(CHANNEL)/6_route.odb FORCE
-	$(call stage_inputs,$(CHANNEL)/6_route.def $(CHANNEL_SDC) $(CHANNEL_FLOW) flow/scaler_channel/finish.tcl tools/tools.mk)
+	$(call stage_inputs,$(CHANNEL)/6_route.def $(CHANNEL_SDC) $(CHANNEL_FLOW) $(call channel_stage,finish) tools/tools.mk)
 
 $(CHANNEL)/final.odb: $(CHANNEL)/finish.inputs
-	$(call layout,flow/scaler_channel/finish.tcl,final)
+	$(call layout,$(call channel_stage,finish),final)
 	@grep -E '^(clock arrival|hold cells|utilization|macros checked|supplies checked):?|^(worst slack|wns|tns)' $(CHANNEL)/logs/final.log
 
 CHANNEL_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(patsubst %,$(PLATFORM)/lef/%.lef,$(MACROS))
 CHANNEL_GDS  := $(PLATFORM)/gds/sg13g2_stdcell.gds $(patsubst %,$(PLATFORM)/gds/%.gds,$(MACROS))
 
-$(CHANNEL)/final.gds: $(CHANNEL)/final.odb $(CHANNEL)/synth.v flow/common/gds.py
+$(CHANNEL)/gds.inputs: $(CHANNEL)/final.odb FORCE
+	$(call stage_inputs,$(CHANNEL)/final.def $(CHANNEL)/synth/synth.v flow/common/gds.py tools/tools.mk)
+
+$(CHANNEL)/final.gds: $(CHANNEL)/gds.inputs $(CHANNEL)/synth.v
 	$(call GDS_RUN,$(ROOT)/flow/common/gds.py) $(CHANNEL)/final.def $@ $(PLATFORM)/sg13g2.map $(CHANNEL_LEFS) -- $(CHANNEL_GDS) \
 	  > $(CHANNEL)/logs/gds.log 2>&1 || { tail -20 $(CHANNEL)/logs/gds.log; exit 1; }
 	@cat $(CHANNEL)/logs/gds.log
@@ -191,7 +205,7 @@ views-channel: $(VIEWS)/scaler_channel.lef $(patsubst %,$(VIEWS)/scaler_channel_
 VIEW_SDC_DROPPED := -e '^set_driving_cell' -e '^set_case_analysis .*scan_en'
 
 $(VIEWS)/views.inputs: $(CHANNEL)/final.odb FORCE
-	$(call stage_inputs,$(CHANNEL)/final.def $(CHANNEL)/final.spef $(CHANNEL_SDC) $(CHANNEL_FLOW) flow/scaler_channel/views.tcl tools/tools.mk,$(VIEW_SDC_DROPPED) $(SIGNOFF_RC_SCALES))
+	$(call stage_inputs,$(CHANNEL)/final.def $(CHANNEL)/final.spef $(CHANNEL_SDC) $(CHANNEL_FLOW) $(call channel_stage,views) tools/tools.mk,$(VIEW_SDC_DROPPED) $(SIGNOFF_RC_SCALES))
 
 .SECONDARY: $(patsubst %,$(VIEWS)/final_%.spef,$(VIEW_CORNERS))
 $(VIEWS)/final_%.spef: $(VIEWS)/views.inputs
@@ -204,7 +218,7 @@ $(VIEWS)/scaler_channel.views.sdc: $(VIEWS)/views.inputs
 $(VIEWS)/scaler_channel_%.lib: $(VIEWS)/scaler_channel.views.sdc $(VIEWS)/final_%.spef
 	@mkdir -p $(CHANNEL)/logs
 	$(CHANNEL_ENV) VIEW_CORNER=$* VIEW_OUT=$(ROOT)/$(VIEWS) VIEW_SDC=$(ROOT)/$< VIEW_SPEF=$(ROOT)/$(word 2,$^) $(if $(filter slow_1p08V_125C,$*),VIEW_ABSTRACT=1) \
-	  $(call PNR_RUN,$(ROOT)/flow/scaler_channel/views.tcl,$(ROOT)/$(CHANNEL)/logs/views_$*.log) > /dev/null 2>&1 \
+	  $(call PNR_RUN,$(ROOT)/$(call channel_stage,views),$(ROOT)/$(CHANNEL)/logs/views_$*.log) > /dev/null 2>&1 \
 	  || { grep -v '^read ' $(CHANNEL)/logs/views_$*.log | tail -30; exit 1; }
 	test -s $@
 

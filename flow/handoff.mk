@@ -87,15 +87,19 @@ handoff_alone_run = (rm -rf $(1) && mkdir -p $(1)/empty && cd $(1) && env -i PAT
   unshare --mount --map-root-user sh -c 'if [ -e $(SIGNOFF_SDC_DIR) ]; then mount --bind $(abspath $(1))/empty $(SIGNOFF_SDC_DIR) || exit 1; fi; \
   exec $(STA) -no_init -no_splash -exit $(ROOT)/scripts/handoff_sdc_compare.tcl')
 
+# Constraints of a level and mode: a speed grade's folder, where it has them, else the base's
+HANDOFF_CONSTRAINTS ?= constraints
+handoff_constraints = $(firstword $(wildcard $(HANDOFF_CONSTRAINTS)/$(1).$(2).sdc) constraints/$(1).$(2).sdc)
+
 # $(call handoff_sdc_rules,LEVEL,MODE,CORNER,SETTINGS,LAYOUT,SPEF,OTHER INPUTS)
 define handoff_sdc_rules
-$(BUILD)/$(1)/handoff_sdc/$(1).$(2).$(3).sdc: constraints/$(1).$(2).sdc scripts/handoff_sdc.tcl $(5) $(6) $(7)
+$(BUILD)/$(1)/handoff_sdc/$(1).$(2).$(3).sdc: $(call handoff_constraints,$(1),$(2)) scripts/handoff_sdc.tcl $(5) $(6) $(7)
 	@mkdir -p $$(@D)
 	$$($(4)) HANDOFF_CORNER=$(3) HANDOFF_PROJECT_SDC=$$(ROOT)/$$< HANDOFF_SPEF=$$(abspath $(6)) HANDOFF_SDC=$$(abspath $$@) \
 	  $$(HANDOFF_OPENROAD_RUN) $$(ROOT)/scripts/handoff_sdc.tcl > $$@.log 2>&1 || { grep -v '^\[INFO' $$@.log | tail -20; exit 1; }
 	@grep '^handoff_sdc:' $$@.log
 
-$(BUILD)/$(1)/handoff_sdc/compare/$(1).$(2).$(3).reference: constraints/$(1).$(2).sdc scripts/handoff_sdc_compare.tcl $(5) $(6) $(7)
+$(BUILD)/$(1)/handoff_sdc/compare/$(1).$(2).$(3).reference: $(call handoff_constraints,$(1),$(2)) scripts/handoff_sdc_compare.tcl $(5) $(6) $(7)
 	@mkdir -p $$(@D)
 	$$($(4)) HANDOFF_ROLE=reference HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_SDC=$$(ROOT)/$$< HANDOFF_SPEF=$$(abspath $(6)) \
 	  HANDOFF_FIGURES=$$(abspath $$@) $$(HANDOFF_OPENROAD_RUN) $$(ROOT)/scripts/handoff_sdc_compare.tcl > $$@.log 2>&1 \
