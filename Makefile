@@ -239,6 +239,9 @@ include flow/eco.mk
 # Hand-off views of both levels for chip integration
 include flow/handoff.mk
 
+# The 120 MHz grade
+include flow/g120.mk
+
 # Proofs that the surviving mutants read as equivalent are equivalent
 .PHONY: prove-mutants
 prove-mutants:

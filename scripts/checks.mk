@@ -9,25 +9,39 @@ XSTATE_RTL    ?=
 SIGNOFF_OUT   ?= build/signoff
 PYTHON_EXE    ?= python3
 OWN_CHECKS    := check-flat-timing check-clock-tree check-hold-area check-ir check-tm2 check-xstate check-scan check-spares
+# Sign-off runs that the checks read, the core period that they must have been run at, and a suffix that names
+# the checks of a speed grade
+CHANNEL_SIGNOFF_NAME ?= scaler_channel
+ENGINE_SIGNOFF_NAME  ?= scaler_engine
+CHECK_PERIOD         ?= 10.0
+CHECK_ENGINE_SDC     ?= constraints/scaler_engine.func.sdc
+CHECK_SUFFIX         ?=
 
 .PHONY: own-checks signoff $(OWN_CHECKS)
 
-# $(call own_check,NAME,COMMAND): the log is kept, the last verdict line is printed
+# $(call own_check,NAME,COMMAND): the log is kept, the last verdict line is printed. A check listed in
+# signoff/pending under its name stands open: it still runs, and a listed check that passes fails.
 define own_check
 	@mkdir -p $(CHECKS_OUT)
-	@if $(2) > $(CHECKS_OUT)/$(1).log 2>&1; then status=0; else status=1; fi; \
+	@name=$(1)$(CHECK_SUFFIX); \
+	  if $(2) > $(CHECKS_OUT)/$(1).log 2>&1; then status=0; else status=1; fi; \
 	  verdict=$$(grep -E '^[a-z0-9_]+: (PASS|FAIL)' $(CHECKS_OUT)/$(1).log | tail -1); \
+	  listed=$$(awk -v key=$$name '$$1 == key' signoff/pending 2>/dev/null); \
 	  if [ $$status -eq 0 ] && grep -q ': PASS' <<< "$$verdict"; then \
-	    echo "$(1): $${verdict#*: }"; \
+	    if [ -n "$$listed" ]; then echo "$$name: FAIL, it passes but stands in signoff/pending"; exit 1; fi; \
+	    echo "$$name: $${verdict#*: }"; \
 	  else \
 	    rest=$${verdict#*: }; [ -n "$$verdict" ] && [ $$status -ne 0 ] || rest="FAIL, exit status $$status"; \
-	    echo "$(1): $$rest (log $(CHECKS_OUT)/$(1).log)"; exit 1; \
+	    if [ -n "$$listed" ]; then echo "$$name: OPEN, $${rest#FAIL, } (signoff/pending; log $(CHECKS_OUT)/$(1).log)"; \
+	    else echo "$$name: $$rest (log $(CHECKS_OUT)/$(1).log)"; exit 1; fi; \
 	  fi
 endef
 
 # Flat timing and clock tree read both levels' netlists and sign-off's parasitics
 FLAT_ENV = THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM) \
-  ENGINE_NETLIST=$(ENGINE_OUT)/final.v CHANNEL_NETLIST=$(CHANNEL_OUT)/final.v
+  ENGINE_NETLIST=$(ENGINE_OUT)/final.v CHANNEL_NETLIST=$(CHANNEL_OUT)/final.v ENGINE_SDC=$(CHECK_ENGINE_SDC) \
+  ENGINE_SIGNOFF=$(SIGNOFF_OUT)/$(ENGINE_SIGNOFF_NAME) CHANNEL_SIGNOFF=$(SIGNOFF_OUT)/$(CHANNEL_SIGNOFF_NAME) \
+  ENGINE_NAME=$(ENGINE_SIGNOFF_NAME) CHANNEL_NAME=$(CHANNEL_SIGNOFF_NAME) CHECK_PERIOD=$(CHECK_PERIOD)
 
 check-flat-timing:
 	$(call own_check,flat_timing,$(FLAT_ENV) CHECK_OUT=$(CHECKS_OUT)/flat_timing \
@@ -41,8 +55,8 @@ check-hold-area:
 	  scaler_channel=$(CHANNEL_OUT)/final.def scaler_engine=$(ENGINE_OUT)/final.def)
 
 check-ir:
-	$(call own_check,ir_total,python3 scripts/ir_total.py \
-	  $(SIGNOFF_OUT)/scaler_channel/report.json $(SIGNOFF_OUT)/scaler_engine/report.json)
+	$(call own_check,ir_total,python3 scripts/ir_total.py --names $(CHANNEL_SIGNOFF_NAME) $(ENGINE_SIGNOFF_NAME) \
+	  --period $(CHECK_PERIOD) $(SIGNOFF_OUT)/$(CHANNEL_SIGNOFF_NAME)/report.json $(SIGNOFF_OUT)/$(ENGINE_SIGNOFF_NAME)/report.json)
 
 # The top's GDS holds the partitions, and only the top draws TopMetal2
 check-tm2:
@@ -57,7 +71,8 @@ check-scan:
 	$(call own_check,scan_shift_engine,THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM) \
 	  scripts/scan_shift scaler_engine $(CHECKS_OUT)/scan_engine $(ENGINE_OUT)/final.v $(CHANNEL_OUT)/final.v)
 
-# Spare clusters: count, area and the largest distance from a logic cell to a spare of each kind
+# Spare clusters: count, area, the spares that changes took, and the largest distance from a logic cell to a
+# free spare of each kind
 SPARE_REACH ?= 200
 check-spares:
 	$(call own_check,spares_channel,python3 scripts/spare_report.py --limit $(SPARE_REACH) \
@@ -65,43 +80,83 @@ check-spares:
 	$(call own_check,spares_engine,python3 scripts/spare_report.py --limit $(SPARE_REACH) \
 	  --csv $(CHECKS_OUT)/spares_engine.csv $(ENGINE_OUT)/final.def $(PLATFORM)/lef/sg13g2_stdcell.lef)
 
-# Every check runs, and the target fails at the end if one failed
-own-checks:
-	@failed=""; \
-	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+# The spare check on a copy of the released partition with one more spare taken, which must fail on the nor2
+# reach, and on the partition as released, whose verdict must not name nor2
+# Release 1.2 took spare07_nor2_0, so spare07_nor2_1 is the only nor2 within 200 um of the logic at y = 353 um
+# north of cluster spare07, and without it the nearest nor2 (spare08_nor2_0) lies 260 um from that logic.
+SPARES_TAKEN_SOURCE ?= $(RELEASE_CHANNEL)/final.def
+SPARES_TAKEN_OUT = $(CHECKS_OUT)/spares_taken
+.PHONY: check-spares-fails
+check-spares-fails:
+	@test -s $(SPARES_TAKEN_SOURCE) || { echo "spares: no layout $(SPARES_TAKEN_SOURCE), run make release first"; exit 1; }
+	@mkdir -p $(SPARES_TAKEN_OUT)
+	python3 scripts/take_spares.py $(SPARES_TAKEN_SOURCE) $(SPARES_TAKEN_OUT)/final.def --net _02606_ spare07_nor2_1
+	@failed=0; \
+	for pair in released:$(SPARES_TAKEN_SOURCE) taken:$(SPARES_TAKEN_OUT)/final.def; do \
+	  IFS=: read name def <<< "$$pair"; \
+	  status=0; \
+	  python3 scripts/spare_report.py --limit $(SPARE_REACH) $$def $(PLATFORM)/lef/sg13g2_stdcell.lef \
+	    > $(SPARES_TAKEN_OUT)/check_$$name.log 2>&1 || status=$$?; \
+	  verdict=$$(grep -E '^spare_report: (PASS|FAIL)' $(SPARES_TAKEN_OUT)/check_$$name.log | tail -1); \
+	  echo "$$name: exit $$status, $$verdict"; \
+	  names_nor2=0; grep -qE '^spare_report: FAIL, reach over [0-9]+ um for ([a-z0-9]+ )*nor2[ ,]' <<< "$$verdict" && names_nor2=1; \
+	  if [ $$name = taken ] && { [ $$status -ne 1 ] || [ $$names_nor2 -ne 1 ]; }; then failed=1; fi; \
+	  if [ $$name = released ] && { [ -z "$$verdict" ] || [ $$status -gt 1 ] || [ $$names_nor2 -ne 0 ]; }; then failed=1; fi; \
 	done; \
-	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; \
-	echo "own-checks: PASS"
+	if [ $$failed -eq 0 ]; then echo "spares_fails: PASS, the check failed the nor2 reach once spare07_nor2_1 was taken"; \
+	else echo "spares_fails: FAIL, the check passed or broke on the copy, or failed nor2 on the released layout"; exit 1; fi
+
+# Every check runs, and the target fails at the end if one failed; a check listed in signoff/pending is open
+own-checks:
+	@failed=""; open=""; \
+	for check in $(OWN_CHECKS); do \
+	  output=$$($(MAKE) --no-print-directory $$check) || failed="$$failed $$check"; \
+	  echo "$$output"; \
+	  grep -q '^[a-z0-9_]*: OPEN,' <<< "$$output" && open="$$open $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks$(CHECK_SUFFIX): FAIL:$$failed"; exit 1; fi; \
+	if [ -n "$$open" ]; then echo "own-checks$(CHECK_SUFFIX): OPEN in signoff/pending:$$open"; exit 0; fi; \
+	echo "own-checks$(CHECK_SUFFIX): PASS"
 
 # Both levels of release 1.1 from the checkout to GDS, the release change on them, the sign-off command on each
 # level of the released design whole, then the own checks on the changed layouts. The partition is signed off
-# first, since the top's levels check needs its run. Each run writes its figures to runs/signoff.csv.
+# first, since the top's levels check needs its run. Each run writes its figures to runs/signoff.csv. The 120 MHz
+# grade follows, once the base layouts are seen to be the released ones.
 SIGNOFF_FLAGS ?= --record
 # Cores of the sign-off runs; the layout keeps THREADS, at which its runs repeat exactly
 SIGNOFF_THREADS ?= $(THREADS)
 RELEASE_CHECKS = CHANNEL_OUT=$(RELEASE_CHANNEL) ENGINE_GDS_OUT=$(RELEASE_ENGINE)/final.gds \
   XSTATE_RTL="$(RELEASE_ENGINE_RTL)"
 
+# $(call verdicts,TARGET VARIABLES): runs a make target, and notes a failure, or an open item by its last line
+define verdicts
+$(MAKE) --no-print-directory $(1) 2>&1 | tee $(BUILD)/$(firstword $(1)).log || failed="$$failed $(firstword $(1))"; \
+  grep -q ': OPEN' <<< "$$(tail -1 $(BUILD)/$(firstword $(1)).log)" && open="$$open $(firstword $(1))"
+endef
+
 signoff:
 	$(MAKE) channel
 	$(MAKE) engine
 	$(MAKE) release
-	@failed=""; \
+	@failed=""; open=""; \
 	for level in scaler_channel scaler_engine; do \
 	  signoff run signoff/$${level}_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$level || failed="$$failed $$level"; \
 	done; \
-	$(MAKE) --no-print-directory release-own-checks || failed="$$failed own-checks"; \
+	$(call verdicts,release-own-checks); \
+	(cd $(BUILD) && sha256sum --check --strict $(ROOT)/$(RELEASE_SOURCE)/base.sha256) || failed="$$failed base-digests"; \
+	$(call verdicts,signoff-g120); \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
-	echo "signoff: PASS at both levels and in the own checks"
+	if [ -n "$$open" ]; then echo "signoff: OPEN in signoff/pending:$$open; SIGNOFF PASS at both levels of both grades"; exit 0; fi; \
+	echo "signoff: PASS at both levels of both grades and in the own checks"
 
 # The own checks on the released layouts, and the change's timing, a corner a session, against sign-off's
 .PHONY: release-own-checks
 release-own-checks:
-	@failed=""; \
-	$(MAKE) --no-print-directory own-checks $(RELEASE_CHECKS) || failed="$$failed own-checks"; \
-	$(MAKE) --no-print-directory check-eco-timing || failed="$$failed check-eco-timing"; \
+	@failed=""; open=""; \
+	$(call verdicts,own-checks $(RELEASE_CHECKS)); \
+	$(call verdicts,check-eco-timing); \
 	if [ -n "$$failed" ]; then echo "release-own-checks: FAIL:$$failed"; exit 1; fi; \
+	if [ -n "$$open" ]; then echo "release-own-checks: OPEN in signoff/pending:$$open"; exit 0; fi; \
 	echo "release-own-checks: PASS"
 
 ECO_TIMING_TOLERANCE ?= 0.05

@@ -6,6 +6,9 @@
 #   ENGINE_SPEF_SLOW, ENGINE_SPEF_FAST   top parasitics (build/signoff/scaler_engine/parasitics/*slow*.spef, *fast*)
 #   CHANNEL_SPEF_SLOW, CHANNEL_SPEF_FAST partition parasitics (build/signoff/scaler_channel/parasitics/...)
 #   ENGINE_SDC                           constraints/scaler_engine.func.sdc
+#   ENGINE_SIGNOFF, CHANNEL_SIGNOFF      sign-off runs whose parasitics are read (build/signoff/scaler_engine, ...)
+#   ENGINE_NAME, CHANNEL_NAME            names that those runs must carry (scaler_engine, scaler_channel)
+#   CHECK_PERIOD                         core period that the constraints must give, in ns (10.0)
 #   FLAT_CORNERS                         corners to load ("slow fast")
 # A caller sets check_name and defines proc stop {text} before sourcing this file.
 
@@ -29,7 +32,7 @@ proc parasitics {level corner} {
   if {[info exists ::env($variable)] && $::env($variable) ne ""} {
     return [readable $::env($variable) "$variable:"]
   }
-  set folder build/signoff/scaler_$level/parasitics
+  set folder [setting [string toupper ${level}]_SIGNOFF build/signoff/scaler_$level]/parasitics
   set found [glob -nocomplain -directory $folder *${corner}*.spef]
   if {[llength $found] != 1} {
     stop "expected one $corner parasitics file in $folder, found [llength $found] (set $variable)"
@@ -41,6 +44,31 @@ set platform [setting PLATFORM_DIR build/platform]
 set engine_netlist [readable [setting ENGINE_NETLIST build/scaler_engine/final.v] "top netlist"]
 set channel_netlist [readable [setting CHANNEL_NETLIST build/scaler_channel/final.v] "partition netlist"]
 set engine_sdc [readable [setting ENGINE_SDC constraints/scaler_engine.func.sdc] "top constraints"]
+set expected_period [setting CHECK_PERIOD 10.0]
+
+# The sign-off runs read must be the ones named, run at the expected core period. The report's first "name" is
+# the run's own, and its figures hold the period.
+foreach level {engine channel} {
+  set folder [setting [string toupper $level]_SIGNOFF build/signoff/scaler_$level]
+  set report [readable $folder/report.json "sign-off report of the $level"]
+  set channel [open $report r]
+  set text [read $channel]
+  close $channel
+  set expected [setting [string toupper $level]_NAME scaler_$level]
+  if {![regexp {"name":\s*"([^"]*)"} $text -> name]} {
+    stop "$report names no run"
+  }
+  if {$name ne $expected} {
+    stop "$report is the report of $name, not of $expected"
+  }
+  if {![regexp {"period_clk_core_ns":\s*(?:\{[^\}]*?"value":\s*)?([-0-9.eE+]+)} $text -> figure]} {
+    stop "$report gives no core period"
+  }
+  if {abs($figure - $expected_period) > 0.0005} {
+    stop "$report was run at a core period of $figure ns, not $expected_period ns"
+  }
+}
+
 set channels {u_channel0 u_channel1 u_channel2 u_channel3}
 set corners [setting FLAT_CORNERS {slow fast}]
 # Cell and SRAM Liberty of each corner; the SRAMs are characterized at -55 C for the fast one
@@ -109,6 +137,10 @@ if {[catch {
   stop "parasitics or constraints could not be read: $message"
 }
 set_propagated_clock [all_clocks]
+set period [get_property [get_clocks clk_core] period]
+if {abs($period - $expected_period) > 0.0005} {
+  stop "$engine_sdc gives clk_core a period of $period ns, not the expected $expected_period ns"
+}
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 
@@ -118,8 +150,8 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-puts [format "%s: %d cells, netlists %s and %s" $check_name [llength [get_cells -hierarchical *]] \
-  $engine_netlist $channel_netlist]
+puts [format "%s: %d cells, netlists %s and %s, clk_core %s ns" $check_name [llength [get_cells -hierarchical *]] \
+  $engine_netlist $channel_netlist $period]
 foreach corner $corners {
   puts "$check_name: $corner parasitics $spef(engine,$corner), $spef(channel,$corner) under $channels"
 }

@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
 """Static IR drop of a partition and the top added per rail, against the specification's 3%.
 
-Usage: python3 scripts/ir_total.py [PARTITION_REPORT TOP_REPORT]
-default: build/signoff/scaler_channel/report.json build/signoff/scaler_engine/report.json
+Usage: python3 scripts/ir_total.py [--names PARTITION TOP] [--period NS] [PARTITION_REPORT TOP_REPORT]
+default: build/signoff/scaler_channel/report.json build/signoff/scaler_engine/report.json, named scaler_channel
+and scaler_engine, at a core period of 10 ns
 """
+import argparse
 import json
 import re
 import sys
@@ -26,7 +28,7 @@ def value(figure):
     return float(figure)
 
 
-def drops(path, expected_name):
+def drops(path, expected_name, expected_period):
     """The worst drop and the drop of each supply net, in percent of the supply."""
     try:
         with open(path) as stream:
@@ -35,6 +37,9 @@ def drops(path, expected_name):
         fail(f"{path} could not be read: {error}")
     if report.get("name") != expected_name and report.get("top") != expected_name:
         fail(f"{path} is the report of {report.get('name')}, not {expected_name}")
+    period = value((report.get("figures") or {}).get("period_clk_core_ns"))
+    if period is None or abs(period - expected_period) > 0.0005:
+        fail(f"{path} was run at a core period of {period} ns, not {expected_period:g} ns")
     check = report.get("checks", {}).get("ir")
     if not isinstance(check, dict):
         fail(f"{path} has no ir check; run sign-off on {expected_name} with the layout checks")
@@ -54,11 +59,16 @@ def drops(path, expected_name):
 
 
 def main():
-    if len(sys.argv) not in (1, 3):
-        fail("usage: ir_total.py [PARTITION_REPORT TOP_REPORT]")
-    paths = sys.argv[1:] or ["build/signoff/scaler_channel/report.json", "build/signoff/scaler_engine/report.json"]
-    partition, partition_nets, partition_status = drops(paths[0], "scaler_channel")
-    top, top_nets, top_status = drops(paths[1], "scaler_engine")
+    parser = argparse.ArgumentParser(add_help=False)
+    parser.add_argument("--names", nargs=2, default=["scaler_channel", "scaler_engine"])
+    parser.add_argument("--period", type=float, default=10.0)
+    parser.add_argument("reports", nargs="*")
+    arguments, unknown = parser.parse_known_args()
+    if unknown or len(arguments.reports) not in (0, 2):
+        fail("usage: ir_total.py [--names PARTITION TOP] [--period NS] [PARTITION_REPORT TOP_REPORT]")
+    paths = arguments.reports or ["build/signoff/scaler_channel/report.json", "build/signoff/scaler_engine/report.json"]
+    partition, partition_nets, partition_status = drops(paths[0], arguments.names[0], arguments.period)
+    top, top_nets, top_status = drops(paths[1], arguments.names[1], arguments.period)
     print(f"ir_total: partition worst {partition:.3f}% (ir check {partition_status}), "
           f"top worst {top:.3f}% (ir check {top_status})")
 

@@ -1,5 +1,5 @@
 # Checks of the channel partition that every layout of it shares
-include = "signoff/scaler_channel.limits.toml"
+include = ["signoff/scaler_channel.limits.toml", "signoff/scaler_channel.common.toml"]
 
 [[mode]]
 name = "func"
@@ -9,26 +9,6 @@ sdc = ["constraints/scaler_channel.func.sdc"]
 name = "shift"
 sdc = ["constraints/scaler_channel.shift.sdc"]
 
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-
-[[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops and chains are added by the layout flow after synthesis"
-
-# The reset in shift: the top's synchronizer is bypassed by scan_mode, so the pin comes straight from the top's
-# reset pin
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n"]
-modes = ["shift"]
-reason = "in shift the tester holds scan_mode high, so the top's reset pin reaches the partition's registers directly and is held inactive while the chains shift"
-
 # Partition port budgets, derived in the floorplan document from the band
 # registers that face the pins
 [[timing.port]]
@@ -37,14 +17,3 @@ input_ns = [-0.3, 1.0]
 output_ns = [-0.3, 1.0]
 driver = "sg13g2_buf_2"
 load_ff = 40
-
-# Unread pins
-[[allow]]
-what = "unread_input"
-names = ["scan_mode"]
-reason = "the partition has no reset synchronizer or test mux of its own; the pin is kept so that every partition copy and its abstract carry the same test interface as the top"
-
-# Power on the top's sustained workload, over its measurement window
-[power]
-from_ns = "window_start_ns"
-to_ns = "window_end_ns"

@@ -1,0 +1,72 @@
+# Scaling channel partition, functional mode, 120 MHz grade
+
+# Core clock
+create_clock -name clk_core -period 8.333 [get_ports clk_core]
+set_clock_uncertainty -setup 0.3 [get_clocks clk_core]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Functional mode: flops take their D inputs and clock gates follow their enables
+set_case_analysis 0 [get_ports scan_en]
+# Functional mode: no test bypass is active
+set_case_analysis 0 [get_ports scan_mode]
+
+# Ports by direction
+set boundary_inputs [get_ports {vin_valid vin_sof vin_eol vin_stream vin_tag vin_data[*] vout_ready
+  cfg_* coef_req coef_write coef_addr[*] coef_wdata[*]}]
+set boundary_outputs [get_ports {vin_ready vout_valid vout_sof vout_eol vout_stream vout_data[*]
+  stat_* coef_ack coef_refused coef_rdata[*]}]
+
+# Drivers and loads of the top's band
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X $boundary_inputs
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports {rst_core_n scan_in[*]}]
+# Clock pin, fed by one buffer of the top's tree
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports clk_core]
+set_load 0.040 $boundary_outputs
+set_load 0.040 [get_ports {scan_out[*]}]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk_core]
+
+# Budgets from the routed top's paths at 8.333 ns, derived in the floorplan document. Inputs arrive this long
+# after the mean clock, and outputs leave the top this much of the period. Few of the top's wires are short.
+set earliest_input 0.0
+set earliest_output -0.1
+
+# Video in and video out
+set_input_delay {*}$core -max 5.4 [get_ports {vin_valid vin_sof vin_eol vin_stream vin_tag vin_data[*]}]
+set_input_delay {*}$core -min $earliest_input [get_ports {vin_valid vin_sof vin_eol vin_stream vin_tag vin_data[*]}]
+set_input_delay {*}$core -max 3.9 [get_ports vout_ready]
+set_input_delay {*}$core -min $earliest_input [get_ports vout_ready]
+set_output_delay {*}$core -max 6.1 [get_ports vin_ready]
+set_output_delay {*}$core -min $earliest_output [get_ports vin_ready]
+set_output_delay {*}$core -max 4.9 [get_ports {vout_valid vout_sof vout_eol vout_stream vout_data[*]}]
+set_output_delay {*}$core -min $earliest_output [get_ports {vout_valid vout_sof vout_eol vout_stream vout_data[*]}]
+
+# Configuration and status
+set_input_delay {*}$core -max 3.1 [get_ports cfg_*]
+set_input_delay {*}$core -min $earliest_input [get_ports cfg_*]
+set_output_delay {*}$core -max 6.9 [get_ports stat_*]
+set_output_delay {*}$core -min $earliest_output [get_ports stat_*]
+
+# Coefficient port
+set_input_delay {*}$core -max 6.1 [get_ports {coef_req coef_write coef_addr[*] coef_wdata[*]}]
+set_input_delay {*}$core -min $earliest_input [get_ports {coef_req coef_write coef_addr[*] coef_wdata[*]}]
+set_output_delay {*}$core -max 6.5 [get_ports {coef_ack coef_refused coef_rdata[*]}]
+set_output_delay {*}$core -min $earliest_output [get_ports {coef_ack coef_refused coef_rdata[*]}]
+
+# Synchronized core reset from the top. The earliest release comes one fast-corner skew ahead of the mean clock,
+# since the top's last synchronizer stage hangs on the same tree.
+set_input_delay {*}$core -max 4.3 [get_ports rst_core_n]
+set_input_delay {*}$core -min -0.2 [get_ports rst_core_n]
+
+# Scan chain ends, fed straight from the top's pins
+set_input_delay {*}$core -max 5.2 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min $earliest_input [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max 6.5 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min $earliest_output [get_ports {scan_out[*]}]

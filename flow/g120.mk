@@ -1,0 +1,100 @@
+# The 120 MHz grade: release 1.2's RTL laid out again from synthesis at an 8.333 ns core clock, in build/g120/.
+# Its constraints, settings and own stage scripts lie in constraints/g120/ and flow/g120/. The base's stage
+# inputs stay as they are, since every grade file is chosen by a variable that the base leaves at its default.
+
+G120 := $(BUILD)/g120
+G120_PERIOD := 8.333
+
+G120_FLAGS = BUILD=$(G120) \
+  CHANNEL_SDC=constraints/g120/scaler_channel.func.sdc ENGINE_SDC=constraints/g120/scaler_engine.func.sdc \
+  CHANNEL_STAGES=flow/g120/scaler_channel ENGINE_STAGES=flow/g120/scaler_engine \
+  CHANNEL_SETTINGS_FILES="flow/scaler_channel/settings.tcl flow/g120/scaler_channel/settings.tcl" \
+  ENGINE_SETTINGS_FILES="flow/scaler_engine/settings.tcl flow/g120/scaler_engine/settings.tcl" \
+  CHANNEL_RTL="$(RELEASE_CHANNEL_RTL)" ENGINE_RTL="$(RELEASE_ENGINE_RTL)"
+
+.PHONY: g120 g120-channel g120-engine
+
+ifeq ($(filter $(G120)/%,$(CHANNEL)),)
+g120: g120-channel g120-engine
+
+g120-channel: $(RELEASE_COPY)/done
+	$(MAKE) --no-print-directory $(G120_FLAGS) channel
+
+g120-engine: g120-channel
+	$(MAKE) --no-print-directory $(G120_FLAGS) engine
+
+# Any target of the grade's layout, as g120/TARGET (g120/place-channel, g120/groute-engine)
+g120/%: $(RELEASE_COPY)/done
+	$(MAKE) --no-print-directory $(G120_FLAGS) $*
+endif
+
+# Design descriptions of the grade: the release's, with the core period, the grade's files and the same bench runs
+G120_DESIGNS := $(G120)/designs/scaler_channel.json $(G120)/designs/scaler_engine.json
+
+.PHONY: g120-designs
+g120-designs: $(RELEASE_COPY)/done
+	@mkdir -p $(G120)/designs
+	@for level in scaler_channel scaler_engine; do \
+	  python3 scripts/grade_designs.py $(RELEASE_BUILD)/$$level.json $(G120_PERIOD) constraints/g120/$$level.func.sdc \
+	    flow/g120/$$level/settings.tcl $(G120)/designs/$$level.json || exit 1; \
+	done
+
+# Sign-off of the grade: both levels by the sign-off command, the partition first, since the top's levels check
+# reads its run, then the own checks on the grade's layouts and sign-off runs
+G120_CHECKS = CHECKS_OUT=$(BUILD)/checks/g120 CHANNEL_OUT=$(G120)/scaler_channel ENGINE_OUT=$(G120)/scaler_engine \
+  ENGINE_GDS_OUT=$(G120)/scaler_engine/final.gds XSTATE_RTL="$(RELEASE_ENGINE_RTL)" \
+  CHANNEL_SIGNOFF_NAME=scaler_channel_g120 ENGINE_SIGNOFF_NAME=scaler_engine_g120 CHECK_PERIOD=$(G120_PERIOD) \
+  CHECK_ENGINE_SDC=constraints/g120/scaler_engine.func.sdc CHECK_SUFFIX=_g120
+
+.PHONY: signoff-g120 own-checks-g120
+signoff-g120:
+	$(MAKE) --no-print-directory g120 g120-designs
+	@failed=""; open=""; \
+	for level in scaler_channel_g120 scaler_engine_g120; do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$level || failed="$$failed $$level"; \
+	done; \
+	$(call verdicts,own-checks-g120); \
+	if [ -n "$$failed" ]; then echo "signoff-g120: FAIL:$$failed"; exit 1; fi; \
+	if [ -n "$$open" ]; then echo "signoff-g120: OPEN in signoff/pending:$$open"; exit 0; fi; \
+	echo "signoff-g120: PASS at both levels and in the own checks"
+
+own-checks-g120:
+	$(MAKE) --no-print-directory own-checks $(G120_CHECKS)
+
+# Hand-off views of the grade, in build/g120/handoff/, with the same model and constraint checks as the base's
+.PHONY: handoff-g120
+handoff-g120: $(RELEASE_COPY)/done
+	$(MAKE) --no-print-directory $(G120_FLAGS) HANDOFF_CHANNEL=$(G120)/scaler_channel \
+	  HANDOFF_CHANNEL_VIEWS=$(G120)/scaler_channel/views HANDOFF_ENGINE_GDS=$(G120)/scaler_engine/final.gds \
+	  TOP_VIEWS=$(G120)/scaler_engine/views HANDOFF_CONSTRAINTS=constraints/g120 handoff
+
+# Pictures of the grade's routed levels, beside the base's
+.PHONY: pictures-g120
+pictures-g120: doc/images/scaler_engine_g120.png doc/images/scaler_channel_g120.png
+
+doc/images/scaler_engine_g120.png: $(G120)/scaler_engine/final.gds $(G120)/scaler_channel/final.gds scripts/layout_picture.py
+	$(PICTURE_PYTHON) scripts/layout_picture.py engine $(G120)/scaler_engine/final.def \
+	  --partition-def $(G120)/scaler_channel/final.def --lef $(PICTURE_LEFS) $(G120)/scaler_channel/views/scaler_channel.lef \
+	  --pin-group vin "video in" --pin-group vout "video out" --pin-group reg_ "register port" \
+	  --pin-group clk_core clk_core --png $@
+
+doc/images/scaler_channel_g120.png: $(G120)/scaler_channel/final.gds scripts/layout_picture.py
+	$(PICTURE_PYTHON) scripts/layout_picture.py partition $(G120)/scaler_channel/final.def --lef $(PICTURE_LEFS) --width 700 --png $@
+
+# Partition port budgets as the grade's routed top gives them, a corner a session, on the top's wires scaled as
+# sign-off scales them (the floorplan document's budget table)
+G120_BUDGETS := $(G120)/budgets
+.PHONY: g120-budgets
+g120-budgets: $(G120)/scaler_engine/final.gds
+	@mkdir -p $(G120_BUDGETS)
+	$(foreach corner,slow_1p08V_125C fast_1p32V_m40C,\
+	  awk -v scale=$(call rc_scale,$(corner)) '!done && /^\*C_UNIT / { $$2 = $$2 * scale; done = 1 } { print } END { exit !done }' \
+	    $(G120)/scaler_engine/final.spef > $(G120_BUDGETS)/engine_$(corner).spef$(newline)\
+	  PLATFORM_DIR=$(ROOT)/$(G120)/platform BUDGET_VIEWS=$(abspath $(G120))/scaler_channel/views BUDGET_CORNER=$(corner) \
+	    BUDGET_DEF=$(abspath $(G120))/scaler_engine/final.def BUDGET_SPEF=$(abspath $(G120_BUDGETS))/engine_$(corner).spef \
+	    BUDGET_SDC=$(ROOT)/constraints/g120/scaler_engine.func.sdc BUDGET_OUT=$(abspath $(G120_BUDGETS))/$(corner).csv \
+	    $(HANDOFF_OPENROAD_RUN) $(ROOT)/scripts/partition_budgets.tcl > $(G120_BUDGETS)/$(corner).log 2>&1 \
+	    || { grep -v '^\[INFO' $(G120_BUDGETS)/$(corner).log | tail -20; exit 1; }$(newline)\
+	  @grep '^partition_budgets:' $(G120_BUDGETS)/$(corner).log$(newline))
+	python3 scripts/budget_table.py $(G120_BUDGETS)/slow_1p08V_125C.csv $(G120_BUDGETS)/fast_1p32V_m40C.csv \
+	  | tee $(G120_BUDGETS)/table.txt
