@@ -223,3 +223,68 @@ reviewed in the same way before the change was made.
        on a line's first pixel while that line's stream is inside a frame,
        raises the error.
      - ``sof_stream_flag`` and ``sof_stream_start`` (in the ``errors`` run).
+
+Findings on the release 1.3 plan
+================================
+
+Release 1.3 adds a 120 MHz grade of the engine (``g120``), laid out again
+from synthesis at an 8.333 ns core clock beside the released 100 MHz base.
+Its plan was reviewed in the same way, with the base's routed layouts timed at
+8.333 ns as the concrete cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - G1
+     - The partition's coefficient, status and select budgets assume short
+       wires between registers that the top does not have: ``coef_wdata``
+       reaches ``u_channel3`` about 6.8 ns after the partition's mean clock,
+       and the ``held_rdata`` paths were missing from the plan.
+     - high
+     - The grade's budgets are taken from the routed top's paths at 8.333 ns
+       (``make g120-budgets``), interface by interface, with margin. The top
+       repairs its long nets at the grade's clock.
+     - Runs r13 and r14: the budget table in the floorplan document, SIGNOFF
+       PASS at both levels of the grade, and the own flat timing at 8.333 ns.
+   * - G2
+     - Reset release fails at both levels at 8.333 ns. The partition's window
+       of -0.6 to 3.5 ns has no period term and forces 1.84 ns of delay cells
+       onto the reset tree.
+     - high
+     - The release is budgeted across both levels: the latest arrival from
+       the routed top, the earliest one fast-corner skew ahead of the mean
+       clock (-0.2 ns), so no delay cells are needed.
+     - Recovery and removal at both levels in r14, and flat.
+   * - G3
+     - The partition's functional-mode scan ports fail their 5.5 ns budgets
+       at 8.333 ns, while the top keeps about +0.35 ns on the same chains.
+     - medium
+     - Budgets derived again from the routed top, with the earliest arrivals
+       of the functional mode carried into the grade's shift constraints.
+     - Shift-mode hold and setup at both levels in r14; the own scan shift
+       simulation on the grade's netlists.
+   * - G4
+     - Grade edits in the base's flow files or constraints change the base
+       stages' inputs, rebuild release 1.1 and can break release 1.2's
+       change, which connects by generated names.
+     - high
+     - The grade's constraints, settings and stage scripts are its own files
+       in ``constraints/g120/`` and ``flow/g120/``, chosen by make variables
+       whose defaults leave the base's stage inputs as they were.
+     - Every stage-input digest of the base equal to release 1.2's, and
+       ``make signoff`` checks the base DEF digests before the grade.
+   * - G5
+     - The own checks read the base's reports, parasitics and 10 ns
+       constraints by default, so a grade run could pass on the base's data.
+     - high
+     - The grade has its own check targets, and the checks fail on a sign-off
+       report whose name or core period is not the expected one, and on
+       constraints with another core period.
+     - ``make own-checks-g120``, and the checks seen failing on the base's
+       runs with the grade's period (r13).

@@ -10,7 +10,8 @@ G120_FLAGS = BUILD=$(G120) \
   CHANNEL_STAGES=flow/g120/scaler_channel ENGINE_STAGES=flow/g120/scaler_engine \
   CHANNEL_SETTINGS_FILES="flow/scaler_channel/settings.tcl flow/g120/scaler_channel/settings.tcl" \
   ENGINE_SETTINGS_FILES="flow/scaler_engine/settings.tcl flow/g120/scaler_engine/settings.tcl" \
-  CHANNEL_RTL="$(RELEASE_CHANNEL_RTL)" ENGINE_RTL="$(RELEASE_ENGINE_RTL)"
+  CHANNEL_RTL="$(RELEASE_CHANNEL_RTL)" ENGINE_RTL="$(RELEASE_ENGINE_RTL)" \
+  ENGINE_FINISH_INPUTS="constraints/g120/scaler_engine.func.sdc flow/scaler_engine/settings.tcl flow/g120/scaler_engine/settings.tcl flow/common/eco.tcl flow/scaler_engine/constraints.tcl flow/common/rc.tcl flow/common/layers.tcl flow/common/views.tcl"
 
 .PHONY: g120 g120-channel g120-engine
 
@@ -81,20 +82,8 @@ doc/images/scaler_engine_g120.png: $(G120)/scaler_engine/final.gds $(G120)/scale
 doc/images/scaler_channel_g120.png: $(G120)/scaler_channel/final.gds scripts/layout_picture.py
 	$(PICTURE_PYTHON) scripts/layout_picture.py partition $(G120)/scaler_channel/final.def --lef $(PICTURE_LEFS) --width 700 --png $@
 
-# Partition port budgets as the grade's routed top gives them, a corner a session, on the top's wires scaled as
-# sign-off scales them (the floorplan document's budget table)
-G120_BUDGETS := $(G120)/budgets
+
+# Partition port budgets as the grade's routed top gives them (the floorplan document's budget table)
 .PHONY: g120-budgets
 g120-budgets: $(G120)/scaler_engine/final.gds
-	@mkdir -p $(G120_BUDGETS)
-	$(foreach corner,slow_1p08V_125C fast_1p32V_m40C,\
-	  awk -v scale=$(call rc_scale,$(corner)) '!done && /^\*C_UNIT / { $$2 = $$2 * scale; done = 1 } { print } END { exit !done }' \
-	    $(G120)/scaler_engine/final.spef > $(G120_BUDGETS)/engine_$(corner).spef$(newline)\
-	  PLATFORM_DIR=$(ROOT)/$(G120)/platform BUDGET_VIEWS=$(abspath $(G120))/scaler_channel/views BUDGET_CORNER=$(corner) \
-	    BUDGET_DEF=$(abspath $(G120))/scaler_engine/final.def BUDGET_SPEF=$(abspath $(G120_BUDGETS))/engine_$(corner).spef \
-	    BUDGET_SDC=$(ROOT)/constraints/g120/scaler_engine.func.sdc BUDGET_OUT=$(abspath $(G120_BUDGETS))/$(corner).csv \
-	    $(HANDOFF_OPENROAD_RUN) $(ROOT)/scripts/partition_budgets.tcl > $(G120_BUDGETS)/$(corner).log 2>&1 \
-	    || { grep -v '^\[INFO' $(G120_BUDGETS)/$(corner).log | tail -20; exit 1; }$(newline)\
-	  @grep '^partition_budgets:' $(G120_BUDGETS)/$(corner).log$(newline))
-	python3 scripts/budget_table.py $(G120_BUDGETS)/slow_1p08V_125C.csv $(G120_BUDGETS)/fast_1p32V_m40C.csv \
-	  | tee $(G120_BUDGETS)/table.txt
+	$(call partition_budgets,$(G120)/scaler_engine,$(G120)/scaler_channel/views,constraints/g120/scaler_engine.func.sdc,$(G120)/platform,$(G120)/budgets)

@@ -193,3 +193,23 @@ $(HANDOFF)/%/parasitics.txt: $(BUILD)/platform.done flow/handoff.mk
 handoff: $(CHANNEL_HANDOFF) $(ENGINE_HANDOFF) handoff-compare handoff-sdc-compare
 	rm -f $(foreach level,scaler_channel scaler_engine,$(HANDOFF)/$(level)/$(level).func.sdc $(HANDOFF)/$(level)/$(level).shift.sdc)
 	@ls -l $(HANDOFF)/scaler_channel $(HANDOFF)/scaler_engine
+
+# Partition port budgets as a routed top gives them, a corner a session, on the top's wires scaled as sign-off
+# scales them: $(call partition_budgets,TOP,PARTITION VIEWS,SDC,PLATFORM,OUT)
+define partition_budgets
+	@mkdir -p $(5)
+	$(foreach corner,slow_1p08V_125C fast_1p32V_m40C,\
+	  awk -v scale=$(call rc_scale,$(corner)) '!done && /^\*C_UNIT / { $$2 = $$2 * scale; done = 1 } { print } END { exit !done }' \
+	    $(1)/final.spef > $(5)/engine_$(corner).spef$(newline)\
+	  PLATFORM_DIR=$(ROOT)/$(4) BUDGET_VIEWS=$(abspath $(2)) BUDGET_CORNER=$(corner) BUDGET_DEF=$(abspath $(1))/final.def \
+	    BUDGET_SPEF=$(abspath $(5))/engine_$(corner).spef BUDGET_SDC=$(ROOT)/$(3) BUDGET_OUT=$(abspath $(5))/$(corner).csv \
+	    $(HANDOFF_OPENROAD_RUN) $(ROOT)/scripts/partition_budgets.tcl > $(5)/$(corner).log 2>&1 \
+	    || { grep -v '^\[INFO' $(5)/$(corner).log | tail -20; exit 1; }$(newline)\
+	  @grep '^partition_budgets:' $(5)/$(corner).log$(newline))
+	python3 scripts/budget_table.py $(5)/slow_1p08V_125C.csv $(5)/fast_1p32V_m40C.csv | tee $(5)/table.txt
+endef
+
+# The released top's own figures, against the base's budget table
+.PHONY: budgets
+budgets: $(HANDOFF_ENGINE_GDS)
+	$(call partition_budgets,$(ENGINE),$(HANDOFF_CHANNEL_VIEWS),$(ENGINE_SDC),$(BUILD)/platform,$(BUILD)/budgets)

@@ -7,6 +7,8 @@ ENGINE_VIEWS ?= $(CHANNEL)/views
 ENGINE_VIEW_FILES = $(ENGINE_VIEWS)/scaler_channel.lef $(ENGINE_VIEWS)/scaler_channel_slow_1p08V_125C.lib \
   $(ENGINE_VIEWS)/scaler_channel_fast_1p32V_m40C.lib
 ENGINE_PARTITION_GDS ?= $(CHANNEL)/final.gds
+# Further inputs of the finish stage, where a grade's own finish stage reads constraints and settings
+ENGINE_FINISH_INPUTS ?=
 
 ENGINE_FLOW := flow/common/views.tcl flow/common/rc.tcl flow/common/tracks.tcl flow/common/layers.tcl \
   flow/common/checks.tcl flow/common/geometry.tcl flow/common/scan.tcl flow/common/spares.tcl $(ENGINE_SETTINGS_FILES)
@@ -77,7 +79,7 @@ $(ENGINE)/synth.v: $(ENGINE)/synth/synth.v
 	cp $< $@
 
 $(ENGINE)/finish.inputs: $(ENGINE)/6_route.odb $(ENGINE_PARTITION_GDS) FORCE
-	$(call stage_inputs,$(ENGINE)/6_route.def $(ENGINE_VIEW_FILES) $(ENGINE_PARTITION_GDS) $(call engine_stage,finish) flow/common/gds.py tools/tools.mk)
+	$(call stage_inputs,$(ENGINE)/6_route.def $(ENGINE_VIEW_FILES) $(ENGINE_PARTITION_GDS) $(call engine_stage,finish) flow/common/gds.py tools/tools.mk $(ENGINE_FINISH_INPUTS))
 
 ENGINE_LEFS = $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(abspath $(ENGINE_VIEWS))/scaler_channel.lef
 ENGINE_GDS  = $(PLATFORM)/gds/sg13g2_stdcell.gds $(patsubst %,$(PLATFORM)/gds/%.gds,$(MACROS)) $(abspath $(ENGINE_PARTITION_GDS))
