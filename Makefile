@@ -23,6 +23,11 @@ CHANNEL_RTL  ?= $(filter-out $(patsubst %,rtl/%.sv,$(ENGINE_UNITS)),$(ENGINE_RTL
 CHANNEL_SDC ?= constraints/scaler_channel.func.sdc
 ENGINE_SDC  ?= constraints/scaler_engine.func.sdc
 
+# Environment and floorplan inputs that a grade's own stages add
+FLOW_EXTRA_ENV ?=
+CHANNEL_FLOORPLAN_INPUTS ?=
+ENGINE_FLOORPLAN_INPUTS ?=
+
 # Settings and stage scripts of each level. A speed grade names its own folder, which holds its settings and any
 # stage script of its own; a stage without one runs the level's.
 CHANNEL_STAGES ?= flow/scaler_channel
@@ -91,7 +96,7 @@ $(ENGINE)/synth/synth.v: $(ENGINE)/synth.inputs
 CHANNEL_FLOW := flow/common/views.tcl flow/common/rc.tcl flow/common/tracks.tcl flow/common/layers.tcl \
   flow/common/checks.tcl flow/common/geometry.tcl flow/common/scan.tcl flow/common/spares.tcl $(CHANNEL_SETTINGS_FILES)
 CHANNEL_ENV = PLATFORM_DIR=$(PLATFORM) FLOW_DIR=$(ROOT)/flow FLOW_SETTINGS=$(ROOT)/$(CHANNEL_SETTINGS) \
-  FLOW_NETLIST=$(ROOT)/$(CHANNEL)/synth/synth.v FLOW_SDC=$(ROOT)/$(CHANNEL_SDC) FLOW_OUT=$(ROOT)/$(CHANNEL)
+  FLOW_NETLIST=$(ROOT)/$(CHANNEL)/synth/synth.v FLOW_SDC=$(ROOT)/$(CHANNEL_SDC) FLOW_OUT=$(ROOT)/$(CHANNEL) $(FLOW_EXTRA_ENV)
 
 define layout
 	@mkdir -p $(CHANNEL)/logs
@@ -111,7 +116,7 @@ endef
 place-channel: $(CHANNEL)/3_place.odb
 
 $(CHANNEL)/floorplan.inputs: $(CHANNEL)/synth/synth.v FORCE
-	$(call stage_inputs,$(CHANNEL)/synth/synth.v $(CHANNEL_SDC) $(CHANNEL_FLOW) $(call channel_stage,floorplan) $(call channel_stage,pdn) tools/tools.mk $(BUILD)/platform.done,$(MACROS))
+	$(call stage_inputs,$(CHANNEL)/synth/synth.v $(CHANNEL_SDC) $(CHANNEL_FLOW) $(call channel_stage,floorplan) $(call channel_stage,pdn) tools/tools.mk $(BUILD)/platform.done $(CHANNEL_FLOORPLAN_INPUTS),$(MACROS))
 
 $(CHANNEL)/1_floorplan.odb: $(CHANNEL)/floorplan.inputs
 	$(call layout,$(call channel_stage,floorplan),1_floorplan)

@@ -1,6 +1,7 @@
-# The 120 MHz grade: release 1.2's RTL laid out again from synthesis at an 8.333 ns core clock, in build/g120/.
-# Its constraints, settings and own stage scripts lie in constraints/g120/ and flow/g120/. The base's stage
-# inputs stay as they are, since every grade file is chosen by a variable that the base leaves at its default.
+# The 120 MHz grade: release 1.2's RTL laid out again from synthesis at an 8.333 ns core clock, in build/g120/,
+# with the base's outlines and pins. Its constraints, settings and own stage scripts lie in constraints/g120/ and
+# flow/g120/. The base's stage inputs stay as they are, since every grade file is chosen by a variable that the
+# base leaves at its default.
 
 G120 := $(BUILD)/g120
 G120_PERIOD := 8.333
@@ -11,6 +12,9 @@ G120_FLAGS = BUILD=$(G120) \
   CHANNEL_SETTINGS_FILES="flow/scaler_channel/settings.tcl flow/g120/scaler_channel/settings.tcl" \
   ENGINE_SETTINGS_FILES="flow/scaler_engine/settings.tcl flow/g120/scaler_engine/settings.tcl" \
   CHANNEL_RTL="$(RELEASE_CHANNEL_RTL)" ENGINE_RTL="$(RELEASE_ENGINE_RTL)" \
+  FLOW_EXTRA_ENV="BASE_PINS_CHANNEL=$(ROOT)/$(CHANNEL)/1_floorplan.def BASE_PINS_ENGINE=$(ROOT)/$(ENGINE)/1_floorplan.def" \
+  CHANNEL_FLOORPLAN_INPUTS="$(CHANNEL)/1_floorplan.def flow/g120/base_pins.tcl" \
+  ENGINE_FLOORPLAN_INPUTS="$(ENGINE)/1_floorplan.def flow/g120/base_pins.tcl" \
   ENGINE_FINISH_INPUTS="constraints/g120/scaler_engine.func.sdc flow/scaler_engine/settings.tcl flow/g120/scaler_engine/settings.tcl flow/common/eco.tcl flow/scaler_engine/constraints.tcl flow/common/rc.tcl flow/common/layers.tcl flow/common/views.tcl"
 
 .PHONY: g120 g120-channel g120-engine
@@ -18,14 +22,15 @@ G120_FLAGS = BUILD=$(G120) \
 ifeq ($(filter $(G120)/%,$(CHANNEL)),)
 g120: g120-channel g120-engine
 
-g120-channel: $(RELEASE_COPY)/done
+# The grade's pins are placed where the base's floorplans put them
+g120-channel: $(RELEASE_COPY)/done $(CHANNEL)/1_floorplan.odb
 	$(MAKE) --no-print-directory $(G120_FLAGS) channel
 
-g120-engine: g120-channel
+g120-engine: g120-channel $(ENGINE)/1_floorplan.odb
 	$(MAKE) --no-print-directory $(G120_FLAGS) engine
 
 # Any target of the grade's layout, as g120/TARGET (g120/place-channel, g120/groute-engine)
-g120/%: $(RELEASE_COPY)/done
+g120/%: $(RELEASE_COPY)/done $(CHANNEL)/1_floorplan.odb $(ENGINE)/1_floorplan.odb
 	$(MAKE) --no-print-directory $(G120_FLAGS) $*
 endif
 

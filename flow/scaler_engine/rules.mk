@@ -14,7 +14,7 @@ ENGINE_FLOW := flow/common/views.tcl flow/common/rc.tcl flow/common/tracks.tcl f
   flow/common/checks.tcl flow/common/geometry.tcl flow/common/scan.tcl flow/common/spares.tcl $(ENGINE_SETTINGS_FILES)
 ENGINE_ENV = PLATFORM_DIR=$(PLATFORM) FLOW_DIR=$(ROOT)/flow FLOW_SETTINGS=$(ROOT)/$(ENGINE_SETTINGS) \
   FLOW_NETLIST=$(ROOT)/$(ENGINE)/synth/synth.v FLOW_SDC=$(ROOT)/$(ENGINE_SDC) FLOW_OUT=$(ROOT)/$(ENGINE) \
-  FLOW_BLOCK_VIEWS=$(abspath $(ENGINE_VIEWS))
+  FLOW_BLOCK_VIEWS=$(abspath $(ENGINE_VIEWS)) $(FLOW_EXTRA_ENV)
 
 # $(call engine_layout,SCRIPT,LOG)
 define engine_layout
@@ -28,7 +28,7 @@ engine: finish-engine
 floorplan-engine: $(ENGINE)/1_floorplan.odb
 
 $(ENGINE)/floorplan.inputs: $(ENGINE)/synth/synth.v $(ENGINE_VIEW_FILES) FORCE
-	$(call stage_inputs,$(ENGINE)/synth/synth.v $(ENGINE_SDC) $(ENGINE_VIEW_FILES) $(ENGINE_FLOW) $(call engine_stage,floorplan) $(call engine_stage,pins) $(call engine_stage,pdn) tools/tools.mk $(BUILD)/platform.done)
+	$(call stage_inputs,$(ENGINE)/synth/synth.v $(ENGINE_SDC) $(ENGINE_VIEW_FILES) $(ENGINE_FLOW) $(call engine_stage,floorplan) $(call engine_stage,pins) $(call engine_stage,pdn) tools/tools.mk $(BUILD)/platform.done $(ENGINE_FLOORPLAN_INPUTS))
 
 $(ENGINE)/1_floorplan.odb: $(ENGINE)/floorplan.inputs
 	$(call engine_layout,$(call engine_stage,floorplan),1_floorplan)

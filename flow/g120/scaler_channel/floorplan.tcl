@@ -7,6 +7,7 @@ source $::env(FLOW_DIR)/common/checks.tcl
 source $::env(FLOW_DIR)/common/geometry.tcl
 source $::env(FLOW_DIR)/common/scan.tcl
 source $::env(FLOW_DIR)/common/spares.tcl
+source $::env(FLOW_DIR)/g120/base_pins.tcl
 
 read_verilog $::env(FLOW_NETLIST)
 link_design $block_name
@@ -139,47 +140,8 @@ foreach keepout $keepouts {
 cut_rows
 check_macros
 
-# Pins: the clock at the middle of the south edge, the interfaces in order on either side
-set clock_x [snap_down [expr {$die_x1 / 2}] $site_width]
-place_pin -pin_name $clock_port -layer $pin_layer -location [list $clock_x 0] -force_to_die_boundary
-set groups {}
-set total 0
-foreach {group patterns} $pin_groups {
-  set ports {}
-  foreach pattern $patterns {
-    foreach term [$block getBTerms] {
-      if {[string match $pattern [$term getName]] && [$term getName] ne $clock_port} {
-        lappend ports [$term getName]
-      }
-    }
-  }
-  if {[llength $ports] == 0} {
-    error "pin group $group matches no port"
-  }
-  lappend groups $group [lsort -dictionary -unique $ports]
-  incr total [llength [lsort -unique $ports]]
-}
-set unplaced [expr {[llength [$block getBTerms]] - 1 - $total}]
-if {$unplaced != 0} {
-  error "$unplaced ports belong to no pin group"
-}
-set edge_start [expr {$core_x0 + 10.0}]
-set edge_span [expr {$core_width - 20.0}]
-set position $edge_start
-foreach {group ports} $groups {
-  set span [expr {$edge_span * [llength $ports] / $total}]
-  set_io_pin_constraint -pin_names $ports -region [format "bottom:%.2f-%.2f" $position [expr {$position + $span}]]
-  set position [expr {$position + $span}]
-}
-place_pins -hor_layers Metal3 -ver_layers $pin_layer -min_distance 2 -min_distance_in_tracks
-foreach term [$block getBTerms] {
-  foreach pin [$term getBPins] {
-    set box [$pin getBBox]
-    if {[$box yMin] != 0} {
-      error "pin [$term getName] is not on the south edge"
-    }
-  }
-}
+# Pins where the base put them, so that the grade's abstract has the base's pins
+place_base_pins $::env(BASE_PINS_CHANNEL)
 
 # Scan flops now, before the grid
 scan_swap $scan_twins $scan_enable_port
