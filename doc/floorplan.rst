@@ -309,13 +309,21 @@ alone.
 
 ``scripts/spare_report.py`` (``make check-spares``) reads each level's final DEF and measures the count, the
 area and the largest Manhattan distance, cell centre to cell centre, from every logic cell (fill and antenna
-cells aside) to the nearest spare of each kind. It fails above 200 um, when a cluster lacks a kind, when a
-spare is not fixed, or when the DEF holds no spares, as the release 1.0 DEF showed.
+cells aside) to the nearest free spare of each kind. A spare counts as taken once any of its pins is on a
+net other than its cluster's tie nets and the supplies (a spare flop's clock and scan pins aside), and
+taken spares are listed by kind. The check fails above 200 um, when a cluster lacks a kind, when a spare
+is not fixed, when a pin or net cannot be read, or when the DEF holds no spares, as the release 1.0 DEF
+showed.
 
 Release 1.2 took four spares of the partition's cluster ``spare07`` in the south region: a nor2, a nand2,
-an inverter and its only o21ai (record r12). The check measures the reach to every spare by its name, taken
-or free, so on the changed layout its figure for the o21ai kind around that cluster is shorter than the
-reach to a free one.
+an inverter and its only o21ai (record r12). Release 1.2's check still counted spares by name, taken or
+free, and gave 189.5 um. Counted as taken, the o21ai kind now reaches 260.9 um: 137 cells north of
+``spare07`` (the farthest is ``rebuffer1475``) have no other o21ai within 200 um, and the nearest free one
+is ``spare06_o21ai_0``. A metal-only release cannot add a spare, so this miss stands in
+``signoff/pending``. ``make check-spares-fails`` takes one more spare of that cluster (``spare07_nor2_1``,
+the only nor2 left within reach of the same cells) in a copy of the released DEF, and passes only when the
+check fails that copy on the nor2 reach. Any kind that ``spare07`` holds once is now one change away from
+the same miss there.
 
 Clocking
 --------
@@ -437,6 +445,18 @@ input side after the pin and on the output side ahead of it, and the band needs 
 boundary. At the fast corner a pin register may need up to 0.5 ns of added delay, about one or two delay
 cells for each of the 353 boundary bits, or 2 to 3% of the partition's cell area against the 10% limit.
 
+The premise of short wires holds for the video and configuration bits that face their band register, but
+not for the coefficient bus, the coefficient and status replies and the stream selects, which cross much of
+the band to and from the register file in its middle. ``make budgets`` times the released top, a corner a
+session on sign-off's scaled wires, and reports each interface's latest arrival after the partition's mean
+clock and the share of the period that the top takes after an output (``scripts/partition_budgets.tcl``).
+On release 1.2 at slow, ``coef_wdata`` reaches ``u_channel3`` 7.00 ns after its mean clock, video in
+4.25 ns, ``vout_ready`` 3.44 ns and the configuration 2.60 ns, and the top takes 6.66 ns after
+``coef_refused``, 6.61 ns after the status and 6.11 ns after ``vin_ready``. The reset arrives 3.70 ns after,
+over its 3.5 ns budget. The 100 MHz layouts still meet timing flat and at each level, because the
+partition's side of these paths is a register at the pin, but the partition's budgets do not bound them.
+The 120 MHz grade takes its budgets from the routed top instead.
+
 Three partition inputs do not come from band registers:
 
 .. list-table:: Other partition ports
@@ -456,6 +476,134 @@ Three partition inputs do not come from band registers:
    * - ``scan_in``, ``scan_out``
      - -0.7 to 5.5
      - the top's 4.0 ns budget, up to 0.5 ns from the south edge to the partition, and 0.7 ns of skew
+
+120 MHz grade
+-------------
+
+The grade runs ``clk_core`` at 8.333 ns, with the register port at 20 ns and shift at 40 ns as in the base.
+It keeps the base's outlines, macro placement, partition placement, pins, power grid and spare scheme, and is
+laid out again from synthesis at the faster clock from release 1.2's RTL. The partition's floorplan takes the
+base's core height instead of sizing it from the cells, so its starting utilization is 51.6% (359,741 um2
+of cells with flops as scan twins), against 51.8% in the base.
+
+The grade's files lie apart from the base's, so that no stage input of the base changes. Make picks them
+by variables whose defaults are the base's (``flow/g120.mk``).
+
+.. list-table:: Files of the grade
+   :header-rows: 1
+
+   * - file
+     - differs from the base in
+   * - ``constraints/g120/scaler_channel.func.sdc``
+     - period, port budgets from the routed top
+   * - ``constraints/g120/scaler_channel.shift.sdc``
+     - the functional mode's earliest arrivals on the partition's ports
+   * - ``constraints/g120/scaler_engine.func.sdc``
+     - period, crossing bounds of 8.333 ns, a 0.6 ns transition limit on data paths
+   * - ``flow/g120/scaler_channel/``
+     - core height, scan enable delay, port buffers in placement, setup repair that keeps buffers
+   * - ``flow/g120/scaler_engine/``
+     - scan enable delay, a finish stage that sizes up drivers over the transition limit
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+The budgets come from the routed top at 8.333 ns (``make g120-budgets``). The top's share of a path floats
+with the slack it has, so the first measurement, on a top with the base's budgets, was taken with margin,
+and the long nets of the top were then held under a transition limit so that they get repeaters whether or
+not their path is late. The earliest arrivals at the fast corner were all after the mean clock, so inputs
+take a minimum of 0 and outputs -0.1 ns, in both modes.
+
+.. list-table:: Partition budgets of the grade (ns), and the routed top of run r14
+   :header-rows: 1
+
+   * - interface
+     - budget max
+     - budget min
+     - top, latest at slow
+     - top, earliest at fast
+   * - video in
+     - 5.4
+     - 0.0
+     - 3.00
+     - 0.13
+   * - ``vin_ready``
+     - 6.1
+     - -0.1
+     - 4.88
+     - 0.25
+   * - ``vout_ready``
+     - 3.9
+     - 0.0
+     - 2.50
+     - 0.13
+   * - video out
+     - 4.9
+     - -0.1
+     - 3.63
+     - 0.14
+   * - configuration
+     - 3.1
+     - 0.0
+     - 1.96
+     - 0.12
+   * - status
+     - 6.9
+     - -0.1
+     - 5.96
+     - 0.26
+   * - coefficient request and data
+     - 6.1
+     - 0.0
+     - 4.83
+     - 0.20
+   * - coefficient reply
+     - 6.5
+     - -0.1
+     - 5.75
+     - 0.35
+   * - ``rst_core_n``
+     - 4.3
+     - -0.2
+     - 3.54
+     - 0.96
+   * - ``scan_in``
+     - 5.2
+     - 0.0
+     - 4.53
+     - 0.05
+   * - ``scan_out``
+     - 6.5
+     - -0.1
+     - 5.22
+     - 0.10
+
+For an output the figure is the share of the period that the top takes after the pin, which is what the
+partition's output delay stands for. The partition then has 8.033 ns less the budget for its own side: 1.1 ns
+from the status registers to their pins, which sit next to them.
+
+The reset is budgeted across both levels. Its latest arrival is the top's synchronizer and the repeated
+net along the band, and its earliest is one fast-corner skew ahead of the mean clock, since the
+synchronizer's last stage hangs on the same tree. The base's -0.6 ns had forced 1.84 ns of delay cells onto
+the partition's reset tree, which then missed recovery at 8.333 ns; at -0.2 ns no delay cell is needed. The
+scan chain ends take the top's measured share as well, which removed the window of -0.7 to 5.5 ns in which
+setup and hold repair had worked against each other.
+
+Top level
+~~~~~~~~~
+
+At 8.333 ns the top's slow paths were set by sizing, not logic: weak gates drove 300 fF or more across the
+band. The grade's constraints limit the transition on every data path to 0.6 ns, and placement repair then
+buffers those nets (870 of them at placement in run r14). The flow repairs slew with a 20% margin on nominal
+wires, while sign-off times the slow corner on 1.12 times their capacitance, so the finish stage times the
+routed top on those scaled wires, sizes up the driver of each net with a pin over 95% of the limit, and
+routes the nets of the resized cells again with every other cell locked. No region holds the read word
+together: in run r14 the placer put the 32 ``held_rdata`` registers between x = 1,813 and 2,312 um, under the
+register port's channel at 2,159 um, and the 128 ``read_stage`` registers between 1,077 and 3,368 um, toward
+their channels, and those paths met timing there.
+
+The line store's read from the SRAM kept +0.63 ns at slow in the partition's sign-off run at 8.333 ns, so the
+grade's clock tree takes the SRAMs' clocks with the rest and spends no skew on them.
 
 Crossings
 ---------

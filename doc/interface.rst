@@ -15,7 +15,7 @@ Ports
 ============================  ====  =====  ==============================================
 Port                          Dir   Width  Description
 ============================  ====  =====  ==============================================
-``clk_core``                  in    1      core clock, 100 MHz (25 MHz in scan shift)
+``clk_core``                  in    1      core clock, 100 MHz, 120 MHz in the ``g120`` grade (25 MHz in scan shift)
 ``clk_reg``                   in    1      register-port clock, 50 MHz, asynchronous
 ``rst_core_n``                in    1      core reset, active low, asynchronous assertion
 ``rst_reg_n``                 in    1      register-port reset, active low

@@ -12,7 +12,11 @@ four video outputs, and holds the configuration registers behind a
 request/acknowledge register port on its own clock.
 
 The process is IHP SG13G2. The core clock ``clk_core`` runs at 100 MHz and the
-register-port clock ``clk_reg`` at 50 MHz, asynchronous to it. Ports and
+register-port clock ``clk_reg`` at 50 MHz, asynchronous to it. From release
+1.3 a second speed grade of the same design (``g120``) runs ``clk_core`` at
+120 MHz (8.333 ns), for panels whose windows need 480 Mpixel/s in all. The
+function, the latency in cycles and every other figure of this specification
+are the same in both grades. Ports and
 registers are specified in the interface specification, and floorplan,
 budgets and clocking are derived in the floorplan and clocking document.
 
@@ -331,7 +335,7 @@ Throughput and latency
 Each channel delivers one pixel per cycle in steady state, across line
 boundaries and with lines back to back, for every horizontal factor at or
 above 1 and with the input taken at one pixel per cycle for factors below 1.
-The four channels give 400 Mpixel/s at 100 MHz. The first two input lines of a
+The four channels give 400 Mpixel/s at 100 MHz, and 480 Mpixel/s at 120 MHz. The first two input lines of a
 frame produce no output, and the drain's output continues while the input
 pauses.
 

@@ -142,6 +142,19 @@ One run alone can be built with Verilator from the files in the design
 description, with the kit's SRAM models (``-DFUNCTIONAL``) and a model of
 the clock-gate cell, and started with ``+test=NAME +seed=N``.
 
+The 120 MHz grade
+-----------------
+
+The grade runs the same twelve runs on the same RTL, model and testbench,
+each with ``+period_ns=8.333``, from design descriptions that
+``scripts/grade_designs.py`` writes from the release's (``make g120-designs``).
+The testbench takes its core period from that argument, so the throughput
+figures are 480 Mpixel/s where the design keeps one pixel a cycle in each
+channel. The sign-off command's lock check holds ``tb/``, the reference model,
+the coefficient file and the release change's patch to their locked copies
+in both grades. A bench item that a grade misses would stand in
+``tb/pending`` with its figure; none does.
+
 Mutants
 =======
 
