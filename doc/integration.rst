@@ -1035,3 +1035,70 @@ die 139.86 um taller (+8.7%), with the width unchanged. The original banking
 would also need two fewer banks' write-back holding and output registers (162
 flops, about 10,300 um2 with scan), which would take another 5 rows off its
 estimated height.
+
+The 120 MHz grade
+=================
+
+Release 1.3 adds a speed grade of the engine, ``g120``, that runs
+``clk_core`` at 120 MHz (8.333 ns) for panels whose windows need
+480 Mpixel/s. It has release 1.2's function and RTL and was laid out again
+from synthesis at that clock. For integration it replaces the 100 MHz engine
+one for one:
+
+* The outline, the partition placement, the power grid and its pins on the
+  ring and the TopMetal2 straps are the base's. Every signal pin of the top
+  and of the partition stands on the same shape as in the base, because the
+  grade's floorplans place them from the base's floorplan DEF and fail on any
+  difference.
+* The port budgets are the same absolute times (video in 4.5 ns, video out
+  4.0 ns, register port 9.0 and 8.0 ns on ``clk_reg``), now inside an 8.333 ns
+  core cycle. The crossing and reset bounds of one core period are 8.333 ns.
+  Shift runs at 25 MHz as before.
+* The cells, wires, abstract obstructions, timing models and parasitics are
+  the grade's own. A chip must take the grade's views together; the base's
+  Liberty does not describe the grade's layout.
+
+``make handoff-g120`` builds the grade's views in ``build/g120/handoff/``, with
+the same files as the base's (GDS, netlist, SPEF with its note, abstract,
+Liberty at the slow, typical and fast corners, and stand-alone constraints of
+both modes at each corner) and the same checks: the engine's model against the
+routed top, and each stand-alone constraint file against the project's
+constraints. In run r14 the model read the six port figures of the routed top
+within 0.36%, and the 24 constraint files gave the project's port slacks to
+0.000 ps.
+
+.. list-table:: The grade beside the base, runs r14 and r12
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - ``g120``
+     - base
+   * - ``clk_core``
+     - 8.333 ns
+     - 10 ns
+   * - worst setup at slow, flat
+     - +0.460 ns
+     - +0.640 ns
+   * - worst hold at fast, flat
+     - +0.080 ns
+     - +0.070 ns
+   * - core clock insertion and skew from the pin, slow
+     - 2.942 and 0.436 ns
+     - 2.917 and 0.429 ns
+   * - core clock insertion and skew from the pin, fast
+     - 1.294 and 0.253 ns
+     - 1.306 and 0.180 ns
+   * - power on the sustained workload (typical corner)
+     - 175.3 mW
+     - 146.6 mW
+   * - static IR drop, partition and top
+     - 0.098% and 0.783%
+     - 0.074% and 0.656%
+   * - standard-cell area, partition and top
+     - 438,094 and 271,500 um2
+     - 435,904 and 228,478 um2
+
+The partition's own port budgets, which the grade takes from its routed top,
+are in the floorplan and clocking document (section 120 MHz grade). They are
+internal to the engine.

@@ -6,31 +6,38 @@ Each row is a run that reached the stage shown. Slack is at the slow corner
 for setup and the fast corner for hold, in ns, from the flow's own timing
 unless the row says sign-off. Area is standard-cell area.
 
-====  ===============  ==========  ======  =====  ======  ========  =====  ============  ==============================
-Run   Level            Stage       WNS     TNS    Hold    Overflow  DRC    Area (um2)    Record
-====  ===============  ==========  ======  =====  ======  ========  =====  ============  ==============================
-r01   scaler_channel   groute      +1.272  0      -0.65   0         n/a    413,480       ``r01_channel_trial.rst``
-r02   both             synthesis   n/a     n/a    n/a     n/a       n/a    312,052 (3)   ``r02_tap_count.rst``
-r03   scaler_channel   GDS         +0.733  0      +0.097  0         0      see record    ``r03_channel_route.rst``
-r04   scaler_engine    GDS         +1.03   0      +0.142  0         n/a    see record    ``r04_engine_route.rst``
-r05   scaler_channel   sign-off    +0.733  0      +0.096  0         0      426,086       ``r05_signoff.rst``
-r05   scaler_engine    sign-off    +1.028  0      +0.142  0         0      219,629       ``r05_signoff.rst``
-r06   scaler_engine    sign-off    -0.079  -0.31  +0.129  0         0      219,903       ``r06_clean_signoff.rst``
-r06   scaler_channel   sign-off    +0.733  0      +0.096  0         0      426,086       ``r06_clean_signoff.rst``
-r06   scaler_engine    sign-off    +0.591  0      +0.129  0         0      219,903       ``r06_clean_signoff.rst``
-r07   scaler_channel   ECO trial   +0.601  0      +0.087  n/a       0      435,904       ``r07_eco_trial.rst``
-r07   scaler_engine    ECO trial   +1.164  0      +0.114  n/a       0      228,478       ``r07_eco_trial.rst``
-r08   scaler_engine    DRC, extra  n/a     n/a    n/a     n/a       0      n/a           ``r08_extra_rules.rst``
-r09   scaler_channel   sign-off    +0.689  0      +0.070  0         0      435,904       ``r09_release_1_1.rst``
-r09   scaler_engine    sign-off    +0.287  0      +0.108  0         0      229,857       ``r09_release_1_1.rst``
-r09   scaler_channel   sign-off    +0.689  0      +0.070  0         0      435,904       ``r09_release_1_1.rst``
-r09   scaler_engine    sign-off    +0.627  0      +0.111  0         0      228,478       ``r09_release_1_1.rst``
-r10   both             analysis    n/a     n/a    n/a     n/a       n/a    n/a           ``r10_clock_skew_power.rst``
-r11   scaler_channel   ECO timing  +0.663  0      +0.068  n/a       n/a    435,904       ``r11_eco_timing.rst``
-r11   scaler_engine    ECO timing  +0.635  0      +0.111  n/a       n/a    228,478       ``r11_eco_timing.rst``
-r12   scaler_channel   sign-off    +0.689  0      +0.070  0         0      435,904       ``r12_release_1_2.rst``
-r12   scaler_engine    sign-off    +0.627  0      +0.111  0         0      228,478       ``r12_release_1_2.rst``
-====  ===============  ==========  ======  =====  ======  ========  =====  ============  ==============================
+====  =====================  ==========  ======  =====  ======  ========  =====  ============  ==============================
+Run   Level                  Stage       WNS     TNS    Hold    Overflow  DRC    Area (um2)    Record
+====  =====================  ==========  ======  =====  ======  ========  =====  ============  ==============================
+r01   scaler_channel         groute      +1.272  0      -0.65   0         n/a    413,480       ``r01_channel_trial.rst``
+r02   both                   synthesis   n/a     n/a    n/a     n/a       n/a    312,052 (3)   ``r02_tap_count.rst``
+r03   scaler_channel         GDS         +0.733  0      +0.097  0         0      see record    ``r03_channel_route.rst``
+r04   scaler_engine          GDS         +1.03   0      +0.142  0         n/a    see record    ``r04_engine_route.rst``
+r05   scaler_channel         sign-off    +0.733  0      +0.096  0         0      426,086       ``r05_signoff.rst``
+r05   scaler_engine          sign-off    +1.028  0      +0.142  0         0      219,629       ``r05_signoff.rst``
+r06   scaler_engine          sign-off    -0.079  -0.31  +0.129  0         0      219,903       ``r06_clean_signoff.rst``
+r06   scaler_channel         sign-off    +0.733  0      +0.096  0         0      426,086       ``r06_clean_signoff.rst``
+r06   scaler_engine          sign-off    +0.591  0      +0.129  0         0      219,903       ``r06_clean_signoff.rst``
+r07   scaler_channel         ECO trial   +0.601  0      +0.087  n/a       0      435,904       ``r07_eco_trial.rst``
+r07   scaler_engine          ECO trial   +1.164  0      +0.114  n/a       0      228,478       ``r07_eco_trial.rst``
+r08   scaler_engine          DRC, extra  n/a     n/a    n/a     n/a       0      n/a           ``r08_extra_rules.rst``
+r09   scaler_channel         sign-off    +0.689  0      +0.070  0         0      435,904       ``r09_release_1_1.rst``
+r09   scaler_engine          sign-off    +0.287  0      +0.108  0         0      229,857       ``r09_release_1_1.rst``
+r09   scaler_channel         sign-off    +0.689  0      +0.070  0         0      435,904       ``r09_release_1_1.rst``
+r09   scaler_engine          sign-off    +0.627  0      +0.111  0         0      228,478       ``r09_release_1_1.rst``
+r10   both                   analysis    n/a     n/a    n/a     n/a       n/a    n/a           ``r10_clock_skew_power.rst``
+r11   scaler_channel         ECO timing  +0.663  0      +0.068  n/a       n/a    435,904       ``r11_eco_timing.rst``
+r11   scaler_engine          ECO timing  +0.635  0      +0.111  n/a       n/a    228,478       ``r11_eco_timing.rst``
+r12   scaler_channel         sign-off    +0.689  0      +0.070  0         0      435,904       ``r12_release_1_2.rst``
+r12   scaler_engine          sign-off    +0.627  0      +0.111  0         0      228,478       ``r12_release_1_2.rst``
+r13   scaler_channel_g120    sign-off    +0.490  0      +0.063  0         0      430,690       ``r13_g120_closure.rst``
+r13   scaler_channel_g120    sign-off    +0.219  0      +0.068  0         0      430,660       ``r13_g120_closure.rst``
+r13   scaler_engine_g120     sign-off    +0.752  0      +0.110  0         0      275,340       ``r13_g120_closure.rst``
+r14   scaler_channel         sign-off    +0.689  0      +0.070  0         0      435,904       ``r14_release_1_3.rst``
+r14   scaler_engine          sign-off    +0.627  0      +0.111  0         0      228,478       ``r14_release_1_3.rst``
+r14   scaler_channel_g120    sign-off    +0.238  0      +0.076  0         0      438,094       ``r14_release_1_3.rst``
+r14   scaler_engine_g120     sign-off    +0.463  0      +0.106  0         0      271,500       ``r14_release_1_3.rst``
+====  =====================  ==========  ======  =====  ======  ========  =====  ============  ==============================
 
 r01 is the first channel at four taps, placed before the clock tree. r02
 compares tap counts at synthesis. r03 and r04 give the sign-off command's
@@ -49,3 +56,7 @@ r11 times the release 1.1 layouts a corner a session, as the ECO stage now
 does, against sign-off's figures. r12 is release 1.2: release 1.1 rebuilt, the
 metal-only change on its partition, and the sign-off command's whole runs of
 the changed layouts.
+r13 closes the 120 MHz grade: the first row is run 4's partition, the other
+two run 8's layouts, before the grade took the base's pins. r14 is release
+1.3: the base rebuilt with the same figures as r12, and the grade's layouts of
+r13's run 9 signed off at both levels. Grade rows are at its 8.333 ns clock.

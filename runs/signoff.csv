@@ -19,6 +19,26 @@ scaler_channel,setup_slack_ns,0.688649
 scaler_channel,synth_cells,18067
 scaler_channel,timed_endpoints,20434
 scaler_channel,wire_length_um,1.62414e+06
+scaler_channel_g120,bench_cycles,43121
+scaler_channel_g120,bench_latency_cycles_one_stream,20
+scaler_channel_g120,bench_latency_cycles_two_streams,20
+scaler_channel_g120,bench_mpixel_per_s,480
+scaler_channel_g120,bench_unity_mpixel_per_s,480
+scaler_channel_g120,bench_window_end_ns,327034
+scaler_channel_g120,bench_window_start_ns,279031
+scaler_channel_g120,cell_area_um2,438094
+scaler_channel_g120,core_area_um2,1.54562e+06
+scaler_channel_g120,die_area_um2,1.56065e+06
+scaler_channel_g120,excepted_endpoints,1454
+scaler_channel_g120,exceptions,5
+scaler_channel_g120,hold_slack_ns,0.07608
+scaler_channel_g120,max_delays_ns,10
+scaler_channel_g120,period_ns,8.333
+scaler_channel_g120,power_mw,40.0919
+scaler_channel_g120,setup_slack_ns,0.237785
+scaler_channel_g120,synth_cells,17982
+scaler_channel_g120,timed_endpoints,20434
+scaler_channel_g120,wire_length_um,1.61851e+06
 scaler_engine,bench_cycles,41507
 scaler_engine,bench_latency_cycles_one_stream,20
 scaler_engine,bench_latency_cycles_two_streams,20
@@ -39,3 +59,23 @@ scaler_engine,setup_slack_ns,0.627339
 scaler_engine,synth_cells,7585
 scaler_engine,timed_endpoints,14791
 scaler_engine,wire_length_um,2.16854e+06
+scaler_engine_g120,bench_cycles,43121
+scaler_engine_g120,bench_latency_cycles_one_stream,20
+scaler_engine_g120,bench_latency_cycles_two_streams,20
+scaler_engine_g120,bench_mpixel_per_s,480
+scaler_engine_g120,bench_unity_mpixel_per_s,480
+scaler_engine_g120,bench_window_end_ns,327034
+scaler_engine_g120,bench_window_start_ns,279031
+scaler_engine_g120,cell_area_um2,271500
+scaler_engine_g120,core_area_um2,7.06453e+06
+scaler_engine_g120,die_area_um2,7.55808e+06
+scaler_engine_g120,excepted_endpoints,4674
+scaler_engine_g120,exceptions,15
+scaler_engine_g120,hold_slack_ns,0.106493
+scaler_engine_g120,max_delays_ns,18.333
+scaler_engine_g120,period_ns,8.333
+scaler_engine_g120,power_mw,175.284
+scaler_engine_g120,setup_slack_ns,0.463037
+scaler_engine_g120,synth_cells,7594
+scaler_engine_g120,timed_endpoints,14791
+scaler_engine_g120,wire_length_um,2.16204e+06
