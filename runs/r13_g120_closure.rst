@@ -118,10 +118,15 @@ at +0.752 and +0.110 ns, 174.6 mW), which the release run r14 repeats on run
 Path classes that remain
 ------------------------
 
-In the partition's sign-off run at slow, the worst setup endpoints are the
-reset's recovery into the line store's ``held_valid`` registers and the read
-from the 512x64 SRAMs into ``bank_out``, at +0.49 and +0.63 ns. The line store
-has that margin, so no skew was spent on the SRAMs' clocks.
+In the release run r14, on run 9's layouts, the partition's worst setup
+endpoints at slow are its status registers into the ``stat_*`` outputs
+against their 6.9 ns budget (+0.238 ns), then the reset's recovery into the
+vertical filter (+0.410 ns). The read from the 512x64 SRAMs into ``bank_out``
+kept +0.497 ns, so no skew was spent on the SRAMs' clocks. The top's worst
+setup at slow is the register read into ``held_rdata`` (+0.463 ns from
+``u_reg_file.decode_program``), then video in into the router's input skid
+stage (+0.627 ns); the base's coefficient paths along the band no longer
+appear among them. Flat timing across both levels reads +0.460 ns.
 
 Checks seen failing
 -------------------
