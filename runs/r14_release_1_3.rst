@@ -40,9 +40,11 @@ The base
 The base's rows of ``runs/signoff.csv`` came out byte-identical to r12's, and
 its own checks read r12's figures but for the spare check, which now counts
 taken spares and stands open (see the README's open items). The base's stage
-inputs are those of release 1.2: every ``.inputs`` file of the base's stages
-was compared with those of a release 1.2 build before the run, and none
-differed.
+inputs are those of release 1.2: of the 19 ``.inputs`` files of the base's
+stages, 18 are byte-identical to r12's. The top's finish stage lists the
+partition's GDS, whose header holds the time it was written, so that one file
+differs in the GDS's digest alone; the top's ``final.def`` that the stage
+writes has release 1.1's digest.
 
 The grade's sign-off runs
 -------------------------
