@@ -247,6 +247,9 @@ include flow/handoff.mk
 # The 120 MHz grade
 include flow/g120.mk
 
+# The 2x2 derivative
+include flow/2x2.mk
+
 # Proofs that the surviving mutants read as equivalent are equivalent
 .PHONY: prove-mutants
 prove-mutants:

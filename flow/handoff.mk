@@ -91,22 +91,26 @@ handoff_alone_run = (rm -rf $(1) && mkdir -p $(1)/empty && cd $(1) && env -i PAT
 HANDOFF_CONSTRAINTS ?= constraints
 handoff_constraints = $(firstword $(wildcard $(HANDOFF_CONSTRAINTS)/$(1).$(2).sdc) constraints/$(1).$(2).sdc)
 
+# Layout folder of each level, where its stand-alone constraints are made
+HANDOFF_LEVEL_scaler_channel = $(CHANNEL)
+HANDOFF_LEVEL_scaler_engine = $(ENGINE)
+
 # $(call handoff_sdc_rules,LEVEL,MODE,CORNER,SETTINGS,LAYOUT,SPEF,OTHER INPUTS)
 define handoff_sdc_rules
-$(BUILD)/$(1)/handoff_sdc/$(1).$(2).$(3).sdc: $(call handoff_constraints,$(1),$(2)) scripts/handoff_sdc.tcl $(5) $(6) $(7)
+$(HANDOFF_LEVEL_$(1))/handoff_sdc/$(1).$(2).$(3).sdc: $(call handoff_constraints,$(1),$(2)) scripts/handoff_sdc.tcl $(5) $(6) $(7)
 	@mkdir -p $$(@D)
 	$$($(4)) HANDOFF_CORNER=$(3) HANDOFF_PROJECT_SDC=$$(ROOT)/$$< HANDOFF_SPEF=$$(abspath $(6)) HANDOFF_SDC=$$(abspath $$@) \
 	  $$(HANDOFF_OPENROAD_RUN) $$(ROOT)/scripts/handoff_sdc.tcl > $$@.log 2>&1 || { grep -v '^\[INFO' $$@.log | tail -20; exit 1; }
 	@grep '^handoff_sdc:' $$@.log
 
-$(BUILD)/$(1)/handoff_sdc/compare/$(1).$(2).$(3).reference: $(call handoff_constraints,$(1),$(2)) scripts/handoff_sdc_compare.tcl $(5) $(6) $(7)
+$(HANDOFF_LEVEL_$(1))/handoff_sdc/compare/$(1).$(2).$(3).reference: $(call handoff_constraints,$(1),$(2)) scripts/handoff_sdc_compare.tcl $(5) $(6) $(7)
 	@mkdir -p $$(@D)
 	$$($(4)) HANDOFF_ROLE=reference HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_SDC=$$(ROOT)/$$< HANDOFF_SPEF=$$(abspath $(6)) \
 	  HANDOFF_FIGURES=$$(abspath $$@) $$(HANDOFF_OPENROAD_RUN) $$(ROOT)/scripts/handoff_sdc_compare.tcl > $$@.log 2>&1 \
 	  || { grep -v '^\[INFO' $$@.log | tail -20; exit 1; }
 
-$(BUILD)/$(1)/handoff_sdc/compare/$(1).$(2).$(3).sdc.pass: $(BUILD)/$(1)/handoff_sdc/$(1).$(2).$(3).sdc \
-  $(BUILD)/$(1)/handoff_sdc/compare/$(1).$(2).$(3).reference scripts/handoff_sdc_compare.tcl
+$(HANDOFF_LEVEL_$(1))/handoff_sdc/compare/$(1).$(2).$(3).sdc.pass: $(HANDOFF_LEVEL_$(1))/handoff_sdc/$(1).$(2).$(3).sdc \
+  $(HANDOFF_LEVEL_$(1))/handoff_sdc/compare/$(1).$(2).$(3).reference scripts/handoff_sdc_compare.tcl
 	@rm -f $$@
 	@$$(call handoff_alone_run,$$(@:.sdc.pass=.run),$$($(4)) HANDOFF_ROLE=alone HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) \
 	  HANDOFF_SDC=$$(abspath $$<) HANDOFF_SPEF=$$(abspath $(6)) HANDOFF_FIGURES=$$(abspath $$(@:.sdc.pass=.alone)) \
@@ -121,7 +125,7 @@ $(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),\
   $(eval $(call handoff_sdc_rules,scaler_engine,$(mode),$(corner),HANDOFF_ENGINE_ENV,$(HANDOFF_ENGINE_GDS),$(TOP_VIEWS)/final_$(corner).spef,\
     $(HANDOFF_CHANNEL_VIEWS)/scaler_channel.lef $(HANDOFF_CHANNEL_VIEWS)/scaler_channel_$(corner).lib))))
 
-HANDOFF_SDC_FILES = $(foreach level,scaler_channel scaler_engine,$(addprefix $(BUILD)/$(level)/handoff_sdc/,$(call HANDOFF_SDC_NAMES,$(level))))
+HANDOFF_SDC_FILES = $(foreach level,scaler_channel scaler_engine,$(addprefix $(HANDOFF_LEVEL_$(level))/handoff_sdc/,$(call HANDOFF_SDC_NAMES,$(level))))
 HANDOFF_SDC_PASSES = $(foreach file,$(HANDOFF_SDC_FILES),$(dir $(file))compare/$(notdir $(file)).pass)
 
 handoff-sdc: $(HANDOFF_SDC_FILES)

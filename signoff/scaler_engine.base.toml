@@ -1,5 +1,5 @@
 # Checks of the engine top that every layout of it shares
-include = ["signoff/scaler_engine.limits.toml", "signoff/scaler_engine.common.toml"]
+include = ["signoff/scaler_engine.limits.toml", "signoff/scaler_engine.common.toml", "signoff/scaler_engine.power.toml"]
 
 [[mode]]
 name = "func"

@@ -9,11 +9,13 @@ ENGINE_VIEW_FILES = $(ENGINE_VIEWS)/scaler_channel.lef $(ENGINE_VIEWS)/scaler_ch
 ENGINE_PARTITION_GDS ?= $(CHANNEL)/final.gds
 # Further inputs of the finish stage, where a grade's own finish stage reads constraints and settings
 ENGINE_FINISH_INPUTS ?=
+# Synthesized netlist that the layout starts from; a derivative lays out the base's
+ENGINE_NETLIST ?= $(ENGINE)/synth/synth.v
 
 ENGINE_FLOW := flow/common/views.tcl flow/common/rc.tcl flow/common/tracks.tcl flow/common/layers.tcl \
   flow/common/checks.tcl flow/common/geometry.tcl flow/common/scan.tcl flow/common/spares.tcl $(ENGINE_SETTINGS_FILES)
 ENGINE_ENV = PLATFORM_DIR=$(PLATFORM) FLOW_DIR=$(ROOT)/flow FLOW_SETTINGS=$(ROOT)/$(ENGINE_SETTINGS) \
-  FLOW_NETLIST=$(ROOT)/$(ENGINE)/synth/synth.v FLOW_SDC=$(ROOT)/$(ENGINE_SDC) FLOW_OUT=$(ROOT)/$(ENGINE) \
+  FLOW_NETLIST=$(ROOT)/$(ENGINE_NETLIST) FLOW_SDC=$(ROOT)/$(ENGINE_SDC) FLOW_OUT=$(ROOT)/$(ENGINE) \
   FLOW_BLOCK_VIEWS=$(abspath $(ENGINE_VIEWS)) $(FLOW_EXTRA_ENV)
 
 # $(call engine_layout,SCRIPT,LOG)
@@ -27,8 +29,8 @@ engine: finish-engine
 
 floorplan-engine: $(ENGINE)/1_floorplan.odb
 
-$(ENGINE)/floorplan.inputs: $(ENGINE)/synth/synth.v $(ENGINE_VIEW_FILES) FORCE
-	$(call stage_inputs,$(ENGINE)/synth/synth.v $(ENGINE_SDC) $(ENGINE_VIEW_FILES) $(ENGINE_FLOW) $(call engine_stage,floorplan) $(call engine_stage,pins) $(call engine_stage,pdn) tools/tools.mk $(BUILD)/platform.done $(ENGINE_FLOORPLAN_INPUTS))
+$(ENGINE)/floorplan.inputs: $(ENGINE_NETLIST) $(ENGINE_VIEW_FILES) FORCE
+	$(call stage_inputs,$(ENGINE_NETLIST) $(ENGINE_SDC) $(ENGINE_VIEW_FILES) $(ENGINE_FLOW) $(call engine_stage,floorplan) $(call engine_stage,pins) $(call engine_stage,pdn) tools/tools.mk $(BUILD)/platform.done $(ENGINE_FLOORPLAN_INPUTS))
 
 $(ENGINE)/1_floorplan.odb: $(ENGINE)/floorplan.inputs
 	$(call engine_layout,$(call engine_stage,floorplan),1_floorplan)
@@ -75,7 +77,7 @@ $(ENGINE)/6_route.odb: $(ENGINE)/route.inputs
 # Final database, the synthesized netlist where sign-off reads it, and the merged GDS
 finish-engine: $(ENGINE)/final.gds $(ENGINE)/synth.v
 
-$(ENGINE)/synth.v: $(ENGINE)/synth/synth.v
+$(ENGINE)/synth.v: $(ENGINE_NETLIST)
 	cp $< $@
 
 $(ENGINE)/finish.inputs: $(ENGINE)/6_route.odb $(ENGINE_PARTITION_GDS) FORCE

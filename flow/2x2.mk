@@ -1,0 +1,115 @@
+# The 2x2 derivative: the base's top laid out again for a slot of 2,250 x 3,400 um, the four released partitions
+# in two rows of two with the band between them, in build/2x2/. The partition is release 1.2's, taken as a hard
+# macro from the base's own build, and the top starts from the base's synthesized netlist. The derivative's
+# settings and stage scripts lie in flow/2x2/, chosen by variables that the base and the grade leave at their
+# defaults.
+
+TWO_BY_TWO := $(BUILD)/2x2
+TWO_BY_TWO_ENGINE := $(TWO_BY_TWO)/scaler_engine
+TWO_BY_TWO_CONFIG := signoff/scaler_engine_2x2.toml
+
+TWO_BY_TWO_FLAGS = ENGINE=$(TWO_BY_TWO_ENGINE) ENGINE_NETLIST=$(ENGINE)/synth/synth.v \
+  ENGINE_STAGES=flow/2x2/scaler_engine \
+  ENGINE_SETTINGS_FILES="flow/scaler_engine/settings.tcl flow/2x2/scaler_engine/settings.tcl" \
+  ENGINE_VIEWS=$(RELEASE_VIEWS) ENGINE_PARTITION_GDS=$(RELEASE_CHANNEL)/final.gds
+
+# The released partition's files that the derivative takes, as sign-off names them
+TWO_BY_TWO_PARTITION_FILES = $(RELEASE_VIEWS)/scaler_channel.lef \
+  $(patsubst %,$(RELEASE_VIEWS)/scaler_channel_%.lib,$(VIEW_CORNERS)) $(RELEASE_CHANNEL)/final.gds
+
+.PHONY: engine-2x2 signoff-2x2 own-checks-2x2 handoff-2x2 pictures-2x2 budgets-2x2 feed-points-2x2 drc-extra-2x2
+
+ifeq ($(filter $(TWO_BY_TWO)/%,$(ENGINE)),)
+engine-2x2: $(ENGINE)/synth/synth.v $(RELEASE_CHANNEL)/final.gds
+	$(MAKE) --no-print-directory release-views
+	$(MAKE) --no-print-directory $(TWO_BY_TWO_FLAGS) engine
+	sha256sum $(TWO_BY_TWO_PARTITION_FILES) > $(TWO_BY_TWO_ENGINE)/partition.sha256
+
+# Any target of the derivative's layout, as 2x2/TARGET (2x2/place-engine, 2x2/groute-engine)
+2x2/%: $(ENGINE)/synth/synth.v $(RELEASE_CHANNEL)/final.gds
+	$(MAKE) --no-print-directory release-views
+	$(MAKE) --no-print-directory $(TWO_BY_TWO_FLAGS) $*
+endif
+
+# Sign-off of the derivative's top by the sign-off command, then its own checks. The partition's run is the
+# base's, which must have passed first, since the top's levels check reads it.
+signoff-2x2:
+	$(MAKE) --no-print-directory engine-2x2
+	@failed=""; open=""; \
+	signoff run $(TWO_BY_TWO_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/scaler_engine_2x2 \
+	  || failed="$$failed scaler_engine_2x2"; \
+	$(call verdicts,own-checks-2x2); \
+	if [ -n "$$failed" ]; then echo "signoff-2x2: FAIL:$$failed"; exit 1; fi; \
+	if [ -n "$$open" ]; then echo "signoff-2x2: OPEN in signoff/pending:$$open"; exit 0; fi; \
+	echo "signoff-2x2: PASS at the top and in the own checks"
+
+# The own checks read the derivative's top with the released partition's layout and sign-off run. The spare
+# check judges the top alone, since the partition's spares and their open item are the base's.
+TWO_BY_TWO_CHECKS = CHECKS_OUT=$(BUILD)/checks/2x2 CHANNEL_OUT=$(RELEASE_CHANNEL) ENGINE_OUT=$(TWO_BY_TWO_ENGINE) \
+  ENGINE_GDS_OUT=$(TWO_BY_TWO_ENGINE)/final.gds XSTATE_RTL="$(RELEASE_ENGINE_RTL)" \
+  CHANNEL_SIGNOFF_NAME=scaler_channel ENGINE_SIGNOFF_NAME=scaler_engine_2x2 CHECK_SUFFIX=_2x2 SPARE_LEVELS=engine \
+  OWN_CHECKS="$(OWN_CHECKS) check-partition-files-2x2 check-feed-points-2x2 check-floorplan-2x2 band-2x2"
+
+own-checks-2x2:
+	$(MAKE) --no-print-directory own-checks $(TWO_BY_TWO_CHECKS)
+
+.PHONY: check-partition-files-2x2 check-feed-points-2x2 check-feed-points check-feed-points-fails review-checks-2x2
+check-partition-files-2x2:
+	$(call own_check,partition_files,python3 scripts/partition_files.py $(TWO_BY_TWO_CONFIG) signoff/scaler_engine_eco.toml \
+	  $(SIGNOFF_OUT)/scaler_channel/report.json $(TWO_BY_TWO_ENGINE)/partition.sha256)
+
+# Feed points of each die against its configuration: the base's and the grade's share theirs
+check-feed-points-2x2:
+	$(call own_check,feed_points,python3 scripts/feed_points.py $(TWO_BY_TWO_ENGINE)/final.def --check signoff/scaler_engine_2x2.power.toml)
+
+check-feed-points:
+	python3 scripts/feed_points.py $(ENGINE)/final.def --check signoff/scaler_engine.power.toml
+	python3 scripts/feed_points.py $(G120)/scaler_engine/final.def --check signoff/scaler_engine.power.toml
+	python3 scripts/feed_points.py $(TWO_BY_TWO_ENGINE)/final.def --check signoff/scaler_engine_2x2.power.toml
+
+# The base's feed points must fail on the derivative's die
+check-feed-points-fails:
+	@status=0; python3 scripts/feed_points.py $(TWO_BY_TWO_ENGINE)/final.def --check signoff/scaler_engine.power.toml \
+	  > $(TWO_BY_TWO)/feed_points_fails.log 2>&1 || status=$$?; cat $(TWO_BY_TWO)/feed_points_fails.log; \
+	  if [ $$status -eq 1 ] && grep -q '^feed_points: FAIL' $(TWO_BY_TWO)/feed_points_fails.log; then \
+	    echo "feed_points_fails: PASS, the base's feed points fail on the derivative's die"; \
+	  else echo "feed_points_fails: FAIL, the check passed or broke (exit $$status)"; exit 1; fi
+
+# The derivative's feed points, written from its routed top into its sign-off configuration's power table
+feed-points-2x2:
+	python3 scripts/feed_points.py $(TWO_BY_TWO_ENGINE)/final.def --write signoff/scaler_engine_2x2.power.toml \
+	  --comment "$$(sed -n '1,3s/^# //p' signoff/scaler_engine_2x2.power.toml)"
+
+# The checks that the derivative's plan review asked of the base and the grade: the base's floorplan check tests
+# the clock pin in both coordinates and fails on a pin moved along the west edge, and each die's feed points
+# are its own
+review-checks-2x2:
+	@failed=""; \
+	for check in check-floorplan-engine check-floorplan-clock-fails check-feed-points check-feed-points-fails; do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "review-checks-2x2: FAIL:$$failed"; exit 1; fi; \
+	echo "review-checks-2x2: PASS"
+
+# Hand-off views of the derivative, in build/2x2/handoff/: its own top's views and constraints beside the released
+# partition's
+handoff-2x2: $(RELEASE_COPY)/done
+	$(MAKE) --no-print-directory $(TWO_BY_TWO_FLAGS) HANDOFF=$(TWO_BY_TWO)/handoff \
+	  HANDOFF_ENGINE_GDS=$(TWO_BY_TWO_ENGINE)/final.gds TOP_VIEWS=$(TWO_BY_TWO_ENGINE)/views handoff
+
+# Partition port budgets as the derivative's routed top gives them, beside the base's
+budgets-2x2: $(TWO_BY_TWO_ENGINE)/final.gds
+	$(call partition_budgets,$(TWO_BY_TWO_ENGINE),$(RELEASE_VIEWS),$(ENGINE_SDC),$(BUILD)/platform,$(TWO_BY_TWO)/budgets)
+
+# The derivative's top under the kit's extra DRC rules, about 35 minutes on one core: run apart from make signoff
+drc-extra-2x2:
+	signoff run signoff/scaler_engine_2x2_extra_rules.toml -j $(THREADS) --only drc --out $(SIGNOFF_OUT)/scaler_engine_2x2.extra_rules
+
+# Picture of the derivative's routed top, beside the base's
+pictures-2x2: doc/images/scaler_engine_2x2.png
+
+doc/images/scaler_engine_2x2.png: $(TWO_BY_TWO_ENGINE)/final.gds $(RELEASE_CHANNEL)/final.gds scripts/layout_picture.py
+	$(PICTURE_PYTHON) scripts/layout_picture.py engine $(TWO_BY_TWO_ENGINE)/final.def --partition-def $(RELEASE_CHANNEL)/final.def \
+	  --lef $(PICTURE_LEFS) $(RELEASE_VIEWS)/scaler_channel.lef \
+	  --pin-group vin "video in" --pin-group vout "video out" --pin-group reg_ "register port" \
+	  --pin-group clk_core clk_core --png $@

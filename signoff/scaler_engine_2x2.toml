@@ -1,0 +1,37 @@
+# The 2x2 derivative of the engine top: the base's top netlist laid out again for a slot of 2,250 x 3,400 um,
+# with the four release 1.2 partitions in two rows of two and the band between the rows. The top's locked
+# limits and the base's constraints apply unchanged.
+include = ["signoff/scaler_engine.limits.toml", "signoff/scaler_engine.common.toml", "signoff/scaler_engine_2x2.power.toml"]
+name = "scaler_engine_2x2"
+design = "build/eco/sof_line_error/scaler_engine.json"
+
+[files]
+synth = "build/2x2/scaler_engine/synth.v"
+def = "build/2x2/scaler_engine/final.def"
+gds = "build/2x2/scaler_engine/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/scaler_engine.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/scaler_engine.shift.sdc"]
+
+# The released partition, unchanged, signed off by the base's partition run
+[[macro]]
+name = "scaler_channel"
+lef = "build/scaler_channel/eco/sof_line_error/views/scaler_channel.lef"
+gds = "build/scaler_channel/eco/sof_line_error/final.gds"
+lib = { slow = "build/scaler_channel/eco/sof_line_error/views/scaler_channel_slow_1p08V_125C.lib", typical = "build/scaler_channel/eco/sof_line_error/views/scaler_channel_typ_1p20V_25C.lib", fast = "build/scaler_channel/eco/sof_line_error/views/scaler_channel_fast_1p32V_m40C.lib" }
+report = "build/signoff/scaler_channel/report.json"
+
+# The derivative's outline as frozen: 2,179.68 x 3,315.06 um
+[[goal]]
+figure = "die_area_um2"
+max = 7225770.0
+
+# The kit's extra DRC rules take over half an hour on one core on a top of this size, so the release run checks
+# the main rules, as for the base's top; make drc-extra-2x2 runs them all apart
+[decks]
+extra_rules = false
