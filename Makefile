@@ -278,3 +278,4 @@ doc/images/scaler_channel.png: $(RELEASE_CHANNEL)/final.gds scripts/layout_pictu
 # Landing checks
 include scripts/ci.mk
 include scripts/checks.mk
+include scripts/floorplan_checks.mk

@@ -80,7 +80,7 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set unit [ord::microns_to_dbu 1.0]
 
-# Band: the core below the lowest partition
+# Partitions from west to east, the northern one first in a column
 set partitions {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -90,14 +90,47 @@ foreach inst [$block getInsts] {
 if {[llength $partitions] == 0} {
   stop "$def_path holds no partition"
 }
-set partitions [lsort -integer -index 1 $partitions]
+set partitions [lsort -integer -index 1 [lsort -integer -decreasing -index 2 $partitions]]
+
+# Band: the tallest strip across the core that no partition covers, below a single row or between two rows
 set core [$block getCoreArea]
-set band_top [tcl::mathfunc::min {*}[lmap partition $partitions {lindex $partition 2}]]
-set band [list [$core xMin] [$core yMin] [$core xMax] $band_top]
-lassign $band band_left band_bottom band_right
-puts [format "band_utilization: %s, band %.2f %.2f %.2f %.2f um, %.2f um high, below %d partitions" $def_path \
+set band_bottom [$core yMin]
+set band_top [$core yMin]
+set floor [$core yMin]
+foreach span [lsort -integer -index 0 [lmap partition $partitions {list [lindex $partition 2] [lindex $partition 4]}]] {
+  lassign $span low high
+  if {$low - $floor > $band_top - $band_bottom} {
+    set band_bottom $floor
+    set band_top $low
+  }
+  set floor [expr {max($floor, $high)}]
+}
+if {[$core yMax] - $floor > $band_top - $band_bottom} {
+  set band_bottom $floor
+  set band_top [$core yMax]
+}
+if {$band_top <= $band_bottom} {
+  stop "every row of the core holds a partition, so there is no band"
+}
+set band [list [$core xMin] $band_bottom [$core xMax] $band_top]
+lassign $band band_left - band_right
+set north_count 0
+foreach partition $partitions {
+  if {[lindex $partition 2] >= $band_top} {
+    incr north_count
+  }
+}
+set south_count [expr {[llength $partitions] - $north_count}]
+if {$south_count == 0} {
+  set neighbours "below $north_count partitions"
+} elseif {$north_count == 0} {
+  set neighbours "above $south_count partitions"
+} else {
+  set neighbours "between $north_count partitions to the north and $south_count to the south"
+}
+puts [format "band_utilization: %s, band %.2f %.2f %.2f %.2f um, %.2f um high, %s" $def_path \
   [um $band_left] [um $band_bottom] [um $band_right] [um $band_top] [um [expr {$band_top - $band_bottom}]] \
-  [llength $partitions]]
+  $neighbours]
 
 # Placeable area: the rows inside the band
 set row_height 0
@@ -113,16 +146,35 @@ if {$placeable == 0} {
   stop "no row lies in the band"
 }
 
-# Sections along the band, under each partition and under each channel between them
+# Columns of partitions that share an x range, named from north to south (u_channel0/u_channel2)
+set columns {}
+foreach partition $partitions {
+  lassign $partition name left bottom right
+  set side [expr {$bottom >= $band_top ? "north" : "south"}]
+  if {[llength $columns] && $left < [lindex $columns end 2]} {
+    lassign [lindex $columns end] names column_left column_right sides
+    lset columns end [list $names/$name $column_left [expr {max($column_right, $right)}] \
+      [lsort -unique [concat $sides $side]]]
+  } else {
+    lappend columns [list $name $left $right $side]
+  }
+}
+
+# Sections along the band, beside each column and each channel between columns
 set sections {}
 set previous_right $band_left
-foreach partition $partitions {
-  lassign $partition name left - right
+foreach column $columns {
+  lassign $column names left right sides
   if {$left > $previous_right} {
-    set label [expr {$previous_right == $band_left ? "west end" : "channel west of $name"}]
+    set label [expr {$previous_right == $band_left ? "west end" : "channel west of $names"}]
     lappend sections [list $label $previous_right $left]
   }
-  lappend sections [list "under $name" $left $right]
+  switch $sides {
+    north { set label "under $names" }
+    south { set label "over $names" }
+    default { set label "column $names" }
+  }
+  lappend sections [list $label $left $right]
   set previous_right $right
 }
 if {$previous_right < $band_right} {
@@ -151,7 +203,7 @@ foreach inst [$block getInsts] {
   set x [expr {($x0 + $x1) / 2}]
   set y [expr {($y0 + $y1) / 2}]
   set cell_area [expr {wide($x1 - $x0) * ($y1 - $y0)}]
-  set where [expr {$y < $band_top ? "band" : "outside"}]
+  set where [expr {$y >= $band_bottom && $y < $band_top ? "band" : "outside"}]
   add $where,$kind,area $cell_area
   add $where,$kind,count 1
   if {$where ne "band" || $kind eq "antenna"} {
@@ -187,10 +239,11 @@ puts [format "band_utilization: utilization %.1f%% of logic and registers, %.1f%
 puts [format "band_utilization: outside the band (channels) %d logic cells %.0f um2, %d antenna cells" \
   [total outside,logic,count] [um2 [total outside,logic,area]] [total outside,antenna,count]]
 
+set label_width [tcl::mathfunc::max 28 {*}[lmap section $sections {string length [lindex $section 0]}]]
 foreach section $sections {
   lassign $section label left right
   set rows [overlap [list $left $band_bottom $right $band_top] $band]
-  puts [format "band_utilization: section %-28s x %8.2f to %8.2f um, %5.1f%%" $label [um $left] [um $right] \
+  puts [format "band_utilization: section %-*s x %8.2f to %8.2f um, %5.1f%%" $label_width $label [um $left] [um $right] \
     [expr {100.0 * [total section,$label] / $rows}]]
 }
 foreach slice $slices {
@@ -210,29 +263,45 @@ foreach stem [lsort [array names group_x]] {
     [um [lindex $xs 0]] [um [lindex $xs end]] [um [lindex $xs [expr {[llength $xs] / 2}]]]]
 }
 
-# Pin access: each partition's signal pins along its south edge, and the band registers beneath them
+# Pin access: each partition's connected signal pins along the edge that faces the band, and the band
+# registers beside them
+set edge_reach [expr {2 * $unit}]
 foreach partition $partitions {
-  set name [lindex $partition 0]
+  lassign $partition name - bottom - top
+  if {$bottom >= $band_top} {
+    set edge $bottom
+    set facing beneath
+  } else {
+    set edge $top
+    set facing above
+  }
   set pin_x {}
   foreach iterm [[$block findInst $name] getITerms] {
-    if {[$iterm getSigType] in {SIGNAL CLOCK} && [$iterm getNet] ne "NULL"} {
-      lappend pin_x [lindex [$iterm getAvgXY] 1]
+    if {[$iterm getSigType] ni {SIGNAL CLOCK} || [$iterm getNet] eq "NULL"} {
+      continue
     }
+    lassign [$iterm getAvgXY] found x y
+    if {$found && abs($y - $edge) <= $edge_reach} {
+      lappend pin_x $x
+    }
+  }
+  if {[llength $pin_x] == 0} {
+    stop "$name has no connected signal pin on the edge that faces the band"
   }
   set left [tcl::mathfunc::min {*}$pin_x]
   set right [tcl::mathfunc::max {*}$pin_x]
-  set beneath 0
+  set beside 0
   foreach x $band_registers {
     if {$x >= $left && $x <= $right} {
-      incr beneath
+      incr beside
     }
   }
-  puts [format "band_utilization: %s %d pins over x %.2f to %.2f um (%.1f um), %d band registers beneath" \
-    $name [llength $pin_x] [um $left] [um $right] [um [expr {$right - $left}]] $beneath]
+  puts [format "band_utilization: %s %d pins over x %.2f to %.2f um (%.1f um), %d band registers %s" \
+    $name [llength $pin_x] [um $left] [um $right] [um [expr {$right - $left}]] $beside $facing]
 }
 
 # Routed wire inside the band by layer, and the horizontal wires that cross the band at the middle of each
-# channel between partitions, on the horizontal layers that carry signal wire there
+# channel between columns, on the horizontal layers that carry signal wire there
 set cuts {}
 foreach section $sections {
   lassign $section label left right
@@ -274,6 +343,10 @@ foreach net [$block getNets] {
   }
 }
 
+if {[llength [array names sum wire,*]] == 0} {
+  stop "no routed signal wire lies in the band, so $def_path is not routed"
+}
+
 foreach layer [$tech getLayers] {
   set name [$layer getName]
   if {[$layer getType] ne "ROUTING" || [total wire,$name] == 0} {
@@ -305,3 +378,7 @@ foreach cut $cuts {
   puts [format "band_utilization: across x %.2f um, %d horizontal wires on %d tracks (%s)" [um $cut] $crossings \
     $tracks [join $counts {, }]]
 }
+
+puts [format "band_utilization: measured, band %.2f um high in %d rows, %.1f%% of its rows filled with logic and registers" \
+  [um [expr {$band_top - $band_bottom}]] [expr {($band_top - $band_bottom) / $row_height}] \
+  [expr {100.0 * $cells_area / $placeable}]]

@@ -1,24 +1,28 @@
 # Holds a placed partition or top to the floorplan and scan targets
 # Usage: DEF=placed.def LEF="tech.lef cells.lef ..." BLOCK=scaler_channel SETTINGS=flow/scaler_channel/settings.tcl \
 #        openroad -exit -no_init scripts/check_floorplan.tcl
+# SETTINGS may list several files, which are sourced in order (a derivative's settings after the base's).
 
-set failures 0
+set checks {}
+set failed {}
 
 proc report {item ok text} {
+  lappend ::checks $item
   if {$ok} {
     puts "check_floorplan: $item: ok, $text"
   } else {
     puts "check_floorplan: $item: FAIL, $text"
-    incr ::failures
+    lappend ::failed $item
   }
 }
 
 proc finish {} {
-  if {$::failures} {
-    puts "check_floorplan: FAIL ($::failures)"
+  set count [llength $::checks]
+  if {[llength $::failed]} {
+    puts "check_floorplan: FAIL, [join $::failed {, }] ([llength $::failed] of $count checks on $::design, $::layout)"
     exit 1
   }
-  puts "check_floorplan: PASS"
+  puts "check_floorplan: PASS, $count checks on $::design, $::layout"
   exit 0
 }
 
@@ -41,13 +45,28 @@ set design $::env(BLOCK)
 if {$design ni {scaler_channel scaler_engine}} {
   stop "BLOCK must be scaler_channel or scaler_engine, not $design"
 }
-foreach path [concat $::env(LEF) [list $::env(DEF) $::env(SETTINGS)]] {
+foreach path [concat $::env(LEF) [list $::env(DEF)] $::env(SETTINGS)] {
   if {![file readable $path]} {
     stop "$path is missing or unreadable"
   }
 }
-namespace eval settings {
-  source $::env(SETTINGS)
+namespace eval settings {}
+foreach path $::env(SETTINGS) {
+  if {[catch {namespace eval settings [list source $path]} message]} {
+    stop "could not source $path: $message"
+  }
+}
+
+# The 2x2 derivative's settings name a north and a south row of partitions
+if {$design eq "scaler_channel"} {
+  set layout "partition"
+  set two_rows 0
+} elseif {[info exists settings::north_partitions] && [info exists settings::south_partitions]} {
+  set layout "two rows of partitions"
+  set two_rows 1
+} else {
+  set layout "one row of partitions"
+  set two_rows 0
 }
 
 if {[catch {
@@ -200,6 +219,36 @@ foreach inst $cells {
 report keep-outs [expr {[llength $intruders] == 0}] \
   "[llength $intruders] cells in a macro or keep-out [lrange $intruders 0 4]"
 
+# Band and channel of the two rows
+if {$two_rows} {
+  if {[llength $settings::north_partitions] != 2 || [llength $settings::south_partitions] != 2} {
+    stop "the settings must name two north and two south partitions, west to east"
+  }
+  foreach name [concat $settings::north_partitions $settings::south_partitions] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+      stop "partition $name is not in the layout"
+    }
+    set partition_rect($name) [rect_of [$inst getBBox]]
+  }
+  lassign $settings::north_partitions north_west north_east
+  lassign $settings::south_partitions south_west south_east
+  set band_bottom [tcl::mathfunc::max [lindex $partition_rect($south_west) 3] [lindex $partition_rect($south_east) 3]]
+  set band_top [tcl::mathfunc::min [lindex $partition_rect($north_west) 1] [lindex $partition_rect($north_east) 1]]
+  set channel_left [tcl::mathfunc::max [lindex $partition_rect($north_west) 2] [lindex $partition_rect($south_west) 2]]
+  set channel_right [tcl::mathfunc::min [lindex $partition_rect($north_east) 0] [lindex $partition_rect($south_east) 0]]
+
+  set die_width [expr {$die_x1 - $die_x0}]
+  set die_height [expr {$die_y1 - $die_y0}]
+  if {![info exists settings::slot_width] || ![info exists settings::slot_height]} {
+    report slot 0 "the settings set no slot_width or slot_height"
+  } else {
+    report slot [expr {$die_width <= $settings::slot_width && $die_height <= $settings::slot_height}] \
+      [format "die %.2f x %.2f um in a slot of %.2f x %.2f um" $die_width $die_height \
+      $settings::slot_width $settings::slot_height]
+  }
+}
+
 # Pin sides
 proc side_of {bterm} {
   global die_x0 die_y0 die_x1 die_y1
@@ -231,6 +280,7 @@ proc pin_center_y {bterm} {
   return [expr {($y0 + $y1) / 2}]
 }
 
+set control_ports {^(rst_core_n|rst_reg_n|scan_en|scan_mode|scan_in\[[0-9]+\]|scan_out\[[0-9]+\])$}
 set misplaced {}
 set signal_pins 0
 foreach bterm [$block getBTerms] {
@@ -244,8 +294,25 @@ foreach bterm [$block getBTerms] {
     lappend misplaced "$name (no pin)"
     continue
   }
+  set span none
   if {$design eq "scaler_channel"} {
     set wanted south
+  } elseif {$two_rows} {
+    if {[string match vin* $name] || [regexp $control_ports $name]} {
+      set wanted west
+      set span band
+    } elseif {[string match vout* $name]} {
+      set wanted east
+      set span band
+    } elseif {[string match reg_* $name] || $name eq "clk_reg"} {
+      set wanted north
+      set span channel
+    } elseif {$name eq "clk_core"} {
+      set wanted south
+    } else {
+      lappend misplaced "$name (not a port of the engine)"
+      continue
+    }
   } elseif {[string match vin* $name]} {
     set wanted west
   } elseif {[string match vout* $name]} {
@@ -261,12 +328,40 @@ foreach bterm [$block getBTerms] {
   if {$sides ne $wanted} {
     lappend misplaced "$name ($sides, wanted $wanted)"
   }
+  if {$span eq "band"} {
+    set y [pin_center_y $bterm]
+    if {$y < $band_bottom || $y > $band_top} {
+      lappend misplaced [format "%s (y %.2f outside the band %.2f to %.2f)" $name $y $band_bottom $band_top]
+    }
+  } elseif {$span eq "channel"} {
+    set x [pin_center_x $bterm]
+    if {$x < $channel_left || $x > $channel_right} {
+      lappend misplaced [format "%s (x %.2f outside the channel %.2f to %.2f)" $name $x $channel_left $channel_right]
+    }
+  }
 }
 if {$design eq "scaler_engine"} {
   set clock [$block findBTerm clk_core]
-  if {$clock eq "NULL" || [pin_center_x $clock] - $die_x0 > 100.0} {
-    lappend misplaced "clk_core (not within 100 um of the southwest corner)"
+  if {$clock eq "NULL" || [llength [$clock getBPins]] == 0} {
+    lappend misplaced "clk_core (no pin)"
+  } else {
+    set x [expr {[pin_center_x $clock] - $die_x0}]
+    set y [expr {[pin_center_y $clock] - $die_y0}]
+    set far {}
+    if {$x > 100.0} {
+      lappend far x
+    }
+    if {$y > 100.0} {
+      lappend far y
+    }
+    if {[llength $far]} {
+      set misplaced [linsert $misplaced 0 [format \
+        "clk_core (x %.2f, y %.2f from the corner, not within 100 um of the southwest corner in %s)" \
+        $x $y [join $far " and "]]]
+    }
   }
+}
+if {$design eq "scaler_engine" && !$two_rows} {
   set west [$block findInst u_channel1]
   set east [$block findInst u_channel2]
   if {$west ne "NULL" && $east ne "NULL"} {
@@ -329,6 +424,58 @@ if {$design eq "scaler_channel"} {
       lappend arrangement "the two pairs are $gap um apart, not back to back"
     }
   }
+} elseif {$two_rows} {
+  # Rows, orientations and order
+  foreach names [list $settings::north_partitions $settings::south_partitions] wanted {R0 MX} edge {north south} {
+    foreach name $names {
+      set inst [$block findInst $name]
+      if {[$inst getOrient] ne $wanted} {
+        lappend arrangement "$name is [$inst getOrient], wanted $wanted"
+      }
+      lassign $partition_rect($name) x0 y0 x1 y1
+      if {$edge eq "north" && abs($y1 - $core_y1) > 4.0} {
+        lappend arrangement "$name does not stand on the north edge of the core"
+      }
+      if {$edge eq "south" && abs($y0 - $core_y0) > 4.0} {
+        lappend arrangement "$name does not stand on the south edge of the core"
+      }
+    }
+    lassign $names west east
+    set channel [expr {[lindex $partition_rect($east) 0] - [lindex $partition_rect($west) 2]}]
+    if {[lindex $partition_rect($west) 0] >= [lindex $partition_rect($east) 0]} {
+      lappend arrangement "$west is not west of $east"
+    } elseif {$channel <= 0 || $channel > 40.0} {
+      lappend arrangement [format "the channel between %s and %s is %.2f um, wanted above 0 and at most 40" \
+        $west $east $channel]
+    }
+  }
+
+  # Columns
+  foreach north $settings::north_partitions south $settings::south_partitions {
+    set north_x [lindex $partition_rect($north) 0]
+    set south_x [lindex $partition_rect($south) 0]
+    if {$north_x != $south_x} {
+      lappend arrangement [format "%s at x %.2f is not in the column of %s at x %.2f" $south $south_x $north $north_x]
+    }
+  }
+
+  set band_faults {}
+  set rows [$block getRows]
+  if {[llength $rows] == 0} {
+    stop "the layout holds no rows"
+  }
+  set row_height [um [[[lindex $rows 0] getSite] getHeight]]
+  set band_height [expr {$band_top - $band_bottom}]
+  set band_rows [expr {$band_height / $row_height}]
+  if {$band_height <= 0} {
+    lappend band_faults "no band between the rows"
+  } elseif {[info exists settings::band_rows] && abs($band_rows - $settings::band_rows) > 0.01} {
+    lappend band_faults "the settings want $settings::band_rows rows"
+  }
+  report band [expr {[llength $band_faults] == 0}] [format \
+    "y %.2f to %.2f um between the rows, %.2f um high, %.2f rows of %.2f um, channel x %.2f to %.2f um, %d faults %s" \
+    $band_bottom $band_top $band_height $band_rows $row_height $channel_left $channel_right \
+    [llength $band_faults] $band_faults]
 } else {
   set previous ""
   foreach name {u_channel0 u_channel1 u_channel2 u_channel3} {

@@ -72,13 +72,14 @@ check-scan:
 	  scripts/scan_shift scaler_engine $(CHECKS_OUT)/scan_engine $(ENGINE_OUT)/final.v $(CHANNEL_OUT)/final.v)
 
 # Spare clusters: count, area, the spares that changes took, and the largest distance from a logic cell to a
-# free spare of each kind
+# free spare of each kind. A derivative that reuses the released partition judges its top alone.
 SPARE_REACH ?= 200
+SPARE_LEVELS ?= channel engine
 check-spares:
-	$(call own_check,spares_channel,python3 scripts/spare_report.py --limit $(SPARE_REACH) \
-	  --csv $(CHECKS_OUT)/spares_channel.csv $(CHANNEL_OUT)/final.def $(PLATFORM)/lef/sg13g2_stdcell.lef)
-	$(call own_check,spares_engine,python3 scripts/spare_report.py --limit $(SPARE_REACH) \
-	  --csv $(CHECKS_OUT)/spares_engine.csv $(ENGINE_OUT)/final.def $(PLATFORM)/lef/sg13g2_stdcell.lef)
+	$(if $(filter channel,$(SPARE_LEVELS)),$(call own_check,spares_channel,python3 scripts/spare_report.py --limit $(SPARE_REACH) \
+	  --csv $(CHECKS_OUT)/spares_channel.csv $(CHANNEL_OUT)/final.def $(PLATFORM)/lef/sg13g2_stdcell.lef))
+	$(if $(filter engine,$(SPARE_LEVELS)),$(call own_check,spares_engine,python3 scripts/spare_report.py --limit $(SPARE_REACH) \
+	  --csv $(CHECKS_OUT)/spares_engine.csv $(ENGINE_OUT)/final.def $(PLATFORM)/lef/sg13g2_stdcell.lef))
 
 # The spare check on a copy of the released partition with one more spare taken, which must fail on the nor2
 # reach, and on the partition as released, whose verdict must not name nor2
@@ -121,7 +122,8 @@ own-checks:
 # Both levels of release 1.1 from the checkout to GDS, the release change on them, the sign-off command on each
 # level of the released design whole, then the own checks on the changed layouts. The partition is signed off
 # first, since the top's levels check needs its run. Each run writes its figures to runs/signoff.csv. The 120 MHz
-# grade follows, once the base layouts are seen to be the released ones.
+# grade follows, once the base layouts are seen to be the released ones, then the 2x2 derivative, once the grade's
+# are seen to be release 1.3's.
 SIGNOFF_FLAGS ?= --record
 # Cores of the sign-off runs; the layout keeps THREADS, at which its runs repeat exactly
 SIGNOFF_THREADS ?= $(THREADS)
@@ -145,9 +147,12 @@ signoff:
 	$(call verdicts,release-own-checks); \
 	(cd $(BUILD) && sha256sum --check --strict $(ROOT)/$(RELEASE_SOURCE)/base.sha256) || failed="$$failed base-digests"; \
 	$(call verdicts,signoff-g120); \
+	(cd $(BUILD) && sha256sum --check --strict $(ROOT)/flow/g120/release.sha256) || failed="$$failed grade-digests"; \
+	$(call verdicts,signoff-2x2); \
+	$(call verdicts,review-checks-2x2); \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
-	if [ -n "$$open" ]; then echo "signoff: OPEN in signoff/pending:$$open; SIGNOFF PASS at both levels of both grades"; exit 0; fi; \
-	echo "signoff: PASS at both levels of both grades and in the own checks"
+	if [ -n "$$open" ]; then echo "signoff: OPEN in signoff/pending:$$open; SIGNOFF PASS at both levels of both grades and at the 2x2 derivative's top"; exit 0; fi; \
+	echo "signoff: PASS at both levels of both grades, at the 2x2 derivative's top and in the own checks"
 
 # The own checks on the released layouts, and the change's timing, a corner a session, against sign-off's
 .PHONY: release-own-checks
