@@ -17,7 +17,8 @@ TWO_BY_TWO_FLAGS = ENGINE=$(TWO_BY_TWO_ENGINE) ENGINE_NETLIST=$(ENGINE)/synth/sy
 TWO_BY_TWO_PARTITION_FILES = $(RELEASE_VIEWS)/scaler_channel.lef \
   $(patsubst %,$(RELEASE_VIEWS)/scaler_channel_%.lib,$(VIEW_CORNERS)) $(RELEASE_CHANNEL)/final.gds
 
-.PHONY: engine-2x2 signoff-2x2 own-checks-2x2 handoff-2x2 pictures-2x2 budgets-2x2 feed-points-2x2 drc-extra-2x2
+.PHONY: engine-2x2 signoff-2x2 own-checks-2x2 handoff-2x2 pictures-2x2 budgets-2x2 feed-points-2x2 drc-extra-2x2 \
+  clock-climb-2x2
 
 ifeq ($(filter $(TWO_BY_TWO)/%,$(ENGINE)),)
 engine-2x2: $(ENGINE)/synth/synth.v $(RELEASE_CHANNEL)/final.gds
@@ -48,15 +49,32 @@ signoff-2x2:
 TWO_BY_TWO_CHECKS = CHECKS_OUT=$(BUILD)/checks/2x2 CHANNEL_OUT=$(RELEASE_CHANNEL) ENGINE_OUT=$(TWO_BY_TWO_ENGINE) \
   ENGINE_GDS_OUT=$(TWO_BY_TWO_ENGINE)/final.gds XSTATE_RTL="$(RELEASE_ENGINE_RTL)" \
   CHANNEL_SIGNOFF_NAME=scaler_channel ENGINE_SIGNOFF_NAME=scaler_engine_2x2 CHECK_SUFFIX=_2x2 SPARE_LEVELS=engine \
-  OWN_CHECKS="$(OWN_CHECKS) check-partition-files-2x2 check-feed-points-2x2 check-floorplan-2x2 band-2x2"
+  OWN_CHECKS="$(OWN_CHECKS) check-partition-files-2x2 check-feed-points-2x2 check-floorplan-2x2 check-merged-2x2 band-2x2 clock-climb-2x2"
 
 own-checks-2x2:
 	$(MAKE) --no-print-directory own-checks $(TWO_BY_TWO_CHECKS)
 
-.PHONY: check-partition-files-2x2 check-feed-points-2x2 check-feed-points check-feed-points-fails review-checks-2x2
+.PHONY: check-partition-files-2x2 check-feed-points-2x2 check-feed-points check-feed-points-fails review-checks-2x2 \
+  check-merged-2x2 check-merged-fails
 check-partition-files-2x2:
 	$(call own_check,partition_files,python3 scripts/partition_files.py $(TWO_BY_TWO_CONFIG) signoff/scaler_engine_eco.toml \
 	  $(SIGNOFF_OUT)/scaler_channel/report.json $(TWO_BY_TWO_ENGINE)/partition.sha256)
+
+# The merged GDS places and turns each partition as the DEF does, with its pin labels inside the abstract's pins
+MERGED_PARTITIONS = $(PYTHON_EXE) scripts/merged_partitions.py $(TWO_BY_TWO_ENGINE)/final.gds
+check-merged-2x2:
+	$(call own_check,merged_partitions,$(MERGED_PARTITIONS) $(TWO_BY_TWO_ENGINE)/final.def $(RELEASE_VIEWS)/scaler_channel.lef)
+
+# The same check must fail on a copy of the DEF that turns u_channel2 back to R0
+check-merged-fails:
+	@mkdir -p $(TWO_BY_TWO)/merged_fails
+	@sed '/^COMPONENTS/,/^END COMPONENTS/s/\(- u_channel2 scaler_channel .*\) FS ;/\1 N ;/' $(TWO_BY_TWO_ENGINE)/final.def \
+	  > $(TWO_BY_TWO)/merged_fails/final.def
+	@status=0; $(MERGED_PARTITIONS) $(TWO_BY_TWO)/merged_fails/final.def $(RELEASE_VIEWS)/scaler_channel.lef \
+	  > $(TWO_BY_TWO)/merged_fails/check.log 2>&1 || status=$$?; cat $(TWO_BY_TWO)/merged_fails/check.log; \
+	  if [ $$status -eq 1 ] && grep -q '^merged_partitions: FAIL, .*u_channel2 (N ' $(TWO_BY_TWO)/merged_fails/check.log; then \
+	    echo "merged_fails: PASS, the check fails on a DEF that turns u_channel2 to R0"; \
+	  else echo "merged_fails: FAIL, the check passed or broke (exit $$status)"; exit 1; fi
 
 # Feed points of each die against its configuration: the base's and the grade's share theirs
 check-feed-points-2x2:
@@ -81,11 +99,11 @@ feed-points-2x2:
 	  --comment "$$(sed -n '1,3s/^# //p' signoff/scaler_engine_2x2.power.toml)"
 
 # The checks that the derivative's plan review asked of the base and the grade: the base's floorplan check tests
-# the clock pin in both coordinates and fails on a pin moved along the west edge, and each die's feed points
-# are its own
+# the clock pin in both coordinates and fails on a pin moved along the west edge, each die's feed points are its
+# own, and the merged-GDS check fails on a partition turned otherwise than the GDS has it
 review-checks-2x2:
 	@failed=""; \
-	for check in check-floorplan-engine check-floorplan-clock-fails check-feed-points check-feed-points-fails; do \
+	for check in check-floorplan-engine check-floorplan-clock-fails check-feed-points check-feed-points-fails check-merged-fails; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "review-checks-2x2: FAIL:$$failed"; exit 1; fi; \
@@ -100,6 +118,29 @@ handoff-2x2: $(RELEASE_COPY)/done
 # Partition port budgets as the derivative's routed top gives them, beside the base's
 budgets-2x2: $(TWO_BY_TWO_ENGINE)/final.gds
 	$(call partition_budgets,$(TWO_BY_TWO_ENGINE),$(RELEASE_VIEWS),$(ENGINE_SDC),$(BUILD)/platform,$(TWO_BY_TWO)/budgets)
+
+# The core clock's climb from the corner pin to each partition's clock pin, on the scaled wires of the budgets
+clock-climb-2x2: budgets-2x2
+	@mkdir -p $(TWO_BY_TWO)/clock_climb
+	@for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  PLATFORM_DIR=$(PLATFORM) CLIMB_VIEWS=$(abspath $(RELEASE_VIEWS)) CLIMB_CORNER=$$corner \
+	    CLIMB_DEF=$(abspath $(TWO_BY_TWO_ENGINE))/final.def CLIMB_SPEF=$(abspath $(TWO_BY_TWO))/budgets/engine_$$corner.spef \
+	    CLIMB_SDC=$(ROOT)/$(ENGINE_SDC) $(HANDOFF_OPENROAD_RUN) $(ROOT)/scripts/clock_climb.tcl \
+	    > $(TWO_BY_TWO)/clock_climb/$$corner.log 2>&1 || { grep -v '^\[INFO' $(TWO_BY_TWO)/clock_climb/$$corner.log | tail -5; exit 1; }; \
+	  grep -E '^clock_climb: .*(u_channel0|u_channel3)/clk_core' $(TWO_BY_TWO)/clock_climb/$$corner.log; \
+	  grep -q '^clock_climb: PASS' $(TWO_BY_TWO)/clock_climb/$$corner.log || exit 1; \
+	done; echo "clock_climb: PASS, both corners traced ($(TWO_BY_TWO)/clock_climb)"
+
+# Longest routed nets of the base's top and the derivative's, for the README's comparison
+.PHONY: net-lengths-2x2
+net-lengths-2x2: $(TWO_BY_TWO_ENGINE)/final.gds
+	@for top in $(ENGINE) $(TWO_BY_TWO_ENGINE); do \
+	  echo "$$top:"; \
+	  PLATFORM_DIR=$(PLATFORM) DEF=$$top/final.def PARTITION_LEF=$(RELEASE_VIEWS)/scaler_channel.lef \
+	    $(HANDOFF_OPENROAD_RUN) scripts/net_lengths.tcl > $$top/net_lengths.log 2>&1 \
+	    || { tail -5 $$top/net_lengths.log; exit 1; }; \
+	  grep '^net_lengths:' $$top/net_lengths.log; \
+	done
 
 # The derivative's top under the kit's extra DRC rules, about 35 minutes on one core: run apart from make signoff
 drc-extra-2x2:

@@ -83,8 +83,21 @@ source [file join [file dirname [info script]] pins.tcl]
 scan_swap $scan_twins $scan_enable_port
 
 # Spare clusters stand fixed on their grid before anything is placed, and their flops join the chains. The
-# band holds the logic, and the channel north of it the register port's repeaters.
-insert_spares [list [list $core_x $band_bottom $core_right $band_top] [list $channel_left $north_y $east_x $core_top]]
+# band holds the logic, the channel north of it the register port's repeaters, and the channel south of it the
+# clock trunk's climb from the corner. The band is 200 um tall, so its one line of clusters stands closer than
+# the base's to keep every cell within 200 um of each kind. The 40 um channels take theirs further apart, and
+# are numbered after the band's.
+set spare_pitch $band_spare_pitch
+set band_clusters [insert_spares [list [list $core_x $band_bottom $core_right $band_top]]]
+set spare_pitch $channel_spare_pitch
+set spare_prefix channel
+insert_spares [list [list $channel_left $north_y $east_x $core_top] [list $channel_left $south_y $east_x $band_bottom]]
+set spare_prefix spare
+foreach object [concat [$block getInsts] [$block getNets]] {
+  if {[regexp {^channel([0-9]+)_(.*)$} [$object getName] - cluster rest]} {
+    $object rename [format "%s%02d_%s" $spare_prefix [expr {[scan $cluster %d] + $band_clusters}] $rest]
+  }
+}
 
 source $::env(FLOW_DIR)/scaler_engine/pdn.tcl
 check_supplies $supply_nets
