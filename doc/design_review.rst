@@ -288,3 +288,77 @@ Its plan was reviewed in the same way, with the base's routed layouts timed at
        constraints with another core period.
      - ``make own-checks-g120``, and the checks seen failing on the base's
        runs with the grade's period (r13).
+
+Findings on the release 1.4 plan
+================================
+
+Release 1.4 adds the 2x2 derivative of the 100 MHz engine, the released
+partition in two rows of two for a slot of 2,250 x 3,400 um, with only the
+top laid out again. Its plan was reviewed in the same way, with the base's
+configurations, checks and stage scripts run against the derivative's first
+floorplan as the concrete cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - D1
+     - The top's IR feed points are written for the base's die, at the
+       ends of its 16 strap pairs on a 4,318 um wide ring. On the derivative
+       they miss 44 of each rail's 60 points and name 16 that are not on its
+       layout, so the drop would be solved with the wrong supplies.
+     - high
+     - Feed points per die: each configuration includes its die's power
+       table, and the derivative's is written from its routed DEF by
+       ``scripts/feed_points.py``. The base and the grade share theirs.
+     - ``make check-feed-points`` holds each die's table to its layout, and
+       ``make check-feed-points-fails`` sees the base's table fail on the
+       derivative's die (runs r15 and r16).
+   * - D2
+     - The plan had moved ``clk_core`` off the southwest corner, and the
+       floorplan check tests only the pin's x, so a pin anywhere up the west
+       edge would pass.
+     - high
+     - The clock stays at the corner, and its climb to the band is derived
+       in the floorplan document. The check tests both coordinates and holds
+       the derivative to its own rows, orientations, edges and slot.
+     - ``make check-floorplan-clock-fails`` (a base top with the pin moved to
+       y = 800 um on the west edge fails) and ``check-floorplan-2x2`` in the
+       derivative's own checks.
+   * - D3
+     - A band sized from every bus that crosses its middle would be far
+       taller than its cells need and would miss the slot.
+     - medium
+     - The crossings are bounded by the base's measured 508, the band is
+       sized from its cells (53 rows), and the slot's cap of 76 rows is
+       stated.
+     - The band figures of r16 in the floorplan document: 50.4% filled, 604
+       wires on 954 tracks at the middle (more than the 508 bound), no
+       global-route overflow.
+   * - D4
+     - The top's stage scripts assume one row of partitions: the delay cells
+       go south of each pin, the antenna cells below each partition, the
+       clock script is sourced by folder, and the band is found below
+       ``u_channel0``.
+     - high
+     - The derivative's own stage folder (``flow/2x2/scaler_engine``), whose
+       clock and route steps source its own clock script. Delay and antenna
+       cells stand on the band side of each row, and the band measurement
+       finds the band between the rows.
+     - The derivative's stage inputs hash and run its clock script; every
+       stage input of the base and the grade equal to release 1.3's; SIGNOFF
+       PASS of the derivative's top in r16.
+   * - D5
+     - The reused partition's open spare item (``spares_channel``) would fail
+       the derivative's own checks, though the derivative cannot change the
+       partition.
+     - medium
+     - The derivative's spare check judges its top alone. The partition's
+       figures, its open item included, are the base's and carry over.
+     - ``spares_engine_2x2`` in the derivative's own checks; the README's
+       open items.

@@ -167,8 +167,8 @@ and the routed band holds 426 to 465 registers under each span.
        ``u_channel3``
      - final DEF
 
-The DEF figures are measured by ``scripts/band_utilization.tcl``, which finds the band as the core below
-the partitions. The global route's usage counts every track of the die outside the partitions, the ring
+The DEF figures are measured by ``scripts/band_utilization.tcl``, which finds the band as the tallest strip
+of the core that no partition covers, below the row here and between the rows in the 2x2 derivative. The global route's usage counts every track of the die outside the partitions, the ring
 margins and the channels included, so it is lower than the band's own.
 
 The channels between partitions carry the register-port wires and the clock branches. The register port
@@ -602,8 +602,282 @@ together: in run r14 the placer put the 32 ``held_rdata`` registers between x = 
 register port's channel at 2,159 um, and the 128 ``read_stage`` registers between 1,077 and 3,368 um, toward
 their channels, and those paths met timing there.
 
-The line store's read from the SRAM kept +0.63 ns at slow in the partition's sign-off run at 8.333 ns, so the
-grade's clock tree takes the SRAMs' clocks with the rest and spends no skew on them.
+The line store's read from the SRAM kept +0.502 ns at slow in the partition's sign-off run at 8.333 ns (run
+r14, at ``u_line_store.bank_out[0][18]``), so the grade's clock tree takes the SRAMs' clocks with the rest and
+spends no skew on them.
+
+2x2 derivative
+--------------
+
+The 2x2 derivative fits the 100 MHz engine into a slot of at most 2,250 um wide and 3,400 um tall, with video
+in on the slot's west side, the compositor on its east side, the register bus from the north and the core
+clock at the southwest corner. The four partitions stand in two rows of two, and the top's band runs between
+the rows across the whole core. The partition is release 1.2's, taken as a hard macro from the base's own
+build (its GDS, abstract and timing models are the same files, checked by digest), and the top is laid out
+again from the base's synthesized netlist. Its files are its own (``flow/2x2/``, ``flow/2x2.mk``,
+``signoff/scaler_engine_2x2.toml``), picked by make variables whose defaults leave every stage input of the
+base and the grade as it was.
+
+.. list-table:: Derivative dimensions
+   :header-rows: 1
+
+   * - dimension
+     - value
+     - derivation
+   * - partition
+     - 1,029.6 x 1,515.8 um
+     - released abstract
+   * - channel between the columns
+     - 39.84 um
+     - 40 um rounded down to the 0.48 um track grid
+   * - band
+     - 200.34 um, 53 rows
+     - below
+   * - ring margin
+     - 40 um each side
+     - as the base
+   * - die
+     - 2,179.68 x 3,315.06 um, 7.226 mm2
+     - 2 x 40 + 2 x 1,029.6 + 39.84 wide, 2 x 40 + 2 x 1,515.78 + 200.34 tall, each side rounded up to the
+       track and row grid; 4.4% less than the base's 7.558 mm2
+
+The north row (``u_channel0`` west, ``u_channel1`` east) stands in R0 with its pins on its south edge, and the
+south row (``u_channel2`` and ``u_channel3``) in MX, so its pins are on its north edge. Both rows face the
+band. The columns line up, so the one channel between them runs the die's full height, carrying the register
+port's wires from the north edge down to the band and the clock trunk up from the south.
+
+Band
+~~~~
+
+The band's height comes from its cells. The base's routed top holds 216,941 um2 of cells in its band. At the
+52% of the floorplan rule over the derivative's 2,099 um of core width that needs 198.8 um, so the band has
+53 rows (200.34 um). The slot caps it at 3,400 - 2 x 40 - 2 x 1,515.78 = 288.4 um, or 76 rows.
+
+Pin registers need less. Each partition's 353 pins span 907.2 um of its band-facing edge, and a north and a
+south partition share each span. The base holds 426 to 465 band registers under each partition, so a column
+needs about 900. At 63.5 um2 each (``sg13g2_sdfrbpq_1``) and 52% that is 110 um of band under the span.
+
+Tracks need less again. The busiest cut in the base's band, at its middle channel, carried 508 horizontal
+wires on Metal3 and Metal5, and the derivative's middle splits the channels two and two in the same way. With
+every track used, 508 wires need 508 x 0.42 um / 2 layers = 106.7 um of band. The derivative's 53 rows give
+477 tracks on each of the two layers.
+
+.. list-table:: Band of the routed derivative, run r16
+   :header-rows: 1
+   :widths: 40 36 24
+
+   * - figure
+     - value
+     - source
+   * - band
+     - 2,099.04 x 200.34 um, rows of 404,918 um2
+     - final DEF
+   * - cells in the band, spare cells included
+     - 8,072 logic cells 75,847 um2, 2,019 registers 128,294 um2, 1,553 antenna cells 8,453 um2
+     - final DEF
+   * - utilization, logic and registers
+     - 50.4% (52.5% with antenna cells); 48.4% under the west column, 49.4% in the channel, 48.6% under the
+       east column
+     - final DEF
+   * - routed wire, share of track length in the band
+     - Metal2 19.7%, Metal3 41.4%, Metal4 15.0%, Metal5 44.2%, TopMetal1 0.6%
+     - final DEF
+   * - wires across the band in the middle channel
+     - 604 of 954 horizontal tracks (Metal3 259, Metal5 345)
+     - final DEF
+   * - global route of the placed top, usage of the die's tracks
+     - Metal2 15.3%, Metal3 19.9%, Metal4 12.5%, Metal5 19.4%, TopMetal1 5.0%; no overflow; the tightest
+       gcell at 116% of what detailed routing can fill, at the band's south edge under ``u_channel2``'s pins
+     - ``make 2x2/groute-engine``
+   * - partition pins and registers at them
+     - 353 pins over 907.2 um each; 843 band registers at the west column's pins, 901 at the east column's
+     - final DEF
+
+The middle carries 604 wires, more than the base's 508 that the plan took as its bound, so the crossing count
+does not carry over from the base's layout. The 954 tracks still leave a third free there. Another 345
+cells stand outside the band, in the channel: the register port's repeaters, the clock trunk and the spare
+clusters.
+
+Clock
+~~~~~
+
+``clk_core`` enters at the southwest corner, below ``u_channel2``, 1,556 um below the band, and the top
+routes nothing over a partition. Three ways up were weighed, at the slow corner and against the slot.
+
+.. list-table:: Climb of the core clock from the corner
+   :header-rows: 1
+   :widths: 28 40 32
+
+   * - way
+     - cost
+     - judged
+   * - a plain channel west of the south row, holding the trunk's repeaters
+     - 39.84 um more die width (2,219.5 um, 7.358 mm2)
+     - fits the slot, but costs area for three buffers
+   * - a wide wire in the west ring margin
+     - no area; the 1,556 um climb and about 1,000 um along the band to the sinks' middle unbuffered
+     - the measured 1,105 um run below arrives with 0.123 ns of slew; RC grows with the square of the
+       length, so 2.6 mm would come to several times that at the root
+   * - the channel between the columns, which the floorplan has anyway
+     - no area
+     - chosen
+
+The tree builder puts its root buffer at the foot of the middle channel, at (1,083, 43) um, so the pin's own
+wire runs 1,105 um east along the south ring margin, under the ring's TopMetal1 and TopMetal2. Two
+``sg13g2_buf_16`` repeat the trunk 801 and 768 um apart up the channel into the band, and a ``sg13g2_buf_8``
+under each column drives its two partitions' clock pins, which face each other across the band.
+
+.. list-table:: Trunk from the corner pin, slow corner, run r16 (``make clock-climb-2x2``)
+   :header-rows: 1
+
+   * - stage
+     - place (um)
+     - wire from the stage before
+     - slew at its input
+     - arrival
+   * - ``clkbuf_0_clk_core``
+     - 1,083, 43
+     - 1,105 um
+     - 0.123 ns
+     - 0.088 ns
+   * - ``clkbuf_1_0_0_clk_core``
+     - 1,083, 845
+     - 801 um
+     - 0.071 ns
+     - 0.278 ns
+   * - ``clkbuf_2_0__f_clk_core``
+     - 1,095, 1,601
+     - 768 um
+     - 0.078 ns
+     - 0.447 ns
+   * - column driver (``clkbuf_leaf_1`` and ``_3``)
+     - 553 or 1,619, 1,752
+     - 675 to 693 um
+     - 0.166 ns
+     - 0.686 ns
+   * - partition clock pins
+     - 555 or 1,624, at the band's edges
+     - 9 to 13 um
+     - 0.050 ns
+     - 0.870 to 0.873 ns
+
+The trunk reaches the partition pins 0.87 ns after the corner pin at slow, against 1.14 to 1.25 ns in the
+released base (the same script on its top), whose farthest pin lies 3.6 mm along the band. Each column driver stands in the band between its two
+partitions, so no partition needed a delay cell. Where one does, the derivative's clock script puts it on the
+band side of the pin (north of it for the south row). Insertion and skew over every register of the engine
+are in the README's table.
+
+Pins
+~~~~
+
+.. list-table:: Derivative pins
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - position
+   * - ``clk_core``
+     - south
+     - southwest corner, in the ring margin west of ``u_channel2`` (x = 20.16 um)
+   * - ``vin*``
+     - west
+     - level with the band, above the controls
+   * - ``rst_core_n``, ``rst_reg_n``, ``scan_en``, ``scan_mode``, every chain
+     - west
+     - level with the band, its lowest 40 um, below video in
+   * - ``vout*``
+     - east
+     - level with the band
+   * - ``reg_*``, ``clk_reg``
+     - north
+     - over the channel between the columns, 84 pins in 39.84 um
+
+Power
+~~~~~
+
+The grid is the base's: rails in the band and channels, TopMetal1 stripes every 75.6 um, TopMetal2 strap pairs
+every 108 um across the die, and the partitions joined from TopMetal2 onto their own TopMetal1 pins, which an
+MX partition brings up mirrored. The die's 30 strap pairs end on the ring's west and east sides, and each rail
+is fed where its straps cross its own ring (60 points a rail), as ``scripts/feed_points.py`` reads them from the
+routed DEF into ``signoff/scaler_engine_2x2.power.toml``. The straps run 2.1 mm from feed to feed against the
+base's 4.3 mm, so the top's static drop falls from 0.656% to 0.243%.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+The partition keeps its released budgets. The derivative's routed top gives these arrivals at the partition's
+pins (``make budgets-2x2``, beside ``make budgets`` on the base), and the flat timing across both levels is the
+check that the two levels add up.
+
+.. list-table:: Partition pin arrivals after the mean clock, base and derivative, run r16 (ns)
+   :header-rows: 1
+
+   * - interface
+     - base, latest at slow
+     - 2x2, latest at slow
+     - base, earliest at fast
+     - 2x2, earliest at fast
+   * - video in
+     - 4.25
+     - 1.29
+     - 0.22
+     - 0.13
+   * - ``vin_ready`` (top's share)
+     - 6.11
+     - 3.22
+     - 0.10
+     - 0.21
+   * - ``vout_ready``
+     - 3.44
+     - 1.21
+     - 0.18
+     - 0.13
+   * - video out (top's share)
+     - 5.17
+     - 2.64
+     - 0.06
+     - 0.14
+   * - configuration
+     - 2.60
+     - 2.13
+     - 0.17
+     - 0.12
+   * - status (top's share)
+     - 6.61
+     - 5.40
+     - 0.02
+     - 0.11
+   * - coefficient request and data
+     - 7.00
+     - 3.67
+     - 0.22
+     - 0.23
+   * - coefficient reply (top's share)
+     - 6.66
+     - 4.36
+     - 0.07
+     - 0.13
+   * - ``rst_core_n``
+     - 3.70
+     - 3.25
+     - 1.11
+     - 0.72
+   * - ``scan_in``
+     - 4.76
+     - 5.34
+     - 0.13
+     - 0.13
+   * - ``scan_out`` (top's share)
+     - 4.10
+     - 4.71
+     - 0.03
+     - 0.14
+
+Every video, configuration and coefficient path is shorter than in the base, since no partition lies more
+than one column from the register file in the middle. The scan chains are longer, because every chain now
+starts and ends on the west edge, and ``scan_in`` into ``u_channel3`` arrives at 5.34 ns, within the
+partition's -0.7 to 5.5 ns. The reset, over its 3.5 ns budget in the base (3.70 ns), comes within it here
+(3.25 ns).
 
 Crossings
 ---------
@@ -618,7 +892,12 @@ Checks
 ------
 
 ``scripts/check_floorplan.tcl`` holds a placed partition or top to this plan: utilization, keep-outs, pin
-edges, macro orientation and arrangement, the scan chains, routing layers and TopMetal2 spacing. It fails
+edges, macro orientation and arrangement, the scan chains, routing layers and TopMetal2 spacing. At a top,
+``clk_core`` must lie within 100 um of the southwest corner in both coordinates (``make
+check-floorplan-clock-fails`` sees the check fail on a base top whose pin was moved up the west edge). The
+2x2 derivative's settings name its two rows, and the check then holds it to its own arrangement: the die in
+the slot, R0 above and MX below with the columns aligned, a channel of at most 40 um, the band between the
+rows, and each interface on its own edge within the band or the channel. It fails
 above 60% utilization, because placement repair adds up to about 15% of the cells to the 52% start, and
 beyond 60% too little room is left for the clock tree and hold repair to route. A chain must run from each
 ``scan_in`` bit to the matching ``scan_out`` through scan flops and buffers only, every flop on the chain's

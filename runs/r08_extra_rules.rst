@@ -100,3 +100,58 @@ wide in the command's checked copy.
      - 2.4 GB
      - 0
      - 2 ``M2.b``, 1 ``M4.d``
+
+120 MHz grade
+-------------
+
+The grade's top had run the main rules only in release 1.3. Its extra rules ran
+to an end in release 1.4, on the release 1.3 top rebuilt by run r14 (commit
+``5e34b2e``, grade top ``final.def`` sha256 ``638bf87b...``), with
+``signoff/scaler_engine_g120_extra_rules.toml`` (``--only drc``, one thread),
+started first, before the other work of that session.
+
+::
+
+    PASS  drc          3 of 3 items passed, 1893 s
+            note: black boxes, not checked inside: scaler_channel (passed in build/signoff/scaler_channel_g120/report.json)
+    Elapsed (wall clock) time (h:mm:ss or m:ss): 31:34.06
+    Maximum resident set size (kbytes): 2496676
+
+It took 31 minutes 34 seconds and 2.5 GB, the extra rules 1,464 s of it, and the
+command counted no violation (862 rules). The extra deck's own report is empty,
+and the back-end report holds the two ``M2.b`` markers inside the SRAMs of
+``u_channel2`` at the same places as on the base, inside a partition's outline.
+The ``M4.d`` marker of the base's runs does not appear on the grade's
+partition.
+
+The 2x2 derivative's top ran the extra rules too in release 1.4, on the top
+that record r15 closed; that record gives its run.
+
+.. list-table:: All runs
+   :header-rows: 1
+
+   * - top
+     - wall time
+     - peak memory
+     - violations counted
+     - deck markers inside partitions
+   * - release 1.0
+     - 34 min 42 s
+     - 2.4 GB
+     - 0
+     - 2 ``M2.b``, 1 ``M4.d``
+   * - release 1.1
+     - 34 min 51 s
+     - 2.4 GB
+     - 0
+     - 2 ``M2.b``, 1 ``M4.d``
+   * - 120 MHz grade, release 1.3
+     - 31 min 34 s
+     - 2.5 GB
+     - 0
+     - 2 ``M2.b``
+   * - 2x2 derivative, release 1.4
+     - 18 min 23 s
+     - 2.2 GB
+     - 0
+     - 1 ``M2.b``

@@ -122,7 +122,9 @@ In the release run r14, on run 9's layouts, the partition's worst setup
 endpoints at slow are its status registers into the ``stat_*`` outputs
 against their 6.9 ns budget (+0.238 ns), then the reset's recovery into the
 vertical filter (+0.410 ns). The read from the 512x64 SRAMs into ``bank_out``
-kept +0.497 ns, so no skew was spent on the SRAMs' clocks. The top's worst
+kept +0.502 ns in that run's partition sign-off (corrected in release 1.4 from
+the open timer's +0.497 ns on the same layout), so no skew was spent on the
+SRAMs' clocks. The top's worst
 setup at slow is the register read into ``held_rdata`` (+0.463 ns from
 ``u_reg_file.decode_program``), then video in into the router's input skid
 stage (+0.627 ns); the base's coefficient paths along the band no longer

@@ -108,10 +108,11 @@ The partition's worst setup paths at slow are its status registers into the
 ``stat_*`` outputs against their 6.9 ns budget (+0.238 ns), then the reset's
 recovery (+0.410 ns). Flat, the same status paths have +0.460 ns or more,
 since the top takes 5.96 ns of the period after those pins, not 6.9. The
-line store's read from its SRAMs into ``bank_out`` kept +0.497 ns at slow (the
-open timer on the routed partition, one corner in its session, which read the
-worst setup at +0.229 against sign-off's +0.238), so no clock skew was spent
-on the SRAMs. Power grew from 146.6 to 175.3 mW, 1.20 times, as the clock
+line store's read from its SRAMs into ``bank_out`` kept +0.502 ns at slow in
+the partition's sign-off run (its endpoint table, at
+``u_line_store.bank_out[0][18]``; release 1.4 replaced the open timer's
++0.497 ns on the same layout, which read the worst setup at +0.229 against
+sign-off's +0.238), so no clock skew was spent on the SRAMs. Power grew from 146.6 to 175.3 mW, 1.20 times, as the clock
 did.
 
 The layouts are those of r13's run 9, byte for byte (both ``final.def``),
