@@ -350,9 +350,11 @@ floorplan as the concrete cases.
        clock and route steps source its own clock script. Delay and antenna
        cells stand on the band side of each row, and the band measurement
        finds the band between the rows.
-     - The derivative's stage inputs hash and run its clock script; every
-       stage input of the base and the grade equal to release 1.3's; SIGNOFF
-       PASS of the derivative's top in r16.
+     - The derivative's stage inputs hash and run its clock script. In r16
+       every stage input of the base and the grade equalled release 1.3's
+       but the partition GDS's digest in the tops' finish inputs, which
+       carries the GDS's write times, every final DEF was byte-identical, and
+       the derivative's top passed the sign-off command.
    * - D5
      - The reused partition's open spare item (``spares_channel``) would fail
        the derivative's own checks, though the derivative cannot change the

@@ -724,8 +724,8 @@ routes nothing over a partition. Three ways up were weighed, at the slow corner 
 
 The tree builder puts its root buffer at the foot of the middle channel, at (1,083, 43) um, so the pin's own
 wire runs 1,105 um east along the south ring margin, under the ring's TopMetal1 and TopMetal2. Two
-``sg13g2_buf_16`` repeat the trunk 801 and 768 um apart up the channel into the band, and a ``sg13g2_buf_8``
-under each column drives its two partitions' clock pins, which face each other across the band.
+``sg13g2_buf_16`` repeat the trunk 801 and 768 um up the channel into the band, and from there a
+``sg13g2_buf_8`` on the band side of each partition's clock pin drives that pin alone.
 
 .. list-table:: Trunk from the corner pin, slow corner, run r16 (``make clock-climb-2x2``)
    :header-rows: 1
@@ -750,21 +750,22 @@ under each column drives its two partitions' clock pins, which face each other a
      - 768 um
      - 0.078 ns
      - 0.447 ns
-   * - column driver (``clkbuf_leaf_1`` and ``_3``)
-     - 553 or 1,619, 1,752
-     - 675 to 693 um
+   * - pin drivers (``clkbuf_leaf_0`` to ``_3``)
+     - 551 to 1,622, 1,567 (south row) or 1,752 (north row)
+     - 560 to 693 um
      - 0.166 ns
      - 0.686 ns
    * - partition clock pins
      - 555 or 1,624, at the band's edges
-     - 9 to 13 um
-     - 0.050 ns
+     - 9 to 14 um
+     - 0.049 to 0.050 ns
      - 0.870 to 0.873 ns
 
 The trunk reaches the partition pins 0.87 ns after the corner pin at slow, against 1.14 to 1.25 ns in the
-released base (the same script on its top), whose farthest pin lies 3.6 mm along the band. Each column driver stands in the band between its two
-partitions, so no partition needed a delay cell. Where one does, the derivative's clock script puts it on the
-band side of the pin (north of it for the south row). Insertion and skew over every register of the engine
+released base (the same script on its top), whose farthest pin lies 3.6 mm along the band. The four pins
+arrive within 3 ps of each other, and the clock step's balance against the band's registers put no delay
+cell in front of any partition. Where it does, the derivative's clock script puts the cell on the band side
+of the pin (north of it for the south row). Insertion and skew over every register of the engine
 are in the README's table.
 
 Pins

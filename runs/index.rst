@@ -37,6 +37,13 @@ r14   scaler_channel         sign-off    +0.689  0      +0.070  0         0     
 r14   scaler_engine          sign-off    +0.627  0      +0.111  0         0      228,478       ``r14_release_1_3.rst``
 r14   scaler_channel_g120    sign-off    +0.238  0      +0.076  0         0      438,094       ``r14_release_1_3.rst``
 r14   scaler_engine_g120     sign-off    +0.463  0      +0.106  0         0      271,500       ``r14_release_1_3.rst``
+r15   scaler_engine_2x2      sign-off    +1.378  0      +0.101  0         0      215,672       ``r15_2x2_closure.rst``
+r15   scaler_engine_2x2      sign-off    +1.581  0      +0.088  0         0      217,374       ``r15_2x2_closure.rst``
+r16   scaler_channel         sign-off    +0.689  0      +0.070  0         0      435,904       ``r16_release_1_4.rst``
+r16   scaler_engine          sign-off    +0.627  0      +0.111  0         0      228,478       ``r16_release_1_4.rst``
+r16   scaler_channel_g120    sign-off    +0.238  0      +0.076  0         0      438,094       ``r16_release_1_4.rst``
+r16   scaler_engine_g120     sign-off    +0.463  0      +0.106  0         0      271,500       ``r16_release_1_4.rst``
+r16   scaler_engine_2x2      sign-off    +1.581  0      +0.088  0         0      217,374       ``r16_release_1_4.rst``
 ====  =====================  ==========  ======  =====  ======  ========  =====  ============  ==============================
 
 r01 is the first channel at four taps, placed before the clock tree. r02

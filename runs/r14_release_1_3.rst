@@ -112,8 +112,8 @@ line store's read from its SRAMs into ``bank_out`` kept +0.502 ns at slow in
 the partition's sign-off run (its endpoint table, at
 ``u_line_store.bank_out[0][18]``; release 1.4 replaced the open timer's
 +0.497 ns on the same layout, which read the worst setup at +0.229 against
-sign-off's +0.238), so no clock skew was spent on the SRAMs. Power grew from 146.6 to 175.3 mW, 1.20 times, as the clock
-did.
+sign-off's +0.238), so no clock skew was spent on the SRAMs. Power grew from
+146.6 to 175.3 mW, 1.20 times, as the clock did.
 
 The layouts are those of r13's run 9, byte for byte (both ``final.def``),
 and the finish stage found no pin over 95% of the transition limit on them.

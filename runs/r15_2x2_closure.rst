@@ -26,7 +26,10 @@ Runs
 ==  ============================================  ==================  ==============================================
 
 Slacks are the flow's own worst setup at slow and hold at fast, in ns, after
-routing. Run 3's layout is the one that the release run r16 rebuilt.
+routing. Run 3's layout is the one that the release run r16 rebuilt: its
+``final.def`` is byte-identical (sha256 ``65ef4a63...``), and its merged GDS
+has the same size and differs only in the write times that GDS records
+carry.
 
 Causes and fixes
 ----------------
@@ -127,3 +130,15 @@ inside an SRAM of ``u_channel1``, of the kind that record r08 finds inside
 the kit's SRAMs on every top; it lies inside a partition's outline, which the
 command does not count. The top is smaller than the base's, so the rules took
 about half the base's 35 minutes.
+
+The stricter antenna deck
+-------------------------
+
+The place-and-route notes give a stricter copy of the kit's antenna deck,
+which does not let a diode that only a higher metal joins excuse a gate. A
+copy made that way (outside the project, from the kit's ``antenna.drc``) ran
+on run 3's merged top GDS with KLayout in 7 minutes 45 seconds (2.1 GB) and
+wrote no marker. On a copy of the same GDS with the top's 1,555 antenna cells
+taken out it wrote 654 markers (``Ant.b`` on Metal3 to TopMetal2), so the
+deck does see unprotected gates on this top. It is not one of the project's
+checks and is not part of ``make signoff``.

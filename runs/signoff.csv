@@ -59,6 +59,26 @@ scaler_engine,setup_slack_ns,0.627339
 scaler_engine,synth_cells,7585
 scaler_engine,timed_endpoints,14791
 scaler_engine,wire_length_um,2.16854e+06
+scaler_engine_2x2,bench_cycles,41507
+scaler_engine_2x2,bench_latency_cycles_one_stream,20
+scaler_engine_2x2,bench_latency_cycles_two_streams,20
+scaler_engine_2x2,bench_mpixel_per_s,400
+scaler_engine_2x2,bench_unity_mpixel_per_s,400
+scaler_engine_2x2,bench_window_end_ns,376270
+scaler_engine_2x2,bench_window_start_ns,318670
+scaler_engine_2x2,cell_area_um2,217374
+scaler_engine_2x2,core_area_um2,6.78389e+06
+scaler_engine_2x2,die_area_um2,7.22577e+06
+scaler_engine_2x2,excepted_endpoints,4666
+scaler_engine_2x2,exceptions,15
+scaler_engine_2x2,hold_slack_ns,0.088398
+scaler_engine_2x2,max_delays_ns,10
+scaler_engine_2x2,period_ns,10
+scaler_engine_2x2,power_mw,144.667
+scaler_engine_2x2,setup_slack_ns,1.58134
+scaler_engine_2x2,synth_cells,7585
+scaler_engine_2x2,timed_endpoints,14767
+scaler_engine_2x2,wire_length_um,1.3024e+06
 scaler_engine_g120,bench_cycles,43121
 scaler_engine_g120,bench_latency_cycles_one_stream,20
 scaler_engine_g120,bench_latency_cycles_two_streams,20
