@@ -785,7 +785,7 @@ Pins
      - level with the band, above the controls
    * - ``rst_core_n``, ``rst_reg_n``, ``scan_en``, ``scan_mode``, every chain
      - west
-     - level with the band, its lowest 40 um, below video in
+     - level with the band, within its lowest 44 um, below video in
    * - ``vout*``
      - east
      - level with the band

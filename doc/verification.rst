@@ -155,6 +155,17 @@ the coefficient file and the release change's patch to their locked copies
 in both grades. A bench item that a grade misses would stand in
 ``tb/pending`` with its figure; none does.
 
+The 2x2 derivative
+------------------
+
+The derivative has the base's RTL, netlist and clock, so its top's sign-off
+run takes the release's design description as it stands and runs the same
+twelve runs at 10 ns. Its mutant draw is the top's, as in the base. What it
+adds is layout checks, which the README lists (``make own-checks-2x2``); the
+scan-shift simulation runs the derivative's top netlist with the released
+partition's, and the four-state reset simulation is the RTL's, the same as the
+base's.
+
 Mutants
 =======
 
