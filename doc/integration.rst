@@ -1173,6 +1173,133 @@ project's port slacks to 0.000 ps.
    * - standard-cell area, partition and top
      - 435,904 and 217,374 um2
      - 435,904 and 228,478 um2
+   * - band of the top's logic
+     - 2,099 x 200.34 um, 50.4% filled
+     - 4,238 x 151.2 um, 34.7% filled (r09)
+   * - worst top setup at slow, sign-off
+     - +1.581 ns (scan chain port)
+     - +0.627 ns (register read along the band)
+   * - worst top hold at fast, sign-off
+     - +0.088 ns
+     - +0.111 ns
+   * - longest routed net of the top
+     - 1,435 um of functional logic (a decode net in the band); 1,896 um
+       with the scan nets from the west edge
+     - 2,180 um (a repeated net along the band)
+   * - wire length of the top
+     - 1.30 m
+     - 2.17 m
+
+The base's band figures are record r09's, measured by the same script as the
+derivative's. The longest nets come from ``make net-lengths-2x2`` on both
+tops as routed in r16.
+
+Clock input
+-----------
+
+The figures of this part come from record r17, which measured the routed top
+of run r16 with that run's sign-off parasitics, unless they name another run.
+
+No buffer stands at ``clk_core``. The pin drives one load, the clock trunk's
+root buffer ``clkbuf_0_clk_core`` (``sg13g2_buf_16``) at the foot of the
+middle channel, over 1,104.3 um of routed wire, 1,062.7 um of it on Metal3
+along the south ring margin. The chip's clock driver therefore sees that wire
+and the root buffer's input as the pin's load, and the engine's Liberty gives
+the two together as the pin's capacitance:
+
+.. list-table:: Load at ``clk_core`` in pF, record r17
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - corner
+     - Liberty
+     - wire
+     - root buffer input
+     - wire and input
+   * - slow, 1.08 V, 125 C
+     - 0.1134
+     - 0.0968
+     - 0.0162
+     - 0.1131
+   * - typical, 1.20 V, 25 C
+     - 0.1041
+     - 0.0865
+     - 0.0173
+     - 0.1038
+   * - fast, 1.32 V, -40 C
+     - 0.0950
+     - 0.0761
+     - 0.0186
+     - 0.0947
+
+The wire comes from the sign-off command's own extraction of the routed top,
+scaled for each corner as sign-off times it, and the input is the root
+buffer's rise capacitance in the cell Liberty of that corner. The two parts
+come to 0.28 to 0.33 fF less than the Liberty figure. The engine's Liberty was
+written on the hand-off's ``final.spef``, the flow's own extraction, which
+gives this net 0.25 to 0.31 fF more wire than sign-off's. On that wire the
+parts add up to the Liberty's rise capacitance to the last digit (0.113384 pF
+at slow), which the Liberty rounds up to 0.1134 pF.
+
+The constraints take an ``sg13g2_buf_8`` as the chip's driver. We timed the
+flat engine with the sign-off parasitics of both levels and each driver below
+set on ``clk_core`` in its place, and took insertion and skew over the 15,630
+registers as the own clock-tree check takes them:
+
+.. list-table:: Chip driver on ``clk_core``, record r17
+   :header-rows: 1
+   :widths: 20 16 21 21 22
+
+   * - driver
+     - root buffer input slew, slow (ns)
+     - insertion and skew, slow (ns)
+     - insertion and skew, fast (ns)
+     - register clock-pin slew, typical and slow (ps)
+   * - ``sg13g2_buf_8``
+     - 0.121
+     - 2.513 and 0.333
+     - 1.060 and 0.132
+     - 49.2 and 76.1
+   * - ``sg13g2_buf_4``
+     - 0.201
+     - 2.626 and 0.333
+     - 1.095 and 0.132
+     - 49.2 and 76.1
+   * - ``sg13g2_buf_2``
+     - 0.369
+     - 2.807 and 0.333
+     - 1.153 and 0.132
+     - 49.2 and 76.1
+   * - ``sg13g2_buf_1``
+     - 0.718
+     - 3.148 and 0.333
+     - 1.265 and 0.132
+     - 49.2 and 76.1
+
+The ``sg13g2_buf_8`` row gives the own clock-tree check's figures of run r16.
+Run r16's clock climb read 0.123 ns at the root buffer's input on the flow's
+extraction, where sign-off's gives 0.121 ns. A weaker driver delays every
+register alike, so the skew and the register slews stay as they are and only
+the insertion grows. With ``sg13g2_buf_1`` the root buffer's input still sees
+only 0.718 ns at slow, against its own max_transition of 2.507 ns and the
+2.46 ns that the engine's Liberty gives ``clk_core``, and no pin of the engine
+goes over its Liberty max_transition at any of the three corners.
+
+Every driver in the table keeps the derivative within the specification's
+5.1 ns of insertion and 0.7 ns of skew at both corners and within sign-off's
+150 ps at the registers' clock pins at typical. The chip's clock driver on
+``clk_core`` must be at least as strong as an ``sg13g2_buf_1``, the kit's
+smallest buffer (record r17). A weaker driver was not measured. With
+``sg13g2_buf_1`` the clock reaches every register 0.635 ns later at slow and
+0.205 ns later at fast than with ``sg13g2_buf_8``, and the chip's tree must
+count that delay when it balances to ``clk_core``.
+
+The base's ``clk_core``, 45.12 um from its southwest corner, drives its root
+buffer in the same way, without a buffer at the pin, over 806.2 um of routed
+wire, 730.1 um of it on Metal5.
+
+Pins and supplies
+-----------------
 
 The pins and supplies of the derivative's routed top follow. The table is
 printed by ``scripts/pin_table.py build/2x2/scaler_engine/final.def``, as the

@@ -18,7 +18,7 @@ TWO_BY_TWO_PARTITION_FILES = $(RELEASE_VIEWS)/scaler_channel.lef \
   $(patsubst %,$(RELEASE_VIEWS)/scaler_channel_%.lib,$(VIEW_CORNERS)) $(RELEASE_CHANNEL)/final.gds
 
 .PHONY: engine-2x2 signoff-2x2 own-checks-2x2 handoff-2x2 pictures-2x2 budgets-2x2 feed-points-2x2 drc-extra-2x2 \
-  clock-climb-2x2
+  clock-climb-2x2 clock-input-2x2
 
 ifeq ($(filter $(TWO_BY_TWO)/%,$(ENGINE)),)
 engine-2x2: $(ENGINE)/synth/synth.v $(RELEASE_CHANNEL)/final.gds
@@ -131,7 +131,26 @@ clock-climb-2x2: budgets-2x2
 	  grep -q '^clock_climb: PASS' $(TWO_BY_TWO)/clock_climb/$$corner.log || exit 1; \
 	done; echo "clock_climb: PASS, both corners traced ($(TWO_BY_TWO)/clock_climb)"
 
-# Longest routed nets of the base's top and the derivative's, for the README's comparison
+# The core clock pin's load, and the weakest chip driver on it that keeps the derivative within its clock limits:
+# the routed top, flat, with sign-off's parasitics of both levels, a session for each corner and layout
+CLOCK_INPUT_OUT ?= $(TWO_BY_TWO)/clock_input
+CLOCK_INPUT_DRIVERS ?= sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1
+CLOCK_INPUT_ENV = THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM) ENGINE_NETLIST=$(TWO_BY_TWO_ENGINE)/final.v \
+  CHANNEL_NETLIST=$(RELEASE_CHANNEL)/final.v ENGINE_SDC=$(CHECK_ENGINE_SDC) CHECK_PERIOD=$(CHECK_PERIOD) \
+  ENGINE_SIGNOFF=$(SIGNOFF_OUT)/scaler_engine_2x2 ENGINE_NAME=scaler_engine_2x2 \
+  CHANNEL_SIGNOFF=$(SIGNOFF_OUT)/scaler_channel CHANNEL_NAME=scaler_channel \
+  TOP_LIBERTY=$(TWO_BY_TWO)/handoff/scaler_engine TOP_VIEW_WIRES=$(TWO_BY_TWO_ENGINE)/views \
+  ENGINE_DEF=$(TWO_BY_TWO_ENGINE)/final.def BASE_DEF=$(ENGINE)/final.def PARTITION_LEF=$(RELEASE_VIEWS)/scaler_channel.lef \
+  CLOCK_INPUT_OUT=$(CLOCK_INPUT_OUT) CLOCK_INPUT_DRIVERS="$(CLOCK_INPUT_DRIVERS)"
+
+clock-input-2x2:
+	@mkdir -p $(CLOCK_INPUT_OUT)
+	@status=0; $(CLOCK_INPUT_ENV) $(call PNR_RUN,scripts/clock_input.tcl,$(CLOCK_INPUT_OUT)/clock_input.run.log) \
+	  > $(CLOCK_INPUT_OUT)/clock_input.log 2>&1 || status=$$?; \
+	  grep '^clock_input:' $(CLOCK_INPUT_OUT)/clock_input.log || tail -20 $(CLOCK_INPUT_OUT)/clock_input.log; \
+	  [ $$status -eq 0 ] && grep -q '^clock_input: PASS' $(CLOCK_INPUT_OUT)/clock_input.log
+
+# Longest routed nets of the base's top and the derivative's, for the integration notes' comparison
 .PHONY: net-lengths-2x2
 net-lengths-2x2: $(TWO_BY_TWO_ENGINE)/final.gds
 	@for top in $(ENGINE) $(TWO_BY_TWO_ENGINE); do \
