@@ -3,12 +3,20 @@
 SIGNOFF ?= signoff
 comma := ,
 
-# Coverage and mutants run with the bench checks; make ci CI_MUTANTS=0 leaves mutants out while debugging
+# The function checks run in the background beside the flow steps, each level's mutants in a sign-off run of
+# their own, so that the mutants' build starts with the bench's instead of after it. make ci CI_MUTANTS=0 leaves
+# the mutants out while debugging.
 CI_MUTANTS ?= 1
-CI_FUNCTION_CHECKS := lock,design,bench,coverage$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
+CI_BENCH_CHECKS := lock,design,bench,coverage
 
 CI_DIR := $(BUILD)/ci
-CI_BACKGROUND := function-channel function-engine
+
+# Threads: a bench run at 4 builds its bench and its coverage bench side by side. The mutant runs, which last
+# longest, share the cores that the flow steps leave.
+CI_CORES := $(shell nproc)
+CI_BENCH_THREADS ?= 4
+CI_MUTANT_THREADS ?= $(shell share=$$(( ($(CI_CORES) - $(THREADS)) / 2 )); echo $$(( share > 0 ? share : 1 )))
+CI_BACKGROUND := function-channel function-engine $(if $(filter 1,$(CI_MUTANTS)),mutants-channel mutants-engine)
 CI_STEPS := place-channel equiv-channel early-channel floorplan-channel synth-engine early-engine withdrawn
 
 .PHONY: ci equiv-channel $(addprefix ci-,$(CI_BACKGROUND) $(CI_STEPS))
@@ -31,6 +39,7 @@ ci:
 	@mkdir -p $(CI_DIR)/logs
 	@$(MAKE) --no-print-directory release-source > $(CI_DIR)/logs/release-source.log 2>&1 \
 	  || { cat $(CI_DIR)/logs/release-source.log; echo "ci: release-source FAILED"; exit 1; }
+	@echo "ci: $(CI_CORES) cores; flow steps at $(THREADS) threads, each bench run at $(CI_BENCH_THREADS), each mutant run at $(CI_MUTANT_THREADS)"
 	@passed=0; failed=0; table=""; \
 	for step in $(CI_BACKGROUND); do \
 	  echo "ci: $$step, in the background"; \
@@ -59,7 +68,11 @@ ci:
 # copy of the RTL, model and testbench
 ci-function-channel ci-function-engine: ci-function-%:
 	@test -e $(RELEASE_COPY)/done || { echo "ci: the patched copy is missing, run make release-source"; exit 1; }
-	$(SIGNOFF) run signoff/scaler_$*_eco.toml -j $(THREADS) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/scaler_$*.function
+	$(SIGNOFF) run signoff/scaler_$*_eco.toml -j $(CI_BENCH_THREADS) --only $(CI_BENCH_CHECKS) --out $(BUILD)/signoff/scaler_$*.function
+
+ci-mutants-channel ci-mutants-engine: ci-mutants-%:
+	@test -e $(RELEASE_COPY)/done || { echo "ci: the patched copy is missing, run make release-source"; exit 1; }
+	$(SIGNOFF) run signoff/scaler_$*_eco.toml -j $(CI_MUTANT_THREADS) --only mutants --out $(BUILD)/signoff/scaler_$*.mutants
 
 ci-place-channel: place-channel
 
