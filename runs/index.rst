@@ -44,6 +44,7 @@ r16   scaler_engine          sign-off    +0.627  0      +0.111  0         0     
 r16   scaler_channel_g120    sign-off    +0.238  0      +0.076  0         0      438,094       ``r16_release_1_4.rst``
 r16   scaler_engine_g120     sign-off    +0.463  0      +0.106  0         0      271,500       ``r16_release_1_4.rst``
 r16   scaler_engine_2x2      sign-off    +1.581  0      +0.088  0         0      217,374       ``r16_release_1_4.rst``
+r17   scaler_engine_2x2      analysis    n/a     n/a    n/a     n/a       n/a    n/a           ``r17_clock_input_ci.rst``
 ====  =====================  ==========  ======  =====  ======  ========  =====  ============  ==============================
 
 r01 is the first channel at four taps, placed before the clock tree. r02
@@ -67,3 +68,9 @@ r13 closes the 120 MHz grade: the first row is run 4's partition, the other
 two run 8's layouts, before the grade took the base's pins. r14 is release
 1.3: the base rebuilt with the same figures as r12, and the grade's layouts of
 r13's run 9 signed off at both levels. Grade rows are at its 8.333 ns clock.
+r15 closes the 2x2 derivative's top on the released partition: the first row
+is its first layout, the second its last, after the spare layout changed.
+r16 is release 1.4: the base and the grade rebuilt with r14's figures, and the
+derivative's top of r15's last run signed off. r17 reads the derivative's
+clock input on r16's routed top, and times CI before and after its function
+checks were split; nothing was built.

@@ -11,9 +11,9 @@ CI_BENCH_CHECKS := lock,design,bench,coverage
 
 CI_DIR := $(BUILD)/ci
 
-# Threads: the sign-off command gives each bench build 4 of a run's threads, so a bench run needs 8 to build
-# its bench and its coverage bench side by side; at 4 it builds them one after the other. The mutant runs,
-# which last longest, share the cores that the flow steps leave.
+# Threads: the sign-off command compiles each bench with 4 jobs. A bench run at 4 threads built its bench and
+# its coverage bench one after the other, and at 7 or 8 side by side. The mutant runs, which last longest,
+# share the cores that the flow steps leave.
 CI_CORES := $(shell nproc)
 CI_BENCH_THREADS ?= 8
 CI_MUTANT_THREADS ?= $(shell share=$$(( ($(CI_CORES) - $(THREADS)) / 2 )); echo $$(( share > 0 ? share : 1 )))
