@@ -362,5 +362,5 @@ floorplan as the concrete cases.
      - medium
      - The derivative's spare check judges its top alone. The partition's
        figures, its open item included, are the base's and carry over.
-     - ``spares_engine_2x2`` in the derivative's own checks; the README's
-       open items.
+     - ``spares_engine_2x2`` in the derivative's own checks; the release
+       notes' open items of release 1.4.

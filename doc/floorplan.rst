@@ -766,7 +766,7 @@ released base (the same script on its top), whose farthest pin lies 3.6 mm along
 arrive within 3 ps of each other, and the clock step's balance against the band's registers put no delay
 cell in front of any partition. Where it does, the derivative's clock script puts the cell on the band side
 of the pin (north of it for the south row). Insertion and skew over every register of the engine
-are in the README's table.
+are in the README's table and in the release notes' targets of the 2x2 derivative.
 
 Pins
 ~~~~

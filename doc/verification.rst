@@ -161,7 +161,7 @@ The 2x2 derivative
 The derivative has the base's RTL, netlist and clock, so its top's sign-off
 run takes the release's design description as it stands and runs the same
 twelve runs at 10 ns. Its mutant draw is the top's, as in the base. What it
-adds is layout checks, which the README lists (``make own-checks-2x2``); the
+adds is layout checks, which the release notes list under release 1.4 (``make own-checks-2x2``); the
 scan-shift simulation runs the derivative's top netlist with the released
 partition's, and the four-state reset simulation is the RTL's, the same as the
 base's.

@@ -39,7 +39,7 @@ The base
 
 The base's rows of ``runs/signoff.csv`` came out byte-identical to r12's, and
 its own checks read r12's figures but for the spare check, which now counts
-taken spares and stands open (see the README's open items). The base's stage
+taken spares and stands open (see the release notes' open items of release 1.3). The base's stage
 inputs are those of release 1.2: of the 19 ``.inputs`` files of the base's
 stages, 18 are byte-identical to r12's. The top's finish stage lists the
 partition's GDS, whose header holds the time it was written, so that one file

@@ -111,7 +111,7 @@ just made in the same folder, and compared the top's 12 files again, all at
 Not run
 -------
 
-CI runs nothing of the derivative (README). No ECO stage or trial change ran
+CI runs nothing of the derivative (release notes, release 1.4). No ECO stage or trial change ran
 on the derivative's top, and its spares are all free. The stricter antenna
 deck of the place-and-route notes ran on the derivative's top only, outside
 this run (record r15).

@@ -1,0 +1,731 @@
+=============
+Release notes
+=============
+
+Each release is a commit of the repository, and ``git checkout`` of it
+followed by ``make signoff`` rebuilds it from synthesis to sign-off. The
+times given for a release run are wall-clock times with the sign-off command
+at 8 threads and the flow at 4
+(``make signoff THREADS=4 SIGNOFF_THREADS=8``), from a clean clone with
+``build/`` linked to an empty folder. They vary with the machine's load, and
+at the default of 4 threads for both a run takes longer. The run records in
+``runs/`` hold the logs and tables that these notes quote.
+
+Since release 1.4
+=================
+
+The commits on main after release 1.4 change no layout, constraint, sign-off
+configuration or stage input, so ``make signoff`` gives r16's verdicts and
+figures. They add:
+
+* the release 1.4 documents and records (``5df27a6``, ``499b722``);
+* the derivative's clock input (``make clock-input-2x2``, record r17): every
+  chip driver from ``sg13g2_buf_8`` down to ``sg13g2_buf_1`` keeps the
+  derivative within its clock limits (integration notes, section Clock input
+  under The 2x2 derivative);
+* CI's function checks split into a bench-and-coverage run and a mutant run
+  a level, with threads from the machine's core count: 725 s against 1,942 s
+  on the same machine the same morning (record r17);
+* a short README, with these notes holding what it held of each release.
+
+Release 1.4
+===========
+
+Release 1.4 is commit ``13ce275``. It adds the 2x2 derivative of the 100 MHz
+engine for a slot of at most 2,250 x 3,400 um, with the released partition
+reused as a hard macro and only the top laid out again. The 100 MHz base and
+the 120 MHz grade do not change: their layouts, figures and
+``runs/signoff.csv`` rows are release 1.3's.
+
+One ``make signoff`` from a clean checkout at ``13ce275`` (run r16, 8,687 s,
+about 21 minutes of it beside a CI run) rebuilt and signed off the base and
+the grade as in r14, checked that both grades' DEF digests are their released
+ones, then laid out the derivative and signed off its top:
+
+.. code-block:: text
+
+    SIGNOFF PASS scaler_channel: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS scaler_engine: 30 passed; not applicable: frozen, rebuilt, faults, record
+    release-own-checks: OPEN in signoff/pending: own-checks
+    SIGNOFF PASS scaler_channel_g120: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS scaler_engine_g120: 30 passed; not applicable: frozen, rebuilt, faults, record
+    signoff-g120: PASS at both levels and in the own checks
+    SIGNOFF PASS scaler_engine_2x2: 30 passed; not applicable: frozen, rebuilt, faults, record
+    own-checks_2x2: PASS
+    signoff-2x2: PASS at the top and in the own checks
+    review-checks-2x2: PASS
+    signoff: OPEN in signoff/pending: release-own-checks; SIGNOFF PASS at both levels of both grades and at the 2x2 derivative's top
+
+The base's open spare item (release 1.3) is the only open item. The
+derivative's own checks all passed, and so did the checks that its plan
+review asked of the base and the grade (``make review-checks-2x2``). ``make
+handoff-2x2`` then built the derivative's views in the same checkout. CI
+(``.ci/run`` from a clean clone with an empty HOME) passed at the same commit,
+9 passed and 0 failed in 1,259 s beside the release run, and at ``5df27a6``
+in 1,501 s alone. Record r16 gives the run and r15 the closing runs, and r16's
+rows of the derivative are added to ``runs/signoff.csv``.
+
+The 2x2 derivative
+------------------
+
+The four partitions stand in two rows of two, the north row in R0 and the
+south row mirrored (MX), with their pins facing the band of top logic
+between the rows. Video in comes in on the west edge and video out leaves on
+the east edge, both level with the band, the register port and ``clk_reg``
+come in on the north edge at the head of the channel between the columns, and
+``clk_core`` enters at the southwest corner. Its trunk runs 1.1 mm along the
+ring margin to the foot of that channel and climbs it to the band. The
+floorplan document (section 2x2 derivative) derives the band, the climb, the
+pins and the grid, and the integration notes (section The 2x2 derivative) give
+its outline, pins, grid, clock input and views, with a table of its figures
+beside the base's.
+
+The partition is release 1.2's, the base's own files (GDS, abstract, timing
+models, checked by digest), signed off by the base's partition run. Its
+figures, the open spare item among them, carry over from the base. The top
+starts from the base's synthesized netlist with the base's constraints, which
+needed no change. Everything of the derivative is in its own files
+(``flow/2x2/``, ``flow/2x2.mk``, ``signoff/scaler_engine_2x2*.toml``), picked
+by make variables whose defaults leave every stage input of the base and the
+grade as it was. The design review document (findings D1 to D5) lists what
+the derivative's plan review found.
+
+"Sign-off" is the sign-off command's whole run of the derivative's top in
+r16, and "own" one of its own checks (``make own-checks-2x2``) in the same
+run, on the routed top with the released partition's layout and parasitics.
+
+.. list-table:: Targets of the 2x2 derivative, measured in r16
+   :header-rows: 1
+   :widths: 28 22 32 18
+
+   * - Target
+     - Specification
+     - Measured in r16
+     - Check
+   * - die inside the slot
+     - at most 2,250 um wide and 3,400 um tall
+     - 2,179.68 x 3,315.06 um, 7,225,770 um2 (the configuration's
+       ``die_area_um2`` goal at that outline)
+     - sign-off ``goals``; own floorplan check
+   * - arrangement and pins
+     - two rows of two, band between; video in west, video out east, level
+       with the band; register port north; ``clk_core`` at the southwest
+       corner
+     - north row R0, south row MX, columns aligned; every interface on its
+       edge; ``clk_core`` 20.16 um from the corner on the south edge
+     - own floorplan check, merged-GDS check
+   * - channels
+     - at most 40 um
+     - 39.84 um between the columns
+     - own floorplan check
+   * - band
+     - sized from its cells, at most 76 rows by the slot
+     - 53 rows, 50.4% filled, no global-route overflow (floorplan document,
+       section Band under 2x2 derivative)
+     - own band figures; ``make 2x2/groute-engine``
+   * - core clock, setup at slow with 5% OCV
+     - 10 ns, 0.3 ns uncertainty
+     - +1.430 ns flat; top +1.581 ns (the chain out of ``u_channel3``);
+       TNS 0
+     - own flat timing; sign-off
+   * - setup at fast
+     - as above
+     - +3.980 ns flat; top +4.015 ns
+     - own flat timing; sign-off
+   * - hold at fast
+     - 0, 50 ps uncertainty
+     - +0.070 ns flat (inside the partition, as in the base); top +0.088 ns
+     - own flat timing; sign-off
+   * - recovery and removal
+     - at the top and flat
+     - met; the top's recovery +4.664 ns at slow, removal +0.242 ns at fast
+     - sign-off ``slack``; own flat timing
+   * - scan shift, 25 MHz
+     - 40 ns, every chain shifts
+     - top setup +3.397 ns; 19 chains of 15,767 flops
+     - sign-off; own scan shift
+   * - port budgets (video in 4.5 ns, out 4.0 ns, register port 9.0 and
+       8.0 ns on ``clk_reg``)
+     - as specified
+     - the base's constraints, held to them in both modes; the stand-alone
+       constraints give the same port slacks to 0.000 ps, and the engine's
+       model the routed top's port figures within 0.81%
+     - sign-off ``sdc``; ``make handoff-2x2``
+   * - throughput
+     - 400 Mpixel/s
+     - 400.0 on the workload and 400.0 at factor 1
+     - bench ``workload``, ``unity_rate``
+   * - channel latency
+     - 20 cycles
+     - 20 in one and in two streams
+     - bench ``latency``
+   * - core clock insertion delay and skew from the corner pin
+     - at most 5.1 ns and 0.7 ns, over every register
+     - 2.513 and 0.333 ns slow, 1.060 and 0.132 ns fast
+     - own clock tree
+   * - hold buffers
+     - under 10% of the top's cell area
+     - 0.55% top (partition 4.28%, the base's)
+     - own hold-buffer area
+   * - static IR drop
+     - 1% top, 3% with the partition
+     - top 0.243%, with the partition's 0.074% 0.316% in all
+     - sign-off; own IR sum
+   * - TopMetal2 for power only, TM2.bR spacing
+     - signals up to TopMetal1
+     - no TopMetal2 signal wire, no spacing violation
+     - sign-off ``routing``; own TopMetal2 check
+   * - spare cells
+     - about 2% of the top's cell area, about 200 um reach in the band
+     - 21 clusters, 3.01%, 199.1 um (the partition's figures, its open item
+       included, are the base's)
+     - own spare check
+   * - power on the sustained workload
+     - reported beside the base's 146.6 mW
+     - 144.7 mW engine (base 146.6 mW) (typical corner)
+     - sign-off ``power``
+   * - four-state reset simulation
+     - no control output unknown after reset
+     - 0 unknown over 466 core cycles
+     - own four-state simulation
+   * - DRC, LVS
+     - clean, no waiver, the kit's extra rules run once to an end on the top
+     - 0 markers with the main rules; the extra rules apart (record r15,
+       18 min 23 s): no violation counted; LVS 10 of 10
+     - sign-off
+   * - coverage, mutants
+     - 90% of lines and branches; 85% of draws, 70% in control
+     - 99.0% and 98.4%; 86.7% and 100%
+     - sign-off
+   * - cells
+     - the base's netlist
+     - 7,585 at synthesis; 12,011 placed and routed in the top
+     - sign-off ``size``
+
+Beside the base, the derivative's shorter band and shorter straps (2.1 mm
+from feed to feed against 4.3 mm) give it shorter wires, an earlier clock and
+a lower drop. The partition and its power are the same, so the engine's power
+barely moves. The integration notes' table (section The 2x2 derivative) sets
+the two side by side.
+
+Open items and known weaknesses of release 1.4
+----------------------------------------------
+
+* The derivative's spare clusters take 3.01% of its top's logic area (r16),
+  above the 2% aimed at. Its band is 200 um tall, so one line of clusters
+  reaches it only at a 204 um pitch, and both 1.5 mm channels need clusters
+  of their own, the south one for the clock trunk's three buffers alone
+  (record r15).
+* The derivative's band carries 604 wires across its middle (r16), more than
+  the base's 508 that its plan took as a bound, on 954 tracks. The bound does
+  not carry over from the base's layout; the band was sized from its cells and
+  routed without overflow.
+* The derivative's clock pin drives 1,105 um of wire along the south ring
+  margin to the trunk's root buffer at the foot of the middle channel, with
+  no buffer on the way (0.123 ns of slew there at slow in r16, with the
+  chip's driver taken as ``sg13g2_buf_8``). A weaker driver in the chip slows
+  that edge. The integration notes (section Clock input, under The 2x2
+  derivative) give the pin's load and the chip's driver that the derivative
+  needs (record r17).
+* The derivative's scan chains all start and end on the west edge, so the
+  chains of ``u_channel1`` and ``u_channel3`` cross the band: ``scan_in``
+  reaches ``u_channel3`` 5.34 ns after its mean clock, within the partition's
+  5.5 ns budget, and the top's worst setup is a chain port (+1.581 ns, r16).
+* The derivative reuses the released partition unchanged, so its partition
+  figures, the open ``spares_channel`` item among them, are the base's. No
+  ECO stage or trial change has run on the derivative's top, and its spares
+  are all free.
+* The kit's extra DRC rules ran on the derivative's top apart from the
+  release run (record r15, 18 min 23 s, no violation counted). The stricter
+  antenna deck of the place-and-route notes wrote no marker on that top, and
+  654 on a copy without the top's antenna cells (record r15). It is not part
+  of ``make signoff``.
+* CI runs nothing of the derivative. Its early constraint check names the
+  released partition's views, which only the release change on the routed
+  partition makes.
+
+Release 1.3
+===========
+
+Release 1.3 is commit ``5e34b2e`` (its records landed at ``79f35e9``). It
+adds a second speed grade, ``g120``, closed at 120 MHz beside the 100 MHz
+base, which stays the released base with release 1.2's layouts and figures.
+One ``make signoff`` from a clean checkout at ``5e34b2e`` (run r14, 6,613 s,
+about 21 minutes of it beside a CI run) rebuilt release 1.1, made the release
+1.2 change on it as before, signed off both levels of the base, checked that
+the base's DEF digests are release 1.1's, then built the grade from synthesis
+and signed off both of its levels:
+
+.. code-block:: text
+
+    SIGNOFF PASS scaler_channel: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS scaler_engine: 30 passed; not applicable: frozen, rebuilt, faults, record
+    release-own-checks: OPEN in signoff/pending: own-checks
+    SIGNOFF PASS scaler_channel_g120: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS scaler_engine_g120: 30 passed; not applicable: frozen, rebuilt, faults, record
+    signoff-g120: PASS at both levels and in the own checks
+    signoff: OPEN in signoff/pending: release-own-checks; SIGNOFF PASS at both levels of both grades
+
+Every own check passed on both grades but one on the base, which stands open
+in ``signoff/pending``: the spare check, corrected in this release, finds that
+the spare o21ai nearest to 137 cells of the released partition is the one that
+release 1.2 took (see the open items below). ``make handoff`` and ``make
+handoff-g120`` then built both grades' views in the same checkout. The
+figures below come from that run and are recorded in ``runs/signoff.csv``.
+Release 1.4's run r16 rebuilt the grade's layouts byte for byte and wrote the
+same rows, so these figures stand.
+
+The 120 MHz grade
+-----------------
+
+The grade has release 1.2's function and RTL (the line-error change
+included), the same SRAMs, metal stack, outlines, partition placement, pins,
+power grid and spare scheme, and is laid out again from synthesis at an
+8.333 ns core clock in ``build/g120/`` (``make g120``). Its constraints,
+settings and own stage scripts are separate files (``constraints/g120/``,
+``flow/g120/``), chosen by make variables whose defaults leave every stage
+input of the base as it was. Its sign-off configurations,
+``signoff/scaler_channel_g120.toml`` and ``signoff/scaler_engine_g120.toml``,
+include the levels' locked limits unchanged and add the grade's goals
+(``period_clk_core_ns`` at most 8.334 and ``bench_mpixel_per_s`` at least 480).
+``make signoff-g120`` signs the grade off with its own checks
+(``make own-checks-g120``, which fail on a sign-off run of another name or
+core period), and ``make signoff`` signs off both grades.
+
+What closing it took (record r13, and the floorplan document's section
+120 MHz grade):
+
+* Partition port budgets from the routed top at 8.333 ns
+  (``make g120-budgets``), interface by interface, since the base's premise
+  of short wires does not hold for the coefficient bus, the replies and the
+  selects. The reset's earliest arrival is one fast-corner skew ahead of the
+  mean clock, which removes the delay cells that the base's -0.6 ns forced,
+  and the scan chain ends take the top's measured share.
+* A buffer at every partition port, kept by setup repair; at the grade's hold
+  budgets few ports get the hold cell that served as the base's port buffer.
+* A 0.6 ns transition limit on the top's data paths, so that the band's long
+  nets get repeaters whatever their slack, and a finish stage that sizes up
+  the drivers left over that limit on sign-off's scaled wires.
+* The base's pins, placed from the base's floorplans.
+
+The RTL is release 1.2's: no path called for a change. The line store's read
+from its SRAMs kept +0.502 ns at slow (the partition's sign-off run in r14,
+endpoint ``u_line_store.bank_out[0][18]``), so no clock skew was spent on the
+SRAMs. Its layout pictures, drawn as the base's, are
+``doc/images/scaler_engine_g120.png`` and ``doc/images/scaler_channel_g120.png``
+(``make pictures-g120``). The integration notes (section The 120 MHz grade)
+set its figures beside the base's.
+
+"Sign-off" is the sign-off command's whole run of a grade's level in r14, and
+"own" one of the grade's own checks (``make own-checks-g120``) in the same run.
+
+.. list-table:: Targets of the 120 MHz grade, measured in r14
+   :header-rows: 1
+   :widths: 28 22 32 18
+
+   * - Target
+     - Specification
+     - Measured in r14
+     - Check
+   * - core clock, setup at slow with 5% OCV
+     - 8.333 ns, 0.3 ns uncertainty
+     - +0.460 ns flat; partition +0.238 ns (status outputs against their
+       6.9 ns budget), top +0.463 ns; TNS 0
+     - own flat timing; sign-off
+   * - setup at fast
+     - as above
+     - +2.430 ns flat; partition +0.776 ns, top +2.359 ns
+     - own flat timing; sign-off
+   * - hold at fast
+     - 0, 50 ps uncertainty
+     - +0.080 ns flat; partition +0.076 ns, top +0.106 ns
+     - own flat timing; sign-off
+   * - recovery and removal
+     - at both levels and flat
+     - met; the partition's worst recovery +0.41 ns (``rst_core_n``, budget
+       4.3 ns)
+     - sign-off ``slack``; own flat timing
+   * - scan shift, 25 MHz
+     - 40 ns, every chain shifts
+     - setup +6.721 ns partition, +3.380 ns top; 4 x 858 flops a partition,
+       19 chains of 15,775 flops at the top
+     - sign-off; own scan shift
+   * - port budgets (video in 4.5 ns, out 4.0 ns, register port 9.0 and
+       8.0 ns on ``clk_reg``), crossing bounds of one core period
+     - as specified, 8.333 ns for the bounds
+     - constraints held to them in both modes; the stand-alone constraints
+       give the same port slacks within 1 ps
+     - sign-off ``sdc``; ``make handoff-g120``
+   * - throughput
+     - 480 Mpixel/s
+     - 480.0 on the workload and 480.0 at factor 1
+     - bench ``workload``, ``unity_rate``; goal
+   * - channel latency
+     - 20 cycles
+     - 20 in one and in two streams
+     - bench ``latency``
+   * - core clock insertion delay and skew from the corner pin
+     - at most 5.1 ns and 0.7 ns, over every register
+     - 2.942 and 0.436 ns slow, 1.294 and 0.253 ns fast
+     - own clock tree
+   * - hold buffers
+     - under 10% of cell area
+     - 4.41% partition, 2.73% top
+     - own hold-buffer area
+   * - static IR drop
+     - 2.0% partition + 1.0% top, 3% in all
+     - partition 0.098%, top 0.783%, 0.880% together
+     - sign-off; own IR sum
+   * - power on the sustained workload at 120 MHz
+     - none given (base 146.6 mW)
+     - 175.3 mW engine, 40.1 mW a partition (typical corner)
+     - sign-off ``power``
+   * - outline
+     - the base's: partition 1,560,647 um2, engine 7,558,085 um2
+     - the same (1,029.6 x 1,515.78 um and 4,318.56 x 1,750.14 um), pins on
+       the base's shapes
+     - sign-off ``goals``; grade floorplans
+   * - starting utilization, partition
+     - recorded beside the base's 51.8%
+     - 51.6% at floorplan, 62.9% final
+     - partition flow
+   * - spare cells
+     - about 2% of cell area, about 200 um reach
+     - partition 32 clusters, 2.03%, 189.5 um; top 25 clusters, 2.83%,
+       195.1 um
+     - own spare check
+   * - TopMetal2 spacing (TM2.bR)
+     - 5 um
+     - no violation
+     - own TopMetal2 check
+   * - four-state reset simulation
+     - no control output unknown after reset
+     - 0 unknown over 466 core cycles
+     - own four-state simulation
+   * - DRC, LVS
+     - clean, no waiver
+     - 0 markers at both levels (the top with the main rules); LVS 11 of 11
+       and 10 of 10
+     - sign-off
+   * - coverage, mutants
+     - 90% of lines and branches; 85% of draws, 70% in control
+     - partition 98.7% and 97.9%, 90.0% and 95%; top 99.0% and 98.4%,
+       86.7% and 100%
+     - sign-off
+   * - cells
+     - about 18,000 a partition, 11,000 in the top
+     - 17,982 and 7,594 at synthesis; 24,392 and 16,126 placed, 113,694 in all
+     - sign-off ``size``
+
+Open items and known weaknesses of release 1.3
+----------------------------------------------
+
+* ``spares_channel`` stands open in ``signoff/pending`` from this release on.
+  The spare check now counts a spare as taken once its pins are on signal
+  nets. On the released partition the o21ai kind reaches 260.9 um (r14, and
+  the same in r16), over the 200 um target: release 1.2 took
+  ``spare07_o21ai_0``, the only o21ai within 200 um of 137 cells north of
+  cluster ``spare07`` (the farthest, ``rebuffer1475``, is 260.9 um from
+  ``spare06_o21ai_0``). Release 1.2's check, which counted taken spares as
+  free, read 189.5 um on the same layout (r12). A metal-only release cannot
+  add a spare. Every kind
+  that ``spare07`` holds once is now one change away from the same miss
+  there, which ``make check-spares-fails`` shows for the nor2. The 120 MHz
+  grade's layouts have all their spares free and pass.
+* The grade's partition budgets are taken from the routed top with margin
+  over three measured tops (record r13). The top's share of a path floats
+  with its slack, since the top repairs only paths that miss, so the budgets
+  are a contract that the partition meets, and only the flat timing check
+  proves the two levels together at 8.333 ns.
+* The grade's transition limit put repeaters on the band's long nets: the
+  routed top's cells grew by 19% (record r13, runs 3 and 7), and the engine
+  draws 175.3 mW (r14), 1.20 times the base's, as the clock does.
+* The kit's extra DRC rules ran on the grade's top in release 1.4 (record
+  r08: 31 min 34 s, no violation counted), apart from its release run, which
+  runs the main rules as the base's do. The stricter antenna deck of the
+  place-and-route notes was run on neither grade. The router's own antenna
+  check counts one marginal net on the grade top's routed database when it is
+  read back (``net6232``, ratio 202.6 against 200), where its route stage
+  counted none; the sign-off command's antenna check passes (tools README).
+* No region holds the grade's read word together in the band. The placer put
+  ``held_rdata`` under the register port's channel and each channel's read
+  stage toward its channel, and those paths met timing there.
+* No ECO stage or trial change has run on the grade's layouts, and no spare of
+  the grade is taken.
+* CI runs nothing of the grade: its constraint checks, layouts and sign-off
+  are left to ``make signoff-g120``, since they would take CI past 25 minutes.
+
+Release 1.2
+===========
+
+Release 1.2 is commit ``a69f29e``. Its ``make signoff`` (run r12, 3,709 s,
+about 23 minutes of it beside a CI run) gave SIGNOFF PASS at both levels:
+
+.. code-block:: text
+
+    SIGNOFF PASS scaler_channel: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS scaler_engine: 30 passed; not applicable: frozen, rebuilt, faults, record
+    release-own-checks: PASS
+    signoff: PASS at both levels and in the own checks
+
+Its own checks passed then with that release's spare check, which counted
+taken spares as free (see release 1.3's open items).
+
+The change
+----------
+
+A source frame with fewer lines than the channel's ``in_height`` went
+unreported. The next frame's ``sof`` pixel arrived while the channel's frame
+was still open and was taken as an ordinary pixel, the two frames merged, and
+since every ``eol`` matched the width no error bit rose, so the panel showed a
+torn frame that the firmware could not see. From release 1.2, an ``sof`` that
+is taken as an ordinary pixel raises the channel's input line error,
+``ERROR[8+N]``, as an ``eol`` mismatch does. The output does not change. The
+design specification ("Pixels and frames") gives the rule, which follows the
+line's stream, and what raises nothing.
+
+How it was made
+---------------
+
+The change was asked for in metal alone, on the routed partition of release
+1.1, so that one change serves all four channels and the engine's base masks
+stay as they are.
+
+* The frozen design's RTL, model, testbench, constraints and flow are release
+  1.1's, and ``make`` rebuilds the 1.1 databases exactly (the DEF digests in
+  ``eco/sof_line_error/base.sha256`` are checked). The change lives in
+  ``eco/sof_line_error/``: a patch of RTL, model and testbench, which ``make
+  release-source`` applies to a copy under ``build/``, and the change file.
+* The edits were derived by synthesizing the patched RTL and comparing the
+  line-error register's input cone with the base netlist
+  (``scripts/netlist_cone.py``), and mapped by hand onto four spares of
+  cluster ``spare07``: a nor2, a nand2, an inverter and an o21ai. The change
+  file gives the derivation.
+* The ECO stage rewired them on the routed 1.1 partition in 5 s (r12), with the
+  router's antenna cure held to metal bridges: 12 nets rerouted by the change
+  and one neighbour moved by the router, no cell added, removed, resized or
+  moved, 0 router markers. The masks that the change respins are Via1, Metal2,
+  Via2, Metal3, Via3 and Metal4.
+* The partition's views were built again from the changed layout; its
+  abstract is byte-identical to release 1.1's. The top's own database is
+  untouched (its ``final.def`` has the 1.1 digest), and only its GDS was
+  merged again, which differs from 1.1's only inside the four partition
+  outlines, on the same six layers.
+* The sign-off configurations ``signoff/scaler_channel_eco.toml`` and
+  ``signoff/scaler_engine_eco.toml`` run under the levels' own names, include
+  the same locked limits, and judge the patched copy. The partition's holds a
+  frozen table on the 1.1 layout (ports, netlist but for the five rewired
+  cells, placement, base layers, clock tree, pins, pin order, outline) and the
+  change's own goals.
+* The equivalence checker proves the changed netlist equal to the patched RTL
+  and not equal to the unpatched RTL, and against release 1.1's netlist finds
+  the line-error register's data input as the only differing point
+  (``make release-equiv``).
+* Six directed tests in the bench's ``errors`` run check the rule against the
+  model's frame placement; four of them fail on the 1.1 RTL.
+
+The line-error register's own path gave up 0.417 ns of setup slack at slow
+(+3.788 to +3.371 ns) and gained 0.236 ns of hold; every worst slack, the
+power and the rest of the figures are release 1.1's. Run record r12 gives the
+before-and-after tables. The sign-off command's ``synth_cells`` of the
+partition reads 18,067 from this release on, against 18,376 in r09, because it
+counts the netlist synthesized from the patched RTL; the layout's netlist is
+release 1.1's with four spares rewired (record r12).
+
+Release 1.2 also fixes the ECO stage's timing, which read the top's setup
+0.54 ns kinder than sign-off: each corner is now timed in a session of its
+own on sign-off's scaled parasitics and derates, within 26 ps of sign-off at
+both levels (record r11). Record r10 explains release 1.1's clock skew and
+power growth.
+
+.. list-table:: Targets of the release 1.2 change, measured in r12
+   :header-rows: 1
+   :widths: 28 22 32 18
+
+   * - Target
+     - Specification
+     - Measured in r12
+     - Check
+   * - line error on an ``sof`` taken as an ordinary pixel
+     - ``ERROR[8+N]`` rises; output unchanged
+     - six directed cases pass, four of them fail on the 1.1 RTL
+     - bench ``errors`` run (``sof_*``)
+   * - metal-only change
+     - the release change on the routed 1.1 partition, base masks kept
+     - 4 spares, 0 cells added, removed, resized or moved, 13 nets rerouted,
+       0 router markers; Via1 to Metal4 changed; top DEF and partition
+       abstract byte-identical to 1.1's; line error D setup +3.371 ns at slow
+     - sign-off ``frozen``, ``goals``; ``make release-masks``,
+       ``release-equiv``, ``release-timing``
+   * - ECO stage timing against sign-off
+     - within about 50 ps
+     - within 26 ps at both levels and corners
+     - own ECO timing check
+
+Open items and known weaknesses of release 1.2
+----------------------------------------------
+
+* The partition's change rerouted 13 nets against the 12 that the change file
+  rewires: the detailed router also moved the wiring of one neighbour
+  (``net3479``). The change's goal allows 13 and says why.
+* The top's extra-rule DRC was not run again for release 1.2, because the top's
+  own shapes are release 1.1's (r08, no violation) and the partition's whole
+  run checks all rules on the changed partition.
+* The ``sof`` rule is not tested for a pixel inside the one-cycle flush of an
+  abort (the register port cannot place it), nor for an ``sof`` dropped for a
+  wrong switch tag against ``ERROR``. No drawn mutant lies in the changed
+  logic, so planted faults stand in for it (verification plan).
+* The ECO timing sessions run in the open timer: the place-and-route tool's
+  timer read the partition's slow setup 114 ps under sign-off's, taking the
+  port budgets' reference arrivals early (record r11, tools README).
+* Release 1.2 took four spare gates of one partition cluster. No spare flop or
+  tie-high pin has been used in a change yet, and the top's ECO stage has only
+  run its trial change (release 1.1).
+
+Release 1.1
+===========
+
+Release 1.1 is commit ``975d733``. Its ``make signoff`` (run r09, run 2,
+2,994 s) gave SIGNOFF PASS on the routed partition and then on the routed top,
+and every own check passed:
+
+.. code-block:: text
+
+    SIGNOFF PASS scaler_channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS scaler_engine: 30 passed; not applicable: frozen, rebuilt, faults, record
+    signoff: PASS at both levels and in the own checks
+
+Release 1.1 made the engine ready for changes in metal alone and closed what a
+hand-off review of 1.0 found. The RTL is the same as in 1.0.
+
+* Spare cells. Both levels carry clusters of spare gates, a delay cell and two
+  clocked scan flops in the chains, fixed and dont-touch from the floorplan
+  on (32 in a partition, 25 in the top). Every logic cell lies within 200 um
+  of a spare of each kind (``make check-spares``). See the floorplan
+  document, section Spare cells.
+* An ECO stage at each level (``make eco-channel`` and ``make eco-engine``
+  with ``ECO_CHANGE=FILE``) maps a change's new gates onto the nearest free
+  spares and routes only the changed nets. ``scripts/metal_only.py`` holds
+  every layer up to the contacts and every cell's place to the base. A trial
+  change at each level, which is not released, passed it, the router's and
+  the equivalence checker's checks and timing (``make eco-trial-channel``,
+  ``make eco-trial-engine``, record r07).
+* The kit's extra DRC rules ran to an end on the top of both releases, in
+  about 35 minutes and 2.4 GB each (``make drc-extra-engine``, record r08),
+  with no violation.
+* The hand-off constraints stand alone. Each port budget counts from the
+  register that ``at_mean_arrival`` picks on the routed layout, written out as
+  a reference pin, one file a mode and corner, and a plain timer reads them
+  with the same port slacks as the project's constraints (``make handoff``).
+* The surviving mutants got three directed tests and three proofs by the
+  equivalence checker (``make prove-mutants``); the verification plan lists
+  what survives and what was tried.
+* The top's electrical repair frees ``scan_mode``, whose net had no slew
+  under case analysis. With the spare clusters in place it came out with no
+  repeater and missed the slew limit at the partitions' pins.
+
+Record r09 sets release 1.1's figures beside release 1.0's, and release 1.2
+kept them but for the changed path (record r12).
+
+Open items and known weaknesses of release 1.1
+----------------------------------------------
+
+* The spare clusters take 3.40% of the top's cell area (r09, and the same in
+  r16), above the 2% aimed at, because the register port's 133 repeaters in
+  the channel need seven clusters of their own.
+* The ECO stage was tried at each level alone, with two spare inverters, and
+  a change in a partition needs its views and the top's GDS built again. The
+  trial layouts had the router's, the metal-only, the equivalence and the
+  timing checks, not the DRC and LVS decks.
+* The core clock's skew from the corner pin grew from 0.271 ns to 0.429 ns at
+  slow in release 1.1 (limit 0.7 ns), and its insertion delay from 2.880 to
+  2.917 ns (r06 and r09). Record r10 finds ordinary flops at both ends: the partition's
+  tree, rebuilt around its spare flops, came out one buffer shallower, and the
+  top balances its band on the flow's nominal wires against partition views
+  that carry sign-off's 1.12 scale. The spare flops' clock takes 2.1 of the
+  4.1 mW of power growth. A later rebuild of the top keeps this bias unless
+  the top's flow balances on scaled wires.
+* The top's worst path, the register read along the band, is sensitive to
+  small layout changes: it read +0.287 ns in run 1 of r09 and +0.627 ns in run
+  2, on layouts that differ only in the spare pitch. A derivative that moves
+  the band's cells should expect that spread.
+* The stand-alone hand-off constraints name the register that
+  ``at_mean_arrival`` picks in the open timer on the handed-over SPEF.
+  Sign-off extracts afresh and may pick another register of nearly the same
+  arrival (1.9 ps apart at slow on the release 1.0 partition). The files keep
+  the constraints' Tcl variables, and their comparison needs a mount
+  namespace (``unshare``) to hide the sign-off command's files.
+* The top's DRC in ``make signoff`` runs the kit's main rules only
+  (``[decks] extra_rules = false``), as the sign-off command does at a release
+  of a block over 10,000 cells, because the extra rules take about 35 minutes
+  on one core. They ran apart with ``make drc-extra-engine`` on the release
+  1.0 top (34 min 42 s, 2.4 GB) and on the release 1.1 top (34 min 51 s,
+  2.4 GB), and the command counted no violation either time (record r08). It
+  checks the partitions there as black boxes, covered by their own whole runs
+  with all rules. The decks' reports hold three markers inside partition
+  outlines, which record r08 explains.
+* Eight drawn mutants survive the release run's mutant check (r09, and the
+  same draw since), four at each level. Two of them are proved equivalent (``make prove-mutants``: the sign
+  test of a sum, and the row remap in one-stream and two-stream mode). Of the
+  rest, the stream-1 border entry of tap 2 (at both levels) and bit 11 of the
+  transposed line-end count ended without an answer in the equivalence
+  checker, the line number loaded every cycle was refuted with the inputs
+  that can be held, the last flush entry's line-end flag shows only from a
+  start other than all ones, and the vertical word-valid race cannot be made
+  on lines of 16 pixels or more. The verification plan lists each one.
+
+Release 1.0
+===========
+
+Release 1.0 is commit ``e7d6da1``, the first release. Its ``make signoff``
+(run r06, run 2 at commit ``8e358e1``, 2,570 s) gave SIGNOFF PASS on the
+routed partition (29 checks) and then on the routed top (30 checks, ``levels``
+among them, which needs the partition's pass on the same GDS and RTL), and
+every own check passed:
+
+.. code-block:: text
+
+    SIGNOFF PASS scaler_channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS scaler_engine: 30 passed; not applicable: frozen, rebuilt, faults, record
+    signoff: PASS at both levels and in the own checks
+
+``make handoff`` then built the hand-off views of both levels in the same
+checkout. Nothing stood open in ``signoff/pending``. Record r06 gives the
+run's own-check lines, and record r09 its figures beside release 1.1's.
+
+The RTL was frozen at commit ``a279545`` (the last RTL change, which keeps the
+output port's flags known after reset). Since then only the testbench,
+constraints, flow and documents have changed. A later RTL change names the
+report, review finding or failing test that calls for it; release 1.2's
+change is a patch in ``eco/`` on a copy, and the frozen RTL is unchanged.
+
+Open items and known weaknesses of release 1.0
+----------------------------------------------
+
+These were found at release 1.0 and still stand.
+
+* The static drop of each level is fed where its supply arrives (the top at
+  the strap ends on its ring, the partition at its TopMetal1 pins under the
+  top's straps), with ideal sources. The package and the chip's grid come on
+  top of the summed drop (0.709% in r06, 0.730% from release 1.1 on).
+* The workload runs the vertical filter at factor 1, because vertical scaling
+  is only down, so its vertical chroma weight stays 0.
+* In ``ERROR``, a new event wins over a clear written in the same cycle; the
+  register port cannot place a write in a chosen core cycle, so this is not
+  tested.
+* The extraction rules hold one process model. Sign-off times the slow and
+  fast corners with every capacitance scaled by 1.12 and 0.88, and the
+  hand-off views and SPEF use the same scales.
+* The router's own antenna check reads a partition pin's gate area only from
+  the layer that the abstract names, so the top's flow reads a copy of the
+  abstract with the gate areas on every layer (record r06).
+* The bench's main procedure compiles to one very large C++ function in
+  Verilator. At release 1.0 the sign-off command built it in about 80 s, and
+  a plain ``-O1`` build took about 25 minutes. Record r17 gives its build
+  times in the sign-off command's function checks since, which set CI's
+  time.
+
+At release 1.0 the kit's extra DRC rules had not finished on the top after
+3 hours 7 minutes (record r06); they ran to an end in release 1.1. Some drawn
+mutants survived, three of them judged equivalent by reading; release 1.1
+added tests and proofs.
