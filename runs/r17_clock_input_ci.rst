@@ -162,6 +162,9 @@ checks ran the same 100 and 108 mutant runs, drew the same mutants (the
 mutant tables agree line for line) and gave 90.0% and 95% in the partition
 and 86.7% and 100% at the top, as before.
 
+CI at ``e6590f0``, which adds only documents and this record, passed in
+704 s in the same way (11 passed, the top's mutant run 703 s).
+
 CI now takes about 12 minutes here, set by the top's mutant run: one bench
 build of about 7 minutes with five others beside it, then its mutant runs at
 5 threads. The bench's single coroutine stays the floor of every function
