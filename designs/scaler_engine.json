@@ -69,7 +69,7 @@
       "+test=commit +seed=1",
       "+test=switch +seed=1",
       "+test=resets +seed=1",
-      "+test=errors,border_limit,line_end,drain_pause +seed=1",
+      "+test=errors,sof_short_frame,sof_mid_line,sof_short_stream,sof_stream_start,sof_stream_flag,sof_abort,border_limit,line_end,drain_pause +seed=1",
       "+test=random +seed=1",
       "+test=geometry,switch,random +seed=2"
     ],

@@ -326,4 +326,86 @@ package scaler_model;
     end
   endfunction
 
+  // Input pixel with the flags that place it in a frame
+  typedef struct packed {
+    logic sof;
+    logic eol;
+    logic stream;
+    pixel_t data;
+  } input_pixel_t;
+
+  // Frame placement of an input sequence, from a channel outside every frame (after a reset or
+  // an abort). The geometry comes from the configuration alone. frame_of gives the frame that
+  // each pixel joins, or -1 where the pixel is dropped outside a frame, and line_error marks the
+  // pixels that raise the input line error: an eol that differs from the programmed width's, and
+  // an sof taken as an ordinary pixel. An sof that waits for its frame boundary is placed as it
+  // is finally taken, so waits are not modelled.
+  function automatic void place_input(config_t c, const ref input_pixel_t pixels [$],
+                                      ref int frame_of [], ref bit line_error [],
+                                      ref int frame_stream [$], ref bit frame_whole [$]);
+    bit line_open;
+    int line_stream;
+    longint column;
+    bit in_frame [2];
+    longint line [2];
+    int current [2];
+    int stream;
+    bit last_column;
+
+    frame_of = new[pixels.size()];
+    line_error = new[pixels.size()];
+    frame_stream.delete();
+    frame_whole.delete();
+    line_open = 1'b0;
+    line_stream = 0;
+    column = 0;
+    for (int s = 0; s < 2; s++) begin
+      in_frame[s] = 1'b0;
+      line[s] = 0;
+      current[s] = -1;
+    end
+
+    foreach (pixels[i]) begin
+      frame_of[i] = -1;
+      line_error[i] = 1'b0;
+
+      // a line belongs to the stream of its first pixel
+      if (line_open)
+        stream = line_stream;
+      else
+        stream = two_stream(c) ? int'(pixels[i].stream) : 0;
+
+      // start, take or drop
+      if (!line_open && !in_frame[stream] && pixels[i].sof) begin
+        in_frame[stream] = 1'b1;
+        line[stream] = 0;
+        current[stream] = frame_stream.size();
+        frame_stream.push_back(stream);
+        frame_whole.push_back(1'b0);
+      end else if (pixels[i].sof && (line_open || in_frame[stream])) begin
+        line_error[i] = 1'b1;
+      end
+      if (line_open || in_frame[stream]) begin
+        frame_of[i] = current[stream];
+        if (!line_open)
+          column = 0;
+        last_column = column == in_width(c) - 1;
+        if (pixels[i].eol != last_column)
+          line_error[i] = 1'b1;
+        if (last_column) begin
+          line_open = 1'b0;
+          line[stream]++;
+          if (line[stream] == in_height(c)) begin
+            in_frame[stream] = 1'b0;
+            frame_whole[current[stream]] = 1'b1;
+          end
+        end else begin
+          line_open = 1'b1;
+          line_stream = stream;
+          column++;
+        end
+      end
+    end
+  endfunction
+
 endpackage
