@@ -238,7 +238,7 @@ clean:
 # Top level
 include flow/scaler_engine/rules.mk
 
-# Metal-only changes on the spare cells, and the release change
+# Metal-only changes on the spare cells
 include flow/eco.mk
 
 # Hand-off views of both levels for chip integration
@@ -261,19 +261,14 @@ PICTURE_LEFS = $(PLATFORM)/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(PL
 .PHONY: pictures
 pictures: doc/images/scaler_engine.png doc/images/scaler_channel.png
 
-# The pictures show the released layouts, with the spares that the release change took
-RELEASE_TAKEN = $(shell awk '$$1 == "gate" {print $$4}' $(RELEASE_SOURCE)/change.txt)
-RELEASE_TAKEN_LABEL := spares taken by release 1.2
-
-doc/images/scaler_engine.png: $(ENGINE)/final.gds $(RELEASE_CHANNEL)/final.gds scripts/layout_picture.py
-	$(PICTURE_PYTHON) scripts/layout_picture.py engine $(ENGINE)/final.def --partition-def $(RELEASE_CHANNEL)/final.def \
-	  --lef $(PICTURE_LEFS) $(RELEASE_VIEWS)/scaler_channel.lef \
+doc/images/scaler_engine.png: $(ENGINE)/final.gds $(CHANNEL)/final.gds scripts/layout_picture.py
+	$(PICTURE_PYTHON) scripts/layout_picture.py engine $(ENGINE)/final.def --partition-def $(CHANNEL)/final.def \
+	  --lef $(PICTURE_LEFS) $(VIEWS)/scaler_channel.lef \
 	  --pin-group vin "video in" --pin-group vout "video out" --pin-group reg_ "register port" \
-	  --pin-group clk_core clk_core --taken $(RELEASE_TAKEN) --taken-label "$(RELEASE_TAKEN_LABEL)" --png $@
+	  --pin-group clk_core clk_core --png $@
 
-doc/images/scaler_channel.png: $(RELEASE_CHANNEL)/final.gds scripts/layout_picture.py
-	$(PICTURE_PYTHON) scripts/layout_picture.py partition $(RELEASE_CHANNEL)/final.def --lef $(PICTURE_LEFS) --width 700 \
-	  --taken $(RELEASE_TAKEN) --taken-label "$(RELEASE_TAKEN_LABEL)" --png $@
+doc/images/scaler_channel.png: $(CHANNEL)/final.gds scripts/layout_picture.py
+	$(PICTURE_PYTHON) scripts/layout_picture.py partition $(CHANNEL)/final.def --lef $(PICTURE_LEFS) --width 700 --png $@
 
 # Landing checks
 include scripts/ci.mk

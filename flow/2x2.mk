@@ -1,5 +1,5 @@
-# The 2x2 derivative: the base's top laid out again for a slot of 2,250 x 3,400 um, the four released partitions
-# in two rows of two with the band between them, in build/2x2/. The partition is release 1.2's, taken as a hard
+# The 2x2 derivative: the base's top laid out again for a slot of 2,250 x 3,400 um, the four base partitions
+# in two rows of two with the band between them, in build/2x2/. The partition is the base's, taken as a hard
 # macro from the base's own build, and the top starts from the base's synthesized netlist. The derivative's
 # settings and stage scripts lie in flow/2x2/, chosen by variables that the base and the grade leave at their
 # defaults.
@@ -11,24 +11,24 @@ TWO_BY_TWO_CONFIG := signoff/scaler_engine_2x2.toml
 TWO_BY_TWO_FLAGS = ENGINE=$(TWO_BY_TWO_ENGINE) ENGINE_NETLIST=$(ENGINE)/synth/synth.v \
   ENGINE_STAGES=flow/2x2/scaler_engine \
   ENGINE_SETTINGS_FILES="flow/scaler_engine/settings.tcl flow/2x2/scaler_engine/settings.tcl" \
-  ENGINE_VIEWS=$(RELEASE_VIEWS) ENGINE_PARTITION_GDS=$(RELEASE_CHANNEL)/final.gds
+  ENGINE_VIEWS=$(VIEWS) ENGINE_PARTITION_GDS=$(CHANNEL)/final.gds
 
-# The released partition's files that the derivative takes, as sign-off names them
-TWO_BY_TWO_PARTITION_FILES = $(RELEASE_VIEWS)/scaler_channel.lef \
-  $(patsubst %,$(RELEASE_VIEWS)/scaler_channel_%.lib,$(VIEW_CORNERS)) $(RELEASE_CHANNEL)/final.gds
+# The base partition's files that the derivative takes, as sign-off names them
+TWO_BY_TWO_PARTITION_FILES = $(VIEWS)/scaler_channel.lef \
+  $(patsubst %,$(VIEWS)/scaler_channel_%.lib,$(VIEW_CORNERS)) $(CHANNEL)/final.gds
 
 .PHONY: engine-2x2 signoff-2x2 own-checks-2x2 handoff-2x2 pictures-2x2 budgets-2x2 feed-points-2x2 drc-extra-2x2 \
   clock-climb-2x2 clock-input-2x2
 
 ifeq ($(filter $(TWO_BY_TWO)/%,$(ENGINE)),)
-engine-2x2: $(ENGINE)/synth/synth.v $(RELEASE_CHANNEL)/final.gds
-	$(MAKE) --no-print-directory release-views
+engine-2x2: $(ENGINE)/synth/synth.v $(CHANNEL)/final.gds
+	$(MAKE) --no-print-directory views-channel
 	$(MAKE) --no-print-directory $(TWO_BY_TWO_FLAGS) engine
 	sha256sum $(TWO_BY_TWO_PARTITION_FILES) > $(TWO_BY_TWO_ENGINE)/partition.sha256
 
 # Any target of the derivative's layout, as 2x2/TARGET (2x2/place-engine, 2x2/groute-engine)
-2x2/%: $(ENGINE)/synth/synth.v $(RELEASE_CHANNEL)/final.gds
-	$(MAKE) --no-print-directory release-views
+2x2/%: $(ENGINE)/synth/synth.v $(CHANNEL)/final.gds
+	$(MAKE) --no-print-directory views-channel
 	$(MAKE) --no-print-directory $(TWO_BY_TWO_FLAGS) $*
 endif
 
@@ -44,10 +44,10 @@ signoff-2x2:
 	if [ -n "$$open" ]; then echo "signoff-2x2: OPEN in signoff/pending:$$open"; exit 0; fi; \
 	echo "signoff-2x2: PASS at the top and in the own checks"
 
-# The own checks read the derivative's top with the released partition's layout and sign-off run. The spare
+# The own checks read the derivative's top with the base partition's layout and sign-off run. The spare
 # check judges the top alone, since the partition's spares and their open item are the base's.
-TWO_BY_TWO_CHECKS = CHECKS_OUT=$(BUILD)/checks/2x2 CHANNEL_OUT=$(RELEASE_CHANNEL) ENGINE_OUT=$(TWO_BY_TWO_ENGINE) \
-  ENGINE_GDS_OUT=$(TWO_BY_TWO_ENGINE)/final.gds XSTATE_RTL="$(RELEASE_ENGINE_RTL)" \
+TWO_BY_TWO_CHECKS = CHECKS_OUT=$(BUILD)/checks/2x2 CHANNEL_OUT=$(CHANNEL) ENGINE_OUT=$(TWO_BY_TWO_ENGINE) \
+  ENGINE_GDS_OUT=$(TWO_BY_TWO_ENGINE)/final.gds \
   CHANNEL_SIGNOFF_NAME=scaler_channel ENGINE_SIGNOFF_NAME=scaler_engine_2x2 CHECK_SUFFIX=_2x2 SPARE_LEVELS=engine \
   OWN_CHECKS="$(OWN_CHECKS) check-partition-files-2x2 check-feed-points-2x2 check-floorplan-2x2 check-merged-2x2 band-2x2 clock-climb-2x2"
 
@@ -57,20 +57,20 @@ own-checks-2x2:
 .PHONY: check-partition-files-2x2 check-feed-points-2x2 check-feed-points check-feed-points-fails review-checks-2x2 \
   check-merged-2x2 check-merged-fails
 check-partition-files-2x2:
-	$(call own_check,partition_files,python3 scripts/partition_files.py $(TWO_BY_TWO_CONFIG) signoff/scaler_engine_eco.toml \
+	$(call own_check,partition_files,python3 scripts/partition_files.py $(TWO_BY_TWO_CONFIG) signoff/scaler_engine.layout.toml \
 	  $(SIGNOFF_OUT)/scaler_channel/report.json $(TWO_BY_TWO_ENGINE)/partition.sha256)
 
 # The merged GDS places and turns each partition as the DEF does, with its pin labels inside the abstract's pins
 MERGED_PARTITIONS = $(PYTHON_EXE) scripts/merged_partitions.py $(TWO_BY_TWO_ENGINE)/final.gds
 check-merged-2x2:
-	$(call own_check,merged_partitions,$(MERGED_PARTITIONS) $(TWO_BY_TWO_ENGINE)/final.def $(RELEASE_VIEWS)/scaler_channel.lef)
+	$(call own_check,merged_partitions,$(MERGED_PARTITIONS) $(TWO_BY_TWO_ENGINE)/final.def $(VIEWS)/scaler_channel.lef)
 
 # The same check must fail on a copy of the DEF that turns u_channel2 back to R0
 check-merged-fails:
 	@mkdir -p $(TWO_BY_TWO)/merged_fails
 	@sed '/^COMPONENTS/,/^END COMPONENTS/s/\(- u_channel2 scaler_channel .*\) FS ;/\1 N ;/' $(TWO_BY_TWO_ENGINE)/final.def \
 	  > $(TWO_BY_TWO)/merged_fails/final.def
-	@status=0; $(MERGED_PARTITIONS) $(TWO_BY_TWO)/merged_fails/final.def $(RELEASE_VIEWS)/scaler_channel.lef \
+	@status=0; $(MERGED_PARTITIONS) $(TWO_BY_TWO)/merged_fails/final.def $(VIEWS)/scaler_channel.lef \
 	  > $(TWO_BY_TWO)/merged_fails/check.log 2>&1 || status=$$?; cat $(TWO_BY_TWO)/merged_fails/check.log; \
 	  if [ $$status -eq 1 ] && grep -q '^merged_partitions: FAIL, .*u_channel2 (N ' $(TWO_BY_TWO)/merged_fails/check.log; then \
 	    echo "merged_fails: PASS, the check fails on a DEF that turns u_channel2 to R0"; \
@@ -109,21 +109,21 @@ review-checks-2x2:
 	if [ -n "$$failed" ]; then echo "review-checks-2x2: FAIL:$$failed"; exit 1; fi; \
 	echo "review-checks-2x2: PASS"
 
-# Hand-off views of the derivative, in build/2x2/handoff/: its own top's views and constraints beside the released
+# Hand-off views of the derivative, in build/2x2/handoff/: its own top's views and constraints beside the base
 # partition's
-handoff-2x2: $(RELEASE_COPY)/done
+handoff-2x2:
 	$(MAKE) --no-print-directory $(TWO_BY_TWO_FLAGS) HANDOFF=$(TWO_BY_TWO)/handoff \
 	  HANDOFF_ENGINE_GDS=$(TWO_BY_TWO_ENGINE)/final.gds TOP_VIEWS=$(TWO_BY_TWO_ENGINE)/views handoff
 
 # Partition port budgets as the derivative's routed top gives them, beside the base's
 budgets-2x2: $(TWO_BY_TWO_ENGINE)/final.gds
-	$(call partition_budgets,$(TWO_BY_TWO_ENGINE),$(RELEASE_VIEWS),$(ENGINE_SDC),$(BUILD)/platform,$(TWO_BY_TWO)/budgets)
+	$(call partition_budgets,$(TWO_BY_TWO_ENGINE),$(VIEWS),$(ENGINE_SDC),$(BUILD)/platform,$(TWO_BY_TWO)/budgets)
 
 # The core clock's climb from the corner pin to each partition's clock pin, on the scaled wires of the budgets
 clock-climb-2x2: budgets-2x2
 	@mkdir -p $(TWO_BY_TWO)/clock_climb
 	@for corner in slow_1p08V_125C fast_1p32V_m40C; do \
-	  PLATFORM_DIR=$(PLATFORM) CLIMB_VIEWS=$(abspath $(RELEASE_VIEWS)) CLIMB_CORNER=$$corner \
+	  PLATFORM_DIR=$(PLATFORM) CLIMB_VIEWS=$(abspath $(VIEWS)) CLIMB_CORNER=$$corner \
 	    CLIMB_DEF=$(abspath $(TWO_BY_TWO_ENGINE))/final.def CLIMB_SPEF=$(abspath $(TWO_BY_TWO))/budgets/engine_$$corner.spef \
 	    CLIMB_SDC=$(ROOT)/$(ENGINE_SDC) $(HANDOFF_OPENROAD_RUN) $(ROOT)/scripts/clock_climb.tcl \
 	    > $(TWO_BY_TWO)/clock_climb/$$corner.log 2>&1 || { grep -v '^\[INFO' $(TWO_BY_TWO)/clock_climb/$$corner.log | tail -5; exit 1; }; \
@@ -136,11 +136,11 @@ clock-climb-2x2: budgets-2x2
 CLOCK_INPUT_OUT ?= $(TWO_BY_TWO)/clock_input
 CLOCK_INPUT_DRIVERS ?= sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1
 CLOCK_INPUT_ENV = THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM) ENGINE_NETLIST=$(TWO_BY_TWO_ENGINE)/final.v \
-  CHANNEL_NETLIST=$(RELEASE_CHANNEL)/final.v ENGINE_SDC=$(CHECK_ENGINE_SDC) CHECK_PERIOD=$(CHECK_PERIOD) \
+  CHANNEL_NETLIST=$(CHANNEL)/final.v ENGINE_SDC=$(CHECK_ENGINE_SDC) CHECK_PERIOD=$(CHECK_PERIOD) \
   ENGINE_SIGNOFF=$(SIGNOFF_OUT)/scaler_engine_2x2 ENGINE_NAME=scaler_engine_2x2 \
   CHANNEL_SIGNOFF=$(SIGNOFF_OUT)/scaler_channel CHANNEL_NAME=scaler_channel \
   TOP_LIBERTY=$(TWO_BY_TWO)/handoff/scaler_engine TOP_VIEW_WIRES=$(TWO_BY_TWO_ENGINE)/views \
-  ENGINE_DEF=$(TWO_BY_TWO_ENGINE)/final.def BASE_DEF=$(ENGINE)/final.def PARTITION_LEF=$(RELEASE_VIEWS)/scaler_channel.lef \
+  ENGINE_DEF=$(TWO_BY_TWO_ENGINE)/final.def BASE_DEF=$(ENGINE)/final.def PARTITION_LEF=$(VIEWS)/scaler_channel.lef \
   CLOCK_INPUT_OUT=$(CLOCK_INPUT_OUT) CLOCK_INPUT_DRIVERS="$(CLOCK_INPUT_DRIVERS)"
 
 clock-input-2x2:
@@ -155,7 +155,7 @@ clock-input-2x2:
 net-lengths-2x2: $(TWO_BY_TWO_ENGINE)/final.gds
 	@for top in $(ENGINE) $(TWO_BY_TWO_ENGINE); do \
 	  echo "$$top:"; \
-	  PLATFORM_DIR=$(PLATFORM) DEF=$$top/final.def PARTITION_LEF=$(RELEASE_VIEWS)/scaler_channel.lef \
+	  PLATFORM_DIR=$(PLATFORM) DEF=$$top/final.def PARTITION_LEF=$(VIEWS)/scaler_channel.lef \
 	    $(HANDOFF_OPENROAD_RUN) scripts/net_lengths.tcl > $$top/net_lengths.log 2>&1 \
 	    || { tail -5 $$top/net_lengths.log; exit 1; }; \
 	  grep '^net_lengths:' $$top/net_lengths.log; \
@@ -168,8 +168,8 @@ drc-extra-2x2:
 # Picture of the derivative's routed top, beside the base's
 pictures-2x2: doc/images/scaler_engine_2x2.png
 
-doc/images/scaler_engine_2x2.png: $(TWO_BY_TWO_ENGINE)/final.gds $(RELEASE_CHANNEL)/final.gds scripts/layout_picture.py
-	$(PICTURE_PYTHON) scripts/layout_picture.py engine $(TWO_BY_TWO_ENGINE)/final.def --partition-def $(RELEASE_CHANNEL)/final.def \
-	  --lef $(PICTURE_LEFS) $(RELEASE_VIEWS)/scaler_channel.lef \
+doc/images/scaler_engine_2x2.png: $(TWO_BY_TWO_ENGINE)/final.gds $(CHANNEL)/final.gds scripts/layout_picture.py
+	$(PICTURE_PYTHON) scripts/layout_picture.py engine $(TWO_BY_TWO_ENGINE)/final.def --partition-def $(CHANNEL)/final.def \
+	  --lef $(PICTURE_LEFS) $(VIEWS)/scaler_channel.lef \
 	  --pin-group vin "video in" --pin-group vout "video out" --pin-group reg_ "register port" \
 	  --pin-group clk_core clk_core --png $@

@@ -4,17 +4,16 @@
 
 RC_RULES = $(PLATFORM)/rcx_patterns.rules
 
-# The released layouts: release 1.2's changed partition and its views, and the top's database with the GDS merged
-# again with that partition
-HANDOFF_CHANNEL ?= $(RELEASE_CHANNEL)
-HANDOFF_CHANNEL_VIEWS ?= $(RELEASE_VIEWS)
-HANDOFF_ENGINE_GDS ?= $(RELEASE_ENGINE)/final.gds
+# The base's layouts: the partition with its views, and the top
+HANDOFF_CHANNEL ?= $(CHANNEL)
+HANDOFF_CHANNEL_VIEWS ?= $(VIEWS)
+HANDOFF_ENGINE_GDS ?= $(ENGINE)/final.gds
 HANDOFF_CHANNEL_ENV = $(CHANNEL_ENV) FLOW_OUT=$(abspath $(HANDOFF_CHANNEL))
 HANDOFF_ENGINE_ENV = $(ENGINE_ENV) FLOW_BLOCK_VIEWS=$(abspath $(HANDOFF_CHANNEL_VIEWS))
 
 # Abstract and one timing model a corner of the routed top, each corner in a session of its own with the
 # partitions by their own model of that corner
-TOP_VIEWS ?= $(RELEASE_ENGINE)/views
+TOP_VIEWS ?= $(ENGINE)/views
 TOP_VIEW_FILES = $(TOP_VIEWS)/scaler_engine.lef $(patsubst %,$(TOP_VIEWS)/scaler_engine_%.lib,$(VIEW_CORNERS))
 PARTITION_VIEW_FILES = $(HANDOFF_CHANNEL_VIEWS)/scaler_channel.lef $(patsubst %,$(HANDOFF_CHANNEL_VIEWS)/scaler_channel_%.lib,$(VIEW_CORNERS))
 

@@ -35,11 +35,8 @@ endef
 
 # The function checks of both levels run in the background beside the flow steps. Each step runs in its
 # own make, so one failure does not stop the rest.
-# The patched copy of the sources is made once, before the function checks that read it start side by side
 ci:
 	@mkdir -p $(CI_DIR)/logs
-	@$(MAKE) --no-print-directory release-source > $(CI_DIR)/logs/release-source.log 2>&1 \
-	  || { cat $(CI_DIR)/logs/release-source.log; echo "ci: release-source FAILED"; exit 1; }
 	@echo "ci: $(CI_CORES) cores; flow steps at $(THREADS) threads, each bench run at $(CI_BENCH_THREADS), each mutant run at $(CI_MUTANT_THREADS)"
 	@passed=0; failed=0; table=""; \
 	for step in $(CI_BACKGROUND); do \
@@ -65,15 +62,12 @@ ci:
 	echo "$$passed passed, $$failed failed" | tee -a $(CI_DIR)/summary.txt; \
 	test $$failed -eq 0
 
-# Testbench, coverage and mutants of the released design: the release change's configurations, on the patched
-# copy of the RTL, model and testbench
+# Testbench, coverage and mutants of both levels
 ci-function-channel ci-function-engine: ci-function-%:
-	@test -e $(RELEASE_COPY)/done || { echo "ci: the patched copy is missing, run make release-source"; exit 1; }
-	$(SIGNOFF) run signoff/scaler_$*_eco.toml -j $(CI_BENCH_THREADS) --only $(CI_BENCH_CHECKS) --out $(BUILD)/signoff/scaler_$*.function
+	$(SIGNOFF) run signoff/scaler_$*.toml -j $(CI_BENCH_THREADS) --only $(CI_BENCH_CHECKS) --out $(BUILD)/signoff/scaler_$*.function
 
 ci-mutants-channel ci-mutants-engine: ci-mutants-%:
-	@test -e $(RELEASE_COPY)/done || { echo "ci: the patched copy is missing, run make release-source"; exit 1; }
-	$(SIGNOFF) run signoff/scaler_$*_eco.toml -j $(CI_MUTANT_THREADS) --only mutants --out $(BUILD)/signoff/scaler_$*.mutants
+	$(SIGNOFF) run signoff/scaler_$*.toml -j $(CI_MUTANT_THREADS) --only mutants --out $(BUILD)/signoff/scaler_$*.mutants
 
 ci-place-channel: place-channel
 

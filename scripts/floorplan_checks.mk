@@ -9,8 +9,8 @@ BAND_2X2_DEF ?= $(TWO_BY_TWO_ENGINE)/final.def
 
 # Top against its floorplan, pins, chains and layers
 FLOORPLAN_LEFS = $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
-  $(foreach macro,$(MACROS),$(PLATFORM)/lef/$(macro).lef) $(RELEASE_VIEWS)/scaler_channel.lef
-FLOORPLAN_ENV = FLOW_BLOCK_VIEWS=$(abspath $(RELEASE_VIEWS)) LEF="$(FLOORPLAN_LEFS)" BLOCK=scaler_engine
+  $(foreach macro,$(MACROS),$(PLATFORM)/lef/$(macro).lef) $(VIEWS)/scaler_channel.lef
+FLOORPLAN_ENV = FLOW_BLOCK_VIEWS=$(abspath $(VIEWS)) LEF="$(FLOORPLAN_LEFS)" BLOCK=scaler_engine
 FLOORPLAN_RUN = $(OPENROAD) -threads $(THREADS) -no_splash -no_init -exit scripts/check_floorplan.tcl
 
 check-floorplan-engine:
@@ -64,7 +64,7 @@ check-floorplan-clock-fails:
 define band_report
 	@mkdir -p $(CHECKS_OUT)
 	@status=0; \
-	PLATFORM_DIR=$(PLATFORM) ENGINE_DEF=$(2) PARTITION_LEF=$(RELEASE_VIEWS)/scaler_channel.lef \
+	PLATFORM_DIR=$(PLATFORM) ENGINE_DEF=$(2) PARTITION_LEF=$(VIEWS)/scaler_channel.lef \
 	  $(OPENROAD) -threads $(THREADS) -no_splash -no_init -exit scripts/band_utilization.tcl \
 	  > $(CHECKS_OUT)/$(1).log 2>&1 || status=$$?; \
 	grep '^band_utilization: ' $(CHECKS_OUT)/$(1).log | grep -v '^band_utilization: \(measured\|FAIL\),'; \

@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
-"""Write a speed grade's design description from the release's: the core clock's period, the grade's
+"""Write a speed grade's design description from the base's: the core clock's period, the grade's
 constraints and settings, and the same bench runs at the grade's core period.
 
-  grade_designs.py RELEASE.json PERIOD_NS SDC SETTINGS OUT.json
+  grade_designs.py BASE.json PERIOD_NS SDC SETTINGS OUT.json
 """
 
 import json

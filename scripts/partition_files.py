@@ -1,4 +1,4 @@
-"""Checks that a top reuses the released partition's own files.
+"""Checks that a top reuses the base partition's own files.
 
 The derivative's sign-off configuration must name the same abstract, timing models and GDS as the base's, these
 must be unchanged since the layout was made on them, and the GDS must be the one that the partition's sign-off run

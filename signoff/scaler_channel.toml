@@ -1,4 +1,4 @@
-# Release 1.1 layout of the channel partition, as the flow builds it
+# Layout of the channel partition, as the flow builds it
 include = "signoff/scaler_channel.base.toml"
 design = "designs/scaler_channel.json"
 

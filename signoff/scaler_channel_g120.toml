@@ -1,4 +1,4 @@
-# The 120 MHz grade of the channel partition: release 1.2's RTL laid out again at an 8.333 ns core clock, on the
+# The 120 MHz grade of the channel partition: the RTL laid out again at an 8.333 ns core clock, on the
 # base's outline, macro placement and pin order
 include = ["signoff/scaler_channel.limits.toml", "signoff/scaler_channel.common.toml"]
 name = "scaler_channel_g120"

@@ -1,4 +1,4 @@
-# Release 1.1 layout of the top, with the release 1.1 partition
+# Layout of the top, with the base partition
 design = "designs/scaler_engine.json"
 
 [files]

@@ -1,9 +1,9 @@
 # The 2x2 derivative of the engine top: the base's top netlist laid out again for a slot of 2,250 x 3,400 um,
-# with the four release 1.2 partitions in two rows of two and the band between the rows. The top's locked
+# with the four base partitions in two rows of two and the band between the rows. The top's locked
 # limits and the base's constraints apply unchanged.
 include = ["signoff/scaler_engine.limits.toml", "signoff/scaler_engine.common.toml", "signoff/scaler_engine_2x2.power.toml"]
 name = "scaler_engine_2x2"
-design = "build/eco/sof_line_error/scaler_engine.json"
+design = "designs/scaler_engine.json"
 
 [files]
 synth = "build/2x2/scaler_engine/synth.v"
@@ -18,12 +18,12 @@ sdc = ["constraints/scaler_engine.func.sdc"]
 name = "shift"
 sdc = ["constraints/scaler_engine.shift.sdc"]
 
-# The released partition, unchanged, signed off by the base's partition run
+# The base partition, unchanged, signed off by the base's partition run
 [[macro]]
 name = "scaler_channel"
-lef = "build/scaler_channel/eco/sof_line_error/views/scaler_channel.lef"
-gds = "build/scaler_channel/eco/sof_line_error/final.gds"
-lib = { slow = "build/scaler_channel/eco/sof_line_error/views/scaler_channel_slow_1p08V_125C.lib", typical = "build/scaler_channel/eco/sof_line_error/views/scaler_channel_typ_1p20V_25C.lib", fast = "build/scaler_channel/eco/sof_line_error/views/scaler_channel_fast_1p32V_m40C.lib" }
+lef = "build/scaler_channel/views/scaler_channel.lef"
+gds = "build/scaler_channel/final.gds"
+lib = { slow = "build/scaler_channel/views/scaler_channel_slow_1p08V_125C.lib", typical = "build/scaler_channel/views/scaler_channel_typ_1p20V_25C.lib", fast = "build/scaler_channel/views/scaler_channel_fast_1p32V_m40C.lib" }
 report = "build/signoff/scaler_channel/report.json"
 
 # The derivative's outline as frozen: 2,179.68 x 3,315.06 um

@@ -5,7 +5,7 @@ name = "scaler_engine_2x2"
 # The extra rules run on one core for over half an hour on this die. Patience multiplies every tool's time-out,
 # so that the run ends on its own and not on the time-out.
 patience = 10
-design = "build/eco/sof_line_error/scaler_engine.json"
+design = "designs/scaler_engine.json"
 
 [files]
 synth = "build/2x2/scaler_engine/synth.v"
@@ -20,12 +20,12 @@ sdc = ["constraints/scaler_engine.func.sdc"]
 name = "shift"
 sdc = ["constraints/scaler_engine.shift.sdc"]
 
-# The released partition, unchanged, signed off by the base's partition run
+# The base partition, unchanged, signed off by the base's partition run
 [[macro]]
 name = "scaler_channel"
-lef = "build/scaler_channel/eco/sof_line_error/views/scaler_channel.lef"
-gds = "build/scaler_channel/eco/sof_line_error/final.gds"
-lib = { slow = "build/scaler_channel/eco/sof_line_error/views/scaler_channel_slow_1p08V_125C.lib", typical = "build/scaler_channel/eco/sof_line_error/views/scaler_channel_typ_1p20V_25C.lib", fast = "build/scaler_channel/eco/sof_line_error/views/scaler_channel_fast_1p32V_m40C.lib" }
+lef = "build/scaler_channel/views/scaler_channel.lef"
+gds = "build/scaler_channel/final.gds"
+lib = { slow = "build/scaler_channel/views/scaler_channel_slow_1p08V_125C.lib", typical = "build/scaler_channel/views/scaler_channel_typ_1p20V_25C.lib", fast = "build/scaler_channel/views/scaler_channel_fast_1p32V_m40C.lib" }
 report = "build/signoff/scaler_channel/report.json"
 
 # The derivative's outline as frozen: 2,179.68 x 3,315.06 um

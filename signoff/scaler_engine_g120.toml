@@ -1,4 +1,4 @@
-# The 120 MHz grade of the engine top: release 1.2's RTL laid out again at an 8.333 ns core clock on the grade's
+# The 120 MHz grade of the engine top: the RTL laid out again at an 8.333 ns core clock on the grade's
 # partition, with the base's outline, partition placement, pin order and power grid
 include = ["signoff/scaler_engine.limits.toml", "signoff/scaler_engine.common.toml", "signoff/scaler_engine.power.toml"]
 name = "scaler_engine_g120"
