@@ -126,6 +126,11 @@ Global registers
      - RW
      - as ``OUT_SEL0``
 
+A channel is idle (``STATUS[N]``, and ``COMMIT`` bit 8 of its own registers)
+when neither stream has a frame between its ``sof`` taken at the channel's
+input and its last output pixel accepted at the channel's output. Pixels in
+the top's output stages do not count.
+
 A write to ``OUT_SELK`` starts an output switch, which completes as the design
 specification says (detach at the old channel's next ``sof`` or idle state,
 attach at the new channel's ``sof``). ``STATUS[12+K]`` is high until it has

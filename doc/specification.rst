@@ -33,7 +33,9 @@ ready are both high.
 The channel takes its geometry from its active configuration, not from the
 flags. An input frame is exactly ``in_height`` lines of ``in_width`` pixels,
 starting with the pixel that carries ``sof``. Input ``eol`` is only compared
-with the programmed width, and a mismatch raises the channel's line error.
+with the programmed width, and only on pixels taken into a frame. A mismatch
+raises the channel's line error, and a pixel dropped outside a frame raises
+nothing.
 An ``sof`` inside a frame is taken as an ordinary pixel, and a pixel outside a
 frame without ``sof`` is accepted and dropped. A line one pixel short
 therefore takes the first pixel of the next line into the frame, and the frame
@@ -59,7 +61,9 @@ In single-stream mode ``stream`` is ignored on the input and driven low on the
 output. In two-stream mode each line belongs to the stream given by ``stream``
 on its first pixel, and each stream is an independent sequence of frames with
 its own ``sof``, its own line count and its own copy of the active
-configuration. Lines of the two streams may come in any order. An ``sof`` on a
+configuration. Lines of the two streams may come in any order. Each output
+line is delivered whole, so lines of the two streams never interleave at the
+output (an abort aside, which cuts the frame). An ``sof`` on a
 line's first pixel, of a stream that is not inside a frame, starts that
 stream's frame whatever the other stream is doing, and raises nothing.
 
@@ -260,8 +264,8 @@ Coefficient access
 
 The horizontal filter reads the coefficient macro for every output (direct
 form) or input (transposed form) whose phase is not 0. Word 0, the phase of
-the first pixel of every line, is held in a register that every register-port
-write to word 0 also updates, so phase-0 positions take no macro cycle and at
+the first pixel of every line, is held in a register that every accepted
+register-port write to word 0 also updates (a refused write changes neither), so phase-0 positions take no macro cycle and at
 least one slot per line is free. The vertical word for the next output line is
 read into a shadow register in a free slot (design review finding R3). The
 macro's output is registered before it reaches the multipliers. Priority, from
@@ -290,7 +294,8 @@ The active copy loads at a frame boundary:
   line taken, the drain finished and the frame's last output pixel accepted at
   the channel's output. The next frame waits for the boundary.
 * In two-stream mode each stream's copy loads at that stream's own boundary
-  (second review case 5). When the commit changes a channel-wide field
+  (second review case 5). A stream outside a frame loads its copy at once.
+  When the commit changes a channel-wide field
   (enable, two-stream mode or input select), a stream that reaches its
   boundary drops its new frames until the other stream has reached its own
   boundary too, and the whole set then loads.
@@ -424,6 +429,43 @@ Unit                    Job
 ======================  ===============================================================
 
 ``H_TAPS`` (3 to 6) is a parameter of ``scaler_channel`` and ``horiz_filter``.
+
+Partition ports
+===============
+
+Every port of ``scaler_channel`` is on ``clk_core``. Beside ``clk_core``,
+``rst_core_n`` and the scan pins (``scan_en``, ``scan_mode`` and four chains on
+``scan_in[3:0]`` and ``scan_out[3:0]``), they are:
+
+=====================================  ====  ====================================================
+Port                                   Dir   Description
+=====================================  ====  ====================================================
+``vin_valid``, ``vin_data``,           in    input pixel from the top's input crossbar, on the
+``vin_sof``, ``vin_eol``,                    video handshake
+``vin_stream``
+``vin_ready``                          out   input taken at this edge when valid
+``vin_tag``                            in    switch tag of the routing channel, carried with the
+                                             pixel and compared with ``stat_in_tag``
+``vout_valid``, ``vout_data``,         out   output pixel to the top's output crossbar, on the
+``vout_sof``, ``vout_eol``,                  video handshake. An abort may withdraw a pixel that
+``vout_stream``                              waits at ``vout``.
+``vout_ready``                         in    output taken at this edge when valid
+``cfg_enable`` to ``cfg_peak_steep``   in    the programmed set, as levels
+``cfg_peak_weight[11:0]``              in    the four 3-bit brightness weights, packed from bit 0
+                                             (the weight for ``Y >> 8`` = 0 in bits ``[2:0]``)
+``cfg_commit``, ``cfg_abort``          in    one-cycle pulses. With both in one cycle the abort
+                                             acts first.
+``stat_pending``, ``stat_idle``,       out   commit pending, channel idle, active enable, active
+``stat_enabled``, ``stat_in_select``         input select, as levels
+``stat_in_tag``                        out   the switch tag that the channel takes pixels with
+``stat_line_error``                    out   high for one cycle for each line error
+``coef_req``, ``coef_write``,          in    coefficient access: the request is held with the
+``coef_addr[5:0]``,                          write flag, word address and write data until
+``coef_wdata[63:0]``                         ``coef_ack``, and drops before the next access
+``coef_ack``                           out   one-cycle pulse that ends the access
+``coef_refused``                       out   the access was refused, valid with ``coef_ack``
+``coef_rdata[63:0]``                   out   the word read, valid with ``coef_ack``
+=====================================  ====  ====================================================
 
 Planned size
 ============
