@@ -367,7 +367,9 @@ total                         20
 
 Inside the partition the latency, from ``vin`` to ``vout``, is 16 cycles. Each
 unit's figure is exact: a unit whose stage count differs breaks the recorded
-latency even where the total happens to match.
+latency even where the total happens to match. The table holds for 3 to 5
+taps. At ``H_TAPS`` 6 the taps reach ``n + 3``, so the look-ahead is 3 pixels,
+``horiz_filter`` takes 6 cycles, the partition 17 and the engine 21.
 
 Resets
 ======
