@@ -5,15 +5,15 @@
 // copies them when its synchronized request rises, makes the access and
 // raises an acknowledge level with the read data held beside it. The held
 // registers have no reset and load only while their own side is idle, so a
-// reset of either domain leaves the other side a stable copy. A core reset
-// also clears the acknowledge synchronizer through its clk_reg release, so an
-// access held over a core reset is acknowledged only once the core has made
-// it again on the reset values.
+// reset of either domain leaves the other side a stable copy. The core reset
+// clears no register of the clk_reg side here: the acknowledge reaches it
+// only through its synchronizer, and the port holds back reg_ack while the
+// core is in reset, so an access held over a core reset is acknowledged once
+// the core has made it again on the reset values.
 module reg_crossing (
   // clk_reg side
   input  logic        clk_reg,
   input  logic        rst_reg_n,
-  input  logic        rst_core_reg_n,
   output logic        port_ready,
   input  logic        port_start,
   input  logic        port_write,
@@ -38,7 +38,6 @@ module reg_crossing (
   logic        request_sync;
   logic        acknowledge;
   logic        acknowledge_sync;
-  logic        acknowledge_rst_n;
   logic        idle;
   logic        held_write;
   logic [15:2] held_address;
@@ -50,9 +49,7 @@ module reg_crossing (
 
   // Request level, clk_reg side
   //
-  // A core reset clears acknowledge_sync at any moment, so only single flops
-  // read it: idle here, and reg_ack with the read data in the port. The
-  // request drops once the port has taken the acknowledge.
+  // The request drops once the port has taken the acknowledge.
   always_ff @(posedge clk_reg or negedge rst_reg_n) begin
     if (!rst_reg_n) begin
       request <= 1'b0;
@@ -76,11 +73,9 @@ module reg_crossing (
     end
   end
 
-  assign acknowledge_rst_n = rst_reg_n & rst_core_reg_n;
-
   sync_bit u_acknowledge_sync (
     .clk      (clk_reg),
-    .rst_n    (acknowledge_rst_n),
+    .rst_n    (rst_reg_n),
     .data_in  (acknowledge),
     .data_out (acknowledge_sync)
   );

@@ -175,8 +175,8 @@ module scaler_engine (
     .rst_out_n (core_rst_n)
   );
 
-  // The core reset released on clk_reg, so the register port can hold back
-  // its acknowledge while the core is in reset
+  // The core reset on clk_reg, low from the moment rst_core_n asserts, so the
+  // register port can hold back reg_ack while the core is in reset
   reset_sync u_core_reset_reg (
     .clk       (clk_reg),
     .rst_in_n  (rst_core_n),
@@ -195,6 +195,7 @@ module scaler_engine (
   reg_port u_reg_port (
     .clk               (clk_reg),
     .rst_n             (reg_rst_n),
+    .core_running      (core_rst_reg_n),
     .reg_req           (reg_req),
     .reg_write         (reg_write),
     .reg_addr          (reg_addr[15:2]),
@@ -214,7 +215,6 @@ module scaler_engine (
   reg_crossing u_reg_crossing (
     .clk_reg          (clk_reg),
     .rst_reg_n        (reg_rst_n),
-    .rst_core_reg_n   (core_rst_reg_n),
     .port_ready       (port_ready),
     .port_start       (port_start),
     .port_write       (port_write),

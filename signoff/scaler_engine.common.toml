@@ -16,7 +16,7 @@ reason = "scan flops and chains are added by the layout flow after synthesis"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_crossing.request", "u_reg_crossing.acknowledge"]
-reason = "four-phase request and acknowledge levels, each through a two-flop synchronizer"
+reason = "four-phase request and acknowledge levels, each through a two-flop synchronizer that only the reset of its own domain clears"
 
 [[crossing]]
 scheme = "qualified"
@@ -35,7 +35,7 @@ reason = "in shift the tester holds scan_mode high, so each reset pin reaches it
 scheme = "reset"
 from = ["rst_core_n", "rst_reg_n"]
 modes = ["func"]
-reason = "asserted asynchronously and released through a reset synchronizer in each domain"
+reason = "asserted asynchronously and released through a reset synchronizer in each domain. On clk_reg the core reset clears only its own synchronizer, whose output reg_ack alone reads so that it stays low while the core is in reset, and check-reset-crossing holds the netlist to this"
 
 # Unread pins
 [[allow]]
