@@ -6,10 +6,10 @@
 // raises an acknowledge level with the read data held beside it. The held
 // registers have no reset and load only while their own side is idle, so a
 // reset of either domain leaves the other side a stable copy. The core reset
-// clears no register of the clk_reg side here: the acknowledge reaches it
-// only through its synchronizer, and the port holds back reg_ack while the
-// core is in reset, so an access held over a core reset is acknowledged once
-// the core has made it again on the reset values.
+// clears no register of the clk_reg side: it clears the acknowledge, and the
+// clk_reg side sees that only through the acknowledge synchronizer, so an
+// access held over a core reset is acknowledged once the core has made it
+// again on the reset values.
 module reg_crossing (
   // clk_reg side
   input  logic        clk_reg,

@@ -2,14 +2,12 @@
 //
 // The requester's pins are captured in port registers every cycle. A request
 // that the port sees while it is idle and the crossing is free starts one
-// transfer through the crossing. The read data is loaded in the cycle in
-// which the crossing's synchronized acknowledge is seen, and so is reg_ack
-// unless the core is in reset. The crossing then drops its request, and
-// reg_ack falls once reg_req is low.
+// transfer through the crossing. reg_ack and the read data are loaded in the
+// cycle in which the crossing's synchronized acknowledge is seen; the
+// crossing then drops its request, and reg_ack falls once reg_req is low.
 module reg_port (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        core_running,
 
   // requester pins
   input  logic        reg_req,
@@ -66,11 +64,7 @@ module reg_port (
         busy <= 1'b0;
       end
 
-      // core_running falls at any moment when the core reset asserts, so
-      // reg_ack is the only register that reads it. The read data loads on
-      // capture alone, from held data that is stable while the acknowledge
-      // is up, and is only seen together with reg_ack.
-      if (capture && core_running) begin
+      if (capture) begin
         reg_ack <= 1'b1;
       end else if (!request) begin
         reg_ack <= 1'b0;

@@ -84,7 +84,6 @@ module scaler_engine (
 );
 
   logic             core_rst_n;
-  logic             core_rst_reg_n;
   logic             reg_rst_n;
 
   logic             port_ready;
@@ -175,15 +174,6 @@ module scaler_engine (
     .rst_out_n (core_rst_n)
   );
 
-  // The core reset on clk_reg, low from the moment rst_core_n asserts, so the
-  // register port can hold back reg_ack while the core is in reset
-  reset_sync u_core_reset_reg (
-    .clk       (clk_reg),
-    .rst_in_n  (rst_core_n),
-    .scan_mode (scan_mode),
-    .rst_out_n (core_rst_reg_n)
-  );
-
   reset_sync u_reg_reset (
     .clk       (clk_reg),
     .rst_in_n  (rst_reg_n),
@@ -195,7 +185,6 @@ module scaler_engine (
   reg_port u_reg_port (
     .clk               (clk_reg),
     .rst_n             (reg_rst_n),
-    .core_running      (core_rst_reg_n),
     .reg_req           (reg_req),
     .reg_write         (reg_write),
     .reg_addr          (reg_addr[15:2]),

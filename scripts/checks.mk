@@ -67,15 +67,12 @@ check-xstate:
 	$(call own_check,xstate_sim,THREADS=$(THREADS) $(if $(XSTATE_RTL),RTL="$(XSTATE_RTL)") scripts/xstate_sim $(CHECKS_OUT)/xstate)
 
 # clk_reg registers that sample what the core reset clears asynchronously, in the top's synthesized netlist: the
-# one that its layout was built from, or the synthesis output where there is no layout yet.
-# reg_ack must not rise in a cycle in which the core is in reset, so it alone reads the core reset's clk_reg
-# synchronizer, and the read data loads on the synchronized acknowledge only.
+# one that its layout was built from, or the synthesis output where there is no layout yet
 RESET_CROSSING_NETLIST ?= $(firstword $(wildcard $(ENGINE_OUT)/synth.v $(ENGINE_OUT)/synth/synth.v) $(ENGINE_OUT)/synth.v)
 check-reset-crossing:
 	$(call own_check,reset_crossing,$(PYTHON_EXE) scripts/reset_crossing.py $(RESET_CROSSING_NETLIST) \
 	  $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib --reset rst_core_n --clock clk_reg \
-	  --tie scan_mode=0 --tie scan_en=0 --blackbox rtl/scaler_channel.sv \
-	  --allow u_reg_port.reg_ack=u_core_reset_reg.stage2)
+	  --tie scan_mode=0 --tie scan_en=0 --blackbox rtl/scaler_channel.sv)
 
 check-scan:
 	$(call own_check,scan_shift_channel,THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM) \

@@ -35,7 +35,7 @@ reason = "in shift the tester holds scan_mode high, so each reset pin reaches it
 scheme = "reset"
 from = ["rst_core_n", "rst_reg_n"]
 modes = ["func"]
-reason = "asserted asynchronously and released through a reset synchronizer in each domain. On clk_reg the core reset clears only its own synchronizer, whose output reg_ack alone reads so that it stays low while the core is in reset, and check-reset-crossing holds the netlist to this"
+reason = "asserted asynchronously and released through a reset synchronizer in each domain; each reset clears registers of its own domain only, and the clk_reg side sees the core reset only as the acknowledge that it clears, through that level's synchronizer (the own check reset_crossing holds the netlist to this)"
 
 # Unread pins
 [[allow]]

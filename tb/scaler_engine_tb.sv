@@ -280,21 +280,26 @@ module scaler_engine_tb;
   // This block sees each edge's values before the edge updates them, so a rise
   // of reg_ack is seen one edge late and judged against the reset as it stood
   // when reg_ack was loaded.
+  // An acknowledge that the core raised before its reset still passes the
+  // acknowledge synchronizer, so reg_ack may rise at the first two clk_reg
+  // edges of a core reset, never later.
   logic previous_ack = 1'b0;
   logic previous_req = 1'b0;
-  logic previous_core_reset_n = 1'b1;
+  int core_reset_edges = 0;
+  int previous_core_reset_edges = 0;
   always @(posedge clk_reg) begin
     if (monitors_on) begin
       if (!rst_reg_n && reg_ack)
         fail("reg_ack high during the register-port reset");
       if (reg_ack && !previous_ack && !reg_req && !previous_req)
         fail("reg_ack rose without a request");
-      if (reg_ack && !previous_ack && !previous_core_reset_n)
-        fail("reg_ack rose during the core reset");
+      if (reg_ack && !previous_ack && previous_core_reset_edges > 2)
+        fail($sformatf("reg_ack rose at clk_reg edge %0d of the core reset", previous_core_reset_edges));
     end
     previous_ack <= reg_ack;
     previous_req <= reg_req;
-    previous_core_reset_n <= rst_core_n;
+    previous_core_reset_edges <= rst_core_n ? 0 : core_reset_edges + 1;
+    core_reset_edges <= rst_core_n ? 0 : core_reset_edges + 1;
   end
 
   // Scoreboard
