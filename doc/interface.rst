@@ -65,9 +65,16 @@ The register port is a four-phase handshake on ``clk_reg``:
 4. The engine drops ``reg_ack``. The next request can start in the following
    cycle.
 
-Accesses are 32 bits wide and ``reg_addr[1:0]`` is ignored. An access takes
-about 12 ``clk_reg`` cycles. While the core is in reset an access waits, and
-``reg_ack`` rises only after the core is out of reset. During a reset of the
+Accesses are 32 bits wide and ``reg_addr[1:0]`` is ignored. With the core
+clock at 100 or 120 MHz, ``reg_ack`` rises 6 to 7 ``clk_reg`` cycles after
+``reg_req`` for a register or staging access and 8 to 9 cycles after it for a
+coefficient memory access (write ``COEF_HI``, read ``COEF_LO``), and falls 2
+cycles after ``reg_req`` falls. While the core is in reset an access waits,
+and ``reg_ack`` rises only after the core is out of reset. The exception is an
+access that the core acknowledged just before ``rst_core_n`` asserted: the
+acknowledge still crosses its two-flop synchronizer, so ``reg_ack`` can rise
+at the first two ``clk_reg`` edges of the reset (the third, if the first stage
+goes metastable), with that access's read data. During a reset of the
 register port ``reg_ack`` is low. A request that was already seen by the core
 before ``rst_reg_n`` asserted is completed once, and one that was not is never
 made. A requester that holds ``reg_req`` high through a reset of the register

@@ -388,8 +388,12 @@ Reset             clears                                     minimum length
 ================  =========================================  ======================
 
 During a core reset ``vinK_ready`` and ``voutK_valid`` are low, and a register
-access waits: ``reg_ack`` is withheld until the core is out of reset, and the
-access is then made on the reset register values. A reset of the register
+access waits: it is made on the reset register values once the core is out of
+reset, and ``reg_ack`` rises then. The core reset clears the crossing's
+acknowledge, and the ``clk_reg`` side sees that only through the acknowledge
+synchronizer, so an access that the core acknowledged just before the reset
+can still be acknowledged in the first ``clk_reg`` cycles of the reset, with
+its own read data. No ``clk_reg`` register is cleared by the core reset. A reset of the register
 port alone drops ``reg_ack``, and a transfer in flight completes in full or
 not at all (design review finding R6). The crossing's held address, data,
 write flag and read data have no reset and load only while their side's
@@ -427,7 +431,7 @@ Unit                    Job
 ``reg_crossing``        request and acknowledge synchronizers, held address and data
 ``reg_file``            registers, coefficient access sequencing, error bits
 ``stream_router``       port stages, input and output crossbars, switch tags
-``reset_sync``          one per reset and domain
+``reset_sync``          one per reset, in its own domain
 ======================  ===============================================================
 
 ``H_TAPS`` (3 to 6) is a parameter of ``scaler_channel`` and ``horiz_filter``.
@@ -535,13 +539,13 @@ name in the synthesized netlist, which gives this count:
      - 47 + 32 + 3
      - 82
    * - ``reset_sync``
-     - three synchronizers
-     - 3 x 2
-     - 6
+     - two synchronizers
+     - 2 x 2
+     - 4
    * - total
      -
      -
-     - 1,997
+     - 1,995
 
 A channel's set is 143 bits: control 4, input size 24, output size 26,
 horizontal step 19, inverse step 17, vertical step 19, peaking 22 and
