@@ -55,6 +55,7 @@ module horiz_filter #(
   localparam int AHEAD = (H_TAPS - 1 - LEFT > 2) ? H_TAPS - 1 - LEFT : 2;
   localparam int SPAN = LEFT + AHEAD + 1;
   localparam int FILL = AHEAD + 1;
+  localparam int QUEUE = AHEAD;
   localparam int CW = 16;
   localparam int PW = 26;
   localparam int AW = 32;
@@ -177,6 +178,9 @@ module horiz_filter #(
   logic [FILL-1:0][9:0] fill_luma;
   logic [FILL-1:0][9:0] fill_chroma;
   logic window_done;
+  logic [1:0] queue_count;
+  logic [QUEUE-1:0][9:0] queue_luma;
+  logic [QUEUE-1:0][9:0] queue_chroma;
   logic [SPAN-1:0][9:0] window_luma;
   logic [SPAN-1:0][9:0] window_chroma;
 
@@ -202,7 +206,7 @@ module horiz_filter #(
         vpix_ready = fill_count < 3'(FILL);
       end
       IN_WINDOW: begin
-        vpix_ready = window_done | (en_pipe & d1_valid & d1.direct & ~d1.first & d1.advance);
+        vpix_ready = window_done | (queue_count != 2'(QUEUE)) | (en_pipe & d1_valid & d1.direct & ~d1.first & d1.advance);
       end
       default: begin
         vpix_ready = d0_free;
@@ -389,7 +393,7 @@ module horiz_filter #(
     if (d1.direct & d1.first) begin
       d1_ok = (fill_count == 3'(FILL)) | fill_end | ((fill_count == 3'(FILL - 1)) & vpix_valid & (in_mode == IN_FILL));
     end else if (d1.direct & d1.advance) begin
-      d1_ok = (in_mode != IN_WINDOW) | vpix_valid;
+      d1_ok = (in_mode != IN_WINDOW) | (queue_count != 2'd0) | vpix_valid;
     end
   end
 
@@ -450,17 +454,21 @@ module horiz_filter #(
     end
   end
 
-  // Prefill buffer and window
+  // Prefill buffer, input queue and window
 
   logic window_load;
   logic window_shift;
   logic window_replicate;
+  logic [9:0] shift_luma;
+  logic [9:0] shift_chroma;
   logic [SPAN-1:0][9:0] load_luma;
   logic [SPAN-1:0][9:0] load_chroma;
 
   assign window_load = move12 & d1.direct & d1.first;
   assign window_shift = move12 & d1.direct & ~d1.first & d1.advance;
-  assign window_replicate = in_mode != IN_WINDOW;
+  assign window_replicate = (in_mode != IN_WINDOW) & (queue_count == 2'd0);
+  assign shift_luma = (queue_count != 2'd0) ? queue_luma[0] : vpix_luma;
+  assign shift_chroma = (queue_count != 2'd0) ? queue_chroma[0] : vpix_chroma;
 
   function automatic logic [19:0] fill_entry(input logic [2:0] index, input logic [2:0] count,
                                              input logic [FILL-1:0][9:0] luma_entries,
@@ -508,8 +516,43 @@ module horiz_filter #(
         window_luma[j] <= window_luma[j + 1];
         window_chroma[j] <= window_chroma[j + 1];
       end
-      window_luma[SPAN-1] <= window_replicate ? window_luma[SPAN-1] : vpix_luma;
-      window_chroma[SPAN-1] <= window_replicate ? window_chroma[SPAN-2] : vpix_chroma;
+      window_luma[SPAN-1] <= window_replicate ? window_luma[SPAN-1] : shift_luma;
+      window_chroma[SPAN-1] <= window_replicate ? window_chroma[SPAN-2] : shift_chroma;
+    end
+  end
+
+  // The queue takes a line's pixels ahead of the window, so that the line's last pixel, and with
+  // it the next line's first, is taken before the last tokens of the line need it. AHEAD entries
+  // cover a line whose last token is the first to need its last pixel.
+  logic queue_push;
+  logic queue_pop;
+
+  assign queue_pop = window_shift & (queue_count != 2'd0);
+  assign queue_push = in_accept & (in_mode == IN_WINDOW) & ~window_done & ~(window_shift & (queue_count == 2'd0));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_count <= 2'd0;
+    end else if (flush) begin
+      queue_count <= 2'd0;
+    end else if (move12 & d1.direct & d1.last) begin
+      queue_count <= 2'd0;
+    end else if (queue_push & ~queue_pop) begin
+      queue_count <= queue_count + 2'd1;
+    end else if (queue_pop & ~queue_push) begin
+      queue_count <= queue_count - 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < QUEUE; e++) begin
+      if (queue_push & (queue_count == 2'(queue_pop ? e + 1 : e))) begin
+        queue_luma[e] <= vpix_luma;
+        queue_chroma[e] <= vpix_chroma;
+      end else if (queue_pop & (e < QUEUE - 1)) begin
+        queue_luma[e] <= queue_luma[(e < QUEUE - 1) ? e + 1 : e];
+        queue_chroma[e] <= queue_chroma[(e < QUEUE - 1) ? e + 1 : e];
+      end
     end
   end
 
@@ -1107,5 +1150,7 @@ module horiz_filter #(
 
   assert property (@(posedge clk) disable iff (!rst_n) !(hcoef_read && hcoef_hold));
   assert property (@(posedge clk) disable iff (!rst_n) !(move12 && d1.direct && d1.first && in_mode == IN_WINDOW));
+  assert property (@(posedge clk) disable iff (!rst_n) !(queue_push && !queue_pop && queue_count == 2'(QUEUE)));
+  assert property (@(posedge clk) disable iff (!rst_n) !(window_load && queue_count != 2'd0));
 
 endmodule
