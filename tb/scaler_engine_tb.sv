@@ -262,6 +262,27 @@ module scaler_engine_tb;
     end
   end
 
+  // Output transfers and idle cycles (sink ready, no pixel), kept for the rate tests
+  bit record_outputs = 1'b0;
+  longint transfer_cycle [4][$];
+  bit transfer_sof [4][$];
+  bit transfer_stream [4][$];
+  longint idle_cycle [4][$];
+
+  for (genvar k = 0; k < 4; k++) begin : output_record
+    always @(posedge clk_core) begin
+      if (record_outputs && rst_core_n) begin
+        if (vout_valid[k] && vout_ready[k]) begin
+          transfer_cycle[k].push_back(cycle);
+          transfer_sof[k].push_back(vout_sof[k]);
+          transfer_stream[k].push_back(vout_stream[k]);
+        end else if (vout_ready[k]) begin
+          idle_cycle[k].push_back(cycle);
+        end
+      end
+    end
+  end
+
   // Nothing moves while the core is in reset
   always @(posedge clk_core) begin
     if (monitors_on && !rst_core_n)
@@ -325,9 +346,19 @@ module scaler_engine_tb;
   longint latency_samples;
   longint latency_stalled;
   int latency_wrong;
+  int port_mismatches [4][2];
+  int port_luma_mismatches [4][2];
+  int port_chroma_mismatches [4][2];
+
+  function automatic void clear_mismatches(int k, int s);
+    port_mismatches[k][s] = 0;
+    port_luma_mismatches[k][s] = 0;
+    port_chroma_mismatches[k][s] = 0;
+  endfunction
 
   function automatic void clear_port(int k);
     for (int s = 0; s < 2; s++) begin
+      clear_mismatches(k, s);
       port_next[k][s] = 0;
       port_skip_until[k][s] = 0;
       port_in_frame[k][s] = 1'b0;
@@ -417,6 +448,7 @@ module scaler_engine_tb;
         port_switch_channel[k] = -1;
       end
       start_candidates(k, s);
+      clear_mismatches(k, s);
       port_in_frame[k][s] = 1'b1;
       port_position[k][s] = 0;
       port_frame_cycle[k] = cycle;
@@ -464,18 +496,26 @@ module scaler_engine_tb;
         survivor_index.push_back(candidate_index[k][s][i]);
       end
     end
+    // A frame that differs fails once, at its first differing pixel, and is then followed to its
+    // end so that the count of differing pixels can be given
     if (survivors.size() == 0) begin
       frame = candidate[k][s][0];
       line = position / frame.width;
       column = position % frame.width;
-      fail($sformatf("output %0d channel %0d stream %0d frame %s (%0dx%0d) line %0d column %0d: expected %s, got %s",
-                     k, frame.channel, s, frame.label, frame.width,
-                     frame.height, line, column,
-                     pixel_text(frame.pixels[position], position == 0,
-                                column == frame.width - 1, frame.stream[0]),
-                     pixel_text(data, sof, eol, stream)));
-      port_in_frame[k][s] = 1'b0;
-      return;
+      if (port_mismatches[k][s] == 0)
+        fail($sformatf("output %0d channel %0d stream %0d frame %s (%0dx%0d) line %0d column %0d: expected %s, got %s",
+                       k, frame.channel, s, frame.label, frame.width,
+                       frame.height, line, column,
+                       pixel_text(frame.pixels[position], position == 0,
+                                  column == frame.width - 1, frame.stream[0]),
+                       pixel_text(data, sof, eol, stream)));
+      port_mismatches[k][s]++;
+      if (frame.pixels[position][9:0] != data[9:0])
+        port_luma_mismatches[k][s]++;
+      if (frame.pixels[position][19:10] != data[19:10])
+        port_chroma_mismatches[k][s]++;
+      survivors.push_back(frame);
+      survivor_index.push_back(candidate_index[k][s][0]);
     end
     candidate[k][s] = survivors;
     candidate_index[k][s] = survivor_index;
@@ -511,6 +551,12 @@ module scaler_engine_tb;
     foreach (survivors[i])
       if (port_position[k][s] == survivors[i].pixels.size()) begin
         port_next[k][s] = survivor_index[i] + 1;
+        if (port_mismatches[k][s] != 0) begin
+          $display("output %0d stream %0d frame %s: %0d of %0d pixels differ (luma %0d, chroma %0d)",
+                   k, s, survivors[i].label, port_mismatches[k][s], survivors[i].pixels.size(),
+                   port_luma_mismatches[k][s], port_chroma_mismatches[k][s]);
+        end
+        clear_mismatches(k, s);
         break;
       end
   endfunction

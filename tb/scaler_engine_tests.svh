@@ -1625,6 +1625,511 @@
     end
   endtask
 
+  // Reciprocal of a 16-bit fixed-point step, 2^32 / value rounded down (0), to nearest (1) or up (2)
+  function automatic int reciprocal(int value, int rounding);
+    longint numerator;
+    longint divisor;
+    numerator = 64'h1_0000_0000;
+    divisor = longint'(value);
+    case (rounding)
+      0: return int'(numerator / divisor);
+      1: return int'((2 * numerator + divisor) / (2 * divisor));
+      default: return int'((numerator + divisor - 1) / divisor);
+    endcase
+  endfunction
+
+  function automatic int inverse_step(int step, int rounding);
+    int inverse;
+    inverse = reciprocal(step, rounding);
+    return (inverse > 32'h10000) ? 32'h10000 : inverse;
+  endfunction
+
+  function automatic string pair_text(config_t c);
+    return $sformatf("%0d x %0d to %0d x %0d, h_step 0x%05h, h_step_inv 0x%05h, v_step 0x%05h, %s",
+                     in_width(c), in_height(c), out_width(c), out_height(c), h_step(c), h_step_inv(c),
+                     v_step(c), two_stream(c) ? "two streams" : "one stream");
+  endfunction
+
+  // Rate measurements
+  input_frame measured_frames [4][$];
+
+  function automatic void clear_rate_records();
+    for (int k = 0; k < 4; k++) begin
+      transfer_cycle[k].delete();
+      transfer_sof[k].delete();
+      transfer_stream[k].delete();
+      idle_cycle[k].delete();
+      accept_cycle[k].delete();
+      measured_frames[k].delete();
+    end
+  endfunction
+
+  // One frame, or one of each stream with their lines alternating from the same start, then
+  // blanking cycles, as many times as asked
+  task automatic blanked_traffic(int channel, config_t c, int frames, int blanking);
+    input_frame first;
+    input_frame second;
+    expected_frame unused;
+    beat_t gap;
+    int port;
+    port = int'(c.ctrl[5:4]);
+    gap = '0;
+    gap.gap = 1'b1;
+    for (int f = 0; f < frames; f++) begin
+      first = new_frame(port, 0, in_width(c), in_height(c), 0);
+      measured_frames[port].push_back(first);
+      unused = expect_input(channel, c, first);
+      if (two_stream(c)) begin
+        second = new_frame(port, 1, in_width(c), in_height(c), 0);
+        measured_frames[port].push_back(second);
+        unused = expect_input(channel, c, second);
+        push_pair(first, second, 0, 1'b0);
+      end else begin
+        push_frame(first, 1'b0);
+      end
+      repeat (blanking) source_queue[port].push_back(gap);
+    end
+  endtask
+
+  // Idle output cycles of a port inside each recorded output frame, from the frame's first pixel
+  // to its last, per stream. Returns the number of frames.
+  function automatic int check_output_gaps(int k, string what);
+    longint first;
+    longint last;
+    longint pixels;
+    longint idle;
+    longint first_idle;
+    int frames;
+    int failed;
+    int count;
+    bit open;
+    string failure;
+    frames = 0;
+    failed = 0;
+    failure = "";
+    count = transfer_cycle[k].size();
+    for (int s = 0; s < 2; s++) begin
+      open = 1'b0;
+      for (int i = 0; i <= count; i++) begin
+        if (i < count && int'(transfer_stream[k][i]) != s)
+          continue;
+        if (open && (i == count || transfer_sof[k][i])) begin
+          idle = 0;
+          first_idle = -1;
+          foreach (idle_cycle[k][j])
+            if (idle_cycle[k][j] > first && idle_cycle[k][j] < last) begin
+              if (idle == 0)
+                first_idle = idle_cycle[k][j];
+              idle++;
+            end
+          $display("%s: output %0d stream %0d frame %0d, %0d pixels in %0d cycles, %0d idle",
+                   what, k, s, frames, pixels, last - first + 1, idle);
+          if (idle != 0 && failure == "")
+            failure = $sformatf("output %0d stream %0d idle in %0d cycles between the frame's first and last pixel, first after %0d pixels of the frame",
+                                k, s, idle, first_idle - first);
+          failed += int'(idle != 0);
+          frames++;
+          open = 1'b0;
+        end
+        if (i == count)
+          break;
+        if (transfer_sof[k][i]) begin
+          open = 1'b1;
+          first = transfer_cycle[k][i];
+          pixels = 0;
+        end
+        if (open) begin
+          last = transfer_cycle[k][i];
+          pixels++;
+        end
+      end
+    end
+    if (failed != 0)
+      fail($sformatf("%s: %0d of %0d frames with idle output cycles, the first with %s", what,
+                     failed, frames, failure));
+    return frames;
+  endfunction
+
+  // Cycles from the first accepted input pixel of each measured frame to its last (of each pair
+  // in two-stream mode), which must equal its pixels. Returns the number of frames or pairs.
+  function automatic int check_input_span(int port, bit pairs, string what);
+    input_frame group [$];
+    longint first;
+    longint last;
+    longint span;
+    longint pixels;
+    longint previous;
+    longint now;
+    longint key;
+    int groups;
+    int failed;
+    string stall;
+    string failure;
+    groups = 0;
+    failed = 0;
+    failure = "";
+    for (int i = 0; i < measured_frames[port].size(); i += pairs ? 2 : 1) begin
+      group.delete();
+      group.push_back(measured_frames[port][i]);
+      if (pairs)
+        group.push_back(measured_frames[port][i + 1]);
+
+      // accept order: each line of the first frame, then the same line of the second
+      first = -1;
+      previous = -1;
+      last = -1;
+      pixels = 0;
+      stall = "";
+      for (int line = 0; line < group[0].height; line++)
+        foreach (group[g])
+          for (int column = 0; column < group[g].width; column++) begin
+            key = accept_key(group[g].tag, group[g].stream, line, column);
+            if (!accept_cycle[port].exists(key)) begin
+              fail($sformatf("%s: input %0d frame %0d stream %0d line %0d column %0d not recorded",
+                             what, port, groups, group[g].stream, line, column));
+              return groups;
+            end
+            now = accept_cycle[port][key];
+            if (first < 0 || now < first)
+              first = now;
+            if (now > last)
+              last = now;
+            if (previous >= 0 && now != previous + 1 && stall == "")
+              stall = $sformatf(", first held %0d cycles before stream %0d line %0d column %0d",
+                                now - previous - 1, group[g].stream, line, column);
+            previous = now;
+            pixels++;
+          end
+      span = last - first + 1;
+      $display("%s: input %0d frame %0d, %0d pixels in %0d cycles%s", what, port, groups, pixels,
+               span, stall);
+      if (span != pixels && failure == "")
+        failure = $sformatf("frame %0d, %0d cycles for %0d pixels%s", groups, span, pixels, stall);
+      failed += int'(span != pixels);
+      groups++;
+    end
+    if (failed != 0)
+      fail($sformatf("%s: input %0d held inside %0d of %0d frames, the first %s", what, port,
+                     failed, groups, failure));
+    return groups;
+  endfunction
+
+  // Output gaps of one round: one frame per stream on every channel, sources valid and sinks
+  // ready in every cycle
+  task automatic gap_round(config_t c [4], string labels [4]);
+    int budget;
+    int frames;
+    string what;
+    clear_rate_records();
+    budget = 0;
+    for (int ch = 0; ch < 4; ch++) begin
+      configure(ch, c[ch]);
+      budget += traffic_budget(c[ch], 2);
+    end
+    for (int k = 0; k < 4; k++)
+      source_hold[k] = 1'b1;
+    for (int ch = 0; ch < 4; ch++)
+      blanked_traffic(ch, c[ch], 1, 0);
+    record_outputs = 1'b1;
+    for (int k = 0; k < 4; k++)
+      source_hold[k] = 1'b0;
+    wait_complete(4'hF, 4'hF, budget);
+    record_outputs = 1'b0;
+    for (int ch = 0; ch < 4; ch++) begin
+      what = $sformatf("%s, channel %0d, %s", test_name, ch, labels[ch]);
+      frames = check_output_gaps(ch, what);
+      if (frames != (two_stream(c[ch]) ? 2 : 1))
+        fail($sformatf("%s: %0d output frames recorded", what, frames));
+    end
+  endtask
+
+  // Direct form at factors 1 to 4 with lines back to back: no idle output cycle inside a frame.
+  // The output width is the count of positions up to the line's last input pixel, so no line
+  // is cropped.
+  task automatic test_direct_line_gap();
+    config_t c [4];
+    string labels [4];
+    int widths [4];
+    int steps [4];
+    int width;
+    int step;
+    int height;
+
+    for (int ch = 0; ch < 4; ch++)
+      load_table(ch, 3);
+    all_outputs_straight();
+
+    // named cases, and factor 1
+    widths = '{200, 64, 300, 96};
+    steps = '{32'hE000, 32'hF000, 32'hC800, 32'h10000};
+    for (int mode = 0; mode < 2; mode++) begin
+      for (int ch = 0; ch < 4; ch++) begin
+        c[ch] = channel_config(widths[ch], 6, ((widths[ch] - 1) << 16) / steps[ch] + 1, 6, steps[ch],
+                               32'h10000, 32'h10000, ch, 1'(mode));
+        c[ch] = with_peaking(c[ch], 0, 0, 1023, 0, 0, 0, 0);
+        labels[ch] = pair_text(c[ch]);
+      end
+      if (out_width(c[0]) != 228 || out_width(c[1]) != 68 || out_width(c[2]) != 383)
+        fail("direct line gap: the named output widths are not 228, 68 and 383");
+      gap_round(c, labels);
+    end
+
+    // sweep, one stream and two streams in turn
+    for (int round = 0; round < 4; round++) begin
+      for (int ch = 0; ch < 4; ch++) begin
+        width = random_range(16, 400);
+        case (random_below(8))
+          0: step = 32'h10000;
+          1: step = 32'h4000;
+          2: step = random_range(32'hC000, 32'hFFFF);
+          default: step = random_range(32'h4000, 32'hFFFF);
+        endcase
+        height = 4;
+        c[ch] = random_peaking(channel_config(width, height, ((width - 1) << 16) / step + 1, height,
+                                              step, 32'h10000, 32'h10000, ch, 1'(round % 2)));
+        labels[ch] = pair_text(c[ch]);
+      end
+      gap_round(c, labels);
+    end
+  endtask
+
+  // Transposed form on short lines: each frame's input taken at one pixel a cycle. Single-stream
+  // frames have 300 cycles of blanking, more than the drain needs. In two-stream mode the output
+  // height leaves no line to the drain, which would pause the input inside the other stream's
+  // frame.
+  task automatic border_round(config_t c [4]);
+    int budget;
+    int groups;
+    string what;
+    clear_rate_records();
+    budget = 0;
+    for (int ch = 0; ch < 4; ch++) begin
+      configure(ch, c[ch]);
+      budget += traffic_budget(c[ch], 6) + 900;
+    end
+    for (int k = 0; k < 4; k++)
+      source_hold[k] = 1'b1;
+    for (int ch = 0; ch < 4; ch++)
+      blanked_traffic(ch, c[ch], 3, 300);
+    record_accepts = 1'b1;
+    for (int k = 0; k < 4; k++)
+      source_hold[k] = 1'b0;
+    wait_complete(4'hF, 4'hF, budget);
+    record_accepts = 1'b0;
+    for (int ch = 0; ch < 4; ch++) begin
+      what = $sformatf("%s, channel %0d, %s", test_name, ch, pair_text(c[ch]));
+      groups = check_input_span(ch, two_stream(c[ch]), what);
+      if (groups != 3)
+        fail($sformatf("%s: %0d frames measured, not 3", what, groups));
+    end
+  endtask
+
+  // Output lines whose live tap is the last input line or above
+  function automatic int lines_without_drain(int height, int vertical_step);
+    int lines;
+    lines = 0;
+    while (((longint'(lines) * vertical_step) >>> 16) + 2 <= height - 1)
+      lines++;
+    return lines;
+  endfunction
+
+  function automatic config_t border_config(int channel, int width, int height, int inverse,
+                                            int vertical_step, int output_height, bit two_streams);
+    int step;
+    int last_position;
+    step = reciprocal(inverse, 1);
+    last_position = ((width - 1) * inverse) >>> 16;
+    return channel_config(width, height, last_position + 2, output_height, step, inverse,
+                          vertical_step, channel, two_streams);
+  endfunction
+
+  task automatic test_border_sum_rate();
+    config_t c [4];
+    int widths [8];
+    int inverses [8];
+    int width;
+    int height;
+    int inverse;
+    int step;
+    int vertical_step;
+    int output_height;
+    int last_position;
+    bit two_streams;
+
+    for (int ch = 0; ch < 4; ch++)
+      load_table(ch, 3);
+    all_outputs_straight();
+
+    // named cases on 16 to 26 pixels and one of 40, in each stream mode
+    widths = '{16, 16, 20, 19, 22, 25, 26, 40};
+    inverses = '{32'h5A2B, 32'h5A2B, 32'h5934, 32'h66EA, 32'h434C, 32'h6124, 32'h5A2B, 32'h4000};
+    for (int mode = 0; mode < 2; mode++)
+      for (int half = 0; half < 2; half++) begin
+        for (int ch = 0; ch < 4; ch++) begin
+          width = widths[4 * half + ch];
+          inverse = inverses[4 * half + ch];
+          vertical_step = (half == 0 && ch == 1) ? 32'h10000 : 32'h134E5;
+          output_height = (mode == 1) ? lines_without_drain(5, vertical_step)
+                                      : ((vertical_step == 32'h10000) ? 5 : 4);
+          c[ch] = with_peaking(border_config(ch, width, 5, inverse, vertical_step, output_height,
+                                             1'(mode)), 0, 0, 1023, 0, 0, 0, 0);
+        end
+        if (half == 0 && (h_step(c[0]) != 32'h2D6D2 || out_width(c[0]) != 7))
+          fail($sformatf("border sum rate: the named case is %s", pair_text(c[0])));
+        border_round(c);
+      end
+
+    // sweep of widths 16 to 40 with reciprocal pairs
+    for (int round = 0; round < 8; round++) begin
+      for (int ch = 0; ch < 4; ch++) begin
+        two_streams = 1'(round % 2);
+        width = random_range(16, 40);
+        height = random_range(4, 8);
+        inverse = random_range(32'h4000, 32'hFFFF);
+        step = reciprocal(inverse, random_below(3));
+        vertical_step = random_percent(25) ? 32'h10000 : random_range(32'h10000, 32'h40000);
+        if (two_streams)
+          output_height = lines_without_drain(height, vertical_step);
+        else
+          output_height = random_range(1, height);
+        last_position = ((width - 1) * inverse) >>> 16;
+        c[ch] = random_peaking(channel_config(width, height, last_position + random_range(0, 3),
+                                              output_height, step, inverse, vertical_step, ch,
+                                              two_streams));
+      end
+      border_round(c);
+    end
+  endtask
+
+  // Chroma in transposed form, where the position comes from h_step and the output count from
+  // h_step_inv. One round: each channel's frames under its own set, then every frame compared
+  // with the model.
+  task automatic chroma_round(config_t c [4], int frames);
+    int budget;
+    budget = 0;
+    for (int ch = 0; ch < 4; ch++) begin
+      configure(ch, c[ch]);
+      budget += traffic_budget(c[ch], frames);
+      $display("%s: channel %0d, %s, %0d output pixels a line", test_name, ch, pair_text(c[ch]),
+               output_pixels(c[ch], H_TAPS));
+    end
+    for (int ch = 0; ch < 4; ch++)
+      traffic(ch, c[ch], frames, 0);
+    wait_complete(4'hF, 4'hF, budget);
+  endtask
+
+  // Near-reciprocal pairs on 2,048-pixel lines. For these four steps the inverse rounded up is
+  // the one rounded to nearest, so the second round takes the inverse rounded down.
+  task automatic test_chroma_reciprocal();
+    config_t c [4];
+    int steps [4];
+    int nearest;
+    int roundings [2];
+
+    for (int ch = 0; ch < 4; ch++)
+      load_table(ch, 3);
+    all_outputs_straight();
+    steps = '{32'h100C6, 32'h100CD, 32'h100B6, 32'h100C2};
+    roundings = '{1, 0};
+    foreach (roundings[r]) begin
+      for (int ch = 0; ch < 4; ch++) begin
+        nearest = inverse_step(steps[ch], 1);
+        if (inverse_step(steps[ch], 2) != nearest)
+          fail($sformatf("chroma reciprocal: h_step 0x%05h rounds up and to nearest differently",
+                         steps[ch]));
+        c[ch] = with_peaking(channel_config(2048, 4, 2043, 4, steps[ch],
+                                            inverse_step(steps[ch], roundings[r]), 32'h10000, ch,
+                                            1'b0), 0, 0, 1023, 0, 0, 0, 0);
+      end
+      if (h_step_inv(c[2]) != ((r == 0) ? 32'hFF4B : 32'hFF4A))
+        fail($sformatf("chroma reciprocal: h_step 0x100B6 gives h_step_inv 0x%05h", h_step_inv(c[2])));
+      chroma_round(c, 1);
+    end
+  endtask
+
+  // Inconsistent pairs on 16 x 4 frames, in each stream mode
+  task automatic test_chroma_inconsistent();
+    config_t c [4];
+    int steps [4];
+    int inverses [4];
+
+    for (int ch = 0; ch < 4; ch++)
+      load_table(ch, 3);
+    all_outputs_straight();
+    steps = '{32'h10001, 32'h20000, 32'h30000, 32'h18000};
+    inverses = '{32'h10000, 32'h9000, 32'h6000, 32'hB000};
+    for (int mode = 0; mode < 2; mode++) begin
+      for (int ch = 0; ch < 4; ch++)
+        c[ch] = with_peaking(channel_config(16, 4, 17, 4, steps[ch], inverses[ch], 32'h10000, ch,
+                                            1'(mode)), 0, 0, 1023, 0, 0, 0, 0);
+      chroma_round(c, 2);
+    end
+  endtask
+
+  // Seeded sweep of reciprocal pairs, rounded down, to nearest or up, at widths up to the
+  // limit of each stream mode
+  task automatic test_chroma_sweep_reciprocal();
+    config_t c [4];
+    int width;
+    int height;
+    int step;
+    int limit;
+    int output_width;
+    bit two_streams;
+
+    for (int ch = 0; ch < 4; ch++)
+      load_table(ch, 3);
+    all_outputs_straight();
+    for (int round = 0; round < 6; round++) begin
+      for (int ch = 0; ch < 4; ch++) begin
+        two_streams = random_percent(35);
+        limit = two_streams ? 1024 : 2048;
+        case (random_below(3))
+          0: width = random_range(16, 64);
+          1: width = random_range(65, 512);
+          default: width = random_range(513, limit);
+        endcase
+        step = random_percent(40) ? random_range(32'h10001, 32'h10800)
+                                  : random_range(32'h10001, 32'h40000);
+        height = random_range(4, 5);
+        output_width = int'((longint'(width) << 16) / longint'(step)) + random_range(-2, 2);
+        if (output_width < 1)
+          output_width = 1;
+        c[ch] = random_peaking(channel_config(width, height, output_width, height, step,
+                                              inverse_step(step, random_below(3)),
+                                              random_range(32'h10000, 32'h18000), ch, two_streams));
+      end
+      chroma_round(c, 1);
+    end
+  endtask
+
+  // Seeded sweep of arbitrary legal pairs on lines of 16 to 32 pixels
+  task automatic test_chroma_sweep_arbitrary();
+    config_t c [4];
+    int width;
+    int height;
+    int step;
+    int inverse;
+    int output_width;
+
+    for (int ch = 0; ch < 4; ch++)
+      load_table(ch, 3);
+    all_outputs_straight();
+    for (int round = 0; round < 10; round++) begin
+      for (int ch = 0; ch < 4; ch++) begin
+        width = random_range(16, 32);
+        height = random_range(4, 6);
+        step = random_range(32'h10001, 32'h40000);
+        inverse = random_range(32'h4000, 32'h10000);
+        output_width = random_range(1, 2 * width);
+        c[ch] = random_peaking(channel_config(width, height, output_width, height, step, inverse,
+                                              random_range(32'h10000, 32'h20000), ch,
+                                              1'(random_below(2))));
+      end
+      chroma_round(c, 2);
+    end
+  endtask
+
   // The next test of a run starts from both resets, as after power-up
   task automatic restart();
     for (int k = 0; k < 4; k++) begin
@@ -1635,6 +2140,7 @@
     end
     latency_check = 1'b0;
     record_accepts = 1'b0;
+    record_outputs = 1'b0;
     power_up();
   endtask
 
@@ -1669,6 +2175,12 @@
         "border_limit": test_border_limit();
         "line_end": test_line_end();
         "drain_pause": test_drain_pause();
+        "direct_line_gap": test_direct_line_gap();
+        "border_sum_rate": test_border_sum_rate();
+        "chroma_reciprocal": test_chroma_reciprocal();
+        "chroma_inconsistent": test_chroma_inconsistent();
+        "chroma_sweep_reciprocal": test_chroma_sweep_reciprocal();
+        "chroma_sweep_arbitrary": test_chroma_sweep_arbitrary();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       for (int k = 0; k < 4; k++)
