@@ -15,7 +15,9 @@ design.
 Each input frame is queued on its source together with the frame that the
 model expects from it, and each output is matched to the channel that it
 selects. An output frame must match an expected frame pixel for pixel,
-including ``sof``, ``eol`` and ``stream``. A pixel outside a frame, a frame
+including ``sof``, ``eol`` and ``stream``. A frame that differs fails at its
+first differing pixel and is followed to its end, where the count of
+differing pixels, luma and chroma apart, is printed. A pixel outside a frame, a frame
 that nobody expects, a frame cut short and a frame left undelivered at the end
 of a test are all errors. A watchdog ends a run that hangs.
 
@@ -33,80 +35,121 @@ rule and ``border_limit``, ``line_end`` and ``drain_pause`` run after
 (``+test=errors,sof_short_frame,sof_mid_line,sof_short_stream,sof_stream_start,sof_stream_flag,sof_abort,border_limit,line_end,drain_pause +seed=1``),
 so they count at a release as well.
 
+The tests of the horizontal filter's rates and transposed chroma run after
+four short tests: ``direct_line_gap`` in the ``unity_rate`` run,
+``border_sum_rate`` in the ``latency`` run, ``chroma_reciprocal``,
+``chroma_inconsistent`` and ``chroma_sweep_reciprocal`` in the ``commit`` run,
+and ``chroma_sweep_arbitrary`` in the ``switch`` run. The arbitrary pairs are
+kept apart from the other chroma tests, so that a class of pairs that the RTL
+does not cover can be listed by itself.
+
 Release 1.2 is verified on a patched copy of the frozen sources
 (``eco/sof_line_error/source.patch``, applied by ``make release-source`` into
 ``build/eco/sof_line_error/src``), which holds the RTL change, the model's
 frame placement and the six ``sof_*`` tests. The change's sign-off
 configurations and CI run the bench, coverage and mutants on that copy.
 
-================  =====  ==================================================================
-Test              Seeds  What it checks
-================  =====  ==================================================================
-``workload``      1      four channels up-scaling 1,280 to 1,920 pixels a line (the
-                         horizontal phase steps on every output pixel), a vertical
-                         low-pass at factor 1 with every tap non-zero, peaking on, sources
-                         and sinks that never stall; prints ``FIGURE mpixel_per_s`` over
-                         output lines 1 to 3 of the second frame (two line ends, 5,760
-                         cycles) and fails unless every output delivers a pixel in every
-                         cycle of that window; the window also sets the power figure
-``unity_rate``    1      the same measurement at factor 1 on 256-pixel lines over six
-                         lines (``FIGURE unity_mpixel_per_s``)
-``latency``       1      input port to output port at factor 1 on every channel, in one and
-                         in two streams, equal to 20 cycles for every pixel that no drain
-                         stalled (prints ``FIGURE latency_cycles_*``)
-``geometry``      1, 2   widths of every residue mod 4 with 0 to 2 idle cycles at line
-                         ends, lines of 1,366 and 2,048 and two streams of 1,024, vertical
-                         factors 1 to 1/4 with the source stopping after a frame, frames
-                         back to back, horizontal factors 2 to 1/4 with lines back to back
-``stalls``        1      random output backpressure and random input gaps
-``coef``          1      coefficient round trip on stopped channels, the staging registers,
-                         refusal with the error bit on a running channel
-``commit``        1      mid-frame writes, commits racing an ``sof``, rejection while
-                         pending, abort of a channel whose source stopped, two-stream
-                         commits at each stream's own boundary
-``switch``        1, 2   input switches with queued frames, a switch to a source in
-                         mid-frame, outputs moved between running channels, an output with
-                         no channel
-``resets``        1      each reset alone in mid-traffic, an access in the first cycle after
-                         each, both together at their minimum length, a reset in each cycle
-                         of a register write and read, an access held over a long core reset
-``errors``        1      on each channel a line one pixel longer and one shorter than the
-                         programmed width: only that channel's ``ERROR[8+N]`` is set, it
-                         survives writes of zero and of other bits and clears on a one, and
-                         the output still follows the model; then 11 unmapped addresses
-                         read (zero, acknowledged) and written during traffic, each setting
-                         ``ERROR[16]`` and changing no register or coefficient word
-``random``        1, 2   five rounds of random geometry, stream mode, routing, gaps and
-                         backpressure on all four channels
-``sof_*``         1      release 1.2's rule, each case on its own channel beside clean
-                         frames on the others, with ``ERROR`` cleared and read clear first,
-                         compared under mask ``0x0001_0FFF`` against the model's frame
-                         placement (``place_input``), and clean frames after the bit is
-                         cleared raising nothing: ``sof_short_frame`` a single-stream frame
-                         one line short, whose merged frame's pixels follow the model;
-                         ``sof_mid_line`` an ``sof`` inside a line; ``sof_short_stream`` a
-                         stream-1 frame one line short while stream 0 runs clean frames;
-                         ``sof_stream_start`` a stream-0 ``sof`` on a line's first pixel
-                         while stream 1 is inside a frame (a frame starts, nothing rises),
-                         in both stream orders; ``sof_stream_flag`` an ``sof`` inside a
-                         stream-1 line carrying stream 0's flag (the bit rises);
-                         ``sof_abort`` a source stopped in mid-line, the channel aborted,
-                         and the next pixel an ``sof`` (a frame starts, nothing rises)
-``border_limit``  1      on every channel (two streams on 1 and 3), a direct-form frame
-                         with ``H_STEP_INV`` left at its reset value of zero, then a
-                         transposed frame. With a zero
-                         inverse step only the limit of 63 entries ends the left border
-                         pass, and the transposed frame waits for its border sums
-``line_end``      1      transposed lines at factors 1/2, 3/4, 1/4 and 2/3 whose
-                         ``out_width`` reaches past the ``m_last + 2`` outputs that the
-                         input gives, so that every line ends on the last entry of the
-                         line-end flush, in both stream modes
-``drain_pause``   1      frames back to back on 96-pixel lines, 8 lines high, at vertical
-                         factors 1/2, 1/4 and 1 (one, no and two drain lines). From a
-                         frame's last pixel to line 1 of the next, less line 0, the input
-                         pauses at least the drain lines' pixels and at most 64 cycles
-                         more (measured: 114, 4 and 210 cycles)
-================  =====  ==================================================================
+===================  =====  ==================================================================
+Test                 Seeds  What it checks
+===================  =====  ==================================================================
+``workload``         1      four channels up-scaling 1,280 to 1,920 pixels a line (the
+                            horizontal phase steps on every output pixel), a vertical
+                            low-pass at factor 1 with every tap non-zero, peaking on, sources
+                            and sinks that never stall; prints ``FIGURE mpixel_per_s`` over
+                            output lines 1 to 3 of the second frame (two line ends, 5,760
+                            cycles) and fails unless every output delivers a pixel in every
+                            cycle of that window; the window also sets the power figure
+``unity_rate``       1      the same measurement at factor 1 on 256-pixel lines over six
+                            lines (``FIGURE unity_mpixel_per_s``)
+``latency``          1      input port to output port at factor 1 on every channel, in one and
+                            in two streams, equal to 20 cycles for every pixel that no drain
+                            stalled (prints ``FIGURE latency_cycles_*``)
+``geometry``         1, 2   widths of every residue mod 4 with 0 to 2 idle cycles at line
+                            ends, lines of 1,366 and 2,048 and two streams of 1,024, vertical
+                            factors 1 to 1/4 with the source stopping after a frame, frames
+                            back to back, horizontal factors 2 to 1/4 with lines back to back
+``stalls``           1      random output backpressure and random input gaps
+``coef``             1      coefficient round trip on stopped channels, the staging registers,
+                            refusal with the error bit on a running channel
+``commit``           1      mid-frame writes, commits racing an ``sof``, rejection while
+                            pending, abort of a channel whose source stopped, two-stream
+                            commits at each stream's own boundary
+``switch``           1, 2   input switches with queued frames, a switch to a source in
+                            mid-frame, outputs moved between running channels, an output with
+                            no channel
+``resets``           1      each reset alone in mid-traffic, an access in the first cycle after
+                            each, both together at their minimum length, a reset in each cycle
+                            of a register write and read, an access held over a long core reset
+``errors``           1      on each channel a line one pixel longer and one shorter than the
+                            programmed width: only that channel's ``ERROR[8+N]`` is set, it
+                            survives writes of zero and of other bits and clears on a one, and
+                            the output still follows the model; then 11 unmapped addresses
+                            read (zero, acknowledged) and written during traffic, each setting
+                            ``ERROR[16]`` and changing no register or coefficient word
+``random``           1, 2   five rounds of random geometry, stream mode, routing, gaps and
+                            backpressure on all four channels
+``sof_*``            1      release 1.2's rule, each case on its own channel beside clean
+                            frames on the others, with ``ERROR`` cleared and read clear first,
+                            compared under mask ``0x0001_0FFF`` against the model's frame
+                            placement (``place_input``), and clean frames after the bit is
+                            cleared raising nothing: ``sof_short_frame`` a single-stream frame
+                            one line short, whose merged frame's pixels follow the model;
+                            ``sof_mid_line`` an ``sof`` inside a line; ``sof_short_stream`` a
+                            stream-1 frame one line short while stream 0 runs clean frames;
+                            ``sof_stream_start`` a stream-0 ``sof`` on a line's first pixel
+                            while stream 1 is inside a frame (a frame starts, nothing rises),
+                            in both stream orders; ``sof_stream_flag`` an ``sof`` inside a
+                            stream-1 line carrying stream 0's flag (the bit rises);
+                            ``sof_abort`` a source stopped in mid-line, the channel aborted,
+                            and the next pixel an ``sof`` (a frame starts, nothing rises)
+``border_limit``     1      on every channel (two streams on 1 and 3), a direct-form frame
+                            with ``H_STEP_INV`` left at its reset value of zero, then a
+                            transposed frame. With a zero
+                            inverse step only the limit of 63 entries ends the left border
+                            pass, and the transposed frame waits for its border sums
+``line_end``         1      transposed lines at factors 1/2, 3/4, 1/4 and 2/3 whose
+                            ``out_width`` reaches past the ``m_last + 2`` outputs that the
+                            input gives, so that every line ends on the last entry of the
+                            line-end flush, in both stream modes
+``drain_pause``      1      frames back to back on 96-pixel lines, 8 lines high, at vertical
+                            factors 1/2, 1/4 and 1 (one, no and two drain lines). From a
+                            frame's last pixel to line 1 of the next, less line 0, the input
+                            pauses at least the drain lines' pixels and at most 64 cycles
+                            more (measured: 114, 4 and 210 cycles)
+``direct_line_gap``  1      direct form on every channel with sources valid and sinks ready in
+                            every cycle, one frame per stream, in each stream mode: lines of
+                            200, 64 and 300 pixels at steps ``0xE000``, ``0xF000`` and
+                            ``0xC800`` and 96 at factor 1, then a seeded sweep of widths 16 to
+                            400 at steps ``0x4000`` to ``0x10000``, each with an output width
+                            of ``((in_width - 1) << 16) / h_step + 1`` so that no line is
+                            cropped; fails on any cycle with the sink ready and no pixel
+                            between a frame's first and last output pixel, counted per stream
+``border_sum_rate``  1      transposed lines of 16, 19, 20, 22, 25, 26 and 40 pixels at named
+                            reciprocal pairs (16 pixels at ``0x2D6D2``/``0x5A2B``, 5 lines to
+                            4 and to 5), then a seeded sweep of widths 16 to 40 with
+                            ``H_STEP_INV`` from ``0xFFFF`` down to ``0x4000`` and ``H_STEP``
+                            its reciprocal rounded down, to nearest or up, three frames each
+                            with 300 cycles of blanking; the cycles from a
+                            frame's first accepted input pixel to its last must equal its
+                            pixel count. In two-stream mode both streams' frames start
+                            together with their lines alternating, the pair is measured as
+                            one, and the output height leaves no line to the drain, since a
+                            drain would pause the input inside the other stream's frame
+``chroma_*``         1      transposed chroma, whose position comes from ``H_STEP`` while the
+                            line's output count comes from ``H_STEP_INV``, every pixel against
+                            the model: ``chroma_reciprocal`` steps ``0x100B6``, ``0x100C6``,
+                            ``0x100CD`` and ``0x100C2`` on lines of 2,048 pixels with the
+                            inverse rounded to nearest, which for these steps equals the one
+                            rounded up, and then rounded down; ``chroma_inconsistent`` the
+                            pairs ``0x10001``/``0x10000``, ``0x20000``/``0x9000``,
+                            ``0x30000``/``0x6000`` and ``0x18000``/``0xB000`` on 16 x 4 frames
+                            programmed to 17 x 4, in both stream modes;
+                            ``chroma_sweep_reciprocal`` a seeded sweep of steps ``0x10001`` to
+                            ``0x40000`` with the inverse rounded down, to nearest or up, on
+                            lines of up to 2,048 pixels (1,024 in two streams);
+                            ``chroma_sweep_arbitrary`` a seeded sweep of unrelated legal pairs
+                            on lines of 16 to 32 pixels
+===================  =====  ==================================================================
 
 The seed-2 runs of ``geometry``, ``switch`` and ``random`` share one run. Each
 new test was seen to fail on a scratch copy of the bench with a planted fault:
@@ -125,6 +168,35 @@ frame state. Not tested: that no pixel raises the bit during the one-cycle
 flush of an abort (the register port cannot place it), and an ``sof`` dropped
 for a wrong switch tag against ``ERROR``. An ``sof`` that waits for its frame
 boundary occurs only inside ``sof_short_frame``.
+
+The rate and chroma tests were run on the release 1.4 RTL, where every one
+but ``chroma_sweep_reciprocal`` fails. Luma follows the model in every frame.
+
+===========================  ===================================================
+Test                         Release 1.4 RTL
+===========================  ===================================================
+``direct_line_gap``          one idle output cycle after every output line but
+                             the last at steps ``0xE000``, ``0xF000`` and
+                             ``0xC800`` (1,368 pixels in 1,373 cycles on the
+                             200-pixel lines), 8 and 10 idle cycles per stream
+                             in two streams, none at factor 1 or at ``0x4000``
+``border_sum_rate``          104 cycles for the 80 pixels of every 16 x 5 frame,
+                             the input held 24 cycles at column 13 of line 2;
+                             11, 14, 24 and 5 cycles on lines of 20, 19, 22 and
+                             25 pixels, none on 26 and 40 in one stream, 13 on
+                             26 pixels in two streams
+``chroma_reciprocal``        chroma 0 on 8 or 16 pixels of every frame with the
+                             inverse rounded to nearest, first at column 1,441
+                             of line 0 for ``0x100B6``, none rounded down
+``chroma_inconsistent``      chroma 0 on 56 of 68 pixels of every frame at
+                             ``0x10001``/``0x10000``, the other three pairs as
+                             the model
+``chroma_sweep_reciprocal``  passes at seeds 1 to 5
+``chroma_sweep_arbitrary``   chroma differs, mostly 0, in 96 of 120 frames
+                             (3,298 of their 5,250 pixels, counted with the
+                             error limit raised); the run stops at its limit
+                             of 60 errors
+===========================  ===================================================
 
 The sign-off command also runs every test on the synthesized and the routed
 netlists from random and all-ones start states, measures line and branch
@@ -331,6 +403,9 @@ What is not covered
   word-valid mutant), which lines of 16 pixels or more cannot make.
 * A lost line-end flag of the last flush entry shows only from a start other
   than all ones, so the mutant check, which starts from all ones, cannot see it.
+* Pairs of ``H_STEP`` and ``H_STEP_INV`` far from reciprocal are run only on
+  lines of up to 32 pixels. On long lines their exact chroma would need
+  storage for a whole line.
 * Four survivors rest on reading alone: the stream-1 border entry of tap 2, bit
   11 of the line-end count, the line number loaded in every cycle, and the
   word-valid race. The row-address proofs do not cover a change of stream
