@@ -169,8 +169,9 @@ flush of an abort (the register port cannot place it), and an ``sof`` dropped
 for a wrong switch tag against ``ERROR``. An ``sof`` that waits for its frame
 boundary occurs only inside ``sof_short_frame``.
 
-The rate and chroma tests were run on the release 1.4 RTL, where every one
-but ``chroma_sweep_reciprocal`` fails. Luma follows the model in every frame.
+The rate and chroma tests were run on the release 1.4 RTL, where each of
+them fails, ``chroma_sweep_reciprocal`` only when its draw meets a failing
+pair. Luma follows the model in every frame.
 
 ===========================  ===================================================
 Test                         Release 1.4 RTL
@@ -191,7 +192,11 @@ Test                         Release 1.4 RTL
 ``chroma_inconsistent``      chroma 0 on 56 of 68 pixels of every frame at
                              ``0x10001``/``0x10000``, the other three pairs as
                              the model
-``chroma_sweep_reciprocal``  passes at seeds 1 to 5
+``chroma_sweep_reciprocal``  in the sign-off build's ``commit`` run, chroma 0
+                             on 20 of 9,475 pixels of a 1,902-pixel line at
+                             ``0x1010D``/``0xFEF5``, first at column 975; run
+                             alone in the simulator it passes at seeds 1 to 5,
+                             whose draws differ
 ``chroma_sweep_arbitrary``   chroma differs, mostly 0, in 96 of 120 frames
                              (3,298 of their 5,250 pixels, counted with the
                              error limit raised); the run stops at its limit
