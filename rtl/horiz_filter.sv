@@ -4,8 +4,9 @@
 // per output pixel, the token reads its coefficient word on the way, and meets a window of input pixels
 // that shifts whenever the phase carries; a prefill buffer collects the start of the next line while
 // the last outputs of a line use replicated edge pixels. Above 1.0 every input pixel is a token of the
-// transposed form and its products go into a bank of output accumulators. The replicated border pixels'
-// coefficients are summed once per frame and ride on the first and last pixel of every line.
+// transposed form and its products go into a bank of output accumulators. Its chroma is placed by h_step
+// as in the direct form and meets the luma in a short queue. The replicated border pixels' coefficients
+// are summed once per frame and ride on the first and last pixel of every line.
 module horiz_filter #(
   parameter int H_TAPS = 4
 ) (
@@ -63,6 +64,8 @@ module horiz_filter #(
   localparam logic signed [AW-1:0] ROUND = AW'(128);
   localparam logic signed [KW-1:0] TAIL_START = KW'(LEFT - H_TAPS + 1);
   localparam int BORDER_LIMIT = 63;
+  localparam int DRIFT = 4;
+  localparam int PAIR_DEPTH = H_TAPS - LEFT + DRIFT;
 
   typedef struct packed {
     logic        direct;
@@ -624,7 +627,6 @@ module horiz_filter #(
 
   // Transposed chroma trackers, one per output parity
 
-  logic [1:0][13:0] track_x;
   logic [1:0][31:0] track_position;
   logic             track_stream;
   logic [1:0][11:0] track_right;
@@ -638,7 +640,10 @@ module horiz_filter #(
 
   assign track_reset = move12 & ~d1.direct & d1.first;
   assign track_parity = d2.column[0];
-  assign track_fire = d2_valid & ~d2.direct & ~d2.first & (d2.column == track_right[track_parity]);
+  // An output whose right column is clamped has both samples on the last column of its parity
+  // and takes the line-end chroma, so only the unclamped outputs fire, one per column in output order.
+  assign track_fire = d2_valid & ~d2.direct & ~d2.first & ~track_same[track_parity]
+                    & (d2.column == track_right[track_parity]);
 
   logic [1:0][11:0] track_right_next;
   logic [1:0]       track_same_next;
@@ -668,12 +673,9 @@ module horiz_filter #(
   always_ff @(posedge clk) begin
     if (track_reset) begin
       track_stream <= d1.stream;
-      track_x[0] <= 14'd0;
-      track_x[1] <= 14'd1;
       track_position[0] <= 32'd0;
       track_position[1] <= 32'(act_h_step[d1.stream]);
     end else if (en_pipe & track_fire) begin
-      track_x[track_parity] <= track_x[track_parity] + 14'd2;
       track_position[track_parity] <= track_position[track_parity] + {12'd0, act_h_step[track_stream], 1'b0};
     end
     track_right <= track_right_next;
@@ -705,7 +707,7 @@ module horiz_filter #(
       blend_b = d2.chroma_left ? window_chroma[LEFT+1] : window_chroma[LEFT+2];
       blend_w = d2.chroma_weight;
     end else begin
-      blend_a = track_same[track_parity] ? d2.chroma : chroma_back2;
+      blend_a = chroma_back2;
       blend_b = d2.chroma;
       blend_w = track_weight[track_parity];
     end
@@ -714,7 +716,6 @@ module horiz_filter #(
   logic [H_TAPS-1:0][PW-1:0] prod3;
   logic [9:0]  chroma3;
   logic        fire3;
-  logic [13:0] fire_x3;
   logic [9:0]  d3_prev_chroma;
 
   always_ff @(posedge clk) begin
@@ -723,7 +724,6 @@ module horiz_filter #(
       prod3 <= products;
       chroma3 <= blend(blend_a, blend_b, blend_w);
       fire3 <= track_fire;
-      fire_x3 <= track_x[track_parity];
     end
   end
 
@@ -740,8 +740,6 @@ module horiz_filter #(
   // D3: direct sum or transposed accumulation, and the output register
 
   logic [H_TAPS-1:0][AW-1:0] bank;
-  logic [H_TAPS-1:0][9:0]    bank_chroma;
-  logic [H_TAPS-1:0]         bank_known;
   logic signed [KW-1:0]      tail_k;
 
   logic [H_TAPS-1:0][AW-1:0] fb_sum;
@@ -761,14 +759,15 @@ module horiz_filter #(
   logic                      d3_trans;
   logic                      run_in_range;
   logic                      d3_run_emit;
+  logic                      d3_pair_out;
   logic                      d3_needs_out;
+  logic                      line_busy;
   logic                      d3_step;
+  logic                      line_end_step;
   logic signed [AW-1:0]      direct_sum;
   logic signed [KW-1:0]      tail_next;
 
   logic [H_TAPS-1:0][AW-1:0] bank_next;
-  logic [H_TAPS-1:0][9:0]    bank_chroma_next;
-  logic [H_TAPS-1:0]         bank_known_next;
 
   logic [H_TAPS-1:0][AW-1:0] fb_sum_load;
   logic [H_TAPS-1:0][9:0]    fb_chroma_load;
@@ -777,15 +776,39 @@ module horiz_filter #(
   logic [H_TAPS-1:0]         fb_last_load;
   logic [2:0]                fb_count_load;
 
+  logic [PAIR_DEPTH-1:0][9:0] pair_data;
+  logic [3:0]                 pair_count;
+  logic                       pair_luma;
+  logic                       pair_lost;
+  logic                       pair_drain;
+
+  logic                       pair_empty;
+  logic                       pair_full;
+  logic                       d3_fire;
+  logic                       pair_pop;
+  logic                       pair_push;
+  logic                       pair_push_luma;
+  logic                       pair_accept;
+  logic [9:0]                 d3_luma;
+  logic [9:0]                 pair_chroma;
+  logic [3:0]                 pair_count_next;
+  logic                       pair_luma_next;
+  logic                       pair_lost_next;
+  logic [PAIR_DEPTH-1:0][9:0] pair_data_next;
+
   assign out_width3 = act_out_width[d3.stream];
   assign d3_trans = d3_valid & ~d3.direct;
-  assign run_in_range = ~tail_k[KW-1] & (15'(tail_k) < {1'b0, out_width3});
   assign d3_run_emit = d3_trans & ~d3.first & d3.advance & run_in_range;
-  assign d3_needs_out = (d3_valid & d3.direct) | d3_run_emit;
+  assign d3_needs_out = (d3_valid & d3.direct) | (d3_trans & d3_pair_out);
   assign fb_busy = fb_count != 3'd0;
+  assign line_busy = fb_busy | pair_drain;
   assign en_out = ~out_valid | hpix_ready;
-  assign en_pipe = ~(d3_needs_out & (fb_busy | ~en_out)) & ~(d3_trans & d3.last & fb_busy);
+  assign en_pipe = ~(d3_needs_out & (line_busy | ~en_out)) & ~(d3_trans & ((d3.last & fb_busy) | pair_drain));
   assign d3_step = en_pipe & d3_trans;
+
+  // d3_step on a line's last pixel, written out so that the flush buffer's wide load does not
+  // hang on the pipeline enable
+  assign line_end_step = d3_trans & d3.last & ~line_busy & (en_out | ~d3_pair_out);
   assign tail_next = d3.first ? TAIL_START : tail_k + KW'(d3.advance);
 
   always_comb begin
@@ -796,28 +819,124 @@ module horiz_filter #(
   end
 
   always_comb begin
-    logic signed [15:0] write_index;
-    write_index = 16'(d3.position) + 16'(LEFT) - 16'(fire_x3);
     for (int t = 0; t < H_TAPS; t++) begin
       logic signed [AW-1:0] base;
       if (d3.first) begin
         base = ROUND;
-        bank_chroma_next[t] = 10'd0;
-        bank_known_next[t] = 1'b0;
       end else if (d3.advance) begin
         base = (t == 0) ? ROUND : signed'(bank[(t == 0) ? 0 : t - 1]);
-        bank_chroma_next[t] = (t == 0) ? 10'd0 : bank_chroma[(t == 0) ? 0 : t - 1];
-        bank_known_next[t] = (t == 0) ? 1'b0 : bank_known[(t == 0) ? 0 : t - 1];
       end else begin
         base = signed'(bank[t]);
-        bank_chroma_next[t] = bank_chroma[t];
-        bank_known_next[t] = bank_known[t];
       end
       bank_next[t] = base + AW'(signed'(prod3[t]));
-      if (fire3 & (write_index == 16'(t))) begin
-        bank_chroma_next[t] = chroma3;
-        bank_known_next[t] = 1'b1;
+    end
+  end
+
+  // Output pairing queue
+  //
+  // Luma leaves the bank and chroma fires in output order, at most one of each per input pixel, so
+  // the queue holds whichever half came first: chromas while pair_luma is low, rounded lumas while
+  // it is high. The two steps may disagree, and the depth covers a drift of DRIFT outputs between
+  // them over a line. Past that, the output that does not fit and the rest of its line get chroma 0.
+
+  assign pair_empty = pair_count == 4'd0;
+  assign pair_full = pair_count == 4'(PAIR_DEPTH);
+  assign d3_fire = fire3 & ~pair_lost;
+  assign d3_luma = clamp_luma(signed'(bank[H_TAPS-1]));
+
+  always_comb begin
+    if (pair_luma) begin
+      d3_pair_out = d3_fire | (d3_run_emit & pair_full);
+      pair_pop = d3_pair_out;
+      pair_push_luma = 1'b1;
+      pair_push = d3_run_emit;
+    end else begin
+      d3_pair_out = d3_run_emit & (~pair_empty | d3_fire | pair_lost);
+      pair_pop = d3_run_emit & ~pair_empty;
+      pair_push_luma = d3_run_emit & pair_empty & ~d3_fire & ~pair_lost;
+      pair_push = pair_push_luma | (d3_fire & ~(d3_run_emit & pair_empty));
+    end
+  end
+
+  assign pair_accept = pair_push & (~pair_full | pair_pop);
+  assign pair_chroma = (~pair_luma & ~pair_empty) ? pair_data[0] : (d3_fire ? chroma3 : 10'd0);
+  assign pair_count_next = pair_count + 4'(pair_accept) - 4'(pair_pop);
+  assign pair_luma_next = pair_luma ? (pair_count_next != 4'd0) : pair_push_luma;
+  assign pair_lost_next = pair_lost | (pair_push & ~pair_accept) | (pair_luma & pair_pop & ~d3_fire);
+
+  always_comb begin
+    logic [3:0] slot;
+    pair_data_next = pair_data;
+    if (pair_pop) begin
+      for (int j = 0; j < PAIR_DEPTH - 1; j++) begin
+        pair_data_next[j] = pair_data[j + 1];
       end
+    end
+    slot = pair_count - 4'(pair_pop);
+    for (int j = 0; j < PAIR_DEPTH; j++) begin
+      if (pair_accept & (slot == 4'(j))) begin
+        pair_data_next[j] = pair_push_luma ? d3_luma : chroma3;
+      end
+    end
+  end
+
+  // Lumas still waiting at the end of a line are all clamped outputs, and they leave ahead of the
+  // flush buffer with the line-end chroma of their parity, which the flush buffer's first two
+  // entries hold whether or not they are valid.
+  logic pair_drain_pop;
+
+  assign pair_drain_pop = pair_drain & en_out;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_count <= 4'd0;
+      pair_luma <= 1'b0;
+      pair_lost <= 1'b0;
+      pair_drain <= 1'b0;
+    end else if (flush) begin
+      pair_count <= 4'd0;
+      pair_luma <= 1'b0;
+      pair_lost <= 1'b0;
+      pair_drain <= 1'b0;
+    end else if (d3_step & d3.first) begin
+      pair_count <= 4'd0;
+      pair_luma <= 1'b0;
+      pair_lost <= 1'b0;
+    end else if (d3_step) begin
+      pair_count <= pair_count_next;
+      pair_luma <= pair_luma_next;
+      pair_lost <= pair_lost_next;
+      pair_drain <= d3.last & pair_luma_next;
+    end else if (pair_drain_pop) begin
+      pair_count <= pair_count - 4'd1;
+      if (pair_count == 4'd1) begin
+        pair_luma <= 1'b0;
+        pair_drain <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (d3_step & ~d3.first) begin
+      pair_data <= pair_data_next;
+    end else if (pair_drain_pop) begin
+      for (int j = 0; j < PAIR_DEPTH - 1; j++) begin
+        pair_data[j] <= pair_data[j + 1];
+      end
+    end
+  end
+
+  // Output index of the next transposed pixel
+  logic [13:0] pair_x;
+  logic [13:0] pair_width;
+
+  assign pair_width = pair_drain ? act_out_width[fb_stream] : out_width3;
+
+  always_ff @(posedge clk) begin
+    if (d3_step & d3.first) begin
+      pair_x <= 14'd0;
+    end else if ((d3_step & d3_pair_out) | pair_drain_pop) begin
+      pair_x <= pair_x + 14'd1;
     end
   end
 
@@ -829,8 +948,10 @@ module horiz_filter #(
       k = tail_next + KW'(e);
       k_next = 15'(k) + 15'd1;
       fb_sum_load[e] = bank_next[H_TAPS-1-e];
-      if (bank_known_next[H_TAPS-1-e]) begin
-        fb_chroma_load[e] = bank_chroma_next[H_TAPS-1-e];
+      if (~pair_luma_next & (4'(e) < pair_count_next)) begin
+        fb_chroma_load[e] = pair_data_next[e];
+      end else if (pair_lost_next) begin
+        fb_chroma_load[e] = 10'd0;
       end else if (k[0] == d3.column[0]) begin
         fb_chroma_load[e] = d3.chroma;
       end else begin
@@ -848,9 +969,8 @@ module horiz_filter #(
   always_ff @(posedge clk) begin
     if (d3_step) begin
       bank <= bank_next;
-      bank_chroma <= bank_chroma_next;
-      bank_known <= bank_known_next;
       tail_k <= tail_next;
+      run_in_range <= ~tail_next[KW-1] & (15'(tail_next) < {1'b0, out_width3});
       d3_prev_chroma <= d3.chroma;
     end
   end
@@ -862,15 +982,15 @@ module horiz_filter #(
       fb_count <= 3'd0;
     end else if (flush) begin
       fb_count <= 3'd0;
-    end else if (d3_step & d3.last) begin
+    end else if (line_end_step) begin
       fb_count <= fb_count_load;
-    end else if (fb_busy & en_out) begin
+    end else if (fb_busy & en_out & ~pair_drain) begin
       fb_count <= fb_count - 3'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (d3_step & d3.last) begin
+    if (line_end_step) begin
       fb_sum <= fb_sum_load;
       fb_chroma <= fb_chroma_load;
       fb_valid <= fb_valid_load;
@@ -879,7 +999,7 @@ module horiz_filter #(
       fb_stream <= d3.stream;
       fb_frame_first <= d3.frame_first;
       fb_frame_last <= d3.frame_last;
-    end else if (fb_busy & en_out) begin
+    end else if (fb_busy & en_out & ~pair_drain) begin
       for (int e = 0; e < H_TAPS - 1; e++) begin
         fb_sum[e] <= fb_sum[e + 1];
         fb_chroma[e] <= fb_chroma[e + 1];
@@ -895,7 +1015,7 @@ module horiz_filter #(
   logic out_from_fb;
   logic out_from_d3;
 
-  assign out_from_fb = fb_busy & en_out & fb_valid[0];
+  assign out_from_fb = fb_busy & en_out & fb_valid[0] & ~pair_drain;
   assign out_from_d3 = en_pipe & d3_needs_out;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -903,7 +1023,7 @@ module horiz_filter #(
       out_valid <= 1'b0;
     end else if (flush) begin
       out_valid <= 1'b0;
-    end else if (out_from_fb | out_from_d3) begin
+    end else if (pair_drain_pop | out_from_fb | out_from_d3) begin
       out_valid <= 1'b1;
     end else if (en_out) begin
       out_valid <= 1'b0;
@@ -911,7 +1031,15 @@ module horiz_filter #(
   end
 
   always_ff @(posedge clk) begin
-    if (out_from_fb) begin
+    if (pair_drain_pop) begin
+      hpix_luma <= pair_data[0];
+      hpix_chroma <= (pair_x[0] != tail_k[0]) ? fb_chroma[1] : fb_chroma[0];
+      hpix_stream <= fb_stream;
+      hpix_line_first <= pair_x == 14'd0;
+      hpix_line_last <= {1'b0, pair_x} + 15'd1 == {1'b0, pair_width};
+      hpix_frame_first <= fb_frame_first;
+      hpix_frame_last <= fb_frame_last;
+    end else if (out_from_fb) begin
       hpix_luma <= clamp_luma(signed'(fb_sum[0]));
       hpix_chroma <= fb_chroma[0];
       hpix_stream <= fb_stream;
@@ -929,10 +1057,10 @@ module horiz_filter #(
         hpix_line_first <= d3.first;
         hpix_line_last <= d3.last;
       end else begin
-        hpix_luma <= clamp_luma(signed'(bank[H_TAPS-1]));
-        hpix_chroma <= bank_chroma[H_TAPS-1];
-        hpix_line_first <= tail_k == 0;
-        hpix_line_last <= 15'(tail_k) + 15'd1 == {1'b0, out_width3};
+        hpix_luma <= pair_luma ? pair_data[0] : d3_luma;
+        hpix_chroma <= pair_chroma;
+        hpix_line_first <= pair_x == 14'd0;
+        hpix_line_last <= {1'b0, pair_x} + 15'd1 == {1'b0, pair_width};
       end
     end
   end
