@@ -82,7 +82,6 @@ module horiz_filter #(
     logic [9:0]  luma;
     logic [9:0]  chroma;
     logic [11:0] column;
-    logic [12:0] position;
   } token_t;
 
   typedef enum logic [1:0] {
@@ -316,7 +315,6 @@ module horiz_filter #(
   logic        trans_stream;
   logic        trans_first;
   logic [15:0] trans_frac;
-  logic [12:0] trans_position;
   logic [11:0] trans_column;
   logic        trans_frame_first;
   logic        trans_frame_last;
@@ -344,7 +342,6 @@ module horiz_filter #(
       trans_token.advance = |trans_sum[17:16];
       trans_token.reads = ~vpix_line_last & (trans_sum[15:11] != 5'd0);
       trans_token.column = trans_column + 12'd1;
-      trans_token.position = trans_position + 13'(|trans_sum[17:16]);
     end
   end
 
@@ -356,7 +353,6 @@ module horiz_filter #(
         trans_frame_last <= vpix_frame_last;
       end
       trans_frac <= trans_first ? 16'd0 : trans_sum[15:0];
-      trans_position <= trans_token.position;
       trans_column <= trans_token.column;
     end
   end
@@ -630,7 +626,7 @@ module horiz_filter #(
   logic [1:0][31:0] track_position;
   logic             track_stream;
   logic [1:0][11:0] track_right;
-  logic [1:0]       track_same;
+  logic [1:0]       track_clamped;
   logic [1:0][4:0]  track_weight;
   logic [9:0]       chroma_back1;
   logic [9:0]       chroma_back2;
@@ -642,11 +638,11 @@ module horiz_filter #(
   assign track_parity = d2.column[0];
   // An output whose right column is clamped has both samples on the last column of its parity
   // and takes the line-end chroma, so only the unclamped outputs fire, one per column in output order.
-  assign track_fire = d2_valid & ~d2.direct & ~d2.first & ~track_same[track_parity]
+  assign track_fire = d2_valid & ~d2.direct & ~d2.first & ~track_clamped[track_parity]
                     & (d2.column == track_right[track_parity]);
 
   logic [1:0][11:0] track_right_next;
-  logic [1:0]       track_same_next;
+  logic [1:0]       track_clamped_next;
   logic [1:0][4:0]  track_weight_next;
 
   always_comb begin
@@ -654,7 +650,6 @@ module horiz_filter #(
       logic [15:0] n;
       logic [16:0] k0;
       logic [16:0] last_column;
-      logic [16:0] left_column;
       logic [16:0] right_column;
       n = track_position[p][31:16];
       k0 = (n[0] == 1'(p)) ? {1'b0, n} : {1'b0, n} - 17'd1;
@@ -662,10 +657,9 @@ module horiz_filter #(
       if (last_column[0] != 1'(p)) begin
         last_column = last_column - 17'd1;
       end
-      left_column = (k0 < last_column) ? k0 : last_column;
       right_column = (k0 + 17'd2 < last_column) ? k0 + 17'd2 : last_column;
       track_right_next[p] = right_column[11:0];
-      track_same_next[p] = left_column == right_column;
+      track_clamped_next[p] = k0 + 17'd2 > last_column;
       track_weight_next[p] = {n[0] != 1'(p), track_position[p][15:12]};
     end
   end
@@ -679,7 +673,7 @@ module horiz_filter #(
       track_position[track_parity] <= track_position[track_parity] + {12'd0, act_h_step[track_stream], 1'b0};
     end
     track_right <= track_right_next;
-    track_same <= track_same_next;
+    track_clamped <= track_clamped_next;
     track_weight <= track_weight_next;
     if (en_pipe & d2_valid & ~d2.direct) begin
       chroma_back2 <= chroma_back1;
@@ -760,6 +754,7 @@ module horiz_filter #(
   logic                      run_in_range;
   logic                      d3_run_emit;
   logic                      d3_pair_out;
+  logic                      d3_may_out;
   logic                      d3_needs_out;
   logic                      line_busy;
   logic                      d3_step;
@@ -803,12 +798,16 @@ module horiz_filter #(
   assign fb_busy = fb_count != 3'd0;
   assign line_busy = fb_busy | pair_drain;
   assign en_out = ~out_valid | hpix_ready;
-  assign en_pipe = ~(d3_needs_out & (line_busy | ~en_out)) & ~(d3_trans & ((d3.last & fb_busy) | pair_drain));
+
+  // The pipeline waits on any pixel that may leave, so that its enable does not hang on the
+  // pairing queue. Only a luma that waits in the queue is held without need.
+  assign d3_may_out = (d3_valid & d3.direct) | (d3_trans & (d3_run_emit | (pair_luma & fire3)));
+  assign en_pipe = ~(d3_may_out & (line_busy | ~en_out)) & ~(d3_trans & ((d3.last & fb_busy) | pair_drain));
   assign d3_step = en_pipe & d3_trans;
 
   // d3_step on a line's last pixel, written out so that the flush buffer's wide load does not
   // hang on the pipeline enable
-  assign line_end_step = d3_trans & d3.last & ~line_busy & (en_out | ~d3_pair_out);
+  assign line_end_step = d3_trans & d3.last & ~line_busy & (en_out | ~d3_may_out);
   assign tail_next = d3.first ? TAIL_START : tail_k + KW'(d3.advance);
 
   always_comb begin
