@@ -64,6 +64,8 @@ module horiz_filter #(
   localparam logic signed [AW-1:0] ROUND = AW'(128);
   localparam logic signed [KW-1:0] TAIL_START = KW'(LEFT - H_TAPS + 1);
   localparam int BORDER_LIMIT = 63;
+  localparam logic signed [4:0] BORDER_LEFT = 5'(-LEFT);
+  localparam logic signed [4:0] BORDER_RIGHT = 5'(H_TAPS - 1);
   localparam int DRIFT = 4;
   localparam int PAIR_DEPTH = H_TAPS - LEFT + DRIFT;
 
@@ -93,13 +95,10 @@ module horiz_filter #(
 
   typedef enum logic [2:0] {
     BS_IDLE,
-    BS_START,
     BS_LEFT,
-    BS_FETCH,
-    BS_CAPTURE,
-    BS_ADD,
-    BS_MULTIPLY,
-    BS_RIGHT
+    BS_TURN,
+    BS_RIGHT,
+    BS_FINISH
   } border_state_t;
 
   function automatic logic signed [CW-1:0] tap_of(input logic [63:0] word, input int t);
@@ -1067,49 +1066,87 @@ module horiz_filter #(
   assign hpix_valid = out_valid;
 
   // Border sums, one pass per stream and frame in free macro slots
+  //
+  // A walker steps through the border pixels' positions, left from pixel -1 and then right from the
+  // last pixel, one pixel a cycle whenever its phase is 0 or the macro grants the read. Each word is
+  // captured in the next cycle and added in the one after, so the pass takes about a cycle per
+  // border pixel. Pixel 0 sits at phase 0 and seeds the left sums with word 0. Only the last pixel's
+  // fraction places the right border, and a radix-4 multiply finds it during the left walk.
 
   border_state_t             bs_state;
   logic [1:0]                bs_pending;
   logic                      bs_stream;
-  logic                      bs_right;
-  logic signed [31:0]        bs_position;
   logic [16:0]               bs_step;
-  logic [11:0]               bs_multiplier;
-  logic [3:0]                bs_bits;
-  logic signed [15:0]        bs_base;
-  logic signed [15:0]        bs_offset;
-  logic [4:0]                bs_phase;
+  logic signed [20:0]        bs_position;
   logic [5:0]                bs_count;
+  logic                      bs_restart;
+  logic [11:0]               bs_multiplier;
+  logic [15:0]               bs_product;
+  logic [2:0]                bs_bits;
   logic [H_TAPS-1:0][CW-1:0] bs_sum;
-  logic [63:0]               bs_word;
-  logic signed [15:0]        bs_whole;
-  logic signed [15:0]        bs_distance;
-  logic                      bs_left_done;
-  logic                      bs_right_done;
   logic [1:0]                write_first;
   logic [1:0]                write_last;
 
-  assign bs_whole = bs_position[31:16];
-  assign bs_distance = bs_whole - bs_base;
-  assign bs_left_done = (bs_whole < -16'(LEFT)) | (bs_count == 6'(BORDER_LIMIT));
-  assign bs_right_done = (bs_distance > 16'(H_TAPS - 1)) | (bs_count == 6'(BORDER_LIMIT));
-  assign bcoef_req = (bs_state == BS_FETCH) & (bs_phase != 5'd0);
-  assign bcoef_phase = bs_phase;
+  logic                      bs_fetch_valid;
+  logic                      bs_fetch_zero;
+  logic signed [4:0]         bs_fetch_offset;
+  logic                      bs_fetch_first;
+  logic                      bs_add_valid;
+  logic [63:0]               bs_add_word;
+  logic signed [4:0]         bs_add_offset;
+  logic                      bs_add_first;
 
+  logic                      bs_start;
+  logic                      bs_left;
+  logic                      bs_walking;
+  logic signed [4:0]         bs_whole;
+  logic [4:0]                bs_phase;
+  logic signed [20:0]        bs_position_next;
+  logic signed [4:0]         bs_whole_next;
+  logic                      bs_in_range;
+  logic                      bs_next_out;
+  logic                      bs_issue;
+  logic                      bs_walk_end;
+  logic                      bs_product_done;
+  logic                      bs_finish;
   logic [H_TAPS-1:0][CW-1:0] bs_sum_next;
+
+  assign bs_start = (bs_state == BS_IDLE) & (bs_pending != 2'b00);
+  assign bs_left = bs_state == BS_LEFT;
+  assign bs_walking = bs_left | (bs_state == BS_RIGHT);
+  assign bs_whole = bs_position[20:16];
+  assign bs_phase = bs_position[15:11];
+  assign bs_position_next = bs_left ? bs_position - 21'(bs_step) : bs_position + 21'(bs_step);
+  assign bs_whole_next = bs_position_next[20:16];
+  assign bs_in_range = (bs_left ? (bs_whole >= BORDER_LEFT) : (bs_whole <= BORDER_RIGHT))
+                     & (bs_count != 6'(BORDER_LIMIT));
+  assign bs_next_out = (bs_left ? (bs_whole_next < BORDER_LEFT) : (bs_whole_next > BORDER_RIGHT))
+                     | (bs_count == 6'(BORDER_LIMIT - 1));
+  assign bcoef_req = bs_walking & bs_in_range & (bs_phase != 5'd0);
+  assign bcoef_phase = bs_phase;
+  assign bs_issue = bs_walking & bs_in_range & ((bs_phase == 5'd0) | bcoef_grant);
+  assign bs_walk_end = bs_walking & (~bs_in_range | (bs_issue & bs_next_out));
+  assign bs_product_done = bs_bits == 3'd0;
+  assign bs_finish = (bs_state == BS_FINISH) & ~bs_fetch_valid;
 
   always_comb begin
     for (int t = 0; t < H_TAPS; t++) begin
-      logic signed [15:0] index;
+      logic signed [5:0] index;
       logic signed [CW-1:0] addend;
-      index = 16'(t) + bs_offset;
+      index = 6'(t) + 6'(bs_add_offset);
       addend = '0;
       for (int u = 0; u < H_TAPS; u++) begin
-        if (index == 16'(u)) begin
-          addend = tap_of(bs_word, u);
+        if (index == 6'(u)) begin
+          addend = tap_of(bs_add_word, u);
         end
       end
-      bs_sum_next[t] = bs_sum[t] + addend;
+      if (~bs_add_valid) begin
+        bs_sum_next[t] = bs_sum[t];
+      end else if (bs_add_first) begin
+        bs_sum_next[t] = addend;
+      end else begin
+        bs_sum_next[t] = bs_sum[t] + addend;
+      end
     end
   end
 
@@ -1118,10 +1155,14 @@ module horiz_filter #(
       bs_state <= BS_IDLE;
       bs_pending <= 2'b00;
       border_valid <= 2'b00;
+      bs_fetch_valid <= 1'b0;
+      bs_add_valid <= 1'b0;
     end else if (flush) begin
       bs_state <= BS_IDLE;
       bs_pending <= 2'b00;
       border_valid <= 2'b00;
+      bs_fetch_valid <= 1'b0;
+      bs_add_valid <= 1'b0;
     end else begin
       for (int s = 0; s < 2; s++) begin
         if (frame_start[s]) begin
@@ -1129,10 +1170,12 @@ module horiz_filter #(
           border_valid[s] <= 1'b0;
         end
       end
+      bs_fetch_valid <= bs_issue;
+      bs_add_valid <= bs_fetch_valid;
       case (bs_state)
         BS_IDLE: begin
-          if (bs_pending != 2'b00) begin
-            bs_state <= BS_START;
+          if (bs_start) begin
+            bs_state <= BS_LEFT;
             if (bs_pending[0]) begin
               bs_pending[0] <= frame_start[0];
             end else begin
@@ -1140,99 +1183,86 @@ module horiz_filter #(
             end
           end
         end
-        BS_START: begin
-          bs_state <= BS_LEFT;
-        end
         BS_LEFT: begin
-          bs_state <= bs_left_done ? BS_MULTIPLY : BS_FETCH;
-        end
-        BS_FETCH: begin
-          if ((bs_phase == 5'd0) | bcoef_grant) begin
-            bs_state <= (bs_phase == 5'd0) ? BS_ADD : BS_CAPTURE;
+          if (bs_walk_end) begin
+            bs_state <= bs_product_done ? BS_RIGHT : BS_TURN;
           end
         end
-        BS_CAPTURE: begin
-          bs_state <= BS_ADD;
-        end
-        BS_ADD: begin
-          bs_state <= bs_right ? BS_RIGHT : BS_LEFT;
-        end
-        BS_MULTIPLY: begin
-          if (bs_bits == 4'd0) begin
+        BS_TURN: begin
+          if (bs_product_done) begin
             bs_state <= BS_RIGHT;
           end
         end
+        BS_RIGHT: begin
+          if (bs_walk_end) begin
+            bs_state <= BS_FINISH;
+          end
+        end
         default: begin
-          if (bs_right_done) begin
+          if (bs_finish) begin
             bs_state <= BS_IDLE;
             border_valid[bs_stream] <= ~(bs_pending[bs_stream] | frame_start[bs_stream]);
-          end else begin
-            bs_state <= BS_FETCH;
           end
         end
       endcase
     end
   end
 
+  // Walker and multiply
+  logic bs_turn;
+
+  assign bs_turn = ((bs_left & bs_walk_end) | (bs_state == BS_TURN)) & bs_product_done;
+
   always_ff @(posedge clk) begin
-    case (bs_state)
-      BS_IDLE: begin
-        bs_stream <= ~bs_pending[0];
-      end
-      BS_START: begin
-        bs_step <= act_h_step_inv[bs_stream];
-        bs_multiplier <= act_in_width[bs_stream] - 12'd1;
-        bs_position <= 32'sd0;
+    if (bs_start) begin
+      bs_stream <= ~bs_pending[0];
+      bs_step <= act_h_step_inv[~bs_pending[0]];
+      bs_position <= -21'(act_h_step_inv[~bs_pending[0]]);
+      bs_count <= 6'd1;
+      bs_multiplier <= act_in_width[~bs_pending[0]] - 12'd1;
+      bs_product <= 16'd0;
+      bs_bits <= 3'd6;
+    end else begin
+      if (bs_turn) begin
+        bs_position <= {5'd0, bs_product};
         bs_count <= 6'd0;
-        bs_right <= 1'b0;
-        bs_bits <= 4'd12;
-        for (int t = 0; t < H_TAPS; t++) begin
-          bs_sum[t] <= '0;
-        end
-      end
-      BS_LEFT: begin
-        bs_offset <= bs_whole;
-        bs_phase <= bs_position[15:11];
-        if (bs_left_done) begin
-          bs_position <= 32'sd0;
-          bs_count <= 6'd0;
-          bs_right <= 1'b1;
-          for (int t = 0; t < H_TAPS; t++) begin
-            bs_sum[t] <= '0;
-          end
-        end
-      end
-      BS_FETCH: begin
-        if (bs_phase == 5'd0) begin
-          bs_word <= coef_word0;
-        end
-      end
-      BS_CAPTURE: begin
-        bs_word <= coef_data;
-      end
-      BS_ADD: begin
-        bs_sum <= bs_sum_next;
+      end else if (bs_issue) begin
+        bs_position <= bs_position_next;
         bs_count <= bs_count + 6'd1;
-        if (bs_right) begin
-          bs_position <= bs_position + 32'(bs_step);
-        end else begin
-          bs_position <= bs_position - 32'(bs_step);
-        end
       end
-      BS_MULTIPLY: begin
-        if (bs_bits != 4'd0) begin
-          bs_position <= (bs_position <<< 1) + (bs_multiplier[11] ? 32'(bs_step) : 32'sd0);
-          bs_multiplier <= bs_multiplier << 1;
-          bs_bits <= bs_bits - 4'd1;
-        end else begin
-          bs_base <= bs_whole;
-        end
+      if (~bs_product_done) begin
+        bs_product <= (bs_product << 2) + (bs_multiplier[11] ? {bs_step[14:0], 1'b0} : 16'd0)
+                    + (bs_multiplier[10] ? bs_step[15:0] : 16'd0);
+        bs_multiplier <= bs_multiplier << 2;
+        bs_bits <= bs_bits - 3'd1;
       end
-      default: begin
-        bs_offset <= bs_distance;
-        bs_phase <= bs_position[15:11];
+    end
+    if (bs_turn) begin
+      bs_restart <= 1'b1;
+    end else if (bs_issue) begin
+      bs_restart <= 1'b0;
+    end
+  end
+
+  // Read, capture and add
+  always_ff @(posedge clk) begin
+    if (bs_issue) begin
+      bs_fetch_zero <= bs_phase == 5'd0;
+      bs_fetch_offset <= bs_whole;
+      bs_fetch_first <= bs_restart & ~bs_left;
+    end
+    if (bs_fetch_valid) begin
+      bs_add_word <= bs_fetch_zero ? coef_word0 : coef_data;
+      bs_add_offset <= bs_fetch_offset;
+      bs_add_first <= bs_fetch_first;
+    end
+    if (bs_start) begin
+      for (int t = 0; t < H_TAPS; t++) begin
+        bs_sum[t] <= tap_of(coef_word0, t);
       end
-    endcase
+    end else begin
+      bs_sum <= bs_sum_next;
+    end
   end
 
   // Per-stream sums load once per frame, so their banks are clock gated
@@ -1241,8 +1271,8 @@ module horiz_filter #(
     logic first_clk;
     logic last_clk;
 
-    assign write_first[s] = (bs_state == BS_LEFT) & bs_left_done & (bs_stream == 1'(s));
-    assign write_last[s] = (bs_state == BS_RIGHT) & bs_right_done & (bs_stream == 1'(s));
+    assign write_first[s] = bs_add_valid & bs_add_first & (bs_stream == 1'(s));
+    assign write_last[s] = bs_finish & (bs_stream == 1'(s));
 
     clock_gate u_first_gate (
       .clk         (clk),
@@ -1266,7 +1296,7 @@ module horiz_filter #(
     end
 
     always_ff @(posedge last_clk) begin
-      last_bank <= bs_sum;
+      last_bank <= bs_sum_next;
     end
 
     assign first_sum[s] = first_bank;
