@@ -66,8 +66,9 @@ module horiz_filter #(
   localparam int BORDER_LIMIT = 63;
   localparam logic signed [4:0] BORDER_LEFT = 5'(-LEFT);
   localparam logic signed [4:0] BORDER_RIGHT = 5'(H_TAPS - 1);
-  localparam int DRIFT = 4;
+  localparam int DRIFT = 24;
   localparam int PAIR_DEPTH = H_TAPS - LEFT + DRIFT;
+  localparam int PAIR_BITS = $clog2(PAIR_DEPTH + 1);
 
   typedef struct packed {
     logic        direct;
@@ -771,7 +772,7 @@ module horiz_filter #(
   logic [2:0]                fb_count_load;
 
   logic [PAIR_DEPTH-1:0][9:0] pair_data;
-  logic [3:0]                 pair_count;
+  logic [PAIR_BITS-1:0]       pair_count;
   logic                       pair_luma;
   logic                       pair_lost;
   logic                       pair_drain;
@@ -785,7 +786,7 @@ module horiz_filter #(
   logic                       pair_accept;
   logic [9:0]                 d3_luma;
   logic [9:0]                 pair_chroma;
-  logic [3:0]                 pair_count_next;
+  logic [PAIR_BITS-1:0]       pair_count_next;
   logic                       pair_luma_next;
   logic                       pair_lost_next;
   logic [PAIR_DEPTH-1:0][9:0] pair_data_next;
@@ -837,8 +838,8 @@ module horiz_filter #(
   // it is high. The two steps may disagree, and the depth covers a drift of DRIFT outputs between
   // them over a line. Past that, the output that does not fit and the rest of its line get chroma 0.
 
-  assign pair_empty = pair_count == 4'd0;
-  assign pair_full = pair_count == 4'(PAIR_DEPTH);
+  assign pair_empty = pair_count == PAIR_BITS'(0);
+  assign pair_full = pair_count == PAIR_BITS'(PAIR_DEPTH);
   assign d3_fire = fire3 & ~pair_lost;
   assign d3_luma = clamp_luma(signed'(bank[H_TAPS-1]));
 
@@ -858,21 +859,21 @@ module horiz_filter #(
 
   assign pair_accept = pair_push & (~pair_full | pair_pop);
   assign pair_chroma = (~pair_luma & ~pair_empty) ? pair_data[0] : (d3_fire ? chroma3 : 10'd0);
-  assign pair_count_next = pair_count + 4'(pair_accept) - 4'(pair_pop);
-  assign pair_luma_next = pair_luma ? (pair_count_next != 4'd0) : pair_push_luma;
+  assign pair_count_next = pair_count + PAIR_BITS'(pair_accept) - PAIR_BITS'(pair_pop);
+  assign pair_luma_next = pair_luma ? (pair_count_next != PAIR_BITS'(0)) : pair_push_luma;
   assign pair_lost_next = pair_lost | (pair_push & ~pair_accept) | (pair_luma & pair_pop & ~d3_fire);
 
   always_comb begin
-    logic [3:0] slot;
+    logic [PAIR_BITS-1:0] slot;
     pair_data_next = pair_data;
     if (pair_pop) begin
       for (int j = 0; j < PAIR_DEPTH - 1; j++) begin
         pair_data_next[j] = pair_data[j + 1];
       end
     end
-    slot = pair_count - 4'(pair_pop);
+    slot = pair_count - PAIR_BITS'(pair_pop);
     for (int j = 0; j < PAIR_DEPTH; j++) begin
-      if (pair_accept & (slot == 4'(j))) begin
+      if (pair_accept & (slot == PAIR_BITS'(j))) begin
         pair_data_next[j] = pair_push_luma ? d3_luma : chroma3;
       end
     end
@@ -887,17 +888,17 @@ module horiz_filter #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pair_count <= 4'd0;
+      pair_count <= PAIR_BITS'(0);
       pair_luma <= 1'b0;
       pair_lost <= 1'b0;
       pair_drain <= 1'b0;
     end else if (flush) begin
-      pair_count <= 4'd0;
+      pair_count <= PAIR_BITS'(0);
       pair_luma <= 1'b0;
       pair_lost <= 1'b0;
       pair_drain <= 1'b0;
     end else if (d3_step & d3.first) begin
-      pair_count <= 4'd0;
+      pair_count <= PAIR_BITS'(0);
       pair_luma <= 1'b0;
       pair_lost <= 1'b0;
     end else if (d3_step) begin
@@ -906,8 +907,8 @@ module horiz_filter #(
       pair_lost <= pair_lost_next;
       pair_drain <= d3.last & pair_luma_next;
     end else if (pair_drain_pop) begin
-      pair_count <= pair_count - 4'd1;
-      if (pair_count == 4'd1) begin
+      pair_count <= pair_count - PAIR_BITS'(1);
+      if (pair_count == PAIR_BITS'(1)) begin
         pair_luma <= 1'b0;
         pair_drain <= 1'b0;
       end
