@@ -180,11 +180,23 @@ all such contributions, rounded once. The line has
 The replicated border pixels contribute without taking cycles. Their
 coefficients are summed once per frame into registers and added to the
 coefficients of the first and last real pixels (design review finding R11),
-so the input is taken at one pixel per cycle with lines back to back.
+so the input is taken at one pixel per cycle with lines back to back. The sum
+pass starts at the frame's first pixel and reads one border pixel a cycle, so
+the sums are ready before the frame's first output line at every width. At 5
+and 6 taps the pass covers up to 32 border pixels, and in two-stream mode a
+line of 16 to 18 pixels can then wait up to 14 cycles for it while the other
+stream's lines hold the coefficient memory.
 
-Software programs both steps. They are normally reciprocal, but the
-definitions above use each as written, so an inconsistent pair is still
-deterministic.
+Software programs both steps, normally as reciprocals. Luma uses
+``h_step_inv`` as written and chroma uses ``h_step``, whatever the pair. The
+chroma of every output follows its definition while the drift between the two
+steps over a line, ``(in_width - 1) * (h_step_inv - 2^32 / h_step) / 65536``
+output pixels, lies between -24 and +24. That covers every inverse rounded
+down, to nearest or up at every width, and every pair within the limits on
+lines of up to 32 pixels. Beyond that drift, the first output of a line whose
+chroma cannot be paired with its luma, and every later output of that line,
+carry chroma 0, while luma, flags and the line's pixel count stay exact.
+Exact chroma at any drift would need storage for a whole line of outputs.
 
 Chroma
 ------
@@ -339,7 +351,14 @@ Throughput and latency
 
 Each channel delivers one pixel per cycle in steady state, across line
 boundaries and with lines back to back, for every horizontal factor at or
-above 1 and with the input taken at one pixel per cycle for factors below 1.
+above 1 where ``out_width`` reaches the line's last position (at least
+``((in_width - 1) << 16) / h_step + 1`` outputs), and with the input taken at
+one pixel per cycle for factors below 1. A line whose outputs end before its
+last input pixel still takes every input pixel, and its output pauses while
+the pixels that no output needs are taken. At 3 taps that gives, per line, 98
+idle output cycles at an input width of 400, ``h_step`` 0x8000 and an output
+width of 600, 15 at 165, 0xA5E6 and 229, 8 at 100, 0xC000 and 120, and 2 at
+175, 0xF644 and 178.
 The four channels give 400 Mpixel/s at 100 MHz, and 480 Mpixel/s at 120 MHz. The first two input lines of a
 frame produce no output, and the drain's output continues while the input
 pauses.
