@@ -39,15 +39,7 @@ The tests of the horizontal filter's rates and transposed chroma run after
 four short tests: ``direct_line_gap`` in the ``unity_rate`` run,
 ``border_sum_rate`` in the ``latency`` run, ``chroma_reciprocal``,
 ``chroma_inconsistent`` and ``chroma_sweep_reciprocal`` in the ``commit`` run,
-and ``chroma_sweep_arbitrary`` in the ``switch`` run. The arbitrary pairs are
-kept apart from the other chroma tests, so that a class of pairs that the RTL
-does not cover can be listed by itself.
-
-Release 1.2 is verified on a patched copy of the frozen sources
-(``eco/sof_line_error/source.patch``, applied by ``make release-source`` into
-``build/eco/sof_line_error/src``), which holds the RTL change, the model's
-frame placement and the six ``sof_*`` tests. The change's sign-off
-configurations and CI run the bench, coverage and mutants on that copy.
+and ``chroma_sweep_arbitrary`` in the ``switch`` run.
 
 ===================  =====  ==================================================================
 Test                 Seeds  What it checks
@@ -170,38 +162,8 @@ for a wrong switch tag against ``ERROR``. An ``sof`` that waits for its frame
 boundary occurs only inside ``sof_short_frame``.
 
 The rate and chroma tests were run on the release 1.4 RTL, where each of
-them fails, ``chroma_sweep_reciprocal`` only when its draw meets a failing
-pair. Luma follows the model in every frame.
-
-===========================  ===================================================
-Test                         Release 1.4 RTL
-===========================  ===================================================
-``direct_line_gap``          one idle output cycle after every output line but
-                             the last at steps ``0xE000``, ``0xF000`` and
-                             ``0xC800`` (1,368 pixels in 1,373 cycles on the
-                             200-pixel lines), 8 and 10 idle cycles per stream
-                             in two streams, none at factor 1 or at ``0x4000``
-``border_sum_rate``          104 cycles for the 80 pixels of every 16 x 5 frame,
-                             the input held 24 cycles at column 13 of line 2;
-                             11, 14, 24 and 5 cycles on lines of 20, 19, 22 and
-                             25 pixels, none on 26 and 40 in one stream, 13 on
-                             26 pixels in two streams
-``chroma_reciprocal``        chroma 0 on 8 or 16 pixels of every frame with the
-                             inverse rounded to nearest, first at column 1,441
-                             of line 0 for ``0x100B6``, none rounded down
-``chroma_inconsistent``      chroma 0 on 56 of 68 pixels of every frame at
-                             ``0x10001``/``0x10000``, the other three pairs as
-                             the model
-``chroma_sweep_reciprocal``  in the sign-off build's ``commit`` run, chroma 0
-                             on 20 of 9,475 pixels of a 1,902-pixel line at
-                             ``0x1010D``/``0xFEF5``, first at column 975; run
-                             alone in the simulator it passes at seeds 1 to 5,
-                             whose draws differ
-``chroma_sweep_arbitrary``   chroma differs, mostly 0, in 96 of 120 frames
-                             (3,298 of their 5,250 pixels, counted with the
-                             error limit raised); the run stops at its limit
-                             of 60 errors
-===========================  ===================================================
+them fails (record r18 gives what each found). Luma follows the model in every
+frame.
 
 The sign-off command also runs every test on the synthesized and the routed
 netlists from random and all-ones start states, measures line and branch
@@ -212,9 +174,8 @@ Design review cases are mapped to these tests in the design review table.
 Running it
 ==========
 
-``make release-source`` followed by ``signoff run
-signoff/scaler_engine_eco.toml --only bench`` builds and runs all twelve runs
-of the released design (``signoff/scaler_engine.toml`` runs release 1.1's).
+``signoff run signoff/scaler_engine.toml --only bench`` builds and runs all
+twelve runs.
 One run alone can be built with Verilator from the files in the design
 description, with the kit's SRAM models (``-DFUNCTIONAL``) and a model of
 the clock-gate cell, and started with ``+test=NAME +seed=N``.
@@ -224,22 +185,22 @@ The 120 MHz grade
 
 The grade runs the same twelve runs on the same RTL, model and testbench,
 each with ``+period_ns=8.333``, from design descriptions that
-``scripts/grade_designs.py`` writes from the release's (``make g120-designs``).
+``scripts/grade_designs.py`` writes from the base's (``make g120-designs``).
 The testbench takes its core period from that argument, so the throughput
 figures are 480 Mpixel/s where the design keeps one pixel a cycle in each
-channel. The sign-off command's lock check holds ``tb/``, the reference model,
-the coefficient file and the release change's patch to their locked copies
-in both grades. A bench item that a grade misses would stand in
+channel. The sign-off command's lock check holds the coefficient file and
+the release 1.2 change's patch to their locked copies in both grades. A bench
+item that a grade misses would stand in
 ``tb/pending`` with its figure; none does.
 
 The 2x2 derivative
 ------------------
 
 The derivative has the base's RTL, netlist and clock, so its top's sign-off
-run takes the release's design description as it stands and runs the same
+run takes the base's design description as it stands and runs the same
 twelve runs at 10 ns. Its mutant draw is the top's, as in the base. What it
 adds is layout checks, which the release notes list under release 1.4 (``make own-checks-2x2``); the
-scan-shift simulation runs the derivative's top netlist with the released
+scan-shift simulation runs the derivative's top netlist with the base
 partition's, and the four-state reset simulation is the RTL's, the same as the
 base's.
 
