@@ -496,8 +496,8 @@ Planned size
 ============
 
 The requirements put the top's own logic at about 11,000 instances. Synthesis
-maps it to 7,585 cells, and that is what its content needs, so the top's
-planned size is about 7,600 cells. The top holds one programmed copy of each
+maps it to 7,552 cells (release 1.5, run r18), and that is what its content
+needs, so the top's planned size is about 7,600 cells. The top holds one programmed copy of each
 channel's register set (the active copies are in each channel's
 ``chan_config``), the skid stages of the eight video interfaces, the
 register-port crossing and the port registers. Every flop keeps its unit's
@@ -572,17 +572,18 @@ brightness weights 12. A skid stage holds two pixel words and three flags
 (head valid, skid valid, registered ready), and a pixel word is 23 bits (data,
 ``sof``, ``eol`` and ``stream``).
 
-Beside the 1,997 flops, synthesis gives 49 clock gates, 5 tie cells and 5,534
+Beside the 1,995 flops, synthesis gives 46 clock gates, 5 tie cells and 5,506
 logic cells and buffers, about 2.8 for each flop. Most of that logic selects
 words: the skid stages' loads, the two crossbars and the register read-back.
-A synthesis of the same RTL with the units kept as modules puts 4,129 cells
-in ``stream_router``, 2,895 in ``reg_file``, 443 in ``reg_crossing``, 166 in
-``reg_port`` and 45 in the synchronizers and the top's own ties and buffers
-(7,678 in all, 1.2% above the flat netlist).
+A synthesis of the release 1.0 RTL with the units kept as modules put 4,129
+cells in ``stream_router``, 2,895 in ``reg_file``, 443 in ``reg_crossing``, 166
+in ``reg_port`` and 45 in the synchronizers and the top's own ties and buffers
+(7,678 in all, 1.2% above its flat netlist).
 
-The partition's 18,376 cells at three horizontal taps are 2% above its
-estimate of about 18,000, so its planned size stands. The engine comes to
-81,089 cells (4 x 18,376 + 7,585) against the requirements' 83,000.
+The partition's 18,857 cells at three horizontal taps (3,535 flops, run r18)
+are 4.8% above its estimate of about 18,000, so its planned size stands. The
+engine comes to 82,980 cells (4 x 18,857 + 7,552) against the requirements'
+83,000.
 
 RTL freeze
 ==========
