@@ -349,6 +349,9 @@ module scaler_engine_tb;
   int port_mismatches [4][2];
   int port_luma_mismatches [4][2];
   int port_chroma_mismatches [4][2];
+  int port_chroma_zero_from [4][2];
+  int chroma_tail_lines [4];
+  int chroma_whole_lines [4];
 
   function automatic void clear_mismatches(int k, int s);
     port_mismatches[k][s] = 0;
@@ -363,6 +366,7 @@ module scaler_engine_tb;
       port_skip_until[k][s] = 0;
       port_in_frame[k][s] = 1'b0;
       port_position[k][s] = 0;
+      port_chroma_zero_from[k][s] = -1;
       candidate[k][s].delete();
       candidate_index[k][s].delete();
     end
@@ -401,6 +405,16 @@ module scaler_engine_tb;
       if (candidate[k][s][i].may_cut)
         return 1'b1;
     return 1'b0;
+  endfunction
+
+  // In a frame that allows a chroma tail of zeros, each line follows the model up to some pixel,
+  // from which on chroma is 0 and luma still follows it
+  function automatic bit pixel_agrees(expected_frame frame, int position, pixel_t data,
+                                      int zero_from);
+    if (zero_from < 0 && frame.pixels[position] == data)
+      return 1'b1;
+    return frame.chroma_zero_tail && data[19:10] == 10'd0
+           && frame.pixels[position][9:0] == data[9:0];
   endfunction
 
   function automatic void check_pixel(int k, pixel_t data, bit sof, bit eol, bit stream);
@@ -486,12 +500,14 @@ module scaler_engine_tb;
 
     // compare with every candidate
     position = port_position[k][s];
+    if (position % candidate[k][s][0].width == 0)
+      port_chroma_zero_from[k][s] = -1;
     foreach (candidate[k][s][i]) begin
       frame = candidate[k][s][i];
       expected_sof = position == 0;
       expected_eol = (position % frame.width) == frame.width - 1;
-      if (frame.pixels[position] == data && expected_sof == sof && expected_eol == eol
-          && frame.stream == s) begin
+      if (pixel_agrees(frame, position, data, port_chroma_zero_from[k][s]) && expected_sof == sof
+          && expected_eol == eol && frame.stream == s) begin
         survivors.push_back(frame);
         survivor_index.push_back(candidate_index[k][s][i]);
       end
@@ -503,16 +519,20 @@ module scaler_engine_tb;
       line = position / frame.width;
       column = position % frame.width;
       if (port_mismatches[k][s] == 0)
-        fail($sformatf("output %0d channel %0d stream %0d frame %s (%0dx%0d) line %0d column %0d: expected %s, got %s",
+        fail($sformatf("output %0d channel %0d stream %0d frame %s (%0dx%0d) line %0d column %0d: expected %s, got %s%s",
                        k, frame.channel, s, frame.label, frame.width,
                        frame.height, line, column,
                        pixel_text(frame.pixels[position], position == 0,
                                   column == frame.width - 1, frame.stream[0]),
-                       pixel_text(data, sof, eol, stream)));
+                       pixel_text(data, sof, eol, stream),
+                       (port_chroma_zero_from[k][s] >= 0)
+                       ? $sformatf(", after chroma 0 from column %0d", port_chroma_zero_from[k][s])
+                       : ""));
       port_mismatches[k][s]++;
       if (frame.pixels[position][9:0] != data[9:0])
         port_luma_mismatches[k][s]++;
-      if (frame.pixels[position][19:10] != data[19:10])
+      if ((port_chroma_zero_from[k][s] >= 0) ? data[19:10] != 10'd0
+                                             : frame.pixels[position][19:10] != data[19:10])
         port_chroma_mismatches[k][s]++;
       survivors.push_back(frame);
       survivor_index.push_back(candidate_index[k][s][0]);
@@ -521,8 +541,28 @@ module scaler_engine_tb;
     candidate_index[k][s] = survivor_index;
     port_position[k][s] = position + 1;
 
-    // latency at factor 1: output line j comes with input line j + 2
+    // chroma tail of each line
     frame = survivors[0];
+    if (frame.chroma_zero_tail) begin
+      line = position / frame.width;
+      column = position % frame.width;
+      if (port_chroma_zero_from[k][s] < 0 && data[19:10] == 10'd0
+          && frame.pixels[position][19:10] != 10'd0)
+        port_chroma_zero_from[k][s] = column;
+      if (column == frame.width - 1) begin
+        if (port_chroma_zero_from[k][s] < 0) begin
+          chroma_whole_lines[k]++;
+          $display("output %0d stream %0d frame %s line %0d: chroma as the model on all %0d pixels",
+                   k, s, frame.label, line, frame.width);
+        end else begin
+          chroma_tail_lines[k]++;
+          $display("output %0d stream %0d frame %s line %0d: chroma as the model before p = %0d of %0d pixels, 0 from p on",
+                   k, s, frame.label, line, port_chroma_zero_from[k][s], frame.width);
+        end
+      end
+    end
+
+    // latency at factor 1: output line j comes with input line j + 2
     if (latency_check) begin
       line = position / frame.width;
       column = position % frame.width;

@@ -2130,6 +2130,361 @@
     end
   endtask
 
+  // Drift over a line, in output pixels, between the chroma position, which steps by h_step, and
+  // the transposed output count, which follows h_step_inv
+  function automatic real chroma_drift(config_t c);
+    return real'(in_width(c) - 1) * (real'(h_step_inv(c)) - 4294967296.0 / real'(h_step(c)))
+           / 65536.0;
+  endfunction
+
+  // Transposed set at vertical factor 1 whose output width is the line's output count plus extra
+  function automatic config_t drift_config(int channel, int width, int step, int inverse,
+                                           int extra, bit two_streams);
+    int count;
+    count = int'((longint'(width - 1) * longint'(inverse)) >>> 16) - int'(first_tap_offset(H_TAPS))
+            + 1;
+    return channel_config(width, 4, count + extra, 4, step, inverse, 32'h10000, channel,
+                          two_streams);
+  endfunction
+
+  // Pairs whose drift lies just inside 24 outputs either way, every pixel against the model: the
+  // extreme pairs on 32-pixel lines (+23.25 and -23.25), then longer lines with the inverse moved
+  // off the reciprocal until the drift is between 23 and 24
+  task automatic test_chroma_drift_edge();
+    config_t c [4];
+    int widths [3][4];
+    int steps [3][4];
+    int inverses [3][4];
+    int modes [3][4];
+    real drift;
+
+    widths = '{'{32, 32, 2048, 2048}, '{32, 32, 1024, 1024}, '{64, 500, 1000, 300}};
+    steps = '{'{32'h40000, 32'h10001, 32'h40000, 32'h20000},
+              '{32'h40000, 32'h10001, 32'h18000, 32'h2AAAB},
+              '{32'h40000, 32'h30000, 32'h10001, 32'h13333}};
+    inverses = '{'{32'h10000, 32'h4000, 32'h4300, 32'h7D00},
+                 '{32'h10000, 32'h4000, 32'hB0A4, 32'h5A06},
+                 '{32'h9FB4, 32'h4939, 32'hF9F1, 32'hE974}};
+    modes = '{'{0, 0, 0, 0}, '{1, 1, 1, 1}, '{1, 0, 1, 0}};
+    for (int ch = 0; ch < 4; ch++)
+      load_table(ch, 3);
+    all_outputs_straight();
+    foreach (widths[round]) begin
+      for (int ch = 0; ch < 4; ch++) begin
+        c[ch] = random_peaking(drift_config(ch, widths[round][ch], steps[round][ch],
+                                            inverses[round][ch], (ch == 1) ? 3 : 0,
+                                            1'(modes[round][ch])));
+        drift = chroma_drift(c[ch]);
+        $display("%s: channel %0d, drift %0.3f outputs", test_name, ch, drift);
+        if (drift < 0.0)
+          drift = -drift;
+        if (drift <= 23.0 || drift >= 24.0)
+          fail($sformatf("%s: %s drifts %0.3f outputs, not between 23 and 24 either way",
+                         test_name, pair_text(c[ch]), chroma_drift(c[ch])));
+      end
+      chroma_round(c, 1);
+    end
+  endtask
+
+  // Pairs whose drift is far beyond 24 outputs. Each line follows the model up to some pixel p
+  // and carries chroma 0 from p on; luma, flags and the pixel count follow the model throughout.
+  // The frames' chroma is never 0, so p is the first pixel with chroma 0. A strict round after
+  // shows that no channel is left in a wrong state.
+  task automatic test_chroma_drift_beyond();
+    config_t c [4];
+    int widths [4];
+    int steps [4];
+    int inverses [4];
+    int first [2];
+    int budget;
+    real drift;
+
+    widths = '{64, 64, 200, 200};
+    steps = '{32'h40000, 32'h10001, 32'h40000, 32'h10001};
+    inverses = '{32'h10000, 32'h4000, 32'h10000, 32'h4000};
+    for (int ch = 0; ch < 4; ch++)
+      load_table(ch, 3);
+    all_outputs_straight();
+    for (int mode = 0; mode < 2; mode++) begin
+      budget = 0;
+      for (int ch = 0; ch < 4; ch++) begin
+        c[ch] = random_peaking(drift_config(ch, widths[ch], steps[ch], inverses[ch], 0,
+                                            1'(mode)));
+        drift = chroma_drift(c[ch]);
+        if (drift > -40.0 && drift < 40.0)
+          fail($sformatf("%s: %s drifts only %0.3f outputs", test_name, pair_text(c[ch]), drift));
+        configure(ch, c[ch]);
+        budget += traffic_budget(c[ch], 2);
+        chroma_tail_lines[ch] = 0;
+        chroma_whole_lines[ch] = 0;
+        $display("%s: channel %0d, %s, drift %0.3f outputs, %0d output pixels a line", test_name,
+                 ch, pair_text(c[ch]), drift, output_pixels(c[ch], H_TAPS));
+      end
+      for (int ch = 0; ch < 4; ch++) begin
+        foreach (first[s])
+          first[s] = expected[ch][s].size();
+        traffic(ch, c[ch], 2, 3);
+        foreach (first[s])
+          for (int i = first[s]; i < expected[ch][s].size(); i++)
+            expected[ch][s][i].chroma_zero_tail = 1'b1;
+      end
+      wait_complete(4'hF, 4'hF, budget);
+      for (int ch = 0; ch < 4; ch++) begin
+        $display("%s: channel %0d, %s: %0d lines with a chroma tail of zeros, %0d whole",
+                 test_name, ch, two_stream(c[ch]) ? "two streams" : "one stream",
+                 chroma_tail_lines[ch], chroma_whole_lines[ch]);
+        if (chroma_tail_lines[ch] + chroma_whole_lines[ch] != 8 * (mode + 1))
+          fail($sformatf("%s: channel %0d gave %0d lines, not %0d", test_name, ch,
+                         chroma_tail_lines[ch] + chroma_whole_lines[ch], 8 * (mode + 1)));
+      end
+    end
+
+    for (int ch = 0; ch < 4; ch++)
+      c[ch] = random_peaking(drift_config(ch, 32, steps[ch % 2], inverses[ch % 2], 0, 1'(ch / 2)));
+    chroma_round(c, 1);
+  endtask
+
+  // Lines of leading and following frames of one input in two-stream mode. The leading stream's
+  // lines start lead lines ahead, and the two then alternate, so that two of the leading stream's
+  // output lines fall between lines 0, 1 and 2 of each following frame. With a lead of 3 lines or
+  // more the same holds the other way round for each later leading frame. The arrangement is
+  // checked on the lines as ordered, and every following frame must have it. Returns the number
+  // of frames of either stream that have it.
+  function automatic int stagger_lines(input_frame leading [$], input_frame following [$],
+                                       int lead, output input_frame frames [$],
+                                       output int lines [$]);
+    input_frame leading_frames [$];
+    int leading_lines [$];
+    input_frame following_frames [$];
+    int following_lines [$];
+    int a;
+    int b;
+    int zero;
+    int two;
+    int others;
+    int between;
+    int arranged;
+    frames.delete();
+    lines.delete();
+    foreach (leading[f])
+      for (int line = 0; line < leading[f].height; line++) begin
+        leading_frames.push_back(leading[f]);
+        leading_lines.push_back(line);
+      end
+    foreach (following[f])
+      for (int line = 0; line < following[f].height; line++) begin
+        following_frames.push_back(following[f]);
+        following_lines.push_back(line);
+      end
+    a = 0;
+    b = 0;
+    while (a < leading_frames.size() || b < following_frames.size()) begin
+      if (a < leading_frames.size() && (a < lead || b >= following_frames.size() || a - lead < b))
+      begin
+        frames.push_back(leading_frames[a]);
+        lines.push_back(leading_lines[a]);
+        a++;
+      end else begin
+        frames.push_back(following_frames[b]);
+        lines.push_back(following_lines[b]);
+        b++;
+      end
+    end
+
+    // other-stream output lines between lines 0 and 2 of each frame
+    arranged = 0;
+    foreach (frames[i]) begin
+      if (lines[i] != 0 || frames[i] == leading[0])
+        continue;
+      zero = i;
+      two = -1;
+      others = 0;
+      between = 0;
+      for (int j = zero + 1; j < frames.size() && two < 0; j++)
+        if (frames[j] == frames[zero] && lines[j] == 2) begin
+          two = j;
+        end else if (frames[j] != frames[zero]) begin
+          others++;
+          between += int'(lines[j] >= 2);
+        end
+      if (two > 0 && others == 2 && between == 2)
+        arranged++;
+      else if (frames[zero].stream == following[0].stream)
+        fail($sformatf("%s: stream %0d frame in%0d#%0d has %0d lines of the other stream between its lines 0 and 2, %0d of them output lines",
+                       test_name, frames[zero].stream, frames[zero].port, frames[zero].tag,
+                       others, between));
+    end
+    return arranged;
+  endfunction
+
+  // Each measured frame's input from its first accepted pixel to its last, with the other
+  // stream's lines inside that span: a pixel must be taken in every cycle of it, so the source
+  // is valid and the input ready throughout
+  function automatic void check_frame_spans(int port, string what);
+    string taken [longint];
+    longint first [];
+    longint last [];
+    longint now;
+    longint key;
+    longint span;
+    longint pixels;
+    longint own;
+    string idle;
+    string failure;
+    int failed;
+    input_frame frame;
+
+    first = new[measured_frames[port].size()];
+    last = new[measured_frames[port].size()];
+    foreach (measured_frames[port][i]) begin
+      frame = measured_frames[port][i];
+      first[i] = -1;
+      last[i] = -1;
+      for (int line = 0; line < frame.height; line++)
+        for (int column = 0; column < frame.width; column++) begin
+          key = accept_key(frame.tag, frame.stream, line, column);
+          if (!accept_cycle[port].exists(key)) begin
+            fail($sformatf("%s: input %0d stream %0d frame in%0d#%0d line %0d column %0d not recorded",
+                           what, port, frame.stream, port, frame.tag, line, column));
+            return;
+          end
+          now = accept_cycle[port][key];
+          taken[now] = $sformatf("stream %0d frame in%0d#%0d line %0d column %0d", frame.stream,
+                                 port, frame.tag, line, column);
+          if (first[i] < 0 || now < first[i])
+            first[i] = now;
+          if (now > last[i])
+            last[i] = now;
+        end
+    end
+
+    failed = 0;
+    failure = "";
+    foreach (measured_frames[port][i]) begin
+      frame = measured_frames[port][i];
+      own = frame.width * frame.height;
+      pixels = 0;
+      idle = "";
+      for (now = first[i]; now <= last[i]; now++)
+        if (taken.exists(now))
+          pixels++;
+        else if (idle == "")
+          idle = $sformatf(", first idle cycle after %s", taken[now - 1]);
+      span = last[i] - first[i] + 1;
+      $display("%s: input %0d stream %0d frame in%0d#%0d, %0d pixels and %0d of the other stream in %0d cycles%s",
+               what, port, frame.stream, port, frame.tag, own, pixels - own, span, idle);
+      if (span != pixels) begin
+        failed++;
+        if (failure == "")
+          failure = $sformatf("stream %0d frame in%0d#%0d, %0d pixels in %0d cycles%s",
+                              frame.stream, port, frame.tag, pixels, span, idle);
+      end
+    end
+    if (failed != 0)
+      fail($sformatf("%s: input %0d held inside %0d of %0d frames, the first %s", what, port,
+                     failed, measured_frames[port].size(), failure));
+  endfunction
+
+  // One round of staggered two-stream frames on every channel, all sources released together
+  task automatic hostile_round(config_t c [4], int lead [4], int leader [4], int frames);
+    input_frame leading [$];
+    input_frame following [$];
+    input_frame ordered [$];
+    int lines [$];
+    expected_frame unused;
+    int budget;
+    int arranged;
+    int port;
+    clear_rate_records();
+    budget = 0;
+    for (int ch = 0; ch < 4; ch++) begin
+      configure(ch, c[ch]);
+      budget += traffic_budget(c[ch], 2 * frames) + 900;
+    end
+    for (int k = 0; k < 4; k++)
+      source_hold[k] = 1'b1;
+    for (int ch = 0; ch < 4; ch++) begin
+      port = int'(c[ch].ctrl[5:4]);
+      leading.delete();
+      following.delete();
+      for (int f = 0; f < frames; f++) begin
+        leading.push_back(new_frame(port, leader[ch], in_width(c[ch]), in_height(c[ch]), 0));
+        following.push_back(new_frame(port, 1 - leader[ch], in_width(c[ch]), in_height(c[ch]), 0));
+        unused = expect_input(ch, c[ch], leading[f]);
+        unused = expect_input(ch, c[ch], following[f]);
+        measured_frames[port].push_back(leading[f]);
+        measured_frames[port].push_back(following[f]);
+      end
+      arranged = stagger_lines(leading, following, lead[ch], ordered, lines);
+      $display("%s: channel %0d, %s, stream %0d leading by %0d lines, %0d frames with two output lines of the other stream between their lines 0 and 2",
+               test_name, ch, pair_text(c[ch]), leader[ch], lead[ch], arranged);
+      foreach (ordered[i])
+        push_part(ordered[i], lines[i], 1, 1'b1);
+    end
+    record_accepts = 1'b1;
+    for (int k = 0; k < 4; k++)
+      source_hold[k] = 1'b0;
+    wait_complete(4'hF, 4'hF, budget);
+    record_accepts = 1'b0;
+    for (int ch = 0; ch < 4; ch++)
+      check_frame_spans(int'(c[ch].ctrl[5:4]), $sformatf("%s, channel %0d", test_name, ch));
+  endtask
+
+  // Border sums of new two-stream frames while the other stream's transposed output lines, which
+  // read the coefficient memory for nearly every pixel, fall between the new frame's lines 0, 1
+  // and 2. The output height leaves no line to the drain, which would pause the input.
+  task automatic test_border_sum_hostile();
+    config_t c [4];
+    int widths [4];
+    int inverses [4];
+    int leads [4];
+    int leaders [4];
+    int lead [4];
+    int leader [4];
+    int width;
+    int height;
+    int inverse;
+    int step;
+
+    for (int ch = 0; ch < 4; ch++)
+      load_table(ch, 3);
+    all_outputs_straight();
+
+    // named widths at 0x4000 and 0x5A2B, each stream following and each lead of 2 and 3 lines
+    widths = '{16, 17, 20, 25};
+    inverses = '{32'h4000, 32'h5A2B, 32'h5A2B, 32'h4000};
+    leads = '{2, 2, 3, 3};
+    leaders = '{1, 0, 1, 0};
+    foreach (inverses[round]) begin
+      for (int ch = 0; ch < 4; ch++) begin
+        c[ch] = random_peaking(border_config(ch, widths[ch], 6, inverses[round], 32'h10000,
+                                             lines_without_drain(6, 32'h10000), 1'b1));
+        lead[ch] = leads[round];
+        leader[ch] = leaders[round];
+      end
+      if (round == 0 && (h_step(c[0]) != 32'h40000 || out_width(c[0]) != 5))
+        fail($sformatf("%s: the named case is %s", test_name, pair_text(c[0])));
+      hostile_round(c, lead, leader, 3);
+    end
+
+    // seeded widths, heights, leads and inverses from 0x4000 to 0x6000
+    for (int round = 0; round < 2; round++) begin
+      for (int ch = 0; ch < 4; ch++) begin
+        width = random_range(16, 40);
+        height = random_range(5, 8);
+        inverse = random_range(32'h4000, 32'h6000);
+        step = reciprocal(inverse, random_below(3));
+        c[ch] = random_peaking(channel_config(width, height,
+                                              (((width - 1) * inverse) >>> 16) + 2,
+                                              lines_without_drain(height, 32'h10000), step,
+                                              inverse, 32'h10000, ch, 1'b1));
+        lead[ch] = random_range(2, height - 2);
+        leader[ch] = random_below(2);
+      end
+      hostile_round(c, lead, leader, 3);
+    end
+  endtask
+
   // The next test of a run starts from both resets, as after power-up
   task automatic restart();
     for (int k = 0; k < 4; k++) begin
@@ -2181,6 +2536,9 @@
         "chroma_inconsistent": test_chroma_inconsistent();
         "chroma_sweep_reciprocal": test_chroma_sweep_reciprocal();
         "chroma_sweep_arbitrary": test_chroma_sweep_arbitrary();
+        "chroma_drift_edge": test_chroma_drift_edge();
+        "chroma_drift_beyond": test_chroma_drift_beyond();
+        "border_sum_hostile": test_border_sum_hostile();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       for (int k = 0; k < 4; k++)

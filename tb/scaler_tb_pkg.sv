@@ -78,6 +78,7 @@ package scaler_tb_pkg;
     int input_height;
     pixel_t pixels [];
     bit may_cut;
+    bit chroma_zero_tail;
     expected_frame alternative;
     string label;
   endclass
@@ -188,7 +189,7 @@ package scaler_tb_pkg;
     return random_peaking(c);
   endfunction
 
-  // Frame content: 0 random, 1 smooth with edges, 2 extremes
+  // Frame content: 0 random, 1 smooth with edges, 2 extremes, 3 random with chroma never 0
   function automatic void make_frame(int width, int height, int kind, output pixel_t pixels []);
     int luma;
     int chroma;
@@ -203,6 +204,10 @@ package scaler_tb_pkg;
           0: begin
             luma = random_below(1024);
             chroma = random_below(1024);
+          end
+          3: begin
+            luma = random_below(1024);
+            chroma = random_range(1, 1023);
           end
           1: begin
             luma = base + slope * column + 7 * line + random_range(-6, 6);
