@@ -41,107 +41,138 @@ four short tests: ``direct_line_gap`` in the ``unity_rate`` run,
 ``chroma_inconsistent`` and ``chroma_sweep_reciprocal`` in the ``commit`` run,
 and ``chroma_sweep_arbitrary`` in the ``switch`` run.
 
-===================  =====  ==================================================================
-Test                 Seeds  What it checks
-===================  =====  ==================================================================
-``workload``         1      four channels up-scaling 1,280 to 1,920 pixels a line (the
-                            horizontal phase steps on every output pixel), a vertical
-                            low-pass at factor 1 with every tap non-zero, peaking on, sources
-                            and sinks that never stall; prints ``FIGURE mpixel_per_s`` over
-                            output lines 1 to 3 of the second frame (two line ends, 5,760
-                            cycles) and fails unless every output delivers a pixel in every
-                            cycle of that window; the window also sets the power figure
-``unity_rate``       1      the same measurement at factor 1 on 256-pixel lines over six
-                            lines (``FIGURE unity_mpixel_per_s``)
-``latency``          1      input port to output port at factor 1 on every channel, in one and
-                            in two streams, equal to 20 cycles for every pixel that no drain
-                            stalled (prints ``FIGURE latency_cycles_*``)
-``geometry``         1, 2   widths of every residue mod 4 with 0 to 2 idle cycles at line
-                            ends, lines of 1,366 and 2,048 and two streams of 1,024, vertical
-                            factors 1 to 1/4 with the source stopping after a frame, frames
-                            back to back, horizontal factors 2 to 1/4 with lines back to back
-``stalls``           1      random output backpressure and random input gaps
-``coef``             1      coefficient round trip on stopped channels, the staging registers,
-                            refusal with the error bit on a running channel
-``commit``           1      mid-frame writes, commits racing an ``sof``, rejection while
-                            pending, abort of a channel whose source stopped, two-stream
-                            commits at each stream's own boundary
-``switch``           1, 2   input switches with queued frames, a switch to a source in
-                            mid-frame, outputs moved between running channels, an output with
-                            no channel
-``resets``           1      each reset alone in mid-traffic, an access in the first cycle after
-                            each, both together at their minimum length, a reset in each cycle
-                            of a register write and read, an access held over a long core reset
-``errors``           1      on each channel a line one pixel longer and one shorter than the
-                            programmed width: only that channel's ``ERROR[8+N]`` is set, it
-                            survives writes of zero and of other bits and clears on a one, and
-                            the output still follows the model; then 11 unmapped addresses
-                            read (zero, acknowledged) and written during traffic, each setting
-                            ``ERROR[16]`` and changing no register or coefficient word
-``random``           1, 2   five rounds of random geometry, stream mode, routing, gaps and
-                            backpressure on all four channels
-``sof_*``            1      release 1.2's rule, each case on its own channel beside clean
-                            frames on the others, with ``ERROR`` cleared and read clear first,
-                            compared under mask ``0x0001_0FFF`` against the model's frame
-                            placement (``place_input``), and clean frames after the bit is
-                            cleared raising nothing: ``sof_short_frame`` a single-stream frame
-                            one line short, whose merged frame's pixels follow the model;
-                            ``sof_mid_line`` an ``sof`` inside a line; ``sof_short_stream`` a
-                            stream-1 frame one line short while stream 0 runs clean frames;
-                            ``sof_stream_start`` a stream-0 ``sof`` on a line's first pixel
-                            while stream 1 is inside a frame (a frame starts, nothing rises),
-                            in both stream orders; ``sof_stream_flag`` an ``sof`` inside a
-                            stream-1 line carrying stream 0's flag (the bit rises);
-                            ``sof_abort`` a source stopped in mid-line, the channel aborted,
-                            and the next pixel an ``sof`` (a frame starts, nothing rises)
-``border_limit``     1      on every channel (two streams on 1 and 3), a direct-form frame
-                            with ``H_STEP_INV`` left at its reset value of zero, then a
-                            transposed frame. With a zero
-                            inverse step only the limit of 63 entries ends the left border
-                            pass, and the transposed frame waits for its border sums
-``line_end``         1      transposed lines at factors 1/2, 3/4, 1/4 and 2/3 whose
-                            ``out_width`` reaches past the ``m_last + 2`` outputs that the
-                            input gives, so that every line ends on the last entry of the
-                            line-end flush, in both stream modes
-``drain_pause``      1      frames back to back on 96-pixel lines, 8 lines high, at vertical
-                            factors 1/2, 1/4 and 1 (one, no and two drain lines). From a
-                            frame's last pixel to line 1 of the next, less line 0, the input
-                            pauses at least the drain lines' pixels and at most 64 cycles
-                            more (measured: 114, 4 and 210 cycles)
-``direct_line_gap``  1      direct form on every channel with sources valid and sinks ready in
-                            every cycle, one frame per stream, in each stream mode: lines of
-                            200, 64 and 300 pixels at steps ``0xE000``, ``0xF000`` and
-                            ``0xC800`` and 96 at factor 1, then a seeded sweep of widths 16 to
-                            400 at steps ``0x4000`` to ``0x10000``, each with an output width
-                            of ``((in_width - 1) << 16) / h_step + 1`` so that no line is
-                            cropped; fails on any cycle with the sink ready and no pixel
-                            between a frame's first and last output pixel, counted per stream
-``border_sum_rate``  1      transposed lines of 16, 19, 20, 22, 25, 26 and 40 pixels at named
-                            reciprocal pairs (16 pixels at ``0x2D6D2``/``0x5A2B``, 5 lines to
-                            4 and to 5), then a seeded sweep of widths 16 to 40 with
-                            ``H_STEP_INV`` from ``0xFFFF`` down to ``0x4000`` and ``H_STEP``
-                            its reciprocal rounded down, to nearest or up, three frames each
-                            with 300 cycles of blanking; the cycles from a
-                            frame's first accepted input pixel to its last must equal its
-                            pixel count. In two-stream mode both streams' frames start
-                            together with their lines alternating, the pair is measured as
-                            one, and the output height leaves no line to the drain, since a
-                            drain would pause the input inside the other stream's frame
-``chroma_*``         1      transposed chroma, whose position comes from ``H_STEP`` while the
-                            line's output count comes from ``H_STEP_INV``, every pixel against
-                            the model: ``chroma_reciprocal`` steps ``0x100B6``, ``0x100C6``,
-                            ``0x100CD`` and ``0x100C2`` on lines of 2,048 pixels with the
-                            inverse rounded to nearest, which for these steps equals the one
-                            rounded up, and then rounded down; ``chroma_inconsistent`` the
-                            pairs ``0x10001``/``0x10000``, ``0x20000``/``0x9000``,
-                            ``0x30000``/``0x6000`` and ``0x18000``/``0xB000`` on 16 x 4 frames
-                            programmed to 17 x 4, in both stream modes;
-                            ``chroma_sweep_reciprocal`` a seeded sweep of steps ``0x10001`` to
-                            ``0x40000`` with the inverse rounded down, to nearest or up, on
-                            lines of up to 2,048 pixels (1,024 in two streams);
-                            ``chroma_sweep_arbitrary`` a seeded sweep of unrelated legal pairs
-                            on lines of 16 to 32 pixels
-===================  =====  ==================================================================
+=======================  =====  ==================================================================
+Test                     Seeds  What it checks
+=======================  =====  ==================================================================
+``workload``             1      four channels up-scaling 1,280 to 1,920 pixels a line (the
+                                horizontal phase steps on every output pixel), a vertical
+                                low-pass at factor 1 with every tap non-zero, peaking on, sources
+                                and sinks that never stall; prints ``FIGURE mpixel_per_s`` over
+                                output lines 1 to 3 of the second frame (two line ends, 5,760
+                                cycles) and fails unless every output delivers a pixel in every
+                                cycle of that window; the window also sets the power figure
+``unity_rate``           1      the same measurement at factor 1 on 256-pixel lines over six
+                                lines (``FIGURE unity_mpixel_per_s``)
+``latency``              1      input port to output port at factor 1 on every channel, in one and
+                                in two streams, equal to 20 cycles for every pixel that no drain
+                                stalled (prints ``FIGURE latency_cycles_*``)
+``geometry``             1, 2   widths of every residue mod 4 with 0 to 2 idle cycles at line
+                                ends, lines of 1,366 and 2,048 and two streams of 1,024, vertical
+                                factors 1 to 1/4 with the source stopping after a frame, frames
+                                back to back, horizontal factors 2 to 1/4 with lines back to back
+``stalls``               1      random output backpressure and random input gaps
+``coef``                 1      coefficient round trip on stopped channels, the staging registers,
+                                refusal with the error bit on a running channel
+``commit``               1      mid-frame writes, commits racing an ``sof``, rejection while
+                                pending, abort of a channel whose source stopped, two-stream
+                                commits at each stream's own boundary
+``switch``               1, 2   input switches with queued frames, a switch to a source in
+                                mid-frame, outputs moved between running channels, an output with
+                                no channel
+``resets``               1      each reset alone in mid-traffic, an access in the first cycle after
+                                each, both together at their minimum length, a reset in each cycle
+                                of a register write and read, an access held over a long core reset
+``errors``               1      on each channel a line one pixel longer and one shorter than the
+                                programmed width: only that channel's ``ERROR[8+N]`` is set, it
+                                survives writes of zero and of other bits and clears on a one, and
+                                the output still follows the model; then 11 unmapped addresses
+                                read (zero, acknowledged) and written during traffic, each setting
+                                ``ERROR[16]`` and changing no register or coefficient word
+``random``               1, 2   five rounds of random geometry, stream mode, routing, gaps and
+                                backpressure on all four channels
+``sof_*``                1      release 1.2's rule, each case on its own channel beside clean
+                                frames on the others, with ``ERROR`` cleared and read clear first,
+                                compared under mask ``0x0001_0FFF`` against the model's frame
+                                placement (``place_input``), and clean frames after the bit is
+                                cleared raising nothing: ``sof_short_frame`` a single-stream frame
+                                one line short, whose merged frame's pixels follow the model;
+                                ``sof_mid_line`` an ``sof`` inside a line; ``sof_short_stream`` a
+                                stream-1 frame one line short while stream 0 runs clean frames;
+                                ``sof_stream_start`` a stream-0 ``sof`` on a line's first pixel
+                                while stream 1 is inside a frame (a frame starts, nothing rises),
+                                in both stream orders; ``sof_stream_flag`` an ``sof`` inside a
+                                stream-1 line carrying stream 0's flag (the bit rises);
+                                ``sof_abort`` a source stopped in mid-line, the channel aborted,
+                                and the next pixel an ``sof`` (a frame starts, nothing rises)
+``border_limit``         1      on every channel (two streams on 1 and 3), a direct-form frame
+                                with ``H_STEP_INV`` left at its reset value of zero, then a
+                                transposed frame. With a zero
+                                inverse step only the limit of 63 entries ends the left border
+                                pass, and the transposed frame waits for its border sums
+``line_end``             1      transposed lines at factors 1/2, 3/4, 1/4 and 2/3 whose
+                                ``out_width`` reaches past the ``m_last + 2`` outputs that the
+                                input gives, so that every line ends on the last entry of the
+                                line-end flush, in both stream modes
+``drain_pause``          1      frames back to back on 96-pixel lines, 8 lines high, at vertical
+                                factors 1/2, 1/4 and 1 (one, no and two drain lines). From a
+                                frame's last pixel to line 1 of the next, less line 0, the input
+                                pauses at least the drain lines' pixels and at most 64 cycles
+                                more (measured: 114, 4 and 210 cycles)
+``direct_line_gap``      1      direct form on every channel with sources valid and sinks ready in
+                                every cycle, one frame per stream, in each stream mode: lines of
+                                200, 64 and 300 pixels at steps ``0xE000``, ``0xF000`` and
+                                ``0xC800`` and 96 at factor 1, then a seeded sweep of widths 16 to
+                                400 at steps ``0x4000`` to ``0x10000``, each with an output width
+                                of ``((in_width - 1) << 16) / h_step + 1`` so that no line is
+                                cropped; fails on any cycle with the sink ready and no pixel
+                                between a frame's first and last output pixel, counted per stream
+``border_sum_rate``      1      transposed lines of 16, 19, 20, 22, 25, 26 and 40 pixels at named
+                                reciprocal pairs (16 pixels at ``0x2D6D2``/``0x5A2B``, 5 lines to
+                                4 and to 5), then a seeded sweep of widths 16 to 40 with
+                                ``H_STEP_INV`` from ``0xFFFF`` down to ``0x4000`` and ``H_STEP``
+                                its reciprocal rounded down, to nearest or up, three frames each
+                                with 300 cycles of blanking; the cycles from a
+                                frame's first accepted input pixel to its last must equal its
+                                pixel count. In two-stream mode both streams' frames start
+                                together with their lines alternating, the pair is measured as
+                                one, and the output height leaves no line to the drain, since a
+                                drain would pause the input inside the other stream's frame
+``chroma_*``             1      transposed chroma, whose position comes from ``H_STEP`` while the
+                                line's output count comes from ``H_STEP_INV``, every pixel against
+                                the model: ``chroma_reciprocal`` steps ``0x100B6``, ``0x100C6``,
+                                ``0x100CD`` and ``0x100C2`` on lines of 2,048 pixels with the
+                                inverse rounded to nearest, which for these steps equals the one
+                                rounded up, and then rounded down; ``chroma_inconsistent`` the
+                                pairs ``0x10001``/``0x10000``, ``0x20000``/``0x9000``,
+                                ``0x30000``/``0x6000`` and ``0x18000``/``0xB000`` on 16 x 4 frames
+                                programmed to 17 x 4, in both stream modes;
+                                ``chroma_sweep_reciprocal`` a seeded sweep of steps ``0x10001`` to
+                                ``0x40000`` with the inverse rounded down, to nearest or up, on
+                                lines of up to 2,048 pixels (1,024 in two streams);
+                                ``chroma_sweep_arbitrary`` a seeded sweep of unrelated legal pairs
+                                on lines of 16 to 32 pixels
+``chroma_drift_edge``    1      transposed chroma at a drift just inside 24 outputs either way,
+                                every pixel against the model. The drift of a line is
+                                ``(in_width - 1) * (H_STEP_INV - 2^32 / H_STEP) / 2^16``
+                                outputs. Pairs ``0x40000``/``0x10000`` and ``0x10001``/``0x4000``
+                                on 32-pixel lines (+23.25 and -23.25) in both stream modes, then
+                                2,048 pixels at ``0x40000``/``0x4300`` and ``0x20000``/``0x7D00``
+                                (+23.99 and -23.99), 1,024 in two streams at ``0x18000``/
+                                ``0xB0A4`` and ``0x2AAAB``/``0x5A06``, and 64, 300, 500 and 1,000
+                                pixels at four more pairs (23.5 to 23.7 either way), each with
+                                ``OUT_SIZE`` at the line's output count or above it; fails unless
+                                every drift lies between 23 and 24 either way
+``chroma_drift_beyond``  1      drifts of 47 and 149 outputs either way (``0x40000``/``0x10000``
+                                and ``0x10001``/``0x4000`` on lines of 64 and 200 pixels) in both
+                                stream modes, on frames whose chroma is never 0: in every line,
+                                chroma follows the model before some pixel ``p`` and is 0 from
+                                ``p`` on, while luma, flags and the pixel count follow the model.
+                                Prints ``p`` for every line (10 of 65 and 10 of 201 at +47 and
+                                +149, 33 of 51 at -149, all 17 pixels at -47), then runs the
+                                32-pixel pairs of ``chroma_drift_edge`` strictly
+``border_sum_hostile``   1      two-stream frames of 16, 17, 20 and 25 pixels at ``H_STEP_INV``
+                                ``0x4000`` and ``0x5A2B``, then two seeded rounds of 16 to 40
+                                pixels at ``0x4000`` to ``0x6000``, three frames per stream back
+                                to back. One stream leads by 2 lines or more, so that two of its
+                                transposed output lines fall between lines 0, 1 and 2 of every
+                                frame of the other, and the output height leaves no line to the
+                                drain. In every cycle from a frame's first accepted input pixel
+                                to its last a pixel of either stream must be taken, and every
+                                output follows the model. Fails on lines of 16 to 19 pixels,
+                                where the input holds for 20 cycles less the width (4 cycles at
+                                16 pixels) after column 5 of line 0 of each frame that follows a
+                                frame of its own stream, and nowhere else
+=======================  =====  ==================================================================
 
 The seed-2 runs of ``geometry``, ``switch`` and ``random`` share one run. Each
 new test was seen to fail on a scratch copy of the bench with a planted fault:
