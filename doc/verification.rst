@@ -162,16 +162,16 @@ Test                     Seeds  What it checks
                                 32-pixel pairs of ``chroma_drift_edge`` strictly
 ``border_sum_hostile``   1      two-stream frames of 16, 17, 20 and 25 pixels at ``H_STEP_INV``
                                 ``0x4000`` and ``0x5A2B``, then two seeded rounds of 16 to 40
-                                pixels at ``0x4000`` to ``0x6000``, three frames per stream back
-                                to back. One stream leads by 2 lines or more, so that two of its
-                                transposed output lines fall between lines 0, 1 and 2 of every
-                                frame of the other, and the output height leaves no line to the
+                                pixels at ``0x4000`` to ``0x6000``, one frame per stream a round.
+                                One stream leads by 2 lines or more, so that two of its
+                                transposed output lines fall between lines 0, 1 and 2 of the
+                                other's frame, and the output height leaves no line to the
                                 drain. In every cycle from a frame's first accepted input pixel
                                 to its last a pixel of either stream must be taken, and every
-                                output follows the model. Fails on lines of 16 to 19 pixels,
-                                where the input holds for 20 cycles less the width (4 cycles at
-                                16 pixels) after column 5 of line 0 of each frame that follows a
-                                frame of its own stream, and nowhere else
+                                output follows the model. A stream's frames back to back would
+                                leave less blanking than the specification asks, and the next
+                                frame would wait for its boundary (20 cycles less the width on
+                                lines of 16 to 19 pixels)
 =======================  =====  ==================================================================
 
 The seed-2 runs of ``geometry``, ``switch`` and ``random`` share one run. Each

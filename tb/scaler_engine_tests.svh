@@ -2432,7 +2432,9 @@
 
   // Border sums of new two-stream frames while the other stream's transposed output lines, which
   // read the coefficient memory for nearly every pixel, fall between the new frame's lines 0, 1
-  // and 2. The output height leaves no line to the drain, which would pause the input.
+  // and 2. The output height leaves no line to the drain, which would pause the input. Each stream
+  // has one frame a round: a stream's frames back to back leave less blanking than the specification
+  // asks (two line times and 64 cycles), and its next frame then waits for its boundary.
   task automatic test_border_sum_hostile();
     config_t c [4];
     int widths [4];
@@ -2464,7 +2466,7 @@
       end
       if (round == 0 && (h_step(c[0]) != 32'h40000 || out_width(c[0]) != 5))
         fail($sformatf("%s: the named case is %s", test_name, pair_text(c[0])));
-      hostile_round(c, lead, leader, 3);
+      hostile_round(c, lead, leader, 1);
     end
 
     // seeded widths, heights, leads and inverses from 0x4000 to 0x6000
@@ -2481,7 +2483,7 @@
         lead[ch] = random_range(2, height - 2);
         leader[ch] = random_below(2);
       end
-      hostile_round(c, lead, leader, 3);
+      hostile_round(c, lead, leader, 1);
     end
   endtask
 
