@@ -364,3 +364,60 @@ floorplan as the concrete cases.
        figures, its open item included, are the base's and carry over.
      - ``spares_engine_2x2`` in the derivative's own checks; the release
        notes' open items of release 1.4.
+
+Faults found on release 1.4
+===========================
+
+These four were found on the released design, not in a review. Release 1.5
+mends each in the RTL and lays every level out again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - F1
+     - Transposed form at ``H_STEP`` 0x100B6 with ``H_STEP_INV`` 0xFF4B (the
+       inverse rounded to nearest) on 2,048-pixel lines: pixel 1,441 of line
+       0 gets chroma 0, since its chroma columns pass outside the luma
+       accumulator bank's window. Inconsistent pairs lose chroma anywhere.
+     - high
+     - Chroma meets its luma in a pairing queue that covers a drift of 24
+       outputs between the two steps over a line; the specification states
+       the drift limit and the rule beyond it.
+     - ``chroma_reciprocal``, ``chroma_inconsistent``,
+       ``chroma_sweep_reciprocal``, ``chroma_sweep_arbitrary``,
+       ``chroma_drift_edge``, ``chroma_drift_beyond``.
+   * - F2
+     - Direct form at 200 to 228 pixels (``H_STEP`` 0xE000): one idle output
+       cycle after every output line, since the next line's first pixel is
+       taken only after the current line's last pixel has entered the window.
+     - medium
+     - A queue of two entries (three at 6 taps) takes a line's pixels ahead
+       of the window.
+     - ``direct_line_gap``.
+   * - F3
+     - Transposed form on 16-pixel lines at ``H_STEP_INV`` 0x5A2B: the input
+       is held 24 cycles in every frame while the border-sum pass, one entry
+       at a time with a 13-cycle multiply, finishes.
+     - medium
+     - The pass reads one border pixel a cycle and finds the right border's
+       start during the left walk.
+     - ``border_sum_rate``, ``border_sum_hostile``.
+   * - F4
+     - A core reset a few hundred picoseconds before the ``clk_reg`` edge
+       that loads ``reg_ack`` clears the acknowledge synchronizer, whose
+       output is the D input of ``reg_ack`` and the load enable of the 32
+       ``reg_rdata`` flops, so the read word can mix two reads.
+     - high
+     - No ``clk_reg`` register is cleared by the core reset; the acknowledge
+       crosses its synchronizer alone, and ``reg_ack`` may rise in the first
+       two ``clk_reg`` cycles of a core reset for an acknowledge raised
+       before it.
+     - The own check ``reset_crossing`` on the top's synthesized netlist,
+       which fails on release 1.4's; ``resets`` holds ``reg_ack`` to the
+       first two edges of a core reset.
