@@ -18,7 +18,7 @@ CI_CORES := $(shell nproc)
 CI_BENCH_THREADS ?= 8
 CI_MUTANT_THREADS ?= $(shell share=$$(( ($(CI_CORES) - $(THREADS)) / 2 )); echo $$(( share > 0 ? share : 1 )))
 CI_BACKGROUND := function-channel function-engine $(if $(filter 1,$(CI_MUTANTS)),mutants-channel mutants-engine)
-CI_STEPS := place-channel equiv-channel early-channel floorplan-channel synth-engine early-engine withdrawn
+CI_STEPS := place-channel equiv-channel early-channel floorplan-channel synth-engine early-engine reset-crossing withdrawn
 
 .PHONY: ci equiv-channel $(addprefix ci-,$(CI_BACKGROUND) $(CI_STEPS))
 
@@ -96,6 +96,10 @@ ci-floorplan-channel: $(CHANNEL)/3_place.odb
 	DEF=$(CHANNEL)/3_place.def BLOCK=scaler_channel SETTINGS=flow/scaler_channel/settings.tcl \
 	LEF="$(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(PLATFORM)/lef/$(macro).lef)" \
 	$(OPENROAD) -threads $(THREADS) -no_splash -no_init -exit scripts/check_floorplan.tcl
+
+# The top's clk_reg registers against what the core reset clears, on its synthesized netlist
+ci-reset-crossing: $(ENGINE)/synth/synth.v
+	$(MAKE) --no-print-directory check-reset-crossing CHECKS_OUT=$(CI_DIR)/checks
 
 # No netlist of this run holds the withdrawn macro
 ci-withdrawn: $(CHANNEL)/synth/synth.v $(CHANNEL)/3_place.odb $(ENGINE)/synth/synth.v
