@@ -88,10 +88,14 @@ lassign [plan_column 0.0] placements keepouts depth
 set blocked [union_area $keepouts]
 set macro_area [expr {4 * $macro_width * $bank_height + $macro_width * $coefficient_height}]
 
-# Core height from the cells: placeable area (core less keep-outs) at the target utilization
+# Core height frozen with the outline. The height that the cells need at the target utilization is reported
+# beside it, and the starting utilization follows from the cells.
 set cells [cell_area $scan_twins]
 set needed [expr {$cells / $utilization + $blocked}]
-set core_height [snap_up [expr {$needed / $core_width}] $row_height]
+set sized_height [snap_up [expr {$needed / $core_width}] $row_height]
+set core_height $frozen_core_height
+puts [format "floorplan: core height %.2f um frozen, %.2f um at %.0f%% utilization" $core_height $sized_height \
+  [expr {100.0 * $utilization}]]
 set core_y0 [snap_up $die_margin $row_height]
 
 # The wires between the south region and the east column turn at the coefficient macro's southeast corner. A

@@ -8,6 +8,8 @@ set block_libs {}
 # Floorplan
 set site CoreSite
 set utilization 0.52
+# The outline froze at RTL freeze, sized at the utilization above (1,029.6 x 1,515.78 um); the core keeps it
+set frozen_core_height 1508.22
 set macro_halo 40.0
 set east_column_width 200.0
 set die_margin 2.0
