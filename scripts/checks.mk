@@ -103,7 +103,8 @@ own-checks:
 
 # Both levels from the checkout to GDS, the sign-off command on each level whole, then the own checks. The
 # partition is signed off first, since the top's levels check needs its run. Each run writes its figures to
-# runs/signoff.csv. The 120 MHz grade and the 2x2 derivative follow.
+# runs/signoff.csv. The 120 MHz grade runs beside the base from the start, since it needs only the base's
+# floorplans, and prints its log at the end; the 2x2 derivative follows the base, whose partition it takes.
 SIGNOFF_FLAGS ?= --record
 # Cores of the sign-off runs; the layout keeps THREADS, at which its runs repeat exactly
 SIGNOFF_THREADS ?= $(THREADS)
@@ -118,13 +119,18 @@ signoff:
 	$(MAKE) channel
 	$(MAKE) engine
 	@failed=""; open=""; \
+	( $(MAKE) --no-print-directory signoff-g120 > $(BUILD)/signoff-g120.log 2>&1; echo $$? > $(BUILD)/signoff-g120.status ) & \
 	for level in scaler_channel scaler_engine; do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$level || failed="$$failed $$level"; \
 	done; \
 	$(call verdicts,own-checks); \
-	$(call verdicts,signoff-g120); \
 	$(call verdicts,signoff-2x2); \
 	$(call verdicts,review-checks-2x2); \
+	wait; \
+	cat $(BUILD)/signoff-g120.log; \
+	read status < $(BUILD)/signoff-g120.status || status=1; \
+	[ "$$status" -eq 0 ] || failed="$$failed signoff-g120"; \
+	grep -q ': OPEN' <<< "$$(tail -1 $(BUILD)/signoff-g120.log)" && open="$$open signoff-g120"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
 	if [ -n "$$open" ]; then echo "signoff: OPEN in signoff/pending:$$open; SIGNOFF PASS at both levels of both grades and at the 2x2 derivative's top"; exit 0; fi; \
 	echo "signoff: PASS at both levels of both grades, at the 2x2 derivative's top and in the own checks"
