@@ -37,8 +37,9 @@ endif
 signoff-2x2:
 	$(MAKE) --no-print-directory engine-2x2
 	@failed=""; open=""; \
-	signoff run $(TWO_BY_TWO_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/scaler_engine_2x2 \
-	  || failed="$$failed scaler_engine_2x2"; \
+	signoff run $(TWO_BY_TWO_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/scaler_engine_2x2 2>&1 \
+	  | tee $(BUILD)/scaler_engine_2x2.log || failed="$$failed scaler_engine_2x2"; \
+	grep -q '^SIGNOFF OPEN' <<< "$$(tail -1 $(BUILD)/scaler_engine_2x2.log)" && open="$$open scaler_engine_2x2"; \
 	$(call verdicts,own-checks-2x2); \
 	if [ -n "$$failed" ]; then echo "signoff-2x2: FAIL:$$failed"; exit 1; fi; \
 	if [ -n "$$open" ]; then echo "signoff-2x2: OPEN in signoff/pending:$$open"; exit 0; fi; \

@@ -56,7 +56,9 @@ signoff-g120:
 	$(MAKE) --no-print-directory g120 g120-designs
 	@failed=""; open=""; \
 	for level in scaler_channel_g120 scaler_engine_g120; do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$level || failed="$$failed $$level"; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$level 2>&1 \
+	    | tee $(BUILD)/$$level.log || failed="$$failed $$level"; \
+	  grep -q '^SIGNOFF OPEN' <<< "$$(tail -1 $(BUILD)/$$level.log)" && open="$$open $$level"; \
 	done; \
 	$(call verdicts,own-checks-g120); \
 	if [ -n "$$failed" ]; then echo "signoff-g120: FAIL:$$failed"; exit 1; fi; \

@@ -121,7 +121,9 @@ signoff:
 	@failed=""; open=""; \
 	( $(MAKE) --no-print-directory signoff-g120 > $(BUILD)/signoff-g120.log 2>&1; echo $$? > $(BUILD)/signoff-g120.status ) & \
 	for level in scaler_channel scaler_engine; do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$level || failed="$$failed $$level"; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$level 2>&1 \
+	    | tee $(BUILD)/$$level.log || failed="$$failed $$level"; \
+	  grep -q '^SIGNOFF OPEN' <<< "$$(tail -1 $(BUILD)/$$level.log)" && open="$$open $$level"; \
 	done; \
 	$(call verdicts,own-checks); \
 	$(call verdicts,signoff-2x2); \
@@ -132,7 +134,7 @@ signoff:
 	[ "$$status" -eq 0 ] || failed="$$failed signoff-g120"; \
 	grep -q ': OPEN' <<< "$$(tail -1 $(BUILD)/signoff-g120.log)" && open="$$open signoff-g120"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
-	if [ -n "$$open" ]; then echo "signoff: OPEN in signoff/pending:$$open; SIGNOFF PASS at both levels of both grades and at the 2x2 derivative's top"; exit 0; fi; \
+	if [ -n "$$open" ]; then echo "signoff: OPEN in signoff/pending:$$open"; exit 0; fi; \
 	echo "signoff: PASS at both levels of both grades, at the 2x2 derivative's top and in the own checks"
 
 # The top's GDS under the kit's extra DRC rules, which take about 35 minutes on one core: run apart from make signoff.
