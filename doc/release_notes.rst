@@ -11,22 +11,86 @@ at 8 threads and the flow at 4
 at the default of 4 threads for both a run takes longer. The run records in
 ``runs/`` hold the logs and tables that these notes quote.
 
-Since release 1.4
-=================
+Release 1.5
+===========
 
-The commits on main after release 1.4 change no layout, constraint, sign-off
-configuration or stage input, so ``make signoff`` gives r16's verdicts and
-figures. They add:
+Release 1.5 is commit ``764f36a``. It mends four faults of the released RTL
+and lays out every level of every product again from synthesis, on sources
+that now hold release 1.2's change. There is no metal-only change any more:
+the base partition is the released partition, and release 1.2's change, its
+ECO run and checks stay in the tree outside the build (``flow/release_1_2.mk``,
+run at commit ``c3dd1da``).
 
-* the release 1.4 documents and records (``5df27a6``, ``499b722``);
-* the derivative's clock input (``make clock-input-2x2``, record r17): every
-  chip driver from ``sg13g2_buf_8`` down to ``sg13g2_buf_1`` keeps the
-  derivative within its clock limits (integration notes, section Clock input
-  under The 2x2 derivative);
-* CI's function checks split into a bench-and-coverage run and a mutant run
-  a level, with threads from the machine's core count: 725 s against 1,942 s
-  on the same machine the same morning (record r17);
-* a short README, with these notes holding what it held of each release.
+One ``make signoff`` from a clean checkout (run r18) gave:
+
+.. code-block:: text
+
+    SIGNOFF PASS scaler_channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN scaler_engine (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, faults, record
+    own-checks: FAIL: check-clock-tree check-spares
+    SIGNOFF PASS scaler_channel_g120: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN scaler_engine_g120 (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, faults, record
+    own-checks_g120: PASS
+TWO_BY_TWO_LINES
+
+The release is not signed off. Every partition passes the sign-off command,
+every top passes it but for its mutant draw, and the open items below stand in
+``signoff/pending``. Record r18 gives the run, the failing checks' reports and
+the faults' tests before and after.
+
+Changes
+-------
+
+* Transposed chroma: chroma meets its luma in a pairing queue, so every
+  output's chroma follows its definition while ``H_STEP`` and ``H_STEP_INV``
+  drift by at most 24 outputs over a line. That covers every inverse rounded
+  down, to nearest or up at every width, and every pair within the limits on
+  lines of up to 32 pixels; past it, the line's later outputs carry chroma 0
+  (specification, Transposed form). Release 1.4 lost the chroma of a few
+  pixels a line with the inverse rounded to nearest, and most of it with
+  inconsistent pairs.
+* Direct form at factors between 1 and about 4/3: a queue ahead of the window
+  takes a line's pixels early, so lines run back to back without the idle
+  output cycle that release 1.4 left after every output line.
+* Border sums: the pass reads one border pixel a cycle, so transposed lines of
+  16 to 25 pixels no longer wait for it.
+* Register port: no ``clk_reg`` register is cleared by the core reset, so a
+  core reset at the edge that loads ``reg_ack`` can no longer mix two reads in
+  ``reg_rdata``. ``reg_ack`` can rise in the first two ``clk_reg`` cycles of a
+  core reset for an access that the core acknowledged before it (interface
+  specification, Register port). The own check ``reset_crossing`` holds the
+  top's netlist to this, in CI and in ``make signoff``.
+* Nine new bench tests, each of which fails on the release 1.4 RTL
+  (verification plan).
+* The partition keeps the outline frozen at RTL freeze, 1,029.6 x 1,515.78 um.
+  The mended RTL's cells fill 54.0% of its placeable area at the start,
+  against the 52% of the specification's targets, which would have needed a
+  partition 26.46 um taller than the locked die area allows.
+* The grade is laid out and signed off beside the base in ``make signoff``.
+* Documents: the partition's ports, the register access times, the latency at
+  six taps, the rate of cropped lines and the other gaps that release 1.4's
+  documents left are in the specification and the interface specification.
+
+Open items
+----------
+
+* ``clock_tree``: the base's core-clock skew from the corner pin is 0.765 ns at
+  slow over 16,306 registers, against 0.7 ns. The partition's register clocks
+  spread 0.158 ns after its tree and 0.416 ns after routing, where a layout of
+  the sources before the repairs gave 0.114 and 0.135 ns. The grade passes
+  (0.403 ns).
+* ``spares_engine``: the base top's spare reach is 1,138.7 um, set by one
+  scan-chain buffer that repair placed at the north edge. The grade's top
+  passes (195.1 um).
+* ``mutants`` at each top: 25 of 30 drawn mutants caught (83.3%), against 85%.
+  Two survivors change no output, one changes only a border pass longer than
+  any inverse step within the limits gives, and two survived release 1.4's
+  draw as well (verification plan, Mutants).
+* Starting utilization 54.0% in the frozen outline, against 52%.
+* Transposed chroma beyond a drift of 24 outputs, which needs storage for a
+  line of outputs (specification, Transposed form).
+* At 5 and 6 taps, which no product builds, a two-stream line of 16 to 18
+  pixels can wait up to 14 cycles for the border sums.
 
 Release 1.4
 ===========
