@@ -21,17 +21,23 @@ the base partition is the released partition, and release 1.2's change, its
 ECO run and checks stay in the tree outside the build (``flow/release_1_2.mk``,
 run at commit ``c3dd1da``).
 
-One ``make signoff`` from a clean checkout (run r18) gave:
+One ``make signoff`` from a clean checkout (run r18, 7,444 s, the grade beside
+the base) gave the lines below. The two own checks that failed are in
+``signoff/pending`` now, beside the tops' mutant draws, which were listed
+there before the tops' runs began.
 
 .. code-block:: text
 
     SIGNOFF PASS scaler_channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF OPEN scaler_engine (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, faults, record
     own-checks: FAIL: check-clock-tree check-spares
+    SIGNOFF OPEN scaler_engine_2x2 (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, faults, record
+    own-checks_2x2: PASS
+    review-checks-2x2: PASS
     SIGNOFF PASS scaler_channel_g120: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF OPEN scaler_engine_g120 (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, faults, record
     own-checks_g120: PASS
-TWO_BY_TWO_LINES
+    signoff: FAIL: own-checks
 
 The release is not signed off. Every partition passes the sign-off command,
 every top passes it but for its mutant draw, and the open items below stand in

@@ -45,6 +45,11 @@ r16   scaler_channel_g120    sign-off    +0.238  0      +0.076  0         0     
 r16   scaler_engine_g120     sign-off    +0.463  0      +0.106  0         0      271,500       ``r16_release_1_4.rst``
 r16   scaler_engine_2x2      sign-off    +1.581  0      +0.088  0         0      217,374       ``r16_release_1_4.rst``
 r17   scaler_engine_2x2      analysis    n/a     n/a    n/a     n/a       n/a    n/a           ``r17_clock_input_ci.rst``
+r18   scaler_channel         sign-off    +0.504  0      +0.079  0         0      460,005       ``r18_release_1_5.rst``
+r18   scaler_engine          sign-off    +0.153  0      +0.135  0         0      230,354       ``r18_release_1_5.rst``
+r18   scaler_channel_g120    sign-off    +0.259  0      +0.055  0         0      451,307       ``r18_release_1_5.rst``
+r18   scaler_engine_g120     sign-off    +0.622  0      +0.120  0         0      263,879       ``r18_release_1_5.rst``
+r18   scaler_engine_2x2      sign-off    +1.421  0      +0.078  0         0      215,636       ``r18_release_1_5.rst``
 ====  =====================  ==========  ======  =====  ======  ========  =====  ============  ==============================
 
 r01 is the first channel at four taps, placed before the clock tree. r02
@@ -74,3 +79,6 @@ r16 is release 1.4: the base and the grade rebuilt with r14's figures, and the
 derivative's top of r15's last run signed off. r17 reads the derivative's
 clock input on r16's routed top, and times CI before and after its function
 checks were split; nothing was built.
+r18 is release 1.5: the mended RTL laid out again at every level of every
+product, signed off but for the tops' mutant draws and two of the base's own
+checks, which stand in ``signoff/pending``.
