@@ -588,7 +588,10 @@ engine comes to 82,980 cells (4 x 18,857 + 7,552) against the requirements'
 RTL freeze
 ==========
 
-The RTL is frozen at the change that keeps the output port's flags known
-after reset (commit ``a279545``). Line coverage by the testbench is 98.7% and
-branch coverage 97.9% (partition sign-off run). A later change to the RTL
-names the sign-off report, review finding or failing test that calls for it.
+The RTL froze, with the partition's outline, at the change that keeps the
+output port's flags known after reset (commit ``a279545``). Release 1.5
+changed it for the four faults F1 to F4 of the design review document, each
+shown by a failing test or own check, and kept the outline. Line coverage by
+the testbench is 98.8% and branch coverage 98.1% (partition sign-off run,
+r18). A later change to the RTL names the sign-off report, review finding or
+failing test that calls for it.
