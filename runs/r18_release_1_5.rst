@@ -93,11 +93,11 @@ Hand-off
 
 ``make handoff`` built the base's views in 483 s: the engine's model read the
 six port figures of the routed top within 0.34% (``vin2_ready`` and
-``vout2_data[12]``), and the 24 stand-alone constraint files gave the
-project's port slacks to 0.000 ps. ``make handoff-g120`` took 526 s, with the
-model within 0.42% and the same 24 comparisons at 0.000 ps.
+``vout2_data[12]``), and the 12 stand-alone constraint files, six a level,
+gave the project's port slacks to 0.000 ps. ``make handoff-g120`` took 526 s, with the
+model within 0.42% and its 12 constraint files at 0.000 ps.
 ``make handoff-2x2`` took 165 s, with the model within 0.74% (``vin2_ready``,
-3.562 against 3.536 ns) and 18 comparisons at 0.000 ps. ``make
+3.562 against 3.536 ns) and its 12 constraint files at 0.000 ps. ``make
 clock-input-2x2`` measured the derivative's clock input on its routed top:
 every chip driver from ``sg13g2_buf_8`` to ``sg13g2_buf_1`` keeps it within
 its limits, with insertion 2.872 to 3.505 ns and skew 0.472 ns at slow.
