@@ -10,25 +10,15 @@ into it, and tests it through 19 scan chains. It is handed over at two levels,
 the partition and the top ``scaler_engine`` that holds it, and ``make handoff``
 builds both from the checkout and collects the views in ``build/handoff/``.
 
-Unless a figure says otherwise, it comes from the layouts of release 1.1 in
-run r09, in which the sign-off command's whole runs of both levels from a clean
-checkout signed off (see the runs table), or from the project's own checks on
-those layouts.
-
-Release 1.2 changed the partition in metal alone (Via1 to Metal4), on four
-spare cells, so that a source frame with too few lines raises the line error.
-For integration this means:
-
-* The partition's GDS, netlist and SPEF are new, and its Liberty views were
-  built again from the changed layout. Its abstract is byte-identical to
-  release 1.1's, so its pins, obstructions and outline stand.
-* The top's own database is release 1.1's (the same ``final.def``, netlist and
-  SPEF). Its GDS was merged again with the changed partition, and differs from
-  release 1.1's only inside the four partition outlines, on those six layers.
-* The top's abstract is byte-identical to release 1.1's, and its timing views
-  were built again on the new partition views. The whole runs of release 1.2
-  (run r12) read the same port slacks and worst paths as r09, so the figures
-  below stand for release 1.2 as well.
+Unless a figure says otherwise, it comes from the layouts of release 1.5 in
+run r18, the sign-off command's whole runs of both levels from a clean
+checkout (see the runs table), or from the project's own checks on those
+layouts. In that run the partition signed off. The top passed every check of
+the sign-off command but the mutant check (83.3% of its draw caught, under
+85%), which stands open in ``signoff/pending``, so the top is not signed off.
+Two own checks failed on the top: the core clock's skew at the slow corner
+(see Clocks) and the reach of its spare cells (see Spare cells and metal-only
+changes).
 
 Views
 =====
@@ -88,7 +78,7 @@ variation, while the clock-to-output arcs do not, so the chip's own
 Note that the block's constraints count their port budgets from the mean clock
 arrival at the registers instead (``at_mean_arrival``, defined in the sign-off
 command's ``sdc.tcl``, which the constraints source). At the pin a budget
-therefore stands later by that arrival, 2.67 ns for ``clk_core`` and 0.49 ns
+therefore stands later by that arrival, 3.10 ns for ``clk_core`` and 0.66 ns
 for ``clk_reg`` at the slow corner.
 
 ``make handoff-compare`` times the engine's slow model against the routed top
@@ -100,7 +90,7 @@ target fails where the two figures differ by more than 2%.
 
 .. compare table begin
 
-.. list-table:: Engine's slow model against the routed top (run r09)
+.. list-table:: Engine's slow model against the routed top (run r18)
    :header-rows: 1
    :widths: 18 10 18 14 14 12 14
 
@@ -113,50 +103,49 @@ target fails where the two figures differ by more than 2%.
      - difference
    * - video in
      - input
-     - ``vin0_valid``
-     - 9.637
-     - 9.650
-     - +0.014
-     - 0.14%
+     - ``vin1_valid``
+     - 9.299
+     - 9.309
+     - +0.010
+     - 0.11%
    * - video in
      - output
-     - ``vin1_ready``
-     - 3.958
-     - 3.978
-     - +0.021
-     - 0.52%
+     - ``vin2_ready``
+     - 4.537
+     - 4.552
+     - +0.016
+     - 0.34%
    * - video out
      - input
      - ``vout2_ready``
-     - 9.759
-     - 9.775
-     - +0.016
-     - 0.16%
+     - 10.122
+     - 10.134
+     - +0.012
+     - 0.12%
    * - video out
      - output
-     - ``vout0_data[12]``
-     - 4.056
-     - 4.077
-     - +0.021
-     - 0.51%
+     - ``vout2_data[12]``
+     - 4.531
+     - 4.546
+     - +0.016
+     - 0.34%
    * - register port
      - input
-     - ``reg_wdata[22]``
-     - 17.897
-     - 17.906
-     - +0.009
-     - 0.05%
+     - ``reg_wdata[11]``
+     - 17.687
+     - 17.692
+     - +0.005
+     - 0.03%
    * - register port
      - output
      - ``reg_rdata[2]``
-     - 3.358
-     - 3.366
-     - +0.009
-     - 0.26%
+     - 3.643
+     - 3.651
+     - +0.007
+     - 0.20%
 
-In run r09 the model stays within 0.52% of the routed top on every figure, so
-the target passes (``make handoff``; 0.36% on the release 1.0 layouts of run
-r06).
+In run r18 the model stays within 0.34% of the routed top on every figure, so
+the target passes (``make handoff``).
 
 .. compare table end
 
@@ -195,7 +184,7 @@ sign-off runs it. Both modes pick the same registers. The table names each
 register as the RTL does, and the files give its clock pin in the routed
 netlist.
 
-.. list-table:: Reference registers, run r09
+.. list-table:: Reference registers, run r18
    :header-rows: 1
    :widths: 16 10 25 25 24
 
@@ -206,19 +195,19 @@ netlist.
      - typical
    * - partition
      - ``clk_core``
-     - ``u_coef_store.coef_rdata[1]``
-     - ``u_line_store.held_live[3][11]``
-     - ``u_horiz_filter.gen_frac[7]``
+     - ``u_horiz_filter.fb_count[2]``
+     - ``u_horiz_filter.window_luma[8]``
+     - ``u_vert_filter.word[1][3]``
    * - top
      - ``clk_core``
-     - ``u_stream_router.feed_head[76]``
-     - ``u_reg_file.coef_addr[3]``
-     - ``u_reg_file.coef_wdata[2]``
+     - ``u_stream_router.feed_skid[73]``
+     - ``u_stream_router.in_skid[32]``
+     - ``u_reg_file.g_channel[1].out_size[12]``
    * - top
      - ``clk_reg``
-     - ``u_reg_crossing.held_wdata[8]``
-     - ``u_reg_crossing.held_wdata[1]``
-     - ``u_reg_crossing.held_wdata[16]``
+     - ``u_reg_port.cross_address[3]``
+     - ``u_reg_reset.stage2``
+     - ``u_reg_port.cross_wdata[3]``
 
 ``make handoff-sdc-compare`` times each file against the project's
 constraints at its corner. The reference session is the open timer on the DEF
@@ -233,7 +222,7 @@ the worst hold slack must agree within 1 ps, and a path that only one session
 finds fails the target. ``make handoff`` hands a file over only after it has
 passed.
 
-.. list-table:: Stand-alone constraints against the project's, run r09 (``final.def`` sha256 34f505be... and 5d34127a...)
+.. list-table:: Stand-alone constraints against the project's, run r18 (``final.def`` sha256 3fbc05a2... and 24c41f58...)
    :header-rows: 1
    :widths: 12 8 12 10 38 20
 
@@ -269,14 +258,15 @@ passed.
      - ``clk_core``, ``clk_reg``, ``scan_mode``, ``reg_addr[1:0]``
      - 0.000 ps
 
-The figures come from the hand-off of run r09, and the counts are the same at
+The figures come from the hand-off of run r18, and the counts are the same at
 each corner. Slacks are not always twice the ports, because
 the reset inputs have no hold check and ``scan_en`` of the top is timed
 against both clocks in shift. The check was seen to fail on hand-edited files
-of run r06: with another ``clk_core`` register of the top at slow (3.841 ps on
-236 port paths), with the partition's band budget at 1.002 ns instead of 1.0
-ns at fast (2.001 ps), with one ``set_output_delay -min`` line left out (33
-hold paths missing), and with the ``source`` line put back.
+of run r06, of the release 1.0 layouts: with another ``clk_core`` register of
+the top at slow (3.841 ps on 236 port paths), with the partition's band budget
+at 1.002 ns instead of 1.0 ns at fast (2.001 ps), with one
+``set_output_delay -min`` line left out (33 hold paths missing), and with the
+``source`` line put back.
 
 Note that the reference is the open timer and not ``sta`` with at_mean_arrival.
 In ``sta`` at_mean_arrival cannot tell the partitions from registers, so at the top
@@ -287,8 +277,9 @@ constraints its port slacks came out up to 216 ps below the open timer's.
 Sign-off itself extracts the layout afresh and picks its registers on those
 parasitics. On the handed-over SPEF of r06, the register that sign-off picked
 for the partition at slow arrived 1.9 ps later than the one in the file. In
-r09 sign-off picked a spare flop (``spare19_sdfrbpq_0``) for the partition at
-slow, since the spare flops are clock sinks like any other.
+run r18 sign-off picked ``u_vert_filter.out_count[1][11]`` for the partition
+at slow, where the file names ``u_horiz_filter.fb_count[2]``. The spare flops
+are clock sinks like any other, so either pick can be a spare.
 
 Outline and pins
 ================
@@ -330,175 +321,175 @@ and the exact position of every pin is in the final DEF and the GDS.
      - video in 0
      - west
      - Metal3
-     - 85.68 to 109.20
+     - 59.64 to 83.58
    * - ``vin0_eol``, ``vin0_sof``, ``vin0_stream``, ``vin0_valid``
      - input
      - video in 0
      - west
      - Metal3
-     - 88.20 to 118.86
+     - 61.74 to 89.46
    * - ``vin0_ready``
      - output
      - video in 0
      - west
      - Metal3
-     - 120.12
+     - 91.14
    * - ``vin1_data[19:0]``
      - input
      - video in 1
      - west
      - Metal3
-     - 63.84 to 82.32
+     - 81.48 to 108.36
    * - ``vin1_eol``, ``vin1_sof``, ``vin1_stream``, ``vin1_valid``
      - input
      - video in 1
      - west
      - Metal3
-     - 74.76 to 81.90
+     - 84.84 to 112.56
    * - ``vin1_ready``
      - output
      - video in 1
      - west
      - Metal3
-     - 83.58
-   * - ``vin2_eol``, ``vin2_sof``, ``vin2_stream``, ``vin2_valid``
-     - input
-     - video in 2
-     - west
-     - Metal3
-     - 124.32 to 135.66
+     - 111.72
    * - ``vin2_data[19:0]``
      - input
      - video in 2
      - west
      - Metal3
-     - 128.52 to 164.22
+     - 97.44 to 146.58
+   * - ``vin2_eol``, ``vin2_sof``, ``vin2_stream``, ``vin2_valid``
+     - input
+     - video in 2
+     - west
+     - Metal3
+     - 100.80 to 128.52
    * - ``vin2_ready``
      - output
      - video in 2
      - west
      - Metal3
-     - 155.40
-   * - ``vin3_eol``, ``vin3_sof``, ``vin3_stream``, ``vin3_valid``
-     - input
-     - video in 3
-     - west
-     - Metal3
-     - 105.84 to 114.24
+     - 140.28
    * - ``vin3_data[19:0]``
      - input
      - video in 3
      - west
      - Metal3
-     - 111.30 to 126.00
+     - 108.78 to 153.72
+   * - ``vin3_eol``, ``vin3_sof``, ``vin3_stream``, ``vin3_valid``
+     - input
+     - video in 3
+     - west
+     - Metal3
+     - 114.66 to 141.12
    * - ``vin3_ready``
      - output
      - video in 3
      - west
      - Metal3
-     - 123.90
-   * - ``reg_rdata[31:0]``
-     - output
-     - register port
-     - north
-     - Metal2, Metal4
-     - 2,139.84 to 2,171.04
+     - 144.48
    * - ``reg_addr[15:0]``
      - input
      - register port
      - north
      - Metal2, Metal4
-     - 2,142.24 to 2,173.44
-   * - ``reg_req``, ``reg_write``
-     - input
-     - register port
-     - north
-     - Metal2
-     - 2,143.68 to 2,167.68
-   * - ``reg_ack``
+     - 2,139.84 to 2,149.44
+   * - ``reg_rdata[31:0]``
      - output
      - register port
      - north
-     - Metal4
-     - 2,144.16
+     - Metal2, Metal4
+     - 2,143.20 to 2,176.32
    * - ``reg_wdata[31:0]``
      - input
      - register port
      - north
      - Metal2, Metal4
-     - 2,160.48 to 2,179.20
-   * - ``vout0_eol``, ``vout0_sof``, ``vout0_stream``, ``vout0_valid``
+     - 2,147.52 to 2,179.20
+   * - ``reg_req``, ``reg_write``
+     - input
+     - register port
+     - north
+     - Metal2
+     - 2,148.48 to 2,156.64
+   * - ``reg_ack``
      - output
-     - video out 0
-     - east
-     - Metal3
-     - 78.96 to 117.60
+     - register port
+     - north
+     - Metal2
+     - 2,159.04
    * - ``vout0_data[19:0]``
      - output
      - video out 0
      - east
      - Metal3
-     - 79.80 to 140.70
+     - 67.62 to 122.22
+   * - ``vout0_eol``, ``vout0_sof``, ``vout0_stream``, ``vout0_valid``
+     - output
+     - video out 0
+     - east
+     - Metal3
+     - 86.94 to 120.54
    * - ``vout0_ready``
      - input
      - video out 0
      - east
      - Metal3
-     - 98.70
+     - 88.20
    * - ``vout1_data[19:0]``
      - output
      - video out 1
      - east
      - Metal3
-     - 95.34 to 170.10
+     - 104.16 to 165.48
    * - ``vout1_eol``, ``vout1_sof``, ``vout1_stream``, ``vout1_valid``
      - output
      - video out 1
      - east
      - Metal3
-     - 108.78 to 129.78
+     - 118.02 to 165.06
    * - ``vout1_ready``
      - input
      - video out 1
      - east
      - Metal3
-     - 124.32
+     - 118.44
    * - ``vout2_data[19:0]``
      - output
      - video out 2
      - east
      - Metal3
-     - 75.60 to 114.24
+     - 87.78 to 134.82
    * - ``vout2_eol``, ``vout2_sof``, ``vout2_stream``, ``vout2_valid``
      - output
      - video out 2
      - east
      - Metal3
-     - 76.44 to 113.82
+     - 89.46 to 131.46
    * - ``vout2_ready``
      - input
      - video out 2
      - east
      - Metal3
-     - 94.92
+     - 105.84
    * - ``vout3_data[19:0]``
      - output
      - video out 3
      - east
      - Metal3
-     - 102.48 to 173.04
+     - 120.12 to 175.14
    * - ``vout3_eol``, ``vout3_sof``, ``vout3_stream``, ``vout3_valid``
      - output
      - video out 3
      - east
      - Metal3
-     - 127.26 to 155.82
+     - 122.64 to 170.10
    * - ``vout3_ready``
      - input
      - video out 3
      - east
      - Metal3
-     - 139.02
+     - 156.24
    * - ``clk_core``
      - input
      - core clock and reset
@@ -511,18 +502,18 @@ and the exact position of every pin is in the final DEF and the GDS.
      - south
      - Metal4
      - 80.16
+   * - ``rst_reg_n``
+     - input
+     - register clock and reset
+     - south
+     - Metal2
+     - 2,099.52
    * - ``clk_reg``
      - input
      - register clock and reset
      - south
      - Metal2
      - 2,116.80
-   * - ``rst_reg_n``
-     - input
-     - register clock and reset
-     - south
-     - Metal2
-     - 2,168.16
    * - ``scan_in[0]``
      - input
      - scan chains
@@ -540,7 +531,7 @@ and the exact position of every pin is in the final DEF and the GDS.
      - scan chains
      - south
      - Metal2
-     - 562.56 to 565.44
+     - 562.56 to 567.36
    * - ``scan_in[6:3]``
      - input
      - scan chains
@@ -552,7 +543,7 @@ and the exact position of every pin is in the final DEF and the GDS.
      - scan chains
      - south
      - Metal2
-     - 1,632.00 to 1,634.88
+     - 1,632.00 to 1,636.80
    * - ``scan_in[10:7]``
      - input
      - scan chains
@@ -564,19 +555,19 @@ and the exact position of every pin is in the final DEF and the GDS.
      - scan chains
      - south
      - Metal2
-     - 2,099.52
+     - 2,100.00
    * - ``scan_out[2]``
      - output
      - scan chains
      - south
-     - Metal2
-     - 2,218.08
+     - Metal4
+     - 2,219.04
    * - ``scan_out[14:11]``
      - output
      - scan chains
      - south
      - Metal2
-     - 2,701.44 to 2,704.32
+     - 2,701.44 to 2,706.24
    * - ``scan_in[14:11]``
      - input
      - scan chains
@@ -588,7 +579,7 @@ and the exact position of every pin is in the final DEF and the GDS.
      - scan chains
      - south
      - Metal2
-     - 3,770.88 to 3,773.76
+     - 3,770.88 to 3,775.68
    * - ``scan_in[18:15]``
      - input
      - scan chains
@@ -605,14 +596,14 @@ and the exact position of every pin is in the final DEF and the GDS.
      - output
      - scan chains
      - south
-     - Metal2
+     - Metal4
      - 4,158.72
    * - ``scan_en``, ``scan_mode``
      - input
      - scan control
      - south
-     - Metal2, Metal4
-     - 2,099.52 to 2,116.32
+     - Metal4
+     - 2,099.52 to 2,100.00
 
 .. generated pins end
 
@@ -692,7 +683,7 @@ of each net is found with ideal sources: the partition is fed at its TopMetal1
 pins, and the top where the chip joins it, at the 32 points of each net where
 the TopMetal2 straps end over the ring's west and east sides.
 
-.. list-table:: Power and static IR drop (r09)
+.. list-table:: Power and static IR drop (run r18)
    :header-rows: 1
    :widths: 18 20 15 15 10 22
 
@@ -703,20 +694,20 @@ the TopMetal2 straps end over the ring's west and east sides.
      - limit
      - feed
    * - ``scaler_channel``, each copy
-     - 33.59 mW
-     - 0.882 mV, 0.074%
-     - 0.865 mV, 0.072%
+     - 33.85 mW
+     - 1.64 mV, 0.137%
+     - 1.20 mV, 0.100%
      - 2.0%
      - its 13 ``VDD`` and 14 ``VSS`` TopMetal1 pin shapes
    * - ``scaler_engine``
-     - 146.59 mW, of which 134.35 mW in the four partitions
-     - 7.87 mV, 0.656%
-     - 7.16 mV, 0.597%
+     - 147.93 mW, of which 135.38 mW in the four partitions
+     - 7.94 mV, 0.662%
+     - 7.22 mV, 0.602%
      - 1.0%
      - the 32 strap ends of each net on the ring's west and east sides
    * - both levels
-     - 146.59 mW
-     - worst of both summed: 0.730%
+     - 147.93 mW
+     - worst of both summed: 0.799%
      -
      - 3%
      - own IR sum
@@ -732,11 +723,11 @@ Clocks
 ``clk_core`` (100 MHz) enters at the southwest corner. The top's tree runs east
 along the band to the four partitions' clock pins and to the band's registers,
 and delay buffers in front of the partitions' pins balance the band's registers
-to the partitions' own trees at both corners. The own clock-tree check times
-the flat engine from the ``clk_core`` pin with the sign-off command's extracted
-parasitics of both levels:
+to the partitions' own trees. The own clock-tree check times the flat engine
+from the ``clk_core`` pin with the sign-off command's extracted parasitics of
+both levels:
 
-.. list-table:: Core clock from the ``clk_core`` pin (own clock-tree check, r09 layouts)
+.. list-table:: Core clock from the ``clk_core`` pin (own clock-tree check, r18 layouts)
    :header-rows: 1
    :widths: 24 19 19 19 19
 
@@ -746,31 +737,34 @@ parasitics of both levels:
      - SRAM clock pins
      - insertion, skew
    * - slow, 1.08 V, 125 C
-     - 2.660 to 2.917
-     - 2.488 to 2.791
-     - 2.397 to 2.564
-     - 2.917, 0.429
+     - 3.164 to 3.449
+     - 2.684 to 3.273
+     - 2.568 to 2.838
+     - 3.449, 0.765
    * - fast, 1.32 V, -40 C
-     - 1.190 to 1.306
-     - 1.126 to 1.260
-     - 1.074 to 1.140
-     - 1.306, 0.180
+     - 1.345 to 1.458
+     - 1.187 to 1.494
+     - 1.164 to 1.274
+     - 1.494, 0.307
 
-The limits are 5.1 ns of insertion and 0.7 ns of skew. The port budgets below
-count from the mean clock arrival at the engine's port registers, which the
-r09 sign-off of the top puts at 2.669 ns (slow), 1.732 ns (typical) and
-1.191 ns (fast) after the pin, with every port register within 0.103 ns of
-that mean at the slow corner. The chip's tree balances to ``clk_core`` as a
-sink with that insertion delay, so that the chip's registers at the video
-ports are clocked with the engine's port registers.
+The limits are 5.1 ns of insertion and 0.7 ns of skew. At the slow corner the
+skew of run r18 is over its limit: the top's latest register
+(``u_reg_crossing.access_wdata[23]``) is clocked 0.765 ns after the earliest
+register of ``u_channel3``, and the own clock-tree check fails there. The port
+budgets below count from the mean clock arrival at the engine's port
+registers, which the r18 sign-off of the top puts at 3.098 ns (slow), 1.974 ns
+(typical) and 1.331 ns (fast) after the pin, with every port register within
+0.080 ns of that mean at the slow corner. The chip's tree balances to
+``clk_core`` as a sink with that insertion delay, so that the chip's registers
+at the video ports are clocked with the engine's port registers.
 
 ``clk_reg`` (50 MHz, asynchronous to ``clk_core``) enters in the middle of the
 south edge and clocks only the register port, the register side of the
-crossing and the core reset's second synchronizer. Its mean arrival at the 83
-port registers is 0.490 ns (slow), 0.306 ns (typical) and 0.205 ns (fast)
-after the pin, with every one within 0.014 ns of it (r09 sign-off of the top).
-The only paths between the two clocks are the crossing's synchronizers with
-their held words and the reset synchronizers, so the chip needs no relation
+crossing and the synchronizer of ``rst_reg_n``. Its mean arrival at the 83
+port registers is 0.657 ns (slow), 0.413 ns (typical) and 0.278 ns (fast)
+after the pin, with every one within 0.019 ns of it (r18 sign-off of the top).
+The only paths between the two clocks are the crossing's request and
+acknowledge synchronizers with their held words, so the chip needs no relation
 between the two clocks.
 
 In scan shift the chip drives the 25 MHz shift clock on both pins in place of
@@ -780,7 +774,7 @@ Resets
 ======
 
 Both resets are active low, asserted asynchronously and released inside the
-engine through a two-flop synchronizer in each clock domain that they clear,
+engine through a two-flop synchronizer in the clock domain that they clear,
 so the chip can drive them from any clock. The clock of each domain must run
 for the reset to be released, and the minimum length is counted in its
 cycles.
@@ -796,7 +790,7 @@ cycles.
    * - ``rst_core_n``
      - channels, router, register file and the core side of the crossing; the
        coefficient memories keep their contents
-     - ``clk_core``, and on ``clk_reg`` to hold ``reg_ack`` back
+     - ``clk_core``
      - 4 ``clk_core`` cycles
    * - ``rst_reg_n``
      - register port and the register side of the crossing; every register
@@ -805,8 +799,11 @@ cycles.
      - 4 ``clk_reg`` cycles
 
 During a core reset ``vinK_ready`` and ``voutK_valid`` are low and a register
-access waits for the end of the reset. The reset pins reach the synchronizers
-within one core period (a 10 ns maximum delay in the constraints).
+access waits for the end of the reset. The one exception is an access that the
+core acknowledged just before the reset, whose ``reg_ack`` can still rise in
+the first ``clk_reg`` cycles of the reset (see the interface document, section
+Ports). The reset pins reach the synchronizers within one core period (a 10 ns
+maximum delay in the constraints).
 
 Scan
 ====
@@ -820,7 +817,7 @@ stitched by location like every other flop and count in the chain lengths
 below. With their data input tied low they pass the chain through in shift and
 hold 0 in functional operation.
 
-.. list-table:: Scan chains (stitch logs of the r09 layouts)
+.. list-table:: Scan chains (stitch logs of the r18 layouts)
    :header-rows: 1
    :widths: 20 38 14 14 14
 
@@ -837,16 +834,16 @@ hold 0 in functional operation.
    * - 2
      - top's register-clock flops
      - ``clk_reg``
-     - 137
+     - 135
      - middle of the south edge
    * - 3 + 4K to 6 + 4K
      - the four chains of ``u_channelK``
      - ``clk_core``
-     - 858 each
+     - 899 or 900
      - south edge below ``u_channelK``
 
-The 19 chains hold 15,775 flops, of which 306 are spares, and a load takes 955
-shift cycles, 38.20 us at 25 MHz. The own scan-shift simulation of the r09
+The 19 chains hold 16,441 flops, of which 306 are spares, and a load takes 955
+shift cycles, 38.20 us at 25 MHz. The own scan-shift simulation of the r18
 netlists shifts a random pattern through every chain without a wrong bit. The
 shift constraints put the scan ports' input and output delays at 0 to 4.0 ns on
 their chain's clock.
@@ -949,7 +946,12 @@ its east logic column and its two logic strips, and the top holds 25, of which
 floorplan and clocking document (section Spare cells). The spares are part of
 the handed-over layout and netlist. Their inputs are held by tie cells of their
 own cluster and their outputs are open, and the spare flops are clocked by
-``clk_core`` and sit in the scan chains (see Scan).
+``clk_core`` and sit in the scan chains (see Scan). No spare is taken. In run
+r18 one logic cell of the top, an inverter that timing repair placed at the
+north end of the channel between ``u_channel2`` and ``u_channel3`` (3,245.3 um,
+1,706.7 um), lies 1,109 to 1,139 um from the nearest spare of each kind, so
+the own spare check, which allows 200 um, fails on the top. In the partition
+every logic cell lies within 189.3 um of a free spare of each kind.
 
 A metal-only change is made by the ECO stage on the level's routed database,
 with ``make eco-channel ECO_CHANGE=FILE`` or ``make eco-engine
@@ -959,13 +961,14 @@ stage takes a free spare of each kind near the gate's nets, routes the changed
 nets again and writes the database, DEF, netlist, SPEF and GDS into
 ``build/<level>/eco/<change>/``. It stops if any cell was added, removed,
 resized or moved. The stage was qualified on a trial change at each level that
-keeps the function (run r07 in the runs table).
+keeps the function (run r07, on the release 1.1 layouts), and it has not run
+on the release 1.5 layouts.
 
 A change at the top alone gives a new top GDS and netlist, and the partition's
 views stay as they are. A change in the partition also needs the partition's
 views (abstract, timing models, SPEF and stand-alone constraints) made again
 from the changed layout, and the top's GDS rebuilt with the new partition GDS.
-That path has not been tried.
+No make target takes that path.
 
 Memory rebank
 =============
@@ -989,11 +992,13 @@ macros in a column on the west side, 40 um keep-outs on every pin edge and
 along the column's east side, a 60 um logic strip between the two macros of
 each line-store pair, 52% utilization over the placeable area, the core height
 rounded up to whole rows of 3.78 um, and 3.78 um margins at the south and
-north edges. The standard-cell area is
-taken as the rebanked partition's (361,018 um2 with scan flops, so 694,300 um2
-of placeable area). With two macros instead of four the column loses one
-line-store pair's two pin edges and one logic strip, and the partition keeps
-its width.
+north edges. The standard-cell area is the one from which the rebanked
+partition's outline was sized at RTL freeze (361,018 um2 with scan flops, so
+694,300 um2 of placeable area). With two macros instead of four the column
+loses one line-store pair's two pin edges and one logic strip, and the
+partition keeps its width. The cells of release 1.5 take 376,328 um2 with scan
+flops and fill 54.0% of the rebanked partition's placeable area (floorplan of
+run r18).
 
 .. list-table:: Rebank against the original banking, per partition and for the engine
    :header-rows: 1
@@ -1041,7 +1046,7 @@ The 120 MHz grade
 
 Release 1.3 adds a speed grade of the engine, ``g120``, that runs
 ``clk_core`` at 120 MHz (8.333 ns) for panels whose windows need
-480 Mpixel/s. It has release 1.2's function and RTL and was laid out again
+480 Mpixel/s. It has the base's function and RTL and was laid out again
 from synthesis at that clock. For integration it replaces the 100 MHz engine
 one for one:
 
@@ -1053,7 +1058,7 @@ one for one:
 * The port budgets are the same absolute times (video in 4.5 ns, video out
   4.0 ns, register port 9.0 and 8.0 ns on ``clk_reg``), now inside an 8.333 ns
   core cycle. The crossing and reset bounds of one core period are 8.333 ns.
-  Shift runs at 25 MHz as before.
+  Shift runs at 25 MHz as in the base.
 * The cells, wires, abstract obstructions, timing models and parasitics are
   the grade's own. A chip must take the grade's views together; the base's
   Liberty does not describe the grade's layout.
@@ -1063,11 +1068,11 @@ the same files as the base's (GDS, netlist, SPEF with its note, abstract,
 Liberty at the slow, typical and fast corners, and stand-alone constraints of
 both modes at each corner) and the same checks: the engine's model against the
 routed top, and each stand-alone constraint file against the project's
-constraints. In run r14 the model read the six port figures of the routed top
-within 0.36%, and the 24 constraint files gave the project's port slacks to
+constraints. In run r18 the model read the six port figures of the routed top
+within 0.42%, and the 12 constraint files gave the project's port slacks to
 0.000 ps.
 
-.. list-table:: The grade beside the base, runs r14 and r12
+.. list-table:: The grade beside the base, run r18
    :header-rows: 1
    :widths: 40 30 30
 
@@ -1078,26 +1083,26 @@ within 0.36%, and the 24 constraint files gave the project's port slacks to
      - 8.333 ns
      - 10 ns
    * - worst setup at slow, flat
-     - +0.460 ns
-     - +0.640 ns
+     - +0.650 ns
+     - +0.150 ns
    * - worst hold at fast, flat
-     - +0.080 ns
-     - +0.070 ns
+     - +0.060 ns
+     - +0.060 ns
    * - core clock insertion and skew from the pin, slow
-     - 2.942 and 0.436 ns
-     - 2.917 and 0.429 ns
+     - 3.167 and 0.403 ns
+     - 3.449 and 0.765 ns
    * - core clock insertion and skew from the pin, fast
-     - 1.294 and 0.253 ns
-     - 1.306 and 0.180 ns
+     - 1.384 and 0.201 ns
+     - 1.494 and 0.307 ns
    * - power on the sustained workload (typical corner)
-     - 175.3 mW
-     - 146.6 mW
+     - 177.1 mW
+     - 147.9 mW
    * - static IR drop, partition and top
-     - 0.098% and 0.783%
-     - 0.074% and 0.656%
+     - 0.131% and 0.790%
+     - 0.137% and 0.662%
    * - standard-cell area, partition and top
-     - 438,094 and 271,500 um2
-     - 435,904 and 228,478 um2
+     - 451,307 and 263,879 um2
+     - 460,005 and 230,354 um2
 
 The partition's own port budgets, which the grade takes from its routed top,
 are in the floorplan and clocking document (section 120 MHz grade). They are
@@ -1114,8 +1119,8 @@ base's 4,318.56 um by 1,750.14 um (7,558,085 um2). The four partitions stand
 in two rows of two, ``u_channel0`` and ``u_channel1`` in the north row (R0)
 and ``u_channel2`` and ``u_channel3`` in the south row (mirrored, MX), and the
 top's own logic fills a band between the rows. It has the base's function,
-RTL, ports, clocks, modes and port budgets, and its partition is release
-1.2's, the same GDS, abstract and Liberty files as the base's. For
+RTL, ports, clocks, modes and port budgets, and its partition is the
+base's, the same GDS, abstract and Liberty files. For
 integration it differs from the base in its outline, pins, grid and top
 views:
 
@@ -1138,11 +1143,11 @@ views:
 with the same files and checks as the base's: GDS merged with the four
 partitions, the netlist, SPEF with its note, the engine's abstract and
 Liberty at the slow, typical and fast corners, and the stand-alone
-constraints of both modes at each corner. In run r16 the engine's model read the six port figures of
-the routed top within 0.81%, and the 24 stand-alone constraint files gave the
-project's port slacks to 0.000 ps.
+constraints of both modes at each corner. In run r18 the engine's model
+read the six port figures of the routed top within 0.74%, and the 12
+stand-alone constraint files gave the project's port slacks to 0.000 ps.
 
-.. list-table:: The derivative beside the base, runs r16 and r12
+.. list-table:: The derivative beside the base, run r18
    :header-rows: 1
    :widths: 40 30 30
 
@@ -1153,52 +1158,54 @@ project's port slacks to 0.000 ps.
      - 2,179.68 x 3,315.06 um, 7.226 mm2
      - 4,318.56 x 1,750.14 um, 7.558 mm2
    * - worst setup at slow, flat
-     - +1.430 ns
-     - +0.640 ns
+     - +1.070 ns
+     - +0.150 ns
    * - worst hold at fast, flat
-     - +0.070 ns
-     - +0.070 ns
+     - +0.050 ns
+     - +0.060 ns
    * - core clock insertion and skew from the pin, slow
-     - 2.513 and 0.333 ns
-     - 2.917 and 0.429 ns
+     - 2.872 and 0.472 ns
+     - 3.449 and 0.765 ns
    * - core clock insertion and skew from the pin, fast
-     - 1.060 and 0.132 ns
-     - 1.306 and 0.180 ns
+     - 1.283 and 0.239 ns
+     - 1.494 and 0.307 ns
    * - power on the sustained workload (typical corner)
-     - 144.7 mW
-     - 146.6 mW
+     - 145.5 mW
+     - 147.9 mW
    * - static IR drop, partition and top
-     - 0.074% and 0.243%
-     - 0.074% and 0.656%
+     - 0.137% and 0.244%
+     - 0.137% and 0.662%
    * - standard-cell area, partition and top
-     - 435,904 and 217,374 um2
-     - 435,904 and 228,478 um2
+     - 460,005 and 215,636 um2
+     - 460,005 and 230,354 um2
    * - band of the top's logic
-     - 2,099 x 200.34 um, 50.4% filled
-     - 4,238 x 151.2 um, 34.7% filled (r09)
+     - 2,099 x 200.34 um, 50.1% filled
+     - 4,238 x 151.2 um, 34.7% filled in run r09 (release 1.1 layout)
    * - worst top setup at slow, sign-off
-     - +1.581 ns (scan chain port)
-     - +0.627 ns (register read along the band)
+     - +1.421 ns (core reset synchronizer to a partition's reset pin)
+     - +0.153 ns (register read in the band)
    * - worst top hold at fast, sign-off
-     - +0.088 ns
-     - +0.111 ns
+     - +0.078 ns
+     - +0.135 ns
    * - longest routed net of the top
-     - 1,435 um of functional logic (a decode net in the band); 1,896 um
-       with the scan nets from the west edge
-     - 2,180 um (a repeated net along the band)
+     - 1,818 um (``scan_out[8]``, from the west edge); the five longest are
+       all scan nets
+     - 2,374 um (a repeated net along the band)
    * - wire length of the top
-     - 1.30 m
-     - 2.17 m
+     - 1.29 m
+     - 2.26 m
 
-The base's band figures are record r09's, measured by the same script as the
-derivative's. The longest nets come from ``make net-lengths-2x2`` on both
-tops as routed in r16.
+The derivative's band figures come from its own band check in run r18. The
+base's band fill is record r09's, of the release 1.1 layout, measured by the
+same script; run r18 did not measure it. The longest nets come from ``make
+net-lengths-2x2`` on both tops as routed in r18.
 
 Clock input
 -----------
 
-The figures of this part come from record r17, which measured the routed top
-of run r16 with that run's sign-off parasitics, unless they name another run.
+The figures of this part come from ``make clock-input-2x2``, which measured
+the routed top of run r18 with that run's sign-off parasitics, unless they name
+another run.
 
 No buffer stands at ``clk_core``. The pin drives one load, the clock trunk's
 root buffer ``clkbuf_0_clk_core`` (``sg13g2_buf_16``) at the foot of the
@@ -1207,7 +1214,7 @@ along the south ring margin. The chip's clock driver therefore sees that wire
 and the root buffer's input as the pin's load, and the engine's Liberty gives
 the two together as the pin's capacitance:
 
-.. list-table:: Load at ``clk_core`` in pF, record r17
+.. list-table:: Load at ``clk_core`` in pF, run r18
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -1243,10 +1250,10 @@ at slow), which the Liberty rounds up to 0.1134 pF.
 
 The constraints take an ``sg13g2_buf_8`` as the chip's driver. We timed the
 flat engine with the sign-off parasitics of both levels and each driver below
-set on ``clk_core`` in its place, and took insertion and skew over the 15,630
+set on ``clk_core`` in its place, and took insertion and skew over the 16,298
 registers as the own clock-tree check takes them:
 
-.. list-table:: Chip driver on ``clk_core``, record r17
+.. list-table:: Chip driver on ``clk_core``, run r18
    :header-rows: 1
    :widths: 20 16 21 21 22
 
@@ -1257,27 +1264,27 @@ registers as the own clock-tree check takes them:
      - register clock-pin slew, typical and slow (ps)
    * - ``sg13g2_buf_8``
      - 0.121
-     - 2.513 and 0.333
-     - 1.060 and 0.132
-     - 49.2 and 76.1
+     - 2.872 and 0.472
+     - 1.283 and 0.239
+     - 59.8 and 92.8
    * - ``sg13g2_buf_4``
      - 0.201
-     - 2.626 and 0.333
-     - 1.095 and 0.132
-     - 49.2 and 76.1
+     - 2.984 and 0.472
+     - 1.317 and 0.239
+     - 59.8 and 92.8
    * - ``sg13g2_buf_2``
      - 0.369
-     - 2.807 and 0.333
-     - 1.153 and 0.132
-     - 49.2 and 76.1
+     - 3.165 and 0.472
+     - 1.376 and 0.239
+     - 59.8 and 92.8
    * - ``sg13g2_buf_1``
      - 0.718
-     - 3.148 and 0.333
-     - 1.265 and 0.132
-     - 49.2 and 76.1
+     - 3.505 and 0.472
+     - 1.487 and 0.239
+     - 59.8 and 92.8
 
-The ``sg13g2_buf_8`` row gives the own clock-tree check's figures of run r16.
-Run r16's clock climb read 0.123 ns at the root buffer's input on the flow's
+The ``sg13g2_buf_8`` row gives the own clock-tree check's figures of run r18.
+Run r18's clock climb read 0.123 ns at the root buffer's input on the flow's
 extraction, where sign-off's gives 0.121 ns. A weaker driver delays every
 register alike, so the skew and the register slews stay as they are and only
 the insertion grows. With ``sg13g2_buf_1`` the root buffer's input still sees
@@ -1289,14 +1296,14 @@ Every driver in the table keeps the derivative within the specification's
 5.1 ns of insertion and 0.7 ns of skew at both corners and within sign-off's
 150 ps at the registers' clock pins at typical. The chip's clock driver on
 ``clk_core`` must be at least as strong as an ``sg13g2_buf_1``, the kit's
-smallest buffer (record r17). A weaker driver was not measured. With
-``sg13g2_buf_1`` the clock reaches every register 0.635 ns later at slow and
-0.205 ns later at fast than with ``sg13g2_buf_8``, and the chip's tree must
+smallest buffer. A weaker driver was not measured. With
+``sg13g2_buf_1`` the clock reaches every register 0.633 ns later at slow and
+0.204 ns later at fast than with ``sg13g2_buf_8``, and the chip's tree must
 count that delay when it balances to ``clk_core``.
 
 The base's ``clk_core``, 45.12 um from its southwest corner, drives its root
-buffer in the same way, without a buffer at the pin, over 806.2 um of routed
-wire, 730.1 um of it on Metal5.
+buffer in the same way, without a buffer at the pin, over 690.1 um of routed
+wire, 616.3 um of it on Metal5.
 
 Pins and supplies
 -----------------
@@ -1323,13 +1330,13 @@ base's above.
      - core clock and reset
      - west
      - Metal3
-     - 1,599.78
+     - 1,572.90
    * - ``rst_reg_n``
      - input
      - register clock and reset
      - west
      - Metal3
-     - 1,600.20
+     - 1,599.78
    * - ``scan_in[18:0]``
      - input
      - scan chains
@@ -1347,187 +1354,187 @@ base's above.
      - scan control
      - west
      - Metal3
-     - 1,592.64 to 1,593.48
-   * - ``vin0_data[19:0]``
-     - input
-     - video in 0
-     - west
-     - Metal3
-     - 1,611.12 to 1,643.46
-   * - ``vin0_eol``, ``vin0_sof``, ``vin0_stream``, ``vin0_valid``
-     - input
-     - video in 0
-     - west
-     - Metal3
-     - 1,613.22 to 1,638.42
+     - 1,592.64 to 1,593.90
    * - ``vin0_ready``
      - output
      - video in 0
      - west
      - Metal3
-     - 1,640.10
+     - 1,693.44
+   * - ``vin0_eol``, ``vin0_sof``, ``vin0_stream``, ``vin0_valid``
+     - input
+     - video in 0
+     - west
+     - Metal3
+     - 1,695.12 to 1,717.80
+   * - ``vin0_data[19:0]``
+     - input
+     - video in 0
+     - west
+     - Metal3
+     - 1,699.32 to 1,717.38
    * - ``vin1_data[19:0]``
      - input
      - video in 1
      - west
      - Metal3
-     - 1,605.66 to 1,636.74
+     - 1,605.66 to 1,616.16
    * - ``vin1_eol``, ``vin1_sof``, ``vin1_stream``, ``vin1_valid``
      - input
      - video in 1
      - west
      - Metal3
-     - 1,609.86 to 1,628.76
+     - 1,607.76 to 1,625.82
    * - ``vin1_ready``
      - output
      - video in 1
      - west
      - Metal3
-     - 1,622.04
-   * - ``vin2_data[19:0]``
-     - input
-     - video in 2
-     - west
-     - Metal3
-     - 1,711.50 to 1,725.78
+     - 1,626.24
    * - ``vin2_ready``
      - output
      - video in 2
      - west
      - Metal3
-     - 1,714.02
+     - 1,672.86
    * - ``vin2_eol``, ``vin2_sof``, ``vin2_stream``, ``vin2_valid``
      - input
      - video in 2
      - west
      - Metal3
-     - 1,721.16 to 1,726.20
-   * - ``vin3_eol``, ``vin3_sof``, ``vin3_stream``, ``vin3_valid``
+     - 1,674.12 to 1,706.04
+   * - ``vin2_data[19:0]``
      - input
-     - video in 3
+     - video in 2
      - west
      - Metal3
-     - 1,669.08 to 1,672.86
-   * - ``vin3_ready``
-     - output
-     - video in 3
-     - west
-     - Metal3
-     - 1,670.76
+     - 1,675.80 to 1,707.72
    * - ``vin3_data[19:0]``
      - input
      - video in 3
      - west
      - Metal3
-     - 1,671.18 to 1,685.04
+     - 1,616.58 to 1,647.24
+   * - ``vin3_eol``, ``vin3_sof``, ``vin3_stream``, ``vin3_valid``
+     - input
+     - video in 3
+     - west
+     - Metal3
+     - 1,622.88 to 1,640.52
+   * - ``vin3_ready``
+     - output
+     - video in 3
+     - west
+     - Metal3
+     - 1,643.88
    * - ``clk_reg``
      - input
      - register clock and reset
      - north
-     - Metal2
-     - 1,104.00
+     - Metal4
+     - 1,102.08
    * - ``reg_rdata[31:0]``
      - output
      - register port
      - north
      - Metal2, Metal4
-     - 1,070.40 to 1,077.60
+     - 1,070.40 to 1,078.08
    * - ``reg_addr[15:0]``
      - input
      - register port
      - north
      - Metal2, Metal4
-     - 1,078.08 to 1,098.72
-   * - ``reg_req``, ``reg_write``
-     - input
-     - register port
-     - north
-     - Metal2
-     - 1,078.56 to 1,094.88
-   * - ``reg_ack``
-     - output
-     - register port
-     - north
-     - Metal2
-     - 1,085.28
+     - 1,075.20 to 1,099.68
    * - ``reg_wdata[31:0]``
      - input
      - register port
      - north
      - Metal2, Metal4
-     - 1,086.72 to 1,109.76
+     - 1,082.88 to 1,109.76
+   * - ``reg_req``, ``reg_write``
+     - input
+     - register port
+     - north
+     - Metal2
+     - 1,085.28 to 1,102.08
+   * - ``reg_ack``
+     - output
+     - register port
+     - north
+     - Metal2
+     - 1,093.92
    * - ``vout0_data[19:0]``
      - output
      - video out 0
      - east
      - Metal3
-     - 1,580.46 to 1,663.62
+     - 1,654.38 to 1,713.60
    * - ``vout0_eol``, ``vout0_sof``, ``vout0_stream``, ``vout0_valid``
      - output
      - video out 0
      - east
      - Metal3
-     - 1,580.88 to 1,641.78
+     - 1,657.74 to 1,680.42
    * - ``vout0_ready``
      - input
      - video out 0
      - east
      - Metal3
-     - 1,631.70
-   * - ``vout1_data[19:0]``
-     - output
-     - video out 1
-     - east
-     - Metal3
-     - 1,643.88 to 1,708.14
-   * - ``vout1_ready``
-     - input
-     - video out 1
-     - east
-     - Metal3
-     - 1,677.90
+     - 1,680.00
    * - ``vout1_eol``, ``vout1_sof``, ``vout1_stream``, ``vout1_valid``
      - output
      - video out 1
      - east
      - Metal3
-     - 1,678.74 to 1,707.30
-   * - ``vout2_eol``, ``vout2_sof``, ``vout2_stream``, ``vout2_valid``
+     - 1,575.42 to 1,634.64
+   * - ``vout1_data[19:0]``
      - output
-     - video out 2
+     - video out 1
      - east
      - Metal3
-     - 1,687.56 to 1,738.80
+     - 1,576.26 to 1,634.22
+   * - ``vout1_ready``
+     - input
+     - video out 1
+     - east
+     - Metal3
+     - 1,596.00
    * - ``vout2_data[19:0]``
      - output
      - video out 2
      - east
      - Metal3
-     - 1,688.40 to 1,740.06
+     - 1,578.78 to 1,660.26
+   * - ``vout2_eol``, ``vout2_sof``, ``vout2_stream``, ``vout2_valid``
+     - output
+     - video out 2
+     - east
+     - Metal3
+     - 1,602.30 to 1,632.54
    * - ``vout2_ready``
      - input
      - video out 2
      - east
      - Metal3
-     - 1,724.10
-   * - ``vout3_data[19:0]``
-     - output
-     - video out 3
-     - east
-     - Metal3
-     - 1,575.84 to 1,633.38
+     - 1,632.12
    * - ``vout3_eol``, ``vout3_sof``, ``vout3_stream``, ``vout3_valid``
      - output
      - video out 3
      - east
      - Metal3
-     - 1,577.52 to 1,608.18
+     - 1,683.78 to 1,737.12
+   * - ``vout3_data[19:0]``
+     - output
+     - video out 3
+     - east
+     - Metal3
+     - 1,685.46 to 1,740.06
    * - ``vout3_ready``
      - input
      - video out 3
      - east
      - Metal3
-     - 1,599.78
+     - 1,703.94
    * - ``clk_core``
      - input
      - core clock and reset
