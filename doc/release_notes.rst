@@ -81,9 +81,10 @@ Open items
 ----------
 
 * ``clock_tree``: the base's core-clock skew from the corner pin is 0.765 ns at
-  slow over 16,306 registers, against 0.7 ns. The partition's register clocks
-  spread 0.158 ns after its tree and 0.416 ns after routing, where a layout of
-  the sources before the repairs gave 0.114 and 0.135 ns. The grade passes
+  slow over 16,306 registers, against 0.7 ns. Three clock nets into the strip
+  between line-store banks 0 and 1 route round the macro column (2,119 um
+  against an estimate of 547 um for the worst), which spreads the partition's
+  register clocks to 0.416 ns after routing (record r18). The grade passes
   (0.403 ns).
 * ``spares_engine``: the base top's spare reach is 1,138.7 um, set by one
   scan-chain buffer that repair placed at the north edge. The grade's top

@@ -48,9 +48,30 @@ at slow from the corner pin, against 0.7 ns:
 Inside a partition the register clocks now spread 0.446 ns. The partition's
 flow reported 0.158 ns after its tree and 0.416 ns after routing, where a
 trial build of the sources before the repairs on the same flow (at 52%, in an
-outline of 1,029.6 x 1,512.0 um) reported 0.114 and 0.135 ns, and the top's routed tree adds its own 0.285 ns
-between its registers. The cause of the spread after routing was not found in
-this session. ``spares_engine`` measured a reach of 1,138.7 um for every kind:
+outline of 1,029.6 x 1,512.0 um) reported 0.114 and 0.135 ns, and the top's
+routed tree adds its own 0.285 ns between its registers. A read of the
+partition's routed database after the run found the cause. The tree drives
+the logic strip between line-store banks 0 and 1 from buffers in the south
+region and priced those wires straight across the macro column, which blocks
+Metal1 to Metal4. The router took them round the column's east end:
+
+=============================  ==============  ========  =========
+Clock net                      Far sink        Estimate  Routed
+=============================  ==============  ========  =========
+``clknet_leaf_2_clk_core``     (136, 713) um   547 um    2,119 um
+``clknet_0__00509_``           (219, 705) um   536 um    2,090 um
+``clknet_0__00508_``           (581, 731) um   823 um    1,467 um
+=============================  ==============  ========  =========
+
+The 180 registers below ``clknet_leaf_2_clk_core`` (the ``bank_out``
+registers of the line store) arrive at 1.673 to 1.958 ns, and the other 3,419
+at 1.542 to 1.738 ns, so without that subtree the partition's spread would be
+about 0.196 ns. No clock cell changed between the tree and the final layout.
+The flat figure is the top's latest register less channel 3's earliest
+(``u_horiz_filter.d2[47]``, on a net without a detour), so it also needs that
+early end about 0.065 ns later. A next layout run should root each strip's
+subtree at the strip's east end, so that no clock net has pins on both sides
+of a macro, and check the clock spread after global routing. ``spares_engine`` measured a reach of 1,138.7 um for every kind:
 one timing buffer on a scan-chain net (``rebuffer3543``, ``sg13g2_inv_2``, on
 the chain out of ``spare24_sdfrbpq_0``) stands at the north edge at
 (3245.3, 1706.7) um. Both stand in ``signoff/pending`` now. The grade's own
