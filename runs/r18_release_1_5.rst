@@ -128,7 +128,8 @@ CI
 
 CI (``.ci/run`` from a clean clone with an empty HOME) passed at ``e5cec1b``,
 12 passed and 0 failed in 852 s, beside this run; the top's mutant run ended
-open on its pending row. At ``303e7bd``, before that row, it had failed that
+open on its pending row. It passed again at ``e13a7fe``, after the documents
+and the other pending rows, 12 passed in 943 s. At ``303e7bd``, before that row, it had failed that
 run alone (83.3%, 25 of 30), and its 11 other steps passed.
 
 Not run
