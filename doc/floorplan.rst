@@ -32,10 +32,11 @@ edges need none.
    macros in blue, standard cells in green, keep-outs hatched, the clock's buffer levels in red and its leaf
    nets in orange, pins on the south edge.
 
-The size follows from the cell area at the starting utilization of 52%, where utilization is the
-standard-cell area over the placeable area (the core less macros and keep-outs). The partition's floorplan
-script derives the core height again from the synthesized cell area, with flops counted as their scan
-twins, and prints the result. The figures below are those of the synthesis with three horizontal luma taps.
+The size was set from the cell area at the starting utilization of 52%, where utilization is the
+standard-cell area over the placeable area (the core less macros and keep-outs), and the outline froze with
+it at RTL freeze. The partition's floorplan script keeps that core height. It prints the height that the
+synthesized cells would need at 52%, with flops counted as their scan twins, and the starting utilization
+that they give in the frozen core. The figures below are those of run r18.
 
 .. list-table:: Partition size
    :header-rows: 1
@@ -44,17 +45,17 @@ twins, and prints the result. The figures below are those of the synthesis with 
      - area (um2)
      - note
    * - standard cells
-     - 312,052
-     - synthesis, 18,376 instances
+     - 324,925
+     - synthesis, 18,857 cells
    * - standard cells with scan flops
-     - 361,018
-     - 3,368 flops as ``sg13g2_sdfrbpq``
-   * - placeable area at 52%
-     - 694,300
-     - 361,018 / 0.52; the core built has 696,640 (51.8%)
+     - 376,328
+     - 3,535 flops as ``sg13g2_sdfrbpq``
+   * - placeable area
+     - 696,640
+     - the cells fill 54.0%; 52% would need 723,708 (376,328 / 0.52) and a core 1,534.68 um tall
    * - macros
-     - 650,897
-     - 4 x 150,102 (512x64) + 50,489 (64x64)
+     - 650,899
+     - 4 x 150,102.4 (512x64) + 50,489.1 (64x64)
    * - keep-outs
      - 198,085
      - 40 um on the five pin edges and the east side; with the macros 824.5 x 1,029.7 um
@@ -73,7 +74,7 @@ Every wire between the south region and the east column turns at the coefficient
 When the macro's south edge cut a 7.2 um global-routing cell near its top, that cell kept too little vertical
 room and global routing overflowed there. The floorplan script therefore lowers the coefficient macro, by
 widening the logic strip of pair A by up to one cell height, until its south edge lies 1 um above a cell
-boundary (5.28 um for the current netlist).
+boundary (5.28 um in run r18).
 
 Top level
 ---------
@@ -97,14 +98,15 @@ after synthesis moves the die with it.
      - 151.2 um
      - 150 um rounded up to whole rows of 3.78 um
    * - ring margin
-     - 40 um each side
-     - TopMetal1 and TopMetal2 ring, 2 x 10 um lines 6 um apart, 6 um off the core
+     - 40.32 um at the sides, 41.58 um at the south and north
+     - TopMetal1 and TopMetal2 ring, 2 x 10 um lines 6 um apart, 6 um off the core; 40 um rounded up to the
+       track and row grid
    * - die width
-     - 4,318 um
-     - 2 x 40 + 4 x 1,029.6 + 3 x 40
+     - 4,318.56 um
+     - 2 x 40.32 + 4 x 1,029.6 + 3 x 39.84
    * - die height
-     - 1,746 um
-     - 2 x 40 + 150 + 1,515.8
+     - 1,750.14 um
+     - 2 x 41.58 + 151.2 + 1,515.78
 
 The band height was set from the requirements' estimate of the top's own logic. About 11,000 instances, of
 which about 4,000 are flops at 50 to 64 um2 with scan, come to roughly 300,000 um2. At 52% over the band's
@@ -112,24 +114,24 @@ which about 4,000 are flops at 50 to 64 um2 with scan, come to roughly 300,000 u
 the input crossbar, its middle the register file and the crossing, and its east end the output crossbar and
 the video-out port registers. Each channel's programmed register set lies under that channel.
 
-The top came out at 7,585 cells with 1,997 flops (see the planned size in the design specification), so its
-cells no longer set the band's height. In the routed top of run r09 they fill 34.7% of the band's rows,
+The top came out at 7,552 cells with 1,995 flops (see the planned size in the design specification), so its
+cells no longer set the band's height. In the routed top of run r18 they fill 34.9% of the band's rows,
 spare cells included, and at 52% they would need 27 rows (102.1 um). What holds the band at 151.2 um now
 is its horizontal wiring. The configuration, coefficient and status buses run along the band between the
 register file in the middle and the partition that each one serves. The placer put the input crossbar stages
 of all four channels within 1.3 mm of the band's west end and the output crossbar stages within 1.3 mm of its
 east end, so the channels' video buses run along it too, up to about 3 mm. At the channel between
-``u_channel1`` and ``u_channel2``, 508 routed wires cross the band on Metal3 and Metal5, which have 360 tracks
+``u_channel1`` and ``u_channel2``, 526 routed wires cross the band on Metal3 and Metal5, which have 360 tracks
 each over 151.2 um. A band of 27 rows would have 243 tracks on each, 486 in all, fewer than those wires, and
-even with every track filled the middle needs 106.7 um (508 x 0.42 um / 2 layers). Metal3 and Metal5 are the
+even with every track filled the middle needs 110.5 um (526 x 0.42 um / 2 layers). Metal3 and Metal5 are the
 top's only horizontal signal layers, since Metal1 carries the rails and TopMetal2 the power, and the vertical
-layers carry little more than the short drops to cells and pins (15 to 16% of their track length).
+layers carry little more than the short drops to cells and pins (15.8 and 16.5% of their track length).
 
-Pin access needs less. Each partition's 353 pins are spread over 907.2 um of its south edge. One pin
-register for each (353 x 63.5 um2 as ``sg13g2_sdfrbpq_1``) at 52% takes 48 um of band under that span,
-and the routed band holds 426 to 465 registers under each span.
+Pin access needs less. Each partition's 353 pins are spread over 928.3 um of its south edge. One pin
+register for each (353 x 63.5 um2 as ``sg13g2_sdfrbpq_1``) at 52% takes 46 um of band under that span,
+and the routed band holds 404 to 480 registers under each span.
 
-.. list-table:: Band of the routed top, run r09
+.. list-table:: Band of the routed top, run r18
    :header-rows: 1
    :widths: 40 36 24
 
@@ -140,36 +142,32 @@ and the routed band holds 426 to 465 registers under each span.
      - 4,237.92 x 151.2 um, rows of 625,152 um2
      - final DEF
    * - cells in the band, spare cells included
-     - 9,382 logic cells 87,739 um2, 2,033 registers 129,202 um2, 1,478 antenna cells 8,045 um2
+     - 9,362 logic cells 89,425 um2, 2,025 registers 128,786 um2, 1,479 antenna cells 8,050 um2
      - final DEF
    * - utilization, logic and registers
-     - 34.7% (36.0% with antenna cells); 31.9% after placement
+     - 34.9% (36.2% with antenna cells); 32.0% after placement
      - final and placed DEF
    * - utilization by 10-row slice, south to north
-     - 31.3%, 37.8%, 37.1%, 29.3%
+     - 35.2%, 38.6%, 34.6%, 27.8%
      - final DEF
    * - routed wire, share of track length in the band
-     - Metal2 15.4%, Metal3 47.7%, Metal4 16.4%, Metal5 57.3%, TopMetal1 0.6%
+     - Metal2 15.8%, Metal3 49.7%, Metal4 16.5%, Metal5 59.9%, TopMetal1 0.7%
      - final DEF
    * - wires across the band at the three channels, west to east
-     - 404, 508, 381 of 720 horizontal tracks
+     - 394, 526, 397 of 720 horizontal tracks
      - final DEF
-   * - global route, usage of the die's tracks (run r06)
-     - Metal2 15.7%, Metal3 27.4%, Metal4 11.7%, Metal5 27.2%, TopMetal1 0.06%; 0 overflow after
-       rip-up
-     - global-route log of run r06, since the r09 flow logs no such table for the top
-   * - congestion after detailed routing
-     - ten gcells listed in the band, at x 648 to 3,722.4 um and y 129.6 to 180 um, each with 2 or 3
-       horizontal wires, all left by the stage's earlier global route
+   * - congestion in the route stage's global route
+     - three gcells listed: two in the band at x 2,692.8 to 2,707.2 um and y 158.4 to 172.8 um (horizontal
+       usage 30 of capacity 29, vertical 16 of 18) and one in the channel west of ``u_channel2`` (vertical
+       15 of 14)
      - route congestion report
    * - partition pins and registers beneath them
-     - 353 pins over 907.2 um each; 426, 448, 465 and 450 band registers under ``u_channel0`` to
+     - 353 pins over 928.3 um each; 480, 439, 404 and 475 band registers under ``u_channel0`` to
        ``u_channel3``
      - final DEF
 
 The DEF figures are measured by ``scripts/band_utilization.tcl``, which finds the band as the tallest strip
-of the core that no partition covers, below the row here and between the rows in the 2x2 derivative. The global route's usage counts every track of the die outside the partitions, the ring
-margins and the channels included, so it is lower than the band's own.
+of the core that no partition covers, below the row here and between the rows in the 2x2 derivative.
 
 The channels between partitions carry the register-port wires and the clock branches. The register port
 has 83 pins over a 39.84 um channel, which gives 83 tracks on each of Metal2 and Metal4. Soft placement
@@ -249,7 +247,7 @@ two scan flops:
      - 4 and 1
      - the inputs' tie nets, at most eight loads each
 
-The partition's logic has no ``mux2`` cell at all (synthesis builds its selects from ``a22oi``), so its
+The partition's logic holds a single ``mux2`` cell (synthesis builds its selects from ``a22oi``), so its
 clusters leave it out. Every gate input and each flop's data pin is on a tie-low net of its cluster, and
 each flop's reset pin on the tie-high net. Gate outputs are left unconnected. A change then only moves pins
 from the tie nets to its own nets.
@@ -269,7 +267,7 @@ onto the band. The cells are placed fixed and marked dont-touch, and the tie net
 repair, buffer removal, the clock tree builder and filler placement leave them alone. The flops are fixed
 but not dont-touch, because the clock tree builder must connect their clock pins.
 
-.. list-table:: Spare clusters, routed layouts of run r09
+.. list-table:: Spare clusters, routed layouts of run r18
    :header-rows: 1
 
    * - figure
@@ -288,11 +286,11 @@ but not dont-touch, because the clock tree builder must connect their clock pins
      - 608, 8,709 um2
      - 500, 7,258 um2
    * - share of the routed standard-cell area
-     - 2.04%
-     - 3.40%
+     - 1.93%
+     - 3.37%
    * - largest distance from a logic cell to a spare of each kind
-     - 189.5 um
-     - 191.6 um
+     - 189.3 um
+     - 1,138.7 um, over the limit (192.7 um without two inverters in the channel west of ``u_channel3``)
 
 The pitch is set by the distance. On a square grid of pitch p the farthest point of a region is p/2 + p/2
 away along the routing directions, so a pitch of 190 um holds every partition cell within 200 um, and the
@@ -300,12 +298,11 @@ clusters then come to about 2% of the cell area. The top's band is 151 um tall, 
 clusters at mid-height reaches 75 um up and down and leaves 125 um along the band, which would allow
 250 um between two clusters. The band's ends need more. The grid is centred on the band, so a line of
 clusters at pitch p leaves up to p/2 plus half a cluster (17 um) between the end of the band and the
-nearest spare of a kind. At 250 um the band took 17 clusters with 119 um beyond the outer ones, and a
-hold buffer at the band's east end lay 200.8 um from the nearest spare inverter. At 240 um it takes 18
-clusters with 79 um beyond the outer ones, and every logic cell of the top lies within 191.6 um of a
-spare of each kind. Its 133 repeaters on the register port's wires in the channel need clusters of
-their own, and these bring the top to 3.40% of its cell area, against 2.5% for the band's 18 clusters
-alone.
+nearest spare of a kind. At 250 um the band took 17 clusters with 119 um beyond the outer ones, and in the
+first layout of run r09 (an earlier layout) a hold buffer at the band's east end lay 200.8 um from the
+nearest spare inverter. At 240 um it takes 18 clusters with 79 um beyond the outer ones. Its 116 buffers
+on the register port's wires in the channel need clusters of their own, and these bring the top to 3.37%
+of its cell area, against 2.4% for the band's 18 clusters alone.
 
 ``scripts/spare_report.py`` (``make check-spares``) reads each level's final DEF and measures the count, the
 area and the largest Manhattan distance, cell centre to cell centre, from every logic cell (fill and antenna
@@ -315,15 +312,12 @@ taken spares are listed by kind. The check fails above 200 um, when a cluster la
 is not fixed, when a pin or net cannot be read, or when the DEF holds no spares, as the release 1.0 DEF
 showed.
 
-Release 1.2 took four spares of the partition's cluster ``spare07`` in the south region: a nor2, a nand2,
-an inverter and its only o21ai (record r12). Release 1.2's check still counted spares by name, taken or
-free, and gave 189.5 um. Counted as taken, the o21ai kind now reaches 260.9 um: 137 cells north of
-``spare07`` (the farthest is ``rebuffer1475``) have no other o21ai within 200 um, and the nearest free one
-is ``spare06_o21ai_0``. A metal-only release cannot add a spare, so this miss stands in
-``signoff/pending``. ``make check-spares-fails`` takes one more spare of that cluster (``spare07_nor2_1``,
-the only nor2 left within reach of the same cells) in a copy of the released DEF, and passes only when the
-check fails that copy on the nor2 reach. Any kind that ``spare07`` holds once is now one change away from
-the same miss there.
+In run r18 every spare of both levels is free, and every logic cell of the band and of the register port's
+channel lies within 192.7 um of a spare of each kind, but the top's check fails. The scan chain links
+``spare24_sdfrbpq_0``, a spare flop at the north end of the register port's channel, to
+``u_stream_router.drain_skid[54]`` in the band under ``u_channel3``, and repair put two inverters of that link
+(``rebuffer3543`` and ``rebuffer3544``) in the channel west of ``u_channel3``, which holds no spares. They lie
+up to 1,138.7 um and 576.3 um from the nearest spare of a kind.
 
 Clocking
 --------
@@ -450,12 +444,12 @@ not for the coefficient bus, the coefficient and status replies and the stream s
 the band to and from the register file in its middle. ``make budgets`` times the released top, a corner a
 session on sign-off's scaled wires, and reports each interface's latest arrival after the partition's mean
 clock and the share of the period that the top takes after an output (``scripts/partition_budgets.tcl``).
-On release 1.2 at slow, ``coef_wdata`` reaches ``u_channel3`` 7.00 ns after its mean clock, video in
-4.25 ns, ``vout_ready`` 3.44 ns and the configuration 2.60 ns, and the top takes 6.66 ns after
-``coef_refused``, 6.61 ns after the status and 6.11 ns after ``vin_ready``. The reset arrives 3.70 ns after,
-over its 3.5 ns budget. The 100 MHz layouts still meet timing flat and at each level, because the
-partition's side of these paths is a register at the pin, but the partition's budgets do not bound them.
-The 120 MHz grade takes its budgets from the routed top instead.
+In run r18 at slow, ``coef_wdata`` reaches ``u_channel3`` 5.26 ns after its mean clock, video in 5.13 ns,
+``vout_ready`` 3.17 ns and the configuration 2.50 ns, and the top takes 6.31 ns after ``coef_ack``, 6.74 ns
+after the status and 5.43 ns after ``vin_ready``. The reset arrives 3.69 ns after, over its 3.5 ns budget.
+The 100 MHz layouts still meet timing flat and at each level, because the partition's side of these paths is
+a register at the pin, but the partition's budgets do not bound them. The 120 MHz grade takes its budgets
+from the routed top instead.
 
 Three partition inputs do not come from band registers:
 
@@ -482,9 +476,9 @@ Three partition inputs do not come from band registers:
 
 The grade runs ``clk_core`` at 8.333 ns, with the register port at 20 ns and shift at 40 ns as in the base.
 It keeps the base's outlines, macro placement, partition placement, pins, power grid and spare scheme, and is
-laid out again from synthesis at the faster clock from release 1.2's RTL. The partition's floorplan takes the
-base's core height instead of sizing it from the cells, so its starting utilization is 51.6% (359,741 um2
-of cells with flops as scan twins), against 51.8% in the base.
+laid out again from synthesis at the faster clock from the base's sources. The partition's floorplan takes
+the base's core height, so its starting utilization is 54.3% (378,085 um2 of cells with flops as scan
+twins), against 54.0% in the base.
 
 The grade's files lie apart from the base's, so that no stage input of the base changes. Make picks them
 by variables whose defaults are the base's (``flow/g120.mk``).
@@ -514,7 +508,7 @@ and the long nets of the top were then held under a transition limit so that the
 not their path is late. The earliest arrivals at the fast corner were all after the mean clock, so inputs
 take a minimum of 0 and outputs -0.1 ns, in both modes.
 
-.. list-table:: Partition budgets of the grade (ns), and the routed top of run r14
+.. list-table:: Partition budgets of the grade (ns), and the routed top of run r18
    :header-rows: 1
 
    * - interface
@@ -525,62 +519,64 @@ take a minimum of 0 and outputs -0.1 ns, in both modes.
    * - video in
      - 5.4
      - 0.0
-     - 3.00
-     - 0.13
+     - 4.55
+     - 0.15
    * - ``vin_ready``
      - 6.1
      - -0.1
-     - 4.88
-     - 0.25
+     - 4.87
+     - 0.21
    * - ``vout_ready``
      - 3.9
      - 0.0
-     - 2.50
+     - 4.24
      - 0.13
    * - video out
      - 4.9
      - -0.1
-     - 3.63
-     - 0.14
+     - 4.83
+     - 0.11
    * - configuration
      - 3.1
      - 0.0
-     - 1.96
-     - 0.12
+     - 2.05
+     - 0.13
    * - status
      - 6.9
      - -0.1
-     - 5.96
-     - 0.26
+     - 6.10
+     - 0.15
    * - coefficient request and data
      - 6.1
      - 0.0
-     - 4.83
-     - 0.20
+     - 4.81
+     - 0.21
    * - coefficient reply
      - 6.5
      - -0.1
-     - 5.75
-     - 0.35
+     - 5.56
+     - 0.18
    * - ``rst_core_n``
      - 4.3
      - -0.2
-     - 3.54
-     - 0.96
+     - 3.99
+     - 0.40
    * - ``scan_in``
      - 5.2
      - 0.0
-     - 4.53
+     - 4.81
      - 0.05
    * - ``scan_out``
      - 6.5
      - -0.1
-     - 5.22
-     - 0.10
+     - 4.78
+     - 0.20
 
 For an output the figure is the share of the period that the top takes after the pin, which is what the
 partition's output delay stands for. The partition then has 8.033 ns less the budget for its own side: 1.1 ns
-from the status registers to their pins, which sit next to them.
+from the status registers to their pins, which sit next to them. In run r18 ``vout_ready`` arrives 4.24 ns
+after the mean clock, 0.34 ns over its budget, while the flat timing across both levels keeps +0.650 ns at
+slow.
 
 The reset is budgeted across both levels. Its latest arrival is the top's synchronizer and the repeated
 net along the band, and its earliest is one fast-corner skew ahead of the mean clock, since the
@@ -594,16 +590,16 @@ Top level
 
 At 8.333 ns the top's slow paths were set by sizing, not logic: weak gates drove 300 fF or more across the
 band. The grade's constraints limit the transition on every data path to 0.6 ns, and placement repair then
-buffers those nets (870 of them at placement in run r14). The flow repairs slew with a 20% margin on nominal
-wires, while sign-off times the slow corner on 1.12 times their capacitance, so the finish stage times the
-routed top on those scaled wires, sizes up the driver of each net with a pin over 95% of the limit, and
-routes the nets of the resized cells again with every other cell locked. No region holds the read word
-together: in run r14 the placer put the 32 ``held_rdata`` registers between x = 1,813 and 2,312 um, under the
-register port's channel at 2,159 um, and the 128 ``read_stage`` registers between 1,077 and 3,368 um, toward
+buffers those nets (787 buffers in 732 nets at placement in run r18). The flow repairs slew with a 20% margin
+on nominal wires, while sign-off times the slow corner on 1.12 times their capacitance, so the finish stage
+times the routed top on those scaled wires, sizes up the driver of each net with a pin over 95% of the limit,
+and routes the nets of the resized cells again with every other cell locked. No region holds the read word
+together: in run r18 the placer put the 32 ``held_rdata`` registers between x = 1,666 and 2,025 um, west of
+the register port's channel at 2,159 um, and the 128 ``read_stage`` registers between 890 and 3,352 um, toward
 their channels, and those paths met timing there.
 
-The line store's read from the SRAM kept +0.502 ns at slow in the partition's sign-off run at 8.333 ns (run
-r14, at ``u_line_store.bank_out[0][18]``), so the grade's clock tree takes the SRAMs' clocks with the rest and
+The line store's read from the SRAM kept +0.651 ns at slow in the partition's sign-off run at 8.333 ns (run
+r18, at ``u_line_store.bank_out[2][19]``), so the grade's clock tree takes the SRAMs' clocks with the rest and
 spends no skew on them.
 
 2x2 derivative
@@ -612,7 +608,7 @@ spends no skew on them.
 The 2x2 derivative fits the 100 MHz engine into a slot of at most 2,250 um wide and 3,400 um tall, with video
 in on the slot's west side, the compositor on its east side, the register bus from the north and the core
 clock at the southwest corner. The four partitions stand in two rows of two, and the top's band runs between
-the rows across the whole core. The partition is release 1.2's, taken as a hard macro from the base's own
+the rows across the whole core. The partition is the base's, taken as a hard macro from the base's own
 build (its GDS, abstract and timing models are the same files, checked by digest), and the top is laid out
 again from the base's synthesized netlist. Its files are its own (``flow/2x2/``, ``flow/2x2.mk``,
 ``signoff/scaler_engine_2x2.toml``), picked by make variables whose defaults leave every stage input of the
@@ -649,20 +645,21 @@ port's wires from the north edge down to the band and the clock trunk up from th
 Band
 ~~~~
 
-The band's height comes from its cells. The base's routed top holds 216,941 um2 of cells in its band. At the
-52% of the floorplan rule over the derivative's 2,099 um of core width that needs 198.8 um, so the band has
+The band's height comes from its cells. The base's routed top holds 218,211 um2 of cells in its band. At the
+52% of the floorplan rule over the derivative's 2,099 um of core width that needs 199.9 um, so the band has
 53 rows (200.34 um). The slot caps it at 3,400 - 2 x 40 - 2 x 1,515.78 = 288.4 um, or 76 rows.
 
-Pin registers need less. Each partition's 353 pins span 907.2 um of its band-facing edge, and a north and a
-south partition share each span. The base holds 426 to 465 band registers under each partition, so a column
-needs about 900. At 63.5 um2 each (``sg13g2_sdfrbpq_1``) and 52% that is 110 um of band under the span.
+Pin registers need less. Each partition's 353 pins span 928.3 um of its band-facing edge, and a north and a
+south partition share each span. The base holds 404 to 480 band registers under each partition, so a column
+needs about 900. At 63.5 um2 each (``sg13g2_sdfrbpq_1``) and 52% that is 109,900 um2, or 118 um of band under
+the span.
 
-Tracks need less again. The busiest cut in the base's band, at its middle channel, carried 508 horizontal
+Tracks need less again. The busiest cut in the base's band, at its middle channel, carries 526 horizontal
 wires on Metal3 and Metal5, and the derivative's middle splits the channels two and two in the same way. With
-every track used, 508 wires need 508 x 0.42 um / 2 layers = 106.7 um of band. The derivative's 53 rows give
+every track used, 526 wires need 526 x 0.42 um / 2 layers = 110.5 um of band. The derivative's 53 rows give
 477 tracks on each of the two layers.
 
-.. list-table:: Band of the routed derivative, run r16
+.. list-table:: Band of the routed derivative, run r18
    :header-rows: 1
    :widths: 40 36 24
 
@@ -673,30 +670,26 @@ every track used, 508 wires need 508 x 0.42 um / 2 layers = 106.7 um of band. Th
      - 2,099.04 x 200.34 um, rows of 404,918 um2
      - final DEF
    * - cells in the band, spare cells included
-     - 8,072 logic cells 75,847 um2, 2,019 registers 128,294 um2, 1,553 antenna cells 8,453 um2
+     - 7,976 logic cells 74,517 um2, 2,017 registers 128,146 um2, 1,537 antenna cells 8,366 um2
      - final DEF
    * - utilization, logic and registers
-     - 50.4% (52.5% with antenna cells); 48.4% under the west column, 49.4% in the channel, 48.6% under the
+     - 50.1% (52.1% with antenna cells); 48.3% under the west column, 45.1% in the channel, 48.2% under the
        east column
      - final DEF
    * - routed wire, share of track length in the band
-     - Metal2 19.7%, Metal3 41.4%, Metal4 15.0%, Metal5 44.2%, TopMetal1 0.6%
+     - Metal2 18.8%, Metal3 41.3%, Metal4 14.8%, Metal5 43.7%, TopMetal1 0.2%
      - final DEF
    * - wires across the band in the middle channel
-     - 604 of 954 horizontal tracks (Metal3 259, Metal5 345)
+     - 588 of 954 horizontal tracks (Metal3 249, Metal5 339)
      - final DEF
-   * - global route of the placed top, usage of the die's tracks
-     - Metal2 15.3%, Metal3 19.9%, Metal4 12.5%, Metal5 19.4%, TopMetal1 5.0%; no overflow; the tightest
-       gcell at 116% of what detailed routing can fill, at the band's south edge under ``u_channel2``'s pins
-     - ``make 2x2/groute-engine``
    * - partition pins and registers at them
-     - 353 pins over 907.2 um each; 843 band registers at the west column's pins, 901 at the east column's
+     - 353 pins over 928.3 um each; 879 band registers at the west column's pins, 912 at the east column's
      - final DEF
 
-The middle carries 604 wires, more than the base's 508 that the plan took as its bound, so the crossing count
-does not carry over from the base's layout. The 954 tracks still leave a third free there. Another 345
-cells stand outside the band, in the channel: the register port's repeaters, the clock trunk and the spare
-clusters.
+The middle carries 588 wires, more than the base's 526 that the plan took as its bound, so the crossing count
+does not carry over from the base's layout. The 954 tracks still leave more than a third free there. Another
+331 cells stand outside the band, in the channel: the register port's repeaters, the clock trunk and the
+spare clusters.
 
 Clock
 ~~~~~
@@ -723,11 +716,12 @@ routes nothing over a partition. Three ways up were weighed, at the slow corner 
      - chosen
 
 The tree builder puts its root buffer at the foot of the middle channel, at (1,083, 43) um, so the pin's own
-wire runs 1,105 um east along the south ring margin, under the ring's TopMetal1 and TopMetal2. Two
-``sg13g2_buf_16`` repeat the trunk 801 and 768 um up the channel into the band, and from there a
-``sg13g2_buf_8`` on the band side of each partition's clock pin drives that pin alone.
+wire runs 1,105 um east along the south ring margin, under the ring's TopMetal1 and TopMetal2. Three
+``sg13g2_buf_16`` repeat the trunk up the channel into the band, 428, 548 and 622 um apart, and from there a
+``sg13g2_buf_8`` in the middle of the band, about 100 um from each partition's clock pin, drives that pin
+alone.
 
-.. list-table:: Trunk from the corner pin, slow corner, run r16 (``make clock-climb-2x2``)
+.. list-table:: Trunk from the corner pin, slow corner, run r18 (``make clock-climb-2x2``)
    :header-rows: 1
 
    * - stage
@@ -741,32 +735,37 @@ wire runs 1,105 um east along the south ring margin, under the ring's TopMetal1 
      - 0.123 ns
      - 0.088 ns
    * - ``clkbuf_1_0_0_clk_core``
-     - 1,083, 845
-     - 801 um
-     - 0.071 ns
-     - 0.278 ns
-   * - ``clkbuf_2_0__f_clk_core``
-     - 1,095, 1,601
-     - 768 um
-     - 0.078 ns
-     - 0.447 ns
+     - 1,083, 471
+     - 428 um
+     - 0.052 ns
+     - 0.262 ns
+   * - ``clkbuf_2_0_0_clk_core``
+     - 1,083, 1,019
+     - 548 um
+     - 0.056 ns
+     - 0.402 ns
+   * - ``clkbuf_3_0__f_clk_core``
+     - 1,086, 1,638
+     - 622 um
+     - 0.063 ns
+     - 0.550 ns
    * - pin drivers (``clkbuf_leaf_0`` to ``_3``)
-     - 551 to 1,622, 1,567 (south row) or 1,752 (north row)
-     - 560 to 693 um
-     - 0.166 ns
-     - 0.686 ns
+     - 553 to 1,629, 1,658 to 1,661
+     - 549 to 563 um
+     - 0.117 to 0.118 ns
+     - 0.742 to 0.743 ns
    * - partition clock pins
      - 555 or 1,624, at the band's edges
-     - 9 to 14 um
-     - 0.049 to 0.050 ns
-     - 0.870 to 0.873 ns
+     - 99 to 105 um
+     - 0.057 to 0.058 ns
+     - 0.918 to 0.919 ns
 
-The trunk reaches the partition pins 0.87 ns after the corner pin at slow, against 1.14 to 1.25 ns in the
-released base (the same script on its top), whose farthest pin lies 3.6 mm along the band. The four pins
-arrive within 3 ps of each other, and the clock step's balance against the band's registers put no delay
-cell in front of any partition. Where it does, the derivative's clock script puts the cell on the band side
-of the pin (north of it for the south row). Insertion and skew over every register of the engine
-are in the README's table and in the release notes' targets of the 2x2 derivative.
+The trunk reaches the partition pins 0.92 ns after the corner pin at slow. The flow's own timing of the routed
+tops puts them at 0.88 ns here, against 1.16 to 1.31 ns in the base, whose farthest pin lies 3.6 mm along the
+band. The four pins arrive within 1 ps of each other, and the clock step's balance against the band's
+registers put no delay cell in front of any partition. Where it does, the derivative's clock script puts the
+cell on the band side of the pin (north of it for the south row). Insertion and skew over every register of
+the engine are in the README's table and in the release notes' targets of the 2x2 derivative.
 
 Pins
 ~~~~
@@ -801,7 +800,7 @@ every 108 um across the die, and the partitions joined from TopMetal2 onto their
 MX partition brings up mirrored. The die's 30 strap pairs end on the ring's west and east sides, and each rail
 is fed where its straps cross its own ring (60 points a rail), as ``scripts/feed_points.py`` reads them from the
 routed DEF into ``signoff/scaler_engine_2x2.power.toml``. The straps run 2.1 mm from feed to feed against the
-base's 4.3 mm, so the top's static drop falls from 0.656% to 0.243%.
+base's 4.3 mm, so the top's static drop falls from 0.662% to 0.244% (run r18).
 
 Partition budgets
 ~~~~~~~~~~~~~~~~~
@@ -810,7 +809,7 @@ The partition keeps its released budgets. The derivative's routed top gives thes
 pins (``make budgets-2x2``, beside ``make budgets`` on the base), and the flat timing across both levels is the
 check that the two levels add up.
 
-.. list-table:: Partition pin arrivals after the mean clock, base and derivative, run r16 (ns)
+.. list-table:: Partition pin arrivals after the mean clock, base and derivative, run r18 (ns)
    :header-rows: 1
 
    * - interface
@@ -819,75 +818,76 @@ check that the two levels add up.
      - base, earliest at fast
      - 2x2, earliest at fast
    * - video in
-     - 4.25
-     - 1.29
-     - 0.22
-     - 0.13
+     - 5.13
+     - 1.32
+     - 0.20
+     - 0.14
    * - ``vin_ready`` (top's share)
-     - 6.11
-     - 3.22
-     - 0.10
-     - 0.21
+     - 5.43
+     - 4.32
+     - 0.12
+     - 0.15
    * - ``vout_ready``
-     - 3.44
-     - 1.21
+     - 3.17
+     - 1.58
      - 0.18
      - 0.13
    * - video out (top's share)
-     - 5.17
-     - 2.64
-     - 0.06
-     - 0.14
+     - 5.65
+     - 2.57
+     - 0.05
+     - 0.13
    * - configuration
-     - 2.60
-     - 2.13
-     - 0.17
-     - 0.12
-   * - status (top's share)
-     - 6.61
-     - 5.40
-     - 0.02
+     - 2.50
+     - 2.21
+     - 0.18
      - 0.11
+   * - status (top's share)
+     - 6.74
+     - 5.31
+     - 0.05
+     - 0.09
    * - coefficient request and data
-     - 7.00
-     - 3.67
+     - 5.26
+     - 3.31
      - 0.22
-     - 0.23
+     - 0.22
    * - coefficient reply (top's share)
-     - 6.66
-     - 4.36
-     - 0.07
+     - 6.31
+     - 4.77
+     - 0.08
      - 0.13
    * - ``rst_core_n``
-     - 3.70
-     - 3.25
-     - 1.11
-     - 0.72
+     - 3.69
+     - 3.54
+     - 1.09
+     - 0.82
    * - ``scan_in``
-     - 4.76
-     - 5.34
-     - 0.13
-     - 0.13
-   * - ``scan_out`` (top's share)
-     - 4.10
-     - 4.71
-     - 0.03
+     - 4.94
+     - 5.45
+     - 0.11
      - 0.14
+   * - ``scan_out`` (top's share)
+     - 3.94
+     - 4.81
+     - 0.05
+     - 0.16
 
 Every video, configuration and coefficient path is shorter than in the base, since no partition lies more
 than one column from the register file in the middle. The scan chains are longer, because every chain now
-starts and ends on the west edge, and ``scan_in`` into ``u_channel3`` arrives at 5.34 ns, within the
-partition's -0.7 to 5.5 ns. The reset, over its 3.5 ns budget in the base (3.70 ns), comes within it here
-(3.25 ns).
+starts and ends on the west edge, and ``scan_in`` into ``u_channel3`` arrives at 5.45 ns, within the
+partition's -0.7 to 5.5 ns. The reset is over its 3.5 ns budget in both, at 3.69 ns in the base and 3.54 ns
+here.
 
 Crossings
 ---------
 
 The only paths between ``clk_reg`` and ``clk_core`` are the request and acknowledge synchronizers with
-their held words, and the reset synchronizers. Each direction is bounded by a maximum delay of 10 ns
-(one core period) without clock latency, with its hold check removed. The synchronizer leaves the held word
-two core cycles to settle, so one period bounds the skew between the word and its synchronized request.
-The reset pins are bounded the same way.
+their held words. Each direction is bounded by a maximum delay of 10 ns (one core period) without clock
+latency, with its hold check removed. The synchronizer leaves the held word two core cycles to settle, so
+one period bounds the skew between the word and its synchronized request. Each reset pin has one
+synchronizer, on its own clock, and the core reset clears nothing on ``clk_reg``, whose side sees it only
+through the acknowledge synchronizer. The reset pins are bounded the same way as the crossings.
 
 Checks
 ------
@@ -899,8 +899,9 @@ check-floorplan-clock-fails`` sees the check fail on a base top whose pin was mo
 2x2 derivative's settings name its two rows, and the check then holds it to its own arrangement: the die in
 the slot, R0 above and MX below with the columns aligned, a channel of at most 40 um, the band between the
 rows, and each interface on its own edge within the band or the channel. It fails
-above 60% utilization, because placement repair adds up to about 15% of the cells to the 52% start, and
-beyond 60% too little room is left for the clock tree and hold repair to route. A chain must run from each
+above 60% utilization, which leaves placement repair room to add cells to the start (the partition of run
+r18 goes from 54.0% to 58.8%), while beyond 60% too little room is left for the clock tree and hold repair
+to route. A chain must run from each
 ``scan_in`` bit to the matching ``scan_out`` through scan flops and buffers only, every flop on the chain's
 clock, and must not end on a synchronizer's first stage. ``scripts/check_withdrawn.sh`` fails on any
 netlist or GDS that still holds ``RM_IHPSG13_1P_1024x64_c2_bm_bist``.
