@@ -686,7 +686,8 @@ every track used, 526 wires need 526 x 0.42 um / 2 layers = 110.5 um of band. Th
      - 353 pins over 928.3 um each; 879 band registers at the west column's pins, 912 at the east column's
      - final DEF
 
-The middle carries 588 wires, more than the base's 526 that the plan took as its bound, so the crossing count
+The middle carries 588 wires, more than the 508 of release 1.1's base that the plan took as its bound (526 in
+run r18's base), so the crossing count
 does not carry over from the base's layout. The 954 tracks still leave more than a third free there. Another
 331 cells stand outside the band, in the channel: the register port's repeaters, the clock trunk and the
 spare clusters.
