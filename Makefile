@@ -94,7 +94,8 @@ $(ENGINE)/synth/synth.v: $(ENGINE)/synth.inputs
 
 # Layout stages of the channel: $(call layout,SCRIPT,LOG)
 CHANNEL_FLOW := flow/common/views.tcl flow/common/rc.tcl flow/common/tracks.tcl flow/common/layers.tcl \
-  flow/common/checks.tcl flow/common/geometry.tcl flow/common/scan.tcl flow/common/spares.tcl $(CHANNEL_SETTINGS_FILES)
+  flow/common/checks.tcl flow/common/geometry.tcl flow/common/scan.tcl flow/common/spares.tcl flow/common/clock_regions.tcl \
+  $(CHANNEL_SETTINGS_FILES)
 CHANNEL_ENV = PLATFORM_DIR=$(PLATFORM) FLOW_DIR=$(ROOT)/flow FLOW_SETTINGS=$(ROOT)/$(CHANNEL_SETTINGS) \
   FLOW_NETLIST=$(ROOT)/$(CHANNEL)/synth/synth.v FLOW_SDC=$(ROOT)/$(CHANNEL_SDC) FLOW_OUT=$(ROOT)/$(CHANNEL) $(FLOW_EXTRA_ENV)
 

@@ -164,6 +164,27 @@ proc report_clock_arrivals {} {
   }
 }
 
+# Register clock spread at slow. A clock net that the router takes round a macro shows here first.
+proc check_clock_spread {label limit} {
+  set arrivals {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {![string match *lgcp* $master]} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    error "clock spread: no register clock pins"
+  }
+  set arrivals [lsort -real $arrivals]
+  set spread [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]
+  puts [format "clock spread: %s, %d registers, %.3f to %.3f ns, spread %.3f ns (limit %.3f)" $label \
+    [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] $spread $limit]
+  if {$spread > $limit} {
+    error "clock spread: $label over its limit"
+  }
+}
+
 # Area of the cells that hold repair added, against all standard cells
 proc report_hold_cells {} {
   set block [ord::get_db_block]

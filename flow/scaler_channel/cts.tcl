@@ -4,6 +4,7 @@ source $::env(FLOW_SETTINGS)
 source $::env(FLOW_DIR)/common/views.tcl
 source $::env(FLOW_DIR)/common/checks.tcl
 source $::env(FLOW_DIR)/common/geometry.tcl
+source $::env(FLOW_DIR)/common/clock_regions.tcl
 
 read_db $::env(FLOW_OUT)/3_place.odb
 read_constraints $::env(FLOW_SDC)
@@ -23,6 +24,9 @@ free_scan_ports
 # Clock tree: the library's fanout limit of 8 binds the leaves, and the skew bound keeps the builder from spending
 # skew on timing. An explicit buffer distance added two levels and 0.3 ns of insertion delay to this tree, so the
 # builder's own buffering of the long root wire is kept.
+isolate_strip_clocks $clock_port $clock_gate_pattern $clock_root_buffer $macro_halo
+global_connect
+detailed_placement
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \

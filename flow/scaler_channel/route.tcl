@@ -22,6 +22,7 @@ load_hold_cells
 # Global route and repair on its parasitics
 global_route -guide_file $::env(FLOW_OUT)/6_route.guide -congestion_report_file $::env(FLOW_OUT)/6_route_congestion.rpt
 estimate_parasitics -global_routing
+check_clock_spread "global route" $clock_spread_limit
 repair_design -slew_margin $slew_margin -cap_margin $capacitance_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin

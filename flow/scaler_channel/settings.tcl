@@ -86,6 +86,8 @@ set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8
 set clock_cluster_diameter 200
 set clock_max_skew 0.2
+set clock_gate_pattern *slgcp*
+set clock_spread_limit 0.3
 set setup_margin 0.05
 set hold_margin 0.1
 set routed_hold_margin 0.05
