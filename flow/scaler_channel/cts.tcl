@@ -41,7 +41,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_arrivals
 repair_design -slew_margin $slew_margin -cap_margin $capacitance_margin
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 repair_hold $hold_margin
 
 # Sizing for slack can leave a weak driver on a long net

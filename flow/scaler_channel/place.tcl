@@ -27,6 +27,9 @@ check_supplies $supply_nets
 global_placement -timing_driven -routability_driven -density $place_density
 scan_stitch $scan_chains $scan_in_port $scan_out_port $synchronizer_first_stage
 global_placement -incremental -timing_driven -routability_driven -density $place_density
+
+# A buffer at every port, which repair keeps; hold cells alone left a port on logic
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
 check_constraints
 check_supplies $supply_nets 0
 

@@ -24,7 +24,7 @@ global_route -guide_file $::env(FLOW_OUT)/6_route.guide -congestion_report_file 
 estimate_parasitics -global_routing
 check_clock_spread "global route" $clock_spread_limit
 repair_design -slew_margin $slew_margin -cap_margin $capacitance_margin
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 repair_hold $hold_margin
 repair_design -slew_margin $slew_margin -cap_margin $capacitance_margin
 detailed_placement
@@ -46,7 +46,7 @@ detailed_route -output_drc $::env(FLOW_OUT)/6_route_drc.rpt \
 # Hold and limits again on extracted wires, since the reset tree and the SRAM inputs lose margin once routed.
 # Only the cells that its hold repair adds carry the hold prefix.
 set before [instance_names]
-repair_routed_timing -setup_margin 0 -hold_margin $routed_hold_margin \
+repair_routed_timing -setup_margin 0 -hold_margin $routed_hold_margin -repair_args [list -skip_buffer_removal] \
   -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
   -route_args [list -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer]
 mark_hold_cells $before hold*

@@ -64,6 +64,7 @@ set min_signal_layer Metal2
 set max_signal_layer Metal5
 set min_clock_layer Metal2
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set port_buffer sg13g2_buf_2
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
 
 # Spare clusters: the logic's own gate kinds, a delay cell for hold and two scan flops, one row each on a 190 um grid
