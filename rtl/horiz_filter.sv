@@ -64,6 +64,7 @@ module horiz_filter #(
   localparam logic signed [AW-1:0] ROUND = AW'(128);
   localparam logic signed [KW-1:0] TAIL_START = KW'(LEFT - H_TAPS + 1);
   localparam int BORDER_LIMIT = 63;
+  localparam bit LONG_PASS = H_TAPS > 3;
   localparam logic signed [4:0] BORDER_LEFT = 5'(-LEFT);
   localparam logic signed [4:0] BORDER_RIGHT = 5'(H_TAPS - 1);
   localparam int DRIFT = 24;
@@ -1066,13 +1067,19 @@ module horiz_filter #(
 
   assign hpix_valid = out_valid;
 
-  // Border sums, one pass per stream and frame in free macro slots
+  // Border sums, a pass per frame in free macro slots
   //
   // A walker steps through the border pixels' positions, left from pixel -1 and then right from the
   // last pixel, one pixel a cycle whenever its phase is 0 or the macro grants the read. Each word is
   // captured in the next cycle and added in the one after, so the pass takes about a cycle per
   // border pixel. Pixel 0 sits at phase 0 and seeds the left sums with word 0. Only the last pixel's
   // fraction places the right border, and a radix-4 multiply finds it during the left walk.
+  //
+  // Above 3 taps a pass covers up to 21 (4 taps) or 32 (6 taps) border pixels, and two passes back
+  // to back leave the second stream's first output line too little time when both streams start
+  // frames a line apart. There the pass starts on the frame start itself, and while the two streams'
+  // inverse steps and input widths are equal it loads both streams' sums, so a frame that starts
+  // during it needs no pass of its own.
 
   border_state_t             bs_state;
   logic [1:0]                bs_pending;
@@ -1097,7 +1104,9 @@ module horiz_filter #(
   logic signed [4:0]         bs_add_offset;
   logic                      bs_add_first;
 
+  logic [1:0]                bs_request;
   logic                      bs_start;
+  logic                      share_write;
   logic                      bs_left;
   logic                      bs_walking;
   logic signed [4:0]         bs_whole;
@@ -1110,9 +1119,11 @@ module horiz_filter #(
   logic                      bs_walk_end;
   logic                      bs_product_done;
   logic                      bs_finish;
+  logic                      bs_ready;
   logic [H_TAPS-1:0][CW-1:0] bs_sum_next;
 
-  assign bs_start = (bs_state == BS_IDLE) & (bs_pending != 2'b00);
+  assign bs_request = bs_pending | (LONG_PASS ? frame_start : 2'b00);
+  assign bs_start = (bs_state == BS_IDLE) & (bs_request != 2'b00);
   assign bs_left = bs_state == BS_LEFT;
   assign bs_walking = bs_left | (bs_state == BS_RIGHT);
   assign bs_whole = bs_position[20:16];
@@ -1129,6 +1140,11 @@ module horiz_filter #(
   assign bs_walk_end = bs_walking & (~bs_in_range | (bs_issue & bs_next_out));
   assign bs_product_done = bs_bits == 3'd0;
   assign bs_finish = (bs_state == BS_FINISH) & ~bs_fetch_valid;
+
+  // A line's first pixel needs only the left sums, which load at the turn, and its last pixel comes
+  // at least a line's width later. So above 3 taps the sums count as valid once the walk has ended,
+  // up to two cycles before the right sums load.
+  assign bs_ready = LONG_PASS ? (bs_state == BS_RIGHT) & bs_walk_end : bs_finish;
 
   always_comb begin
     for (int t = 0; t < H_TAPS; t++) begin
@@ -1177,10 +1193,10 @@ module horiz_filter #(
         BS_IDLE: begin
           if (bs_start) begin
             bs_state <= BS_LEFT;
-            if (bs_pending[0]) begin
-              bs_pending[0] <= frame_start[0];
+            if (bs_request[0]) begin
+              bs_pending[0] <= bs_pending[0] & frame_start[0];
             end else begin
-              bs_pending[1] <= frame_start[1];
+              bs_pending[1] <= bs_pending[1] & frame_start[1];
             end
           end
         end
@@ -1202,10 +1218,16 @@ module horiz_filter #(
         default: begin
           if (bs_finish) begin
             bs_state <= BS_IDLE;
-            border_valid[bs_stream] <= ~(bs_pending[bs_stream] | frame_start[bs_stream]);
           end
         end
       endcase
+      if (bs_ready) begin
+        border_valid[bs_stream] <= ~(bs_pending[bs_stream] | frame_start[bs_stream]);
+        if (share_write & (bs_pending[~bs_stream] | frame_start[~bs_stream])) begin
+          border_valid[~bs_stream] <= 1'b1;
+          bs_pending[~bs_stream] <= 1'b0;
+        end
+      end
     end
   end
 
@@ -1216,11 +1238,11 @@ module horiz_filter #(
 
   always_ff @(posedge clk) begin
     if (bs_start) begin
-      bs_stream <= ~bs_pending[0];
-      bs_step <= act_h_step_inv[~bs_pending[0]];
-      bs_position <= -21'(act_h_step_inv[~bs_pending[0]]);
+      bs_stream <= ~bs_request[0];
+      bs_step <= act_h_step_inv[~bs_request[0]];
+      bs_position <= -21'(act_h_step_inv[~bs_request[0]]);
       bs_count <= 6'd1;
-      bs_multiplier <= act_in_width[~bs_pending[0]] - 12'd1;
+      bs_multiplier <= act_in_width[~bs_request[0]] - 12'd1;
       bs_product <= 16'd0;
       bs_bits <= 3'd6;
     end else begin
@@ -1266,14 +1288,31 @@ module horiz_filter #(
     end
   end
 
+  // Shared pass, while the geometry has matched since the pass started
+
+  if (LONG_PASS) begin : g_share
+    logic geometry_match;
+    logic bs_share;
+
+    assign geometry_match = act_two_stream & (act_h_step_inv[0] == act_h_step_inv[1])
+                          & (act_in_width[0] == act_in_width[1]);
+    assign share_write = bs_share & geometry_match;
+
+    always_ff @(posedge clk) begin
+      bs_share <= geometry_match & (bs_start | bs_share);
+    end
+  end else begin : g_single
+    assign share_write = 1'b0;
+  end
+
   // Per-stream sums load once per frame, so their banks are clock gated
 
   for (genvar s = 0; s < 2; s++) begin : g_border_bank
     logic first_clk;
     logic last_clk;
 
-    assign write_first[s] = bs_add_valid & bs_add_first & (bs_stream == 1'(s));
-    assign write_last[s] = bs_finish & (bs_stream == 1'(s));
+    assign write_first[s] = bs_add_valid & bs_add_first & ((bs_stream == 1'(s)) | share_write);
+    assign write_last[s] = bs_finish & ((bs_stream == 1'(s)) | share_write);
 
     clock_gate u_first_gate (
       .clk         (clk),
