@@ -1075,8 +1075,8 @@ module horiz_filter #(
   // border pixel. Pixel 0 sits at phase 0 and seeds the left sums with word 0. Only the last pixel's
   // fraction places the right border, and a radix-4 multiply finds it during the left walk.
   //
-  // Above 3 taps a pass covers up to 21 (4 taps) or 32 (6 taps) border pixels, and two passes back
-  // to back leave the second stream's first output line too little time when both streams start
+  // Above 3 taps a pass covers up to 20 (4 taps) or 32 (6 taps) positions, and two passes back to
+  // back leave the second stream's first output line little or no time when both streams start
   // frames a line apart. There the pass starts on the frame start itself, and while the two streams'
   // inverse steps and input widths are equal it loads both streams' sums, so a frame that starts
   // during it needs no pass of its own.
