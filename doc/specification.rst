@@ -181,11 +181,20 @@ The replicated border pixels contribute without taking cycles. Their
 coefficients are summed once per frame into registers and added to the
 coefficients of the first and last real pixels (design review finding R11),
 so the input is taken at one pixel per cycle with lines back to back. The sum
-pass starts at the frame's first pixel and reads one border pixel a cycle, so
-the sums are ready before the frame's first output line at every width. At 5
-and 6 taps the pass covers up to 32 border pixels, and in two-stream mode a
-line of 16 to 18 pixels can then wait up to 14 cycles for it while the other
-stream's lines hold the coefficient memory.
+pass starts at the frame's first pixel and takes one position a cycle in
+free slots of the coefficient memory, up to 16 positions at 3 taps and 32 at
+6 taps. The frame's first output line comes two input lines later, and the
+sums are ready by then. Two passes back to back leave little or no time when
+both streams of a two-stream channel start frames a line apart, so above 3
+taps one pass serves both streams while their inverse steps and input widths
+are equal.
+
+A second pass is still needed when a commit changes the inverse step or the
+input width, the new set loads for one stream while the other stream's pass
+runs, and that stream's frame follows within the pass. Its first output line
+then waits for the sums on short lines. In simulation the wait was up to 13
+cycles on lines of 16 to 20 pixels at 6 taps and up to 5 cycles on lines of
+16 and 17 pixels at 5 taps, and there was none at 3 and 4 taps.
 
 Software programs both steps, normally as reciprocals. Luma uses
 ``h_step_inv`` as written and chroma uses ``h_step``, whatever the pair. The
