@@ -328,6 +328,16 @@ four partitions' clock pins, each at the middle of its partition's south edge. T
 corner. The band registers hang on branches balanced to the partitions' internal latency from the
 partition's timing model, never tapped early off the trunk.
 
+Inside a partition the tree starts at the clock pin in the middle of the south edge. The two logic strips
+between facing line-store macros open only at their east end, into the logic column, while the tree builder
+prices its wires as straight lines across the macro column. Before the tree is built, the flow therefore hangs
+each strip's root sinks (its ungated registers and the clock gates placed in it) from one buffer at the strip's
+east end, and gives each clock gate a copy in every region that holds its registers (either strip, or the rest
+of the core). No clock net then has pins on both sides of a macro. The route stage checks the register clock
+spread on the global routes against 0.3 ns, where a detour round the column shows first. In run r18, before
+this step, three clock nets into the strip of pair A were routed round the column's east end, and the
+partition's spread grew from 0.158 ns after the tree to 0.416 ns after routing.
+
 .. list-table:: Clock budget, slow corner
    :header-rows: 1
 
