@@ -254,7 +254,9 @@ partition  control (70%)   20 of 20 (100%)
 =========  ==============  ==========================================
 
 The grade's and the derivative's tops draw the same mutants with the same
-result. The survivors, and what is known of each:
+result. The sign-off command's mutant run of the top on the release 1.5 RTL,
+repeated with the bench unchanged, gave the same verdict for every mutant of
+both draws. The survivors, and what is known of each:
 
 ===================  =================================================  ==============================
 Level, number        Mutant                                             Outcome
@@ -267,8 +269,10 @@ top 23               ``horiz_filter``, the border walk's entry count    changes 
                      starting at 17 for 1                               over 46 entries, which no
                                                                         inverse step within the
                                                                         limits gives
-top 33               ``chan_input``, the line number loaded in every    survives, not proved
-                     cycle
+top 33               ``chan_input``, the line number loaded in every    changes no output: a waiting
+                     cycle                                              first pixel's line number
+                                                                        stays put on lines of two
+                                                                        pixels or more
 top 18               ``vert_filter``, the word-valid flag of stream 0   survives, not reachable
                      set by every coefficient acknowledge
 top 92 (control)     ``horiz_filter``, the flush buffer's frame flag    survives, not analysed
@@ -289,6 +293,18 @@ pixels at 3 taps within the limits, and its count ends a pass at 63, so a
 count started at 17 still ends it late enough. Only a zero inverse step,
 outside the limits, makes the pass run to its limit, and then the sums feed no
 output, since that frame runs in direct form (``border_limit``).
+
+The line number of a pixel is read only on the first pixel of a line, where
+the vertical filter decides whether that line produces output. Once a first
+pixel is loaded its line is open, since a line within the limits has at least
+16 pixels, so the stream, its line count and its frame flag cannot change
+while the pixel waits, and a stream's configuration copy loads only between
+its frames. The number loaded in every cycle is then the number loaded with
+the pixel for as long as the vertical filter reads it. Only a line of one
+pixel, outside the limits, closes at its first pixel and moves the count
+under it. The change was also made by hand in a copy of the RTL, on channel 1
+alone, and all twelve runs pass on it in the simulator. The same holds for the
+word-valid change on channel 0 alone.
 
 The vertical word race cannot be made at the ports. A stream fetches its next
 vertical word when a line that produces output enters the line store, and the
