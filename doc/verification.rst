@@ -315,7 +315,11 @@ output of that same input line at most nine pixels after the line entered
 frame can start only after that line has ended, at least 16 pixels later, so
 the acknowledge always comes first. A fetch at a stream-1 frame start finds the
 horizontal filter idle unless stream 0 is inside a frame, and stream 0 cannot
-then start one.
+then start one. A scratch copy of the bench watched the vertical filter on
+two-stream frames with the sinks ready 15% of the time. It saw a stream-1
+fetch still waiting after a stream-0 frame start on lines of 4 to 6 pixels,
+outside the limits (3 seeds), and never on lines of 10 to 15 or 16 to 24
+pixels (12 seeds each).
 
 Proofs
 ------
