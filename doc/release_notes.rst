@@ -94,8 +94,8 @@ Open items
   any inverse step within the limits gives, and two survived release 1.4's
   draw as well (verification plan, Mutants).
 * Starting utilization 54.0% in the frozen outline, against 52%.
-* Transposed chroma beyond a drift of 24 outputs, which needs storage for a
-  line of outputs (specification, Transposed form).
+* Transposed chroma beyond a drift of 24 outputs (specification, Transposed
+  form).
 * At 5 and 6 taps, which no product builds, a two-stream line of 16 to 18
   pixels can wait up to 14 cycles for the border sums.
 

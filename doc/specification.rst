@@ -205,7 +205,6 @@ down, to nearest or up at every width, and every pair within the limits on
 lines of up to 32 pixels. Beyond that drift, the first output of a line whose
 chroma cannot be paired with its luma, and every later output of that line,
 carry chroma 0, while luma, flags and the line's pixel count stay exact.
-Exact chroma at any drift would need storage for a whole line of outputs.
 
 Chroma
 ------

@@ -401,7 +401,7 @@ What is not covered
   than all ones, so the mutant check, which starts from all ones, cannot see it.
 * Pairs of ``H_STEP`` and ``H_STEP_INV`` that drift by more than 24 outputs
   over a line are checked only for the rule beyond that limit, on lines of 64
-  and 200 pixels. Their exact chroma would need storage for a whole line.
+  and 200 pixels.
 * Five survivors of the top's draw rest on reading alone: the stream-1 border
   entry of tap 2, the sign test's bit, the border walk's count start, the line
   number loaded in every cycle, and the word-valid race. The row-address
