@@ -241,7 +241,8 @@ Mutants
 The sign-off command draws 30 mutants over all modules and 20 more in control
 logic, at each level, and a run catches a mutant when it fails or hangs. The
 partition's draw lies in its own modules, simulated as ``dut.u_channel0`` of
-this bench. On the release 1.5 RTL (run r18):
+this bench. On the release 1.6 RTL (run r19, the same draws and verdicts as
+run r18 on release 1.5):
 
 =========  ==============  ==========================================
 Level      Draw (bar)      Caught
@@ -256,7 +257,8 @@ partition  control (70%)   20 of 20 (100%)
 The grade's and the derivative's tops draw the same mutants with the same
 result. The sign-off command's mutant run of the top on the release 1.5 RTL,
 repeated with the bench unchanged, gave the same verdict for every mutant of
-both draws. The survivors, and what is known of each:
+both draws. Release 1.6 numbers the line-number mutant 32, where release 1.5
+drew it as 33. The survivors, and what is known of each:
 
 ===================  =================================================  ==============================
 Level, number        Mutant                                             Outcome
@@ -269,7 +271,7 @@ top 23               ``horiz_filter``, the border walk's entry count    changes 
                      starting at 17 for 1                               over 46 entries, which no
                                                                         inverse step within the
                                                                         limits gives
-top 33               ``chan_input``, the line number loaded in every    changes no output: a waiting
+top 32               ``chan_input``, the line number loaded in every    changes no output: a waiting
                      cycle                                              first pixel's line number
                                                                         stays put on lines of two
                                                                         pixels or more
@@ -282,12 +284,12 @@ partition 14         ``chan_input``, row bit 8 (column bit 10)          proved f
                                                                         ``row_remap_two``
 ===================  =================================================  ==============================
 
-Top 18, 23 and 33 were also run, each in the sign-off command's mutant bench
+Top 18, 23 and 32 were also run, each in the sign-off command's mutant bench
 of CI's build, under eight tests (``stalls``, ``random``, ``geometry``,
 ``workload``, ``switch``, ``latency`` with ``border_sum_rate`` and
 ``drain_pause``, ``errors`` with ``line_end`` and ``border_limit``, ``commit``
 with ``coef``) at seeds 1 to 4, 96 runs in all, and none failed. Top 18, 21,
-29 and 33 and partition 14 and 15 are the survivors of release 1.4's draws
+29 and 32 and partition 14 and 15 are the survivors of release 1.4's draws
 at the same places. The left border walk of a frame covers at most 16 border
 pixels at 3 taps within the limits, and its count ends a pass at 63, so a
 count started at 17 still ends it late enough. Only a zero inverse step,
