@@ -36,7 +36,7 @@ The size was set from the cell area at the starting utilization of 52%, where ut
 standard-cell area over the placeable area (the core less macros and keep-outs), and the outline froze with
 it at RTL freeze. The partition's floorplan script keeps that core height. It prints the height that the
 synthesized cells would need at 52%, with flops counted as their scan twins, and the starting utilization
-that they give in the frozen core. The figures below are those of run r18.
+that they give in the frozen core. The figures below are those of run r19.
 
 .. list-table:: Partition size
    :header-rows: 1
@@ -74,7 +74,7 @@ Every wire between the south region and the east column turns at the coefficient
 When the macro's south edge cut a 7.2 um global-routing cell near its top, that cell kept too little vertical
 room and global routing overflowed there. The floorplan script therefore lowers the coefficient macro, by
 widening the logic strip of pair A by up to one cell height, until its south edge lies 1 um above a cell
-boundary (5.28 um in run r18).
+boundary (5.28 um in run r19).
 
 Top level
 ---------
@@ -267,7 +267,7 @@ onto the band. The cells are placed fixed and marked dont-touch, and the tie net
 repair, buffer removal, the clock tree builder and filler placement leave them alone. The flops are fixed
 but not dont-touch, because the clock tree builder must connect their clock pins.
 
-.. list-table:: Spare clusters, routed layouts of run r18
+.. list-table:: Spare clusters, routed layouts of run r19
    :header-rows: 1
 
    * - figure
@@ -286,11 +286,11 @@ but not dont-touch, because the clock tree builder must connect their clock pins
      - 608, 8,709 um2
      - 500, 7,258 um2
    * - share of the routed standard-cell area
-     - 1.93%
-     - 3.37%
+     - 1.95%
+     - 3.45%
    * - largest distance from a logic cell to a spare of each kind
-     - 189.3 um
-     - 1,138.7 um, over the limit (192.7 um without two inverters in the channel west of ``u_channel3``)
+     - 189.5 um
+     - 191.8 um
 
 The pitch is set by the distance. On a square grid of pitch p the farthest point of a region is p/2 + p/2
 away along the routing directions, so a pitch of 190 um holds every partition cell within 200 um, and the
@@ -300,9 +300,9 @@ clusters at mid-height reaches 75 um up and down and leaves 125 um along the ban
 clusters at pitch p leaves up to p/2 plus half a cluster (17 um) between the end of the band and the
 nearest spare of a kind. At 250 um the band took 17 clusters with 119 um beyond the outer ones, and in the
 first layout of run r09 (an earlier layout) a hold buffer at the band's east end lay 200.8 um from the
-nearest spare inverter. At 240 um it takes 18 clusters with 79 um beyond the outer ones. Its 116 buffers
-on the register port's wires in the channel need clusters of their own, and these bring the top to 3.37%
-of its cell area, against 2.4% for the band's 18 clusters alone.
+nearest spare inverter. At 240 um it takes 18 clusters with 79 um beyond the outer ones. The buffers
+on the register port's wires in the channel need clusters of their own, and these bring the top to 3.45%
+of its cell area in run r19, against 2.5% for the band's 18 clusters alone.
 
 ``scripts/spare_report.py`` (``make check-spares``) reads each level's final DEF and measures the count, the
 area and the largest Manhattan distance, cell centre to cell centre, from every logic cell (fill and antenna
@@ -312,12 +312,12 @@ taken spares are listed by kind. The check fails above 200 um, when a cluster la
 is not fixed, when a pin or net cannot be read, or when the DEF holds no spares, as the release 1.0 DEF
 showed.
 
-In run r18 every spare of both levels is free, and every logic cell of the band and of the register port's
-channel lies within 192.7 um of a spare of each kind, but the top's check fails. The scan chain links
-``spare24_sdfrbpq_0``, a spare flop at the north end of the register port's channel, to
-``u_stream_router.drain_skid[54]`` in the band under ``u_channel3``, and repair put two inverters of that link
-(``rebuffer3543`` and ``rebuffer3544``) in the channel west of ``u_channel3``, which holds no spares. They lie
-up to 1,138.7 um and 576.3 um from the nearest spare of a kind.
+In run r19 every spare of both levels is free, and every logic cell lies within 189.5 um of a spare of each
+kind in the partition and within 191.8 um in the top, so both checks pass. The 120 MHz grade's top fails
+the same check in that run. Its repair put ``load_slew9037``, the buffer ahead of the port buffer of
+``reg_rdata[23]``, in the channel between ``u_channel0`` and ``u_channel1`` at (1,090.1, 1,551.7) um, about
+1,060 um west of the register port's channel. That channel holds no spares, so the buffer lies up to
+1,200.8 um from the nearest spare of a kind.
 
 Clocking
 --------
@@ -334,9 +334,10 @@ prices its wires as straight lines across the macro column. Before the tree is b
 each strip's root sinks (its ungated registers and the clock gates placed in it) from one buffer at the strip's
 east end, and gives each clock gate a copy in every region that holds its registers (either strip, or the rest
 of the core). No clock net then has pins on both sides of a macro. The route stage checks the register clock
-spread on the global routes against 0.3 ns, where a detour round the column shows first. In run r18, before
-this step, three clock nets into the strip of pair A were routed round the column's east end, and the
-partition's spread grew from 0.158 ns after the tree to 0.416 ns after routing.
+spread on the global routes against 0.3 ns, where a detour round the column shows first. Without this step
+(run r18) three clock nets into the strip of pair A were routed round the column's east end, and the
+partition's spread grew from 0.158 ns after the tree to 0.416 ns after routing. With it (run r19) the
+spread is 0.156 ns after the tree, 0.230 ns on the global routes and 0.228 ns after routing.
 
 .. list-table:: Clock budget, slow corner
    :header-rows: 1
@@ -585,8 +586,8 @@ take a minimum of 0 and outputs -0.1 ns, in both modes.
 For an output the figure is the share of the period that the top takes after the pin, which is what the
 partition's output delay stands for. The partition then has 8.033 ns less the budget for its own side: 1.1 ns
 from the status registers to their pins, which sit next to them. In run r18 ``vout_ready`` arrives 4.24 ns
-after the mean clock, 0.34 ns over its budget, while the flat timing across both levels keeps +0.650 ns at
-slow.
+after the mean clock, 0.34 ns over its budget, while the flat timing across both levels kept +0.650 ns at
+slow (+0.560 ns in run r19).
 
 The reset is budgeted across both levels. Its latest arrival is the top's synchronizer and the repeated
 net along the band, and its earliest is one fast-corner skew ahead of the mean clock, since the
@@ -600,7 +601,7 @@ Top level
 
 At 8.333 ns the top's slow paths were set by sizing, not logic: weak gates drove 300 fF or more across the
 band. The grade's constraints limit the transition on every data path to 0.6 ns, and placement repair then
-buffers those nets (787 buffers in 732 nets at placement in run r18). The flow repairs slew with a 20% margin
+buffers those nets (1,075 buffers in 984 nets at placement in run r19). The flow repairs slew with a 20% margin
 on nominal wires, while sign-off times the slow corner on 1.12 times their capacitance, so the finish stage
 times the routed top on those scaled wires, sizes up the driver of each net with a pin over 95% of the limit,
 and routes the nets of the resized cells again with every other cell locked. No region holds the read word
@@ -608,8 +609,8 @@ together: in run r18 the placer put the 32 ``held_rdata`` registers between x = 
 the register port's channel at 2,159 um, and the 128 ``read_stage`` registers between 890 and 3,352 um, toward
 their channels, and those paths met timing there.
 
-The line store's read from the SRAM kept +0.651 ns at slow in the partition's sign-off run at 8.333 ns (run
-r18, at ``u_line_store.bank_out[2][19]``), so the grade's clock tree takes the SRAMs' clocks with the rest and
+The line store's read from the SRAM kept +0.647 ns at slow in the partition's sign-off run at 8.333 ns (run
+r19, at ``u_line_store.bank_out[2][19]``), so the grade's clock tree takes the SRAMs' clocks with the rest and
 spends no skew on them.
 
 2x2 derivative
@@ -911,7 +912,7 @@ check-floorplan-clock-fails`` sees the check fail on a base top whose pin was mo
 the slot, R0 above and MX below with the columns aligned, a channel of at most 40 um, the band between the
 rows, and each interface on its own edge within the band or the channel. It fails
 above 60% utilization, which leaves placement repair room to add cells to the start (the partition of run
-r18 goes from 54.0% to 58.8%), while beyond 60% too little room is left for the clock tree and hold repair
+r19 goes from 54.0% to 59.3%), while beyond 60% too little room is left for the clock tree and hold repair
 to route. A chain must run from each
 ``scan_in`` bit to the matching ``scan_out`` through scan flops and buffers only, every flop on the chain's
 clock, and must not end on a synchronizer's first stage. ``scripts/check_withdrawn.sh`` fails on any
