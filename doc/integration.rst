@@ -10,15 +10,14 @@ into it, and tests it through 19 scan chains. It is handed over at two levels,
 the partition and the top ``scaler_engine`` that holds it, and ``make handoff``
 builds both from the checkout and collects the views in ``build/handoff/``.
 
-Unless a figure says otherwise, it comes from the layouts of release 1.5 in
-run r18, the sign-off command's whole runs of both levels from a clean
-checkout (see the runs table), or from the project's own checks on those
-layouts. In that run the partition signed off. The top passed every check of
-the sign-off command but the mutant check (83.3% of its draw caught, under
-85%), which stands open in ``signoff/pending``, so the top is not signed off.
-Two own checks failed on the top: the core clock's skew at the slow corner
-(see Clocks) and the reach of its spare cells (see Spare cells and metal-only
-changes).
+Unless a figure says otherwise, it comes from the layouts of release 1.6 in
+run r19, the sign-off command's whole runs of both levels (see the runs
+table), or from the project's own checks on those layouts. Release 1.6 lays
+out the release 1.5 RTL again with a new clock tree in the partition. In that
+run the partition signed off. The top passed every check of the sign-off
+command but the mutant check (83.3% of its draw caught, under 85%), which
+stands open in ``signoff/pending``, so the top is not signed off. Every own
+check passed on both levels.
 
 Views
 =====
@@ -78,8 +77,8 @@ variation, while the clock-to-output arcs do not, so the chip's own
 Note that the block's constraints count their port budgets from the mean clock
 arrival at the registers instead (``at_mean_arrival``, defined in the sign-off
 command's ``sdc.tcl``, which the constraints source). At the pin a budget
-therefore stands later by that arrival, 3.10 ns for ``clk_core`` and 0.66 ns
-for ``clk_reg`` at the slow corner.
+therefore stands later by that arrival, 3.20 ns for ``clk_core`` and 0.51 ns
+for ``clk_reg`` at the slow corner (run r19).
 
 ``make handoff-compare`` times the engine's slow model against the routed top
 under the functional constraints, with the budgets counted from the clock pin.
@@ -90,7 +89,7 @@ target fails where the two figures differ by more than 2%.
 
 .. compare table begin
 
-.. list-table:: Engine's slow model against the routed top (run r18)
+.. list-table:: Engine's slow model against the routed top (run r19)
    :header-rows: 1
    :widths: 18 10 18 14 14 12 14
 
@@ -104,47 +103,47 @@ target fails where the two figures differ by more than 2%.
    * - video in
      - input
      - ``vin1_valid``
-     - 9.299
-     - 9.309
-     - +0.010
-     - 0.11%
+     - 9.855
+     - 9.862
+     - +0.007
+     - 0.07%
    * - video in
      - output
      - ``vin2_ready``
-     - 4.537
-     - 4.552
-     - +0.016
-     - 0.34%
+     - 4.456
+     - 4.468
+     - +0.012
+     - 0.26%
    * - video out
      - input
      - ``vout2_ready``
-     - 10.122
-     - 10.134
-     - +0.012
-     - 0.12%
+     - 10.302
+     - 10.311
+     - +0.009
+     - 0.09%
    * - video out
      - output
      - ``vout2_data[12]``
-     - 4.531
-     - 4.546
-     - +0.016
-     - 0.34%
+     - 4.619
+     - 4.630
+     - +0.012
+     - 0.25%
    * - register port
      - input
-     - ``reg_wdata[11]``
-     - 17.687
-     - 17.692
-     - +0.005
-     - 0.03%
+     - ``reg_wdata[3]``
+     - 17.647
+     - 17.654
+     - +0.007
+     - 0.04%
    * - register port
      - output
-     - ``reg_rdata[2]``
-     - 3.643
-     - 3.651
+     - ``reg_rdata[13]``
+     - 3.655
+     - 3.662
      - +0.007
      - 0.20%
 
-In run r18 the model stays within 0.34% of the routed top on every figure, so
+In run r19 the model stays within 0.26% of the routed top on every figure, so
 the target passes (``make handoff``).
 
 .. compare table end
@@ -184,7 +183,7 @@ sign-off runs it. Both modes pick the same registers. The table names each
 register as the RTL does, and the files give its clock pin in the routed
 netlist.
 
-.. list-table:: Reference registers, run r18
+.. list-table:: Reference registers, run r19
    :header-rows: 1
    :widths: 16 10 25 25 24
 
@@ -195,19 +194,19 @@ netlist.
      - typical
    * - partition
      - ``clk_core``
-     - ``u_horiz_filter.fb_count[2]``
-     - ``u_horiz_filter.window_luma[8]``
-     - ``u_vert_filter.word[1][3]``
+     - ``u_chan_config.pin_v_step[6]``
+     - ``u_horiz_filter.pair_data[243]``
+     - ``u_vert_filter.position_next[0][3]``
    * - top
      - ``clk_core``
-     - ``u_stream_router.feed_skid[73]``
-     - ``u_stream_router.in_skid[32]``
-     - ``u_reg_file.g_channel[1].out_size[12]``
+     - ``u_reg_crossing.held_rdata[19]``
+     - ``u_reg_file.g_channel[1].peak[17]``
+     - ``u_stream_router.in_skid[74]``
    * - top
      - ``clk_reg``
-     - ``u_reg_port.cross_address[3]``
-     - ``u_reg_reset.stage2``
-     - ``u_reg_port.cross_wdata[3]``
+     - ``u_reg_crossing.held_address[7]``
+     - ``u_reg_crossing.held_wdata[12]``
+     - ``u_reg_crossing.held_wdata[2]``
 
 ``make handoff-sdc-compare`` times each file against the project's
 constraints at its corner. The reference session is the open timer on the DEF
@@ -222,7 +221,7 @@ the worst hold slack must agree within 1 ps, and a path that only one session
 finds fails the target. ``make handoff`` hands a file over only after it has
 passed.
 
-.. list-table:: Stand-alone constraints against the project's, run r18 (``final.def`` sha256 3fbc05a2... and 24c41f58...)
+.. list-table:: Stand-alone constraints against the project's, run r19 (``final.def`` sha256 de18782f... and e36ce47c...)
    :header-rows: 1
    :widths: 12 8 12 10 38 20
 
@@ -258,7 +257,7 @@ passed.
      - ``clk_core``, ``clk_reg``, ``scan_mode``, ``reg_addr[1:0]``
      - 0.000 ps
 
-The figures come from the hand-off of run r18, and the counts are the same at
+The figures come from the hand-off of run r19, and the counts are the same at
 each corner. Slacks are not always twice the ports, because
 the reset inputs have no hold check and ``scan_en`` of the top is timed
 against both clocks in shift. The check was seen to fail on hand-edited files
@@ -277,8 +276,8 @@ constraints its port slacks came out up to 216 ps below the open timer's.
 Sign-off itself extracts the layout afresh and picks its registers on those
 parasitics. On the handed-over SPEF of r06, the register that sign-off picked
 for the partition at slow arrived 1.9 ps later than the one in the file. In
-run r18 sign-off picked ``u_vert_filter.out_count[1][11]`` for the partition
-at slow, where the file names ``u_horiz_filter.fb_count[2]``. The spare flops
+run r19 sign-off picked ``u_coef_store.coef_word0[13]`` for the partition
+at slow, where the file names ``u_chan_config.pin_v_step[6]``. The spare flops
 are clock sinks like any other, so either pick can be a spare.
 
 Outline and pins
@@ -683,7 +682,7 @@ of each net is found with ideal sources: the partition is fed at its TopMetal1
 pins, and the top where the chip joins it, at the 32 points of each net where
 the TopMetal2 straps end over the ring's west and east sides.
 
-.. list-table:: Power and static IR drop (run r18)
+.. list-table:: Power and static IR drop (run r19)
    :header-rows: 1
    :widths: 18 20 15 15 10 22
 
@@ -694,28 +693,28 @@ the TopMetal2 straps end over the ring's west and east sides.
      - limit
      - feed
    * - ``scaler_channel``, each copy
-     - 33.85 mW
-     - 1.64 mV, 0.137%
-     - 1.20 mV, 0.100%
+     - 33.87 mW
+     - 1.82 mV, 0.152%
+     - 1.07 mV, 0.089%
      - 2.0%
      - its 13 ``VDD`` and 14 ``VSS`` TopMetal1 pin shapes
    * - ``scaler_engine``
-     - 147.93 mW, of which 135.38 mW in the four partitions
-     - 7.94 mV, 0.662%
-     - 7.22 mV, 0.602%
+     - 147.57 mW, of which 135.48 mW in the four partitions
+     - 8.10 mV, 0.675%
+     - 7.41 mV, 0.617%
      - 1.0%
      - the 32 strap ends of each net on the ring's west and east sides
    * - both levels
-     - 147.93 mW
-     - worst of both summed: 0.799%
+     - 147.57 mW
+     - worst of both summed: 0.827%
      -
      - 3%
      - own IR sum
 
-The top's worst drop lies over the partitions near the middle of the die
-(``VDD`` in ``u_channel2``, ``VSS`` in ``u_channel1``), where the straps are
-farthest from their ends. The chip's own drop up to the ring comes on top of
-these figures.
+The top's worst drop lies near the middle of the die, at clock buffers in the
+channel between ``u_channel1`` and ``u_channel2`` (``VDD`` and ``VSS`` alike),
+where the straps are farthest from their ends. The chip's own drop up to the
+ring comes on top of these figures.
 
 Clocks
 ======
@@ -727,7 +726,7 @@ to the partitions' own trees. The own clock-tree check times the flat engine
 from the ``clk_core`` pin with the sign-off command's extracted parasitics of
 both levels:
 
-.. list-table:: Core clock from the ``clk_core`` pin (own clock-tree check, r18 layouts)
+.. list-table:: Core clock from the ``clk_core`` pin (own clock-tree check, r19 layouts)
    :header-rows: 1
    :widths: 24 19 19 19 19
 
@@ -737,32 +736,32 @@ both levels:
      - SRAM clock pins
      - insertion, skew
    * - slow, 1.08 V, 125 C
-     - 3.164 to 3.449
-     - 2.684 to 3.273
-     - 2.568 to 2.838
-     - 3.449, 0.765
+     - 3.084 to 3.501
+     - 3.067 to 3.370
+     - 3.019 to 3.212
+     - 3.501, 0.434
    * - fast, 1.32 V, -40 C
-     - 1.345 to 1.458
-     - 1.187 to 1.494
-     - 1.164 to 1.274
-     - 1.494, 0.307
+     - 1.284 to 1.439
+     - 1.333 to 1.538
+     - 1.301 to 1.452
+     - 1.538, 0.254
 
-The limits are 5.1 ns of insertion and 0.7 ns of skew. At the slow corner the
-skew of run r18 is over its limit: the top's latest register
-(``u_reg_crossing.access_wdata[23]``) is clocked 0.765 ns after the earliest
-register of ``u_channel3``, and the own clock-tree check fails there. The port
-budgets below count from the mean clock arrival at the engine's port
-registers, which the r18 sign-off of the top puts at 3.098 ns (slow), 1.974 ns
-(typical) and 1.331 ns (fast) after the pin, with every port register within
-0.080 ns of that mean at the slow corner. The chip's tree balances to
+The limits are 5.1 ns of insertion and 0.7 ns of skew, and run r19 meets both
+at both corners. At the slow corner the top's latest register
+(``u_reg_file.g_channel[3].out_size[15]``) is clocked 0.434 ns after the
+earliest, a register of ``u_channel2``. The port budgets below count from the
+mean clock arrival at the engine's port registers, which the r19 sign-off of
+the top puts at 3.204 ns (slow), 2.006 ns (typical) and 1.332 ns (fast) after
+the pin, with every port register within 0.075 ns of that mean at the slow
+corner. The chip's tree balances to
 ``clk_core`` as a sink with that insertion delay, so that the chip's registers
 at the video ports are clocked with the engine's port registers.
 
 ``clk_reg`` (50 MHz, asynchronous to ``clk_core``) enters in the middle of the
 south edge and clocks only the register port, the register side of the
 crossing and the synchronizer of ``rst_reg_n``. Its mean arrival at the 83
-port registers is 0.657 ns (slow), 0.413 ns (typical) and 0.278 ns (fast)
-after the pin, with every one within 0.019 ns of it (r18 sign-off of the top).
+port registers is 0.507 ns (slow), 0.317 ns (typical) and 0.213 ns (fast)
+after the pin, with every one within 0.013 ns of it (r19 sign-off of the top).
 The only paths between the two clocks are the crossing's request and
 acknowledge synchronizers with their held words, so the chip needs no relation
 between the two clocks.
@@ -817,7 +816,7 @@ stitched by location like every other flop and count in the chain lengths
 below. With their data input tied low they pass the chain through in shift and
 hold 0 in functional operation.
 
-.. list-table:: Scan chains (stitch logs of the r18 layouts)
+.. list-table:: Scan chains (stitch logs of the r19 layouts)
    :header-rows: 1
    :widths: 20 38 14 14 14
 
@@ -843,7 +842,7 @@ hold 0 in functional operation.
      - south edge below ``u_channelK``
 
 The 19 chains hold 16,441 flops, of which 306 are spares, and a load takes 955
-shift cycles, 38.20 us at 25 MHz. The own scan-shift simulation of the r18
+shift cycles, 38.20 us at 25 MHz. The own scan-shift simulation of the r19
 netlists shifts a random pattern through every chain without a wrong bit. The
 shift constraints put the scan ports' input and output delays at 0 to 4.0 ns on
 their chain's clock.
@@ -947,11 +946,9 @@ floorplan and clocking document (section Spare cells). The spares are part of
 the handed-over layout and netlist. Their inputs are held by tie cells of their
 own cluster and their outputs are open, and the spare flops are clocked by
 ``clk_core`` and sit in the scan chains (see Scan). No spare is taken. In run
-r18 one logic cell of the top, an inverter that timing repair placed at the
-north end of the channel between ``u_channel2`` and ``u_channel3`` (3,245.3 um,
-1,706.7 um), lies 1,109 to 1,139 um from the nearest spare of each kind, so
-the own spare check, which allows 200 um, fails on the top. In the partition
-every logic cell lies within 189.3 um of a free spare of each kind.
+r19 every logic cell lies within 189.5 um of a free spare of each kind in the
+partition and within 191.8 um in the top, inside the own spare check's
+200 um.
 
 A metal-only change is made by the ECO stage on the level's routed database,
 with ``make eco-channel ECO_CHANGE=FILE`` or ``make eco-engine
@@ -962,7 +959,7 @@ nets again and writes the database, DEF, netlist, SPEF and GDS into
 ``build/<level>/eco/<change>/``. It stops if any cell was added, removed,
 resized or moved. The stage was qualified on a trial change at each level that
 keeps the function (run r07, on the release 1.1 layouts), and it has not run
-on the release 1.5 layouts.
+on the release 1.6 layouts.
 
 A change at the top alone gives a new top GDS and netlist, and the partition's
 views stay as they are. A change in the partition also needs the partition's
@@ -998,7 +995,7 @@ partition's outline was sized at RTL freeze (361,018 um2 with scan flops, so
 loses one line-store pair's two pin edges and one logic strip, and the
 partition keeps its width. The cells of release 1.5 take 376,328 um2 with scan
 flops and fill 54.0% of the rebanked partition's placeable area (floorplan of
-run r18).
+run r19).
 
 .. list-table:: Rebank against the original banking, per partition and for the engine
    :header-rows: 1
@@ -1068,11 +1065,11 @@ the same files as the base's (GDS, netlist, SPEF with its note, abstract,
 Liberty at the slow, typical and fast corners, and stand-alone constraints of
 both modes at each corner) and the same checks: the engine's model against the
 routed top, and each stand-alone constraint file against the project's
-constraints. In run r18 the model read the six port figures of the routed top
-within 0.42%, and the 12 constraint files gave the project's port slacks to
+constraints. In run r19 the model read the six port figures of the routed top
+within 0.33%, and the 12 constraint files gave the project's port slacks to
 0.000 ps.
 
-.. list-table:: The grade beside the base, run r18
+.. list-table:: The grade beside the base, run r19
    :header-rows: 1
    :widths: 40 30 30
 
@@ -1083,26 +1080,26 @@ within 0.42%, and the 12 constraint files gave the project's port slacks to
      - 8.333 ns
      - 10 ns
    * - worst setup at slow, flat
-     - +0.650 ns
-     - +0.150 ns
+     - +0.560 ns
+     - +0.600 ns
    * - worst hold at fast, flat
-     - +0.060 ns
-     - +0.060 ns
+     - +0.030 ns
+     - +0.050 ns
    * - core clock insertion and skew from the pin, slow
-     - 3.167 and 0.403 ns
-     - 3.449 and 0.765 ns
+     - 2.998 and 0.270 ns
+     - 3.501 and 0.434 ns
    * - core clock insertion and skew from the pin, fast
-     - 1.384 and 0.201 ns
-     - 1.494 and 0.307 ns
+     - 1.303 and 0.179 ns
+     - 1.538 and 0.254 ns
    * - power on the sustained workload (typical corner)
-     - 177.1 mW
-     - 147.9 mW
+     - 175.4 mW
+     - 147.6 mW
    * - static IR drop, partition and top
-     - 0.131% and 0.790%
-     - 0.137% and 0.662%
+     - 0.108% and 0.783%
+     - 0.152% and 0.675%
    * - standard-cell area, partition and top
-     - 451,307 and 263,879 um2
-     - 460,005 and 230,354 um2
+     - 453,165 and 275,673 um2
+     - 456,187 and 225,425 um2
 
 The partition's own port budgets, which the grade takes from its routed top,
 are in the floorplan and clocking document (section 120 MHz grade). They are
