@@ -670,7 +670,7 @@ wires on Metal3 and Metal5, and the derivative's middle splits the channels two 
 every track used, 526 wires need 526 x 0.42 um / 2 layers = 110.5 um of band. The derivative's 53 rows give
 477 tracks on each of the two layers.
 
-.. list-table:: Band of the routed derivative, run r18
+.. list-table:: Band of the routed derivative, run r19
    :header-rows: 1
    :widths: 40 36 24
 
@@ -681,26 +681,26 @@ every track used, 526 wires need 526 x 0.42 um / 2 layers = 110.5 um of band. Th
      - 2,099.04 x 200.34 um, rows of 404,918 um2
      - final DEF
    * - cells in the band, spare cells included
-     - 7,976 logic cells 74,517 um2, 2,017 registers 128,146 um2, 1,537 antenna cells 8,366 um2
+     - 8,210 logic cells 76,845 um2, 2,009 registers 127,636 um2, 1,550 antenna cells 8,437 um2
      - final DEF
    * - utilization, logic and registers
-     - 50.1% (52.1% with antenna cells); 48.3% under the west column, 45.1% in the channel, 48.2% under the
+     - 50.5% (52.6% with antenna cells); 48.5% under the west column, 48.1% in the channel, 48.8% under the
        east column
      - final DEF
    * - routed wire, share of track length in the band
-     - Metal2 18.8%, Metal3 41.3%, Metal4 14.8%, Metal5 43.7%, TopMetal1 0.2%
+     - Metal2 20.0%, Metal3 40.9%, Metal4 15.5%, Metal5 46.0%, TopMetal1 0.3%
      - final DEF
    * - wires across the band in the middle channel
-     - 588 of 954 horizontal tracks (Metal3 249, Metal5 339)
+     - 606 of 954 horizontal tracks (Metal3 237, Metal5 369)
      - final DEF
    * - partition pins and registers at them
-     - 353 pins over 928.3 um each; 879 band registers at the west column's pins, 912 at the east column's
+     - 353 pins over 928.3 um each; 868 band registers at the west column's pins, 917 at the east column's
      - final DEF
 
-The middle carries 588 wires, more than the 508 of release 1.1's base that the plan took as its bound (526 in
+The middle carries 606 wires, more than the 508 of release 1.1's base that the plan took as its bound (526 in
 run r18's base), so the crossing count
 does not carry over from the base's layout. The 954 tracks still leave more than a third free there. Another
-331 cells stand outside the band, in the channel: the register port's repeaters, the clock trunk and the
+349 cells stand outside the band, in the channel: the register port's repeaters, the clock trunk and the
 spare clusters.
 
 Clock
@@ -729,11 +729,11 @@ routes nothing over a partition. Three ways up were weighed, at the slow corner 
 
 The tree builder puts its root buffer at the foot of the middle channel, at (1,083, 43) um, so the pin's own
 wire runs 1,105 um east along the south ring margin, under the ring's TopMetal1 and TopMetal2. Three
-``sg13g2_buf_16`` repeat the trunk up the channel into the band, 428, 548 and 622 um apart, and from there a
-``sg13g2_buf_8`` in the middle of the band, about 100 um from each partition's clock pin, drives that pin
-alone.
+``sg13g2_buf_8`` repeat the trunk up the channel into the band, 415, 544 and 713 um apart (run r19). From
+there an ``sg13g2_buf_8`` in the middle of the band drives, about 100 um away, an ``sg13g2_buf_16`` of
+delay beside each partition's clock pin, which drives that pin alone.
 
-.. list-table:: Trunk from the corner pin, slow corner, run r18 (``make clock-climb-2x2``)
+.. list-table:: Trunk from the corner pin, slow corner, run r19 (``make clock-climb-2x2``)
    :header-rows: 1
 
    * - stage
@@ -747,36 +747,41 @@ alone.
      - 0.123 ns
      - 0.088 ns
    * - ``clkbuf_1_0_0_clk_core``
-     - 1,083, 471
-     - 428 um
-     - 0.052 ns
-     - 0.262 ns
+     - 1,076, 452
+     - 415 um
+     - 0.044 ns
+     - 0.255 ns
    * - ``clkbuf_2_0_0_clk_core``
-     - 1,083, 1,019
-     - 548 um
-     - 0.056 ns
-     - 0.402 ns
+     - 1,076, 996
+     - 544 um
+     - 0.085 ns
+     - 0.415 ns
    * - ``clkbuf_3_0__f_clk_core``
-     - 1,086, 1,638
-     - 622 um
-     - 0.063 ns
-     - 0.550 ns
+     - 1,044, 1,676
+     - 713 um
+     - 0.092 ns
+     - 0.606 ns
    * - pin drivers (``clkbuf_leaf_0`` to ``_3``)
-     - 553 to 1,629, 1,658 to 1,661
-     - 549 to 563 um
-     - 0.117 to 0.118 ns
-     - 0.742 to 0.743 ns
+     - 551 to 1,623, 1,643 to 1,673
+     - 493 to 609 um
+     - 0.178 to 0.188 ns
+     - 0.871 to 0.887 ns
+   * - delay buffers (``u_channelK_clock_delay*``)
+     - 566 to 1,644, 1,567 or 1,741 to 1,752
+     - 91 to 102 um
+     - 0.049 to 0.050 ns
+     - 1.063 to 1.083 ns
    * - partition clock pins
      - 555 or 1,624, at the band's edges
-     - 99 to 105 um
-     - 0.057 to 0.058 ns
-     - 0.918 to 0.919 ns
+     - 21 to 37 um
+     - 0.036 to 0.037 ns
+     - 1.181 to 1.202 ns
 
-The trunk reaches the partition pins 0.92 ns after the corner pin at slow. The flow's own timing of the routed
-tops puts them at 0.88 ns here, against 1.16 to 1.31 ns in the base, whose farthest pin lies 3.6 mm along the
-band. The four pins arrive within 1 ps of each other, and the clock step's balance against the band's
-registers put no delay cell in front of any partition. Where it does, the derivative's clock script puts the
-cell on the band side of the pin (north of it for the south row). Insertion and skew over every register of
+The trunk reaches the partition pins 1.18 to 1.20 ns after the corner pin at slow. The flow's own timing of
+the routed tops puts them at 1.13 to 1.15 ns here, against 1.41 to 1.49 ns in the base, whose farthest pin lies
+3.6 mm along the band. In run r19 the clock step's balance against the band's registers put one
+``sg13g2_buf_16`` in front of every partition, and the derivative's clock script puts that cell on the band
+side of the pin (north of it for the south row). The four pins then arrive within 21 ps of each other. Insertion and skew over every register of
 the engine are in the README's table and in the release notes' targets of the 2x2 derivative.
 
 Pins
@@ -812,7 +817,7 @@ every 108 um across the die, and the partitions joined from TopMetal2 onto their
 MX partition brings up mirrored. The die's 30 strap pairs end on the ring's west and east sides, and each rail
 is fed where its straps cross its own ring (60 points a rail), as ``scripts/feed_points.py`` reads them from the
 routed DEF into ``signoff/scaler_engine_2x2.power.toml``. The straps run 2.1 mm from feed to feed against the
-base's 4.3 mm, so the top's static drop falls from 0.662% to 0.244% (run r18).
+base's 4.3 mm, so the top's static drop falls from 0.675% to 0.253% (run r19).
 
 Partition budgets
 ~~~~~~~~~~~~~~~~~
@@ -821,7 +826,7 @@ The partition keeps its released budgets. The derivative's routed top gives thes
 pins (``make budgets-2x2``, beside ``make budgets`` on the base), and the flat timing across both levels is the
 check that the two levels add up.
 
-.. list-table:: Partition pin arrivals after the mean clock, base and derivative, run r18 (ns)
+.. list-table:: Partition pin arrivals after the mean clock, base (run r18) and derivative (run r19), ns
    :header-rows: 1
 
    * - interface
@@ -831,65 +836,66 @@ check that the two levels add up.
      - 2x2, earliest at fast
    * - video in
      - 5.13
-     - 1.32
+     - 1.34
      - 0.20
-     - 0.14
+     - 0.12
    * - ``vin_ready`` (top's share)
      - 5.43
-     - 4.32
+     - 4.50
      - 0.12
-     - 0.15
+     - 0.18
    * - ``vout_ready``
      - 3.17
-     - 1.58
+     - 1.17
      - 0.18
-     - 0.13
+     - 0.18
    * - video out (top's share)
      - 5.65
-     - 2.57
+     - 2.37
      - 0.05
-     - 0.13
+     - 0.07
    * - configuration
      - 2.50
-     - 2.21
+     - 1.40
      - 0.18
      - 0.11
    * - status (top's share)
      - 6.74
-     - 5.31
+     - 5.80
      - 0.05
-     - 0.09
+     - 0.10
    * - coefficient request and data
      - 5.26
-     - 3.31
+     - 2.80
      - 0.22
      - 0.22
    * - coefficient reply (top's share)
      - 6.31
-     - 4.77
+     - 4.21
      - 0.08
-     - 0.13
+     - 0.11
    * - ``rst_core_n``
      - 3.69
-     - 3.54
+     - 3.88
      - 1.09
-     - 0.82
+     - 0.79
    * - ``scan_in``
      - 4.94
-     - 5.45
+     - 5.56
      - 0.11
      - 0.14
    * - ``scan_out`` (top's share)
      - 3.94
-     - 4.81
+     - 5.77
      - 0.05
-     - 0.16
+     - 0.17
 
 Every video, configuration and coefficient path is shorter than in the base, since no partition lies more
 than one column from the register file in the middle. The scan chains are longer, because every chain now
-starts and ends on the west edge, and ``scan_in`` into ``u_channel3`` arrives at 5.45 ns, within the
-partition's -0.7 to 5.5 ns. The reset is over its 3.5 ns budget in both, at 3.69 ns in the base and 3.54 ns
-here.
+starts and ends on the west edge. In run r19 ``scan_in`` into ``u_channel3`` arrives at 5.56 ns and the top
+takes 5.77 ns after its ``scan_out``, both over the partition's -0.7 to 5.5 ns, while the flat timing across
+both levels keeps +0.740 ns at slow. The reset is over its 3.5 ns budget in both, at 3.69 ns in the base and
+3.88 ns here.
 
 Crossings
 ---------
