@@ -1144,7 +1144,7 @@ constraints of both modes at each corner. In run r18 the engine's model
 read the six port figures of the routed top within 0.74%, and the 12
 stand-alone constraint files gave the project's port slacks to 0.000 ps.
 
-.. list-table:: The derivative beside the base, run r18
+.. list-table:: The derivative beside the base, run r19
    :header-rows: 1
    :widths: 40 30 30
 
@@ -1155,47 +1155,47 @@ stand-alone constraint files gave the project's port slacks to 0.000 ps.
      - 2,179.68 x 3,315.06 um, 7.226 mm2
      - 4,318.56 x 1,750.14 um, 7.558 mm2
    * - worst setup at slow, flat
-     - +1.070 ns
-     - +0.150 ns
+     - +0.740 ns
+     - +0.600 ns
    * - worst hold at fast, flat
-     - +0.050 ns
      - +0.060 ns
+     - +0.050 ns
    * - core clock insertion and skew from the pin, slow
-     - 2.872 and 0.472 ns
-     - 3.449 and 0.765 ns
+     - 3.176 and 0.380 ns
+     - 3.501 and 0.434 ns
    * - core clock insertion and skew from the pin, fast
-     - 1.283 and 0.239 ns
-     - 1.494 and 0.307 ns
+     - 1.343 and 0.134 ns
+     - 1.538 and 0.254 ns
    * - power on the sustained workload (typical corner)
-     - 145.5 mW
-     - 147.9 mW
+     - 145.7 mW
+     - 147.6 mW
    * - static IR drop, partition and top
-     - 0.137% and 0.244%
-     - 0.137% and 0.662%
+     - 0.152% and 0.253%
+     - 0.152% and 0.675%
    * - standard-cell area, partition and top
-     - 460,005 and 215,636 um2
-     - 460,005 and 230,354 um2
+     - 456,187 and 218,131 um2
+     - 456,187 and 225,425 um2
    * - band of the top's logic
-     - 2,099 x 200.34 um, 50.1% filled
+     - 2,099 x 200.34 um, 50.5% filled
      - 4,238 x 151.2 um, 34.7% filled in run r09 (release 1.1 layout)
    * - worst top setup at slow, sign-off
-     - +1.421 ns (core reset synchronizer to a partition's reset pin)
-     - +0.153 ns (register read in the band)
+     - +0.939 ns (``scan_out[18]``, from the chain out of ``u_channel3``)
+     - +0.598 ns (register read in the band)
    * - worst top hold at fast, sign-off
-     - +0.078 ns
-     - +0.135 ns
-   * - longest routed net of the top
+     - +0.104 ns
+     - +0.137 ns
+   * - longest routed net of the top, run r18
      - 1,818 um (``scan_out[8]``, from the west edge); the five longest are
        all scan nets
      - 2,374 um (a repeated net along the band)
    * - wire length of the top
-     - 1.29 m
-     - 2.26 m
+     - 1.33 m
+     - 2.22 m
 
-The derivative's band figures come from its own band check in run r18. The
+The derivative's band figures come from its own band check in run r19. The
 base's band fill is record r09's, of the release 1.1 layout, measured by the
-same script; run r18 did not measure it. The longest nets come from ``make
-net-lengths-2x2`` on both tops as routed in r18.
+same script; run r19 did not measure it. The longest nets come from ``make
+net-lengths-2x2`` on both tops as routed in r18, which run r19 did not repeat.
 
 Clock input
 -----------
