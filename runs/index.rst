@@ -50,6 +50,12 @@ r18   scaler_engine          sign-off    +0.153  0      +0.135  0         0     
 r18   scaler_channel_g120    sign-off    +0.259  0      +0.055  0         0      451,307       ``r18_release_1_5.rst``
 r18   scaler_engine_g120     sign-off    +0.622  0      +0.120  0         0      263,879       ``r18_release_1_5.rst``
 r18   scaler_engine_2x2      sign-off    +1.421  0      +0.078  0         0      215,636       ``r18_release_1_5.rst``
+r19   scaler_channel         sign-off    +0.929  0      +0.064  0         0      456,187       ``r19_release_1_6.rst``
+r19   scaler_engine          sign-off    +0.598  0      +0.137  0         0      225,425       ``r19_release_1_6.rst``
+r19   scaler_channel_g120    sign-off    +0.189  0      +0.032  0         0      453,165       ``r19_release_1_6.rst``
+r19   scaler_engine_g120     sign-off    +0.560  0      +0.117  0         0      275,673       ``r19_release_1_6.rst``
+r19   scaler_engine_2x2      sign-off    +0.939  0      +0.104  0         0      218,131       ``r19_release_1_6.rst``
+r20   scaler_channel         GDS         +0.507  0      +0.079  0         0      522,974       ``r20_chroma_trial.rst``
 ====  =====================  ==========  ======  =====  ======  ========  =====  ============  ==============================
 
 r01 is the first channel at four taps, placed before the clock tree. r02
@@ -82,3 +88,8 @@ checks were split; nothing was built.
 r18 is release 1.5: the mended RTL laid out again at every level of every
 product, signed off but for the tops' mutant draws and two of the base's own
 checks, which stand in ``signoff/pending``.
+r19 is release 1.6: every level of every product laid out again on release
+1.5's RTL with the partition's clock regions, signed off but for the tops'
+mutant draws and the grade top's spare reach. r20 is a trial of exact
+transposed chroma from a second read of the line store, on a branch: the
+partition's flow only, not a release.
