@@ -1140,8 +1140,9 @@ views:
 with the same files and checks as the base's: GDS merged with the four
 partitions, the netlist, SPEF with its note, the engine's abstract and
 Liberty at the slow, typical and fast corners, and the stand-alone
-constraints of both modes at each corner. In run r18 the engine's model
-read the six port figures of the routed top within 0.74%, and the 12
+constraints of both modes at each corner. In run r19 the engine's model
+read the six port figures of the routed top within 0.67% (``vin2_ready``,
+3.923 against 3.897 ns), and the 12
 stand-alone constraint files gave the project's port slacks to 0.000 ps.
 
 .. list-table:: The derivative beside the base, run r19

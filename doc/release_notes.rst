@@ -11,6 +11,105 @@ at 8 threads and the flow at 4
 at the default of 4 threads for both a run takes longer. The run records in
 ``runs/`` hold the logs and tables that these notes quote.
 
+Release 1.6
+===========
+
+Release 1.6 is commit ``cd66872``. It lays out every level of every product
+again on release 1.5's RTL, with a partition clock tree that no longer routes
+round the macro column, and it mends the border sums of the transposed form
+above 3 taps, which leaves the products' 3-tap logic as it was (the
+partition's synthesized netlist is byte-identical to release 1.5's).
+
+One ``make signoff`` from a clean checkout (run r19, 9,476 s, the grade
+beside the base) gave the lines below. The grade's spare item has stood in
+``signoff/pending`` since.
+
+.. code-block:: text
+
+    SIGNOFF PASS scaler_channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN scaler_engine (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, faults, record
+    own-checks: PASS
+    SIGNOFF OPEN scaler_engine_2x2 (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, faults, record
+    own-checks_2x2: PASS
+    signoff-2x2: OPEN in signoff/pending: scaler_engine_2x2
+    review-checks-2x2: PASS
+    SIGNOFF PASS scaler_channel_g120: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN scaler_engine_g120 (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, faults, record
+    spares_engine_g120: FAIL, reach over 200 um for a21oi a22oi buf dlygate4sd3 inv mux2 nand2 nor2 o21ai sdfrbpq tiehi tielo xor2, 0 spares taken (log build/checks/g120/spares_engine.log)
+    own-checks_g120: FAIL: check-spares
+    signoff-g120: FAIL: own-checks-g120
+    signoff: FAIL: signoff-g120
+
+The release is not signed off. Every partition passes the sign-off command,
+every top passes it but for its mutant draw, the base's own checks all pass,
+and the grade's top misses its spare reach. The open items below stand in
+``signoff/pending``. Record r19 gives the run and the clock tree's figures.
+
+Changes
+-------
+
+* Partition clock tree: before the tree is built, each logic strip between
+  facing line-store macros hangs from one buffer at the strip's east end, and
+  each clock gate gets a copy in every region that holds its registers, so
+  that no clock net has pins on both sides of a macro. The route stage checks
+  the register clock spread on the global routes against 0.3 ns. The base's
+  skew from the corner pin fell from 0.765 ns to 0.434 ns at slow
+  (floorplan document, Clocking).
+* The partition buffers every port at placement and setup repair keeps those
+  buffers, as the grade already did. Without it the first layout with the new
+  tree left ``vout_ready`` on a gate beside its hold cell, which the sign-off
+  command's electrical check failed.
+* The grade's partition takes the base's clock-tree and route stages, which
+  now hold the grade's own repairs.
+* Border sums above 3 taps: one pass serves both streams of a two-stream
+  channel while their inverse steps and input widths are equal, starts on the
+  frame start and counts as done when its walk ends, so a transposed line no
+  longer waits for it in the cases that release 1.5 listed. One case is left
+  (below).
+* The verification plan gives the reasons why the top's survivors change no
+  output within the limits, among them the line number loaded in every cycle.
+
+Open items
+----------
+
+* ``spares_engine_g120``: the grade top's spare reach is 1,200.8 um, set by a
+  register-port output buffer and the buffer before it, which placement put in
+  the channel between ``u_channel0`` and ``u_channel1``, where no spare cluster
+  stands (record r19). In release 1.5 the grade's top passed.
+* ``mutants`` at each top: 25 of 30 drawn mutants caught (83.3%), against 85%.
+  Three survivors change no output, one changes only a border pass longer than
+  any inverse step within the limits gives, and one needs a coefficient fetch
+  race that lines within the limits cannot make (verification plan, Mutants).
+  No test that checks specified behaviour reaches any of them.
+* Starting utilization 54.0% in the frozen outline, against 52%.
+* Transposed chroma beyond a drift of 24 outputs (specification, Transposed
+  form). A second read of the line store gives exact chroma for every pair
+  without new storage, and a trial of it passes the bench and every
+  inconsistent pair tried, but its partition holds 23,284 cells and starts at
+  62.6% in the frozen outline (record r20, branch ``chroma-line-store``).
+* At 5 and 6 taps, which no product builds, a commit that changes one stream's
+  inverse step or width while the other stream's border pass runs can still
+  make a short line wait (specification, Transposed form).
+
+Known weaknesses
+----------------
+
+* At 5 and 6 taps the bench's own model check and its ``line_end`` test
+  assume the first tap at -1 and fail, and at 6 taps ``border_sum_rate`` holds
+  the input for a cycle in the middle of a line for a cause not found. No
+  product builds these tap counts.
+* Outside the limits, an inverse step above 1.0 gives fewer outputs a line
+  than the specification's count formula (65 against 127 on 64-pixel lines at
+  ``H_STEP_INV`` ``0x1FFFF``, in the simulator with the trial branch's
+  ``limits_recovery`` test), which the limits allow as undefined pixels. Every
+  input pixel was taken, and nothing hung.
+* In the derivative, ``scan_in`` reaches ``u_channel3`` at 5.56 ns and the top
+  takes 5.77 ns after ``scan_out``, over the partition's 5.5 ns scan budget
+  (floorplan document), while the flat timing keeps +0.740 ns at slow and the
+  sign-off command passes.
+* The kit's extra DRC rules and the mutant proofs were not run on the release
+  1.6 layouts.
+
 Release 1.5
 ===========
 
