@@ -48,7 +48,10 @@ The cell is ``load_slew9037``, the buffer before the port buffer of
 between ``u_channel0`` and ``u_channel1``, about 1,060 um west of the pin in
 the register port's channel. The grade's spare clusters stand in the band and
 in the register port's channel alone. The item stands in ``signoff/pending``
-now. In r18 the grade's top passed at 195.1 um.
+now, and ``make own-checks-g120`` run again in the same clone at commit
+``a001aec``, which adds that row, printed
+``own-checks_g120: OPEN in signoff/pending: check-spares`` with every other
+own check of the grade passing. In r18 the grade's top passed at 195.1 um.
 
 Partition clock tree
 --------------------
