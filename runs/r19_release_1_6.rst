@@ -148,7 +148,9 @@ CI
 
 CI (``.ci/run`` from a clean clone with an empty HOME) passed at ``cd66872``
 beside this run, 12 passed and 0 failed in 1,234 s. The top's mutant run
-ended open on its pending row, as in r18.
+ended open on its pending row, as in r18. It passed again at ``a001aec``,
+after the documents and the grade's pending row, 12 passed and 0 failed in
+1,142 s, beside the grade's own checks.
 
 Not run
 -------
