@@ -67,7 +67,7 @@ The register port is a four-phase handshake on ``clk_reg``:
 
 Accesses are 32 bits wide and ``reg_addr[1:0]`` is ignored. With the core
 clock at 100 or 120 MHz, ``reg_ack`` rises 6 to 7 ``clk_reg`` cycles after
-``reg_req`` for a register or staging access and 8 to 9 cycles after it for a
+``reg_req`` for a register or staging access and 8 to 10 cycles after it for a
 coefficient memory access (write ``COEF_HI``, read ``COEF_LO``), and falls 2
 cycles after ``reg_req`` falls. While the core is in reset an access waits,
 and ``reg_ack`` rises only after the core is out of reset. The exception is an
