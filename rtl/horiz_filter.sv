@@ -5,8 +5,10 @@
 // that shifts whenever the phase carries; a prefill buffer collects the start of the next line while
 // the last outputs of a line use replicated edge pixels. Above 1.0 every input pixel is a token of the
 // transposed form and its products go into a bank of output accumulators. Its chroma is placed by h_step
-// as in the direct form and meets the luma in a short queue. The replicated border pixels' coefficients
-// are summed once per frame and ride on the first and last pixel of every line.
+// as in the direct form: a chroma engine walks the line's outputs, reads the two stored lines of each
+// sample column again from the line store, and queues the chroma for the luma of each parity. The
+// replicated border pixels' coefficients are summed once per frame and ride on the first and last pixel
+// of every line.
 module horiz_filter #(
   parameter int H_TAPS = 4
 ) (
@@ -31,6 +33,22 @@ module horiz_filter #(
   input  logic             vpix_line_last,
   input  logic             vpix_frame_first,
   input  logic             vpix_frame_last,
+
+  input  logic             ipix_stream,
+  input  logic [12:0]      ipix_line,
+  input  logic             ipix_first_line,
+  input  logic [1:0]       ipix_bank,
+  input  logic [8:0]       ipix_row,
+  output logic             chroma_hold,
+  input  logic             line_start,
+  input  logic             line_start_stream,
+  input  logic [4:0]       line_start_phase,
+  input  logic [1:0]       line_start_tag,
+  output logic [1:0]       cread_valid,
+  output logic [1:0][1:0]  cread_bank,
+  output logic [1:0][8:0]  cread_row,
+  input  logic [3:0]       cread_free,
+  input  logic [1:0][31:0] cread_word,
 
   output logic             hpix_valid,
   input  logic             hpix_ready,
@@ -67,9 +85,8 @@ module horiz_filter #(
   localparam bit LONG_PASS = H_TAPS > 3;
   localparam logic signed [4:0] BORDER_LEFT = 5'(-LEFT);
   localparam logic signed [4:0] BORDER_RIGHT = 5'(H_TAPS - 1);
-  localparam int DRIFT = 24;
-  localparam int PAIR_DEPTH = H_TAPS - LEFT + DRIFT;
-  localparam int PAIR_BITS = $clog2(PAIR_DEPTH + 1);
+  localparam int CHROMA_DEPTH = 8;
+  localparam int CHROMA_BITS = $clog2(CHROMA_DEPTH + 1);
 
   typedef struct packed {
     logic        direct;
@@ -84,8 +101,6 @@ module horiz_filter #(
     logic        chroma_left;
     logic [4:0]  chroma_weight;
     logic [9:0]  luma;
-    logic [9:0]  chroma;
-    logic [11:0] column;
   } token_t;
 
   typedef enum logic [1:0] {
@@ -119,10 +134,16 @@ module horiz_filter #(
     return scaled[9:0];
   endfunction
 
+  // ((32 - w) * a + w * b + 16) >> 5, written as a + ((w * (b - a) + 16) >> 5) with one multiply
   function automatic logic [9:0] blend(input logic [9:0] a, input logic [9:0] b, input logic [4:0] w);
-    logic [15:0] sum;
-    sum = (16'd32 - 16'(w)) * 16'(a) + 16'(w) * 16'(b) + 16'd16;
-    return sum[14:5];
+    logic signed [16:0] step;
+    step = signed'({1'b0, w}) * (signed'({1'b0, b}) - signed'({1'b0, a})) + 17'sd16;
+    return a + step[14:5];
+  endfunction
+
+  // Last column of a line, as the input counts its pixels (a width of 0 or 1 gives one pixel)
+  function automatic logic [11:0] last_column(input logic [11:0] width);
+    return (width[11:1] == 11'd0) ? 12'd0 : width - 12'd1;
   endfunction
 
   // Per-stream form
@@ -157,6 +178,8 @@ module horiz_filter #(
   logic d1_ok;
 
   logic [1:0] border_valid;
+  logic [1:0] count_valid;
+  logic [1:0][13:0] stream_count;
   logic [1:0][H_TAPS-1:0][CW-1:0] first_sum;
   logic [1:0][H_TAPS-1:0][CW-1:0] last_sum;
 
@@ -200,7 +223,8 @@ module horiz_filter #(
     case (in_mode)
       IN_NEXT: begin
         if (head_trans) begin
-          vpix_ready = d0_free & ~gen_active & ~gen_pending & border_valid[head_stream];
+          vpix_ready = d0_free & ~gen_active & ~gen_pending & border_valid[head_stream]
+                     & count_valid[head_stream];
         end else begin
           vpix_ready = fill_count == 3'd0;
         end
@@ -316,7 +340,6 @@ module horiz_filter #(
   logic        trans_stream;
   logic        trans_first;
   logic [15:0] trans_frac;
-  logic [11:0] trans_column;
   logic        trans_frame_first;
   logic        trans_frame_last;
   logic [17:0] trans_sum;
@@ -328,7 +351,6 @@ module horiz_filter #(
   always_comb begin
     trans_token = '0;
     trans_token.luma = vpix_luma;
-    trans_token.chroma = vpix_chroma;
     trans_token.last = vpix_line_last;
     if (trans_first) begin
       trans_token.first = 1'b1;
@@ -342,7 +364,6 @@ module horiz_filter #(
       trans_token.phase = trans_sum[15:11];
       trans_token.advance = |trans_sum[17:16];
       trans_token.reads = ~vpix_line_last & (trans_sum[15:11] != 5'd0);
-      trans_token.column = trans_column + 12'd1;
     end
   end
 
@@ -354,7 +375,6 @@ module horiz_filter #(
         trans_frame_last <= vpix_frame_last;
       end
       trans_frac <= trans_first ? 16'd0 : trans_sum[15:0];
-      trans_column <= trans_token.column;
     end
   end
 
@@ -622,72 +642,11 @@ module horiz_filter #(
     end
   end
 
-  // Transposed chroma trackers, one per output parity
-
-  logic [1:0][31:0] track_position;
-  logic             track_stream;
-  logic [1:0][11:0] track_right;
-  logic [1:0]       track_clamped;
-  logic [1:0][4:0]  track_weight;
-  logic [9:0]       chroma_back1;
-  logic [9:0]       chroma_back2;
-  logic             track_reset;
-  logic             track_parity;
-  logic             track_fire;
-
-  assign track_reset = move12 & ~d1.direct & d1.first;
-  assign track_parity = d2.column[0];
-  // An output whose right column is clamped has both samples on the last column of its parity
-  // and takes the line-end chroma, so only the unclamped outputs fire, one per column in output order.
-  assign track_fire = d2_valid & ~d2.direct & ~d2.first & ~track_clamped[track_parity]
-                    & (d2.column == track_right[track_parity]);
-
-  logic [1:0][11:0] track_right_next;
-  logic [1:0]       track_clamped_next;
-  logic [1:0][4:0]  track_weight_next;
-
-  always_comb begin
-    for (int p = 0; p < 2; p++) begin
-      logic [15:0] n;
-      logic [16:0] k0;
-      logic [16:0] last_column;
-      logic [16:0] right_column;
-      n = track_position[p][31:16];
-      k0 = (n[0] == 1'(p)) ? {1'b0, n} : {1'b0, n} - 17'd1;
-      last_column = {5'd0, act_in_width[track_stream] - 12'd1};
-      if (last_column[0] != 1'(p)) begin
-        last_column = last_column - 17'd1;
-      end
-      right_column = (k0 + 17'd2 < last_column) ? k0 + 17'd2 : last_column;
-      track_right_next[p] = right_column[11:0];
-      track_clamped_next[p] = k0 + 17'd2 > last_column;
-      track_weight_next[p] = {n[0] != 1'(p), track_position[p][15:12]};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (track_reset) begin
-      track_stream <= d1.stream;
-      track_position[0] <= 32'd0;
-      track_position[1] <= 32'(act_h_step[d1.stream]);
-    end else if (en_pipe & track_fire) begin
-      track_position[track_parity] <= track_position[track_parity] + {12'd0, act_h_step[track_stream], 1'b0};
-    end
-    track_right <= track_right_next;
-    track_clamped <= track_clamped_next;
-    track_weight <= track_weight_next;
-    if (en_pipe & d2_valid & ~d2.direct) begin
-      chroma_back2 <= chroma_back1;
-      chroma_back1 <= d2.chroma;
-    end
-  end
-
-  // D2: products and chroma blend
+  // D2: products and direct-form chroma blend
 
   logic [H_TAPS-1:0][PW-1:0] products;
   logic [9:0] blend_a;
   logic [9:0] blend_b;
-  logic [4:0] blend_w;
 
   always_comb begin
     for (int t = 0; t < H_TAPS; t++) begin
@@ -697,28 +656,18 @@ module horiz_filter #(
       product = signed'(coef2[t]) * pixel;
       products[t] = product;
     end
-    if (d2.direct) begin
-      blend_a = d2.chroma_left ? window_chroma[LEFT-1] : window_chroma[LEFT];
-      blend_b = d2.chroma_left ? window_chroma[LEFT+1] : window_chroma[LEFT+2];
-      blend_w = d2.chroma_weight;
-    end else begin
-      blend_a = chroma_back2;
-      blend_b = d2.chroma;
-      blend_w = track_weight[track_parity];
-    end
+    blend_a = d2.chroma_left ? window_chroma[LEFT-1] : window_chroma[LEFT];
+    blend_b = d2.chroma_left ? window_chroma[LEFT+1] : window_chroma[LEFT+2];
   end
 
   logic [H_TAPS-1:0][PW-1:0] prod3;
   logic [9:0]  chroma3;
-  logic        fire3;
-  logic [9:0]  d3_prev_chroma;
 
   always_ff @(posedge clk) begin
     if (en_pipe) begin
       d3 <= d2;
       prod3 <= products;
-      chroma3 <= blend(blend_a, blend_b, blend_w);
-      fire3 <= track_fire;
+      chroma3 <= blend(blend_a, blend_b, d2.chroma_weight);
     end
   end
 
@@ -732,13 +681,77 @@ module horiz_filter #(
     end
   end
 
+  // Output count of a transposed line
+  //
+  // Each stream's count, min(out_width, m_last - o + 1), is formed once a frame with a radix-4
+  // multiply of the last column by the inverse step, within 16 cycles of the frame start. The same
+  // register sets the number of chroma values the engine walks and the number of luma outputs a
+  // line gives, so the two cannot disagree whatever the registers hold. A transposed line's first
+  // pixel and the engine both wait until the count is valid.
+  logic [1:0]       count_pending;
+  logic             count_busy;
+  logic             count_stream;
+  logic [2:0]       count_steps;
+  logic [11:0]      count_multiplier;
+  logic [16:0]      count_inverse;
+  logic [28:0]      count_product;
+  logic [13:0]      count_result;
+
+  always_comb begin
+    count_result = {1'b0, count_product[28:16]} + 14'(LEFT + 1);
+    if (count_result > act_out_width[count_stream]) begin
+      count_result = act_out_width[count_stream];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_pending <= 2'b00;
+      count_busy <= 1'b0;
+      count_valid <= 2'b00;
+    end else if (flush) begin
+      count_pending <= 2'b00;
+      count_busy <= 1'b0;
+    end else begin
+      if (~count_busy & (count_pending != 2'b00)) begin
+        count_busy <= 1'b1;
+        count_pending[~count_pending[0]] <= 1'b0;
+      end else if (count_busy & (count_steps == 3'd0)) begin
+        count_busy <= 1'b0;
+        count_valid[count_stream] <= 1'b1;
+      end
+      for (int s = 0; s < 2; s++) begin
+        if (frame_start[s]) begin
+          count_pending[s] <= 1'b1;
+          count_valid[s] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (~count_busy) begin
+      count_stream <= ~count_pending[0];
+      count_multiplier <= last_column(act_in_width[~count_pending[0]]);
+      count_inverse <= act_h_step_inv[~count_pending[0]];
+      count_product <= 29'd0;
+      count_steps <= 3'd6;
+    end else if (count_steps != 3'd0) begin
+      count_product <= (count_product << 2) + (count_multiplier[11] ? {11'd0, count_inverse, 1'b0} : 29'd0)
+                     + (count_multiplier[10] ? {12'd0, count_inverse} : 29'd0);
+      count_multiplier <= count_multiplier << 2;
+      count_steps <= count_steps - 3'd1;
+    end else begin
+      stream_count[count_stream] <= count_result;
+    end
+  end
+
   // D3: direct sum or transposed accumulation, and the output register
 
   logic [H_TAPS-1:0][AW-1:0] bank;
   logic signed [KW-1:0]      tail_k;
 
   logic [H_TAPS-1:0][AW-1:0] fb_sum;
-  logic [H_TAPS-1:0][9:0]    fb_chroma;
   logic [H_TAPS-1:0]         fb_valid;
   logic [H_TAPS-1:0]         fb_first;
   logic [H_TAPS-1:0]         fb_last;
@@ -747,17 +760,19 @@ module horiz_filter #(
   logic                      fb_frame_first;
   logic                      fb_frame_last;
   logic                      fb_busy;
+  logic                      fb_shift;
+  logic [13:0]               pad_count;
+  logic [13:0]               pad_load;
+  logic                      pad_shift;
 
   logic                      out_valid;
 
-  logic [13:0]               out_width3;
+  logic [13:0]               line_count3;
   logic                      d3_trans;
   logic                      run_in_range;
   logic                      d3_run_emit;
-  logic                      d3_pair_out;
-  logic                      d3_may_out;
   logic                      d3_needs_out;
-  logic                      line_busy;
+  logic                      d3_out_wait;
   logic                      d3_step;
   logic                      line_end_step;
   logic signed [AW-1:0]      direct_sum;
@@ -766,49 +781,41 @@ module horiz_filter #(
   logic [H_TAPS-1:0][AW-1:0] bank_next;
 
   logic [H_TAPS-1:0][AW-1:0] fb_sum_load;
-  logic [H_TAPS-1:0][9:0]    fb_chroma_load;
   logic [H_TAPS-1:0]         fb_valid_load;
   logic [H_TAPS-1:0]         fb_first_load;
   logic [H_TAPS-1:0]         fb_last_load;
   logic [2:0]                fb_count_load;
 
-  logic [PAIR_DEPTH-1:0][9:0] pair_data;
-  logic [PAIR_BITS-1:0]       pair_count;
-  logic                       pair_luma;
-  logic                       pair_lost;
-  logic                       pair_drain;
+  logic [1:0][CHROMA_DEPTH-1:0][9:0] chroma_queue;
+  logic [1:0][CHROMA_BITS-1:0]       chroma_count;
+  logic [1:0]                        chroma_push;
+  logic [1:0]                        chroma_pop;
+  logic [9:0]                        chroma_new;
+  logic [9:0]                        chroma_next;
+  logic [1:0]                        chroma_push_next;
+  logic                              fb_parity;
+  logic                              d3_chroma_ready;
+  logic                              fb_chroma_ready;
 
-  logic                       pair_empty;
-  logic                       pair_full;
-  logic                       d3_fire;
-  logic                       pair_pop;
-  logic                       pair_push;
-  logic                       pair_push_luma;
-  logic                       pair_accept;
-  logic [9:0]                 d3_luma;
-  logic [9:0]                 pair_chroma;
-  logic [PAIR_BITS-1:0]       pair_count_next;
-  logic                       pair_luma_next;
-  logic                       pair_lost_next;
-  logic [PAIR_DEPTH-1:0][9:0] pair_data_next;
+  // A transposed output waits for its chroma, which the chroma engine queues per output parity.
+  assign d3_chroma_ready = chroma_count[tail_k[0]] != CHROMA_BITS'(0);
+  assign fb_chroma_ready = chroma_count[fb_parity] != CHROMA_BITS'(0);
 
-  assign out_width3 = act_out_width[d3.stream];
+  assign line_count3 = stream_count[d3.stream];
   assign d3_trans = d3_valid & ~d3.direct;
   assign d3_run_emit = d3_trans & ~d3.first & d3.advance & run_in_range;
-  assign d3_needs_out = (d3_valid & d3.direct) | (d3_trans & d3_pair_out);
-  assign fb_busy = fb_count != 3'd0;
-  assign line_busy = fb_busy | pair_drain;
+  assign d3_needs_out = (d3_valid & d3.direct) | d3_run_emit;
+  assign d3_out_wait = fb_busy | ~en_out | (d3_trans & ~d3_chroma_ready);
+  assign fb_busy = (fb_count != 3'd0) | (pad_count != 14'd0);
+  assign fb_shift = (fb_count != 3'd0) & en_out & (~fb_valid[0] | fb_chroma_ready);
+  assign pad_shift = (fb_count == 3'd0) & (pad_count != 14'd0) & en_out & fb_chroma_ready;
   assign en_out = ~out_valid | hpix_ready;
-
-  // The pipeline waits on any pixel that may leave, so that its enable does not hang on the
-  // pairing queue. Only a luma that waits in the queue is held without need.
-  assign d3_may_out = (d3_valid & d3.direct) | (d3_trans & (d3_run_emit | (pair_luma & fire3)));
-  assign en_pipe = ~(d3_may_out & (line_busy | ~en_out)) & ~(d3_trans & ((d3.last & fb_busy) | pair_drain));
+  assign en_pipe = ~(d3_needs_out & d3_out_wait) & ~(d3_trans & d3.last & fb_busy);
   assign d3_step = en_pipe & d3_trans;
 
   // d3_step on a line's last pixel, written out so that the flush buffer's wide load does not
   // hang on the pipeline enable
-  assign line_end_step = d3_trans & d3.last & ~line_busy & (en_out | ~d3_may_out);
+  assign line_end_step = d3_trans & d3.last & ~fb_busy & ~(d3_run_emit & (~en_out | ~d3_chroma_ready));
   assign tail_next = d3.first ? TAIL_START : tail_k + KW'(d3.advance);
 
   always_comb begin
@@ -832,114 +839,6 @@ module horiz_filter #(
     end
   end
 
-  // Output pairing queue
-  //
-  // Luma leaves the bank and chroma fires in output order, at most one of each per input pixel, so
-  // the queue holds whichever half came first: chromas while pair_luma is low, rounded lumas while
-  // it is high. The two steps may disagree, and the depth covers a drift of DRIFT outputs between
-  // them over a line. Past that, the output that does not fit and the rest of its line get chroma 0.
-
-  assign pair_empty = pair_count == PAIR_BITS'(0);
-  assign pair_full = pair_count == PAIR_BITS'(PAIR_DEPTH);
-  assign d3_fire = fire3 & ~pair_lost;
-  assign d3_luma = clamp_luma(signed'(bank[H_TAPS-1]));
-
-  always_comb begin
-    if (pair_luma) begin
-      d3_pair_out = d3_fire | (d3_run_emit & pair_full);
-      pair_pop = d3_pair_out;
-      pair_push_luma = 1'b1;
-      pair_push = d3_run_emit;
-    end else begin
-      d3_pair_out = d3_run_emit & (~pair_empty | d3_fire | pair_lost);
-      pair_pop = d3_run_emit & ~pair_empty;
-      pair_push_luma = d3_run_emit & pair_empty & ~d3_fire & ~pair_lost;
-      pair_push = pair_push_luma | (d3_fire & ~(d3_run_emit & pair_empty));
-    end
-  end
-
-  assign pair_accept = pair_push & (~pair_full | pair_pop);
-  assign pair_chroma = (~pair_luma & ~pair_empty) ? pair_data[0] : (d3_fire ? chroma3 : 10'd0);
-  assign pair_count_next = pair_count + PAIR_BITS'(pair_accept) - PAIR_BITS'(pair_pop);
-  assign pair_luma_next = pair_luma ? (pair_count_next != PAIR_BITS'(0)) : pair_push_luma;
-  assign pair_lost_next = pair_lost | (pair_push & ~pair_accept) | (pair_luma & pair_pop & ~d3_fire);
-
-  always_comb begin
-    logic [PAIR_BITS-1:0] slot;
-    pair_data_next = pair_data;
-    if (pair_pop) begin
-      for (int j = 0; j < PAIR_DEPTH - 1; j++) begin
-        pair_data_next[j] = pair_data[j + 1];
-      end
-    end
-    slot = pair_count - PAIR_BITS'(pair_pop);
-    for (int j = 0; j < PAIR_DEPTH; j++) begin
-      if (pair_accept & (slot == PAIR_BITS'(j))) begin
-        pair_data_next[j] = pair_push_luma ? d3_luma : chroma3;
-      end
-    end
-  end
-
-  // Lumas still waiting at the end of a line are all clamped outputs, and they leave ahead of the
-  // flush buffer with the line-end chroma of their parity, which the flush buffer's first two
-  // entries hold whether or not they are valid.
-  logic pair_drain_pop;
-
-  assign pair_drain_pop = pair_drain & en_out;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pair_count <= PAIR_BITS'(0);
-      pair_luma <= 1'b0;
-      pair_lost <= 1'b0;
-      pair_drain <= 1'b0;
-    end else if (flush) begin
-      pair_count <= PAIR_BITS'(0);
-      pair_luma <= 1'b0;
-      pair_lost <= 1'b0;
-      pair_drain <= 1'b0;
-    end else if (d3_step & d3.first) begin
-      pair_count <= PAIR_BITS'(0);
-      pair_luma <= 1'b0;
-      pair_lost <= 1'b0;
-    end else if (d3_step) begin
-      pair_count <= pair_count_next;
-      pair_luma <= pair_luma_next;
-      pair_lost <= pair_lost_next;
-      pair_drain <= d3.last & pair_luma_next;
-    end else if (pair_drain_pop) begin
-      pair_count <= pair_count - PAIR_BITS'(1);
-      if (pair_count == PAIR_BITS'(1)) begin
-        pair_luma <= 1'b0;
-        pair_drain <= 1'b0;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (d3_step & ~d3.first) begin
-      pair_data <= pair_data_next;
-    end else if (pair_drain_pop) begin
-      for (int j = 0; j < PAIR_DEPTH - 1; j++) begin
-        pair_data[j] <= pair_data[j + 1];
-      end
-    end
-  end
-
-  // Output index of the next transposed pixel
-  logic [13:0] pair_x;
-  logic [13:0] pair_width;
-
-  assign pair_width = pair_drain ? act_out_width[fb_stream] : out_width3;
-
-  always_ff @(posedge clk) begin
-    if (d3_step & d3.first) begin
-      pair_x <= 14'd0;
-    end else if ((d3_step & d3_pair_out) | pair_drain_pop) begin
-      pair_x <= pair_x + 14'd1;
-    end
-  end
-
   always_comb begin
     fb_count_load = 3'd0;
     for (int e = 0; e < H_TAPS; e++) begin
@@ -948,30 +847,31 @@ module horiz_filter #(
       k = tail_next + KW'(e);
       k_next = 15'(k) + 15'd1;
       fb_sum_load[e] = bank_next[H_TAPS-1-e];
-      if (~pair_luma_next & (4'(e) < pair_count_next)) begin
-        fb_chroma_load[e] = pair_data_next[e];
-      end else if (pair_lost_next) begin
-        fb_chroma_load[e] = 10'd0;
-      end else if (k[0] == d3.column[0]) begin
-        fb_chroma_load[e] = d3.chroma;
-      end else begin
-        fb_chroma_load[e] = d3_prev_chroma;
-      end
-      fb_valid_load[e] = ~k[KW-1] & (15'(k) < {1'b0, out_width3});
+      fb_valid_load[e] = ~k[KW-1] & (15'(k) < {1'b0, line_count3});
       fb_first_load[e] = k == 0;
-      fb_last_load[e] = fb_valid_load[e] & ((e == H_TAPS - 1) | (k_next >= {1'b0, out_width3}));
+      fb_last_load[e] = fb_valid_load[e] & (k_next >= {1'b0, line_count3});
       if (fb_valid_load[e]) begin
         fb_count_load = 3'(e + 1);
       end
     end
   end
 
+  // Outputs past the flush buffer, up to the line's count
+  //
+  // A line gives fewer outputs than its count only with an inverse step above 1.0, where the
+  // position gains at most one output a pixel. The missing outputs are sent with luma 0 so that the
+  // line still takes all of its chroma.
+  always_comb begin
+    logic signed [KW:0] span;
+    span = signed'({2'b00, line_count3}) - {tail_next[KW-1], tail_next} - (KW+1)'(H_TAPS);
+    pad_load = (span > 0) ? span[13:0] : 14'd0;
+  end
+
   always_ff @(posedge clk) begin
     if (d3_step) begin
       bank <= bank_next;
       tail_k <= tail_next;
-      run_in_range <= ~tail_next[KW-1] & (15'(tail_next) < {1'b0, out_width3});
-      d3_prev_chroma <= d3.chroma;
+      run_in_range <= ~tail_next[KW-1] & (15'(tail_next) < {1'b0, line_count3});
     end
   end
 
@@ -980,29 +880,34 @@ module horiz_filter #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fb_count <= 3'd0;
+      pad_count <= 14'd0;
     end else if (flush) begin
       fb_count <= 3'd0;
+      pad_count <= 14'd0;
     end else if (line_end_step) begin
       fb_count <= fb_count_load;
-    end else if (fb_busy & en_out & ~pair_drain) begin
+      pad_count <= pad_load;
+    end else if (fb_shift) begin
       fb_count <= fb_count - 3'd1;
+    end else if (pad_shift) begin
+      pad_count <= pad_count - 14'd1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (line_end_step) begin
       fb_sum <= fb_sum_load;
-      fb_chroma <= fb_chroma_load;
       fb_valid <= fb_valid_load;
       fb_first <= fb_first_load;
       fb_last <= fb_last_load;
       fb_stream <= d3.stream;
       fb_frame_first <= d3.frame_first;
       fb_frame_last <= d3.frame_last;
-    end else if (fb_busy & en_out & ~pair_drain) begin
+      fb_parity <= tail_next[0];
+    end else if (fb_shift | pad_shift) begin
+      fb_parity <= ~fb_parity;
       for (int e = 0; e < H_TAPS - 1; e++) begin
         fb_sum[e] <= fb_sum[e + 1];
-        fb_chroma[e] <= fb_chroma[e + 1];
         fb_valid[e] <= fb_valid[e + 1];
         fb_first[e] <= fb_first[e + 1];
         fb_last[e] <= fb_last[e + 1];
@@ -1015,7 +920,7 @@ module horiz_filter #(
   logic out_from_fb;
   logic out_from_d3;
 
-  assign out_from_fb = fb_busy & en_out & fb_valid[0] & ~pair_drain;
+  assign out_from_fb = fb_shift & fb_valid[0];
   assign out_from_d3 = en_pipe & d3_needs_out;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1023,7 +928,7 @@ module horiz_filter #(
       out_valid <= 1'b0;
     end else if (flush) begin
       out_valid <= 1'b0;
-    end else if (pair_drain_pop | out_from_fb | out_from_d3) begin
+    end else if (out_from_fb | pad_shift | out_from_d3) begin
       out_valid <= 1'b1;
     end else if (en_out) begin
       out_valid <= 1'b0;
@@ -1031,20 +936,20 @@ module horiz_filter #(
   end
 
   always_ff @(posedge clk) begin
-    if (pair_drain_pop) begin
-      hpix_luma <= pair_data[0];
-      hpix_chroma <= (pair_x[0] != tail_k[0]) ? fb_chroma[1] : fb_chroma[0];
-      hpix_stream <= fb_stream;
-      hpix_line_first <= pair_x == 14'd0;
-      hpix_line_last <= {1'b0, pair_x} + 15'd1 == {1'b0, pair_width};
-      hpix_frame_first <= fb_frame_first;
-      hpix_frame_last <= fb_frame_last;
-    end else if (out_from_fb) begin
+    if (out_from_fb) begin
       hpix_luma <= clamp_luma(signed'(fb_sum[0]));
-      hpix_chroma <= fb_chroma[0];
+      hpix_chroma <= chroma_queue[fb_parity][0];
       hpix_stream <= fb_stream;
       hpix_line_first <= fb_first[0];
       hpix_line_last <= fb_last[0];
+      hpix_frame_first <= fb_frame_first;
+      hpix_frame_last <= fb_frame_last;
+    end else if (pad_shift) begin
+      hpix_luma <= 10'd0;
+      hpix_chroma <= chroma_queue[fb_parity][0];
+      hpix_stream <= fb_stream;
+      hpix_line_first <= 1'b0;
+      hpix_line_last <= pad_count == 14'd1;
       hpix_frame_first <= fb_frame_first;
       hpix_frame_last <= fb_frame_last;
     end else if (out_from_d3) begin
@@ -1057,15 +962,480 @@ module horiz_filter #(
         hpix_line_first <= d3.first;
         hpix_line_last <= d3.last;
       end else begin
-        hpix_luma <= pair_luma ? pair_data[0] : d3_luma;
-        hpix_chroma <= pair_chroma;
-        hpix_line_first <= pair_x == 14'd0;
-        hpix_line_last <= {1'b0, pair_x} + 15'd1 == {1'b0, pair_width};
+        hpix_luma <= clamp_luma(signed'(bank[H_TAPS-1]));
+        hpix_chroma <= chroma_queue[tail_k[0]][0];
+        hpix_line_first <= tail_k == 0;
+        hpix_line_last <= 15'(tail_k) + 15'd1 == {1'b0, line_count3};
       end
     end
   end
 
   assign hpix_valid = out_valid;
+
+  // Transposed chroma engine
+  //
+  // Output line j's vertical chroma blends input lines n and n+1, which stay in the line store while
+  // line n+2 is live. The engine takes up a line when line n+2 enters the store, walks its outputs
+  // in order, and reads each output's new sample columns through the store's second read port. A
+  // column word holds lines n and n+1 in bits [39:0] until line n+2 writes it back, and in bits
+  // [59:20] after, and its tag tells which. The banks that the live stream leaves free in a cycle
+  // are the two banks of one column parity, which hold both samples of an output of that parity,
+  // so each parity has its own request and chroma queues and an output reads both its samples in
+  // one cycle. Later lines of the stream wait at the store's input while they would overwrite a
+  // column that the engine still has to read.
+
+  logic            lines_push;
+  logic [1:0]      lines_valid;
+  logic [1:0]      lines_stream;
+  logic [1:0][4:0] lines_phase;
+  logic [1:0][1:0] lines_tag;
+
+  logic                        engine_active;
+  logic                        engine_setup;
+  logic                        engine_start;
+  logic                        engine_line;
+  logic                        engine_stream;
+  logic [4:0]                  engine_phase;
+  logic [1:0]                  engine_tag;
+  logic                        previous_stream;
+  logic [4:0]                  previous_phase;
+  logic [1:0]                  previous_tag;
+  logic [13:0]                 engine_count;
+  logic [1:0][13:0]            engine_x;
+  logic [1:0][31:0]            engine_position;
+  logic [1:0]                  walk_done;
+  logic [18:0]                 walk_step;
+  logic [1:0][11:0]            engine_last;
+  logic [1:0]                  have_valid;
+  logic [1:0][11:0]            have_column;
+  logic [11:0]                 engine_low;
+  logic [11:0]                 previous_low;
+  logic [1:0][CHROMA_BITS-1:0] engine_credit;
+
+  logic [1:0][1:0]        request_valid;
+  logic [1:0][1:0]        request_left;
+  logic [1:0][1:0]        request_right;
+  logic [1:0][1:0]        request_line;
+  logic [1:0][1:0][4:0]   request_weight;
+  logic [1:0][1:0][11:0]  request_column;
+  logic [1:0]             request_ready;
+  logic [1:0]             request_pair;
+  logic [1:0]             request_push;
+  logic [1:0]             request_pop;
+  logic                   current_pending;
+  logic                   previous_pending;
+  logic                   issue_go;
+  logic                   issue_parity;
+  logic                   issue_pair;
+  logic                   issue_stream;
+  logic [11:0]            issue_first;
+  logic [11:0]            issue_second;
+
+  logic        fetch1_valid;
+  logic        fetch1_left;
+  logic        fetch1_right;
+  logic        fetch1_parity;
+  logic        fetch1_line;
+  logic [4:0]  fetch1_weight;
+  logic        fetch1_pair;
+  logic        fetch1_next_right;
+  logic [4:0]  fetch1_next_weight;
+  logic        fetch2_valid;
+  logic        fetch2_left;
+  logic        fetch2_right;
+  logic        fetch2_parity;
+  logic        fetch2_line;
+  logic [4:0]  fetch2_weight;
+  logic        fetch2_pair;
+  logic        fetch2_next_right;
+  logic [4:0]  fetch2_next_weight;
+  logic        blend_valid;
+  logic        blend_left;
+  logic        blend_right;
+  logic        blend_parity;
+  logic [4:0]  blend_weight;
+  logic        blend_pair;
+  logic        blend_next_right;
+  logic [4:0]  blend_next_weight;
+  logic [9:0]  blend_left_sample;
+  logic [9:0]  blend_right_sample;
+  logic [1:0][9:0] sample;
+
+  // pending output lines, in the order the luma will leave
+  always_comb begin
+    current_pending = 1'b0;
+    previous_pending = 1'b0;
+    for (int q = 0; q < 2; q++) begin
+      for (int e = 0; e < 2; e++) begin
+        if (request_valid[q][e] & (request_line[q][e] == engine_line)) begin
+          current_pending = 1'b1;
+        end
+        if (request_valid[q][e] & (request_line[q][e] != engine_line)) begin
+          previous_pending = 1'b1;
+        end
+      end
+    end
+  end
+
+  // The previous line's words must have left the fetch stages, which take their layout from it.
+  assign lines_push = line_start & transposed[line_start_stream];
+  assign engine_start = ~engine_active & lines_valid[0] & count_valid[lines_stream[0]] & ~previous_pending
+                      & ~(fetch1_valid & (fetch1_line != engine_line))
+                      & ~(fetch2_valid & (fetch2_line != engine_line));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lines_valid <= 2'b00;
+    end else if (flush) begin
+      lines_valid <= 2'b00;
+    end else begin
+      if (engine_start) begin
+        lines_valid <= {1'b0, lines_valid[1] | (lines_push & lines_valid[0])};
+      end else if (lines_push) begin
+        lines_valid <= {lines_valid[0], 1'b1};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (engine_start) begin
+      lines_stream[0] <= lines_valid[1] ? lines_stream[1] : line_start_stream;
+      lines_phase[0] <= lines_valid[1] ? lines_phase[1] : line_start_phase;
+      lines_tag[0] <= lines_valid[1] ? lines_tag[1] : line_start_tag;
+    end else if (lines_push & ~lines_valid[0]) begin
+      lines_stream[0] <= line_start_stream;
+      lines_phase[0] <= line_start_phase;
+      lines_tag[0] <= line_start_tag;
+    end
+    if (lines_push & (engine_start ? lines_valid[1] : lines_valid[0])) begin
+      lines_stream[1] <= line_start_stream;
+      lines_phase[1] <= line_start_phase;
+      lines_tag[1] <= line_start_tag;
+    end
+  end
+
+  // output walk, one walker per parity
+  logic [1:0][15:0] walk_whole;
+  logic [1:0][15:0] walk_left;
+  logic [1:0]       walk_clamped;
+  logic [1:0][11:0] walk_left_column;
+  logic [1:0]       walk_need_left;
+  logic [1:0]       walk_emit;
+  logic [1:0]       walk_last;
+  logic [1:0][11:0] walk_low;
+  logic [13:0]      count_line;
+
+  always_comb begin
+    for (int q = 0; q < 2; q++) begin
+      walk_whole[q] = engine_position[q][31:16];
+      walk_left[q] = (walk_whole[q][0] == 1'(q)) ? walk_whole[q] : walk_whole[q] - 16'd1;
+      walk_clamped[q] = walk_left[q] >= {4'd0, engine_last[q]};
+      walk_left_column[q] = walk_clamped[q] ? engine_last[q] : walk_left[q][11:0];
+      walk_need_left[q] = ~have_valid[q] | (have_column[q] != walk_left_column[q]);
+      walk_emit[q] = engine_active & ~engine_setup & ~walk_done[q] & ~request_valid[q][1]
+                   & (engine_credit[q] != CHROMA_BITS'(0));
+      walk_last[q] = {1'b0, engine_x[q]} + 15'd2 >= {1'b0, engine_count};
+      walk_low[q] = walk_done[q] ? 12'hFFF : (walk_left_column[q] == 12'd0) ? 12'd0 : walk_left_column[q] - 12'd1;
+    end
+  end
+
+  assign count_line = stream_count[engine_stream];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      engine_active <= 1'b0;
+      engine_setup <= 1'b0;
+      engine_line <= 1'b0;
+      engine_credit <= {2{CHROMA_BITS'(CHROMA_DEPTH)}};
+    end else if (flush) begin
+      engine_active <= 1'b0;
+      engine_setup <= 1'b0;
+      engine_credit <= {2{CHROMA_BITS'(CHROMA_DEPTH)}};
+    end else begin
+      if (engine_start) begin
+        engine_active <= 1'b1;
+        engine_setup <= 1'b1;
+        engine_line <= ~engine_line;
+      end else if (engine_setup) begin
+        engine_setup <= 1'b0;
+        engine_active <= count_line != 14'd0;
+      end else if ((walk_done[0] | (walk_emit[0] & walk_last[0])) & (walk_done[1] | (walk_emit[1] & walk_last[1]))) begin
+        engine_active <= 1'b0;
+      end
+      for (int q = 0; q < 2; q++) begin
+        engine_credit[q] <= engine_credit[q] - CHROMA_BITS'(walk_emit[q]) + CHROMA_BITS'(chroma_pop[q]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (engine_start) begin
+      previous_stream <= engine_stream;
+      previous_phase <= engine_phase;
+      previous_tag <= engine_tag;
+      engine_stream <= lines_stream[0];
+      engine_phase <= lines_phase[0];
+      engine_tag <= lines_tag[0];
+      walk_step <= act_h_step[lines_stream[0]];
+    end else if (engine_setup) begin
+      logic [11:0] line_last_column;
+      line_last_column = last_column(act_in_width[engine_stream]);
+      engine_count <= count_line;
+      engine_x[0] <= 14'd0;
+      engine_x[1] <= 14'd1;
+      engine_position[0] <= 32'd0;
+      engine_position[1] <= {13'd0, walk_step};
+      engine_last[line_last_column[0]] <= line_last_column;
+      engine_last[~line_last_column[0]] <= (line_last_column == 12'd0) ? 12'd0 : line_last_column - 12'd1;
+      have_valid <= 2'b00;
+      walk_done[0] <= count_line == 14'd0;
+      walk_done[1] <= count_line <= 14'd1;
+    end else begin
+      for (int q = 0; q < 2; q++) begin
+        if (walk_emit[q]) begin
+          have_valid[q] <= 1'b1;
+          have_column[q] <= walk_clamped[q] ? walk_left_column[q] : walk_left_column[q] + 12'd2;
+          engine_x[q] <= engine_x[q] + 14'd2;
+          engine_position[q] <= engine_position[q] + {12'd0, walk_step, 1'b0};
+          walk_done[q] <= walk_last[q];
+        end
+      end
+    end
+  end
+
+  // lowest column each line still has to read, for the store input guard
+  always_ff @(posedge clk) begin
+    logic [11:0] current_lowest;
+    logic [11:0] previous_lowest;
+    current_lowest = ~(engine_active & ~engine_setup) ? 12'hFFF : (walk_low[0] < walk_low[1]) ? walk_low[0] : walk_low[1];
+    previous_lowest = 12'hFFF;
+    for (int q = 0; q < 2; q++) begin
+      for (int e = 1; e >= 0; e--) begin
+        if (request_valid[q][e] & (request_line[q][e] == engine_line) & (request_column[q][e] < current_lowest)) begin
+          current_lowest = request_column[q][e];
+        end
+      end
+      if (request_valid[q][0] & (request_line[q][0] != engine_line) & (request_column[q][0] < previous_lowest)) begin
+        previous_lowest = request_column[q][0];
+      end
+    end
+    engine_low <= (engine_start | engine_setup) ? 12'd0 : current_lowest;
+    previous_low <= engine_start ? current_lowest : previous_lowest;
+  end
+
+  // request queues, each in its parity's column order
+  // Two outputs of a parity that each need only their right column go together, one per port,
+  // which lets the engine catch up after the live stream has taken its slots.
+  always_comb begin
+    for (int q = 0; q < 2; q++) begin
+      logic [1:0] left_bank;
+      logic [1:0] right_bank;
+      logic [1:0] next_bank;
+      left_bank = request_column[q][0][1:0];
+      right_bank = left_bank ^ 2'b10;
+      next_bank = request_column[q][1][1:0] ^ 2'b10;
+      request_ready[q] = request_valid[q][0] & (~request_left[q][0] | cread_free[left_bank])
+                       & (~request_right[q][0] | cread_free[right_bank]);
+      request_pair[q] = request_ready[q] & ~request_left[q][0] & request_valid[q][1] & ~request_left[q][1]
+                      & (request_line[q][1] == request_line[q][0])
+                      & (~request_right[q][1] | (cread_free[next_bank] & (~request_right[q][0] | (next_bank != right_bank))));
+      request_push[q] = walk_emit[q];
+    end
+    issue_go = request_ready[0] | request_ready[1];
+    issue_parity = ~request_ready[0];
+    issue_pair = request_pair[issue_parity];
+    request_pop[0] = request_ready[0];
+    request_pop[1] = request_ready[1] & ~request_ready[0];
+    issue_first = issue_pair ? request_column[issue_parity][0] + 12'd2 : request_column[issue_parity][0];
+    issue_second = issue_pair ? request_column[issue_parity][1] + 12'd2 : request_column[issue_parity][0] + 12'd2;
+  end
+
+  assign cread_valid[0] = issue_go & (issue_pair ? request_right[issue_parity][0] : request_left[issue_parity][0]);
+  assign cread_valid[1] = issue_go & (issue_pair ? request_right[issue_parity][1] : request_right[issue_parity][0]);
+  assign cread_bank[0] = issue_first[1:0];
+  assign cread_bank[1] = issue_second[1:0];
+  assign issue_stream = (request_line[issue_parity][0] == engine_line) ? engine_stream : previous_stream;
+  assign cread_row[0] = act_two_stream ? {issue_stream, issue_first[9:2]} : issue_first[10:2];
+  assign cread_row[1] = act_two_stream ? {issue_stream, issue_second[9:2]} : issue_second[10:2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_valid <= '0;
+      fetch1_valid <= 1'b0;
+      fetch2_valid <= 1'b0;
+      blend_valid <= 1'b0;
+    end else if (flush) begin
+      request_valid <= '0;
+      fetch1_valid <= 1'b0;
+      fetch2_valid <= 1'b0;
+      blend_valid <= 1'b0;
+    end else begin
+      for (int q = 0; q < 2; q++) begin
+        if (request_pop[q] & issue_pair) begin
+          request_valid[q] <= {1'b0, request_push[q]};
+        end else if (request_pop[q]) begin
+          request_valid[q] <= {1'b0, request_valid[q][1] | request_push[q]};
+        end else if (request_push[q]) begin
+          request_valid[q] <= {request_valid[q][0], 1'b1};
+        end
+      end
+      fetch1_valid <= issue_go;
+      fetch2_valid <= fetch1_valid;
+      blend_valid <= fetch2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < 2; q++) begin
+      for (int e = 0; e < 2; e++) begin
+        logic load_new;
+        logic load_next;
+        load_new = request_push[q] & ((e == 0) ? (request_pop[q] ? (issue_pair | ~request_valid[q][1]) : ~request_valid[q][0])
+                                                : (request_pop[q] ? 1'b0 : request_valid[q][0]));
+        load_next = (e == 0) & request_pop[q] & ~issue_pair & request_valid[q][1];
+        if (load_next) begin
+          request_left[q][e] <= request_left[q][1];
+          request_right[q][e] <= request_right[q][1];
+          request_line[q][e] <= request_line[q][1];
+          request_weight[q][e] <= request_weight[q][1];
+          request_column[q][e] <= request_column[q][1];
+        end else if (load_new) begin
+          request_left[q][e] <= walk_need_left[q];
+          request_right[q][e] <= ~walk_clamped[q];
+          request_line[q][e] <= engine_line;
+          request_weight[q][e] <= {walk_whole[q][0] != 1'(q), engine_position[q][15:12]};
+          request_column[q][e] <= walk_left_column[q];
+        end
+      end
+    end
+    fetch1_left <= request_left[issue_parity][0];
+    fetch1_right <= request_right[issue_parity][0];
+    fetch1_parity <= issue_parity;
+    fetch1_line <= request_line[issue_parity][0];
+    fetch1_weight <= request_weight[issue_parity][0];
+    fetch1_pair <= issue_pair;
+    fetch1_next_right <= request_right[issue_parity][1];
+    fetch1_next_weight <= request_weight[issue_parity][1];
+    fetch2_pair <= fetch1_pair;
+    fetch2_next_right <= fetch1_next_right;
+    fetch2_next_weight <= fetch1_next_weight;
+    fetch2_left <= fetch1_left;
+    fetch2_right <= fetch1_right;
+    fetch2_parity <= fetch1_parity;
+    fetch2_line <= fetch1_line;
+    fetch2_weight <= fetch1_weight;
+  end
+
+  // vertical blend of the two stored lines, as the vertical filter forms it
+  logic       word_current;
+  logic [1:0] word_tag;
+  logic [4:0] word_phase;
+  logic [1:0][9:0] word_upper;
+  logic [1:0][9:0] word_lower;
+
+  assign word_current = fetch2_line == engine_line;
+  assign word_tag = word_current ? engine_tag : previous_tag;
+  assign word_phase = word_current ? engine_phase : previous_phase;
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      logic after;
+      after = cread_word[i][31:30] == word_tag;
+      word_upper[i] = after ? cread_word[i][29:20] : cread_word[i][19:10];
+      word_lower[i] = after ? cread_word[i][19:10] : cread_word[i][9:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    blend_left <= fetch2_left;
+    blend_right <= fetch2_right;
+    blend_parity <= fetch2_parity;
+    blend_weight <= fetch2_weight;
+    blend_pair <= fetch2_pair;
+    blend_next_right <= fetch2_next_right;
+    blend_next_weight <= fetch2_next_weight;
+    blend_left_sample <= blend(word_upper[0], word_lower[0], word_phase);
+    blend_right_sample <= blend(word_upper[1], word_lower[1], word_phase);
+  end
+
+  // horizontal blend of each output's two samples
+  // Port 0 carries the left sample, or a pair's first right sample, port 1 the other right sample.
+  logic [9:0] left_sample;
+  logic [9:0] right_sample;
+  logic [9:0] next_sample;
+
+  assign left_sample = (blend_left & ~blend_pair) ? blend_left_sample : sample[blend_parity];
+  assign right_sample = ~blend_right ? left_sample : (blend_pair ? blend_left_sample : blend_right_sample);
+  assign next_sample = blend_next_right ? blend_right_sample : right_sample;
+  assign chroma_new = blend(left_sample, right_sample, blend_weight);
+  assign chroma_next = blend(right_sample, next_sample, blend_next_weight);
+
+  always_ff @(posedge clk) begin
+    if (blend_valid) begin
+      sample[blend_parity] <= blend_pair ? next_sample : right_sample;
+    end
+  end
+
+  always_comb begin
+    for (int q = 0; q < 2; q++) begin
+      chroma_push[q] = blend_valid & (blend_parity == 1'(q));
+      chroma_push_next[q] = blend_valid & blend_pair & (blend_parity == 1'(q));
+      chroma_pop[q] = ((out_from_fb | pad_shift) & (fb_parity == 1'(q))) | (out_from_d3 & ~d3.direct & (tail_k[0] == 1'(q)));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chroma_count <= '0;
+    end else if (flush) begin
+      chroma_count <= '0;
+    end else begin
+      for (int q = 0; q < 2; q++) begin
+        chroma_count[q] <= chroma_count[q] + CHROMA_BITS'(chroma_push[q]) + CHROMA_BITS'(chroma_push_next[q])
+                         - CHROMA_BITS'(chroma_pop[q]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < 2; q++) begin
+      for (int e = 0; e < CHROMA_DEPTH; e++) begin
+        logic [CHROMA_BITS-1:0] slot;
+        slot = chroma_count[q] - CHROMA_BITS'(chroma_pop[q]);
+        if (chroma_push[q] & (slot == CHROMA_BITS'(e))) begin
+          chroma_queue[q][e] <= chroma_new;
+        end else if (chroma_push_next[q] & (slot + CHROMA_BITS'(1) == CHROMA_BITS'(e))) begin
+          chroma_queue[q][e] <= chroma_next;
+        end else if (chroma_pop[q] & (e < CHROMA_DEPTH - 1)) begin
+          chroma_queue[q][e] <= chroma_queue[q][(e < CHROMA_DEPTH - 1) ? e + 1 : e];
+        end
+      end
+    end
+  end
+
+  // Store input guard: a pixel of a later line of a pending output line's stream waits while its
+  // column is one that the engine may still read. A frame's first line always counts as later.
+  logic [11:0] guard_column;
+
+  assign guard_column = act_two_stream ? {1'b0, ipix_row[7:0], ipix_bank} : {ipix_row, ipix_bank};
+
+  always_comb begin
+    chroma_hold = 1'b0;
+    for (int e = 0; e < 2; e++) begin
+      if (lines_valid[e] & (lines_stream[e] == ipix_stream)
+          & (ipix_first_line | (lines_tag[e] != ipix_line[1:0]))) begin
+        chroma_hold = 1'b1;
+      end
+    end
+    if ((engine_active | current_pending) & (engine_stream == ipix_stream)
+        & (ipix_first_line | (engine_tag != ipix_line[1:0])) & (guard_column >= engine_low)) begin
+      chroma_hold = 1'b1;
+    end
+    if (previous_pending & (previous_stream == ipix_stream)
+        & (ipix_first_line | (previous_tag != ipix_line[1:0])) & (guard_column >= previous_low)) begin
+      chroma_hold = 1'b1;
+    end
+  end
 
   // Border sums, a pass per frame in free macro slots
   //
@@ -1349,5 +1719,17 @@ module horiz_filter #(
   assert property (@(posedge clk) disable iff (!rst_n) !(move12 && d1.direct && d1.first && in_mode == IN_WINDOW));
   assert property (@(posedge clk) disable iff (!rst_n) !(queue_push && !queue_pop && queue_count == 2'(QUEUE)));
   assert property (@(posedge clk) disable iff (!rst_n) !(window_load && queue_count != 2'd0));
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !(fetch2_valid && (fetch2_pair ? fetch2_right : fetch2_left)
+                     && cread_word[0][31:30] != word_tag && cread_word[0][31:30] != word_tag - 2'd1));
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !(fetch2_valid && (fetch2_pair ? fetch2_next_right : fetch2_right)
+                     && cread_word[1][31:30] != word_tag && cread_word[1][31:30] != word_tag - 2'd1));
+  for (genvar q = 0; q < 2; q++) begin : g_chroma_check
+    assert property (@(posedge clk) disable iff (!rst_n) !(chroma_pop[q] && chroma_count[q] == '0));
+    assert property (@(posedge clk) disable iff (!rst_n) !(chroma_count[q] > CHROMA_BITS'(CHROMA_DEPTH)));
+  end
+  assert property (@(posedge clk) disable iff (!rst_n) !(lines_push && lines_valid == 2'b11 && !engine_start));
+
 
 endmodule

@@ -2,8 +2,14 @@
 // filters, peaking and output, with its configuration and coefficient memory.
 // Every net between the units carries the same name at both ends, so the
 // units are connected by name.
+
+// Tap count of the horizontal filter; a testbench may build other counts with a define
+`ifndef SCALER_H_TAPS
+`define SCALER_H_TAPS 3
+`endif
+
 module scaler_channel #(
-  parameter int H_TAPS = 3
+  parameter int H_TAPS = `SCALER_H_TAPS
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,
@@ -112,9 +118,22 @@ module scaler_channel #(
   logic        ipix_drain;
 
   // Line-store taps
-  logic        advance;
   logic [59:0] tap_word;
   logic [19:0] tap_live;
+
+  // Transposed chroma reads of the stored lines
+  logic [1:0]       cread_valid;
+  logic [1:0][1:0]  cread_bank;
+  logic [1:0][8:0]  cread_row;
+  logic [3:0]       cread_free;
+  logic [1:0][31:0] cread_word;
+  logic        chroma_hold;
+
+  // Output line starts for the transposed chroma
+  logic        line_start;
+  logic        line_start_stream;
+  logic [4:0]  line_start_phase;
+  logic [1:0]  line_start_tag;
 
   // Vertical coefficient word
   logic        vcoef_req;

@@ -3,8 +3,9 @@
 // Each stream keeps the position of its next output line and its coefficient word, fetched as
 // soon as the phase is known. A line that completes an output line enters the line store only
 // once its word is here. Pixels then run through the store's three read stages, a product stage
-// and a sum stage into a two-entry output stage, whose registered ready advances the whole
-// pipeline, line store included.
+// and a sum stage into an output queue. These stages never stop: a pixel enters only while the
+// queue has room for it and for every pixel ahead of it, so the line store's second reader always
+// finds free bank slots.
 module vert_filter (
   input  logic             clk,
   input  logic             rst_n,
@@ -19,7 +20,6 @@ module vert_filter (
   input  logic             ipix_first_line,
   input  logic             ipix_line_first,
   input  logic             ipix_line_last,
-  output logic             advance,
   input  logic [59:0]      tap_word,
   input  logic [19:0]      tap_live,
   output logic             vcoef_req,
@@ -36,8 +36,15 @@ module vert_filter (
   output logic             vpix_frame_first,
   output logic             vpix_frame_last,
   output logic [1:0]       more_lines,
-  output logic [1:0]       last_line_start
+  output logic [1:0]       last_line_start,
+  output logic             line_start,
+  output logic             line_start_stream,
+  output logic [4:0]       line_start_phase,
+  output logic [1:0]       line_start_tag,
+  input  logic             chroma_hold
 );
+
+  localparam int OUT_DEPTH = 6;
 
   // Output line positions carry 14 integer bits, enough for the last line plus a step.
   logic [29:0]      position [2];
@@ -121,16 +128,20 @@ module vert_filter (
   logic [9:0]       sum_luma;
   logic [9:0]       sum_chroma;
 
-  logic             skid_valid;
-  logic [24:0]      skid_pixel;
   logic [24:0]      sum_pixel;
-  logic             stage_load;
+  logic [2:0]       queue_count;
+  logic [2:0]       queue_slot;
+  logic             queue_pop;
+  logic [24:0]      queue_pixel [1:OUT_DEPTH-1];
+  logic             room;
 
   // line decision at the line store input
   assign produce = ~ipix_first_line & plan_more[ipix_stream] & ({1'b0, ipix_line} == plan_line[ipix_stream]);
-  assign hold = ipix_valid & ipix_line_first & produce & ~word_ready[ipix_stream];
-  assign advance = ~skid_valid;
-  assign ipix_ready = advance & ~hold;
+  // A pixel also waits while the transposed chroma may still read its column's stored lines.
+  assign hold = ipix_valid & ((ipix_line_first & produce & ~word_ready[ipix_stream]) | chroma_hold);
+  assign room = ({1'b0, queue_count} + 4'(read_valid) + 4'(out_valid) + 4'(tap_valid) + 4'(product_valid))
+              < 4'(OUT_DEPTH);
+  assign ipix_ready = room & ~hold;
   assign accept = ipix_valid & ipix_ready;
   assign line_accept = accept & ipix_line_first;
 
@@ -247,6 +258,24 @@ module vert_filter (
     end
   end
 
+  // output line start for the transposed chroma
+  // The live line's number modulo 4 is the tag that its write-backs carry.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_start <= 1'b0;
+    end else begin
+      line_start <= line_accept & produce & ~flush;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (line_accept) begin
+      line_start_stream <= ipix_stream;
+      line_start_phase <= plan_phase[ipix_stream];
+      line_start_tag <= ipix_line[1:0];
+    end
+  end
+
   // line flags at the line store input
   always_ff @(posedge clk) begin
     if (line_accept) begin
@@ -274,7 +303,7 @@ module vert_filter (
       out_valid <= 1'b0;
       tap_valid <= 1'b0;
       product_valid <= 1'b0;
-    end else if (advance) begin
+    end else begin
       read_valid <= accept;
       out_valid <= read_valid;
       tap_valid <= out_valid & out_produce;
@@ -283,27 +312,25 @@ module vert_filter (
   end
 
   always_ff @(posedge clk) begin
-    if (advance) begin
-      read_produce <= in_produce;
-      read_stream <= ipix_stream;
-      read_line_first <= ipix_line_first;
-      read_line_last <= ipix_line_last;
-      read_frame_first <= in_frame_first;
-      read_frame_last <= in_frame_last;
-      read_phase <= in_phase;
-      out_produce <= read_produce;
-      out_stream <= read_stream;
-      out_line_first <= read_line_first;
-      out_line_last <= read_line_last;
-      out_frame_first <= read_frame_first;
-      out_frame_last <= read_frame_last;
-      out_phase <= read_phase;
-    end
+    read_produce <= in_produce;
+    read_stream <= ipix_stream;
+    read_line_first <= ipix_line_first;
+    read_line_last <= ipix_line_last;
+    read_frame_first <= in_frame_first;
+    read_frame_last <= in_frame_last;
+    read_phase <= in_phase;
+    out_produce <= read_produce;
+    out_stream <= read_stream;
+    out_line_first <= read_line_first;
+    out_line_last <= read_line_last;
+    out_frame_first <= read_frame_first;
+    out_frame_last <= read_frame_last;
+    out_phase <= read_phase;
   end
 
   // tap stage flags and the line's coefficients
   always_ff @(posedge clk) begin
-    if (advance & out_valid) begin
+    if (out_valid) begin
       tap_stream <= out_stream;
       tap_line_first <= out_line_first;
       tap_line_last <= out_line_last;
@@ -311,7 +338,7 @@ module vert_filter (
       tap_frame_last <= out_frame_last;
       tap_phase <= out_phase;
     end
-    if (advance & out_valid & out_produce & out_line_first) begin
+    if (out_valid & out_produce & out_line_first) begin
       tap_coefficients <= word[out_stream];
     end
   end
@@ -333,7 +360,7 @@ module vert_filter (
   end
 
   always_ff @(posedge clk) begin
-    if (advance & tap_valid) begin
+    if (tap_valid) begin
       for (int t = 0; t < 4; t++) begin
         luma_product[t] <= luma_term[t];
       end
@@ -366,45 +393,36 @@ module vert_filter (
 
   assign sum_pixel = {product_stream, product_line_first, product_line_last, product_frame_first, product_frame_last, sum_chroma, sum_luma};
 
-  // output stage
-  // The second entry takes a pixel that arrives while the first is stalled; while it is full
-  // the pipeline stops, so ready to the pipeline is a register.
-  assign stage_load = advance & product_valid;
+  // output queue
+  // Its depth covers the pixels of the four stages ahead of it, so that the stages never stop and a
+  // pixel leaves each cycle while the horizontal filter takes one each cycle.
+  assign queue_pop = vpix_valid & vpix_ready;
+  assign queue_slot = queue_count - 3'(queue_pop);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       vpix_valid <= 1'b0;
-      skid_valid <= 1'b0;
+      queue_count <= 3'd0;
     end else if (flush) begin
       vpix_valid <= 1'b0;
-      skid_valid <= 1'b0;
+      queue_count <= 3'd0;
     end else begin
-      if (skid_valid) begin
-        if (vpix_ready) begin
-          skid_valid <= 1'b0;
-        end
-      end else if (stage_load) begin
-        if (vpix_valid & ~vpix_ready) begin
-          skid_valid <= 1'b1;
-        end else begin
-          vpix_valid <= 1'b1;
-        end
-      end else if (vpix_ready) begin
-        vpix_valid <= 1'b0;
-      end
+      vpix_valid <= (queue_slot != 3'd0) | product_valid;
+      queue_count <= queue_slot + 3'(product_valid);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (skid_valid) begin
-      if (vpix_ready) begin
-        {vpix_stream, vpix_line_first, vpix_line_last, vpix_frame_first, vpix_frame_last, vpix_chroma, vpix_luma} <= skid_pixel;
-      end
-    end else if (stage_load) begin
-      if (vpix_valid & ~vpix_ready) begin
-        skid_pixel <= sum_pixel;
-      end else begin
-        {vpix_stream, vpix_line_first, vpix_line_last, vpix_frame_first, vpix_frame_last, vpix_chroma, vpix_luma} <= sum_pixel;
+    if (product_valid & (queue_slot == 3'd0)) begin
+      {vpix_stream, vpix_line_first, vpix_line_last, vpix_frame_first, vpix_frame_last, vpix_chroma, vpix_luma} <= sum_pixel;
+    end else if (queue_pop) begin
+      {vpix_stream, vpix_line_first, vpix_line_last, vpix_frame_first, vpix_frame_last, vpix_chroma, vpix_luma} <= queue_pixel[1];
+    end
+    for (int e = 1; e < OUT_DEPTH; e++) begin
+      if (product_valid & (queue_slot == 3'(e))) begin
+        queue_pixel[e] <= sum_pixel;
+      end else if (queue_pop & (e < OUT_DEPTH - 1)) begin
+        queue_pixel[e] <= queue_pixel[(e < OUT_DEPTH - 1) ? e + 1 : e];
       end
     end
   end

@@ -7,9 +7,12 @@ module scaler_engine_tb;
   import scaler_tb_pkg::*;
   import scaler_coefficients::*;
 
-  // The engine's default horizontal tap count; the bench sets no parameter
-  localparam int H_TAPS = 3;
-  localparam int LATENCY = 20;
+  // The channels' horizontal tap count, 3 unless the build defines SCALER_H_TAPS
+`ifndef SCALER_H_TAPS
+`define SCALER_H_TAPS 3
+`endif
+  localparam int H_TAPS = `SCALER_H_TAPS;
+  localparam int LATENCY = (H_TAPS == 6) ? 21 : 20;
   localparam int REG_TIMEOUT = 400;
 
   // Clocks and resets
@@ -224,6 +227,7 @@ module scaler_engine_tb;
   int sink_ready_percent [4];
   longint port_pixels [4];
   longint port_frames [4];
+  longint port_lines [4];
   longint port_last_cycle [4];
   bit output_waiting [4];
   logic [22:0] output_waiting_value [4];
@@ -434,6 +438,8 @@ module scaler_engine_tb;
     port_pixels[k]++;
     if (sof)
       port_frames[k]++;
+    if (eol)
+      port_lines[k]++;
     if (!port_checked[k]) begin
       port_last_cycle[k] = cycle;
       return;

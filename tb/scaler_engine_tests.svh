@@ -2186,10 +2186,10 @@
     end
   endtask
 
-  // Pairs whose drift is far beyond 24 outputs. Each line follows the model up to some pixel p
-  // and carries chroma 0 from p on; luma, flags and the pixel count follow the model throughout.
-  // The frames' chroma is never 0, so p is the first pixel with chroma 0. A strict round after
-  // shows that no channel is left in a wrong state.
+  // Pairs whose steps drift far apart over a line, 47 and 149 outputs either way. Every line must
+  // follow the model on all its pixels. The frames are marked as allowed a chroma tail of zeros only
+  // so that the bench counts the lines that have one, and there must be none. The frames' chroma is
+  // never 0. A strict round after shows that no channel is left in a wrong state.
   task automatic test_chroma_drift_beyond();
     config_t c [4];
     int widths [4];
@@ -2233,9 +2233,9 @@
         $display("%s: channel %0d, %s: %0d lines with a chroma tail of zeros, %0d whole",
                  test_name, ch, two_stream(c[ch]) ? "two streams" : "one stream",
                  chroma_tail_lines[ch], chroma_whole_lines[ch]);
-        if (chroma_tail_lines[ch] + chroma_whole_lines[ch] != 8 * (mode + 1))
-          fail($sformatf("%s: channel %0d gave %0d lines, not %0d", test_name, ch,
-                         chroma_tail_lines[ch] + chroma_whole_lines[ch], 8 * (mode + 1)));
+        if (chroma_tail_lines[ch] != 0 || chroma_whole_lines[ch] != 8 * (mode + 1))
+          fail($sformatf("%s: channel %0d gave %0d lines with a chroma tail of zeros and %0d whole, not %0d whole",
+                         test_name, ch, chroma_tail_lines[ch], chroma_whole_lines[ch], 8 * (mode + 1)));
       end
     end
 
@@ -2487,6 +2487,107 @@
     end
   endtask
 
+  // Register values outside the limits: inverse steps of 0, 1 and 0x1FFFF against steps of 0x40000
+  // and 0x10001, and steps above 0x40000, in both stream modes. Their pixels are not checked, but
+  // every frame must be taken whole, give the lines and pixels of the specification's count and
+  // leave its channel idle. Lines wider than the input can count never end, so that frame is
+  // aborted. After each round a transposed frame within the limits must match the model.
+  task automatic test_limits_recovery();
+    config_t c [4];
+    config_t normal;
+    int steps [8];
+    int inverses [8];
+    int index;
+    bit two_streams;
+    longint start_pixels [4];
+    longint start_lines [4];
+    longint want_pixels [4];
+    longint want_lines [4];
+    int budget;
+    int waited;
+    bit done;
+    input_frame first;
+    input_frame second;
+    expected_frame unused;
+
+    steps = '{32'h40000, 32'h40000, 32'h40000, 32'h10001, 32'h10001, 32'h10001, 32'h7FFFF, 32'h50000};
+    inverses = '{32'h0, 32'h1, 32'h1FFFF, 32'h0, 32'h1, 32'h1FFFF, 32'h2000, 32'h1FFFF};
+    for (int ch = 0; ch < 4; ch++)
+      load_table(ch, 3);
+    all_outputs_straight();
+    for (int round = 0; round < 5; round++) begin
+      budget = 0;
+      two_streams = round >= 2 && round < 4;
+      for (int ch = 0; ch < 4; ch++) begin
+        index = 4 * (round & 1) + ch;
+        if (round == 4)
+          c[ch] = channel_config(3000, 4, 100, 4, 32'h10001, 32'h10000, 32'h10000, ch, 1'b0);
+        else
+          c[ch] = channel_config(two_streams ? 40 : 64, 6, 300, 6, steps[index], inverses[index],
+                                 32'h10000, ch, two_streams);
+        configure(ch, c[ch]);
+        port_checked[ch] = 1'b0;
+        start_pixels[ch] = port_pixels[ch];
+        start_lines[ch] = port_lines[ch];
+        want_lines[ch] = (round == 4) ? 0 : (two_streams ? 2 : 1) * output_lines(c[ch]);
+        want_pixels[ch] = want_lines[ch] * output_pixels(c[ch], H_TAPS);
+        budget += traffic_budget(c[ch], 2);
+        $display("%s: channel %0d, %s, %0d lines of %0d pixels", test_name, ch, pair_text(c[ch]),
+                 want_lines[ch], output_pixels(c[ch], H_TAPS));
+      end
+      for (int ch = 0; ch < 4; ch++) begin
+        first = new_frame(ch, 0, in_width(c[ch]), in_height(c[ch]), 0);
+        if (two_streams) begin
+          second = new_frame(ch, 1, in_width(c[ch]), in_height(c[ch]), 0);
+          push_pair(first, second, random_below(3), random_percent(50));
+        end else begin
+          push_frame(first, 1'b0);
+        end
+      end
+
+      // every frame taken and delivered
+      waited = 0;
+      do begin
+        @(posedge clk_core);
+        done = 1'b1;
+        for (int ch = 0; ch < 4; ch++)
+          if (!source_idle(ch) || port_pixels[ch] - start_pixels[ch] < want_pixels[ch]
+              || port_lines[ch] - start_lines[ch] < want_lines[ch])
+            done = 1'b0;
+      end while (!done && ++waited <= budget);
+      wait_cycles(200);
+      for (int ch = 0; ch < 4; ch++) begin
+        $display("%s: channel %0d left %0d beats untaken and gave %0d lines, %0d pixels",
+                 test_name, ch, source_queue[ch].size(), port_lines[ch] - start_lines[ch],
+                 port_pixels[ch] - start_pixels[ch]);
+        if (!source_idle(ch) || port_pixels[ch] - start_pixels[ch] != want_pixels[ch]
+            || port_lines[ch] - start_lines[ch] != want_lines[ch])
+          fail($sformatf("%s: channel %0d, %s: %0d beats not taken, %0d lines and %0d pixels out, not %0d and %0d",
+                         test_name, ch, pair_text(c[ch]), source_queue[ch].size(),
+                         port_lines[ch] - start_lines[ch], port_pixels[ch] - start_pixels[ch],
+                         want_lines[ch], want_pixels[ch]));
+        if (round == 4) begin
+          reg_expect(channel_base(ch) + CH_COMMIT, 32'h100, 32'h0, "busy in a frame that never ends");
+          reg_write_word(channel_base(ch) + CH_COMMIT, 32'h2);
+          wait_cycles(50);
+        end
+        reg_expect(channel_base(ch) + CH_COMMIT, 32'h100, 32'h100, "idle after the frame");
+      end
+
+      // a frame within the limits
+      budget = 0;
+      for (int ch = 0; ch < 4; ch++) begin
+        normal = random_peaking(scaled_config(48, 6, 1, 2, 1, 1, ch, two_streams));
+        configure(ch, normal);
+        port_checked[ch] = 1'b1;
+        map_output(ch, ch);
+        traffic(ch, normal, 1, 0);
+        budget += traffic_budget(normal, 1);
+      end
+      wait_complete(4'hF, 4'hF, budget);
+    end
+  endtask
+
   // The next test of a run starts from both resets, as after power-up
   task automatic restart();
     for (int k = 0; k < 4; k++) begin
@@ -2494,6 +2595,7 @@
       source_hold[k] = 1'b0;
       port_pixels[k] = 0;
       port_frames[k] = 0;
+      port_lines[k] = 0;
     end
     latency_check = 1'b0;
     record_accepts = 1'b0;
@@ -2541,6 +2643,7 @@
         "chroma_drift_edge": test_chroma_drift_edge();
         "chroma_drift_beyond": test_chroma_drift_beyond();
         "border_sum_hostile": test_border_sum_hostile();
+        "limits_recovery": test_limits_recovery();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       for (int k = 0; k < 4; k++)
