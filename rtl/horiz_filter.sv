@@ -1445,244 +1445,294 @@ module horiz_filter #(
   // border pixel. Pixel 0 sits at phase 0 and seeds the left sums with word 0. Only the last pixel's
   // fraction places the right border, and a radix-4 multiply finds it during the left walk.
   //
-  // Above 3 taps a pass covers up to 20 (4 taps) or 32 (6 taps) positions, and two passes back to
-  // back leave the second stream's first output line little or no time when both streams start
-  // frames a line apart. There the pass starts on the frame start itself, and while the two streams'
-  // inverse steps and input widths are equal it loads both streams' sums, so a frame that starts
-  // during it needs no pass of its own.
+  // At 3 taps a pass covers up to 16 positions, and one walker serves the streams in turn. Above 3
+  // taps a pass covers up to 20 (4 taps) or 32 (6 taps) positions, and two passes back to back can
+  // outlast a stream's first two lines. There each stream has its own walker, started by its frame
+  // start. When both want the macro in one cycle, the stream whose line is at the channel input
+  // reads first, since its first output line can come soonest.
 
-  border_state_t             bs_state;
-  logic [1:0]                bs_pending;
-  logic                      bs_stream;
-  logic [16:0]               bs_step;
-  logic signed [20:0]        bs_position;
-  logic [5:0]                bs_count;
-  logic                      bs_restart;
-  logic [11:0]               bs_multiplier;
-  logic [15:0]               bs_product;
-  logic [2:0]                bs_bits;
-  logic [H_TAPS-1:0][CW-1:0] bs_sum;
-  logic [1:0]                write_first;
-  logic [1:0]                write_last;
+  localparam int WALKERS = LONG_PASS ? 2 : 1;
 
-  logic                      bs_fetch_valid;
-  logic                      bs_fetch_zero;
-  logic signed [4:0]         bs_fetch_offset;
-  logic                      bs_fetch_first;
-  logic                      bs_add_valid;
-  logic [63:0]               bs_add_word;
-  logic signed [4:0]         bs_add_offset;
-  logic                      bs_add_first;
+  logic [1:0]                              write_first;
+  logic [1:0]                              write_last;
+  logic [WALKERS-1:0]                      pass_start;
+  logic [WALKERS-1:0]                      pass_start_stream;
+  logic [WALKERS-1:0]                      pass_idle;
+  logic [WALKERS-1:0]                      pass_request;
+  logic [WALKERS-1:0][4:0]                 pass_phase;
+  logic [WALKERS-1:0]                      pass_grant;
+  logic [WALKERS-1:0]                      pass_ready;
+  logic [WALKERS-1:0]                      pass_stream;
+  logic [WALKERS-1:0]                      pass_first;
+  logic [WALKERS-1:0]                      pass_last;
+  logic [WALKERS-1:0][H_TAPS-1:0][CW-1:0]  pass_sum;
+  logic [WALKERS-1:0][H_TAPS-1:0][CW-1:0]  pass_sum_next;
 
-  logic [1:0]                bs_request;
-  logic                      bs_start;
-  logic                      share_write;
-  logic                      bs_left;
-  logic                      bs_walking;
-  logic signed [4:0]         bs_whole;
-  logic [4:0]                bs_phase;
-  logic signed [20:0]        bs_position_next;
-  logic signed [4:0]         bs_whole_next;
-  logic                      bs_in_range;
-  logic                      bs_next_out;
-  logic                      bs_issue;
-  logic                      bs_walk_end;
-  logic                      bs_product_done;
-  logic                      bs_finish;
-  logic                      bs_ready;
-  logic [H_TAPS-1:0][CW-1:0] bs_sum_next;
+  for (genvar w = 0; w < WALKERS; w++) begin : g_walker
+    border_state_t             state;
+    logic                      stream;
+    logic [16:0]               step;
+    logic signed [20:0]        position;
+    logic [5:0]                count;
+    logic                      restart;
+    logic [11:0]               multiplier;
+    logic [15:0]               product;
+    logic [2:0]                bits;
+    logic [H_TAPS-1:0][CW-1:0] sum;
 
-  assign bs_request = bs_pending | (LONG_PASS ? frame_start : 2'b00);
-  assign bs_start = (bs_state == BS_IDLE) & (bs_request != 2'b00);
-  assign bs_left = bs_state == BS_LEFT;
-  assign bs_walking = bs_left | (bs_state == BS_RIGHT);
-  assign bs_whole = bs_position[20:16];
-  assign bs_phase = bs_position[15:11];
-  assign bs_position_next = bs_left ? bs_position - 21'(bs_step) : bs_position + 21'(bs_step);
-  assign bs_whole_next = bs_position_next[20:16];
-  assign bs_in_range = (bs_left ? (bs_whole >= BORDER_LEFT) : (bs_whole <= BORDER_RIGHT))
-                     & (bs_count != 6'(BORDER_LIMIT));
-  assign bs_next_out = (bs_left ? (bs_whole_next < BORDER_LEFT) : (bs_whole_next > BORDER_RIGHT))
-                     | (bs_count == 6'(BORDER_LIMIT - 1));
-  assign bcoef_req = bs_walking & bs_in_range & (bs_phase != 5'd0);
-  assign bcoef_phase = bs_phase;
-  assign bs_issue = bs_walking & bs_in_range & ((bs_phase == 5'd0) | bcoef_grant);
-  assign bs_walk_end = bs_walking & (~bs_in_range | (bs_issue & bs_next_out));
-  assign bs_product_done = bs_bits == 3'd0;
-  assign bs_finish = (bs_state == BS_FINISH) & ~bs_fetch_valid;
+    logic                      fetch_valid;
+    logic                      fetch_zero;
+    logic signed [4:0]         fetch_offset;
+    logic                      fetch_first;
+    logic                      add_valid;
+    logic [63:0]               add_word;
+    logic signed [4:0]         add_offset;
+    logic                      add_first;
 
-  // A line's first pixel needs only the left sums, which load at the turn, and its last pixel comes
-  // at least a line's width later. So above 3 taps the sums count as valid once the walk has ended,
-  // up to two cycles before the right sums load.
-  assign bs_ready = LONG_PASS ? (bs_state == BS_RIGHT) & bs_walk_end : bs_finish;
+    logic                      left;
+    logic                      walking;
+    logic signed [4:0]         whole;
+    logic [4:0]                phase;
+    logic signed [20:0]        position_next;
+    logic signed [4:0]         whole_next;
+    logic                      in_range;
+    logic                      next_out;
+    logic                      issue;
+    logic                      walk_end;
+    logic                      product_done;
+    logic                      finish;
+    logic                      turn;
+    logic                      start;
+    logic [H_TAPS-1:0][CW-1:0] sum_next;
 
-  always_comb begin
-    for (int t = 0; t < H_TAPS; t++) begin
-      logic signed [5:0] index;
-      logic signed [CW-1:0] addend;
-      index = 6'(t) + 6'(bs_add_offset);
-      addend = '0;
-      for (int u = 0; u < H_TAPS; u++) begin
-        if (index == 6'(u)) begin
-          addend = tap_of(bs_add_word, u);
-        end
-      end
-      if (~bs_add_valid) begin
-        bs_sum_next[t] = bs_sum[t];
-      end else if (bs_add_first) begin
-        bs_sum_next[t] = addend;
-      end else begin
-        bs_sum_next[t] = bs_sum[t] + addend;
-      end
-    end
-  end
+    assign start = pass_start[w];
+    assign left = state == BS_LEFT;
+    assign walking = left | (state == BS_RIGHT);
+    assign whole = position[20:16];
+    assign phase = position[15:11];
+    assign position_next = left ? position - 21'(step) : position + 21'(step);
+    assign whole_next = position_next[20:16];
+    assign in_range = (left ? (whole >= BORDER_LEFT) : (whole <= BORDER_RIGHT))
+                    & (count != 6'(BORDER_LIMIT));
+    assign next_out = (left ? (whole_next < BORDER_LEFT) : (whole_next > BORDER_RIGHT))
+                    | (count == 6'(BORDER_LIMIT - 1));
+    assign pass_request[w] = walking & in_range & (phase != 5'd0);
+    assign pass_phase[w] = phase;
+    assign issue = walking & in_range & ((phase == 5'd0) | pass_grant[w]);
+    assign walk_end = walking & (~in_range | (issue & next_out));
+    assign product_done = bits == 3'd0;
+    assign finish = (state == BS_FINISH) & ~fetch_valid;
+    assign turn = ((left & walk_end) | (state == BS_TURN)) & product_done;
+    assign pass_idle[w] = state == BS_IDLE;
+    assign pass_stream[w] = stream;
+    assign pass_first[w] = add_valid & add_first;
+    assign pass_last[w] = finish;
+    assign pass_sum[w] = sum;
+    assign pass_sum_next[w] = sum_next;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      bs_state <= BS_IDLE;
-      bs_pending <= 2'b00;
-      border_valid <= 2'b00;
-      bs_fetch_valid <= 1'b0;
-      bs_add_valid <= 1'b0;
-    end else if (flush) begin
-      bs_state <= BS_IDLE;
-      bs_pending <= 2'b00;
-      border_valid <= 2'b00;
-      bs_fetch_valid <= 1'b0;
-      bs_add_valid <= 1'b0;
-    end else begin
-      for (int s = 0; s < 2; s++) begin
-        if (frame_start[s]) begin
-          bs_pending[s] <= 1'b1;
-          border_valid[s] <= 1'b0;
-        end
-      end
-      bs_fetch_valid <= bs_issue;
-      bs_add_valid <= bs_fetch_valid;
-      case (bs_state)
-        BS_IDLE: begin
-          if (bs_start) begin
-            bs_state <= BS_LEFT;
-            if (bs_request[0]) begin
-              bs_pending[0] <= bs_pending[0] & frame_start[0];
-            end else begin
-              bs_pending[1] <= bs_pending[1] & frame_start[1];
-            end
-          end
-        end
-        BS_LEFT: begin
-          if (bs_walk_end) begin
-            bs_state <= bs_product_done ? BS_RIGHT : BS_TURN;
-          end
-        end
-        BS_TURN: begin
-          if (bs_product_done) begin
-            bs_state <= BS_RIGHT;
-          end
-        end
-        BS_RIGHT: begin
-          if (bs_walk_end) begin
-            bs_state <= BS_FINISH;
-          end
-        end
-        default: begin
-          if (bs_finish) begin
-            bs_state <= BS_IDLE;
-          end
-        end
-      endcase
-      if (bs_ready) begin
-        border_valid[bs_stream] <= ~(bs_pending[bs_stream] | frame_start[bs_stream]);
-        if (share_write & (bs_pending[~bs_stream] | frame_start[~bs_stream])) begin
-          border_valid[~bs_stream] <= 1'b1;
-          bs_pending[~bs_stream] <= 1'b0;
-        end
-      end
-    end
-  end
+    // A line's first pixel needs only the left sums, which load at the turn, and its last pixel
+    // comes at least a line's width later. So above 3 taps the sums count as valid once the walk
+    // has ended, up to two cycles before the right sums load.
+    assign pass_ready[w] = LONG_PASS ? (state == BS_RIGHT) & walk_end : finish;
 
-  // Walker and multiply
-  logic bs_turn;
-
-  assign bs_turn = ((bs_left & bs_walk_end) | (bs_state == BS_TURN)) & bs_product_done;
-
-  always_ff @(posedge clk) begin
-    if (bs_start) begin
-      bs_stream <= ~bs_request[0];
-      bs_step <= act_h_step_inv[~bs_request[0]];
-      bs_position <= -21'(act_h_step_inv[~bs_request[0]]);
-      bs_count <= 6'd1;
-      bs_multiplier <= act_in_width[~bs_request[0]] - 12'd1;
-      bs_product <= 16'd0;
-      bs_bits <= 3'd6;
-    end else begin
-      if (bs_turn) begin
-        bs_position <= {5'd0, bs_product};
-        bs_count <= 6'd0;
-      end else if (bs_issue) begin
-        bs_position <= bs_position_next;
-        bs_count <= bs_count + 6'd1;
-      end
-      if (~bs_product_done) begin
-        bs_product <= (bs_product << 2) + (bs_multiplier[11] ? {bs_step[14:0], 1'b0} : 16'd0)
-                    + (bs_multiplier[10] ? bs_step[15:0] : 16'd0);
-        bs_multiplier <= bs_multiplier << 2;
-        bs_bits <= bs_bits - 3'd1;
-      end
-    end
-    if (bs_turn) begin
-      bs_restart <= 1'b1;
-    end else if (bs_issue) begin
-      bs_restart <= 1'b0;
-    end
-  end
-
-  // Read, capture and add
-  always_ff @(posedge clk) begin
-    if (bs_issue) begin
-      bs_fetch_zero <= bs_phase == 5'd0;
-      bs_fetch_offset <= bs_whole;
-      bs_fetch_first <= bs_restart & ~bs_left;
-    end
-    if (bs_fetch_valid) begin
-      bs_add_word <= bs_fetch_zero ? coef_word0 : coef_data;
-      bs_add_offset <= bs_fetch_offset;
-      bs_add_first <= bs_fetch_first;
-    end
-    if (bs_start) begin
+    always_comb begin
       for (int t = 0; t < H_TAPS; t++) begin
-        bs_sum[t] <= tap_of(coef_word0, t);
+        logic signed [5:0] index;
+        logic signed [CW-1:0] addend;
+        index = 6'(t) + 6'(add_offset);
+        addend = '0;
+        for (int u = 0; u < H_TAPS; u++) begin
+          if (index == 6'(u)) begin
+            addend = tap_of(add_word, u);
+          end
+        end
+        if (~add_valid) begin
+          sum_next[t] = sum[t];
+        end else if (add_first) begin
+          sum_next[t] = addend;
+        end else begin
+          sum_next[t] = sum[t] + addend;
+        end
       end
-    end else begin
-      bs_sum <= bs_sum_next;
+    end
+
+    // A restart drops the words still in flight from the pass it ends
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        state <= BS_IDLE;
+        fetch_valid <= 1'b0;
+        add_valid <= 1'b0;
+      end else if (flush) begin
+        state <= BS_IDLE;
+        fetch_valid <= 1'b0;
+        add_valid <= 1'b0;
+      end else begin
+        fetch_valid <= issue & ~start;
+        add_valid <= fetch_valid & ~start;
+        if (start) begin
+          state <= BS_LEFT;
+        end else begin
+          case (state)
+            BS_LEFT: begin
+              if (walk_end) begin
+                state <= product_done ? BS_RIGHT : BS_TURN;
+              end
+            end
+            BS_TURN: begin
+              if (product_done) begin
+                state <= BS_RIGHT;
+              end
+            end
+            BS_RIGHT: begin
+              if (walk_end) begin
+                state <= BS_FINISH;
+              end
+            end
+            BS_FINISH: begin
+              if (finish) begin
+                state <= BS_IDLE;
+              end
+            end
+            default: begin
+            end
+          endcase
+        end
+      end
+    end
+
+    // Walker and multiply
+    always_ff @(posedge clk) begin
+      if (start) begin
+        stream <= pass_start_stream[w];
+        step <= act_h_step_inv[pass_start_stream[w]];
+        position <= -21'(act_h_step_inv[pass_start_stream[w]]);
+        count <= 6'd1;
+        multiplier <= act_in_width[pass_start_stream[w]] - 12'd1;
+        product <= 16'd0;
+        bits <= 3'd6;
+      end else begin
+        if (turn) begin
+          position <= {5'd0, product};
+          count <= 6'd0;
+        end else if (issue) begin
+          position <= position_next;
+          count <= count + 6'd1;
+        end
+        if (~product_done) begin
+          product <= (product << 2) + (multiplier[11] ? {step[14:0], 1'b0} : 16'd0)
+                   + (multiplier[10] ? step[15:0] : 16'd0);
+          multiplier <= multiplier << 2;
+          bits <= bits - 3'd1;
+        end
+      end
+      if (turn) begin
+        restart <= 1'b1;
+      end else if (issue) begin
+        restart <= 1'b0;
+      end
+    end
+
+    // Read, capture and add
+    always_ff @(posedge clk) begin
+      if (issue) begin
+        fetch_zero <= phase == 5'd0;
+        fetch_offset <= whole;
+        fetch_first <= restart & ~left;
+      end
+      if (fetch_valid) begin
+        add_word <= fetch_zero ? coef_word0 : coef_data;
+        add_offset <= fetch_offset;
+        add_first <= fetch_first;
+      end
+      if (start) begin
+        for (int t = 0; t < H_TAPS; t++) begin
+          sum[t] <= tap_of(coef_word0, t);
+        end
+      end else begin
+        sum <= sum_next;
+      end
     end
   end
 
-  // Shared pass, while the geometry has matched since the pass started
+  if (WALKERS == 1) begin : g_one_walker
+    // One walker, a pass per frame start, the streams in turn
+    logic [1:0] pending;
 
-  if (LONG_PASS) begin : g_share
-    logic geometry_match;
-    logic bs_share;
+    assign pass_start[0] = pass_idle[0] & (pending != 2'b00);
+    assign pass_start_stream[0] = ~pending[0];
+    assign bcoef_req = pass_request[0];
+    assign bcoef_phase = pass_phase[0];
+    assign pass_grant[0] = bcoef_grant;
 
-    assign geometry_match = act_two_stream & (act_h_step_inv[0] == act_h_step_inv[1])
-                          & (act_in_width[0] == act_in_width[1]);
-    assign share_write = bs_share & geometry_match;
-
-    always_ff @(posedge clk) begin
-      bs_share <= geometry_match & (bs_start | bs_share);
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pending <= 2'b00;
+        border_valid <= 2'b00;
+      end else if (flush) begin
+        pending <= 2'b00;
+        border_valid <= 2'b00;
+      end else begin
+        for (int s = 0; s < 2; s++) begin
+          if (frame_start[s]) begin
+            pending[s] <= 1'b1;
+            border_valid[s] <= 1'b0;
+          end
+        end
+        if (pass_start[0]) begin
+          pending[pass_start_stream[0]] <= frame_start[pass_start_stream[0]];
+        end
+        if (pass_ready[0]) begin
+          border_valid[pass_stream[0]] <= ~(pending[pass_stream[0]] | frame_start[pass_stream[0]]);
+        end
+      end
     end
-  end else begin : g_single
-    assign share_write = 1'b0;
+
+    for (genvar s = 0; s < 2; s++) begin : g_write
+      assign write_first[s] = pass_first[0] & (pass_stream[0] == 1'(s));
+      assign write_last[s] = pass_last[0] & (pass_stream[0] == 1'(s));
+    end
+  end else begin : g_two_walkers
+    // A walker per stream; the stream whose line is at the input reads first
+    logic lead;
+    logic chosen;
+
+    assign lead = act_two_stream & ipix_stream;
+    assign chosen = pass_request[lead] ? lead : ~lead;
+    assign bcoef_req = |pass_request;
+    assign bcoef_phase = pass_phase[chosen];
+
+    for (genvar s = 0; s < 2; s++) begin : g_stream
+      assign pass_start[s] = frame_start[s];
+      assign pass_start_stream[s] = 1'(s);
+      assign pass_grant[s] = bcoef_grant & (chosen == 1'(s));
+      assign write_first[s] = pass_first[s];
+      assign write_last[s] = pass_last[s];
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        border_valid <= 2'b00;
+      end else if (flush) begin
+        border_valid <= 2'b00;
+      end else begin
+        for (int s = 0; s < 2; s++) begin
+          if (frame_start[s]) begin
+            border_valid[s] <= 1'b0;
+          end else if (pass_ready[s]) begin
+            border_valid[s] <= 1'b1;
+          end
+        end
+      end
+    end
   end
 
   // Per-stream sums load once per frame, so their banks are clock gated
 
   for (genvar s = 0; s < 2; s++) begin : g_border_bank
+    localparam int SOURCE = (WALKERS == 1) ? 0 : s;
+
     logic first_clk;
     logic last_clk;
-
-    assign write_first[s] = bs_add_valid & bs_add_first & ((bs_stream == 1'(s)) | share_write);
-    assign write_last[s] = bs_finish & ((bs_stream == 1'(s)) | share_write);
 
     clock_gate u_first_gate (
       .clk         (clk),
@@ -1702,11 +1752,11 @@ module horiz_filter #(
     logic [H_TAPS-1:0][CW-1:0] last_bank;
 
     always_ff @(posedge first_clk) begin
-      first_bank <= bs_sum;
+      first_bank <= pass_sum[SOURCE];
     end
 
     always_ff @(posedge last_clk) begin
-      last_bank <= bs_sum_next;
+      last_bank <= pass_sum_next[SOURCE];
     end
 
     assign first_sum[s] = first_bank;
