@@ -182,29 +182,45 @@ coefficients are summed once per frame into registers and added to the
 coefficients of the first and last real pixels (design review finding R11),
 so the input is taken at one pixel per cycle with lines back to back. The sum
 pass starts at the frame's first pixel and takes one position a cycle in
-free slots of the coefficient memory, up to 16 positions at 3 taps and 32 at
-6 taps. The frame's first output line comes two input lines later, and the
-sums are ready by then. Two passes back to back leave little or no time when
-both streams of a two-stream channel start frames a line apart, so above 3
-taps one pass serves both streams while their inverse steps and input widths
-are equal.
-
-A second pass is still needed when a commit changes the inverse step or the
-input width, the new set loads for one stream while the other stream's pass
-runs, and that stream's frame follows within the pass. Its first output line
-then waits for the sums on short lines. In simulation the wait was up to 13
-cycles on lines of 16 to 20 pixels at 6 taps and up to 5 cycles on lines of
-16 and 17 pixels at 5 taps, and there was none at 3 and 4 taps.
+free slots of the coefficient memory, up to 16 positions at 3 taps, 20 at 4
+taps and 32 at 6 taps. The frame's first output line comes two input lines
+later, and the sums are ready by then. At 3 taps one walker serves the
+streams of a two-stream channel in turn, since two passes fit in two lines of
+16 pixels. Above 3 taps each stream has a walker of its own, which starts on
+that stream's frame start, so a frame never waits for the other stream's
+pass. When both walkers want the coefficient memory in one cycle, the stream
+whose line is entering the channel reads first, because its first output line
+can come soonest.
 
 Software programs both steps, normally as reciprocals. Luma uses
-``h_step_inv`` as written and chroma uses ``h_step``, whatever the pair. The
-chroma of every output follows its definition while the drift between the two
-steps over a line, ``(in_width - 1) * (h_step_inv - 2^32 / h_step) / 65536``
-output pixels, lies between -24 and +24. That covers every inverse rounded
-down, to nearest or up at every width, and every pair within the limits on
-lines of up to 32 pixels. Beyond that drift, the first output of a line whose
-chroma cannot be paired with its luma, and every later output of that line,
-carry chroma 0, while luma, flags and the line's pixel count stay exact.
+``h_step_inv`` as written and chroma uses ``h_step``, whatever the pair, and
+the chroma of every output follows its definition for every pair within the
+limits. The two steps may place an output's luma and its chroma samples far
+apart: with ``h_step`` at ``0x40000`` and ``h_step_inv`` at ``0x10000`` on
+2,048 pixels, output 500 takes its luma from around input pixel 500 and its
+chroma from columns 2,000 and 2,002.
+
+Transposed chroma is therefore read again from the line store. Output line
+``j`` blends input lines ``n`` and ``n+1`` (see Vertical filter), and both stay
+stored while line ``n+2`` is live, so a chroma engine in the horizontal filter
+takes up output line ``j`` when line ``n+2`` enters the line store. It walks
+the line's outputs from ``x * h_step``, one walker per chroma type, and reads
+the sample columns that it does not hold yet through the line store's second
+reader. It forms each column's vertical chroma with the line's vertical weight
+exactly as the vertical filter does, then the horizontal blend, and queues the
+chroma for each chroma type in output order. A transposed output waits until
+its chroma is queued.
+
+The vertical filter never takes chroma from the live pixel: at the frame top
+lines 0 and 1 are stored (line 0 in all three fields), a drain line writes the
+newest stored line as its live pixel, and with ``v_step`` above 1.0 every
+input line is still written. A later line of the same stream would overwrite
+lines ``n`` and ``n+1``, so each of its pixels waits at the line store input
+while the engine may still read that pixel's column (a frame's first line
+always counts as later). With a reciprocal pair (the inverse rounded down, to
+nearest or up) the input is taken at one pixel per cycle at every width, in
+both stream modes. With other pairs the input can be held for a few cycles a
+line.
 
 Chroma
 ------
@@ -240,11 +256,13 @@ Line store
 The line store keeps the three newest input lines of each stream for the
 vertical filter. A column word holds one column of all three lines: bits
 ``[19:0]`` the newest stored line, ``[39:20]`` the next and ``[59:40]`` the
-oldest, and bits ``[63:60]`` are zero. Each input pixel reads its column word,
-hands the three stored pixels and the live pixel to the vertical filter, and
-writes back ``{4'b0, word[39:0], live}``. On line 0 of a frame the word
-written is ``{4'b0, live, live, live}``, which gives the replicated top border.
-A drain line reads the same way with ``live = word[19:0]``.
+oldest. Bits ``[61:60]`` hold the tag of the line that wrote the word (its
+input line number modulo 4, drain lines continuing the count) and bits
+``[63:62]`` are zero. Each input pixel reads its column word, hands the three
+stored pixels and the live pixel to the vertical filter, and writes back
+``{2'b0, tag, word[39:0], live}``. On line 0 of a frame the word written is
+``{2'b0, tag, live, live, live}``, which gives the replicated top border. A
+drain line reads the same way with ``live = word[19:0]``.
 
 The memory is four single-port 512x64 macros (``RM_IHPSG13_1P_512x64_c2_bm_bist``)
 interleaved on the column: bank ``column[1:0]``, row ``column[10:2]`` in
@@ -260,6 +278,25 @@ The read latency from the registered column address to the registered tap
 word is 3 cycles: the macro captures the address at the first edge, its output
 is registered at the second, and the bank-selected word is registered at the
 third.
+
+A second reader, the transposed chroma engine, reads whole column words in
+bank cycles that the live stream leaves free. A bank is free in a cycle when
+it is neither read nor written and holds no held write, and when it is not
+the bank read in the previous cycle while a line ends, that is, when neither
+that read nor the read of this cycle is the last pixel of a line. Such a
+word's write-back can meet a read of its own bank at the line wrap and then
+needs the bank's output register. While the input flows at one pixel a cycle,
+two banks are free in every cycle away from line ends, and they hold the
+columns of one parity, which are both samples of an output of that chroma
+type. The chroma word passes through the same output register as a live
+word, one cycle after its read, and the tag tells whether the live line has
+written that column back yet: before, lines ``n`` and ``n+1`` are in bits
+``[39:0]``, after, in bits ``[59:20]``.
+
+The read stages of the line store and the vertical filter never stop. A pixel
+enters the line store only while the vertical filter's six-entry output queue
+has room for it and for every pixel ahead of it, so a stall at the output
+never holds a bank that the chroma engine waits for.
 
 Original banking and rebank
 ---------------------------
