@@ -2554,7 +2554,8 @@
           if (!source_idle(ch) || port_pixels[ch] - start_pixels[ch] < want_pixels[ch]
               || port_lines[ch] - start_lines[ch] < want_lines[ch])
             done = 1'b0;
-      end while (!done && ++waited <= budget);
+        waited++;
+      end while (!done && waited <= budget);
       wait_cycles(200);
       for (int ch = 0; ch < 4; ch++) begin
         $display("%s: channel %0d left %0d beats untaken and gave %0d lines, %0d pixels",
