@@ -170,17 +170,25 @@ proc check_clock_spread {label limit} {
   foreach pin [get_pins -hierarchical */CLK] {
     set master [get_property [get_cells -of_objects $pin] ref_name]
     if {![string match *lgcp* $master]} {
-      lappend arrivals [get_property $pin arrival_max_rise]
+      lappend arrivals [list [get_property $pin arrival_max_rise] $pin]
     }
   }
   if {[llength $arrivals] == 0} {
     error "clock spread: no register clock pins"
   }
-  set arrivals [lsort -real $arrivals]
-  set spread [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]
+  set arrivals [lsort -real -index 0 $arrivals]
+  set first [lindex $arrivals 0 0]
+  set last [lindex $arrivals end 0]
+  set spread [expr {$last - $first}]
   puts [format "clock spread: %s, %d registers, %.3f to %.3f ns, spread %.3f ns (limit %.3f)" $label \
-    [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] $spread $limit]
+    [llength $arrivals] $first $last $spread $limit]
   if {$spread > $limit} {
+    # The latest registers and their clock nets point at the branch that was routed long
+    foreach entry [lrange $arrivals end-9 end] {
+      set pin [lindex $entry 1]
+      puts [format "clock spread: late %.3f ns %s on %s" [lindex $entry 0] [get_full_name $pin] \
+        [get_full_name [get_nets -of_objects $pin]]]
+    }
     error "clock spread: $label over its limit"
   }
 }

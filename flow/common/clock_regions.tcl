@@ -2,6 +2,8 @@
 # only at its east end, but the tree builder prices its wires straight across the macros, and the router then
 # takes them round the column's end. Each strip therefore gets its own root buffer at its east end, and each clock
 # gate gets a copy in every region that holds its registers, so that no clock net has pins on both sides of a macro.
+# Outside the strips the regions are the logic south of the column, north of it and east of it, since a gate
+# whose registers sit both south of the column and halfway up its east side has a net of over a millimetre.
 proc clock_regions_strips {} {
   set block [ord::get_db_block]
   set units [expr {double([$block getDbUnitsPerMicron])}]
@@ -26,7 +28,24 @@ proc clock_regions_strips {} {
   return $strips
 }
 
-proc clock_region_of {inst strips} {
+# Extent of the macro column: east edge, south edge and north edge
+proc clock_regions_column {} {
+  set block [ord::get_db_block]
+  set east 0
+  set south ""
+  set north 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      set east [expr {max($east, [$box xMax])}]
+      set north [expr {max($north, [$box yMax])}]
+      set south [expr {$south eq "" ? [$box yMin] : min($south, [$box yMin])}]
+    }
+  }
+  return [list $east $south $north]
+}
+
+proc clock_region_of {inst strips {column {}}} {
   lassign [$inst getLocation] x y
   set index 0
   foreach strip $strips {
@@ -35,6 +54,16 @@ proc clock_region_of {inst strips} {
       return $index
     }
     incr index
+  }
+  if {[llength $column] == 3} {
+    lassign $column east south north
+    if {$x >= $east} {
+      return east
+    } elseif {$y < $south} {
+      return south
+    } elseif {$y > $north} {
+      return north
+    }
   }
   return other
 }
@@ -54,6 +83,7 @@ proc isolate_strip_clocks {clock_port gate_pattern buffer_cell halo} {
   set block [ord::get_db_block]
   set units [expr {double([$block getDbUnitsPerMicron])}]
   set strips [clock_regions_strips]
+  set column [clock_regions_column]
   set root [[$block findBTerm $clock_port] getNet]
   set clones 0
   set moved 0
@@ -67,14 +97,14 @@ proc isolate_strip_clocks {clock_port gate_pattern buffer_cell halo} {
     foreach term [[$output getNet] getITerms] {
       if {[$term isInputSignal] || [$term isClocked]} {
         if {$term ne $output} {
-          dict lappend groups [clock_region_of [$term getInst] $strips] $term
+          dict lappend groups [clock_region_of [$term getInst] $strips $column] $term
         }
       }
     }
     if {[dict size $groups] == 0} {
       continue
     }
-    set home [clock_region_of $gate $strips]
+    set home [clock_region_of $gate $strips $column]
     if {![dict exists $groups $home]} {
       set home [lindex [dict keys $groups] 0]
       dict for {region terms} $groups {
