@@ -93,9 +93,8 @@ ci-early-engine: $(ENGINE)/synth/synth.v views-channel
 
 # Placed partition against the floorplan, scan and layer settings
 ci-floorplan-channel: $(CHANNEL)/3_place.odb
-	DEF=$(CHANNEL)/3_place.def BLOCK=scaler_channel SETTINGS=flow/scaler_channel/settings.tcl \
-	LEF="$(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(PLATFORM)/lef/$(macro).lef)" \
-	$(OPENROAD) -threads $(THREADS) -no_splash -no_init -exit scripts/check_floorplan.tcl
+	@$(MAKE) --no-print-directory check-floorplan-channel CHECKS_OUT=$(CI_DIR)/checks; status=$$?; \
+	  tail -25 $(CI_DIR)/checks/floorplan_channel.log; exit $$status
 
 # The top's clk_reg registers against what the core reset clears, on its synthesized netlist
 ci-reset-crossing: $(ENGINE)/synth/synth.v

@@ -5,7 +5,13 @@ FLOORPLAN_2X2_DEF ?= $(TWO_BY_TWO_ENGINE)/final.def
 BAND_ENGINE_DEF ?= $(ENGINE)/final.def
 BAND_2X2_DEF ?= $(TWO_BY_TWO_ENGINE)/final.def
 
-.PHONY: check-floorplan-engine check-floorplan-2x2 check-floorplan-clock-fails band-engine band-2x2
+.PHONY: check-floorplan-channel check-floorplan-engine check-floorplan-2x2 check-floorplan-clock-fails band-engine band-2x2
+
+# Placed partition against the floorplan, scan and layer settings
+check-floorplan-channel:
+	$(call own_check,floorplan_channel,DEF=$(CHANNEL)/3_place.def BLOCK=scaler_channel SETTINGS=flow/scaler_channel/settings.tcl \
+	  LEF="$(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(PLATFORM)/lef/$(macro).lef)" \
+	  $(OPENROAD) -threads $(THREADS) -no_splash -no_init -exit scripts/check_floorplan.tcl)
 
 # Top against its floorplan, pins, chains and layers
 FLOORPLAN_LEFS = $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
