@@ -1040,6 +1040,14 @@ module scaler_engine_tb;
     wait_cycles(8);
   endtask
 
+  // Unit coefficient word: 1.0 on the centre tap, which is tap 1 of a vertical word and tap
+  // -o of a horizontal one (tap 2 at 5 and 6 taps)
+  function automatic coef_word_t unit_word(int word);
+    longint centre;
+    centre = (word < 32) ? -first_tap_offset(H_TAPS) : 1;
+    return 64'(10'h100) << (10 * centre);
+  endfunction
+
   // Known answers of the model
   task automatic model_self_check();
     coef_word_t words [64];
@@ -1052,7 +1060,7 @@ module scaler_engine_tb;
 
     // unit filter at 1:1 passes the frame through
     for (int w = 0; w < 64; w++)
-      words[w] = 64'(10'h100) << 10;
+      words[w] = unit_word(w);
     c = channel_config(20, 8, 20, 8, 32'h10000, 32'h10000, 32'h10000, 0, 1'b0);
     make_frame(20, 8, 0, pixels);
     scale_frame(c, words, H_TAPS, pixels, result, width, height);
@@ -1104,7 +1112,7 @@ module scaler_engine_tb;
 
     // peaking on an edge of 100 to 200 with gain 2, weight 1, coring 10
     for (int w = 0; w < 64; w++)
-      words[w] = 64'(10'h100) << 10;
+      words[w] = unit_word(w);
     c = with_peaking(channel_config(16, 4, 16, 4, 32'h10000, 32'h10000, 32'h10000, 0, 1'b0), 2,
                      10, 1023, 1, 1, 1, 1);
     foreach (pixels[i])
