@@ -228,6 +228,7 @@ module scaler_engine_tb;
   longint port_pixels [4];
   longint port_frames [4];
   longint port_lines [4];
+  longint port_zero_chroma [4];
   longint port_last_cycle [4];
   bit output_waiting [4];
   logic [22:0] output_waiting_value [4];
@@ -440,6 +441,8 @@ module scaler_engine_tb;
       port_frames[k]++;
     if (eol)
       port_lines[k]++;
+    if (data[19:10] == 10'd0)
+      port_zero_chroma[k]++;
     if (!port_checked[k]) begin
       port_last_cycle[k] = cycle;
       return;
@@ -732,19 +735,22 @@ module scaler_engine_tb;
   endtask
 
   // 0 cubic direct, 1 cubic for 1/2, 2 cubic for 1/4, 3 random, 4 random with extremes,
-  // 5 cubic direct with the vertical low-pass
+  // 5 cubic direct with the vertical low-pass, 6 random near unit gain
   function automatic void build_table(int kind, output coef_word_t words [64]);
     for (int p = 0; p < 32; p++) begin
       case (kind)
         0, 5: words[p] = CUBIC_DIRECT[p];
         1: words[p] = CUBIC_HALF[p];
         2: words[p] = CUBIC_QUARTER[p];
+        6: words[p] = add_noise(near_unit_word(H_TAPS, int'(-first_tap_offset(H_TAPS))), H_TAPS);
         default: words[p] = add_noise(random_word(H_TAPS, kind == 4 && random_percent(20)), H_TAPS);
       endcase
       if (kind <= 2)
         words[32 + p] = CUBIC_VERTICAL[p];
       else if (kind == 5)
         words[32 + p] = GAUSS_VERTICAL[p];
+      else if (kind == 6)
+        words[32 + p] = add_noise(near_unit_word(4, 1), 4);
       else
         words[32 + p] = add_noise(random_word(4, kind == 4 && random_percent(20)), 4);
     end

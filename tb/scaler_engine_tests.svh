@@ -2244,6 +2244,93 @@
     chroma_round(c, 1);
   endtask
 
+  // Transposed chroma where the two steps drift far apart over a line, every pixel against the
+  // model: +47, +99 and +33 outputs and -57, one case on each channel. Rounds in one stream and
+  // in two with their lines alternating, first with the sinks always ready and then ready half
+  // the time. The frames' chroma is never 0 and neither is the model's, so an output with chroma
+  // 0 is counted as an error of its own beside the scoreboard's.
+  task automatic test_chroma_drift_far();
+    config_t c [4];
+    int widths [4];
+    int steps [4];
+    int inverses [4];
+    int outputs [4];
+    int drifts [4];
+    bit two_streams;
+    int ready;
+    int budget;
+    real drift;
+    input_frame first;
+    input_frame second;
+    expected_frame unused;
+    longint start_lines [4];
+    longint start_pixels [4];
+    longint start_zeros [4];
+    longint want_lines;
+    longint lines;
+    longint pixels;
+    longint zeros;
+
+    widths = '{64, 200, 400, 300};
+    steps = '{32'h40000, 32'h20000, 32'h18000, 32'h11000};
+    inverses = '{32'h10000, 32'h10000, 32'hC000, 32'hC000};
+    outputs = '{65, 201, 301, 226};
+    drifts = '{47, 99, 33, -57};
+    for (int ch = 0; ch < 4; ch++)
+      load_table(ch, 6);
+    all_outputs_straight();
+    for (int round = 0; round < 4; round++) begin
+      two_streams = 1'(round % 2);
+      ready = (round < 2) ? 100 : 50;
+      set_rates(0, ready);
+      budget = 0;
+      for (int ch = 0; ch < 4; ch++) begin
+        c[ch] = with_peaking(channel_config(widths[ch], 4, outputs[ch], 4, steps[ch], inverses[ch],
+                                            32'h10000, ch, two_streams), 0, 0, 1023, 0, 0, 0, 0);
+        drift = chroma_drift(c[ch]);
+        $display("%s: channel %0d, %s, sink ready %0d%%, drift %0.3f outputs, %0d output pixels a line",
+                 test_name, ch, pair_text(c[ch]), ready, drift, output_pixels(c[ch], H_TAPS));
+        if ($rtoi(drift) != drifts[ch] || output_pixels(c[ch], H_TAPS) != outputs[ch])
+          fail($sformatf("%s: %s drifts %0.3f outputs with %0d pixels a line, not %0d with %0d",
+                         test_name, pair_text(c[ch]), drift, output_pixels(c[ch], H_TAPS),
+                         drifts[ch], outputs[ch]));
+        configure(ch, c[ch]);
+        budget += traffic_budget(c[ch], 2);
+        start_lines[ch] = port_lines[ch];
+        start_pixels[ch] = port_pixels[ch];
+        start_zeros[ch] = port_zero_chroma[ch];
+      end
+
+      for (int ch = 0; ch < 4; ch++) begin
+        first = new_frame(ch, 0, widths[ch], 4, 3);
+        unused = expect_input(ch, c[ch], first);
+        if (two_streams) begin
+          second = new_frame(ch, 1, widths[ch], 4, 3);
+          unused = expect_input(ch, c[ch], second);
+          push_pair(first, second, 0, 1'b0);
+        end else begin
+          push_frame(first, 1'b0);
+        end
+      end
+      wait_complete(4'hF, 4'hF, budget);
+
+      // lines, pixels and chroma 0 at each port
+      for (int ch = 0; ch < 4; ch++) begin
+        want_lines = (two_streams ? 2 : 1) * output_lines(c[ch]);
+        lines = port_lines[ch] - start_lines[ch];
+        pixels = port_pixels[ch] - start_pixels[ch];
+        zeros = port_zero_chroma[ch] - start_zeros[ch];
+        $display("%s: channel %0d, %s: %0d lines, %0d pixels, %0d with chroma 0", test_name, ch,
+                 two_streams ? "two streams" : "one stream", lines, pixels, zeros);
+        if (lines != want_lines || pixels != want_lines * outputs[ch] || zeros != 0)
+          fail($sformatf("%s: channel %0d, %s: %0d lines, %0d pixels and %0d with chroma 0, not %0d, %0d and none",
+                         test_name, ch, pair_text(c[ch]), lines, pixels, zeros, want_lines,
+                         want_lines * outputs[ch]));
+      end
+    end
+    set_rates(0, 100);
+  endtask
+
   // Lines of leading and following frames of one input in two-stream mode. The leading stream's
   // lines start lead lines ahead, and the two then alternate, so that two of the leading stream's
   // output lines fall between lines 0, 1 and 2 of each following frame. With a lead of 3 lines or
@@ -2596,6 +2683,7 @@
       port_pixels[k] = 0;
       port_frames[k] = 0;
       port_lines[k] = 0;
+      port_zero_chroma[k] = 0;
     end
     latency_check = 1'b0;
     record_accepts = 1'b0;
@@ -2644,6 +2732,7 @@
         "chroma_drift_beyond": test_chroma_drift_beyond();
         "border_sum_hostile": test_border_sum_hostile();
         "limits_recovery": test_limits_recovery();
+        "chroma_drift_far": test_chroma_drift_far();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       for (int k = 0; k < 4; k++)

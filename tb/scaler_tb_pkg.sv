@@ -253,6 +253,19 @@ package scaler_tb_pkg;
     return pack_taps(values[0], values[1], values[2], values[3], values[4], values[5]);
   endfunction
 
+  // Word of unit gain whose side taps are small, so that luma seldom clamps
+  function automatic logic [63:0] near_unit_word(int taps, int centre);
+    int values [6];
+    int sum;
+    sum = 0;
+    for (int t = 0; t < 6; t++) begin
+      values[t] = (t < taps && t != centre) ? random_range(-12, 12) : 0;
+      sum += values[t];
+    end
+    values[centre] = 256 - sum;
+    return pack_taps(values[0], values[1], values[2], values[3], values[4], values[5]);
+  endfunction
+
   // Unused taps and bits carry noise, which the engine must ignore
   function automatic logic [63:0] add_noise(logic [63:0] word, int taps);
     logic [63:0] noise;
