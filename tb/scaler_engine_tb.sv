@@ -162,6 +162,9 @@ module scaler_engine_tb;
   bit record_pauses = 1'b0;
   longint frame_pauses [4][$];
   longint source_frame_end_cycle [4];
+  bit record_waits = 1'b0;
+  longint wait_cycle [4][$];
+  beat_t wait_beat [4][$];
 
   function automatic longint accept_key(int tag, int stream, int line, int column);
     return (longint'(tag) << 32) | (longint'(stream) << 28) | (longint'(line) << 14) | longint'(column);
@@ -199,6 +202,10 @@ module scaler_engine_tb;
         end
         if (vin_valid[k] && !vin_ready[k])
           source_stall_cycle[k] = cycle;
+        if (record_waits && vin_valid[k] && !vin_ready[k]) begin
+          wait_cycle[k].push_back(cycle);
+          wait_beat[k].push_back(source_beat[k]);
+        end
         if (!(vin_valid[k] && !vin_ready[k])) begin
           vin_valid[k] <= 1'b0;
           if (!source_hold[k] && source_queue[k].size() != 0) begin
@@ -298,6 +305,12 @@ module scaler_engine_tb;
   end
 
 
+  // Channel port events that a probe bound into the channels reports. The bench does not look
+  // inside the design, and these stay unset unless a build adds the probe.
+  bit probe_attached = 1'b0;
+  longint probe_commit_cycle [4] = '{default: -1};
+  longint probe_sof_cycle [4][2] = '{default: -1};
+
   // Register port handshake
   //
   // The requester task resumes after the edge's updates and may drop reg_req in
@@ -357,6 +370,8 @@ module scaler_engine_tb;
   int port_chroma_zero_from [4][2];
   int chroma_tail_lines [4];
   int chroma_whole_lines [4];
+  bit record_delivered = 1'b0;
+  expected_frame delivered [4][$];
 
   function automatic void clear_mismatches(int k, int s);
     port_mismatches[k][s] = 0;
@@ -600,6 +615,8 @@ module scaler_engine_tb;
     foreach (survivors[i])
       if (port_position[k][s] == survivors[i].pixels.size()) begin
         port_next[k][s] = survivor_index[i] + 1;
+        if (record_delivered)
+          delivered[k].push_back(survivors[i]);
         if (port_mismatches[k][s] != 0) begin
           $display("output %0d stream %0d frame %s: %0d of %0d pixels differ (luma %0d, chroma %0d)",
                    k, s, survivors[i].label, port_mismatches[k][s], survivors[i].pixels.size(),

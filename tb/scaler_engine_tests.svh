@@ -2574,6 +2574,251 @@
     end
   endtask
 
+  // A commit write started together with the release of a held source reaches the channel's
+  // port about this many cycles after the source's first pixel. The commit of a round is aimed
+  // with it, and a build with the channel probe prints where each one fell.
+  localparam int COMMIT_SKEW = 7;
+  localparam int COMMIT_START = 40;
+
+  // Input waits of one commit round on a port, from the first sof to the end of both frames. A
+  // wait within a drain's allowance after a frame's last pixel is excused. Returns the held cycles.
+  function automatic int commit_round_holds(int port, input_frame frames [2], config_t c,
+                                            int target, ref int holds_seen [$]);
+    longint first_cycle [2];
+    longint last_cycle [2];
+    longint start;
+    longint finish;
+    longint allowance;
+    longint line3_end;
+    longint taken;
+    longint now;
+    longint hold_start;
+    int hold_length;
+    int held;
+    int which [2];
+    string text;
+    string holds_text;
+    beat_t beat;
+
+    foreach (frames[s]) begin
+      first_cycle[s] = accept_cycle[port][accept_key(frames[s].tag, s, 0, 0)];
+      last_cycle[s] = accept_cycle[port][accept_key(frames[s].tag, s, frames[s].height - 1,
+                                                    frames[s].width - 1)];
+    end
+    start = (first_cycle[0] < first_cycle[1]) ? first_cycle[0] : first_cycle[1];
+    finish = (last_cycle[0] > last_cycle[1]) ? last_cycle[0] : last_cycle[1];
+    allowance = longint'(output_lines(c) - lines_without_drain(in_height(c), v_step(c)))
+                * in_width(c) + 64;
+
+    // stream 1 from its sof to the end of its line 3, with the stream-0 pixels taken between
+    line3_end = accept_cycle[port][accept_key(frames[1].tag, 1, 3, frames[1].width - 1)];
+    taken = 0;
+    foreach (accept_cycle[port][key]) begin
+      now = accept_cycle[port][key];
+      if (now >= first_cycle[1] && now <= line3_end)
+        taken++;
+    end
+
+    // holds, as runs of waiting cycles
+    held = 0;
+    holds_text = "";
+    hold_length = 0;
+    for (int i = 0; i <= wait_cycle[port].size(); i++) begin
+      if (i < wait_cycle[port].size()) begin
+        now = wait_cycle[port][i];
+        if (now <= start || now > finish)
+          continue;
+        if ((now > last_cycle[0] && now <= last_cycle[0] + allowance)
+            || (now > last_cycle[1] && now <= last_cycle[1] + allowance))
+          continue;
+        held++;
+        if (hold_length != 0 && now == hold_start + hold_length) begin
+          hold_length++;
+          continue;
+        end
+      end
+      if (hold_length != 0) begin
+        holds_seen.push_back(hold_length);
+        holds_text = {holds_text, $sformatf(", held %0d cycles at stream %0d line %0d column %0d, %0d cycles after stream 1's sof",
+                                            hold_length, beat.owner, beat.line, beat.column,
+                                            hold_start - first_cycle[1])};
+      end
+      if (i < wait_cycle[port].size()) begin
+        hold_start = now;
+        hold_length = 1;
+        beat = wait_beat[port][i];
+      end
+    end
+
+    // commit at the channel, and the set that each frame followed
+    text = "commit not observed";
+    if (probe_attached)
+      text = $sformatf("commit at the channel %0d cycles after stream 0's sof and %0d after stream 1's",
+                       probe_commit_cycle[port] - probe_sof_cycle[port][0],
+                       probe_commit_cycle[port] - probe_sof_cycle[port][1]);
+    foreach (frames[s]) begin
+      which[s] = -1;
+      foreach (delivered[port][i])
+        if (delivered[port][i].tag == frames[s].tag)
+          which[s] = (delivered[port][i].alternative == null) ? 1 : 0;
+    end
+    $display("%s: channel %0d, %0d pixels, h_step_inv 0x%05h to 0x%05h, aimed %0d, %s; stream 0 %s, stream 1 %s; %0d cycles from stream 1's sof to the end of its line 3 for %0d pixels%s",
+             test_name, port, in_width(c), h_step_inv(c), h_step_inv(programmed[port]), target, text,
+             (which[0] < 0) ? "undelivered" : ((which[0] == 0) ? "old set" : "new set"),
+             (which[1] < 0) ? "undelivered" : ((which[1] == 0) ? "old set" : "new set"),
+             line3_end - first_cycle[1] + 1, taken, (held == 0) ? ", no hold" : holds_text);
+    if (held != 0)
+      fail($sformatf("%s: channel %0d, %s: input held %0d cycles inside the frames%s", test_name,
+                     port, pair_text(c), held, holds_text));
+
+    // A stream outside a frame loads the new set at once and one inside keeps the old. Within
+    // two cycles of a stream's sof at the channel either order is taken.
+    if (probe_attached)
+      foreach (frames[s]) begin
+        now = probe_commit_cycle[port] - probe_sof_cycle[port][s];
+        if ((now <= -3 && which[s] != 1) || (now >= 3 && which[s] != 0))
+          fail($sformatf("%s: channel %0d, stream %0d took the %s set with the commit %0d cycles after its sof",
+                         test_name, port, s, (which[s] == 1) ? "new" : "old", now));
+      end
+    return held;
+  endfunction
+
+  // One round: the old set loaded at idle and the new steps programmed, both streams' frames
+  // queued, and the commit written so that it reaches the channel about target cycles after
+  // stream 0's sof
+  task automatic commit_round(int ch, config_t old_set, config_t new_set, int target,
+                              ref int holds_seen [$], ref longint offsets [$]);
+    input_frame frames [2];
+    int lines [2];
+    int delay;
+    int budget;
+
+    configure(ch, old_set);
+    reg_write_word(channel_base(ch) + CH_H_STEP, new_set.h_step);
+    reg_write_word(channel_base(ch) + CH_H_STEP_INV, new_set.h_step_inv);
+    programmed[ch] = new_set;
+    clear_rate_records();
+    delivered[ch].delete();
+    wait_cycle[ch].delete();
+    wait_beat[ch].delete();
+    probe_commit_cycle[ch] = -1;
+    probe_sof_cycle[ch] = '{-1, -1};
+
+    // stream 0's line 0, stream 1's lines 0 to 2, then one line of each in turn
+    source_hold[ch] = 1'b1;
+    foreach (frames[s]) begin
+      frames[s] = new_frame(ch, s, in_width(old_set), in_height(old_set), 0);
+      expect_either(ch, s, old_set, new_set, frames[s].pixels, ch, frames[s].tag);
+    end
+    push_part(frames[0], 0, 1, 1'b1);
+    push_part(frames[1], 0, 3, 1'b1);
+    lines = '{1, 3};
+    while (lines[0] < frames[0].height || lines[1] < frames[1].height)
+      foreach (frames[s])
+        if (lines[s] < frames[s].height) begin
+          push_part(frames[s], lines[s], 1, 1'b1);
+          lines[s]++;
+        end
+
+    record_accepts = 1'b1;
+    record_waits = 1'b1;
+    record_delivered = 1'b1;
+    // The write starts at a fixed phase of clk_reg and the source moves by whole core cycles
+    delay = COMMIT_START + COMMIT_SKEW - target;
+    if (delay < 0)
+      delay = 0;
+    @(posedge clk_reg);
+    @(negedge clk_core);
+    fork
+      begin
+        repeat (delay) @(negedge clk_core);
+        source_hold[ch] = 1'b0;
+      end
+      begin
+        repeat (COMMIT_START) @(negedge clk_core);
+        commit(ch);
+      end
+    join
+    budget = traffic_budget(old_set, 2);
+    wait_complete(4'hF, 4'hF, budget);
+    record_accepts = 1'b0;
+    record_waits = 1'b0;
+    record_delivered = 1'b0;
+    void'(commit_round_holds(ch, frames, old_set, target, holds_seen));
+    if (probe_attached)
+      offsets.push_back(probe_commit_cycle[ch] - probe_sof_cycle[ch][0]);
+  endtask
+
+  // Border sums when a commit changes the inverse step between the two streams' frame starts.
+  // Stream 0's frame keeps the old set, stream 1 loads the new one at once, and its border pass
+  // must still be ready by its first output line. The input is offered in every cycle, so no
+  // pixel may wait between the first sof and the end of both frames but in a drain.
+  task automatic test_border_sum_commit();
+    config_t old_set;
+    config_t new_set;
+    int holds_seen [$];
+    longint offsets [$];
+    int width;
+    int inverse;
+    int new_inverse;
+    int rounds;
+    int longest;
+    longint low;
+    longint high;
+
+    for (int ch = 0; ch < 4; ch++)
+      load_table(ch, 3);
+    all_outputs_straight();
+
+    // directed case, the commit swept over stream 1's frame start
+    rounds = 0;
+    for (int target = -2; target <= 32; target++) begin
+      old_set = random_peaking(channel_config(17, 8, 7, 8, 32'h40000, 32'h4000, 32'h10000, 0,
+                                              1'b1));
+      new_set = old_set;
+      new_set.h_step = 32'h3F4E1;
+      new_set.h_step_inv = 32'h40B3;
+      commit_round(0, old_set, new_set, target, holds_seen, offsets);
+      rounds++;
+    end
+
+    // widths 16 to 20 in turn, seeded inverse steps and commit times, on every channel
+    for (int round = 0; round < 40; round++) begin
+      width = 16 + round % 5;
+      inverse = random_range(32'h4000, 32'h4800);
+      do
+        new_inverse = random_range(32'h4000, 32'h4800);
+      while (new_inverse == inverse);
+      old_set = random_peaking(channel_config(width, 8, 7, 8, reciprocal(inverse, random_below(3)),
+                                              inverse, 32'h10000, round % 4, 1'b1));
+      new_set = old_set;
+      new_set.h_step = reciprocal(new_inverse, random_below(3));
+      new_set.h_step_inv = new_inverse;
+      commit_round(round % 4, old_set, new_set, random_range(0, 30), holds_seen, offsets);
+      rounds++;
+    end
+
+    // what the sweep covered
+    longest = 0;
+    foreach (holds_seen[i])
+      if (holds_seen[i] > longest)
+        longest = holds_seen[i];
+    $display("%s: %0d rounds, %0d holds, the longest %0d cycles", test_name, rounds,
+             holds_seen.size(), longest);
+    if (probe_attached) begin
+      low = offsets[0];
+      high = offsets[0];
+      foreach (offsets[i]) begin
+        if (offsets[i] < low)
+          low = offsets[i];
+        if (offsets[i] > high)
+          high = offsets[i];
+      end
+      $display("%s: commits reached the channel %0d to %0d cycles after stream 0's sof", test_name,
+               low, high);
+    end
+  endtask
+
   // Register values outside the limits: inverse steps of 0, 1 and 0x1FFFF against steps of 0x40000
   // and 0x10001, and steps above 0x40000, in both stream modes. Their pixels are not checked, but
   // every frame must be taken whole, give the lines and pixels of the specification's count and
@@ -2733,6 +2978,7 @@
         "border_sum_hostile": test_border_sum_hostile();
         "limits_recovery": test_limits_recovery();
         "chroma_drift_far": test_chroma_drift_far();
+        "border_sum_commit": test_border_sum_commit();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       for (int k = 0; k < 4; k++)
