@@ -309,7 +309,7 @@ module scaler_engine_tb;
   // inside the design, and these stay unset unless a build adds the probe.
   bit probe_attached = 1'b0;
   longint probe_commit_cycle [4] = '{default: -1};
-  longint probe_sof_cycle [4][2] = '{default: -1};
+  longint probe_sof_cycle [4][2] = '{default: '{-1, -1}};
 
   // Register port handshake
   //

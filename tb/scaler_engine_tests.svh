@@ -2596,6 +2596,7 @@
     int hold_length;
     int held;
     int which [2];
+    string taken_set [2];
     string text;
     string holds_text;
     beat_t beat;
@@ -2658,15 +2659,18 @@
                        probe_commit_cycle[port] - probe_sof_cycle[port][1]);
     foreach (frames[s]) begin
       which[s] = -1;
+      taken_set[s] = "undelivered";
       foreach (delivered[port][i])
-        if (delivered[port][i].tag == frames[s].tag)
+        if (delivered[port][i].tag == frames[s].tag) begin
           which[s] = (delivered[port][i].alternative == null) ? 1 : 0;
+          taken_set[s] = (which[s] == 1) ? "new set" : "old set";
+        end
     end
+    if (held == 0)
+      holds_text = ", no hold";
     $display("%s: channel %0d, %0d pixels, h_step_inv 0x%05h to 0x%05h, aimed %0d, %s; stream 0 %s, stream 1 %s; %0d cycles from stream 1's sof to the end of its line 3 for %0d pixels%s",
              test_name, port, in_width(c), h_step_inv(c), h_step_inv(programmed[port]), target, text,
-             (which[0] < 0) ? "undelivered" : ((which[0] == 0) ? "old set" : "new set"),
-             (which[1] < 0) ? "undelivered" : ((which[1] == 0) ? "old set" : "new set"),
-             line3_end - first_cycle[1] + 1, taken, (held == 0) ? ", no hold" : holds_text);
+             taken_set[0], taken_set[1], line3_end - first_cycle[1] + 1, taken, holds_text);
     if (held != 0)
       fail($sformatf("%s: channel %0d, %s: input held %0d cycles inside the frames%s", test_name,
                      port, pair_text(c), held, holds_text));
@@ -2886,7 +2890,8 @@
           if (!source_idle(ch) || port_pixels[ch] - start_pixels[ch] < want_pixels[ch]
               || port_lines[ch] - start_lines[ch] < want_lines[ch])
             done = 1'b0;
-      end while (!done && ++waited <= budget);
+        waited++;
+      end while (!done && waited <= budget);
       wait_cycles(200);
       for (int ch = 0; ch < 4; ch++) begin
         $display("%s: channel %0d left %0d beats untaken and gave %0d lines, %0d pixels",
