@@ -7,6 +7,10 @@ SIM_FILES   ?=
 SIM_DEFINES ?=
 SIM_DIR     ?=
 SIM_SEED    ?= 1
+# Time unit of files that set none, include folders and the bench's plusargs
+SIM_TIMESCALE ?=
+SIM_INCLUDES  ?=
+SIM_PLUSARGS  ?=
 
 .PHONY: sim-four-state sim-gates sim-settings
 
@@ -18,7 +22,8 @@ sim-settings:
 # The run exits non-zero on $error or a failed assertion.
 sim-four-state: sim-settings
 	$(SIM) sim --top $(SIM_TOP) --seed $(SIM_SEED) --threads $(THREADS) -nospecify \
-	  $(addprefix -D,$(SIM_DEFINES)) $(SIM_FILES)
+	  $(if $(SIM_TIMESCALE),--timescale $(SIM_TIMESCALE)) $(addprefix -I ,$(SIM_INCLUDES)) \
+	  $(addprefix -D,$(SIM_DEFINES)) $(SIM_FILES) $(SIM_PLUSARGS)
 
 # Two-state compiled run of a gate-level netlist, started from random register values, in the
 # simulator's compiled mode.
