@@ -2640,9 +2640,12 @@
       end
       if (hold_length != 0) begin
         holds_seen.push_back(hold_length);
-        holds_text = {holds_text, $sformatf(", held %0d cycles at stream %0d line %0d column %0d, %0d cycles after stream 1's sof",
-                                            hold_length, beat.owner, beat.line, beat.column,
-                                            hold_start - first_cycle[1])};
+        if (holds_text != "")
+          holds_text = {holds_text, "; "};
+        holds_text = {holds_text,
+                      $sformatf("%0d cycles at stream %0d line %0d column %0d, %0d cycles after stream 1's sof",
+                                hold_length, beat.owner, beat.line, beat.column,
+                                hold_start - first_cycle[1])};
       end
       if (i < wait_cycle[port].size()) begin
         hold_start = now;
@@ -2666,14 +2669,14 @@
           taken_set[s] = (which[s] == 1) ? "new set" : "old set";
         end
     end
-    if (held == 0)
-      holds_text = ", no hold";
-    $display("%s: channel %0d, %0d pixels, h_step_inv 0x%05h to 0x%05h, aimed %0d, %s; stream 0 %s, stream 1 %s; %0d cycles from stream 1's sof to the end of its line 3 for %0d pixels%s",
+    $display("%s: channel %0d, %0d pixels, h_step_inv 0x%05h to 0x%05h, aimed %0d, %s; stream 0 %s, stream 1 %s; %0d cycles from stream 1's sof to the end of its line 3 for %0d pixels; held %s",
              test_name, port, in_width(c), h_step_inv(c), h_step_inv(programmed[port]), target, text,
-             taken_set[0], taken_set[1], line3_end - first_cycle[1] + 1, taken, holds_text);
+             taken_set[0], taken_set[1], line3_end - first_cycle[1] + 1, taken,
+             (held == 0) ? "nowhere" : holds_text);
     if (held != 0)
-      fail($sformatf("%s: channel %0d, %s: input held %0d cycles inside the frames%s", test_name,
-                     port, pair_text(c), held, holds_text));
+      fail($sformatf("%s: channel %0d, %0d pixels, h_step_inv 0x%05h to 0x%05h: input held %0d cycles inside the frames (%s), %s",
+                     test_name, port, in_width(c), h_step_inv(c), h_step_inv(programmed[port]), held,
+                     holds_text, text));
 
     // A stream outside a frame loads the new set at once and one inside keeps the old. Within
     // two cycles of a stream's sof at the channel either order is taken.
