@@ -275,3 +275,4 @@ doc/images/scaler_channel.png: $(CHANNEL)/final.gds scripts/layout_picture.py
 include scripts/ci.mk
 include scripts/checks.mk
 include scripts/floorplan_checks.mk
+include scripts/bench_taps.mk

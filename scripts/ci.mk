@@ -18,7 +18,8 @@ CI_CORES := $(shell nproc)
 CI_BENCH_THREADS ?= 8
 CI_MUTANT_THREADS ?= $(shell share=$$(( ($(CI_CORES) - $(THREADS)) / 2 )); echo $$(( share > 0 ? share : 1 )))
 CI_BACKGROUND := function-channel function-engine $(if $(filter 1,$(CI_MUTANTS)),mutants-channel mutants-engine)
-CI_STEPS := place-channel equiv-channel early-channel floorplan-channel synth-engine early-engine reset-crossing withdrawn
+CI_STEPS := place-channel equiv-channel early-channel floorplan-channel synth-engine early-engine reset-crossing withdrawn \
+  bench-taps
 
 .PHONY: ci equiv-channel $(addprefix ci-,$(CI_BACKGROUND) $(CI_STEPS))
 
@@ -100,6 +101,9 @@ ci-floorplan-channel: $(CHANNEL)/3_place.odb
 # The top's clk_reg registers against what the core reset clears, on its synthesized netlist
 ci-reset-crossing: $(ENGINE)/synth/synth.v
 	$(MAKE) --no-print-directory check-reset-crossing CHECKS_OUT=$(CI_DIR)/checks
+
+# The horizontal filter's commit and chroma tests of the engine bench at 4, 5 and 6 taps
+ci-bench-taps: bench-taps
 
 # No netlist of this run holds the withdrawn macro
 ci-withdrawn: $(CHANNEL)/synth/synth.v $(CHANNEL)/3_place.odb $(ENGINE)/synth/synth.v
