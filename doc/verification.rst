@@ -39,7 +39,9 @@ The tests of the horizontal filter's rates and transposed chroma run after
 four short tests: ``direct_line_gap`` in the ``unity_rate`` run,
 ``border_sum_rate`` in the ``latency`` run, ``chroma_reciprocal``,
 ``chroma_inconsistent`` and ``chroma_sweep_reciprocal`` in the ``commit`` run,
-and ``chroma_sweep_arbitrary`` in the ``switch`` run.
+``chroma_sweep_arbitrary``, ``chroma_drift_beyond`` and ``chroma_drift_far``
+in the ``switch`` run, and ``border_sum_hostile`` and ``border_sum_commit`` in
+the ``stalls`` run. ``limits_recovery`` runs after ``coef``.
 
 =======================  =====  ==================================================================
 Test                     Seeds  What it checks
@@ -172,6 +174,32 @@ Test                     Seeds  What it checks
                                 leave less blanking than the specification asks, and the next
                                 frame would wait for its boundary (20 cycles less the width on
                                 lines of 16 to 19 pixels)
+``border_sum_commit``    1      a commit that changes the inverse step between the two streams'
+                                frame starts. A two-stream channel is loaded at idle with 17 x 8
+                                to 7 x 8 at ``0x40000``/``0x4000``, and ``0x3F4E1``/``0x40B3``
+                                wait in the programmed set. The source offers stream 0's line 0,
+                                stream 1's lines 0 to 2 and then a line of each in turn, with no
+                                idle cycle, and the commit is written so that it reaches the
+                                channel from 2 cycles before to 32 cycles after stream 0's
+                                ``sof``, one round for each cycle. Then 40 rounds take widths 16
+                                to 20 in turn, seeded inverse steps from ``0x4000`` to ``0x4800``
+                                and seeded commit times, on every channel. From the first ``sof``
+                                to the end of both frames no pixel may wait at the input port,
+                                except within a drain (its lines times the width, plus 64
+                                cycles) after a frame's last pixel, and every output follows the
+                                model under one of the two sets. Each round prints the set that
+                                each frame took, the cycles from stream 1's ``sof`` to the end of
+                                its line 3 and every hold
+``chroma_drift_far``     1      transposed chroma far beyond a drift of 24 outputs, every pixel
+                                against the model: 64 pixels at ``0x40000``/``0x10000`` (+47),
+                                200 at ``0x20000``/``0x10000`` (+99), 400 at ``0x18000``/
+                                ``0xC000`` (+33) and 300 at ``0x11000``/``0xC000`` (-57), with
+                                output widths of 65, 201, 301 and 226, one pair on each channel.
+                                The pairs run in one stream and in two with alternating lines,
+                                with the sinks always ready and then ready half the time. The
+                                table has unit gain with small side taps and the frames carry no
+                                chroma 0, so each port also counts its outputs with chroma 0,
+                                which must be none, beside its lines and pixels
 =======================  =====  ==================================================================
 
 The seed-2 runs of ``geometry``, ``switch`` and ``random`` share one run. Each
@@ -196,6 +224,38 @@ The rate and chroma tests were run on the release 1.4 RTL, where each of
 them fails (record r18 gives what each found). Luma follows the model in every
 frame.
 
+``chroma_drift_far`` fails on the release 1.6 RTL, whose pairing queue
+covers a drift of 24 outputs. In every round each pair's lines carry chroma 0
+from some pixel on (220 of 260, 692 of 804, 324 of 1,204 and 420 of 904
+pixels of a frame at +47, +99, +33 and -57), while luma stays exact. It
+passes on the current RTL at 3 to 6 taps.
+
+``border_sum_commit`` cannot place its commit in a chosen core cycle, since
+the commit goes through the register port. A build that adds
+``tests/probe/scaler_channel_probe.sv`` binds a probe to every channel's ports,
+and each round then prints where its commit reached the channel against each
+stream's ``sof``, and checks that a stream took the new set when the commit
+came 3 or more cycles before its ``sof`` and the old one when it came 3 or
+more cycles after. The sign-off runs have no probe and accept either set. At
+seed 1 on the current RTL the commits fell from 2 cycles before to 32 cycles
+after stream 0's ``sof``, and the test fails at every tap count:
+
+=====  ===================  ================================================
+Taps   Holds in 75 rounds   Longest
+=====  ===================  ================================================
+3      5                    1 cycle
+4      4                    1 cycle
+5      28                   5 cycles
+6      34                   13 cycles (98 cycles for stream 1's first 85
+                            pixels, for every commit from 1 cycle before to
+                            15 cycles after stream 0's ``sof``)
+=====  ===================  ================================================
+
+At 3 and 4 taps every hold is of 1 cycle and comes when a commit reaches the
+channel 2 cycles before either stream's ``sof``, which holds the input at 5
+and 6 taps as well. The other holds are the wait for the second border pass
+that the specification describes under Transposed form.
+
 The sign-off command also runs every test on the synthesized and the routed
 netlists from random and all-ones start states, measures line and branch
 coverage, and draws mutants from the RTL.
@@ -206,7 +266,10 @@ Running it
 ==========
 
 ``signoff run signoff/scaler_engine.toml --only bench`` builds and runs all
-twelve runs.
+twelve runs. They build the channels at 3 taps. ``make bench-taps``, a step of
+``make ci``, runs ``border_sum_commit`` and ``chroma_drift_far`` at 4, 5 and 6
+taps in the simulator, with the channel probe, and fails unless every run
+exits cleanly with ``BENCH PASS``.
 One run alone can be built with Verilator from the files in the design
 description, with the kit's SRAM models (``-DFUNCTIONAL``) and a model of
 the clock-gate cell, and started with ``+test=NAME +seed=N``.
@@ -402,8 +465,9 @@ What is not covered
 * A lost line-end flag of the last flush entry shows only from a start other
   than all ones, so the mutant check, which starts from all ones, cannot see it.
 * Pairs of ``H_STEP`` and ``H_STEP_INV`` that drift by more than 24 outputs
-  over a line are checked only for the rule beyond that limit, on lines of 64
-  and 200 pixels.
+  over a line are checked against the model only on the eight pairs of
+  ``chroma_drift_beyond`` and ``chroma_drift_far``, on lines of 64 to 400
+  pixels.
 * Five survivors of the top's draw rest on reading alone: the stream-1 border
   entry of tap 2, the sign test's bit, the border walk's count start, the line
   number loaded in every cycle, and the word-valid race. The row-address
