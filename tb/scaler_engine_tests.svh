@@ -2574,9 +2574,10 @@
     end
   endtask
 
-  // A commit write started together with the release of a held source reaches the channel's
-  // port about this many cycles after the source's first pixel. The commit of a round is aimed
-  // with it, and a build with the channel probe prints where each one fell.
+  // The commit write of a round starts COMMIT_START cycles after a fixed phase of clk_reg, and the
+  // held source is released COMMIT_SKEW - target cycles after the write starts. The commit then
+  // reaches the channel's port about target cycles after stream 0's sof there. A build with the
+  // channel probe prints where each commit fell.
   localparam int COMMIT_SKEW = 7;
   localparam int COMMIT_START = 40;
 
