@@ -162,6 +162,9 @@ module scaler_engine_tb;
   bit record_pauses = 1'b0;
   longint frame_pauses [4][$];
   longint source_frame_end_cycle [4];
+  bit record_waits = 1'b0;
+  longint wait_cycle [4][$];
+  beat_t wait_beat [4][$];
 
   function automatic longint accept_key(int tag, int stream, int line, int column);
     return (longint'(tag) << 32) | (longint'(stream) << 28) | (longint'(line) << 14) | longint'(column);
@@ -199,6 +202,10 @@ module scaler_engine_tb;
         end
         if (vin_valid[k] && !vin_ready[k])
           source_stall_cycle[k] = cycle;
+        if (record_waits && vin_valid[k] && !vin_ready[k]) begin
+          wait_cycle[k].push_back(cycle);
+          wait_beat[k].push_back(source_beat[k]);
+        end
         if (!(vin_valid[k] && !vin_ready[k])) begin
           vin_valid[k] <= 1'b0;
           if (!source_hold[k] && source_queue[k].size() != 0) begin
@@ -228,6 +235,7 @@ module scaler_engine_tb;
   longint port_pixels [4];
   longint port_frames [4];
   longint port_lines [4];
+  longint port_zero_chroma [4];
   longint port_last_cycle [4];
   bit output_waiting [4];
   logic [22:0] output_waiting_value [4];
@@ -297,6 +305,12 @@ module scaler_engine_tb;
   end
 
 
+  // Channel port events that a probe bound into the channels reports. The bench does not look
+  // inside the design, and these stay unset unless a build adds the probe.
+  bit probe_attached = 1'b0;
+  longint probe_commit_cycle [4] = '{default: -1};
+  longint probe_sof_cycle [4][2] = '{default: '{-1, -1}};
+
   // Register port handshake
   //
   // The requester task resumes after the edge's updates and may drop reg_req in
@@ -356,6 +370,8 @@ module scaler_engine_tb;
   int port_chroma_zero_from [4][2];
   int chroma_tail_lines [4];
   int chroma_whole_lines [4];
+  bit record_delivered = 1'b0;
+  expected_frame delivered [4][$];
 
   function automatic void clear_mismatches(int k, int s);
     port_mismatches[k][s] = 0;
@@ -440,6 +456,8 @@ module scaler_engine_tb;
       port_frames[k]++;
     if (eol)
       port_lines[k]++;
+    if (data[19:10] == 10'd0)
+      port_zero_chroma[k]++;
     if (!port_checked[k]) begin
       port_last_cycle[k] = cycle;
       return;
@@ -597,6 +615,8 @@ module scaler_engine_tb;
     foreach (survivors[i])
       if (port_position[k][s] == survivors[i].pixels.size()) begin
         port_next[k][s] = survivor_index[i] + 1;
+        if (record_delivered)
+          delivered[k].push_back(survivors[i]);
         if (port_mismatches[k][s] != 0) begin
           $display("output %0d stream %0d frame %s: %0d of %0d pixels differ (luma %0d, chroma %0d)",
                    k, s, survivors[i].label, port_mismatches[k][s], survivors[i].pixels.size(),
@@ -732,19 +752,22 @@ module scaler_engine_tb;
   endtask
 
   // 0 cubic direct, 1 cubic for 1/2, 2 cubic for 1/4, 3 random, 4 random with extremes,
-  // 5 cubic direct with the vertical low-pass
+  // 5 cubic direct with the vertical low-pass, 6 random near unit gain
   function automatic void build_table(int kind, output coef_word_t words [64]);
     for (int p = 0; p < 32; p++) begin
       case (kind)
         0, 5: words[p] = CUBIC_DIRECT[p];
         1: words[p] = CUBIC_HALF[p];
         2: words[p] = CUBIC_QUARTER[p];
+        6: words[p] = add_noise(near_unit_word(H_TAPS, int'(-first_tap_offset(H_TAPS))), H_TAPS);
         default: words[p] = add_noise(random_word(H_TAPS, kind == 4 && random_percent(20)), H_TAPS);
       endcase
       if (kind <= 2)
         words[32 + p] = CUBIC_VERTICAL[p];
       else if (kind == 5)
         words[32 + p] = GAUSS_VERTICAL[p];
+      else if (kind == 6)
+        words[32 + p] = add_noise(near_unit_word(4, 1), 4);
       else
         words[32 + p] = add_noise(random_word(4, kind == 4 && random_percent(20)), 4);
     end
@@ -1040,6 +1063,14 @@ module scaler_engine_tb;
     wait_cycles(8);
   endtask
 
+  // Unit coefficient word: 1.0 on the centre tap, which is tap 1 of a vertical word and tap
+  // -o of a horizontal one (tap 2 at 5 and 6 taps)
+  function automatic coef_word_t unit_word(int word);
+    longint centre;
+    centre = (word < 32) ? -first_tap_offset(H_TAPS) : 1;
+    return 64'(10'h100) << (10 * centre);
+  endfunction
+
   // Known answers of the model
   task automatic model_self_check();
     coef_word_t words [64];
@@ -1052,7 +1083,7 @@ module scaler_engine_tb;
 
     // unit filter at 1:1 passes the frame through
     for (int w = 0; w < 64; w++)
-      words[w] = 64'(10'h100) << 10;
+      words[w] = unit_word(w);
     c = channel_config(20, 8, 20, 8, 32'h10000, 32'h10000, 32'h10000, 0, 1'b0);
     make_frame(20, 8, 0, pixels);
     scale_frame(c, words, H_TAPS, pixels, result, width, height);
@@ -1104,7 +1135,7 @@ module scaler_engine_tb;
 
     // peaking on an edge of 100 to 200 with gain 2, weight 1, coring 10
     for (int w = 0; w < 64; w++)
-      words[w] = 64'(10'h100) << 10;
+      words[w] = unit_word(w);
     c = with_peaking(channel_config(16, 4, 16, 4, 32'h10000, 32'h10000, 32'h10000, 0, 1'b0), 2,
                      10, 1023, 1, 1, 1, 1);
     foreach (pixels[i])
