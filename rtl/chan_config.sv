@@ -1,9 +1,9 @@
 // Channel configuration: pin registers, the active copies per stream and frame boundaries
 //
 // A commit marks the pin set pending, and each stream's copy loads when that stream is outside
-// a frame (input, drain and output). We first withdraw the stream's frame permission for a
-// cycle, so a frame can never start on the edge that loads its copy. A change of enable, stream
-// mode or input select loads everything at once, only when both streams are outside a frame.
+// a frame (input, drain and output). A frame that starts on the edge that would load its copy
+// keeps the old copy to its boundary, so the input never waits for a load. A change of enable,
+// stream mode or input select loads everything at once, only when both streams are outside a frame.
 // An abort flushes the channel and lets a pending set load at once.
 module chan_config (
   input  logic             clk,
@@ -26,6 +26,7 @@ module chan_config (
   input  logic             cfg_commit,
   input  logic             cfg_abort,
   input  logic [1:0]       frame_start,
+  input  logic [1:0]       frame_taking,
   input  logic [1:0]       input_end,
   input  logic [1:0]       last_line_start,
   input  logic [1:0]       frame_done,
@@ -159,11 +160,11 @@ module chan_config (
   // loads
   assign wide_change = (pin_enable != act_enable) | (pin_two_stream != act_two_stream) | (pin_in_select != act_in_select);
   assign want_load = {2{pending}} & ~loaded;
-  assign load_all = pending & ~flush & all_free & ~frame_allowed[0] & ~frame_allowed[1];
+  assign load_all = pending & ~flush & all_free & ~frame_taking[0] & ~frame_taking[1];
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      load_stream[s] = want_load[s] & ~flush & act_two_stream & ~wide_change & stream_free[s] & ~frame_allowed[s];
+      load_stream[s] = want_load[s] & ~flush & act_two_stream & ~wide_change & stream_free[s] & ~frame_taking[s];
     end
   end
 

@@ -35,6 +35,7 @@ module chan_input (
   output logic             ipix_line_last,
   output logic             ipix_drain,
   output logic [1:0]       frame_start,
+  output logic [1:0]       frame_taking,
   output logic [1:0]       input_end,
   output logic             line_error
 );
@@ -259,6 +260,10 @@ module chan_input (
       frame_end <= frame_ends;
     end
   end
+
+  // A frame's first pixel taken in this cycle, for the configuration's load
+  assign frame_taking[0] = load_real & frame_begin & ~stream;
+  assign frame_taking[1] = load_real & frame_begin & stream;
 
   // frame events and line error
   // An sof taken as an ordinary pixel marks a source frame that ended early.

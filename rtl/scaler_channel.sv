@@ -98,6 +98,7 @@ module scaler_channel #(
 
   // Frame events
   logic [1:0] frame_start;
+  logic [1:0] frame_taking;
   logic [1:0] input_end;
   logic [1:0] last_line_start;
   logic [1:0] frame_done;
