@@ -237,24 +237,28 @@ and each round then prints where its commit reached the channel against each
 stream's ``sof``, and checks that a stream took the new set when the commit
 came 3 or more cycles before its ``sof`` and the old one when it came 3 or
 more cycles after. The sign-off runs have no probe and accept either set. At
-seed 1 on the current RTL the commits fell from 2 cycles before to 32 cycles
-after stream 0's ``sof``, and the test fails at every tap count:
+seed 1 the commits fell from 2 cycles before to 32 cycles after stream 0's
+``sof``. The test passes on the current RTL at 3 to 6 taps and fails on the
+release 1.6 RTL at every tap count:
 
-=====  ===================  ================================================
-Taps   Holds in 75 rounds   Longest
-=====  ===================  ================================================
-3      5                    1 cycle
-4      4                    1 cycle
-5      28                   5 cycles
-6      34                   13 cycles (98 cycles for stream 1's first 85
-                            pixels, for every commit from 1 cycle before to
-                            15 cycles after stream 0's ``sof``)
-=====  ===================  ================================================
+=====  ==========================================================================
+Taps   Release 1.6 RTL, seed 1
+=====  ==========================================================================
+3      5 holds of 1 cycle in 75 rounds
+4      stopped at 60 errors: wrong luma on the first pixels of a frame (621 for
+       1023 at column 0), frames judged against the wrong set, and a hold
+5, 6   as at 4 taps
+=====  ==========================================================================
 
-At 3 and 4 taps every hold is of 1 cycle and comes when a commit reaches the
-channel 2 cycles before either stream's ``sof``, which holds the input at 5
-and 6 taps as well. The other holds are the wait for the second border pass
-that the specification describes under Transposed form.
+The 1-cycle holds came whenever a commit reached the channel 2 cycles before
+either stream's ``sof``, at every tap count, because the active copy loaded
+only after the stream's frame permission had dropped for a cycle. The wrong
+luma at 4 to 6 taps came from border sums of the other stream's set when the
+commit changed the inverse step during a border pass shared by both streams.
+With the chroma engine's RTL but the release 1.6 border pass and
+configuration, the same test saw 34 holds in 75 rounds at 6 taps, the longest
+13 cycles (98 cycles for stream 1's first 85 pixels), and 28 at 5 taps, the
+longest 5.
 
 The sign-off command also runs every test on the synthesized and the routed
 netlists from random and all-ones start states, measures line and branch
