@@ -351,7 +351,10 @@ The active copy loads at a frame boundary:
   line taken, the drain finished and the frame's last output pixel accepted at
   the channel's output. The next frame waits for the boundary.
 * In two-stream mode each stream's copy loads at that stream's own boundary
-  (second review case 5). A stream outside a frame loads its copy at once.
+  (second review case 5). A stream outside a frame loads its copy at once,
+  on the edge after the commit reaches the channel, and its ``sof`` never
+  waits for the load. A frame that starts on that edge keeps the old set to
+  its boundary.
   When the commit changes a channel-wide field
   (enable, two-stream mode or input select), a stream that reaches its
   boundary drops its new frames until the other stream has reached its own
