@@ -332,12 +332,17 @@ Inside a partition the tree starts at the clock pin in the middle of the south e
 between facing line-store macros open only at their east end, into the logic column, while the tree builder
 prices its wires as straight lines across the macro column. Before the tree is built, the flow therefore hangs
 each strip's root sinks (its ungated registers and the clock gates placed in it) from one buffer at the strip's
-east end, and gives each clock gate a copy in every region that holds its registers (either strip, or the rest
-of the core). No clock net then has pins on both sides of a macro. The route stage checks the register clock
-spread on the global routes against 0.3 ns, where a detour round the column shows first. Without this step
-(run r18) three clock nets into the strip of pair A were routed round the column's east end, and the
-partition's spread grew from 0.158 ns after the tree to 0.416 ns after routing. With it (run r19) the
-spread is 0.156 ns after the tree, 0.230 ns on the global routes and 0.228 ns after routing.
+east end, and gives each clock gate a copy in every region that holds its registers. The regions are the two
+strips and the logic south, north and east of the macro column. No clock net then has pins on both sides of a
+macro, or runs round the column's corner from the south logic to the east side. The route stage checks the
+register clock spread on the global routes against 0.3 ns, where such a detour shows first, and on a failure
+names the latest registers and their clock nets. Without the strips' buffers (run r18) three clock nets into
+the strip of pair A were routed round the column's east end, and the partition's spread grew from 0.158 ns
+after the tree to 0.416 ns after routing. With the chroma engine's logic the placer split the line store's
+tap-word register between the south logic and the east side, halfway up the column, and with the rest of the
+core as one region its gate's net read 0.675 ns of spread on the global routes. With the south, north and east
+regions the partition of run r21 has 29 gate copies, and its global routes spread by 0.180 ns (0.175 ns in the
+grade).
 
 .. list-table:: Clock budget, slow corner
    :header-rows: 1
