@@ -2929,6 +2929,132 @@
     end
   endtask
 
+  // A stream's first output line while the other stream's output line keeps the coefficient memory
+  // busy. Stream 1 ends a frame on vertical phase 16. Then stream 0's line 2 gives 512 outputs at
+  // h_step 0x5555, whose phases are 0 only at the line's first output, and stream 1's next frame
+  // follows that line at the input. The sink stops in the line's last outputs while stream 1's
+  // lines 0 and 1, which give no output, enter the channel, so the phase-0 word of stream 1's first
+  // output line can be read only after the sink moves again.
+  localparam int WORD_STALL_WIDTH = 128;
+  localparam int WORD_STALL_CYCLES = 700;
+  longint word_stall_end [4];
+  input_frame word_stall_next [4];
+
+  task automatic word_stall_round(int ch, config_t c, int stall_after);
+    input_frame next;
+    input_frame first;
+    input_frame lead;
+    expected_frame unused;
+    longint start_pixels;
+
+    // stream 1 alone, its last output line on phase 16
+    first = new_frame(ch, 1, in_width(c), in_height(c), 0);
+    push_frame(first, 1'b1);
+    unused = expect_input(ch, c, first);
+    wait_complete(4'(1 << ch), 4'(1 << ch), traffic_budget(c, 1));
+
+    // stream 0's lines 0 to 2, stream 1's lines 0 to 2, then a line of each in turn
+    lead = new_frame(ch, 0, in_width(c), in_height(c), 0);
+    next = new_frame(ch, 1, in_width(c), in_height(c), 0);
+    word_stall_next[ch] = next;
+    unused = expect_input(ch, c, lead);
+    unused = expect_input(ch, c, next);
+    push_part(lead, 0, 3, 1'b1);
+    push_part(next, 0, 3, 1'b1);
+    for (int line = 3; line < in_height(c); line++) begin
+      push_part(lead, line, 1, 1'b1);
+      push_part(next, line, 1, 1'b1);
+    end
+
+    // stop the sink in the tail of stream 0's first output line
+    start_pixels = port_pixels[ch];
+    while (port_pixels[ch] - start_pixels < longint'(stall_after))
+      @(posedge clk_core);
+    sink_ready_percent[ch] = 0;
+    wait_cycles(WORD_STALL_CYCLES);
+    word_stall_end[ch] = cycle;
+    sink_ready_percent[ch] = 100;
+  endtask
+
+  task automatic test_vertical_word_stall();
+    config_t c [4];
+    longint line1_end;
+    int stall_after;
+    int budget;
+
+    for (int ch = 0; ch < 4; ch++) begin
+      load_table(ch, 3);
+      c[ch] = random_peaking(channel_config(WORD_STALL_WIDTH, 8, 4 * WORD_STALL_WIDTH,
+                                            lines_without_drain(8, 32'h18000), 32'h5555, 32'h10000,
+                                            32'h18000, ch, 1'b1));
+      configure(ch, c[ch]);
+    end
+    all_outputs_straight();
+
+    // the line's last pixel sits at output 381, so 400 outputs out leaves about 110 to go
+    stall_after = 400;
+    record_accepts = 1'b1;
+    budget = 0;
+    for (int ch = 0; ch < 4; ch++)
+      budget += 3 * traffic_budget(c[ch], 1) + WORD_STALL_CYCLES;
+    fork
+      word_stall_round(0, c[0], stall_after);
+      word_stall_round(1, c[1], stall_after);
+      word_stall_round(2, c[2], stall_after);
+      word_stall_round(3, c[3], stall_after);
+    join
+    wait_complete(4'hF, 4'hF, budget);
+    record_accepts = 1'b0;
+
+    // the case holds only if stream 1's line 1 was taken while the sink stood still
+    for (int ch = 0; ch < 4; ch++) begin
+      line1_end = accept_cycle[ch][accept_key(word_stall_next[ch].tag, 1, 1, WORD_STALL_WIDTH - 1)];
+      $display("%s: channel %0d, %s, stream 1's line 1 taken %0d cycles before the sink moved again",
+               test_name, ch, pair_text(c[ch]), word_stall_end[ch] - line1_end);
+      if (line1_end >= word_stall_end[ch])
+        fail($sformatf("%s: channel %0d: stream 1's line 1 was not taken while the sink stood still",
+                       test_name, ch));
+    end
+  endtask
+
+  // Transposed chroma across a change of h_step between frames. A frame at 0x18000 with two outputs
+  // a line ends its odd outputs on sample column 3, and the next frame, at 0x30000, starts them on
+  // column 3 with weight 0, so its first line's output 1 is that column of its own lines alone.
+  task automatic test_chroma_step_change();
+    config_t first [4];
+    config_t second [4];
+    int width;
+    int inverse;
+    int budget;
+
+    width = 16;
+    for (int ch = 0; ch < 4; ch++)
+      load_table(ch, 3);
+    all_outputs_straight();
+    for (int round = 0; round < 2; round++) begin
+      budget = 0;
+      for (int ch = 0; ch < 4; ch++) begin
+        inverse = inverse_step(32'h18000, ch % 3);
+        first[ch] = random_peaking(channel_config(width, 6, 2, 6, 32'h18000, inverse, 32'h10000, ch,
+                                                  round == 1));
+        inverse = inverse_step(32'h30000, ch % 3);
+        second[ch] = random_peaking(channel_config(width, 6, (((width - 1) * inverse) >>> 16) + 2, 6,
+                                                   32'h30000, inverse, 32'h10000, ch, round == 1));
+        configure(ch, first[ch]);
+        traffic(ch, first[ch], 1, 3);
+        budget += traffic_budget(first[ch], 2) + traffic_budget(second[ch], 2);
+        $display("%s: channel %0d, %s, then %s", test_name, ch, pair_text(first[ch]),
+                 pair_text(second[ch]));
+      end
+      wait_complete(4'hF, 4'hF, budget);
+      for (int ch = 0; ch < 4; ch++) begin
+        configure(ch, second[ch]);
+        traffic(ch, second[ch], 1, 3);
+      end
+      wait_complete(4'hF, 4'hF, budget);
+    end
+  endtask
+
   // The next test of a run starts from both resets, as after power-up
   task automatic restart();
     for (int k = 0; k < 4; k++) begin
@@ -2988,6 +3114,8 @@
         "limits_recovery": test_limits_recovery();
         "chroma_drift_far": test_chroma_drift_far();
         "border_sum_commit": test_border_sum_commit();
+        "vertical_word_stall": test_vertical_word_stall();
+        "chroma_step_change": test_chroma_step_change();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       for (int k = 0; k < 4; k++)
