@@ -308,94 +308,177 @@ Mutants
 The sign-off command draws 30 mutants over all modules and 20 more in control
 logic, at each level, and a run catches a mutant when it fails or hangs. The
 partition's draw lies in its own modules, simulated as ``dut.u_channel0`` of
-this bench. On the release 1.6 RTL (run r19, the same draws and verdicts as
-run r18 on release 1.5):
+this bench, and every mutant run starts from all ones. The figures below are
+those of the mutant runs of the sign-off command on the RTL of this release
+(run r21), with the bench as it stood before ``vertical_word_stall`` and
+``chroma_step_change`` were added:
 
-=========  ==============  ==========================================
-Level      Draw (bar)      Caught
-=========  ==============  ==========================================
-top        all (85%)       25 of 30 (83.3%), 3 more proved equivalent
-                           and 1 set aside; open in ``signoff/pending``
-top        control (70%)   19 of 20 (95%)
-partition  all (85%)       28 of 30 (93.3%)
-partition  control (70%)   20 of 20 (100%)
-=========  ==============  ==========================================
+=========  ==================  ============================================
+Level      Draw (bar)          Caught
+=========  ==================  ============================================
+partition  all (26 of 30)      26 of 30 (86.7%), 1 more proved equivalent
+partition  control (14 of 20)  18 of 20 (90%), 1 more proved equivalent
+top        all (26 of 30)      28 of 30 (93.3%), 2 more proved equivalent
+                               and 1 set aside
+top        control (14 of 20)  19 of 20 (95%)
+=========  ==================  ============================================
 
-The grade's and the derivative's tops draw the same mutants with the same
-result. The sign-off command's mutant run of the top on the release 1.5 RTL,
-repeated with the bench unchanged, gave the same verdict for every mutant of
-both draws. Release 1.6 numbers the line-number mutant 32, where release 1.5
-drew it as 33. The survivors, and what is known of each:
+The 120 MHz grade's partition and top and the 2x2 derivative's top draw the
+same mutants with the same survivors. The survivors, and what is known of
+each:
 
-===================  =================================================  ==============================
-Level, number        Mutant                                             Outcome
-===================  =================================================  ==============================
-top 21, partition    ``horiz_filter``, a bit of tap 2 of the stream-1   changes no output: that entry
-15                   first-pixel border sum stuck at 1 or inverted      reaches output -1 only
-top 29               ``horiz_filter``, bit 17 of the scaled direct sum  changes no output: the sign
-                     stuck at 1 in its sign test                        bit decides the test
-top 23               ``horiz_filter``, the border walk's entry count    changes only a left pass of
-                     starting at 17 for 1                               over 46 entries, which no
-                                                                        inverse step within the
-                                                                        limits gives
-top 32               ``chan_input``, the line number loaded in every    changes no output: a waiting
-                     cycle                                              first pixel's line number
-                                                                        stays put on lines of two
-                                                                        pixels or more
-top 18               ``vert_filter``, the word-valid flag of stream 0   survives, not reachable
-                     set by every coefficient acknowledge
-top 92 (control)     ``horiz_filter``, the flush buffer's frame flag    survives, not analysed
-                     stepped at every line end
-partition 14         ``chan_input``, row bit 8 (column bit 10)          proved for release 1.4's RTL,
-                     inverted in single-stream mode                     ``row_remap`` and
-                                                                        ``row_remap_two``
-===================  =================================================  ==============================
+=======================  ====================================================  ================================
+Level, number            Mutant                                                Outcome
+=======================  ====================================================  ================================
+partition 11             ``horiz_filter``, the left border walk's end test     changes no output: the pass
+                         (next position left of pixel -1) stuck at 0           ends a cycle later, long before
+                                                                               its sums are needed
+partition 23, top 21     ``horiz_filter``, tap 2 of the stream-1 first-pixel   changes no output: that entry
+                         border sum, bit 3 inverted (partition) or bit 8       reaches output -1 only
+                         stuck at 1 (top)
+partition 29             ``horiz_filter``, the store input guard's walker      changes no output: the bound
+                         bound taken one column higher                         still lies at or left of every
+                                                                               column read later
+partition 30             ``horiz_filter``, the output count's multiply left    changes no output: the count
+                         busy by an abort                                      is ready long before line 2
+partition 90 (control)   ``horiz_filter``, the second entry of the chroma      changes no output: a second
+                         engine's line queue never loaded                      line never waits there
+partition 92 (control)   ``horiz_filter``, the chroma engine's held-sample     test added:
+                         flag neither cleared at a line start nor set          ``chroma_step_change``
+top 17                   ``vert_filter``, the word-valid flag of stream 0      changes no output within the
+                         set by every coefficient acknowledge                  limits
+top 108 (control)        ``vert_filter``, the first pixel of an output line    test added:
+                         no longer waits for its vertical word                 ``vertical_word_stall``
+=======================  ====================================================  ================================
 
-Top 18, 23 and 32 were also run, each in the sign-off command's mutant bench
-of CI's build, under eight tests (``stalls``, ``random``, ``geometry``,
-``workload``, ``switch``, ``latency`` with ``border_sum_rate`` and
-``drain_pause``, ``errors`` with ``line_end`` and ``border_limit``, ``commit``
-with ``coef``) at seeds 1 to 4, 96 runs in all, and none failed. Top 18, 21,
-29 and 32 and partition 14 and 15 are the survivors of release 1.4's draws
-at the same places. The left border walk of a frame covers at most 16 border
-pixels at 3 taps within the limits, and its count ends a pass at 63, so a
-count started at 17 still ends it late enough. Only a zero inverse step,
-outside the limits, makes the pass run to its limit, and then the sums feed no
-output, since that frame runs in direct form (``border_limit``).
+Each mutant was also made by hand in a scratch copy of the RTL, where it acts
+on all four channels. The twelve sign-off runs were run on each copy in the
+simulator, from an unknown start state. Partition 92 failed ten of them with
+unknown chroma, and every other copy passed all twelve. Seeds 2 to 5 of the
+runs that reach each changed block, 48 runs on the other seven copies, passed
+as well.
 
-The line number of a pixel is read only on the first pixel of a line, where
-the vertical filter decides whether that line produces output. Once a first
-pixel is loaded its line is open, since a line within the limits has at least
-16 pixels, so the stream, its line count and its frame flag cannot change
-while the pixel waits, and a stream's configuration copy loads only between
-its frames. The number loaded in every cycle is then the number loaded with
-the pixel for as long as the vertical filter reads it. Only a line of one
-pixel, outside the limits, closes at its first pixel and moves the count
-under it. The change was also made by hand in a copy of the RTL, on channel 1
-alone, and all twelve runs pass on it in the simulator. The same holds for the
-word-valid change on channel 0 alone.
+Added tests
+-----------
 
-The vertical word race cannot be made at the ports. A stream fetches its next
-vertical word when a line that produces output enters the line store, and the
-fetch takes the first free slot of the coefficient memory. The horizontal
-filter leaves a slot free at the start of every output line, and it starts the
-output of that same input line at most nine pixels after the line entered
-(three pixels of prefill and six stages of the vertical filter). A stream-0
-frame can start only after that line has ended, at least 16 pixels later, so
-the acknowledge always comes first. A fetch at a stream-1 frame start finds the
-horizontal filter idle unless stream 0 is inside a frame, and stream 0 cannot
-then start one. A scratch copy of the bench watched the vertical filter on
-two-stream frames with the sinks ready 15% of the time. It saw a stream-1
-fetch still waiting after a stream-0 frame start on lines of 4 to 6 pixels,
-outside the limits (3 seeds), and never on lines of 10 to 15 or 16 to 24
-pixels (12 seeds each).
+Both tests run after ``resets`` in the same run
+(``+test=resets,vertical_word_stall,chroma_step_change +seed=1``). They add
+about 1.2 s to it in the simulator. Both pass on the RTL at seed 1 with 3 to 6
+taps, and at seeds 2 to 4 with 3 taps.
+
+Top 108 lets the first pixel of a line that produces output enter the line
+store without its vertical coefficient word. The word is fetched ahead, in a
+free slot of the coefficient memory, and it can be late only when the
+horizontal filter keeps that memory busy. ``vertical_word_stall`` makes that
+happen on every channel in two-stream mode. Stream 1 ends a frame on vertical
+phase 16. Stream 0's line 2 then gives an output line of 512 pixels at
+``H_STEP`` ``0x5555``, whose phases are 0 only at its first output, and stream
+1's next frame follows that line at the input. The sink stops for 700 cycles
+near the end of the long line while stream 1's lines 0 and 1, which give no
+output, are taken, so the phase-0 word of stream 1's first output line can
+only be read after the sink moves again. The test checks at the input port
+that stream 1's line 1 was taken while the sink stood (499 cycles before it
+moved, at seed 1), and every output against the model. On the mutant, line 0
+of that frame is filtered with the phase-16 word, and 448 to 510 of its 512
+pixels differ in luma on the four outputs (seed 1). It fails at seeds 2 to 4
+as well.
+
+Partition 92 keeps the chroma engine's flag for a held sample at its state
+from power-up. From all ones, the start of every mutant run, the flag stays
+set, and an output whose left sample column equals that of the sample held
+for its parity takes the held sample, which may come from another line or
+frame.
+``chroma_step_change`` runs a transposed frame at ``H_STEP`` ``0x18000`` with
+two outputs a line, whose odd output ends on sample column 3, and then a frame
+at ``0x30000``, whose output 1 lies on column 3 with weight 0, on every
+channel in one stream and then in two. We built the bench with Verilator and
+started it from all ones, as the mutant runs are. On the mutant, output 1 of
+the second frame's first line then has the wrong chroma on every channel in
+both rounds (8 errors at seed 1), and a random start fails it on two
+channels. From zeros the flag stays clear, every left sample is read again, and
+the chroma is right, but the extra reads hold the input: ``border_sum_rate``
+then fails on three channels with the input held for a cycle in each frame
+(seed 1).
+
+No output change
+----------------
+
+The other seven survivors change no output or port within the
+specification's limits. For most of them the reason rests on reading, as
+each paragraph says, and the runs above support it.
+
+Partition 11 ends the left border walk one cycle later, when the position has
+already left the range, and adds no read. The turn to the right border also
+waits for the 6-cycle multiply that places it, so a pass lasts longer only
+when its left walk outlasts the multiply. A probe in a scratch copy followed
+1,854 passes through the twelve runs. On the mutant 17 of them ended one
+cycle later, their sums were ready at least 50 cycles before the frame's
+first transposed pixel reached the horizontal filter (10 cycles over all
+passes within the limits), and no frame's first pixel was taken in another
+cycle. A left walk outlasts the multiply only when the other stream's output
+lines keep the memory busy at the pass start, and the frame's own lines 0 and
+1, which give no output, then leave it free long before line 2. That bound
+rests on reading.
+
+Partition 23 and top 21 change the stream-1 left border sum of tap 2. The
+first real pixel of a transposed line carries the left border sums, and at 3
+taps its tap ``t`` adds to output ``1 - t``, so tap 2 adds to output -1,
+which the accumulator drops before the line's first output. Nothing else
+reads that entry. The proof jobs ``border_tap`` and ``border_tap_top`` (see
+Proofs) hold exactly these two changes.
+
+Partition 29 moves the store input guard by one column. The guard holds a
+pixel of a later line of the same stream while its column is one that the
+chroma engine may still read, and each walker's share of that bound lies one
+column left of the left sample of its next output. The mutant takes that
+column itself. Every column that a walker reads later is that column or one
+to its right, and requests already queued count with their own left columns,
+so the bound still holds. A probe found that the guard never held a pixel in
+the twelve runs, so the runs say nothing here and the verdict rests on
+reading.
+
+Partition 30 leaves the output count's multiply running after an abort. It
+ends within 7 cycles and may mark a stream's count valid before that stream's
+next frame asks for it. Every line comes inside a frame that starts after the
+abort, the frame start clears the mark and queues a new multiply, and that
+one ends within 14 cycles of the frame start. The count is first used by the
+frame's line 2, at least 32 input pixels later. The twelve runs hold 7 aborts.
+
+Partition 90 never loads the second entry of the queue of output lines that
+the chroma engine has still to walk. A second line would have to enter the
+line store while the engine still works on the line before the first. A
+transposed output waits for its chroma, and the six-entry queue ahead of the
+horizontal filter stops the store's input within ten pixels of the next
+line, so the engine takes up each line before the next one, of 16 pixels or
+more, can follow. A probe saw no load of the second entry in the twelve runs,
+and with that entry unknown in the simulator every run passes.
+
+Top 17 sets stream 0's word-valid flag whenever a vertical word of stream 1
+arrives. It matters only if stream 1's fetch arrives after stream 0's frame
+start has cleared the flag and before stream 0 reads its own word, with the
+old word at the same phase and the coefficients rewritten since, which needs
+the channel stopped and idle. A fetch waits only while the horizontal filter
+reads the coefficient memory in every cycle, or holds a read for a stalled
+output, and so only within one output line, since a line's first output uses
+word 0 from its register. Stream 1 fetches at its frame start and at the
+start of each line that gives output. At its frame start its previous frame
+has left the channel, since a stream waits for its own boundary, so the
+memory is busy only with stream 0's output, and stream 0 is then inside a
+frame and cannot start one. At a line start the fetch takes the free slot of
+that line's own first output, which comes before the line's tenth pixel
+enters the line store (six pixels in the vertical filter and three in the
+prefill), while stream 0's ``sof`` can only follow the line's last pixel.
+``vertical_word_stall`` holds a stream-1 fetch for 700 cycles, but inside
+stream 0's frame, and passes on the mutant. A probe saw no stream-1 word
+arrive while stream 0's flag was clear in the twelve runs. The verdict rests
+on reading.
 
 Proofs
 ------
 
-The proofs were made for release 1.4's draws and were not run again on the
-release 1.5 RTL. ``make -f tools/mutants.mk prove-mutants`` runs each proof job in
-``tools/mutant_proofs``: the mutant is a patch on a copy of the RTL in the
+The proofs were made for release 1.4's draws, on release 1.4's RTL, and were
+not run again. ``make -f tools/mutants.mk prove-mutants`` runs each proof job
+in ``tools/mutant_proofs``: the mutant is a patch on a copy of the RTL in the
 build folder, which synthesis turns into a netlist, and the equivalence
 checker compares that netlist with the unchanged RTL, in every cycle from a
 reset of two cycles, at every output and macro pin. The target fails unless
@@ -403,47 +486,33 @@ every job ends proved (exit 0). The condition that a proof relies on is given
 as inputs held at a constant in its job. A wrong patch was seen to fail the
 target with exit 1, and so does a patch that does not apply.
 
-==================  ================================  ==================  ============
-Job                 Top and condition                 Result              Mutant
-==================  ================================  ==================  ============
-``horiz_sign``      horizontal filter at three taps,  proved, exit 0      top 33
+==================  ================================  ====================
+Job                 Top and condition                 Result (release 1.4)
+==================  ================================  ====================
+``horiz_sign``      horizontal filter at three taps,  proved, exit 0
                     functional mode
-``row_remap``       channel input and line store,     proved, exit 0      partition 15
+``row_remap``       channel input and line store,     proved, exit 0
                     single-stream mode held, and
                     row bit 8 inverted again at
                     each bank's address pins
-``row_remap_two``   the same in two-stream mode,      proved, exit 0      partition 15
+``row_remap_two``   the same in two-stream mode,      proved, exit 0
                     without the inversion
-``border_tap``      horizontal filter at three taps   no answer, exit 2   partition 17
-``border_tap_top``  horizontal filter at three taps   no answer, exit 2   top 5
-``tail_count``      horizontal filter at three taps   no answer, exit 2   partition 29
-``line_number``     channel input and vertical        not equivalent,     top 29
+``border_tap``      horizontal filter at three taps   no answer, exit 2
+``border_tap_top``  horizontal filter at three taps   no answer, exit 2
+``tail_count``      horizontal filter at three taps   no answer, exit 2
+``line_number``     channel input and vertical        not equivalent,
                     filter, inputs free               exit 1
-==================  ================================  ==================  ============
+==================  ================================  ====================
 
-The sign test reads only the sign bit, so ``horiz_sign`` needs no condition,
-and the reading that the sums never reach 2\ :sup:`17` is not used. With row
-bit 8 inverted again at the bank pins, ``row_remap`` finds the mutant and the
-RTL alike at every output and macro pin, so the mutant changes nothing but that
-bit of the row, the same way for every read and write-back, which leaves what
-each read returns unchanged. Without that inversion the job fails (exit 1) at
-bit 8 of a bank address. Neither job covers a change of stream mode, which is
-made only between frames. The first line of every frame then rewrites each
-column word that the frame reads, and tap words read on the first two lines
-reach no output.
-
-The last four jobs stay outside the target and can be run one at a time
-(``prove-NAME``). The checker pairs registers one to one, or one with the
-inverse of another, and these mutants need a relation that holds only in
-some states. The stream-1 border entry of tap 2 reaches the bank entry that
-the first pixel adds to output -1, which differs only while the transposed
-tail count stands at its start. Bit 11 of the line-end count needs the count
-bounded by the line length, at most 2,048 pixels. The line number needs lines
-of two pixels or more and a configuration that holds within a frame, which
-no constant input expresses. With the inputs free, and again with enable,
-stream mode, tag and abort held, the checker found a difference at the
-vertical filter's ready (exit 1). These remain survivors of the reading
-alone.
+``border_tap`` and ``border_tap_top`` are the changes of partition 23 and top
+21 of the current draws, and their patches still apply to the current RTL.
+The checker pairs registers one to one, or one with the inverse of another,
+and these need a relation that holds only in some states, since the entry
+differs only while the transposed tail count stands at its start. On the
+current RTL ``make -f tools/mutants.mk prove-border_tap`` stops at synthesis,
+because the three-tap top that the jobs of the horizontal filter share lacks
+the ports that the chroma engine added to the filter. The patches of
+``horiz_sign`` and ``tail_count`` no longer apply.
 
 What is not covered
 ===================
