@@ -56,7 +56,7 @@
       "+test=coef +seed=1",
       "+test=commit,chroma_reciprocal,chroma_inconsistent,chroma_sweep_reciprocal,chroma_drift_edge +seed=1",
       "+test=switch,chroma_sweep_arbitrary,chroma_drift_beyond +seed=1",
-      "+test=resets +seed=1",
+      "+test=resets,vertical_word_stall,chroma_step_change +seed=1",
       "+test=errors,sof_short_frame,sof_mid_line,sof_short_stream,sof_stream_start,sof_stream_flag,sof_abort,border_limit,line_end,drain_pause +seed=1",
       "+test=random +seed=1",
       "+test=geometry,switch,random +seed=2"
