@@ -324,8 +324,11 @@ top        control (14 of 20)  19 of 20 (95%)
 =========  ==================  ============================================
 
 The 120 MHz grade's partition and top and the 2x2 derivative's top draw the
-same mutants with the same survivors. The survivors, and what is known of
-each:
+same mutants with the same survivors. We ran the mutant check of both levels
+again with the two tests in the bench, from the same draws. It caught
+partition 92 and top 108, so the partition's control draw gives 19 of 20 (95%)
+and the top's 20 of 20 (100%), and every other verdict stayed. The survivors
+of run r21, and what is known of each:
 
 =======================  ====================================================  ================================
 Level, number            Mutant                                                Outcome
@@ -343,28 +346,29 @@ partition 30             ``horiz_filter``, the output count's multiply left    c
                          busy by an abort                                      is ready long before line 2
 partition 90 (control)   ``horiz_filter``, the second entry of the chroma      changes no output: a second
                          engine's line queue never loaded                      line never waits there
-partition 92 (control)   ``horiz_filter``, the chroma engine's held-sample     test added:
+partition 92 (control)   ``horiz_filter``, the chroma engine's held-sample     caught by the added test
                          flag neither cleared at a line start nor set          ``chroma_step_change``
 top 17                   ``vert_filter``, the word-valid flag of stream 0      changes no output within the
                          set by every coefficient acknowledge                  limits
-top 108 (control)        ``vert_filter``, the first pixel of an output line    test added:
+top 108 (control)        ``vert_filter``, the first pixel of an output line    caught by the added test
                          no longer waits for its vertical word                 ``vertical_word_stall``
 =======================  ====================================================  ================================
 
 Each mutant was also made by hand in a scratch copy of the RTL, where it acts
-on all four channels. The twelve sign-off runs were run on each copy in the
-simulator, from an unknown start state. Partition 92 failed ten of them with
-unknown chroma, and every other copy passed all twelve. Seeds 2 to 5 of the
-runs that reach each changed block, 48 runs on the other seven copies, passed
-as well.
+on all four channels. The top's twelve runs, which hold every test of the
+partition's, were run on each copy in the simulator, from an unknown start
+state. Partition 92 failed ten of them with unknown chroma, and every other
+copy passed all twelve. Seeds 2 to 5 of the runs that reach each changed
+block, 48 runs on the other seven copies, passed as well.
 
 Added tests
 -----------
 
 Both tests run after ``resets`` in the same run
-(``+test=resets,vertical_word_stall,chroma_step_change +seed=1``). They add
-about 1.2 s to it in the simulator. Both pass on the RTL at seed 1 with 3 to 6
-taps, and at seeds 2 to 4 with 3 taps.
+(``+test=resets,vertical_word_stall,chroma_step_change +seed=1``), in the
+design descriptions of both levels. They add about 1.2 s to it in the
+simulator. Both pass on the RTL at seed 1 with 3 to 6 taps, and at seeds 2 to
+4 with 3 taps.
 
 Top 108 lets the first pixel of a line that produces output enter the line
 store without its vertical coefficient word. The word is fetched ahead, in a
@@ -381,24 +385,24 @@ that stream 1's line 1 was taken while the sink stood (499 cycles before it
 moved, at seed 1), and every output against the model. On the mutant, line 0
 of that frame is filtered with the phase-16 word, and 448 to 510 of its 512
 pixels differ in luma on the four outputs (seed 1). It fails at seeds 2 to 4
-as well.
+as well, and in the repeated mutant run of the top, where the mutant acts on
+``u_channel3`` alone, output 3 fails.
 
 Partition 92 keeps the chroma engine's flag for a held sample at its state
 from power-up. From all ones, the start of every mutant run, the flag stays
-set, and an output whose left sample column equals that of the sample held
-for its parity takes the held sample, which may come from another line or
-frame.
+set, and an output whose left sample column equals that of the sample held for
+its parity takes the held sample, which may come from another line or frame.
 ``chroma_step_change`` runs a transposed frame at ``H_STEP`` ``0x18000`` with
 two outputs a line, whose odd output ends on sample column 3, and then a frame
 at ``0x30000``, whose output 1 lies on column 3 with weight 0, on every
 channel in one stream and then in two. We built the bench with Verilator and
 started it from all ones, as the mutant runs are. On the mutant, output 1 of
 the second frame's first line then has the wrong chroma on every channel in
-both rounds (8 errors at seed 1), and a random start fails it on two
-channels. From zeros the flag stays clear, every left sample is read again, and
-the chroma is right, but the extra reads hold the input: ``border_sum_rate``
-then fails on three channels with the input held for a cycle in each frame
-(seed 1).
+both rounds (8 errors at seed 1), and a random start fails it on two channels.
+The repeated mutant run of the partition fails in the same test. From zeros
+the flag stays clear, every left sample is read again, and the chroma is
+right, but the extra reads hold the input: ``border_sum_rate`` then fails on
+three channels, with the input held in each of their frames (seed 1).
 
 No output change
 ----------------
