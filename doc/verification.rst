@@ -464,18 +464,17 @@ old word at the same phase and the coefficients rewritten since, which needs
 the channel stopped and idle. A fetch waits only while the horizontal filter
 reads the coefficient memory in every cycle, or holds a read for a stalled
 output, and so only within one output line, since a line's first output uses
-word 0 from its register. Stream 1 fetches at its frame start and at the
-start of each line that gives output. At its frame start its previous frame
-has left the channel, since a stream waits for its own boundary, so the
-memory is busy only with stream 0's output, and stream 0 is then inside a
-frame and cannot start one. At a line start the fetch takes the free slot of
-that line's own first output, which comes before the line's tenth pixel
-enters the line store (six pixels in the vertical filter and three in the
-prefill), while stream 0's ``sof`` can only follow the line's last pixel.
-``vertical_word_stall`` holds a stream-1 fetch for 700 cycles, but inside
-stream 0's frame, and passes on the mutant. A probe saw no stream-1 word
-arrive while stream 0's flag was clear in the twelve runs. The verdict rests
-on reading.
+word 0 from its register. Stream 1 fetches at its frame start and at the start
+of each line that gives output. At its frame start its previous frame has left
+the channel, since a stream waits for its own boundary, so the memory is busy
+only with stream 0's output, and stream 0 is then inside a frame and cannot
+start one. At a line start the fetch takes the free slot of that line's own
+first output, which comes before the line's tenth pixel enters the line store
+(six pixels in the vertical filter and three in the prefill), while stream 0's
+``sof`` can only follow the line's last pixel. ``vertical_word_stall`` holds a
+stream-1 fetch for 700 cycles, but inside stream 0's frame, and passes on the
+mutant. A probe saw no stream-1 word arrive in the twelve runs while stream 0
+had its flag clear and a line to plan. The verdict rests on reading.
 
 Proofs
 ------
