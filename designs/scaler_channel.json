@@ -52,10 +52,10 @@
       "+test=unity_rate,direct_line_gap +seed=1",
       "+test=latency,border_sum_rate +seed=1",
       "+test=geometry +seed=1",
-      "+test=stalls,border_sum_hostile +seed=1",
-      "+test=coef +seed=1",
+      "+test=stalls,border_sum_hostile,border_sum_commit +seed=1",
+      "+test=coef,limits_recovery +seed=1",
       "+test=commit,chroma_reciprocal,chroma_inconsistent,chroma_sweep_reciprocal,chroma_drift_edge +seed=1",
-      "+test=switch,chroma_sweep_arbitrary,chroma_drift_beyond +seed=1",
+      "+test=switch,chroma_sweep_arbitrary,chroma_drift_beyond,chroma_drift_far +seed=1",
       "+test=resets,vertical_word_stall,chroma_step_change +seed=1",
       "+test=errors,sof_short_frame,sof_mid_line,sof_short_stream,sof_stream_start,sof_stream_flag,sof_abort,border_limit,line_end,drain_pause +seed=1",
       "+test=random +seed=1",
