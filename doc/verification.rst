@@ -41,7 +41,8 @@ four short tests: ``direct_line_gap`` in the ``unity_rate`` run,
 ``chroma_inconsistent`` and ``chroma_sweep_reciprocal`` in the ``commit`` run,
 ``chroma_sweep_arbitrary``, ``chroma_drift_beyond`` and ``chroma_drift_far``
 in the ``switch`` run, and ``border_sum_hostile`` and ``border_sum_commit`` in
-the ``stalls`` run. ``limits_recovery`` runs after ``coef``.
+the ``stalls`` run. ``limits_recovery`` runs after ``coef``, and
+``vertical_word_stall`` and ``chroma_step_change`` after ``resets``.
 
 =======================  =====  ==================================================================
 Test                     Seeds  What it checks
@@ -200,6 +201,15 @@ Test                     Seeds  What it checks
                                 table has unit gain with small side taps and the frames carry no
                                 chroma 0, so each port also counts its outputs with chroma 0,
                                 which must be none, beside its lines and pixels
+``vertical_word_stall``  1      a two-stream frame whose first output line's vertical word can be
+                                read only after the other stream's long output line, stalled at
+                                the sink, has freed the coefficient memory; the input must take
+                                the frame's line 1 while the sink stands, and every output must
+                                follow the model (Mutants, Added tests)
+``chroma_step_change``   1      transposed chroma across a change of ``H_STEP`` between frames,
+                                ``0x18000`` then ``0x30000``, where output 1 of the second frame
+                                lies on the sample column that the first frame's odd output held;
+                                every output against the model (Mutants, Added tests)
 =======================  =====  ==================================================================
 
 The seed-2 runs of ``geometry``, ``switch`` and ``random`` share one run. Each
@@ -544,7 +554,14 @@ What is not covered
   over a line are checked against the model only on the eight pairs of
   ``chroma_drift_beyond`` and ``chroma_drift_far``, on lines of 64 to 400
   pixels.
-* Five survivors of the top's draw rest on reading alone: the stream-1 border
-  entry of tap 2, the sign test's bit, the border walk's count start, the line
-  number loaded in every cycle, and the word-valid race. The row-address
-  proofs are of release 1.4's RTL and do not cover a change of stream mode.
+* The verdicts on partition survivors 11, 23, 29, 30 and 90 and top survivors
+  17 and 21 rest on reading, backed by runs where the Mutants section says
+  so. The row-address proofs are of release 1.4's RTL and do not cover a
+  change of stream mode.
+* The chroma engine's guard at the line store input never holds a pixel in
+  the bench, so its hold is not exercised.
+* At 5 and 6 taps, which no product builds, ``line_end`` assumes the first tap
+  at -1 and fails, and ``border_sum_rate`` sees the input held for 1 or 2
+  cycles a frame on lines of about 30 pixels. Those holds are no wait for the
+  border sums, and their cause was not found. ``make bench-taps`` runs
+  ``border_sum_commit`` and ``chroma_drift_far`` alone at these tap counts.
