@@ -36,7 +36,7 @@ The size was set from the cell area at the starting utilization of 52%, where ut
 standard-cell area over the placeable area (the core less macros and keep-outs), and the outline froze with
 it at RTL freeze. The partition's floorplan script keeps that core height. It prints the height that the
 synthesized cells would need at 52%, with flops counted as their scan twins, and the starting utilization
-that they give in the frozen core. The figures below are those of run r19.
+that they give in the frozen core. The figures below are those of run r21.
 
 .. list-table:: Partition size
    :header-rows: 1
@@ -45,14 +45,14 @@ that they give in the frozen core. The figures below are those of run r19.
      - area (um2)
      - note
    * - standard cells
-     - 324,925
-     - synthesis, 18,857 cells
+     - 378,685
+     - synthesis, 23,236 cells
    * - standard cells with scan flops
-     - 376,328
-     - 3,535 flops as ``sg13g2_sdfrbpq``
+     - 435,111
+     - 3,880 flops as ``sg13g2_sdfrbpq``
    * - placeable area
      - 696,640
-     - the cells fill 54.0%; 52% would need 723,708 (376,328 / 0.52) and a core 1,534.68 um tall
+     - the cells fill 62.5%; 52% would need 836,752 (435,111 / 0.52) and a core 1,648.08 um tall
    * - macros
      - 650,899
      - 4 x 150,102.4 (512x64) + 50,489.1 (64x64)
@@ -74,7 +74,7 @@ Every wire between the south region and the east column turns at the coefficient
 When the macro's south edge cut a 7.2 um global-routing cell near its top, that cell kept too little vertical
 room and global routing overflowed there. The floorplan script therefore lowers the coefficient macro, by
 widening the logic strip of pair A by up to one cell height, until its south edge lies 1 um above a cell
-boundary (5.28 um in run r19).
+boundary (5.28 um in run r21).
 
 Top level
 ---------
@@ -267,7 +267,7 @@ onto the band. The cells are placed fixed and marked dont-touch, and the tie net
 repair, buffer removal, the clock tree builder and filler placement leave them alone. The flops are fixed
 but not dont-touch, because the clock tree builder must connect their clock pins.
 
-.. list-table:: Spare clusters, routed layouts of run r19
+.. list-table:: Spare clusters, routed layouts of run r21
    :header-rows: 1
 
    * - figure
@@ -286,15 +286,15 @@ but not dont-touch, because the clock tree builder must connect their clock pins
      - 608, 8,709 um2
      - 500, 7,258 um2
    * - share of the routed standard-cell area
-     - 1.95%
-     - 3.45%
+     - 1.68%
+     - 3.43%
    * - largest distance from a logic cell to a spare of each kind
-     - 189.5 um
-     - 191.8 um
+     - 189.3 um
+     - 192.2 um
 
 The pitch is set by the distance. On a square grid of pitch p the farthest point of a region is p/2 + p/2
-away along the routing directions, so a pitch of 190 um holds every partition cell within 200 um, and the
-clusters then come to about 2% of the cell area. The top's band is 151 um tall, so its single line of
+away along the routing directions, so a pitch of 190 um holds every partition cell within 200 um. The
+clusters came to about 2% of the cell area until the chroma engine's logic, and to 1.68% since. The top's band is 151 um tall, so its single line of
 clusters at mid-height reaches 75 um up and down and leaves 125 um along the band, which would allow
 250 um between two clusters. The band's ends need more. The grid is centred on the band, so a line of
 clusters at pitch p leaves up to p/2 plus half a cluster (17 um) between the end of the band and the
@@ -302,7 +302,7 @@ nearest spare of a kind. At 250 um the band took 17 clusters with 119 um beyond 
 first layout of run r09 (an earlier layout) a hold buffer at the band's east end lay 200.8 um from the
 nearest spare inverter. At 240 um it takes 18 clusters with 79 um beyond the outer ones. The buffers
 on the register port's wires in the channel need clusters of their own, and these bring the top to 3.45%
-of its cell area in run r19, against 2.5% for the band's 18 clusters alone.
+of its cell area in run r21, against 2.5% for the band's 18 clusters alone.
 
 ``scripts/spare_report.py`` (``make check-spares``) reads each level's final DEF and measures the count, the
 area and the largest Manhattan distance, cell centre to cell centre, from every logic cell (fill and antenna
@@ -312,12 +312,12 @@ taken spares are listed by kind. The check fails above 200 um, when a cluster la
 is not fixed, when a pin or net cannot be read, or when the DEF holds no spares, as the release 1.0 DEF
 showed.
 
-In run r19 every spare of both levels is free, and every logic cell lies within 189.5 um of a spare of each
-kind in the partition and within 191.8 um in the top, so both checks pass. The 120 MHz grade's top fails
-the same check in that run. Its repair put ``load_slew9037``, the buffer ahead of the port buffer of
-``reg_rdata[23]``, in the channel between ``u_channel0`` and ``u_channel1`` at (1,090.1, 1,551.7) um, about
-1,060 um west of the register port's channel. That channel holds no spares, so the buffer lies up to
-1,200.8 um from the nearest spare of a kind.
+In run r21 every spare of both levels is free, and every logic cell lies within 189.3 um of a spare of each
+kind in the partition and within 192.2 um in the top, so both checks pass. The 120 MHz grade's top fails
+the same check in that run. Its setup repair put two inverters, ``rebuffer7432`` and ``rebuffer7433``, in
+the channel between ``u_channel0`` and ``u_channel1`` at about (1,105, 525) um. That channel holds no
+spares, so the farther inverter lies 457.8 um from the nearest spare of a kind. In run r19 a register-port
+buffer in the same channel lay 1,200.8 um from one.
 
 Clocking
 --------
@@ -592,7 +592,7 @@ For an output the figure is the share of the period that the top takes after the
 partition's output delay stands for. The partition then has 8.033 ns less the budget for its own side: 1.1 ns
 from the status registers to their pins, which sit next to them. In run r18 ``vout_ready`` arrives 4.24 ns
 after the mean clock, 0.34 ns over its budget, while the flat timing across both levels kept +0.650 ns at
-slow (+0.560 ns in run r19).
+slow (+0.560 ns in run r19 and +0.340 ns in run r21).
 
 The reset is budgeted across both levels. Its latest arrival is the top's synchronizer and the repeated
 net along the band, and its earliest is one fast-corner skew ahead of the mean clock, since the
@@ -675,7 +675,7 @@ wires on Metal3 and Metal5, and the derivative's middle splits the channels two 
 every track used, 526 wires need 526 x 0.42 um / 2 layers = 110.5 um of band. The derivative's 53 rows give
 477 tracks on each of the two layers.
 
-.. list-table:: Band of the routed derivative, run r19
+.. list-table:: Band of the routed derivative, run r21
    :header-rows: 1
    :widths: 40 36 24
 
@@ -686,26 +686,26 @@ every track used, 526 wires need 526 x 0.42 um / 2 layers = 110.5 um of band. Th
      - 2,099.04 x 200.34 um, rows of 404,918 um2
      - final DEF
    * - cells in the band, spare cells included
-     - 8,210 logic cells 76,845 um2, 2,009 registers 127,636 um2, 1,550 antenna cells 8,437 um2
+     - 8,542 logic cells 79,572 um2, 2,017 registers 128,169 um2, 1,547 antenna cells 8,421 um2
      - final DEF
    * - utilization, logic and registers
-     - 50.5% (52.6% with antenna cells); 48.5% under the west column, 48.1% in the channel, 48.8% under the
+     - 51.3% (53.4% with antenna cells); 49.4% under the west column, 50.9% in the channel, 49.3% under the
        east column
      - final DEF
    * - routed wire, share of track length in the band
-     - Metal2 20.0%, Metal3 40.9%, Metal4 15.5%, Metal5 46.0%, TopMetal1 0.3%
+     - Metal2 18.6%, Metal3 39.8%, Metal4 15.0%, Metal5 43.9%, TopMetal1 0.5%
      - final DEF
    * - wires across the band in the middle channel
-     - 606 of 954 horizontal tracks (Metal3 237, Metal5 369)
+     - 617 of 954 horizontal tracks (Metal3 252, Metal5 365)
      - final DEF
    * - partition pins and registers at them
-     - 353 pins over 928.3 um each; 868 band registers at the west column's pins, 917 at the east column's
+     - 353 pins over 984.0 um each; 935 band registers at the west column's pins, 967 at the east column's
      - final DEF
 
-The middle carries 606 wires, more than the 508 of release 1.1's base that the plan took as its bound (526 in
+The middle carries 617 wires, more than the 508 of release 1.1's base that the plan took as its bound (526 in
 run r18's base), so the crossing count
 does not carry over from the base's layout. The 954 tracks still leave more than a third free there. Another
-349 cells stand outside the band, in the channel: the register port's repeaters, the clock trunk and the
+369 cells stand outside the band, in the channel: the register port's repeaters, the clock trunk and the
 spare clusters.
 
 Clock
@@ -734,11 +734,11 @@ routes nothing over a partition. Three ways up were weighed, at the slow corner 
 
 The tree builder puts its root buffer at the foot of the middle channel, at (1,083, 43) um, so the pin's own
 wire runs 1,105 um east along the south ring margin, under the ring's TopMetal1 and TopMetal2. Three
-``sg13g2_buf_8`` repeat the trunk up the channel into the band, 415, 544 and 713 um apart (run r19). From
-there an ``sg13g2_buf_8`` in the middle of the band drives, about 100 um away, an ``sg13g2_buf_16`` of
-delay beside each partition's clock pin, which drives that pin alone.
+buffers repeat the trunk up the channel into the band, 299, 709 and 701 um apart (run r21). From there an
+``sg13g2_buf_4`` for each partition, about 600 um along the band, drives its clock pin, through an
+``sg13g2_buf_16`` of delay beside the pin for the east column's two partitions.
 
-.. list-table:: Trunk from the corner pin, slow corner, run r19 (``make clock-climb-2x2``)
+.. list-table:: Trunk from the corner pin, slow corner, run r21 (``make clock-climb-2x2``)
    :header-rows: 1
 
    * - stage
@@ -752,41 +752,41 @@ delay beside each partition's clock pin, which drives that pin alone.
      - 0.123 ns
      - 0.088 ns
    * - ``clkbuf_1_0_0_clk_core``
-     - 1,076, 452
-     - 415 um
-     - 0.044 ns
-     - 0.255 ns
+     - 1,102, 323
+     - 299 um
+     - 0.040 ns
+     - 0.250 ns
    * - ``clkbuf_2_0_0_clk_core``
-     - 1,076, 996
-     - 544 um
-     - 0.085 ns
-     - 0.415 ns
+     - 1,073, 1,003
+     - 709 um
+     - 0.086 ns
+     - 0.410 ns
    * - ``clkbuf_3_0__f_clk_core``
-     - 1,044, 1,676
-     - 713 um
-     - 0.092 ns
-     - 0.606 ns
+     - 1,097, 1,680
+     - 701 um
+     - 0.097 ns
+     - 0.604 ns
    * - pin drivers (``clkbuf_leaf_0`` to ``_3``)
-     - 551 to 1,623, 1,643 to 1,673
-     - 493 to 609 um
-     - 0.178 to 0.188 ns
-     - 0.871 to 0.887 ns
-   * - delay buffers (``u_channelK_clock_delay*``)
-     - 566 to 1,644, 1,567 or 1,741 to 1,752
-     - 91 to 102 um
-     - 0.049 to 0.050 ns
-     - 1.063 to 1.083 ns
+     - 554 to 1,625, 1,567 or 1,752
+     - 599 to 656 um
+     - 0.141 to 0.148 ns
+     - 0.835 to 0.843 ns
+   * - delay buffers of ``u_channel1`` and ``u_channel3``
+     - 1,629 or 1,641, 1,749 or 1,570
+     - 7 to 24 um
+     - 0.057 to 0.062 ns
+     - 1.055 to 1.062 ns
    * - partition clock pins
      - 555 or 1,624, at the band's edges
-     - 21 to 37 um
-     - 0.036 to 0.037 ns
-     - 1.181 to 1.202 ns
+     - 8 to 31 um
+     - 0.036 to 0.080 ns
+     - 1.065 to 1.188 ns
 
-The trunk reaches the partition pins 1.18 to 1.20 ns after the corner pin at slow. The flow's own timing of
-the routed tops puts them at 1.13 to 1.15 ns here, against 1.41 to 1.49 ns in the base, whose farthest pin lies
-3.6 mm along the band. In run r19 the clock step's balance against the band's registers put one
-``sg13g2_buf_16`` in front of every partition, and the derivative's clock script puts that cell on the band
-side of the pin (north of it for the south row). The four pins then arrive within 21 ps of each other. Insertion and skew over every register of
+The trunk reaches the partition pins 1.065 to 1.188 ns after the corner pin at slow. In run r21 the clock
+step's balance against the band's registers put an ``sg13g2_buf_16`` of delay in front of the east column's
+two partitions only, and the derivative's clock script puts that cell on the band side of the pin (north of
+it for the south row). The west column's pins then arrive 0.11 to 0.12 ns before the east column's, and the
+skew over every register of the engine, 0.392 ns at slow, stays under its limit. Insertion and skew over every register of
 the engine are in the README's table and in the release notes' targets of the 2x2 derivative.
 
 Pins
@@ -822,7 +822,7 @@ every 108 um across the die, and the partitions joined from TopMetal2 onto their
 MX partition brings up mirrored. The die's 30 strap pairs end on the ring's west and east sides, and each rail
 is fed where its straps cross its own ring (60 points a rail), as ``scripts/feed_points.py`` reads them from the
 routed DEF into ``signoff/scaler_engine_2x2.power.toml``. The straps run 2.1 mm from feed to feed against the
-base's 4.3 mm, so the top's static drop falls from 0.675% to 0.253% (run r19).
+base's 4.3 mm, so the top's static drop falls from 0.677% to 0.250% (run r21).
 
 Partition budgets
 ~~~~~~~~~~~~~~~~~
@@ -923,8 +923,10 @@ check-floorplan-clock-fails`` sees the check fail on a base top whose pin was mo
 the slot, R0 above and MX below with the columns aligned, a channel of at most 40 um, the band between the
 rows, and each interface on its own edge within the band or the channel. It fails
 above 60% utilization, which leaves placement repair room to add cells to the start (the partition of run
-r19 goes from 54.0% to 59.3%), while beyond 60% too little room is left for the clock tree and hold repair
-to route. A chain must run from each
+r19 went from 54.0% to 59.3%), while beyond 60% too little room is left for the clock tree and hold repair
+to route. The partition of run r21, with the chroma engine, starts at 62.5% and is placed at 68.2%, so
+the check fails on it; that miss stands in ``signoff/pending`` as ``floorplan_channel``, and the partition
+still routed to no router marker. A chain must run from each
 ``scan_in`` bit to the matching ``scan_out`` through scan flops and buffers only, every flop on the chain's
 clock, and must not end on a synchronizer's first stage. ``scripts/check_withdrawn.sh`` fails on any
 netlist or GDS that still holds ``RM_IHPSG13_1P_1024x64_c2_bm_bist``.

@@ -10,14 +10,14 @@ into it, and tests it through 19 scan chains. It is handed over at two levels,
 the partition and the top ``scaler_engine`` that holds it, and ``make handoff``
 builds both from the checkout and collects the views in ``build/handoff/``.
 
-Unless a figure says otherwise, it comes from the layouts of release 1.6 in
-run r19, the sign-off command's whole runs of both levels (see the runs
-table), or from the project's own checks on those layouts. Release 1.6 lays
-out the release 1.5 RTL again with a new clock tree in the partition. In that
-run the partition signed off. The top passed every check of the sign-off
-command but the mutant check (83.3% of its draw caught, under 85%), which
-stands open in ``signoff/pending``, so the top is not signed off. Every own
-check passed on both levels.
+Unless a figure says otherwise, it comes from the layouts of release 1.7 in
+run r21, the sign-off command's whole runs of both levels (see the runs
+table), or from the project's own checks on those layouts. Release 1.7 adds
+the transposed chroma engine to the partition and lays out every level again.
+In that run both levels signed off (SIGNOFF PASS), and every own check of the
+base passed on both levels. The placed partition holds 68.2% of its placeable
+area, over the floorplan check's 60%, which stands open in
+``signoff/pending``.
 
 Views
 =====
@@ -77,8 +77,8 @@ variation, while the clock-to-output arcs do not, so the chip's own
 Note that the block's constraints count their port budgets from the mean clock
 arrival at the registers instead (``at_mean_arrival``, defined in the sign-off
 command's ``sdc.tcl``, which the constraints source). At the pin a budget
-therefore stands later by that arrival, 3.20 ns for ``clk_core`` and 0.51 ns
-for ``clk_reg`` at the slow corner (run r19).
+therefore stands later by that arrival, 2.84 ns for ``clk_core`` and 0.52 ns
+for ``clk_reg`` at the slow corner (run r21).
 
 ``make handoff-compare`` times the engine's slow model against the routed top
 under the functional constraints, with the budgets counted from the clock pin.
@@ -89,7 +89,7 @@ target fails where the two figures differ by more than 2%.
 
 .. compare table begin
 
-.. list-table:: Engine's slow model against the routed top (run r19)
+.. list-table:: Engine's slow model against the routed top (run r21)
    :header-rows: 1
    :widths: 18 10 18 14 14 12 14
 
@@ -103,47 +103,47 @@ target fails where the two figures differ by more than 2%.
    * - video in
      - input
      - ``vin1_valid``
-     - 9.855
-     - 9.862
+     - 10.277
+     - 10.283
      - +0.007
-     - 0.07%
+     - 0.06%
    * - video in
      - output
-     - ``vin2_ready``
-     - 4.456
-     - 4.468
-     - +0.012
-     - 0.26%
+     - ``vin3_ready``
+     - 4.411
+     - 4.425
+     - +0.014
+     - 0.31%
    * - video out
      - input
      - ``vout2_ready``
-     - 10.302
-     - 10.311
-     - +0.009
-     - 0.09%
+     - 9.784
+     - 9.792
+     - +0.008
+     - 0.08%
    * - video out
      - output
-     - ``vout2_data[12]``
-     - 4.619
-     - 4.630
-     - +0.012
-     - 0.25%
+     - ``vout2_data[9]``
+     - 4.550
+     - 4.560
+     - +0.010
+     - 0.23%
    * - register port
      - input
-     - ``reg_wdata[3]``
-     - 17.647
-     - 17.654
-     - +0.007
-     - 0.04%
+     - ``reg_addr[6]``
+     - 17.814
+     - 17.818
+     - +0.005
+     - 0.03%
    * - register port
      - output
-     - ``reg_rdata[13]``
-     - 3.655
-     - 3.662
-     - +0.007
-     - 0.20%
+     - ``reg_rdata[17]``
+     - 3.614
+     - 3.621
+     - +0.006
+     - 0.18%
 
-In run r19 the model stays within 0.26% of the routed top on every figure, so
+In run r21 the model stays within 0.31% of the routed top on every figure, so
 the target passes (``make handoff``).
 
 .. compare table end
@@ -183,7 +183,7 @@ sign-off runs it. Both modes pick the same registers. The table names each
 register as the RTL does, and the files give its clock pin in the routed
 netlist.
 
-.. list-table:: Reference registers, run r19
+.. list-table:: Reference registers, run r21
    :header-rows: 1
    :widths: 16 10 25 25 24
 
@@ -194,19 +194,19 @@ netlist.
      - typical
    * - partition
      - ``clk_core``
-     - ``u_chan_config.pin_v_step[6]``
-     - ``u_horiz_filter.pair_data[243]``
-     - ``u_vert_filter.position_next[0][3]``
+     - ``u_vert_filter.position_next[0][4]``
+     - ``u_horiz_filter.chroma_queue[153]``
+     - ``u_vert_filter.read_stream``
    * - top
      - ``clk_core``
-     - ``u_reg_crossing.held_rdata[19]``
-     - ``u_reg_file.g_channel[1].peak[17]``
-     - ``u_stream_router.in_skid[74]``
+     - ``u_reg_file.g_channel[0].peak[20]``
+     - ``u_reg_file.g_channel[3].write_stage[8]``
+     - ``u_reg_file.g_channel[1].read_stage[4]``
    * - top
      - ``clk_reg``
-     - ``u_reg_crossing.held_address[7]``
-     - ``u_reg_crossing.held_wdata[12]``
-     - ``u_reg_crossing.held_wdata[2]``
+     - ``u_reg_crossing.held_address[12]``
+     - ``u_reg_crossing.held_wdata[11]``
+     - ``u_reg_crossing.held_wdata[3]``
 
 ``make handoff-sdc-compare`` times each file against the project's
 constraints at its corner. The reference session is the open timer on the DEF
@@ -221,7 +221,7 @@ the worst hold slack must agree within 1 ps, and a path that only one session
 finds fails the target. ``make handoff`` hands a file over only after it has
 passed.
 
-.. list-table:: Stand-alone constraints against the project's, run r19 (``final.def`` sha256 de18782f... and e36ce47c...)
+.. list-table:: Stand-alone constraints against the project's, run r21 (``final.def`` sha256 75293f90... and ca4e4fd3...)
    :header-rows: 1
    :widths: 12 8 12 10 38 20
 
@@ -257,7 +257,7 @@ passed.
      - ``clk_core``, ``clk_reg``, ``scan_mode``, ``reg_addr[1:0]``
      - 0.000 ps
 
-The figures come from the hand-off of run r19, and the counts are the same at
+The figures come from the hand-off of run r21, and the counts are the same at
 each corner. Slacks are not always twice the ports, because
 the reset inputs have no hold check and ``scan_en`` of the top is timed
 against both clocks in shift. The check was seen to fail on hand-edited files
@@ -276,8 +276,8 @@ constraints its port slacks came out up to 216 ps below the open timer's.
 Sign-off itself extracts the layout afresh and picks its registers on those
 parasitics. On the handed-over SPEF of r06, the register that sign-off picked
 for the partition at slow arrived 1.9 ps later than the one in the file. In
-run r19 sign-off picked ``u_coef_store.coef_word0[13]`` for the partition
-at slow, where the file names ``u_chan_config.pin_v_step[6]``. The spare flops
+run r21 sign-off picked ``u_vert_filter.luma_product[2][15]`` for the partition
+at slow, where the file names ``u_vert_filter.position_next[0][4]``. The spare flops
 are clock sinks like any other, so either pick can be a spare.
 
 Outline and pins
@@ -682,7 +682,7 @@ of each net is found with ideal sources: the partition is fed at its TopMetal1
 pins, and the top where the chip joins it, at the 32 points of each net where
 the TopMetal2 straps end over the ring's west and east sides.
 
-.. list-table:: Power and static IR drop (run r19)
+.. list-table:: Power and static IR drop (run r21)
    :header-rows: 1
    :widths: 18 20 15 15 10 22
 
@@ -693,27 +693,27 @@ the TopMetal2 straps end over the ring's west and east sides.
      - limit
      - feed
    * - ``scaler_channel``, each copy
-     - 33.87 mW
-     - 1.82 mV, 0.152%
-     - 1.07 mV, 0.089%
+     - 34.65 mW
+     - 2.02 mV, 0.168%
+     - 1.02 mV, 0.085%
      - 2.0%
      - its 13 ``VDD`` and 14 ``VSS`` TopMetal1 pin shapes
    * - ``scaler_engine``
-     - 147.57 mW, of which 135.48 mW in the four partitions
-     - 8.10 mV, 0.675%
-     - 7.41 mV, 0.617%
+     - 150.76 mW, of which 138.59 mW in the four partitions
+     - 8.12 mV, 0.677%
+     - 7.38 mV, 0.615%
      - 1.0%
      - the 32 strap ends of each net on the ring's west and east sides
    * - both levels
-     - 147.57 mW
-     - worst of both summed: 0.827%
+     - 150.76 mW
+     - worst of both summed: 0.845%
      -
      - 3%
      - own IR sum
 
-The top's worst drop lies near the middle of the die, at clock buffers in the
-channel between ``u_channel1`` and ``u_channel2`` (``VDD`` and ``VSS`` alike),
-where the straps are farthest from their ends. The chip's own drop up to the
+The top's worst drop lies near the middle of the die, over ``u_channel2`` for
+``VDD`` and over ``u_channel1`` for ``VSS``, where the straps are farthest from
+their ends. The chip's own drop up to the
 ring comes on top of these figures.
 
 Clocks
@@ -726,7 +726,7 @@ to the partitions' own trees. The own clock-tree check times the flat engine
 from the ``clk_core`` pin with the sign-off command's extracted parasitics of
 both levels:
 
-.. list-table:: Core clock from the ``clk_core`` pin (own clock-tree check, r19 layouts)
+.. list-table:: Core clock from the ``clk_core`` pin (own clock-tree check, r21 layouts)
    :header-rows: 1
    :widths: 24 19 19 19 19
 
@@ -736,32 +736,31 @@ both levels:
      - SRAM clock pins
      - insertion, skew
    * - slow, 1.08 V, 125 C
-     - 3.084 to 3.501
-     - 3.067 to 3.370
-     - 3.019 to 3.212
-     - 3.501, 0.434
+     - 2.853 to 3.133
+     - 2.715 to 3.056
+     - 2.577 to 2.951
+     - 3.133, 0.419
    * - fast, 1.32 V, -40 C
-     - 1.284 to 1.439
-     - 1.333 to 1.538
-     - 1.301 to 1.452
-     - 1.538, 0.254
+     - 1.209 to 1.343
+     - 1.191 to 1.317
+     - 1.135 to 1.298
+     - 1.343, 0.152
 
-The limits are 5.1 ns of insertion and 0.7 ns of skew, and run r19 meets both
+The limits are 5.1 ns of insertion and 0.7 ns of skew, and run r21 meets both
 at both corners. At the slow corner the top's latest register
-(``u_reg_file.g_channel[3].out_size[15]``) is clocked 0.434 ns after the
-earliest, a register of ``u_channel2``. The port budgets below count from the
-mean clock arrival at the engine's port registers, which the r19 sign-off of
-the top puts at 3.204 ns (slow), 2.006 ns (typical) and 1.332 ns (fast) after
-the pin, with every port register within 0.075 ns of that mean at the slow
-corner. The chip's tree balances to
+(``u_reg_file.coef_wdata[53]``) is clocked 0.419 ns after the earliest, a
+register of ``u_channel3``. The port budgets below count from the mean clock
+arrival at the engine's port registers, which the r21 sign-off of the top puts
+at 2.840 ns (slow), 1.800 ns (typical) and 1.215 ns (fast) after the pin, with
+every port register within 0.098 ns of that mean at the slow corner. The chip's tree balances to
 ``clk_core`` as a sink with that insertion delay, so that the chip's registers
 at the video ports are clocked with the engine's port registers.
 
 ``clk_reg`` (50 MHz, asynchronous to ``clk_core``) enters in the middle of the
 south edge and clocks only the register port, the register side of the
 crossing and the synchronizer of ``rst_reg_n``. Its mean arrival at the 83
-port registers is 0.507 ns (slow), 0.317 ns (typical) and 0.213 ns (fast)
-after the pin, with every one within 0.013 ns of it (r19 sign-off of the top).
+port registers is 0.523 ns (slow), 0.327 ns (typical) and 0.218 ns (fast)
+after the pin, with every one within 0.015 ns of it (r21 sign-off of the top).
 The only paths between the two clocks are the crossing's request and
 acknowledge synchronizers with their held words, so the chip needs no relation
 between the two clocks.
@@ -816,7 +815,7 @@ stitched by location like every other flop and count in the chain lengths
 below. With their data input tied low they pass the chain through in shift and
 hold 0 in functional operation.
 
-.. list-table:: Scan chains (stitch logs of the r19 layouts)
+.. list-table:: Scan chains (stitch logs of the r21 layouts)
    :header-rows: 1
    :widths: 20 38 14 14 14
 
@@ -838,11 +837,11 @@ hold 0 in functional operation.
    * - 3 + 4K to 6 + 4K
      - the four chains of ``u_channelK``
      - ``clk_core``
-     - 899 or 900
+     - 986
      - south edge below ``u_channelK``
 
-The 19 chains hold 16,441 flops, of which 306 are spares, and a load takes 955
-shift cycles, 38.20 us at 25 MHz. The own scan-shift simulation of the r19
+The 19 chains hold 17,821 flops, of which 306 are spares, and a load takes 986
+shift cycles, 39.44 us at 25 MHz. The own scan-shift simulation of the r21
 netlists shifts a random pattern through every chain without a wrong bit. The
 shift constraints put the scan ports' input and output delays at 0 to 4.0 ns on
 their chain's clock.
@@ -946,9 +945,10 @@ floorplan and clocking document (section Spare cells). The spares are part of
 the handed-over layout and netlist. Their inputs are held by tie cells of their
 own cluster and their outputs are open, and the spare flops are clocked by
 ``clk_core`` and sit in the scan chains (see Scan). No spare is taken. In run
-r19 every logic cell lies within 189.5 um of a free spare of each kind in the
-partition and within 191.8 um in the top, inside the own spare check's
-200 um.
+r21 every logic cell lies within 189.3 um of a free spare of each kind in the
+partition and within 192.2 um in the top, inside the own spare check's
+200 um. The partition's spares are 1.68% of its cell area, against about 2%
+before the chroma engine's logic.
 
 A metal-only change is made by the ECO stage on the level's routed database,
 with ``make eco-channel ECO_CHANGE=FILE`` or ``make eco-engine
@@ -959,7 +959,7 @@ nets again and writes the database, DEF, netlist, SPEF and GDS into
 ``build/<level>/eco/<change>/``. It stops if any cell was added, removed,
 resized or moved. The stage was qualified on a trial change at each level that
 keeps the function (run r07, on the release 1.1 layouts), and it has not run
-on the release 1.6 layouts.
+on the release 1.7 layouts.
 
 A change at the top alone gives a new top GDS and netlist, and the partition's
 views stay as they are. A change in the partition also needs the partition's
@@ -993,9 +993,9 @@ north edges. The standard-cell area is the one from which the rebanked
 partition's outline was sized at RTL freeze (361,018 um2 with scan flops, so
 694,300 um2 of placeable area). With two macros instead of four the column
 loses one line-store pair's two pin edges and one logic strip, and the
-partition keeps its width. The cells of release 1.5 take 376,328 um2 with scan
-flops and fill 54.0% of the rebanked partition's placeable area (floorplan of
-run r19).
+partition keeps its width. The cells of release 1.7 take 435,111 um2 with scan
+flops and fill 62.5% of the rebanked partition's placeable area (floorplan of
+run r21).
 
 .. list-table:: Rebank against the original banking, per partition and for the engine
    :header-rows: 1
@@ -1065,11 +1065,11 @@ the same files as the base's (GDS, netlist, SPEF with its note, abstract,
 Liberty at the slow, typical and fast corners, and stand-alone constraints of
 both modes at each corner) and the same checks: the engine's model against the
 routed top, and each stand-alone constraint file against the project's
-constraints. In run r19 the model read the six port figures of the routed top
-within 0.33%, and the 12 constraint files gave the project's port slacks to
+constraints. In run r21 the model read the six port figures of the routed top
+within 0.31%, and the 12 constraint files gave the project's port slacks to
 0.000 ps.
 
-.. list-table:: The grade beside the base, run r19
+.. list-table:: The grade beside the base, run r21
    :header-rows: 1
    :widths: 40 30 30
 
@@ -1080,26 +1080,26 @@ within 0.33%, and the 12 constraint files gave the project's port slacks to
      - 8.333 ns
      - 10 ns
    * - worst setup at slow, flat
-     - +0.560 ns
-     - +0.600 ns
+     - +0.340 ns
+     - +0.230 ns
    * - worst hold at fast, flat
-     - +0.030 ns
-     - +0.050 ns
+     - +0.080 ns
+     - +0.070 ns
    * - core clock insertion and skew from the pin, slow
-     - 2.998 and 0.270 ns
-     - 3.501 and 0.434 ns
+     - 2.819 and 0.338 ns
+     - 3.133 and 0.419 ns
    * - core clock insertion and skew from the pin, fast
-     - 1.303 and 0.179 ns
-     - 1.538 and 0.254 ns
+     - 1.251 and 0.166 ns
+     - 1.343 and 0.152 ns
    * - power on the sustained workload (typical corner)
-     - 175.4 mW
-     - 147.6 mW
+     - 183.0 mW
+     - 150.8 mW
    * - static IR drop, partition and top
-     - 0.108% and 0.783%
-     - 0.152% and 0.675%
+     - 0.117% and 0.819%
+     - 0.168% and 0.677%
    * - standard-cell area, partition and top
-     - 453,165 and 275,673 um2
-     - 456,187 and 225,425 um2
+     - 530,578 and 277,335 um2
+     - 528,292 and 227,141 um2
 
 The partition's own port budgets, which the grade takes from its routed top,
 are in the floorplan and clocking document (section 120 MHz grade). They are
@@ -1140,12 +1140,12 @@ views:
 with the same files and checks as the base's: GDS merged with the four
 partitions, the netlist, SPEF with its note, the engine's abstract and
 Liberty at the slow, typical and fast corners, and the stand-alone
-constraints of both modes at each corner. In run r19 the engine's model
-read the six port figures of the routed top within 0.67% (``vin2_ready``,
-3.923 against 3.897 ns), and the 12
+constraints of both modes at each corner. In run r21 the engine's model
+read the six port figures of the routed top within 0.65% (``vin0_ready``,
+4.008 against 3.982 ns), and the 12
 stand-alone constraint files gave the project's port slacks to 0.000 ps.
 
-.. list-table:: The derivative beside the base, run r19
+.. list-table:: The derivative beside the base, run r21
    :header-rows: 1
    :widths: 40 30 30
 
@@ -1156,47 +1156,47 @@ stand-alone constraint files gave the project's port slacks to 0.000 ps.
      - 2,179.68 x 3,315.06 um, 7.226 mm2
      - 4,318.56 x 1,750.14 um, 7.558 mm2
    * - worst setup at slow, flat
-     - +0.740 ns
-     - +0.600 ns
+     - +0.850 ns
+     - +0.230 ns
    * - worst hold at fast, flat
-     - +0.060 ns
-     - +0.050 ns
+     - +0.070 ns
+     - +0.070 ns
    * - core clock insertion and skew from the pin, slow
-     - 3.176 and 0.380 ns
-     - 3.501 and 0.434 ns
+     - 3.071 and 0.392 ns
+     - 3.133 and 0.419 ns
    * - core clock insertion and skew from the pin, fast
-     - 1.343 and 0.134 ns
-     - 1.538 and 0.254 ns
+     - 1.301 and 0.157 ns
+     - 1.343 and 0.152 ns
    * - power on the sustained workload (typical corner)
-     - 145.7 mW
-     - 147.6 mW
+     - 149.2 mW
+     - 150.8 mW
    * - static IR drop, partition and top
-     - 0.152% and 0.253%
-     - 0.152% and 0.675%
+     - 0.168% and 0.250%
+     - 0.168% and 0.677%
    * - standard-cell area, partition and top
-     - 456,187 and 218,131 um2
-     - 456,187 and 225,425 um2
+     - 528,292 and 221,257 um2
+     - 528,292 and 227,141 um2
    * - band of the top's logic
-     - 2,099 x 200.34 um, 50.5% filled
+     - 2,099 x 200.34 um, 51.3% filled
      - 4,238 x 151.2 um, 34.7% filled in run r09 (release 1.1 layout)
    * - worst top setup at slow, sign-off
-     - +0.939 ns (``scan_out[18]``, from the chain out of ``u_channel3``)
-     - +0.598 ns (register read in the band)
+     - +1.342 ns (the core reset's synchronizer into ``u_channel1``)
+     - +0.231 ns (register read decode into the crossing's held read data)
    * - worst top hold at fast, sign-off
-     - +0.104 ns
      - +0.137 ns
+     - +0.102 ns
    * - longest routed net of the top, run r18
      - 1,818 um (``scan_out[8]``, from the west edge); the five longest are
        all scan nets
      - 2,374 um (a repeated net along the band)
    * - wire length of the top
-     - 1.33 m
+     - 1.28 m
      - 2.22 m
 
-The derivative's band figures come from its own band check in run r19. The
+The derivative's band figures come from its own band check in run r21. The
 base's band fill is record r09's, of the release 1.1 layout, measured by the
-same script; run r19 did not measure it. The longest nets come from ``make
-net-lengths-2x2`` on both tops as routed in r18, which run r19 did not repeat.
+same script; run r21 did not measure it. The longest nets come from ``make
+net-lengths-2x2`` on both tops as routed in r18, which run r21 did not repeat.
 
 Clock input
 -----------

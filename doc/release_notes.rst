@@ -11,6 +11,99 @@ at 8 threads and the flow at 4
 at the default of 4 threads for both a run takes longer. The run records in
 ``runs/`` hold the logs and tables that these notes quote.
 
+Release 1.7
+===========
+
+Release 1.7 is commit ``610fbcb``. It mends the two faults of the RTL that
+release 1.6 had written into the specification as limits, and a third that
+the new bench test of the second found, and it lays out every level of every
+product again.
+
+One ``make signoff`` from a clean checkout (run r21, 13,157 s, the grade
+beside the base) gave the lines below.
+
+.. code-block:: text
+
+    SIGNOFF PASS scaler_channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS scaler_engine: 30 passed; not applicable: frozen, rebuilt, faults, record
+    own-checks: PASS
+    SIGNOFF PASS scaler_engine_2x2: 30 passed; not applicable: frozen, rebuilt, faults, record
+    own-checks_2x2: PASS
+    signoff-2x2: PASS at the top and in the own checks
+    review-checks-2x2: PASS
+    SIGNOFF PASS scaler_channel_g120: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS scaler_engine_g120: 30 passed; not applicable: frozen, rebuilt, faults, record
+    spares_engine_g120: OPEN, reach over 200 um for a21oi a22oi buf dlygate4sd3 inv mux2 nand2 nor2 o21ai sdfrbpq tiehi tielo xor2, 0 spares taken (signoff/pending; log build/checks/g120/spares_engine.log)
+    own-checks_g120: OPEN in signoff/pending: check-spares
+    signoff-g120: OPEN in signoff/pending: own-checks-g120
+    signoff: OPEN in signoff/pending: signoff-g120
+
+Every level of every product passes the sign-off command, and the base's and
+the derivative's own checks pass. The release is not closed: the grade's top
+misses its spare reach, and the placed partition is over the floorplan
+check's 60%, each a row in ``signoff/pending``. Record r21 gives the run.
+
+Changes
+-------
+
+* Transposed chroma follows its definition for every pair of steps within the
+  limits. A chroma engine in the horizontal filter walks each transposed line's
+  outputs from ``x * h_step`` and reads their sample columns again from the
+  line store, through a second reader that takes the banks the live stream
+  leaves free. Each column word carries the writing line's tag, and a later
+  line of the same stream waits at the store's input while the engine may
+  still read its column. The pairing queue and its limit of 24 outputs of
+  drift are gone (specification, Transposed form and Line store).
+* Above 3 taps each stream has its own border-sum walker, started by its own
+  frame start, so a frame never waits for the other stream's pass. Release
+  1.6 shared one pass between the streams while their geometry matched, and a
+  commit between the two streams' frame starts could hold the input for up to
+  13 cycles at 6 taps, and give border sums of the other stream's set.
+* A stream outside a frame loads a commit on the next edge, and its ``sof``
+  never waits for the load. Release 1.6 withdrew the stream's frame permission
+  for a cycle first, which held the input once when a commit reached the
+  channel 2 cycles before an ``sof``, at every tap count.
+* The partition's clock regions include the logic south, north and east of
+  the macro column, so that no clock gate's net runs round the column's
+  corner, and the route stage's spread check names the latest registers when
+  it fails (floorplan document, Clocking).
+* New bench tests: ``chroma_drift_far`` and ``border_sum_commit``, which fail
+  on the release 1.6 RTL, ``limits_recovery``, and ``vertical_word_stall`` and
+  ``chroma_step_change``, which catch two mutants that survived r21's draws.
+  ``make bench-taps`` runs the first two at 4, 5 and 6 taps in CI, and the
+  bench builds at any tap count with ``SCALER_H_TAPS``.
+* Every top now catches 28 of its 30 drawn mutants (93.3%), and the tops'
+  mutant rows left ``signoff/pending``.
+
+Open items
+----------
+
+* ``floorplan_channel``: the chroma engine brings the partition to 23,236
+  cells at synthesis (18,857 in release 1.6). They start at 62.5% of the
+  frozen outline's placeable area, against 52%, and hold 68.2% after
+  placement, over the floorplan check's 60%. The outline is frozen; the
+  partition routes in it with +0.577 ns of setup and +0.037 ns of hold at
+  sign-off.
+* ``spares_engine_g120``: the grade top's spare reach is 457.8 um, set by two
+  setup-repair inverters in the channel between ``u_channel0`` and
+  ``u_channel1``, where no spare cluster stands.
+* The partition's spares are 1.68% of its cell area, against about 2%.
+
+Known weaknesses
+----------------
+
+* At 5 and 6 taps, which no product builds, the bench's ``line_end`` test
+  assumes the first tap at -1 and fails, and ``border_sum_rate`` sees the
+  input held for 1 or 2 cycles a frame on lines of about 30 pixels. Those
+  holds are no wait for the border sums, and their cause was not found.
+* The chroma engine's guard at the line store input never holds a pixel in
+  the bench.
+* In the derivative, ``scan_in`` reaches ``u_channel3`` at 5.56 ns and the top
+  takes 5.77 ns after ``scan_out`` in run r19, over the partition's 5.5 ns scan
+  budget (floorplan document); the budgets were not read again on r21.
+* The kit's extra DRC rules and the mutant proofs were not run on the release
+  1.7 layouts.
+
 Release 1.6
 ===========
 

@@ -56,6 +56,11 @@ r19   scaler_channel_g120    sign-off    +0.189  0      +0.032  0         0     
 r19   scaler_engine_g120     sign-off    +0.560  0      +0.117  0         0      275,673       ``r19_release_1_6.rst``
 r19   scaler_engine_2x2      sign-off    +0.939  0      +0.104  0         0      218,131       ``r19_release_1_6.rst``
 r20   scaler_channel         GDS         +0.507  0      +0.079  0         0      522,974       ``r20_chroma_trial.rst``
+r21   scaler_channel         sign-off    +0.577  0      +0.037  0         0      528,292       ``r21_release_1_7.rst``
+r21   scaler_engine          sign-off    +0.231  0      +0.102  0         0      227,141       ``r21_release_1_7.rst``
+r21   scaler_channel_g120    sign-off    +0.109  0      +0.060  0         0      530,578       ``r21_release_1_7.rst``
+r21   scaler_engine_g120     sign-off    +0.945  0      +0.130  0         0      277,335       ``r21_release_1_7.rst``
+r21   scaler_engine_2x2      sign-off    +1.342  0      +0.137  0         0      221,257       ``r21_release_1_7.rst``
 ====  =====================  ==========  ======  =====  ======  ========  =====  ============  ==============================
 
 r01 is the first channel at four taps, placed before the clock tree. r02
@@ -93,3 +98,8 @@ r19 is release 1.6: every level of every product laid out again on release
 mutant draws and the grade top's spare reach. r20 is a trial of exact
 transposed chroma from a second read of the line store, on a branch: the
 partition's flow only, not a release.
+r21 is release 1.7: the chroma engine of r20, a border-sum walker per stream
+above 3 taps and a configuration load that never holds an ``sof``, laid out
+again at every level of every product. Every level signs off; the grade
+top's spare reach and the placed partition's utilization stand in
+``signoff/pending``.
