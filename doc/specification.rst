@@ -628,10 +628,11 @@ cells in ``stream_router``, 2,895 in ``reg_file``, 443 in ``reg_crossing``, 166
 in ``reg_port`` and 45 in the synchronizers and the top's own ties and buffers
 (7,678 in all, 1.2% above its flat netlist).
 
-The partition's 18,857 cells at three horizontal taps (3,535 flops, run r18)
-are 4.8% above its estimate of about 18,000, so its planned size stands. The
-engine comes to 82,980 cells (4 x 18,857 + 7,552) against the requirements'
-83,000.
+The partition's 23,236 cells at three horizontal taps (3,880 flops, run r21)
+are 29% above its estimate of about 18,000, most of the excess in the
+transposed chroma engine, and within the sign-off command's bar of 1.5 times
+the plan. The engine comes to 100,496 cells (4 x 23,236 + 7,552) against the
+requirements' 83,000.
 
 RTL freeze
 ==========
@@ -639,7 +640,10 @@ RTL freeze
 The RTL froze, with the partition's outline, at the change that keeps the
 output port's flags known after reset (commit ``a279545``). Release 1.5
 changed it for the four faults F1 to F4 of the design review document, each
-shown by a failing test or own check, and kept the outline. Line coverage by
-the testbench is 98.8% and branch coverage 98.1% (partition sign-off run,
-r18). A later change to the RTL names the sign-off report, review finding or
-failing test that calls for it.
+shown by a failing test or own check, and kept the outline. Release 1.7
+changed it for transposed chroma at any pair of steps, the border sums above
+3 taps and the configuration load at an ``sof``, each shown by a failing
+test, and kept the outline, which its cells fill to 62.5% at the start. Line
+coverage by the testbench is 97.4% and branch coverage 96.7% (partition
+sign-off run, r21). A later change to the RTL names the sign-off report,
+review finding or failing test that calls for it.
