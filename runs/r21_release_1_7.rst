@@ -175,7 +175,8 @@ CI (``.ci/run`` from a clean clone with an empty HOME) passed at ``610fbcb``
 beside this run, 13 passed and 0 failed in 1,733 s, and again at ``e973121``,
 after the partition's design description took the three new tests and the two
 tests that answer mutants were added, 13 passed and 0 failed in 1,397 s,
-beside the run's last steps.
+beside the run's last steps, and at ``3f91f1e``, after the documents, 13
+passed and 0 failed in 1,461 s.
 
 Not run
 -------
