@@ -217,10 +217,7 @@ newest stored line as its live pixel, and with ``v_step`` above 1.0 every
 input line is still written. A later line of the same stream would overwrite
 lines ``n`` and ``n+1``, so each of its pixels waits at the line store input
 while the engine may still read that pixel's column (a frame's first line
-always counts as later). With a reciprocal pair (the inverse rounded down, to
-nearest or up) the input is taken at one pixel per cycle at every width, in
-both stream modes. With other pairs the input can be held for a few cycles a
-line.
+always counts as later).
 
 Chroma
 ------
@@ -401,9 +398,12 @@ Each channel delivers one pixel per cycle in steady state, across line
 boundaries and with lines back to back, for every horizontal factor at or
 above 1 where ``out_width`` reaches the line's last position (at least
 ``((in_width - 1) << 16) / h_step + 1`` outputs), and with the input taken at
-one pixel per cycle for factors below 1. A line whose outputs end before its
-last input pixel still takes every input pixel, and its output pauses while
-the pixels that no output needs are taken. At 3 taps that gives, per line, 98
+one pixel per cycle for factors below 1 when the two steps are reciprocal
+(``h_step_inv`` is 2^32 / ``h_step`` rounded down, to nearest or up). With
+other pairs the input rate for factors below 1 is not specified. A line whose
+outputs end before its last input pixel still takes every input pixel, and its
+output pauses while the pixels that no output needs are taken. At 3 taps that
+gives, per line, 98
 idle output cycles at an input width of 400, ``h_step`` 0x8000 and an output
 width of 600, 15 at 165, 0xA5E6 and 229, 8 at 100, 0xC000 and 120, and 2 at
 175, 0xF644 and 178.
