@@ -87,6 +87,7 @@ module horiz_filter #(
   localparam logic signed [4:0] BORDER_RIGHT = 5'(H_TAPS - 1);
   localparam int CHROMA_DEPTH = 8;
   localparam int CHROMA_BITS = $clog2(CHROMA_DEPTH + 1);
+  localparam int SPILL = LEFT - 1;
 
   typedef struct packed {
     logic        direct;
@@ -775,6 +776,16 @@ module horiz_filter #(
   logic                      d3_out_wait;
   logic                      d3_step;
   logic                      line_end_step;
+  logic                      spill_busy;
+  logic                      d3_spill;
+  logic                      spill_pop;
+  logic [9:0]                spill_luma;
+  logic                      spill_parity;
+  logic                      spill_stream;
+  logic                      spill_line_first;
+  logic                      spill_line_last;
+  logic                      spill_frame_first;
+  logic                      spill_frame_last;
   logic signed [AW-1:0]      direct_sum;
   logic signed [KW-1:0]      tail_next;
 
@@ -805,17 +816,17 @@ module horiz_filter #(
   assign d3_trans = d3_valid & ~d3.direct;
   assign d3_run_emit = d3_trans & ~d3.first & d3.advance & run_in_range;
   assign d3_needs_out = (d3_valid & d3.direct) | d3_run_emit;
-  assign d3_out_wait = fb_busy | ~en_out | (d3_trans & ~d3_chroma_ready);
+  assign d3_out_wait = fb_busy | spill_busy | ~en_out | (d3_trans & ~d3_chroma_ready);
   assign fb_busy = (fb_count != 3'd0) | (pad_count != 14'd0);
   assign fb_shift = (fb_count != 3'd0) & en_out & (~fb_valid[0] | fb_chroma_ready);
   assign pad_shift = (fb_count == 3'd0) & (pad_count != 14'd0) & en_out & fb_chroma_ready;
   assign en_out = ~out_valid | hpix_ready;
-  assign en_pipe = ~(d3_needs_out & d3_out_wait) & ~(d3_trans & d3.last & fb_busy);
+  assign en_pipe = ~(d3_needs_out & d3_out_wait & ~d3_spill) & ~(d3_trans & d3.last & (fb_busy | spill_busy));
   assign d3_step = en_pipe & d3_trans;
 
   // d3_step on a line's last pixel, written out so that the flush buffer's wide load does not
   // hang on the pipeline enable
-  assign line_end_step = d3_trans & d3.last & ~fb_busy & ~(d3_run_emit & (~en_out | ~d3_chroma_ready));
+  assign line_end_step = d3_trans & d3.last & ~fb_busy & ~spill_busy & ~(d3_run_emit & (~en_out | ~d3_chroma_ready));
   assign tail_next = d3.first ? TAIL_START : tail_k + KW'(d3.advance);
 
   always_comb begin
@@ -921,14 +932,14 @@ module horiz_filter #(
   logic out_from_d3;
 
   assign out_from_fb = fb_shift & fb_valid[0];
-  assign out_from_d3 = en_pipe & d3_needs_out;
+  assign out_from_d3 = en_pipe & d3_needs_out & ~d3_spill;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
     end else if (flush) begin
       out_valid <= 1'b0;
-    end else if (out_from_fb | pad_shift | out_from_d3) begin
+    end else if (out_from_fb | pad_shift | spill_pop | out_from_d3) begin
       out_valid <= 1'b1;
     end else if (en_out) begin
       out_valid <= 1'b0;
@@ -952,6 +963,14 @@ module horiz_filter #(
       hpix_line_last <= pad_count == 14'd1;
       hpix_frame_first <= fb_frame_first;
       hpix_frame_last <= fb_frame_last;
+    end else if (spill_pop) begin
+      hpix_luma <= spill_luma;
+      hpix_chroma <= chroma_queue[spill_parity][0];
+      hpix_stream <= spill_stream;
+      hpix_line_first <= spill_line_first;
+      hpix_line_last <= spill_line_last;
+      hpix_frame_first <= spill_frame_first;
+      hpix_frame_last <= spill_frame_last;
     end else if (out_from_d3) begin
       hpix_stream <= d3.stream;
       hpix_frame_first <= d3.frame_first;
@@ -971,6 +990,81 @@ module horiz_filter #(
   end
 
   assign hpix_valid = out_valid;
+
+  // Spill queue for the first outputs of a transposed line
+  //
+  // The flush buffer sends the last H_TAPS outputs of a line while the next line's first pixels
+  // come in, and from 5 taps a line's first output can be due before the buffer is empty. Rather
+  // than hold the input, we park up to LEFT - 1 such outputs here. Each takes its chroma when it
+  // leaves, so the chroma queues keep output order, and a line's last pixel waits until the queue
+  // is empty. The later outputs of the line leave them room again.
+  if (SPILL > 0) begin : g_spill
+    logic [SPILL-1:0][9:0] luma;
+    logic [SPILL-1:0]      parity;
+    logic [SPILL-1:0]      stream;
+    logic [SPILL-1:0]      line_first;
+    logic [SPILL-1:0]      line_last;
+    logic [SPILL-1:0]      frame_first;
+    logic [SPILL-1:0]      frame_last;
+    logic [$clog2(SPILL + 1)-1:0] count;
+    logic [$clog2(SPILL + 1)-1:0] slot;
+
+    assign spill_busy = count != '0;
+    assign d3_spill = d3_run_emit & ~d3.last & d3_out_wait & ((count != SPILL[$clog2(SPILL + 1)-1:0]) | spill_pop);
+    assign spill_pop = spill_busy & ~fb_busy & en_out & (chroma_count[parity[0]] != CHROMA_BITS'(0));
+    assign slot = count - (spill_pop ? 1'b1 : 1'b0);
+
+    assign spill_luma = luma[0];
+    assign spill_parity = parity[0];
+    assign spill_stream = stream[0];
+    assign spill_line_first = line_first[0];
+    assign spill_line_last = line_last[0];
+    assign spill_frame_first = frame_first[0];
+    assign spill_frame_last = frame_last[0];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        count <= '0;
+      end else if (flush) begin
+        count <= '0;
+      end else begin
+        count <= slot + (d3_spill ? 1'b1 : 1'b0);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int e = 0; e < SPILL; e++) begin
+        if (d3_spill & (slot == e)) begin
+          luma[e] <= clamp_luma(signed'(bank[H_TAPS-1]));
+          parity[e] <= tail_k[0];
+          stream[e] <= d3.stream;
+          line_first[e] <= tail_k == 0;
+          line_last[e] <= 15'(tail_k) + 15'd1 == {1'b0, line_count3};
+          frame_first[e] <= d3.frame_first;
+          frame_last[e] <= d3.frame_last;
+        end else if (spill_pop & (e < SPILL - 1)) begin
+          luma[e] <= luma[(e < SPILL - 1) ? e + 1 : e];
+          parity[e] <= parity[(e < SPILL - 1) ? e + 1 : e];
+          stream[e] <= stream[(e < SPILL - 1) ? e + 1 : e];
+          line_first[e] <= line_first[(e < SPILL - 1) ? e + 1 : e];
+          line_last[e] <= line_last[(e < SPILL - 1) ? e + 1 : e];
+          frame_first[e] <= frame_first[(e < SPILL - 1) ? e + 1 : e];
+          frame_last[e] <= frame_last[(e < SPILL - 1) ? e + 1 : e];
+        end
+      end
+    end
+  end else begin : g_no_spill
+    assign spill_busy = 1'b0;
+    assign d3_spill = 1'b0;
+    assign spill_pop = 1'b0;
+    assign spill_luma = 10'd0;
+    assign spill_parity = 1'b0;
+    assign spill_stream = 1'b0;
+    assign spill_line_first = 1'b0;
+    assign spill_line_last = 1'b0;
+    assign spill_frame_first = 1'b0;
+    assign spill_frame_last = 1'b0;
+  end
 
   // Transposed chroma engine
   //
@@ -1380,7 +1474,8 @@ module horiz_filter #(
     for (int q = 0; q < 2; q++) begin
       chroma_push[q] = blend_valid & (blend_parity == 1'(q));
       chroma_push_next[q] = blend_valid & blend_pair & (blend_parity == 1'(q));
-      chroma_pop[q] = ((out_from_fb | pad_shift) & (fb_parity == 1'(q))) | (out_from_d3 & ~d3.direct & (tail_k[0] == 1'(q)));
+      chroma_pop[q] = ((out_from_fb | pad_shift) & (fb_parity == 1'(q))) | (spill_pop & (spill_parity == 1'(q)))
+                    | (out_from_d3 & ~d3.direct & (tail_k[0] == 1'(q)));
     end
   end
 
