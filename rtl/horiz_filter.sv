@@ -1864,11 +1864,19 @@ module horiz_filter #(
   assert property (@(posedge clk) disable iff (!rst_n) !(move12 && d1.direct && d1.first && in_mode == IN_WINDOW));
   assert property (@(posedge clk) disable iff (!rst_n) !(queue_push && !queue_pop && queue_count == 2'(QUEUE)));
   assert property (@(posedge clk) disable iff (!rst_n) !(window_load && queue_count != 2'd0));
+  // With a width outside the limits the engine can read columns that the line never wrote, so the
+  // tag checks apply only within them.
+  logic word_width_legal;
+
+  assign word_width_legal = (act_in_width[word_current ? engine_stream : previous_stream] >= 12'd16)
+                          & (act_in_width[word_current ? engine_stream : previous_stream]
+                             <= (act_two_stream ? 12'd1024 : 12'd2048));
+
   assert property (@(posedge clk) disable iff (!rst_n)
-                   !(fetch2_valid && (fetch2_pair ? fetch2_right : fetch2_left)
+                   !(fetch2_valid && word_width_legal && (fetch2_pair ? fetch2_right : fetch2_left)
                      && cread_word[0][31:30] != word_tag && cread_word[0][31:30] != word_tag - 2'd1));
   assert property (@(posedge clk) disable iff (!rst_n)
-                   !(fetch2_valid && (fetch2_pair ? fetch2_next_right : fetch2_right)
+                   !(fetch2_valid && word_width_legal && (fetch2_pair ? fetch2_next_right : fetch2_right)
                      && cread_word[1][31:30] != word_tag && cread_word[1][31:30] != word_tag - 2'd1));
   for (genvar q = 0; q < 2; q++) begin : g_chroma_check
     assert property (@(posedge clk) disable iff (!rst_n) !(chroma_pop[q] && chroma_count[q] == '0));
