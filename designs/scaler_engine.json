@@ -65,7 +65,7 @@
       "+test=latency,border_sum_rate +seed=1",
       "+test=geometry +seed=1",
       "+test=stalls,border_sum_hostile,border_sum_commit +seed=1",
-      "+test=coef,limits_recovery +seed=1",
+      "+test=coef,limits_recovery,width_zero_recovery +seed=1",
       "+test=commit,chroma_reciprocal,chroma_inconsistent,chroma_sweep_reciprocal,chroma_drift_edge +seed=1",
       "+test=switch,chroma_sweep_arbitrary,chroma_drift_beyond,chroma_drift_far +seed=1",
       "+test=resets,vertical_word_stall,chroma_step_change +seed=1",

@@ -1,7 +1,9 @@
 # Engine bench tests of the horizontal filter at the tap counts that the sign-off runs (3 taps) leave out
 
-BENCH_TAPS       ?= 4 5 6
-BENCH_TAPS_TESTS ?= border_sum_commit chroma_drift_far
+BENCH_TAPS       ?= 3 4 5 6
+BENCH_TAPS_TESTS ?= border_sum_commit chroma_drift_far line_rate_taps
+# At 3 taps only the tests that no sign-off run has
+BENCH_TAPS_THREE ?= line_rate_taps
 BENCH_TAPS_SEED  ?= 1
 BENCH_TAPS_OUT   ?= $(BUILD)/bench_taps
 
@@ -23,7 +25,9 @@ bench-taps:
 	@mkdir -p $(BENCH_TAPS_OUT)
 	@failed=""; \
 	for taps in $(BENCH_TAPS); do \
-	  for test in $(BENCH_TAPS_TESTS); do \
+	  tests="$(BENCH_TAPS_TESTS)"; \
+	  if [ $$taps -eq 3 ]; then tests="$(BENCH_TAPS_THREE)"; fi; \
+	  for test in $$tests; do \
 	    log=$(BENCH_TAPS_OUT)/$$test.taps$$taps.log; \
 	    start=$$(date +%s); \
 	    if $(MAKE) --no-print-directory -f tools/sim.mk sim-four-state THREADS=1 SIM_TOP=scaler_engine_tb \

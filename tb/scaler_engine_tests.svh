@@ -3055,6 +3055,269 @@
     end
   endtask
 
+  // Input holds inside the frames of one line-rate round, as runs of waiting cycles of one beat,
+  // each printed with the frame, line and pixel that waited at the port. The skid stages ahead of
+  // the channel take a few beats of the next frame before the drain pauses the input, so the
+  // longest hold of a line-0 beat within the drain's time after a frame's last pixel is the drain
+  // and is allowed. Returns the number of other holds.
+  function automatic int line_rate_holds(int port, input_frame frames [$], config_t c, string what);
+    longint last_cycle [$];
+    longint hold_start [$];
+    int hold_length [$];
+    beat_t hold_beat [$];
+    int hold_frame [$];
+    bit drain [$];
+    int number [$];
+    longint allowance;
+    longint key;
+    int longest;
+    int holds;
+    int pauses;
+    string first_hold;
+    string text;
+
+    foreach (frames[f]) begin
+      key = accept_key(frames[f].tag, frames[f].stream, frames[f].height - 1, frames[f].width - 1);
+      last_cycle.push_back(accept_cycle[port].exists(key) ? accept_cycle[port][key] : -1);
+      number.push_back(0);
+      for (int g = 0; g < f; g++)
+        number[f] += int'(frames[g].stream == frames[f].stream);
+    end
+    allowance = 0;
+    if (output_lines(c) > lines_without_drain(in_height(c), v_step(c)))
+      allowance = longint'(output_lines(c) - lines_without_drain(in_height(c), v_step(c)))
+                  * in_width(c) + 64;
+
+    // runs of waiting cycles
+    foreach (wait_cycle[port][i]) begin
+      if (hold_start.size() != 0 && hold_beat[$] == wait_beat[port][i]
+          && wait_cycle[port][i] == hold_start[$] + hold_length[$]) begin
+        hold_length[$]++;
+        continue;
+      end
+      hold_start.push_back(wait_cycle[port][i]);
+      hold_length.push_back(1);
+      hold_beat.push_back(wait_beat[port][i]);
+      hold_frame.push_back(-1);
+      drain.push_back(1'b0);
+      foreach (frames[f])
+        if (frames[f].tag == int'(wait_beat[port][i].tag)
+            && frames[f].stream == int'(wait_beat[port][i].owner))
+          hold_frame[$] = f;
+    end
+
+    // the drain after each frame
+    foreach (last_cycle[f]) begin
+      longest = -1;
+      foreach (hold_start[h])
+        if (last_cycle[f] >= 0 && hold_beat[h].line == 0 && hold_start[h] > last_cycle[f]
+            && hold_start[h] <= last_cycle[f] + allowance
+            && (longest < 0 || hold_length[h] > hold_length[longest]))
+          longest = h;
+      if (longest >= 0)
+        drain[longest] = 1'b1;
+    end
+
+    holds = 0;
+    pauses = 0;
+    first_hold = "";
+    foreach (hold_start[h]) begin
+      if (hold_frame[h] < 0) begin
+        fail($sformatf("%s: input %0d held %0d cycles on a beat of no offered frame", what, port,
+                       hold_length[h]));
+        continue;
+      end
+      text = $sformatf("%0d cycles before frame %0d stream %0d line %0d pixel %0d", hold_length[h],
+                       number[hold_frame[h]], hold_beat[h].owner, hold_beat[h].line,
+                       hold_beat[h].column);
+      $display("%s: input %0d, %s %s", what, port, drain[h] ? "drain pause of" : "held", text);
+      if (drain[h]) begin
+        pauses++;
+      end else begin
+        if (first_hold == "")
+          first_hold = text;
+        holds++;
+      end
+    end
+
+    $display("%s: input %0d, %0d frames, %0d holds inside them, %0d drain pauses", what, port,
+             frames.size(), holds, pauses);
+    foreach (last_cycle[f])
+      if (last_cycle[f] < 0)
+        fail($sformatf("%s: input %0d, the last pixel of frame %0d stream %0d not taken", what, port,
+                       number[f], frames[f].stream));
+    if (holds != 0)
+      fail($sformatf("%s: input %0d held %0d times inside the frames, the first %s", what, port,
+                     holds, first_hold));
+    return holds;
+  endfunction
+
+  // Transposed lines a little below 1:1, which the input must take at one pixel a cycle with
+  // lines and frames back to back, every frame against the model. Each output width is the line's
+  // output count at 5 and 6 taps. The two-stream case has no drain, so its frames follow each other
+  // without any pause.
+  localparam int LINE_RATE_FRAMES = 3;
+
+  task automatic test_line_rate_taps();
+    config_t c [4];
+    int widths [5];
+    int heights [5];
+    int steps [5];
+    int inverses [5];
+    bit modes [5];
+    input_frame frames [4][$];
+    input_frame first;
+    input_frame second;
+    expected_frame unused;
+    int index;
+    int budget;
+    int holds;
+    int last_position;
+    int output_height;
+    string what;
+
+    widths = '{19, 99, 40, 250, 37};
+    heights = '{6, 6, 4, 6, 7};
+    steps = '{32'h12B90, 32'h13D5A, 32'h12BBB, 32'h13E09, 32'h10F6C};
+    inverses = '{32'hDAC6, 32'hCE82, 32'hDAA6, 32'hCE11, 32'hF174};
+    modes = '{1'b0, 1'b0, 1'b0, 1'b1, 1'b0};
+    all_outputs_straight();
+    holds = 0;
+    for (int round = 0; round < 2; round++) begin
+
+      // sets loaded into disabled, idle channels
+      budget = 0;
+      for (int ch = 0; ch < 4; ch++) begin
+        index = 4 * round + ch;
+        frames[ch].delete();
+        if (index >= 5)
+          continue;
+        load_table(ch, 3);
+        last_position = int'((longint'(widths[index] - 1) * longint'(inverses[index])) >>> 16);
+        output_height = modes[index] ? lines_without_drain(heights[index], 32'h10000)
+                                     : heights[index];
+        c[ch] = random_peaking(channel_config(widths[index], heights[index], last_position + 3,
+                                              output_height, steps[index], inverses[index],
+                                              32'h10000, ch, modes[index]));
+        configure(ch, c[ch]);
+        budget += traffic_budget(c[ch], 2 * LINE_RATE_FRAMES);
+        $display("%s: channel %0d, %s, %0d output pixels a line", test_name, ch, pair_text(c[ch]),
+                 output_pixels(c[ch], H_TAPS));
+      end
+
+      // frames queued back to back, then offered in every cycle
+      for (int k = 0; k < 4; k++)
+        source_hold[k] = 1'b1;
+      for (int ch = 0; ch < 4; ch++) begin
+        if (4 * round + ch >= 5)
+          continue;
+        for (int f = 0; f < LINE_RATE_FRAMES; f++) begin
+          first = new_frame(ch, 0, in_width(c[ch]), in_height(c[ch]), 0);
+          unused = expect_input(ch, c[ch], first);
+          frames[ch].push_back(first);
+          if (two_stream(c[ch])) begin
+            second = new_frame(ch, 1, in_width(c[ch]), in_height(c[ch]), 0);
+            unused = expect_input(ch, c[ch], second);
+            frames[ch].push_back(second);
+            push_pair(first, second, 0, 1'b0);
+          end else begin
+            push_frame(first, 1'b0);
+          end
+        end
+      end
+      clear_rate_records();
+      for (int k = 0; k < 4; k++) begin
+        wait_cycle[k].delete();
+        wait_beat[k].delete();
+      end
+      record_accepts = 1'b1;
+      record_waits = 1'b1;
+      for (int k = 0; k < 4; k++)
+        source_hold[k] = 1'b0;
+      wait_complete(4'hF, 4'hF, budget);
+      record_accepts = 1'b0;
+      record_waits = 1'b0;
+
+      for (int ch = 0; ch < 4; ch++)
+        if (frames[ch].size() != 0) begin
+          what = $sformatf("%s, channel %0d, %s", test_name, ch, pair_text(c[ch]));
+          holds += line_rate_holds(ch, frames[ch], c[ch], what);
+        end
+    end
+    $display("%s: 2 rounds, 5 cases at %0d taps, %0d input holds inside the frames", test_name,
+             H_TAPS, holds);
+  endtask
+
+  // An input width of 0, committed while the channel is idle between frames. The pixels are then
+  // undefined, but the input must go on taking pixels, and an abort that loads a legal set must
+  // leave the channel giving that set's frame exactly.
+  // The bound per frame covers its 164 beats and two drain lines of 4,096 pixels, the widest line
+  // that a 12-bit count can hold.
+  localparam int WIDTH_ZERO_BOUND = 10000;
+
+  task automatic test_width_zero_recovery();
+    config_t legal;
+    config_t zero_width;
+    input_frame frame;
+    expected_frame unused;
+    beat_t gap;
+    longint start;
+    longint frames_before;
+    int idle;
+    int waited;
+
+    load_table(3, 1);
+    all_outputs_straight();
+    legal = random_peaking(channel_config(17, 9, 10, 10, 32'h20000, 32'h8000, 32'h10000, 3, 1'b0));
+    configure(3, legal);
+    traffic(3, legal, 1, 0);
+    wait_complete(4'h8, 4'h8, traffic_budget(legal, 1));
+
+    // width 0 loaded between frames, then three frames of 16 pixels a line
+    zero_width = legal;
+    zero_width.in_size[11:0] = 12'd0;
+    configure(3, zero_width);
+    port_checked[3] = 1'b0;
+    gap = '0;
+    gap.gap = 1'b1;
+    for (int f = 0; f < 3; f++) begin
+      idle = random_range(0, 20);
+      repeat (idle) source_queue[3].push_back(gap);
+      frame = new_frame(3, 0, 16, 9, 0);
+      push_frame(frame, 1'b0);
+      start = cycle;
+      waited = 0;
+      while (!source_idle(3) && waited < WIDTH_ZERO_BOUND) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      if (!source_idle(3)) begin
+        fail($sformatf("%s: width-0 frame %0d, %0d beats not taken after %0d cycles", test_name, f,
+                       source_queue[3].size(), WIDTH_ZERO_BOUND));
+        source_flush[3] = 1'b1;
+        break;
+      end
+      $display("%s: width-0 frame %0d queued at cycle %0d behind %0d idle cycles, taken in %0d cycles",
+               test_name, f, start, idle, cycle - start);
+    end
+    wait_cycles(200);
+
+    // abort and commit of the legal set in one write
+    write_set(3, legal);
+    reg_write_word(channel_base(3) + CH_COMMIT, 32'h3);
+    wait_not_pending(3, 20);
+    reg_expect(channel_base(3) + CH_COMMIT, 32'h301, 32'h300, "idle and enabled after the abort");
+    wait_cycles(50);
+    port_checked[3] = 1'b1;
+    map_output(3, 3);
+    frames_before = port_frames[3];
+    traffic(3, legal, 1, 0);
+    wait_complete(4'h8, 4'h8, traffic_budget(legal, 1));
+    if (port_frames[3] - frames_before != 1)
+      fail($sformatf("%s: %0d output frames after the abort, not 1", test_name,
+                     port_frames[3] - frames_before));
+  endtask
+
   // The next test of a run starts from both resets, as after power-up
   task automatic restart();
     for (int k = 0; k < 4; k++) begin
@@ -3116,6 +3379,8 @@
         "border_sum_commit": test_border_sum_commit();
         "vertical_word_stall": test_vertical_word_stall();
         "chroma_step_change": test_chroma_step_change();
+        "line_rate_taps": test_line_rate_taps();
+        "width_zero_recovery": test_width_zero_recovery();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       for (int k = 0; k < 4; k++)
