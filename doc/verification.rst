@@ -41,8 +41,9 @@ four short tests: ``direct_line_gap`` in the ``unity_rate`` run,
 ``chroma_inconsistent`` and ``chroma_sweep_reciprocal`` in the ``commit`` run,
 ``chroma_sweep_arbitrary``, ``chroma_drift_beyond`` and ``chroma_drift_far``
 in the ``switch`` run, and ``border_sum_hostile`` and ``border_sum_commit`` in
-the ``stalls`` run. ``limits_recovery`` runs after ``coef``, and
-``vertical_word_stall`` and ``chroma_step_change`` after ``resets``.
+the ``stalls`` run. ``limits_recovery`` and ``width_zero_recovery`` run
+after ``coef``, and ``vertical_word_stall`` and ``chroma_step_change`` after
+``resets``.
 
 =======================  =====  ==================================================================
 Test                     Seeds  What it checks
@@ -130,6 +131,20 @@ Test                     Seeds  What it checks
                                 together with their lines alternating, the pair is measured as
                                 one, and the output height leaves no line to the drain, since a
                                 drain would pause the input inside the other stream's frame
+``line_rate_taps``       1      transposed frames just below factor 1, with sources valid in every
+                                cycle and sinks always ready, three frames back to back per
+                                stream: 19 x 6 to 18 at ``0x12B90``/``0xDAC6``, 99 x 6 to 82 at
+                                ``0x13D5A``/``0xCE82``, 40 x 4 at ``0x12BBB``/``0xDAA6``, 37 x 7
+                                at ``0x10F6C``/``0xF174`` and 250 x 6 in two streams at
+                                ``0x13E09``/``0xCE11``; fails on any cycle inside a frame with
+                                the input valid and not ready, but for the drain's pause at the
+                                start of a following frame, and checks every frame against the
+                                model. Run by ``make bench-taps`` at 3 to 6 taps
+``width_zero_recovery``  1      channel 3 at 17 x 9 to 10 x 10 (``0x20000``/``0x8000``), then the
+                                same set with ``IN_WIDTH`` 0 committed between frames and three
+                                frames of 9 lines of 16 pixels behind up to 20 idle cycles, each
+                                to be taken within 10,000 cycles with assertions on; then an abort
+                                that loads the legal set and one exact frame
 ``chroma_*``             1      transposed chroma, whose position comes from ``H_STEP`` while the
                                 line's output count comes from ``H_STEP_INV``, every pixel against
                                 the model: ``chroma_reciprocal`` steps ``0x100B6``, ``0x100C6``,
@@ -234,6 +249,15 @@ The rate and chroma tests were run on the release 1.4 RTL, where each of
 them fails (record r18 gives what each found). Luma follows the model in every
 frame.
 
+``line_rate_taps`` fails on the release 1.7 RTL at 5 and 6 taps with 53
+holds of one cycle in its five cases (8, 9, 3, 21 and 12), each just before
+the last pixel of a channel line from the frame's second output line on, and
+passes at 3 and 4 taps. It passes on the current RTL at 3 to 6 taps.
+``width_zero_recovery`` fails on the release 1.7 RTL, where the check on the
+tag of the chroma engine's word fails twice in each frame of width 0 (6
+failures). Every frame is taken and the frame after the abort is exact on
+both.
+
 ``chroma_drift_far`` fails on the release 1.6 RTL, whose pairing queue
 covers a drift of 24 outputs. In every round each pair's lines carry chroma 0
 from some pixel on (220 of 260, 692 of 804, 324 of 1,204 and 420 of 904
@@ -281,9 +305,10 @@ Running it
 
 ``signoff run signoff/scaler_engine.toml --only bench`` builds and runs all
 twelve runs. They build the channels at 3 taps. ``make bench-taps``, a step of
-``make ci``, runs ``border_sum_commit`` and ``chroma_drift_far`` at 4, 5 and 6
-taps in the simulator, with the channel probe, and fails unless every run
-exits cleanly with ``BENCH PASS``.
+``make ci``, runs ``border_sum_commit``, ``chroma_drift_far`` and
+``line_rate_taps`` at 4, 5 and 6 taps and ``line_rate_taps`` at 3 taps in the
+simulator, with the channel probe, and fails unless every run exits cleanly
+with ``BENCH PASS``.
 One run alone can be built with Verilator from the files in the design
 description, with the kit's SRAM models (``-DFUNCTIONAL``) and a model of
 the clock-gate cell, and started with ``+test=NAME +seed=N``.
@@ -561,7 +586,9 @@ What is not covered
 * The chroma engine's guard at the line store input never holds a pixel in
   the bench, so its hold is not exercised.
 * At 5 and 6 taps, which no product builds, ``line_end`` assumes the first tap
-  at -1 and fails, and ``border_sum_rate`` sees the input held for 1 or 2
-  cycles a frame on lines of about 30 pixels. Those holds are no wait for the
-  border sums, and their cause was not found. ``make bench-taps`` runs
-  ``border_sum_commit`` and ``chroma_drift_far`` alone at these tap counts.
+  at -1 and fails. ``make bench-taps`` runs ``border_sum_commit``,
+  ``chroma_drift_far`` and ``line_rate_taps`` alone at these tap counts.
+* In transposed form an ``OUT_WIDTH`` of 0, outside the limits, takes one
+  frame whole and then holds the input until an abort, which recovers the
+  channel. A scratch probe of out-of-limit sets found it at 3, 4 and 6 taps.
+  No test of the project covers it, and the RTL is not mended.
