@@ -61,6 +61,11 @@ r21   scaler_engine          sign-off    +0.231  0      +0.102  0         0     
 r21   scaler_channel_g120    sign-off    +0.109  0      +0.060  0         0      530,578       ``r21_release_1_7.rst``
 r21   scaler_engine_g120     sign-off    +0.945  0      +0.130  0         0      277,335       ``r21_release_1_7.rst``
 r21   scaler_engine_2x2      sign-off    +1.342  0      +0.137  0         0      221,257       ``r21_release_1_7.rst``
+r22   scaler_channel         sign-off    +0.577  0      +0.037  0         0      528,292       ``r22_release_1_8.rst``
+r22   scaler_engine          sign-off    +0.231  0      +0.102  0         0      227,141       ``r22_release_1_8.rst``
+r22   scaler_channel_g120    sign-off    +0.109  0      +0.060  0         0      530,578       ``r22_release_1_8.rst``
+r22   scaler_engine_g120     sign-off    +0.945  0      +0.130  0         0      277,335       ``r22_release_1_8.rst``
+r22   scaler_engine_2x2      sign-off    +1.342  0      +0.137  0         0      221,257       ``r22_release_1_8.rst``
 ====  =====================  ==========  ======  =====  ======  ========  =====  ============  ==============================
 
 r01 is the first channel at four taps, placed before the clock tree. r02
@@ -102,4 +107,9 @@ r21 is release 1.7: the chroma engine of r20, a border-sum walker per stream
 above 3 taps and a configuration load that never holds an ``sof``, laid out
 again at every level of every product. Every level signs off; the grade
 top's spare reach and the placed partition's utilization stand in
+``signoff/pending``.
+r22 is release 1.8: release 1.7's layouts built again from a clean checkout
+with the horizontal filter's spill queue and tag-check change, which leave
+the 3-tap netlists as they were, and signed off at every level of every
+product with r21's figures; the same two own checks stand in
 ``signoff/pending``.
