@@ -19,6 +19,14 @@ base passed on both levels. The placed partition holds 68.2% of its placeable
 area, over the floorplan check's 60%, which stands open in
 ``signoff/pending``.
 
+Release 1.8 changes the horizontal filter only where 5 and 6 taps or a
+simulation check are concerned, and leaves the netlists of both levels as
+they were. Its run r22 built every level again from the checkout: the routed
+DEFs of both levels have the sums given below for r21, every figure that the
+sign-off command records is r21's, both levels signed off again, and
+``make handoff`` gave the model and constraint figures of r21 below. Those
+figures therefore hold for release 1.8.
+
 Views
 =====
 

@@ -11,6 +11,92 @@ at 8 threads and the flow at 4
 at the default of 4 threads for both a run takes longer. The run records in
 ``runs/`` hold the logs and tables that these notes quote.
 
+Release 1.8
+===========
+
+Release 1.8 is commit ``a552c25``. It mends two faults of the release 1.7 RTL
+in the horizontal filter, neither of which changes a product's netlist, and
+signs off every level of every product again.
+
+One ``make signoff`` from a clean checkout (run r22, 13,036 s, the grade
+beside the base) gave the lines below.
+
+.. code-block:: text
+
+    SIGNOFF PASS scaler_channel: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS scaler_engine: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+    own-checks: PASS
+    SIGNOFF PASS scaler_engine_2x2: 30 passed; not applicable: frozen, rebuilt, faults, record
+    own-checks_2x2: PASS
+    signoff-2x2: PASS at the top and in the own checks
+    review-checks-2x2: PASS
+    SIGNOFF PASS scaler_channel_g120: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS scaler_engine_g120: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+    spares_engine_g120: OPEN, reach over 200 um for a21oi a22oi buf dlygate4sd3 inv mux2 nand2 nor2 o21ai sdfrbpq tiehi tielo xor2, 0 spares taken (signoff/pending; log build/checks/g120/spares_engine.log)
+    own-checks_g120: OPEN in signoff/pending: check-spares
+    signoff-g120: OPEN in signoff/pending: own-checks-g120
+    signoff: OPEN in signoff/pending: signoff-g120
+
+Every level of every product passes the sign-off command, and the base's and
+the derivative's own checks pass. The four runs of the base and the grade
+found no locked reference to compare, and their ``lock`` check, run alone
+afterwards, passed (record r22). The layouts are release 1.7's again: the
+base's routed layouts are byte for byte r21's, and every figure that the
+sign-off command records is r21's, at every level. The release is not closed,
+for the same two own checks as release 1.7, each a row in
+``signoff/pending``. The hand-off views were built again, with the engine's
+models within 0.31%, 0.31% and 0.65% of the routed tops.
+
+Changes
+-------
+
+* At 5 and 6 taps, which no product builds, the input is taken at one pixel a
+  cycle on transposed lines just below factor 1. At a line's end the flush
+  buffer sends the line's last ``H_TAPS`` outputs one a cycle, and the next
+  line's first output came due while ``LEFT - 1`` of them were still waiting,
+  so the filter's pipeline stopped for a cycle and the input with it. A spill
+  queue of ``LEFT - 1`` outputs in the horizontal filter now takes such an
+  output, which reads its chroma when it leaves. This was also the
+  cause of the 1- and 2-cycle holds of ``border_sum_rate`` at 5 and 6 taps
+  that releases 1.6 and 1.7 list below among their weaknesses.
+* The two checks on the tag of the chroma engine's word apply only to a
+  stream width within the limits. A width of 0 or 1 in transposed form, which
+  the limits allow with undefined pixels, made them fail, while the channel
+  took every frame and recovered at the abort.
+* The specification states the input rate for factors below 1 as one pixel a
+  cycle with reciprocal steps, and leaves it unspecified with other pairs
+  (specification, Throughput and latency).
+* New bench tests ``line_rate_taps``, which fails on the release 1.7 RTL at 5
+  and 6 taps, and ``width_zero_recovery``, which fails on it at 3 taps. ``make
+  bench-taps`` runs ``line_rate_taps`` at 3 to 6 taps.
+
+Open items
+----------
+
+* ``floorplan_channel``: the placed partition holds 68.2% of its placeable
+  area, over the floorplan check's 60%, and starts at 62.5% of the frozen
+  outline against 52% (as in release 1.7).
+* ``spares_engine_g120``: the grade top's spare reach is 457.8 um (as in
+  release 1.7).
+* The partition's spares are 1.68% of its cell area, against about 2%.
+
+Known weaknesses
+----------------
+
+* At 5 and 6 taps, which no product builds, the bench's ``line_end`` test
+  assumes the first tap at -1 and fails.
+* In transposed form an ``OUT_WIDTH`` of 0, outside the limits, takes one
+  frame and then holds the input until an abort, which recovers the channel.
+  A scratch probe found it; no test of the project covers it, and the RTL is
+  not mended.
+* The chroma engine's guard at the line store input never holds a pixel in
+  the bench.
+* In the derivative, ``scan_in`` reaches ``u_channel3`` at 5.56 ns and the top
+  takes 5.77 ns after ``scan_out`` in run r19, over the partition's 5.5 ns scan
+  budget (floorplan document); the budgets were not read again on r21 or r22.
+* The kit's extra DRC rules and the mutant proofs were not run on the release
+  1.8 layouts.
+
 Release 1.7
 ===========
 
@@ -95,7 +181,8 @@ Known weaknesses
 * At 5 and 6 taps, which no product builds, the bench's ``line_end`` test
   assumes the first tap at -1 and fails, and ``border_sum_rate`` sees the
   input held for 1 or 2 cycles a frame on lines of about 30 pixels. Those
-  holds are no wait for the border sums, and their cause was not found.
+  holds are no wait for the border sums; release 1.8 found their cause and
+  mends it.
 * The chroma engine's guard at the line store input never holds a pixel in
   the bench.
 * In the derivative, ``scan_in`` reaches ``u_channel3`` at 5.56 ns and the top
@@ -189,8 +276,8 @@ Known weaknesses
 
 * At 5 and 6 taps the bench's own model check and its ``line_end`` test
   assume the first tap at -1 and fail, and at 6 taps ``border_sum_rate`` holds
-  the input for a cycle in the middle of a line for a cause not found. No
-  product builds these tap counts.
+  the input for a cycle in the middle of a line, for a cause that release 1.8
+  found and mends. No product builds these tap counts.
 * Outside the limits, an inverse step above 1.0 gives fewer outputs a line
   than the specification's count formula (65 against 127 on 64-pixel lines at
   ``H_STEP_INV`` ``0x1FFFF``, in the simulator with the trial branch's

@@ -362,8 +362,11 @@ The 120 MHz grade's partition and top and the 2x2 derivative's top draw the
 same mutants with the same survivors. We ran the mutant check of both levels
 again with the two tests in the bench, from the same draws. It caught
 partition 92 and top 108, so the partition's control draw gives 19 of 20 (95%)
-and the top's 20 of 20 (100%), and every other verdict stayed. The survivors
-of run r21, and what is known of each:
+and the top's 20 of 20 (100%), and every other verdict stayed. The sign-off
+runs of release 1.8 (run r22), with both tests in the bench, gave the same:
+86.7% and 95% at the partition, 93.3% and 100% at every top, with the
+survivors below but for partition 92 and top 108. The survivors of run r21,
+and what is known of each:
 
 =======================  ====================================================  ================================
 Level, number            Mutant                                                Outcome
