@@ -171,7 +171,9 @@ CI
 
 CI (``.ci/run`` from a clean clone with an empty HOME) passed at ``a552c25``
 beside this run's first 27 minutes, 13 passed and 0 failed in 1,636 s, with
-``make bench-taps`` running ``line_rate_taps`` at 3 to 6 taps without a hold.
+``make bench-taps`` running ``line_rate_taps`` at 3 to 6 taps without a hold. It
+passed again at ``7e92427``, after the documents, 13 passed and 0 failed in
+1,500 s; the commit after that changes this record alone.
 
 Not run
 -------
